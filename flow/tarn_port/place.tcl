@@ -1,0 +1,37 @@
+set flow_dir [file dirname [file dirname [file normalize [info script]]]]
+source $flow_dir/common/settings.tcl
+source $flow_dir/tarn_port/settings.tcl
+set results $::env(RESULTS_DIR)
+set_thread_count $::env(THREADS)
+
+# DESIGN
+foreach lib $slow_libs {
+    read_liberty $lib
+}
+read_db $results/pdn.odb
+read_sdc $::env(SDC)
+source $platform_dir/setRC.tcl
+set_dont_use $barred_cells
+set_routing_layers -signal $min_routing_layer-$max_routing_layer
+
+# GLOBAL PLACEMENT
+global_placement -timing_driven -density $place_density
+
+# REPAIR
+# Every port gets a buffer beside its pin, as sign-off asks, before slew and load are repaired.
+estimate_parasitics -placement
+buffer_ports -buffer_cell $repair_buffer
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+
+# DETAILED PLACEMENT
+detailed_placement
+check_placement -verbose
+
+# REPORTS
+estimate_parasitics -placement
+source $flow_dir/common/reports.tcl
+report_stage place $results
+
+# RESULTS
+write_db $results/place.odb
+write_def $results/place.def

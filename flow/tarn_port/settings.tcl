@@ -1,0 +1,70 @@
+# FLOORPLAN
+# The partition is as wide as its column at the top (72.8 um) less the 8 um channel, and its height
+# follows from the cell area at the target utilization.
+set design tarn_port
+set die_width 64.8
+set core_margin 0.54
+set target_utilization 0.58
+set utilization_tolerance 0.03
+
+# Port buffers, repair buffers and taps come on top of the synthesized cells during placement, as this
+# share of their area.
+set placement_growth 1.08
+
+# ROUTING
+# The partition owns M1 to M5. M1 holds the cell pins and rails, so signals start on M2.
+set min_routing_layer M2
+set max_routing_layer M5
+
+# PINS
+# Each group is an edge, its span as shares of the edge from the west end, and its ports in order from
+# west to east. A name ending in [*] is the whole bus in ascending bit order. Each receive lane takes
+# an eighth of the south edge in the west half with its clock in the middle, so that its elastic buffer
+# and tree sit right above its pins. The transmit lanes mirror this in the east half, and tx_clk sits
+# in the middle of them.
+set pin_groups {}
+for {set lane 0} {$lane < 4} {incr lane} {
+    set names {}
+    for {set bit [expr {64 * $lane}]} {$bit < 64 * $lane + 32} {incr bit} {
+        lappend names "rx_block\[$bit\]"
+    }
+    lappend names "rx_header\[[expr {2 * $lane}]\]" "rx_clk\[$lane\]" "rx_header\[[expr {2 * $lane + 1}]\]"
+    for {set bit [expr {64 * $lane + 32}]} {$bit < 64 * $lane + 64} {incr bit} {
+        lappend names "rx_block\[$bit\]"
+    }
+    lappend pin_groups [list south [expr {0.115 * $lane}] [expr {0.115 * ($lane + 1)}] $names]
+}
+
+lappend pin_groups {south 0.460 0.540 {rx_rst_n scan_clk scan_mode scan_en scan_in[*] scan_out[*] tx_rst_n}}
+
+for {set lane 0} {$lane < 4} {incr lane} {
+    set names {}
+    for {set bit [expr {64 * $lane}]} {$bit < 64 * $lane + 32} {incr bit} {
+        lappend names "tx_block\[$bit\]"
+    }
+    lappend names "tx_header\[[expr {2 * $lane}]\]" "tx_header\[[expr {2 * $lane + 1}]\]"
+    for {set bit [expr {64 * $lane + 32}]} {$bit < 64 * $lane + 64} {incr bit} {
+        lappend names "tx_block\[$bit\]"
+    }
+    if {$lane == 1} {
+        lappend names tx_clk
+    }
+    lappend pin_groups [list south [expr {0.540 + 0.115 * $lane}] [expr {0.540 + 0.115 * ($lane + 1)}] $names]
+}
+
+lappend pin_groups {north 0.000 0.400 {lk_valid lk_dlid[*] lk_sl[*] ig_valid ig_sop ig_eop ig_bad ig_class[*] ig_data[*]}}
+lappend pin_groups {north 0.400 0.495 {fc_fccl_valid fc_fccl_vl[*] fc_fccl[*] fc_release_valid fc_release_class[*] fc_release_blocks[*] cfg_enable cfg_vl_count[*] core_rst_n}}
+lappend pin_groups {north 0.495 0.505 {core_clk}}
+lappend pin_groups {north 0.505 0.600 {st_aligned st_rx_ready st_tx_ready st_eb_overflow st_discards[*] st_vcrc_errors[*] st_framing_errors[*]}}
+lappend pin_groups {north 0.600 1.000 {eg_credit eg_valid eg_sop eg_eop eg_bad eg_vl[*] eg_data[*]}}
+
+# POWER GRID
+# Straps on M5 only, which the top reaches from M6 and above. They are the partition's supply pins.
+set strap_layer M5
+set strap_width 0.12
+set strap_spacing 0.072
+set strap_pitch 2.976
+set strap_offset 1.5
+
+# PLACEMENT
+set place_density 0.62
