@@ -41,7 +41,7 @@ set_tie_cells -high {TIEHIx1_ASAP7_75t_R H} -low {TIELOx1_ASAP7_75t_R L}
 set_thread_count $env(SYNTH_THREADS)
 set_register_policy keep
 set_keep_registers
-set_design_rules -same_polarity
+set_design_rules -same_polarity -rebuild {parities chains}
 set_clock_gating -cells ICGx1_ASAP7_75t_R -min_bits 8
 if {[llength $resets]} {
     set_reset_inputs $resets
@@ -61,5 +61,6 @@ read_sdc -read_dir /opt/signoff $sdc_file
 # SYNTHESIS
 synthesize -effort medium
 report_results
+report_estimate -path_count 3
 report_cell_usage -flat
 write_netlist $out_dir/synth.v
