@@ -1419,4 +1419,10 @@ module tarn_ctr (
   // The top's own chains are stitched in synthesis, so their outputs stay low here.
   assign scan_out[71:64] = '0;
 
+  // UNUSED INPUTS
+  // Burst and protection attributes do not change a register access.
+  logic unused_inputs;
+
+  assign unused_inputs = ^{scan_in[71:64], ahb_hburst, ahb_hprot};
+
 endmodule

@@ -1,0 +1,133 @@
+// AHB-Lite slave on the bus clock that passes each register access to the core clock domain.
+module tarn_ahb_slave (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        core_up,        // core out of reset, synchronized to this clock
+
+  // AHB-LITE
+  input  logic        ahb_hsel,
+  input  logic        ahb_hwrite,
+  input  logic        ahb_hready,
+  input  logic [11:0] ahb_haddr,
+  input  logic [1:0]  ahb_htrans,
+  input  logic [2:0]  ahb_hsize,
+  input  logic [31:0] ahb_hwdata,
+  output logic [31:0] ahb_hrdata,
+  output logic        ahb_hreadyout,
+  output logic        ahb_hresp,
+
+  // CROSSING TO THE CORE CLOCK
+  output logic        bus_req,        // toggles once per access
+  output logic        bus_write,
+  output logic [9:0]  bus_addr,       // word address
+  output logic [31:0] bus_wdata,
+  input  logic        bus_ack,        // toggles when the access is done
+  input  logic [31:0] bus_rdata
+);
+
+  typedef enum logic [2:0] {
+    IDLE,
+    ISSUE,
+    WAIT,
+    ERROR_FIRST,
+    ERROR_LAST
+  } state_t;
+
+  state_t      state_q;
+  logic        req_q;
+  logic        ack_sync;
+  logic        pending;
+  logic        start;
+  logic        refuse;
+
+  tarn_sync #(
+    .WIDTH (1)
+  ) u_ack_sync (
+    .clk (clk),
+    .d   (bus_ack),
+    .q   (ack_sync)
+  );
+
+  // ADDRESS PHASE
+  // Sequential and non-sequential transfers are served alike.
+  logic unused_sequential;
+
+  assign unused_sequential = ahb_htrans[0];
+  assign start = ahb_hsel & ahb_htrans[1] & ahb_hready & ahb_hreadyout;
+  assign refuse = ~core_up | (ahb_hsize != 3'b010) | (ahb_haddr[1:0] != 2'b00);
+  assign pending = req_q != ack_sync;
+
+  always_ff @(posedge clk) begin
+    if (start) begin
+      bus_write <= ahb_hwrite;
+      bus_addr <= ahb_haddr[11:2];
+    end
+  end
+
+  // REQUEST TOGGLE
+  // While either side is in reset the toggle follows the acknowledge, so that both
+  // sides agree on an idle crossing when they come out of reset.
+  always_ff @(posedge clk) begin
+    if (!rst_n || !core_up) begin
+      req_q <= ack_sync;
+    end else if (state_q == ISSUE && !pending) begin
+      req_q <= ~req_q;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (state_q == ISSUE && !pending) begin
+      bus_wdata <= ahb_hwdata;
+    end
+  end
+
+  assign bus_req = req_q;
+
+  // TRANSFER STATE
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      state_q <= IDLE;
+      ahb_hreadyout <= 1'b1;
+      ahb_hresp <= 1'b0;
+      ahb_hrdata <= '0;
+    end else begin
+      case (state_q)
+        ISSUE: begin
+          if (!core_up) begin
+            state_q <= ERROR_FIRST;
+            ahb_hresp <= 1'b1;
+          end else if (!pending) begin
+            state_q <= WAIT;
+          end
+        end
+        WAIT: begin
+          if (!core_up) begin
+            state_q <= ERROR_FIRST;
+            ahb_hresp <= 1'b1;
+          end else if (!pending) begin
+            state_q <= IDLE;
+            ahb_hreadyout <= 1'b1;
+            ahb_hrdata <= bus_rdata;
+          end
+        end
+        ERROR_FIRST: begin
+          state_q <= ERROR_LAST;
+          ahb_hreadyout <= 1'b1;
+        end
+        default: begin
+          ahb_hresp <= 1'b0;
+          state_q <= IDLE;
+          if (start && refuse) begin
+            state_q <= ERROR_FIRST;
+            ahb_hreadyout <= 1'b0;
+            ahb_hresp <= 1'b1;
+          end else if (start) begin
+            state_q <= ISSUE;
+            ahb_hreadyout <= 1'b0;
+          end
+        end
+      endcase
+    end
+  end
+
+endmodule

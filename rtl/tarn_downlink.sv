@@ -1,0 +1,137 @@
+// Downlink receiver from the central stage: pin registers, an 8-word FIFO and its word credits.
+module tarn_downlink (
+  input  logic         clk,
+  input  logic         rst_n,
+
+  // CENTRAL STAGE
+  input  logic         cs_dn_valid,
+  input  logic [127:0] cs_dn_data,
+  input  logic         cs_dn_sop,
+  input  logic         cs_dn_eop,
+  input  logic         cs_dn_bad,
+  input  logic [2:0]   cs_dn_class,
+  output logic         cs_dn_credit,
+  output logic         cs_dn_link_up,
+  input  logic         cs_dn_peer_up,
+
+  // FIFO HEAD
+  output logic         link_up,      // both sides up
+  output logic         head_valid,
+  output logic [127:0] head_data,
+  output logic         head_sop,
+  output logic         head_eop,
+  output logic         head_bad,
+  output logic [2:0]   head_class,
+  input  logic         pop
+);
+
+  localparam int DEPTH = 8;
+  localparam int ENTRY = 134;
+
+  // PIN REGISTERS
+  logic         in_valid_q;
+  logic [127:0] in_data_q;
+  logic         in_sop_q;
+  logic         in_eop_q;
+  logic         in_bad_q;
+  logic [2:0]   in_class_q;
+  logic         peer_up_q;
+  logic         own_up_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      in_valid_q <= 1'b0;
+      peer_up_q <= 1'b0;
+      own_up_q <= 1'b0;
+    end else begin
+      in_valid_q <= cs_dn_valid;
+      peer_up_q <= cs_dn_peer_up;
+      own_up_q <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    in_data_q <= cs_dn_data;
+    in_sop_q <= cs_dn_sop;
+    in_eop_q <= cs_dn_eop;
+    in_bad_q <= cs_dn_bad;
+    in_class_q <= cs_dn_class;
+  end
+
+  assign cs_dn_link_up = own_up_q;
+
+  // LINK STATE
+  logic up_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      up_q <= 1'b0;
+    end else begin
+      up_q <= own_up_q & peer_up_q;
+    end
+  end
+
+  assign link_up = up_q;
+
+  // FIFO
+  logic [DEPTH-1:0][ENTRY-1:0] entry_q;
+  logic [2:0] wr_ptr_q;
+  logic [2:0] rd_ptr_q;
+  logic [3:0] count_q;
+  logic       push;
+  logic       pull;
+
+  // Words that arrive while the link is down are dropped, and the FIFO is flushed.
+  assign push = in_valid_q & up_q;
+  assign pull = pop & head_valid;
+
+  always_ff @(posedge clk) begin
+    if (push) begin
+      entry_q[wr_ptr_q] <= {in_class_q, in_bad_q, in_eop_q, in_sop_q, in_data_q};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || !up_q) begin
+      wr_ptr_q <= '0;
+      rd_ptr_q <= '0;
+      count_q <= '0;
+    end else begin
+      if (push) begin
+        wr_ptr_q <= wr_ptr_q + 3'd1;
+      end
+      if (pull) begin
+        rd_ptr_q <= rd_ptr_q + 3'd1;
+      end
+      count_q <= count_q + {3'd0, push} - {3'd0, pull};
+    end
+  end
+
+  assign head_valid = up_q & (count_q != 4'd0);
+  assign {head_class, head_bad, head_eop, head_sop, head_data} = entry_q[rd_ptr_q];
+
+  // WORD CREDITS
+  // Eight credits are owed when the link comes up, then one for every word read out.
+  logic [3:0] owed_q;
+  logic       credit_q;
+  logic       send_credit;
+
+  assign send_credit = up_q & (owed_q != 4'd0);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      owed_q <= '0;
+      credit_q <= 1'b0;
+    end else begin
+      credit_q <= send_credit;
+      if (!up_q) begin
+        owed_q <= (own_up_q & peer_up_q) ? 4'd8 : 4'd0;
+      end else begin
+        owed_q <= owed_q + {3'd0, pull} - {3'd0, send_credit};
+      end
+    end
+  end
+
+  assign cs_dn_credit = credit_q;
+
+endmodule

@@ -1,0 +1,559 @@
+// Output port arbiter with per-VL link credits, downlink permits and the merge onto the egress link.
+module tarn_output #(
+  parameter int INDEX = 0
+) (
+  input  logic                clk,
+  input  logic                rst_n,
+
+  // REQUESTS FROM THE INPUTS
+  input  logic [7:0]          req_valid,
+  input  logic [7:0][2:0]     req_port,
+  input  logic [7:0][3:0]     req_sl,
+  input  logic [7:0]          req_vl15,
+  input  logic [7:0][4:0]     req_blocks,
+  input  logic [7:0]          req_held,     // request unchanged since the previous cycle
+  output logic [7:0]          pick,
+
+  // CROSSBAR
+  output logic [2:0]          out_select,
+  output logic                out_ready,
+  input  logic                xb_valid,
+  input  logic [127:0]        xb_data,
+  input  logic                xb_sop,
+  input  logic                xb_eop,
+  input  logic                xb_bad,
+
+  // DOWNLINK
+  input  logic                cs_dn_valid,
+  input  logic [127:0]        cs_dn_data,
+  input  logic                cs_dn_sop,
+  input  logic                cs_dn_eop,
+  input  logic                cs_dn_bad,
+  input  logic [2:0]          cs_dn_class,
+  output logic                cs_dn_credit,
+  input  logic [4:0]          cs_dn_req,
+  output logic [4:0]          cs_dn_permit,
+  output logic                cs_dn_link_up,
+  input  logic                cs_dn_peer_up,
+
+  // EGRESS LINK
+  output logic                eg_valid,
+  output logic [127:0]        eg_data,
+  output logic                eg_sop,
+  output logic                eg_eop,
+  output logic                eg_bad,
+  output logic [3:0]          eg_vl,
+  input  logic                eg_credit,
+
+  // LINK PARTNER CREDITS AND CONFIGURATION
+  input  logic                fc_fccl_valid,
+  input  logic [1:0]          fc_fccl_vl,
+  input  logic [11:0]         fc_fccl,
+  input  logic                tx_ready,
+  input  logic [1:0]          cfg_vl_count,
+  input  logic [31:0]         cfg_sl2vl
+);
+
+  localparam logic [2:0] PORT = 3'(INDEX);
+
+  function automatic logic [8:0] lowest9(input logic [8:0] bits);
+    lowest9 = bits & (~bits + 9'd1);
+  endfunction
+
+  function automatic logic [2:0] encode8(input logic [7:0] onehot);
+    encode8 = '0;
+    for (int i = 0; i < 8; i++) begin
+      if (onehot[i]) begin
+        encode8 = encode8 | 3'(i);
+      end
+    end
+  endfunction
+
+  // Credits count when the difference is below 2048, so that a partner whose limit dips
+  // while it receives a packet is read as having none left rather than 4000.
+  function automatic logic room(input logic [11:0] avail, input logic [4:0] blocks);
+    room = ~avail[11] & ((avail[10:5] != 6'd0) | (avail[4:0] >= blocks));
+  endfunction
+
+  // DOWNLINK RECEIVER
+  logic         link_up;
+  logic         head_valid;
+  logic [127:0] head_data;
+  logic         head_sop;
+  logic         head_eop;
+  logic         head_bad;
+  logic [2:0]   head_class;
+  logic         dn_move;
+
+  tarn_downlink u_downlink (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .cs_dn_valid   (cs_dn_valid),
+    .cs_dn_data    (cs_dn_data),
+    .cs_dn_sop     (cs_dn_sop),
+    .cs_dn_eop     (cs_dn_eop),
+    .cs_dn_bad     (cs_dn_bad),
+    .cs_dn_class   (cs_dn_class),
+    .cs_dn_credit  (cs_dn_credit),
+    .cs_dn_link_up (cs_dn_link_up),
+    .cs_dn_peer_up (cs_dn_peer_up),
+    .link_up       (link_up),
+    .head_valid    (head_valid),
+    .head_data     (head_data),
+    .head_sop      (head_sop),
+    .head_eop      (head_eop),
+    .head_bad      (head_bad),
+    .head_class    (head_class),
+    .pop           (dn_move)
+  );
+
+  // LOCAL COPIES
+  logic       tx_ready_q;
+  logic       tx_ready_d;
+  logic [4:0] dn_req_q;
+  logic [4:0] mtu_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      tx_ready_q <= 1'b0;
+      tx_ready_d <= 1'b0;
+      dn_req_q <= '0;
+      mtu_q <= 5'd17;
+    end else begin
+      tx_ready_q <= tx_ready;
+      tx_ready_d <= tx_ready_q;
+      dn_req_q <= cs_dn_req;
+      mtu_q <= (cfg_vl_count >= 2'd2) ? 5'd9 : 5'd17;
+    end
+  end
+
+  // STATE DECLARATIONS
+  logic [3:0][11:0] fccl_q;
+  logic [3:0][11:0] sent_q;
+  logic [3:0][11:0] avail_q;       // fccl - sent, one cycle behind
+  logic [3:0][7:0]  ret_q;         // blocks given back, two's complement
+  logic [3:0][7:0]  ret_next;
+  logic [3:0][4:0]  reserve;
+
+  logic             cur_valid_q;   // packet whose words come through the crossbar next
+  logic [2:0]       cur_src_q;
+  logic [1:0]       cur_vl_q;
+  logic             cur_vl15_q;
+  logic [4:0]       cur_blocks_q;
+  logic             cur_credit_q;
+  logic             nxt_valid_q;   // early grant to the same input
+  logic [1:0]       nxt_vl_q;
+  logic             nxt_vl15_q;
+  logic [4:0]       nxt_blocks_q;
+  logic             nxt_credit_q;
+
+  logic             dn_active_q;
+  logic             dn_open_q;     // start word already sent
+  logic [2:0]       dn_class_q;
+  logic [4:0]       dn_blocks_q;
+  logic             dn_credit_q;
+
+  logic [4:0]       perm_out_q;    // permit sent, packet not yet passed
+  logic [3:0][4:0]  perm_blocks_q;
+  logic [3:0]       perm_credit_q;
+
+  logic [3:0]       credit_q;      // egress word credits
+  logic [4:0]       word_blocks_q; // blocks of the packet on the egress so far
+  logic [1:0]       word_phase_q;  // word within its block
+
+  // REQUEST EVALUATION
+  logic [15:0][1:0] sl2vl;
+  logic [7:0]       want;
+  logic [7:0][1:0]  want_vl;
+  logic [7:0]       fits;
+
+  assign sl2vl = cfg_sl2vl;
+
+  always_comb begin
+    for (int i = 0; i < 8; i++) begin
+      want[i] = req_valid[i] & (req_port[i] == PORT);
+      want_vl[i] = sl2vl[req_sl[i]];
+      fits[i] = req_vl15[i] | ~tx_ready_q | room(avail_q[want_vl[i]], req_blocks[i]);
+    end
+  end
+
+  // SOURCE ARBITER
+  // Source 8 is the downlink, whose packets were reserved when their permit was sent.
+  // An input still sending may be granted its next packet early if it also wins the round robin.
+  logic [8:0] candidate;
+  logic [8:0] above_q;
+  logic [8:0] masked;
+  logic [8:0] winner;
+  logic [7:0] cur_onehot;
+  logic       free_all;
+  logic       free_same;
+  logic       grant_any;
+
+  assign candidate = {head_valid & head_sop, want & fits};
+  assign masked = candidate & above_q;
+  assign winner = (masked != 9'd0) ? lowest9(masked) : lowest9(candidate);
+  assign cur_onehot = 8'd1 << cur_src_q;
+  assign free_all = ~dn_active_q & ~nxt_valid_q & (~cur_valid_q | (xb_valid & xb_eop));
+  assign free_same = ~dn_active_q & ~nxt_valid_q & cur_valid_q & ((winner[7:0] & cur_onehot) != 8'd0);
+  assign grant_any = (candidate != 9'd0) & (free_all | free_same);
+
+  // PERMIT ARBITER
+  logic [4:0] permit_candidate;
+  logic [4:0] permit_winner;
+  logic       permit_any;
+
+  always_comb begin
+    for (int c = 0; c < 4; c++) begin
+      permit_candidate[c] = dn_req_q[c] & ~perm_out_q[c] & link_up & (~tx_ready_q | room(avail_q[c], mtu_q));
+    end
+    permit_candidate[4] = dn_req_q[4] & ~perm_out_q[4] & link_up;
+  end
+
+  assign permit_any = permit_candidate != 5'd0;
+  assign permit_winner = permit_candidate[4] ? 5'b10000 : {1'b0, permit_candidate[3:0] & (~permit_candidate[3:0] + 4'd1)};
+
+  // DECISION
+  // One decision every third cycle at most, so that each one sees the credits of the last.
+  logic [8:0] pick_q;
+  logic [4:0] permit_q;
+  logic [4:0] permit_blocks_q;
+  logic [1:0] hold_q;
+  logic       permit_turn_q;
+  logic       do_grant;
+  logic       do_permit;
+
+  assign do_grant = (hold_q == 2'd0) & grant_any & (~permit_any | ~permit_turn_q);
+  assign do_permit = (hold_q == 2'd0) & permit_any & ~do_grant;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pick_q <= '0;
+      permit_q <= '0;
+      hold_q <= '0;
+      permit_turn_q <= 1'b0;
+      above_q <= '1;
+    end else begin
+      pick_q <= do_grant ? winner : 9'd0;
+      permit_q <= do_permit ? permit_winner : 5'd0;
+      hold_q <= {hold_q[0], do_grant | do_permit};
+      if (do_grant) begin
+        permit_turn_q <= 1'b1;
+        above_q <= ~(winner | (winner - 9'd1));
+      end else if (do_permit) begin
+        permit_turn_q <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    permit_blocks_q <= mtu_q;
+  end
+
+  assign pick = pick_q[7:0];
+  assign cs_dn_permit = permit_q;
+
+  // PICKED REQUEST
+  // The fields of every request are kept for a cycle, so that the reservation
+  // is made from local registers while the grant is on its way.
+  logic [7:0][1:0] held_vl_q;
+  logic [7:0]      held_vl15_q;
+  logic [7:0][4:0] held_blocks_q;
+
+  always_ff @(posedge clk) begin
+    held_vl_q <= want_vl;
+    held_vl15_q <= req_vl15;
+    held_blocks_q <= req_blocks;
+  end
+
+  logic [1:0] picked_vl;
+  logic       picked_vl15;
+  logic [4:0] picked_blocks;
+  logic [2:0] picked_src;
+  logic       picked;
+  logic       picked_credit;
+  logic       commit;
+  logic       permit_credit;
+  logic [1:0] permit_vl;
+
+  always_comb begin
+    picked_vl = '0;
+    picked_vl15 = 1'b0;
+    picked_blocks = '0;
+    for (int i = 0; i < 8; i++) begin
+      if (pick_q[i]) begin
+        picked_vl = picked_vl | held_vl_q[i];
+        picked_vl15 = picked_vl15 | held_vl15_q[i];
+        picked_blocks = picked_blocks | held_blocks_q[i];
+      end
+    end
+  end
+
+  assign picked_src = encode8(pick_q[7:0]);
+  assign picked = pick_q[7:0] != 8'd0;
+  assign picked_credit = picked & ~picked_vl15 & tx_ready_d;
+  assign commit = (pick_q[7:0] & req_held) != 8'd0;
+  assign permit_credit = (permit_q[3:0] != 4'd0) & tx_ready_d;
+  assign permit_vl = {permit_q[3] | permit_q[2], permit_q[3] | permit_q[1]};
+
+  always_comb begin
+    for (int v = 0; v < 4; v++) begin
+      reserve[v] = '0;
+      if (picked_credit && picked_vl == 2'(v)) begin
+        reserve[v] = picked_blocks;
+      end
+      if (permit_credit && permit_q[v]) begin
+        reserve[v] = permit_blocks_q;
+      end
+    end
+  end
+
+  // A reservation made for a grant that the input did not take, or for a permit sent
+  // as the link went down, is given back a cycle later.
+  logic       giveback_q;
+  logic [1:0] giveback_vl_q;
+  logic [4:0] giveback_blocks_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      giveback_q <= 1'b0;
+    end else begin
+      giveback_q <= (picked_credit & ~commit) | (permit_credit & ~link_up);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    giveback_vl_q <= picked_credit ? picked_vl : permit_vl;
+    giveback_blocks_q <= picked_credit ? picked_blocks : permit_blocks_q;
+  end
+
+  // PACKET RECORDS
+  logic xb_end;
+  logic insert;
+
+  assign xb_end = xb_valid & xb_eop & cur_valid_q;
+  assign insert = picked & commit;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      cur_valid_q <= 1'b0;
+      nxt_valid_q <= 1'b0;
+      cur_src_q <= '0;
+    end else if (xb_end && nxt_valid_q) begin
+      cur_vl_q <= nxt_vl_q;
+      cur_vl15_q <= nxt_vl15_q;
+      cur_blocks_q <= nxt_blocks_q;
+      cur_credit_q <= nxt_credit_q;
+      nxt_valid_q <= 1'b0;
+    end else if (insert && cur_valid_q && !xb_end) begin
+      nxt_valid_q <= 1'b1;
+      nxt_vl_q <= picked_vl;
+      nxt_vl15_q <= picked_vl15;
+      nxt_blocks_q <= picked_blocks;
+      nxt_credit_q <= picked_credit;
+    end else if (insert) begin
+      cur_valid_q <= 1'b1;
+      cur_src_q <= picked_src;
+      cur_vl_q <= picked_vl;
+      cur_vl15_q <= picked_vl15;
+      cur_blocks_q <= picked_blocks;
+      cur_credit_q <= picked_credit;
+    end else if (xb_end) begin
+      cur_valid_q <= 1'b0;
+    end
+  end
+
+  assign out_select = cur_src_q;
+
+  // DOWNLINK PACKET
+  logic       dn_start;
+  logic       egress_room;
+  logic       dn_cut;
+  logic       dn_cancel;
+  logic       dn_end;
+  logic [1:0] head_vl;
+
+  assign head_vl = head_class[1:0];
+  assign egress_room = credit_q != 4'd0;
+  assign dn_start = pick_q[8] & head_valid;
+  assign dn_move = dn_active_q & head_valid & egress_room;
+  assign dn_cut = dn_active_q & ~link_up & dn_open_q & egress_room;
+  assign dn_cancel = dn_active_q & ~link_up & ~dn_open_q;
+  assign dn_end = (dn_move & head_eop) | dn_cut | dn_cancel;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      dn_active_q <= 1'b0;
+      dn_open_q <= 1'b0;
+    end else if (dn_start) begin
+      dn_active_q <= 1'b1;
+      dn_open_q <= 1'b0;
+    end else if (dn_end) begin
+      dn_active_q <= 1'b0;
+      dn_open_q <= 1'b0;
+    end else if (dn_move) begin
+      dn_open_q <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (dn_start) begin
+      dn_class_q <= head_class;
+      dn_blocks_q <= perm_blocks_q[head_vl];
+      dn_credit_q <= ~head_class[2] & perm_out_q[head_class] & perm_credit_q[head_vl];
+    end
+  end
+
+  // PERMITS
+  // Permits and their reservations are dropped while the link is down; the packet
+  // in progress keeps its own copy and settles when it is ended.
+  logic [3:0] release_class;
+
+  always_comb begin
+    for (int c = 0; c < 4; c++) begin
+      release_class[c] = ~link_up & perm_out_q[c] & perm_credit_q[c] & ~(dn_active_q & (dn_class_q == 3'(c)));
+    end
+  end
+
+  logic [4:0] passed;
+
+  assign passed = dn_end ? (5'd1 << dn_class_q) : 5'd0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || !link_up) begin
+      perm_out_q <= '0;
+    end else begin
+      perm_out_q <= (perm_out_q & ~passed) | permit_q;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      perm_credit_q <= '0;
+    end else begin
+      for (int c = 0; c < 4; c++) begin
+        if (permit_q[c]) begin
+          perm_credit_q[c] <= permit_credit;
+          perm_blocks_q[c] <= permit_blocks_q;
+        end
+      end
+    end
+  end
+
+  // EGRESS MERGE
+  logic       load;
+  logic       load_eop;
+  logic [4:0] end_blocks;
+
+  assign load = xb_valid | dn_move | dn_cut;
+  assign load_eop = xb_valid ? xb_eop : (dn_move ? head_eop : dn_cut);
+  assign end_blocks = word_blocks_q + {4'd0, word_phase_q == 2'd0};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      eg_valid <= 1'b0;
+      eg_sop <= 1'b0;
+      eg_eop <= 1'b0;
+      eg_bad <= 1'b0;
+      eg_vl <= '0;
+    end else begin
+      eg_valid <= load;
+      eg_eop <= load_eop;
+      if (xb_valid) begin
+        eg_sop <= xb_sop;
+        eg_bad <= xb_bad;
+        eg_vl <= cur_vl15_q ? 4'd15 : {2'd0, cur_vl_q};
+      end else begin
+        eg_sop <= dn_move & head_sop;
+        eg_bad <= dn_move ? head_bad : dn_cut;
+        eg_vl <= dn_class_q[2] ? 4'd15 : {1'b0, dn_class_q};
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (xb_valid) begin
+      eg_data <= xb_data;
+    end else if (dn_move) begin
+      eg_data <= head_data;
+    end else begin
+      eg_data <= '0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      word_blocks_q <= '0;
+      word_phase_q <= '0;
+    end else if (load && load_eop) begin
+      word_blocks_q <= '0;
+      word_phase_q <= '0;
+    end else if (load) begin
+      word_phase_q <= word_phase_q + 2'd1;
+      if (word_phase_q == 2'd0) begin
+        word_blocks_q <= word_blocks_q + 5'd1;
+      end
+    end
+  end
+
+  // EGRESS CREDITS
+  // Three credits beyond the words already counted cover the reads that an input may
+  // issue before it sees out_ready fall: the two in its read and crossbar stages and one more.
+  logic [3:0] credit_next;
+
+  assign credit_next = credit_q + {3'd0, eg_credit} - {3'd0, load};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      credit_q <= 4'd8;
+      out_ready <= 1'b0;
+    end else begin
+      credit_q <= credit_next;
+      out_ready <= credit_next >= 4'd3;
+    end
+  end
+
+  // CREDIT RETURNS
+  logic [7:0] xb_settle;
+  logic [7:0] dn_settle;
+
+  assign xb_settle = {3'd0, cur_blocks_q} - {3'd0, end_blocks};
+  assign dn_settle = {3'd0, dn_blocks_q} - (dn_cancel ? 8'd0 : {3'd0, end_blocks});
+
+  always_comb begin
+    for (int v = 0; v < 4; v++) begin
+      ret_next[v] = '0;
+      if (xb_end && cur_credit_q && cur_vl_q == 2'(v)) begin
+        ret_next[v] = ret_next[v] + xb_settle;
+      end
+      if (dn_end && dn_credit_q && dn_class_q == 3'(v)) begin
+        ret_next[v] = ret_next[v] + dn_settle;
+      end
+      if (giveback_q && giveback_vl_q == 2'(v)) begin
+        ret_next[v] = ret_next[v] + {3'd0, giveback_blocks_q};
+      end
+      if (release_class[v]) begin
+        ret_next[v] = ret_next[v] + {3'd0, perm_blocks_q[v]};
+      end
+    end
+  end
+
+  // LINK CREDITS
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fccl_q <= '0;
+      sent_q <= '0;
+      avail_q <= '0;
+      ret_q <= '0;
+    end else begin
+      for (int v = 0; v < 4; v++) begin
+        if (fc_fccl_valid && fc_fccl_vl == 2'(v)) begin
+          fccl_q[v] <= fc_fccl;
+        end
+        sent_q[v] <= sent_q[v] + {7'd0, reserve[v]} - {{4{ret_q[v][7]}}, ret_q[v]};
+        avail_q[v] <= fccl_q[v] - sent_q[v];
+      end
+      ret_q <= ret_next;
+    end
+  end
+
+endmodule
