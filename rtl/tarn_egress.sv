@@ -1,0 +1,286 @@
+// Egress word link with VL remap, VCRC regeneration and the eight-word credit buffer.
+module tarn_egress (
+  input  logic         clk,
+  input  logic         rst_n,
+
+  // EGRESS WORD LINK
+  input  logic         eg_valid,
+  input  logic [127:0] eg_data,
+  input  logic         eg_sop,
+  input  logic         eg_eop,
+  input  logic         eg_bad,
+  input  logic [3:0]   eg_vl,
+  output logic         eg_credit,
+
+  // TRANSMIT STATUS
+  input  logic         tx_ready,
+
+  // WORDS TO THE FRAMER
+  output logic         word_valid,
+  output logic [127:0] word_data,
+  output logic         word_sop,
+  output logic         word_eop,
+  output logic         word_bad,
+  input  logic         word_take,
+
+  // BLOCKS SENT PER DATA VL
+  output logic [47:0]  fctbs
+);
+
+  import tarn_vcrc_pkg::*;
+
+  localparam int ENTRY_WIDTH = 134;
+
+  // INPUT REGISTER
+  logic         in_valid_q;
+  logic [127:0] in_data_q;
+  logic         in_sop_q;
+  logic         in_eop_q;
+  logic         in_bad_q;
+  logic [3:0]   in_vl_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      in_valid_q <= 1'b0;
+    end else begin
+      in_valid_q <= eg_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (eg_valid) begin
+      in_data_q <= eg_data;
+      in_sop_q <= eg_sop;
+      in_eop_q <= eg_eop;
+      in_bad_q <= eg_bad;
+      in_vl_q <= eg_vl;
+    end
+  end
+
+  // VL REMAP AND LENGTH CHECK
+  logic [127:0] remapped;
+  logic [8:0]   last_index_q;     // PktLen[10:2], index of the word holding the VCRC
+  logic [1:0]   vcrc_dword_q;     // PktLen[1:0], VCRC dword within that word
+  logic [8:0]   word_index_q;
+  logic [8:0]   word_index;
+  logic [8:0]   last_index;
+  logic [1:0]   covered;
+
+  assign remapped = in_sop_q ? {in_vl_q, in_data_q[123:0]} : in_data_q;
+  assign word_index = in_sop_q ? 9'd0 : word_index_q;
+  assign last_index = in_sop_q ? in_data_q[90:82] : last_index_q;
+
+  always_ff @(posedge clk) begin
+    if (in_valid_q) begin
+      word_index_q <= word_index + 9'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (in_valid_q && in_sop_q) begin
+      last_index_q <= in_data_q[90:82];
+      vcrc_dword_q <= in_data_q[81:80];
+    end
+  end
+
+  // A packet whose last word is its first cannot have the right length, because the parser
+  // discards W_len below two, so the VCRC dword of that word may come from the previous packet.
+  assign covered = vcrc_dword_q;
+
+  // DATA TERM
+  // The covered dwords of the last word are shifted to the low end, where leading zeros from a
+  // zero state add nothing, so one fixed tree serves every dword count.
+  logic [127:0] aligned;
+  logic         term_valid_q;
+  logic [127:0] term_data_q;
+  logic [15:0]  term_q;
+  logic         term_sop_q;
+  logic         term_eop_q;
+  logic         term_bad_q;
+  logic [3:0]   term_vl_q;
+  logic [1:0]   term_covered_q;
+
+  always_comb begin
+    aligned = remapped;
+    if (in_eop_q) begin
+      case (covered)
+        2'd0: aligned = '0;
+        2'd1: aligned = {96'h0, remapped[127:96]};
+        2'd2: aligned = {64'h0, remapped[127:64]};
+        default: aligned = {32'h0, remapped[127:32]};
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      term_valid_q <= 1'b0;
+    end else begin
+      term_valid_q <= in_valid_q;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (in_valid_q) begin
+      term_data_q <= remapped;
+      term_q <= vcrc_data_term(aligned, 3'd4);
+      term_sop_q <= in_sop_q;
+      term_eop_q <= in_eop_q;
+      term_bad_q <= in_bad_q || (in_eop_q && (word_index != last_index));
+      term_vl_q <= in_vl_q;
+      term_covered_q <= covered;
+    end
+  end
+
+  // VCRC LOOP
+  logic [15:0]  crc_q;
+  logic [15:0]  crc_base;
+  logic [15:0]  crc_next;
+  logic [127:0] stamped;
+
+  assign crc_base = term_sop_q ? VCRC_INIT : crc_q;
+
+  always_comb begin
+    crc_next = vcrc_state_term(crc_base, 3'd4) ^ term_q;
+    if (term_eop_q) begin
+      case (term_covered_q)
+        2'd0: crc_next = crc_base ^ term_q;
+        2'd1: crc_next = vcrc_state_term(crc_base, 3'd1) ^ term_q;
+        2'd2: crc_next = vcrc_state_term(crc_base, 3'd2) ^ term_q;
+        default: crc_next = vcrc_state_term(crc_base, 3'd3) ^ term_q;
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (term_valid_q) begin
+      crc_q <= crc_next;
+    end
+  end
+
+  // VCRC dword written at the covered count, padding cleared behind it
+  always_comb begin
+    stamped = term_data_q;
+    if (term_eop_q) begin
+      case (term_covered_q)
+        2'd0: stamped = {crc_next, 112'h0};
+        2'd1: stamped = {term_data_q[127:96], crc_next, 80'h0};
+        2'd2: stamped = {term_data_q[127:64], crc_next, 48'h0};
+        default: stamped = {term_data_q[127:32], crc_next, 16'h0};
+      endcase
+    end
+  end
+
+  // CREDIT BUFFER
+  // The top holds eight credits, so the buffer can never be written while full.
+  logic [ENTRY_WIDTH-1:0] entry [8];
+  logic [ENTRY_WIDTH-1:0] head;
+  logic [3:0]             write_ptr_q;
+  logic [3:0]             read_ptr_q;
+  logic                   head_valid;
+  logic                   head_data_vl;
+  logic [1:0]             head_vl;
+  logic                   take;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_ptr_q <= '0;
+    end else if (term_valid_q) begin
+      write_ptr_q <= write_ptr_q + 4'd1;
+    end
+  end
+
+  for (genvar i = 0; i < 8; i++) begin : g_entry
+    always_ff @(posedge clk) begin
+      if (term_valid_q && write_ptr_q[2:0] == 3'(i)) begin
+        entry[i] <= {term_vl_q[3:2] == 2'b00, term_vl_q[1:0], term_sop_q, term_eop_q, term_bad_q, stamped};
+      end
+    end
+  end
+
+  assign head = entry[read_ptr_q[2:0]];
+  assign head_valid = write_ptr_q != read_ptr_q;
+  assign head_data_vl = head[133];
+  assign head_vl = head[132:131];
+
+  // PACKET DROP
+  // While the transmitter is down every word is taken here, and a packet cut by that reset is
+  // dropped to its end, so sending resumes at a packet boundary.
+  logic read_open_q;
+  logic pass_q;
+  logic pass;
+
+  assign pass = tx_ready && (pass_q || !read_open_q);
+  assign word_valid = head_valid && pass;
+  assign word_data = head[127:0];
+  assign word_sop = head[130];
+  assign word_eop = head[129];
+  assign word_bad = head[128];
+  assign take = head_valid && (pass ? word_take : 1'b1);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_ptr_q <= '0;
+      read_open_q <= 1'b0;
+      pass_q <= 1'b0;
+      eg_credit <= 1'b0;
+    end else begin
+      eg_credit <= take;
+      if (take) begin
+        read_ptr_q <= read_ptr_q + 4'd1;
+        read_open_q <= !word_eop;
+        pass_q <= pass;
+      end
+    end
+  end
+
+  // BLOCKS SENT
+  logic [6:0]  read_words_q;
+  logic [1:0]  read_vl_q;
+  logic        read_data_vl_q;
+  logic        sent_valid_q;
+  logic [1:0]  sent_vl_q;
+  logic [4:0]  sent_blocks_q;
+  logic [11:0] sent_count_q [4];
+  logic [6:0]  read_words;
+
+  assign read_words = word_sop ? 7'd0 : read_words_q;
+
+  always_ff @(posedge clk) begin
+    if (take) begin
+      read_words_q <= read_words + 7'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (take && word_sop) begin
+      read_vl_q <= head_vl;
+      read_data_vl_q <= head_data_vl;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      sent_valid_q <= 1'b0;
+    end else begin
+      sent_valid_q <= take && pass && word_eop && (word_sop ? head_data_vl : read_data_vl_q);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    sent_vl_q <= word_sop ? head_vl : read_vl_q;
+    sent_blocks_q <= read_words[6:2] + 5'd1;
+  end
+
+  for (genvar v = 0; v < 4; v++) begin : g_fctbs
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        sent_count_q[v] <= '0;
+      end else if (sent_valid_q && sent_vl_q == 2'(v)) begin
+        sent_count_q[v] <= sent_count_q[v] + 12'(sent_blocks_q);
+      end
+    end
+    assign fctbs[12*v+11:12*v] = sent_count_q[v];
+  end
+
+endmodule
