@@ -64,7 +64,6 @@ module tarn_egress (
   logic [8:0]   word_index_q;
   logic [8:0]   word_index;
   logic [8:0]   last_index;
-  logic [1:0]   covered;
 
   assign remapped = in_sop_q ? {in_vl_q, in_data_q[123:0]} : in_data_q;
   assign word_index = in_sop_q ? 9'd0 : word_index_q;
@@ -83,14 +82,10 @@ module tarn_egress (
     end
   end
 
-  // A packet whose last word is its first cannot have the right length, because the parser
-  // discards W_len below two, so the VCRC dword of that word may come from the previous packet.
-  assign covered = vcrc_dword_q;
-
   // DATA TERM
-  // The covered dwords of the last word are shifted to the low end, where leading zeros from a
-  // zero state add nothing, so one fixed tree serves every dword count.
-  logic [127:0] aligned;
+  // A packet whose last word is also its first cannot have the right length, because the
+  // parser discards W_len below two, so that word may take the VCRC dword of the previous packet.
+  logic [2:0]   covered;
   logic         term_valid_q;
   logic [127:0] term_data_q;
   logic [15:0]  term_q;
@@ -98,19 +93,9 @@ module tarn_egress (
   logic         term_eop_q;
   logic         term_bad_q;
   logic [3:0]   term_vl_q;
-  logic [1:0]   term_covered_q;
+  logic [2:0]   term_covered_q;
 
-  always_comb begin
-    aligned = remapped;
-    if (in_eop_q) begin
-      case (covered)
-        2'd0: aligned = '0;
-        2'd1: aligned = {96'h0, remapped[127:96]};
-        2'd2: aligned = {64'h0, remapped[127:64]};
-        default: aligned = {32'h0, remapped[127:32]};
-      endcase
-    end
-  end
+  assign covered = in_eop_q ? {1'b0, vcrc_dword_q} : 3'd4;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -123,7 +108,7 @@ module tarn_egress (
   always_ff @(posedge clk) begin
     if (in_valid_q) begin
       term_data_q <= remapped;
-      term_q <= vcrc_data_term(aligned, 3'd4);
+      term_q <= vcrc_data_term(remapped, covered);
       term_sop_q <= in_sop_q;
       term_eop_q <= in_eop_q;
       term_bad_q <= in_bad_q || (in_eop_q && (word_index != last_index));
@@ -139,18 +124,7 @@ module tarn_egress (
   logic [127:0] stamped;
 
   assign crc_base = term_sop_q ? VCRC_INIT : crc_q;
-
-  always_comb begin
-    crc_next = vcrc_state_term(crc_base, 3'd4) ^ term_q;
-    if (term_eop_q) begin
-      case (term_covered_q)
-        2'd0: crc_next = crc_base ^ term_q;
-        2'd1: crc_next = vcrc_state_term(crc_base, 3'd1) ^ term_q;
-        2'd2: crc_next = vcrc_state_term(crc_base, 3'd2) ^ term_q;
-        default: crc_next = vcrc_state_term(crc_base, 3'd3) ^ term_q;
-      endcase
-    end
-  end
+  assign crc_next = vcrc_state_term(crc_base, term_covered_q) ^ term_q;
 
   always_ff @(posedge clk) begin
     if (term_valid_q) begin
@@ -162,7 +136,7 @@ module tarn_egress (
   always_comb begin
     stamped = term_data_q;
     if (term_eop_q) begin
-      case (term_covered_q)
+      case (term_covered_q[1:0])
         2'd0: stamped = {crc_next, 112'h0};
         2'd1: stamped = {term_data_q[127:96], crc_next, 80'h0};
         2'd2: stamped = {term_data_q[127:64], crc_next, 48'h0};

@@ -32,9 +32,31 @@ module tarn_fc_gen (
   assign operational = {cfg_vl_count[1], cfg_vl_count[1], |cfg_vl_count, 1'b1};
 
   // DUE PER VL
+  // The take is registered before it updates the sent values, which keeps the framer's decision
+  // off these counters. The spacing of eight cycles covers the extra cycle.
   logic [11:0] sent_fccl_q [4];
   logic [7:0]  age_q [4];
   logic [3:0]  due;
+  logic        taken_q;
+  logic [1:0]  taken_vl_q;
+  logic [11:0] taken_fccl_q;
+  logic [1:0]  pending_vl_q;
+  logic [11:0] block_fccl_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      taken_q <= 1'b0;
+    end else begin
+      taken_q <= fc_take;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (fc_take) begin
+      taken_vl_q <= pending_vl_q;
+      taken_fccl_q <= block_fccl_q;
+    end
+  end
 
   for (genvar v = 0; v < 4; v++) begin : g_vl
     assign due[v] = operational[v] && (adv_fccl[12*v+11:12*v] != sent_fccl_q[v] || age_q[v] == FC_REFRESH);
@@ -43,8 +65,8 @@ module tarn_fc_gen (
       if (!rst_n) begin
         sent_fccl_q[v] <= '0;
         age_q[v] <= FC_REFRESH;
-      end else if (fc_take && fc_block[55:52] == 4'(v)) begin
-        sent_fccl_q[v] <= fc_block[39:28];
+      end else if (taken_q && taken_vl_q == 2'(v)) begin
+        sent_fccl_q[v] <= taken_fccl_q;
         age_q[v] <= '0;
       end else if (age_q[v] != FC_REFRESH) begin
         age_q[v] <= age_q[v] + 8'd1;
@@ -72,11 +94,9 @@ module tarn_fc_gen (
 
   // PENDING BLOCK
   logic        pending_q;
-  logic [1:0]  pending_vl_q;
   logic [2:0]  spacing_q;
   logic [7:0]  wait_q;
   logic        changed_q;
-  logic [11:0] block_fccl_q;
   logic [11:0] block_fctbs_q;
   logic [1:0]  block_vl;
 
