@@ -1,0 +1,1119 @@
+======================
+Tarn-CTR specification
+======================
+
+Tarn-CTR relays InfiniBand packets for one group of eight 4x EDR ports of a 64-port switch.
+A packet arrives on four receive lanes, is parsed and looked up in the forwarding engine, and is
+written into its input port's VL buffer. It leaves either through the group crossbar to a local
+transmit port or through the port's uplink to the central stage. Packets from the central stage
+come back on eight downlinks and join the same output arbiters. Forwarding starts before the
+packet's variant CRC (VCRC) has been checked, and a packet that fails the check is ended with the
+bad-packet delimiter.
+
+The block is built in ASAP7 at 1.0 GHz in two levels. Every name in this document is used as it
+stands in the RTL, the constraints, the flow and the sign-off configuration. The ports and
+registers are listed in the interface specification.
+
+.. list-table:: Levels
+   :header-rows: 1
+   :widths: 18 16 32 16 18
+
+   * - Level
+     - Module
+     - Placed
+     - Own cells (estimate)
+     - Macros
+   * - Port partition
+     - ``tarn_port``
+     - 8 copies, ``u_port_0`` to ``u_port_7``, hardened once
+     - 28,000 each
+     - none
+   * - Top
+     - ``tarn_ctr``
+     - once
+     - 51,000 (see Sizing)
+     - 32 ``fakeregfile_128x64``, 8 ``tarn_port``
+
+Each port carries 100 Gb/s each way. Four lanes of 64-bit payload at 390.625 MHz make one
+128-bit word slot every 1.28 ns, so the core at 1.0 GHz handles one word per 1.28 cycles on
+every port. Every rate below is measured against that figure.
+
+Units
+=====
+
+We list the units in the order the data passes them. Cell counts are first estimates that
+include the cells the flow adds (port buffers, hold buffers). The first synthesis replaces them.
+
+.. list-table:: Port partition at ``EB_DEPTH`` 6
+   :header-rows: 1
+   :widths: 22 12 52 14
+
+   * - Unit
+     - Clock
+     - Job
+     - Cells
+   * - rx lane (4)
+     - ``rx_clk[n]``
+     - sync-header check, drops FILL, writes its elastic buffer
+     - 1,200
+   * - elastic buffer (4)
+     - rx to core
+     - ``EB_DEPTH`` entries of 66 bits, Gray-coded pointers
+     - 4,800
+   * - deskew and pack
+     - core
+     - aligns the lanes on ALIGN rows, packs each row into two words
+     - 1,500
+   * - parser
+     - core
+     - block decode, framing, LRH checks, lookup request, received FC blocks, ABR and free counts
+     - 1,800
+   * - ingress VCRC
+     - core
+     - running CRC-16, verdict on the last word
+     - 3,500
+   * - egress VL remap and VCRC
+     - core
+     - 8-word input buffer, rewrites LRH.VL, recomputes the VCRC
+     - 4,000
+   * - FC generator
+     - core
+     - per-VL FC blocks from the advertised FCCL
+     - 1,200
+   * - framing and stripe
+     - core
+     - START, END_GOOD, END_BAD, FC and ALIGN placement, rows of four blocks
+     - 2,000
+   * - transmit FIFO
+     - core to tx
+     - 8 rows of four 66-bit blocks, Gray-coded pointers
+     - 4,000
+   * - tx lane
+     - ``tx_clk``
+     - output row register, open-packet flag
+     - 800
+   * - clock, reset and scan
+     - all
+     - clock muxes, reset synchronizers, clock gates
+     - 500
+   * - port buffers
+     - flow
+     - one a pin
+     - 1,100
+   * - receive hold buffers
+     - flow
+     - 264 inputs with a 0 ns minimum input delay
+     - 1,300
+   * - total
+     -
+     -
+     - 28,000
+
+.. list-table:: Top
+   :header-rows: 1
+   :widths: 26 60 14
+
+   * - Unit
+     - Job
+     - Cells
+   * - VL buffer control (8)
+     - four macros a port, class regions, write and read engines, fc_release
+     - 5,500
+   * - packet descriptors (8)
+     - 64 flip-flop descriptors a port, one for each start block
+     - 20,800
+   * - lookup pipeline
+     - request and response registers between the partitions and the notch, in-order pending results
+     - 600
+   * - input scheduler (8)
+     - VL15 first, round robin over data classes, uplink permits, head-of-queue timeout
+     - 1,200
+   * - crossbar
+     - 8x8 of 128-bit words with sideband
+     - 5,000
+   * - output arbiter (8)
+     - SL-to-VL map, per-VL credits and reservations, round robin, downlink permits
+     - 2,800
+   * - central links (8 each way)
+     - uplink registers, 8-word downlink FIFOs, word credits, link-up bits
+     - 11,300
+   * - AHB-Lite slave and registers
+     - ``hclk`` slave, request and acknowledge crossing, registers in ``core_clk``
+     - 1,500
+   * - macro hold buffers
+     - about 4,350 macro input nets
+     - 2,000
+   * - total
+     -
+     - 50,700
+
+The flow adds about 6,900 port buffers at the top on top of these.
+
+Block code
+==========
+
+Each lane carries one 66-bit block per cycle of its clock: a 2-bit sync header and a 64-bit
+payload. The first byte of a block is ``payload[63:56]``, and the first byte of a 128-bit word is
+bits [127:120]. Sync header 2'b01 marks a data block, 2'b10 a control block, and 2'b00 and 2'b11
+are invalid. A control block has its type in ``payload[63:56]``.
+
+.. list-table:: Control blocks
+   :header-rows: 1
+   :widths: 12 14 74
+
+   * - Type
+     - Name
+     - Rest of the payload
+   * - 8'h1E
+     - IDLE
+     - zero
+   * - 8'h2D
+     - FILL
+     - zero. Rate matching on one lane, not part of the stream
+   * - 8'h4B
+     - ALIGN
+     - [55:48] lane number 0 to 3, the rest zero
+   * - 8'h78
+     - START
+     - zero
+   * - 8'h87
+     - END_GOOD
+     - zero
+   * - 8'h99
+     - END_BAD
+     - zero
+   * - 8'hB4
+     - FC
+     - [55:52] VL, [51:40] FCTBS, [39:28] FCCL, [27:0] zero
+
+Any other type, or an invalid sync header, makes an ERROR block.
+
+Stream and word slots
+---------------------
+
+The link carries one ordered stream of blocks, FILL excluded. Block 4r+n of the stream travels on
+lane n, so a row r is four blocks, one a lane. A word slot is two consecutive blocks starting at
+an even stream position. Slot 0 of a row is lanes 0 and 1, slot 1 is lanes 2 and 3, and the first
+block of a slot is bits [127:64] of the word.
+
+Receivers drop FILL on each lane before the elastic buffer. A transmitter whose lanes run at
+different rates keeps them in step by sending FILL on the faster lanes, at most one FILL in 5,000
+blocks at ±100 ppm. Our own transmitter clocks all four lanes from ``tx_clk`` and sends whole FILL
+rows when it has nothing to send.
+
+Framing
+-------
+
+A packet is START at an odd stream position (the second block of a slot), then W data words
+(2W data blocks, word-aligned), then END_GOOD or END_BAD at the next even position, which is the
+first block of the slot after the last data word. Back to back, END and the next START share one
+slot, so a packet of W words costs W + 1 slots on the wire.
+
+Outside a packet, IDLE and FC may stand in any position. ALIGN comes only as a full row, all four
+lanes in the same row with lane number equal to the lane. A transmitter sends an ALIGN row at
+least once every 512 rows and only between packets, and sends IDLE or FILL when it has nothing
+else.
+
+Inside a packet only data blocks are legal. These cut the packet, which then ends bad:
+
+- a control block or an ERROR block;
+- loss of lane alignment.
+
+The block that cuts a packet is then taken as if it had come between packets. A START at an even
+position between packets is ignored, and so is a data block between packets. Both count as
+framing errors.
+
+Alignment
+---------
+
+The deskew locks when all four lanes show ALIGN with their own lane numbers within two blocks of
+each other, and drops that row. After lock, every ALIGN must come as a full row. An ALIGN row that
+is incomplete or has a wrong lane number drops the lock, and the deskew searches again. While the
+lanes are not aligned, blocks are dropped and not counted. Skew beyond two blocks never locks.
+
+Packets
+=======
+
+Packet bytes follow the InfiniBand layout: the local route header (LRH, 8 bytes), the rest of the
+packet and the ICRC, together PktLen dwords (LRH.PktLen, 11 bits), then one VCRC dword
+``{VCRC[15:0], 16'h0000}``. The T = PktLen + 1 dwords are padded with zero dwords to whole words,
+so a packet has W = ceil(T/4) words. The last word holds m = PktLen mod 4 covered dwords, then the
+VCRC dword at dword index m, then zero dwords.
+
+.. list-table:: LRH fields in the first word
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - Field
+     - Bits
+     - Use
+   * - VL
+     - [127:124]
+     - input class, rewritten at the egress
+   * - LVer
+     - [123:120]
+     - carried
+   * - SL
+     - [119:116]
+     - SL-to-VL map at the output
+   * - rsv2
+     - [115:114]
+     - carried
+   * - LNH
+     - [113:112]
+     - carried
+   * - DLID
+     - [111:96]
+     - lookup key
+   * - rsv5
+     - [95:91]
+     - carried
+   * - PktLen
+     - [90:80]
+     - length checks, framing at the egress
+   * - SLID
+     - [79:64]
+     - carried
+
+The VCRC is a CRC-16 with polynomial 0x100B (x^16 + x^12 + x^3 + x + 1), initial value 16'hFFFF,
+over all PktLen dwords from the first byte of the LRH to the last byte of the ICRC, most
+significant bit first (bit 127 of the first word first), with no reflection and no final
+inversion. The VCRC dword itself and the padding are not covered.
+
+A packet costs blocks(W) = ceil(W/4) credits, a credit being a 64-byte block of four words.
+
+Receive path and parser checks
+==============================
+
+Each rx lane checks sync headers, drops FILL and writes its elastic buffer in ``rx_clk[n]``. The
+core reads a row when all four lanes have an entry, deskews it and packs it into two words. The
+parser reads the LRH from the first word of a packet and makes three checks, in this order:
+
+#. LRH.VL is not operational (VL at or above the VL count and not 15).
+#. W_len = ceil((PktLen + 1)/4) is under 2, or over the MTU of its class.
+#. blocks(W_len) is more than the free blocks of its class's region.
+
+A packet that fails any check is discarded and counted in ``st_discards``. It is consumed to its
+end and never leaves the partition. While ``cfg_enable`` is 0 every packet is discarded and
+counted in the same way.
+
+An accepted packet is passed to the top word by word as it arrives, and its lookup request goes
+out with its first word. We check the header before anything is stored because forwarding starts
+before the VCRC is known, and a corrupted PktLen or VL must not reach the buffer accounting.
+
+Storage at received length
+--------------------------
+
+An accepted packet is stored at the length it has on the wire, cut at W_len words if it is
+longer. Nothing is padded. The top allocates a block of the class region as the first word of
+each block arrives, so a packet that is cut short holds only the blocks it filled. The verdict is
+bad when any of these holds:
+
+- the wire length differs from W_len;
+- the VCRC is wrong (counted in ``st_vcrc_errors``);
+- the packet was cut;
+- it ended with END_BAD.
+
+The verdict leaves with the last word (``ig_bad`` with ``ig_eop``). The ingress holds the word
+stream back by one stage so that the verdict of the last word is ready when the word leaves.
+
+VL buffer
+=========
+
+Each port's 4 KB VL buffer is four ``fakeregfile_128x64`` macros (1R1W, 128 by 64 bits, bit write
+mask) behind one wrapper. Two macros side by side make a 128-bit bank of 128 words, and the two
+banks hold the even and odd words. The packet stream writes and reads a bank at most every other
+cycle, so a write and a read of one packet never meet in one bank.
+
+The buffer is 256 words or 64 blocks. Every packet starts on a block boundary of its region, and
+regions are circular in blocks. VL15 has a fixed area, and the data area is split among the
+operational data VLs when the port is enabled.
+
+.. list-table:: Regions and MTU by operational VL count
+   :header-rows: 1
+   :widths: 16 16 26 14 14 14
+
+   * - ``cfg_vl_count``
+     - Data VLs
+     - Region (blocks)
+     - MTU (words)
+     - MTU (blocks)
+     - Payload
+   * - 0
+     - VL0
+     - 54 (blocks 0 to 53)
+     - 66
+     - 17
+     - 1,024 bytes
+   * - 1
+     - VL0, VL1
+     - 27 each (0 to 26, 27 to 53)
+     - 66
+     - 17
+     - 1,024 bytes
+   * - 2 or 3
+     - VL0 to VL3
+     - 13 each (VLv from 13v), blocks 52 and 53 unused
+     - 34
+     - 9
+     - 512 bytes
+   * - any
+     - VL15
+     - 10 (blocks 54 to 63)
+     - 20
+     - 5
+     - one SMP
+
+The payload column assumes LRH, BTH and ICRC only (28 bytes): a 1,024-byte payload makes
+PktLen 262 and W 66. A packet with a GRH has a 40-byte smaller payload limit.
+
+VL15 area
+---------
+
+A subnet management packet carries a 256-byte MAD behind the LRH, the BTH and the DETH, so with
+its ICRC it is 288 bytes, PktLen 72, and 19 words with the VCRC dword. Packets start on block
+boundaries, so one SMP takes 5 blocks and two take 10. We keep room for two, so that one SMP can
+arrive while the previous one waits to leave. A 32-word area would hold 8 blocks, one SMP and
+part of a second, and the second SMP of a pair would have been dropped every time. VL15 has no
+credits, and a VL15 packet that finds its area full is discarded by check 3.
+
+Forwarding and scheduling
+=========================
+
+Lookup
+------
+
+The partition sends the DLID and SL of each accepted packet on ``lk_*`` with its first word. The
+top registers the request near the partition, drives ``fe_req_*`` from registers at the notch pins
+and gets the answer exactly four cycles later on ``fe_rsp_*``. Results of one port come back in
+request order, so the top keeps a small in-order FIFO of the start blocks waiting for a result.
+
+Descriptors
+-----------
+
+Each stored packet has a flip-flop descriptor indexed by its start block: words stored, expected
+blocks, bad, done, result, result valid and SL. The lookup result goes into the descriptor only.
+The stored packet is never modified, and only the egress rewrites its VL, so the packet that
+leaves carries the invariant fields and the ICRC exactly as they arrived.
+
+Class queues and the input scheduler
+------------------------------------
+
+Each input has five class queues (data VL0 to VL3 and VL15), each the run of packets in its
+region from head to tail. The scheduler considers the head packet of every queue whose result is
+known. VL15 goes first, then the data classes in round robin. A VL15 head whose request was
+refused gives the data classes one turn, so that a VL15 packet waiting for a busy output does not
+hold them up. A result of 8 sends the packet to
+the uplink, results 0 to 7 request that output, and any other result drops the packet at the
+head, counted in the top's drop count (``DISCARDS[31:16]``).
+
+The head packet can be requested as soon as its first word is stored and its result is known, so
+a packet is usually sent while its tail is still arriving. The result of the next packet is
+already in its descriptor when the current read ends, so back-to-back packets of one class leave
+without a gap. Packets of one input class leave in order.
+
+Head-of-queue timeout
+---------------------
+
+Every class queue counts the cycles from the moment a packet becomes its head. A head that has
+waited more than ``HOQ_LIMIT`` cycles without a grant, or without starting on the uplink, is
+dropped and counted in ``DISCARDS[31:16]``, and its blocks are released once its last word is
+stored. ``HOQ_LIMIT`` 0 turns the timeout off, and its reset value is 4,096 cycles.
+
+Output arbiter
+--------------
+
+Each output keeps, for each data VL, the partner's FCCL (from ``fc_fccl_*``), the blocks it has
+sent, and the blocks it has reserved. The credits available on VL v are
+(FCCL_v - sent_v - reserved_v) mod 4096, read as the partner's rule reads them.
+
+- A local packet of input class 0 to 3 leaves on VL ``SL2VL[SL]`` of the output port. A VL15
+  packet leaves on VL15 and needs no credits.
+- A grant needs blocks(W_len) of available credits on the output VL, and reserves them. At the
+  packet's last word the reservation is settled: reserved_v drops by blocks(W_len) and sent_v
+  rises by blocks of the words actually sent.
+- The output serves VL15 requests first, then round robin over its nine sources, inputs 0 to 7
+  and its downlink. The pointer moves to one past the winner.
+- The output makes one decision, a grant or a downlink permit, every three cycles at most, and
+  alternates between them when both are waiting. A 2-word packet lasts 3.84 cycles on the wire,
+  so this spacing keeps line rate. Each decision reads the registered credits left by the one
+  before, which cuts the one-cycle credit loop that the requirements name.
+
+While the output's transmitter is in reset (``st_tx_ready`` 0), the output keeps granting without
+a credit check and without counting the blocks, and the egress drops the packets. A head packet
+bound for that output therefore leaves the queue and does not hold up traffic to other outputs.
+An output whose port is disabled grants nothing, and its head packets leave by the timeout.
+
+An SL that maps to a VL that is not operational on the output gets no credits, since the partner
+never advertises that VL, and its packets leave by the timeout.
+
+Egress
+------
+
+Words reach the partition on ``eg_*`` against eight word credits. The egress rewrites LRH.VL with
+``eg_vl`` and recomputes the VCRC. It writes the VCRC into dword m of the last word when the packet
+has exactly W_len words, and otherwise ends the packet bad. A word with ``eg_bad`` on its last word
+ends with END_BAD. The egress counts FCTBS_v, blocks(W) of every packet sent on VL v. The framing
+inserts FC blocks and ALIGN rows, and the transmit FIFO carries whole rows into ``tx_clk``.
+
+Flow control and credit loops
+=============================
+
+Link partner
+------------
+
+Each data VL has three 12-bit counters in the partition, all modulo 4096:
+
+- ABR_v grows at the end of every packet received on VL v that passed check 1, by blocks of its
+  wire length, whether the packet was stored or discarded by checks 2 and 3.
+- free_v is the number of region blocks not in use. It is set to the region size when
+  ``cfg_enable`` rises, drops by one as the top starts writing each block, and rises by n on
+  ``fc_release`` when a packet of n blocks leaves the buffer.
+- The advertised FCCL_v is (ABR_v + free_v) mod 4096.
+
+ABR and FCTBS are cleared by the core reset and when ``cfg_enable`` rises. A partner may start a
+packet of b blocks on VL v when (FCCL_v - FCTBS_v) mod 4096 is at least b, and before our first FC
+block it has no credits. We do not use the FCTBS that the partner sends.
+
+When a packet of b_wire blocks is stored in b_stored blocks, ABR rises by b_wire and free falls by
+b_stored, so the partner's available credits fall by exactly b_stored. A discarded packet returns
+its credits at its end. A packet leaves the buffer, and its blocks come back, when its last word
+has been read.
+
+Credit loop and region size
+---------------------------
+
+A packet's credits are held from the moment the partner starts it until the partner sees the FC
+block that returns them. We count the loop L from the last block of the packet at our pins.
+
+.. list-table:: Link partner loop, worst case, core cycles
+   :header-rows: 1
+   :widths: 76 24
+
+   * - Step
+     - Cycles
+   * - last block through the rx lane, elastic-buffer write and write-pointer synchronizer
+     - 6
+   * - deskew, pack, VCRC stage, top write register, SRAM write
+     - 5
+   * - last word read, ``fc_release``, free_v and FCCL_v updated, FC block chosen
+     - 5
+   * - FC block waits behind one outgoing largest packet (67 slots) and a full transmit FIFO
+       (8 rows)
+     - 106
+   * - partner receives the FC block and starts its next packet (assumed)
+     - 40
+   * - L
+     - 162
+
+We assume the partner reacts within 40 cycles. Ours would take about 27 by the same count
+(receive path 11, grant to the wire 16).
+
+A largest packet (66 words, 17 blocks) holds its credits for its own 84.5 cycles on the wire plus
+L, 246.5 cycles. At line rate packets of 67 slots start every 85.8 cycles, so three packets hold
+credits at once: 51 blocks. The one-VL region of 54 blocks covers line rate up to a loop of
+3 x 85.8 - 84.5 = 172.8 cycles, 10.8 cycles more than L.
+
+In general a stream of W-word packets needs blocks(W) x ceil((1.28 W + L) / (1.28 (W + 1)))
+blocks. With one data VL this stays within 54 for W from 2 to 52 and from 62 to 66 (2-word
+packets need 43). Packets of 53 to 61 words need four packets in flight, and they fall to 90 %
+(53 words) when every FC block meets the worst case above.
+
+Two or four data VLs split the same 54 blocks, so one VL alone covers less of the loop.
+
+.. list-table:: Share of line rate for one VL count, worst-case loop
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Traffic
+     - Two VLs (27 blocks each)
+     - Four VLs (13 blocks each)
+   * - one VL alone, MTU packets
+     - 35 %
+     - 22 %
+   * - one VL alone, 2-word packets
+     - 63 %
+     - 30 %
+   * - every VL busy, line rate up to
+     - 36 words
+     - 24 words
+   * - every VL busy, MTU packets
+     - 70 %
+     - 87 %
+
+FC block rate
+-------------
+
+The FC generator goes round the operational VLs and sends an FC block for a VL whose FCCL has
+changed since it was last sent, or that was last sent 256 cycles ago. After ``cfg_enable`` rises,
+every operational VL counts as changed. It sends at most one FC block per 8 core cycles and none
+while the port is disabled or its transmitter is in reset.
+
+FC blocks go between packets only. An FC block takes a free position when one comes (an IDLE
+position, or beside an END with no START behind it). Between back-to-back packets it waits up to
+32 cycles for such a position, and then goes between the next two packets, where it costs one
+slot. The overhead is therefore bounded:
+
+- at most one FC block per 8 cycles, one block in 12.5 block times;
+- in back-to-back traffic at most one slot per 40 cycles (3.2 % of the slots, 2-word packets);
+- with largest packets at most one slot per packet, since FCCL changes once per packet and the
+  block must wait for the packet's end (1 slot in 68).
+
+A partner that follows the same rule puts the same overhead on the stream it sends us, so a port
+that forwards such a stream keeps pace. The benches' partner models follow it.
+
+Central links
+-------------
+
+The uplinks and downlinks carry one word a cycle at most, against word credits.
+
+The downlink FIFO is 8 words. When both link-up bits are 1 after either was 0, we send eight
+credit pulses, one a cycle, then one pulse for every word leaving the FIFO. Our part of the loop
+is four cycles: input register, FIFO write, FIFO read and credit register. Eight credits cover a
+loop of 8 x 1.28 = 10.2 cycles at line rate, so the central stage may take up to six cycles from
+our credit pulse at its pins to its word at ours.
+
+On the uplink we send a word only while we hold a credit. From a credit pulse at our pins to the
+word it allows at our pins takes four cycles (input register, counter and read issue, SRAM read,
+uplink register). The central stage needs at least ceil((4 + its turnaround) / 1.28) credits to
+keep the uplink at line rate, six for a turnaround of three cycles.
+
+Packets of each class cross a central link only with a permit, one packet per permit pulse. The
+central stage holds ``cs_dn_req[c]`` while it has a class-c packet for the output. The output
+reserves MTU blocks of VL c (nothing for VL15) and pulses ``cs_dn_permit[c]``. It sends no further
+permit for c until the last word of that packet has left the downlink FIFO for the egress, and at
+that word it settles the reservation to the blocks of the words received. A downlink FIFO
+therefore holds only packets whose credits are reserved, and no class blocks another.
+
+The permit loop limits a stream of one class. From the last word of one packet leaving the FIFO
+to the first word of the next one leaving it takes about 8 cycles: permit cleared, permit
+register, central-stage capture, central-stage launch, our input register, FIFO write, round
+robin, egress start. The transmit FIFO and the egress buffer absorb the gap when the packets are
+at least 24 words long (W + 8 <= 1.28 (W + 1)). Shorter packets of one class reach
+1.28 (W + 1) / (W + 8) of line rate, 38 % for 2-word packets. Several classes on one downlink
+overlap their loops, so only a stream of short packets in a single class is slow.
+
+On the uplink the input raises ``cs_up_req[c]`` while a head packet of class c wants the uplink
+and it holds no permit for c. A permit pulse sets the stored permit, and starting a class-c packet
+clears it. The central stage may send a permit before we ask, to hide its turnaround.
+
+Egress link
+-----------
+
+The top starts with 8 credits for each partition's egress after the core reset, and the egress
+returns one ``eg_credit`` pulse for every word that leaves its input buffer. The loop is six cycles:
+top output register, egress input register, word taken, credit register, top counter, next word
+loaded. Eight credits cover 10.2 cycles at line rate, four cycles more than the loop. The egress
+drains its buffer into the transmit FIFO at line rate, so it keeps up with any source.
+
+Cut-through latency
+===================
+
+The bound is 24 core cycles from the elastic-buffer read of a block to the transmit-FIFO write of
+the same block, without contention, and the same from the elastic-buffer read of the last data
+block to the transmit-FIFO write of its END. We count cycles after the read. The lookup is on the
+first block's path, and the SRAM write overlaps it.
+
+.. list-table:: First data block
+   :header-rows: 1
+   :widths: 60 14 14
+
+   * - Stage
+     - Level
+     - Cycles
+   * - deskew
+     - port
+     - 1
+   * - pack, header checks, VCRC data terms
+     - port
+     - 1
+   * - VCRC state, ``ig`` and ``lk`` registers
+     - port
+     - 1
+   * - lookup: to the notch, four engine cycles, response register, back to the scheduler
+     - top
+     - 7
+   * - input scheduler request, output arbiter grant
+     - top
+     - 2
+   * - SRAM read
+     - top
+     - 1
+   * - SRAM output through the crossbar to the output register
+     - top
+     - 1
+   * - egress input register
+     - port
+     - 1
+   * - VL remap and VCRC
+     - port
+     - 1
+   * - framing and stripe
+     - port
+     - 1
+   * - transmit-FIFO write
+     - port
+     - 1
+   * - total
+     -
+     - 18
+
+.. list-table:: Last data block and its END
+   :header-rows: 1
+   :widths: 60 14 14
+
+   * - Stage
+     - Level
+     - Cycles
+   * - deskew, pack, VCRC state and verdict, ``ig`` register
+     - port
+     - 3
+   * - top write register, SRAM write
+     - top
+     - 2
+   * - SRAM read (the reader has caught up with the writer)
+     - top
+     - 1
+   * - crossbar to the output register
+     - top
+     - 1
+   * - egress input register, VL remap and VCRC
+     - port
+     - 2
+   * - framing with END, transmit-FIFO write
+     - port
+     - 2
+   * - total
+     -
+     - 11
+
+The first block has 6 cycles of margin. One ALIGN row or one FC block ahead of the START costs at
+most two of them. The verdict crosses both partition boundaries, an SRAM and the crossbar in 11
+cycles.
+
+The reader runs at one word a cycle until it reaches the writer, while the egress drains at line
+rate. A packet's tail therefore arrives at the transmit FIFO about 7 cycles ahead of its place on
+the wire. The 8 egress credits and the 8-row transmit FIFO hold that lead, so back-to-back packets
+leave without gaps. The framing writes a row holding an END at once, with IDLE in the positions
+it cannot fill, and never waits for the next packet.
+
+The benches measure both latencies over every packet that met no contention and report the larger
+as ``cut_through_cycles``. Runs with output contention do not report it.
+
+Clocks, modes and resets
+========================
+
+.. list-table:: Clocks
+   :header-rows: 1
+   :widths: 20 20 18 42
+
+   * - Clock
+     - SDC names
+     - Period
+     - Domain
+   * - ``core_clk``
+     - ``core_clk``
+     - 1.0 ns
+     - both levels, 156.25 MHz reference times 6.4
+   * - ``rx_clk[31:0]``
+     - ``rx_clk_0`` to ``rx_clk_31`` (partition ``rx_clk_0`` to ``rx_clk_3``)
+     - 2.56 ns ±100 ppm, 2.5597 ns in the constraints
+     - one receive lane each, recovered by the PHY
+   * - ``tx_clk[7:0]``
+     - ``tx_clk_0`` to ``tx_clk_7`` (partition ``tx_clk``)
+     - 2.56 ns ±100 ppm, 2.5597 ns in the constraints
+     - one a port, four lanes
+   * - ``hclk``
+     - ``hclk``
+     - 4.0 ns
+     - AHB-Lite slave at the top
+   * - ``scan_clk``
+     - ``scan_clk``
+     - 10 ns
+     - every scan flip-flop, shift mode only
+
+All clocks are asynchronous to each other. Every crossing is a two-flip-flop synchronizer, a
+Gray-coded pointer of a crossing FIFO, or the request and acknowledge pair of the register
+crossing. The Gray buses have a maximum delay of 1.0 ns and a bit-to-bit skew under 200 ps.
+
+.. list-table:: Modes
+   :header-rows: 1
+   :widths: 14 14 14 58
+
+   * - Mode
+     - ``scan_mode``
+     - ``scan_en``
+     - Clocks
+   * - ``func``
+     - 0
+     - 0
+     - all functional clocks. ``scan_clk`` is not defined
+   * - ``shift``
+     - 1
+     - 1
+     - a mux at the root of every domain selects ``scan_clk``, the only clock defined
+
+The two modes share one layout. The clock muxes, clock gates, synchronizers and SRAMs sit behind
+wrapper modules.
+
+Resets
+------
+
+The resets are asynchronous active-low inputs, one a domain family. Each is synchronized in every
+domain it resets, with asynchronous assertion and release on the second clock edge after the pin
+rises. All other flip-flops reset synchronously, because the kit's scan flip-flops have no
+asynchronous reset. In ``scan_mode`` the synchronizer output is replaced by the pin. A domain
+leaves reset on that second edge, and no port accepts a transfer before then.
+
+.. list-table:: Each reset alone
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Reset
+     - Effect on traffic in flight
+   * - ``core_rst_n``
+     - Resets the core logic of both levels, the registers included (every port disabled). All
+       stored packets are lost. Both link-up bits of every central link fall, so the central stage
+       clears its credits and permits and ends its open packets as bad. Downlink words are
+       dropped. The rx lanes keep running, and the elastic buffers accept nothing. In each tx
+       domain the open-packet flag sends END_BAD at the next even position, then FILL rows
+       follow. AHB accesses end with ERROR. The first row sent after the reset is an ALIGN row.
+       Software enables the ports again, which restarts their flow control.
+   * - ``hresetn``
+     - Resets the AHB slave only. The slave drives ``ahb_hreadyout`` 1 and ``ahb_hresp`` OKAY
+       while in reset. A transfer in progress is abandoned. A write that had already crossed
+       into the core completes there. Registers keep their values and traffic is unaffected.
+   * - ``rx_rst_n[p]``
+     - Resets the four rx lanes of port p. The core sees the elastic buffers empty and
+       ``st_rx_ready`` low, drops the lane lock, and ends an open packet at once with ``ig_eop``
+       and ``ig_bad``. ABR counts the blocks of that packet that arrived. After release the lanes
+       lock on the next ALIGN row and packets resume at the next START. Blocks the partner sent
+       during the reset are not counted in ABR, so the partner's credits fall short by that many
+       until the port is enabled again.
+   * - ``tx_rst_n[p]``
+     - Resets the tx lanes of port p, which send FILL rows. The transmit FIFO accepts nothing, so
+       the egress still takes words and returns credits, and drops them by whole packets. The
+       output keeps granting port p without a credit check, and sends no FC blocks for it. A
+       packet on the wire is cut without an END. After release the egress starts with an ALIGN
+       row, which also ends the partner's open packet, and sends from the next packet start.
+       Blocks granted with credits and then dropped stay counted, so the output's credits agree
+       with the partner again only when the port is enabled again.
+
+Enabling a port (``PORT_CFG.enable`` rising) sets the regions and free counts, clears ABR, FCTBS
+and the output's credit state, and starts the FC blocks. While ``enable`` is 0 the ingress
+discards every packet, the FC generator is silent, the output grants nothing and sends no downlink
+permits, and stored packets still leave. ``enable`` must stay 0 for at least 256 core cycles
+before it is set again, so that stored packets have left. A change of ``vl_count`` takes effect
+when ``enable`` rises.
+
+Floorplan
+=========
+
+The die is an L, about 590 um wide and 200 um tall, with an 80 by 32 um notch at the north-east
+corner for the forwarding engine (x 510 to 590, y 168 to 200). These are first numbers, snapped
+to the site grid (0.054 by 0.27 um), and the first synthesis will replace them.
+
+.. list-table:: First floorplan, um
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Object
+     - Place
+   * - die
+     - L outline, 590 x 200, notch 80 x 32 at the north-east corner
+   * - port buffer band
+     - y 0 to 3, the full width
+   * - partitions
+     - 64.8 x 108 each, y 3 to 111, port p at x 7.8 + 72.8 p, 8 um channels
+   * - pin register band
+     - y 111 to 117 above each partition
+   * - macros
+     - y 117 to 150.6, four a port in the 72.8 um column above its partition
+   * - crossbar and central links
+     - y 150.6 to 200, and to 168 under the notch
+   * - ``core_clk`` pin
+     - south edge, x 295, in the channel between partitions 3 and 4
+
+A partition of 64.8 by 108 um (1,200 sites by 400 rows) is 7,000 um^2, and at 58 % utilization it
+holds 4,060 um^2 of cells. That is 28,000 cells at 0.145 um^2 on average, with about a quarter of
+them scan flip-flops of 0.36 um^2. Inside a partition the receive lanes' pins, elastic buffers
+and rx trees lie along the south edge in the west half, and the transmit FIFO and tx lane in the
+east half. Ingress logic rises on the west side to the ``ig_*`` and ``lk_*`` pins, and egress logic
+comes down on the east side from the ``eg_*`` pins.
+
+Macros
+------
+
+A ``fakeregfile_128x64`` is 8.36 by 33.6 um with its pins on one long edge in M4. In each column
+the four macros stand in one row as two mirrored pairs, their pin edges facing a 10 um logic
+channel: macro, channel, macro, an 11.4 um gap, macro, channel, macro, 4 um from each column edge.
+The gap in the middle of the column and the channels between columns carry the vertical wires of
+the ingress and egress paths. One row of macros is 33.6 um tall, which also fits the 57 um of strip
+under the notch above partition 7.
+
+Logic above the macros
+----------------------
+
+The crossbar's 8:1 multiplexers sit together at the middle of the strip, above partitions 3 and 4.
+Every input's read stream runs there, and every output's selected stream runs back to its own
+column, where the merge with the downlink and the ``eg_*`` registers sit. The downlink FIFOs and
+uplink registers lie along the north edge above their ports, so downlink words come straight
+down their column. The central-link pins and FIFOs of port 7, which lies under the notch, move
+west of the notch into column 6 and the east half of column 5. The notch is a full placement and
+routing blockage of the die's bounding box, and its outline goes into the top's abstract.
+
+Pins
+----
+
+.. list-table:: Pin edges
+   :header-rows: 1
+   :widths: 22 36 42
+
+   * - Edge
+     - Pins
+     - Density
+   * - south, under each partition
+     - ``rx_*``, ``tx_*``, the partition's ``scan_in`` and ``scan_out``, 551 a port
+     - 41 % of M5 tracks in 64.8 um
+   * - south, channel 3 to 4
+     - ``core_clk``
+     -
+   * - north, west of x 510
+     - ``cs_up_*`` and ``cs_dn_*``, 296 a port
+     - 25 % of M5 and M7 tracks in column 6, which carries ports 6 and 7
+   * - notch, west and south edges
+     - ``fe_*``, 22 a port, ports 0 to 6 on the west edge, port 7 on the south edge
+     -
+   * - west
+     - ``ahb_*``, ``hclk``, ``hresetn``, ``core_rst_n``, ``scan_clk``, ``scan_mode``, ``scan_en``,
+       the top's own ``scan_in`` and ``scan_out``
+     -
+
+A partition has its PHY and scan pins on its south edge and all others on its north edge (about
+375 pins, 28 % of M5 tracks).
+
+Routing cuts
+------------
+
+Horizontal tracks are M2, M4 and M6, and the macros block M1 to M4. Two cuts decide the strip:
+
+- At the middle of the die the strip offers 1,154 M4 tracks outside the macro row and 1,390 M6
+  tracks, about 2,540 in all. Four read streams go each way to the crossbar and four selected
+  streams come back (about 1,060 wires), and the lookups of ports 0 to 3 add 90, which with
+  control wires uses about 55 %.
+- Under the notch (x 510) the strip is 57 um tall and offers 487 M4 and 890 M6 tracks, about
+  1,380. Port 7's read stream, its selected stream, its downlink words and its uplink words with
+  control and lookup wires make about 600, 45 %.
+
+The flow is judged first on the global-route congestion at these two cuts.
+
+Power grid and IR drop
+======================
+
+The static drop budget of 3 % of the supply on each rail (21 mV at 0.7 V) is shared between the
+levels, because their drops add:
+
+- 1.0 % (7 mV) inside a partition, from its M5 straps down to the cell rails;
+- 2.0 % (14 mV) at the top, from the bumps through M9 and M8 to the partitions' M5 straps, the
+  macros' M4 pins and the top's own M2 rails.
+
+Partitions use M1 to M5 for signals and supply, with rails on M1 and M2 and vertical straps on
+M5. The top routes signals up to M7 and puts its grid on M8 (horizontal) and M9 (vertical), with
+stacked vias down to the partitions' M5 straps, the macros' power pins and its own rails. The top's
+drop is computed from bump sources at a 50 um pitch for each rail on M9, about 45 a rail over the
+L outline. Every macro counts at 3 mW, 4.3 mA at 0.7 V, so a column of four draws 17 mA from the
+top grid above its partition.
+
+We start with an estimate of 25 mW a partition (36 mA, 5.1 uA/um^2) and 45 mW for the top's own
+logic, about 0.49 A in all, or 11 mA a bump. The strap pitches are first values that the static
+IR analysis of each level confirms, and the workload's activity replaces the estimate.
+
+Clock trees
+===========
+
+``core_clk`` enters at the middle of the south edge, rises in the channel between partitions 3 and
+4, and runs as a buffered H-shaped trunk along the strip to eight taps, one at each partition's
+north-edge ``core_clk`` pin. The top balances its taps and its own registers against the
+partitions' internal insertion, read from their timing views.
+
+.. list-table:: core_clk budget across both levels
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Part
+     - Insertion
+     - Skew
+   * - top trunk to a partition pin, about 400 um of buffered wire
+     - 0.27 ns
+     - 0.03 ns between taps
+   * - partition tree
+     - 0.25 ns
+     - 0.05 ns
+   * - top registers and macros against the taps
+     -
+     - 0.02 ns
+   * - total, target
+     - 0.52 ns, 0.60 ns
+     - 0.10 ns, 0.10 ns
+
+The macros' clock pins hang about 30 ps ahead of the registers around them. This pays part of the
+macros' 50 ps hold at every corner and gives the read path the same time, and it counts within
+the 100 ps of skew.
+
+Each ``rx_clk[n]`` and the ``tx_clk`` of a partition have a local tree from their south-edge pin,
+with 80 ps of skew and 350 ps of insertion at most. Each lane's pin sits beside its elastic buffer,
+and we aim at about 100 ps of rx insertion, because every picosecond of it must be matched by
+data delay on inputs with a 0 ns minimum delay. The flow may use the kit's hold-buffer cells for
+this. ``hclk`` drives only the AHB slave. The scan clock muxes sit at the roots, so shift mode uses
+the same trees.
+
+Scan
+====
+
+Scan flip-flops replace every flip-flop except the synchronizer stages, and the chains are
+stitched by placement. A chain stays in one clock tree or passes a lockup latch where it moves to
+another, and no chain ends on a synchronizer's first stage. The scan ports are in the RTL at both
+levels, with outputs tied low until stitching.
+
+.. list-table:: Chains
+   :header-rows: 1
+   :widths: 20 12 68
+
+   * - Level
+     - Chains
+     - Contents
+   * - partition
+     - 0
+     - rx lane 0, lockup latch, rx lane 1
+   * - partition
+     - 1
+     - rx lane 2, lockup latch, rx lane 3
+   * - partition
+     - 2 to 6
+     - core
+   * - partition
+     - 7
+     - tx lane, lockup latch, core
+   * - top
+     - 0 to 6
+     - core
+   * - top
+     - 7
+     - AHB slave (``hclk``), lockup latch, core
+
+A partition has about 7,000 scan flip-flops, about 900 a chain. Each partition's chains come out
+as top ports on the south edge under the partition (``scan_in[8p+7:8p]``), and the top's own chains
+on the west edge (``scan_in[71:64]``). A shift simulation flushes every chain at both levels.
+
+Sizing
+======
+
+Elastic buffer depth
+--------------------
+
+A lane's elastic buffer holds, at most:
+
+- two blocks of lane skew, held while the deskew waits for the latest lane;
+- 1.2 blocks for the write pointer's synchronizer (two core cycles and up to one of phase);
+- 0.8 block waiting for the core's read, which takes a row in whole cycles (2 or 3);
+- the block being written.
+
+That is 5 entries, so ``EB_DEPTH`` is 6, with one entry to spare. A depth of 6 needs pointers that
+count modulo 12 in Gray code, the middle 12 codes of the 4-bit reflected sequence. The ppm offset
+does not add, because the core can read a row every cycle and reads whenever all lanes have one.
+Each entry costs about 800 cells over the four lanes. After the first synthesis the depth is set
+within 6 to 8 to come nearest 28,000 placed cells.
+
+Transmit FIFO
+-------------
+
+The transmit FIFO holds 8 rows with plain 4-bit Gray pointers. Its pointer round trip is about five
+rows, and the rest holds the lead of a packet's tail described under the latency.
+
+Cell counts
+-----------
+
+The requirements plan about 18,000 cells for the top. Without the two additions below, its
+units come to about 27,100 cells (first estimated at 27,700), most of the excess in the central
+links and the macro hold buffers. Two of our choices add to it:
+
+- Lookup results and packet state live in flip-flop descriptors, 64 a port of 23 bits, about
+  1,500 flip-flops and 2,600 cells a port with their clock gates, write decode and one read path.
+  That adds 20,800 cells.
+- The downlink FIFO is 8 words rather than 6, 2,150 more flip-flops, about 2,800 cells.
+
+The top's own count is thus about 51,000 cells, of which about 49,000 are synthesized, plus
+6,900 port buffers. The partition stays at 28,000. These are estimates, and the first synthesis
+of each level replaces them. Nothing is cut to reach a count.
+
+Port drivers and loads
+----------------------
+
+Sign-off drives every input with ``BUFx4_ASAP7_75t_R`` and loads every output with 4 fF, at both
+levels. The PHY ports count from the clock at the pin, since the PHY launches data with the clock
+it sends us, and their minimum delays are 0. The core-side ports count from the mean register
+arrival.
+
+.. list-table:: Port budgets at the top, ``func`` mode
+   :header-rows: 1
+   :widths: 30 16 54
+
+   * - Ports
+     - Clock
+     - Budget
+   * - ``rx_block``, ``rx_header``
+     - ``rx_clk``
+     - input 1.0 ns after the clock pin, minimum 0
+   * - ``tx_block``, ``tx_header``
+     - ``tx_clk``
+     - output 1.1 ns before the clock pin, minimum 0
+   * - ``cs_*``
+     - ``core_clk``
+     - 500 ps in and out
+   * - ``fe_*``
+     - ``core_clk``
+     - 450 ps in and out
+   * - ``ahb_*``
+     - ``hclk``
+     - 1.8 ns in and out
+
+The central-link and lookup ports are registered at the pins on both sides, so 500 ps and 450 ps
+leave at least 450 ps for the wire and buffers inside, after the 30 ps setup uncertainty.
+
+Verification
+============
+
+The benches are written from this specification and the interface specification. ``tarn_port_tb``
+tests one partition and ``tarn_ctr_tb`` the whole block. The runs are planned as follows.
+
+.. list-table:: Bench runs
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Run
+     - What it shows
+   * - workload
+     - every receive lane saturated with back-to-back packets in a permutation without output
+       contention, one data VL, largest packets on some ports and 2-word packets on others,
+       downlinks with the largest packets. Reports ``port_gbps`` (goal 99.5) and
+       ``cut_through_cycles`` (bound 24), and gives the activity for power
+   * - ppm
+     - every lane offset by up to ±100 ppm with two blocks of skew and corrupted packets. No
+       elastic buffer overflows, and every corrupted packet ends with END_BAD
+   * - reset_core, reset_rx, reset_tx, reset_hclk
+     - each reset alone in mid-traffic, with the effects in the reset table, and an access or
+       transfer in the first cycle after the domain leaves reset
+   * - errors
+     - PktLen, VL and payload bit flips, framing errors. Every corrupted packet is discarded or
+       ends bad, and no other packet is harmed
+   * - vl15
+     - subnet management packets among data traffic are delivered, and a full VL15 area drops
+   * - contention
+     - several inputs to one output, a starved class beside a flowing one on one downlink, an
+       output held in reset, and the head-of-queue timeout
+   * - permits
+     - one packet per permit on both central links, a permit pulse beside a start, a peer going
+       down with a permit outstanding
+
+The credit protocol is checked in a model before the VL buffer control and the output arbiter are
+written. What the model finds is added to this section.
