@@ -8,7 +8,7 @@ effect of each reset on traffic are given in the specification (sections Block c
 Flow control and credit loops, and Clocks, modes and resets), and are not repeated here.
 
 Signals are active high unless their name ends in ``_n``. A pulse is high for one cycle, and a
-valid signal qualifies its data in the same cycle. Every signal is sampled on the rising edge of
+valid signal qualifies its data in the same cycle. Signals are sampled on the rising edge of
 its clock, which is ``core_clk`` unless the tables say otherwise. Where a bus carries one field
 for each port p, lane n or class c, the field sits at the bit range given.
 
@@ -434,7 +434,7 @@ other control block appears on a word link, since ``sop``, ``eop`` and ``bad`` s
 Ingress link and lookup request
 ===============================
 
-The partition sends every accepted packet on ``ig_*`` as its words arrive, at most one word a
+The partition sends each accepted packet on ``ig_*`` as its words arrive, at most one word a
 cycle and one word per 1.28 cycles on average. The top must take every word and has no way to
 stop the stream.
 
@@ -446,7 +446,7 @@ stop the stream.
 - The top starts a new block of the class region with the first word and every fourth word
   after it. The partition counts these blocks against ``free`` in the same way.
 
-Packets that fail a parser check never appear on ``ig_*``.
+Packets that fail a parser check do not appear on ``ig_*``.
 
 Egress link
 ===========
@@ -469,12 +469,12 @@ happens.
 Buffer accounting
 =================
 
-The top pulses ``fc_release_valid`` once for every packet that leaves the VL buffer (read to its
+The top pulses ``fc_release_valid`` once for each packet that leaves the VL buffer (read to its
 end, sent to the uplink, or dropped), with its class and the blocks it held. A packet's blocks are
 released only after its last word has been written. The partition adds them to free for that
 class.
 
-The partition pulses ``fc_fccl_valid`` for every FC block received between packets for an
+The partition pulses ``fc_fccl_valid`` for each FC block received between packets for an
 operational data VL, with the VL and the FCCL. FC blocks for other VLs, and the FCTBS field, are
 ignored. The top keeps the latest FCCL of each VL as the partner's credit limit.
 
@@ -487,10 +487,10 @@ every packet and counts it, and the FC generator sends nothing.
 
 ``st_framing_errors`` counts each of these once:
 
-- a data block between packets;
-- a START at an even stream position;
-- an ERROR block;
-- a packet cut by a control block, an ERROR block or the loss of alignment.
+- a data block between packets
+- a START at an even stream position
+- an ERROR block
+- a packet cut by a control block, an ERROR block or the loss of alignment
 
 The ``st_*`` signals reach the registers through ``PORT_STATUS``, ``DISCARDS`` and ``ERRORS``.
 
@@ -503,12 +503,12 @@ Link-up
 ``cs_up_link_up[p]`` and ``cs_dn_link_up[p]`` are 1 while our core is out of reset. A link is up
 when both our bit and the peer's bit are 1. While a link is down:
 
-- its word credits and permits are cleared on both sides;
-- downlink words are dropped and the downlink FIFO is flushed;
+- its word credits and permits are cleared on both sides
+- downlink words are dropped and the downlink FIFO is flushed
 - a downlink packet whose first word had gone to the egress is ended there with ``eg_eop`` and
-  ``eg_bad``, and one that had not started is dropped with its reservation;
+  ``eg_bad``, and one that had not started is dropped with its reservation
 - an uplink packet that had started is dropped, its remaining words read and discarded, and
-  the central stage ends its own copy as bad.
+  the central stage ends its own copy as bad
 
 Word credits
 ------------

@@ -10,7 +10,7 @@ come back on eight downlinks and join the same output arbiters. Forwarding start
 packet's variant CRC (VCRC) has been checked, and a packet that fails the check is ended with the
 bad-packet delimiter.
 
-The block is built in ASAP7 at 1.0 GHz in two levels. Every name in this document is used as it
+The block is built in ASAP7 at 1.0 GHz in two levels. The names in this document are used as they
 stands in the RTL, the constraints, the flow and the sign-off configuration. The ports and
 registers are listed in the interface specification.
 
@@ -36,7 +36,7 @@ registers are listed in the interface specification.
 
 Each port carries 100 Gb/s each way. Four lanes of 64-bit payload at 390.625 MHz make one
 128-bit word slot every 1.28 ns, so the core at 1.0 GHz handles one word per 1.28 cycles on
-every port. Every rate below is measured against that figure.
+every port. The rates below are measured against that figure.
 
 Units
 =====
@@ -216,8 +216,8 @@ else.
 
 Inside a packet only data blocks are legal. These cut the packet, which then ends bad:
 
-- a control block or an ERROR block;
-- loss of lane alignment.
+- a control block or an ERROR block
+- loss of lane alignment
 
 The block that cuts a packet is then taken as if it had come between packets. A START at an even
 position between packets is ignored, and so is a data block between packets. Both count as
@@ -229,7 +229,7 @@ Alignment
 The deskew locks when all four lanes show ALIGN with their own lane numbers within two blocks of
 each other, and drops that row. After lock, every ALIGN must come as a full row. An ALIGN row that
 is incomplete or has a wrong lane number drops the lock, and the deskew searches again. While the
-lanes are not aligned, blocks are dropped and not counted. Skew beyond two blocks never locks.
+lanes are not aligned, blocks are dropped and not counted. Skew beyond two blocks does not lock.
 
 Packets
 =======
@@ -309,10 +309,10 @@ longer. Nothing is padded. The top allocates a block of the class region as the 
 each block arrives, so a packet that is cut short holds only the blocks it filled. The verdict is
 bad when any of these holds:
 
-- the wire length differs from W_len;
-- the VCRC is wrong (counted in ``st_vcrc_errors``);
-- the packet was cut;
-- it ended with END_BAD.
+- the wire length differs from W_len
+- the VCRC is wrong (counted in ``st_vcrc_errors``)
+- the packet was cut
+- it ended with END_BAD
 
 The verdict leaves with the last word (``ig_bad`` with ``ig_eop``). The ingress holds the word
 stream back by one stage so that the verdict of the last word is ready when the word leaves.
@@ -322,10 +322,11 @@ VL buffer
 
 Each port's 4 KB VL buffer is four ``fakeregfile_128x64`` macros (1R1W, 128 by 64 bits, bit write
 mask) behind one wrapper. Two macros side by side make a 128-bit bank of 128 words, and the two
-banks hold the even and odd words. The packet stream writes and reads a bank at most every other
-cycle, so a write and a read of one packet never meet in one bank.
+banks hold the even and odd words of the buffer. A macro has separate read and write ports, so
+a packet is read while its tail is still being written. The reader takes a word no earlier than
+the cycle after its write, to avoid a read of an address being written.
 
-The buffer is 256 words or 64 blocks. Every packet starts on a block boundary of its region, and
+The buffer is 256 words or 64 blocks. A packet starts on a block boundary of its region, and
 regions are circular in blocks. VL15 has a fixed area, and the data area is split among the
 operational data VLs when the port is enabled.
 
@@ -394,7 +395,7 @@ Descriptors
 Each stored packet has a flip-flop descriptor indexed by its start block: words stored, expected
 blocks, bad, done, result, result valid and SL. The lookup result goes into the descriptor only.
 The stored packet is never modified, and only the egress rewrites its VL, so the packet that
-leaves carries the invariant fields and the ICRC exactly as they arrived.
+leaves carries the invariant fields and the ICRC as they arrived.
 
 Class queues and the input scheduler
 ------------------------------------
@@ -403,9 +404,9 @@ Each input has five class queues (data VL0 to VL3 and VL15), each the run of pac
 region from head to tail. The scheduler considers the head packet of every queue whose result is
 known. VL15 goes first, then the data classes in round robin. A VL15 head whose request was
 refused gives the data classes one turn, so that a VL15 packet waiting for a busy output does not
-hold them up. A result of 8 sends the packet to
-the uplink, results 0 to 7 request that output, and any other result drops the packet at the
-head, counted in the top's drop count (``DISCARDS[31:16]``).
+hold them up. A result of 8 sends the packet to the uplink, results 0 to 7 request that output,
+and any other result drops the packet at the head, counted in the top's drop count
+(``DISCARDS[31:16]``).
 
 The head packet can be requested as soon as its first word is stored and its result is known, so
 a packet is usually sent while its tail is still arriving. The result of the next packet is
@@ -415,7 +416,7 @@ without a gap. Packets of one input class leave in order.
 Head-of-queue timeout
 ---------------------
 
-Every class queue counts the cycles from the moment a packet becomes its head. A head that has
+Each class queue counts the cycles from the moment a packet becomes its head. A head that has
 waited more than ``HOQ_LIMIT`` cycles without a grant, or without starting on the uplink, is
 dropped and counted in ``DISCARDS[31:16]``, and its blocks are released once its last word is
 stored. ``HOQ_LIMIT`` 0 turns the timeout off, and its reset value is 4,096 cycles.
@@ -437,7 +438,7 @@ sent, and the blocks it has reserved. The credits available on VL v are
 - The output makes one decision, a grant or a downlink permit, every three cycles at most, and
   alternates between them when both are waiting. A 2-word packet lasts 3.84 cycles on the wire,
   so this spacing keeps line rate. Each decision reads the registered credits left by the one
-  before, which cuts the one-cycle credit loop that the requirements name.
+  before, which cuts the one-cycle credit loop named in the requirements, section Known risks.
 
 While the output's transmitter is in reset (``st_tx_ready`` 0), the output keeps granting without
 a credit check and without counting the blocks, and the egress drops the packets. A head packet
@@ -452,8 +453,8 @@ Egress
 
 Words reach the partition on ``eg_*`` against eight word credits. The egress rewrites LRH.VL with
 ``eg_vl`` and recomputes the VCRC. It writes the VCRC into dword m of the last word when the packet
-has exactly W_len words, and otherwise ends the packet bad. A word with ``eg_bad`` on its last word
-ends with END_BAD. The egress counts FCTBS_v, blocks(W) of every packet sent on VL v. The framing
+has exactly W_len words, and otherwise ends the packet bad. A packet with ``eg_bad`` on its last
+word ends with END_BAD. The egress counts FCTBS_v, blocks(W) of every packet sent on VL v. The framing
 inserts FC blocks and ALIGN rows, and the transmit FIFO carries whole rows into ``tx_clk``.
 
 Flow control and credit loops
@@ -462,7 +463,8 @@ Flow control and credit loops
 Link partner
 ------------
 
-Each data VL has three 12-bit counters in the partition, all modulo 4096:
+Each data VL has three counts in the partition. ABR and FCCL are 12 bits wide and count modulo
+4096.
 
 - ABR_v grows at the end of every packet received on VL v that passed check 1, by blocks of its
   wire length, whether the packet was stored or discarded by checks 2 and 3.
@@ -476,7 +478,7 @@ packet of b blocks on VL v when (FCCL_v - FCTBS_v) mod 4096 is at least b, and b
 block it has no credits. We do not use the FCTBS that the partner sends.
 
 When a packet of b_wire blocks is stored in b_stored blocks, ABR rises by b_wire and free falls by
-b_stored, so the partner's available credits fall by exactly b_stored. A discarded packet returns
+b_stored, and the partner's available credits fall by b_stored. A discarded packet returns
 its credits at its end. A packet leaves the buffer, and its blocks come back, when its last word
 has been read.
 
@@ -521,7 +523,7 @@ packets need 43). Packets of 53 to 61 words need four packets in flight, and the
 
 Two or four data VLs split the same 54 blocks, so one VL alone covers less of the loop.
 
-.. list-table:: Share of line rate for one VL count, worst-case loop
+.. list-table:: Share of line rate with two or four data VLs, worst-case loop
    :header-rows: 1
    :widths: 40 30 30
 
@@ -554,10 +556,10 @@ position, or beside an END with no START behind it). Between back-to-back packet
 32 cycles for such a position, and then goes between the next two packets, where it costs one
 slot. The overhead is therefore bounded:
 
-- at most one FC block per 8 cycles, one block in 12.5 block times;
-- in back-to-back traffic at most one slot per 40 cycles (3.2 % of the slots, 2-word packets);
+- at most one FC block per 8 cycles, one block in 12.5 block times
+- in back-to-back traffic at most one slot per 40 cycles (3.2 % of the slots, 2-word packets)
 - with largest packets at most one slot per packet, since FCCL changes once per packet and the
-  block must wait for the packet's end (1 slot in 68).
+  block must wait for the packet's end (1 slot in 68)
 
 A partner that follows the same rule puts the same overhead on the stream it sends us, so a port
 that forwards such a stream keeps pace. The benches' partner models follow it.
@@ -609,8 +611,8 @@ drains its buffer into the transmit FIFO at line rate, so it keeps up with any s
 Cut-through latency
 ===================
 
-The bound is 24 core cycles from the elastic-buffer read of a block to the transmit-FIFO write of
-the same block, without contention, and the same from the elastic-buffer read of the last data
+The bound, from the requirements (section Known risks), is 24 core cycles from the elastic-buffer
+read of a block to the transmit-FIFO write of the same block, without contention, and the same from the elastic-buffer read of the last data
 block to the transmit-FIFO write of its END. We count cycles after the read. The lookup is on the
 first block's path, and the SRAM write overlaps it.
 
@@ -695,9 +697,9 @@ The reader runs at one word a cycle until it reaches the writer, while the egres
 rate. A packet's tail therefore arrives at the transmit FIFO about 7 cycles ahead of its place on
 the wire. The 8 egress credits and the 8-row transmit FIFO hold that lead, so back-to-back packets
 leave without gaps. The framing writes a row holding an END at once, with IDLE in the positions
-it cannot fill, and never waits for the next packet.
+it cannot fill, and does not wait for the next packet.
 
-The benches measure both latencies over every packet that met no contention and report the larger
+The benches measure both latencies over the packets that met no contention and report the larger
 as ``cut_through_cycles``. Runs with output contention do not report it.
 
 Clocks, modes and resets
@@ -732,7 +734,7 @@ Clocks, modes and resets
      - 10 ns
      - every scan flip-flop, shift mode only
 
-All clocks are asynchronous to each other. Every crossing is a two-flip-flop synchronizer, a
+All clocks are asynchronous to each other. A crossing is a two-flip-flop synchronizer, a
 Gray-coded pointer of a crossing FIFO, or the request and acknowledge pair of the register
 crossing. The Gray buses have a maximum delay of 1.0 ns and a bit-to-bit skew under 200 ps.
 
@@ -793,8 +795,8 @@ leaves reset on that second edge, and no port accepts a transfer before then.
    * - ``tx_rst_n[p]``
      - Resets the tx lanes of port p, which send FILL rows. The transmit FIFO accepts nothing, so
        the egress still takes words and returns credits, and drops them by whole packets. The
-       output keeps granting port p without a credit check, and sends no FC blocks for it. A
-       packet on the wire is cut without an END. After release the egress starts with an ALIGN
+       output keeps granting port p without a credit check, and port p sends no FC blocks. A
+       packet on the wire is cut without an END. After release the framing starts with an ALIGN
        row, which also ends the partner's open packet, and sends from the next packet start.
        Blocks granted with credits and then dropped stay counted, so the output's credits agree
        with the partner again only when the port is enabled again.
@@ -855,7 +857,7 @@ Logic above the macros
 ----------------------
 
 The crossbar's 8:1 multiplexers sit together at the middle of the strip, above partitions 3 and 4.
-Every input's read stream runs there, and every output's selected stream runs back to its own
+Each input's read stream runs there, and each output's selected stream runs back to its own
 column, where the merge with the downlink and the ``eg_*`` registers sit. The downlink FIFOs and
 uplink registers lie along the north edge above their ports, so downlink words come straight
 down their column. The central-link pins and FIFOs of port 7, which lies under the notch, move
@@ -913,15 +915,15 @@ Power grid and IR drop
 The static drop budget of 3 % of the supply on each rail (21 mV at 0.7 V) is shared between the
 levels, because their drops add:
 
-- 1.0 % (7 mV) inside a partition, from its M5 straps down to the cell rails;
+- 1.0 % (7 mV) inside a partition, from its M5 straps down to the cell rails
 - 2.0 % (14 mV) at the top, from the bumps through M9 and M8 to the partitions' M5 straps, the
-  macros' M4 pins and the top's own M2 rails.
+  macros' M4 pins and the top's own M2 rails
 
 Partitions use M1 to M5 for signals and supply, with rails on M1 and M2 and vertical straps on
 M5. The top routes signals up to M7 and puts its grid on M8 (horizontal) and M9 (vertical), with
 stacked vias down to the partitions' M5 straps, the macros' power pins and its own rails. The top's
 drop is computed from bump sources at a 50 um pitch for each rail on M9, about 45 a rail over the
-L outline. Every macro counts at 3 mW, 4.3 mA at 0.7 V, so a column of four draws 17 mA from the
+L outline. Each macro counts at 3 mW, 4.3 mA at 0.7 V, so a column of four draws 17 mA from the
 top grid above its partition.
 
 We start with an estimate of 25 mW a partition (36 mA, 5.1 uA/um^2) and 45 mW for the top's own
@@ -962,7 +964,7 @@ the 100 ps of skew.
 
 Each ``rx_clk[n]`` and the ``tx_clk`` of a partition have a local tree from their south-edge pin,
 with 80 ps of skew and 350 ps of insertion at most. Each lane's pin sits beside its elastic buffer,
-and we aim at about 100 ps of rx insertion, because every picosecond of it must be matched by
+and we aim at about 100 ps of rx insertion, because each picosecond of it must be matched by
 data delay on inputs with a 0 ns minimum delay. The flow may use the kit's hold-buffer cells for
 this. ``hclk`` drives only the AHB slave. The scan clock muxes sit at the roots, so shift mode uses
 the same trees.
@@ -1013,10 +1015,10 @@ Elastic buffer depth
 
 A lane's elastic buffer holds, at most:
 
-- two blocks of lane skew, held while the deskew waits for the latest lane;
-- 1.2 blocks for the write pointer's synchronizer (two core cycles and up to one of phase);
-- 0.8 block waiting for the core's read, which takes a row in whole cycles (2 or 3);
-- the block being written.
+- two blocks of lane skew, held while the deskew waits for the latest lane
+- 1.2 blocks for the write pointer's synchronizer (two core cycles and up to one of phase)
+- 0.8 block waiting for the core's read, which takes a row in whole cycles (2 or 3)
+- the block being written
 
 That is 5 entries, so ``EB_DEPTH`` is 6, with one entry to spare. A depth of 6 needs pointers that
 count modulo 12 in Gray code, the middle 12 codes of the 4-bit reflected sequence. The ppm offset
@@ -1049,7 +1051,7 @@ of each level replaces them. Nothing is cut to reach a count.
 Port drivers and loads
 ----------------------
 
-Sign-off drives every input with ``BUFx4_ASAP7_75t_R`` and loads every output with 4 fF, at both
+Sign-off drives each input with ``BUFx4_ASAP7_75t_R`` and loads each output with 4 fF, at both
 levels. The PHY ports count from the clock at the pin, since the PHY launches data with the clock
 it sends us, and their minimum delays are 0. The core-side ports count from the mean register
 arrival.
