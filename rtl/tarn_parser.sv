@@ -1,0 +1,506 @@
+// Packet framing, header checks, credit accounting and the ingress word stream.
+module tarn_parser
+  import tarn_rx_pkg::*;
+(
+  input  logic         clk,
+  input  logic         rst_n,
+
+  // SLOTS
+  input  logic         slot_valid,
+  input  entry_t       slot_first,
+  input  entry_t       slot_second,
+  input  logic         slot_abort,
+
+  // INGRESS WORD LINK
+  output logic         ig_valid,
+  output logic [127:0] ig_data,
+  output logic         ig_sop,
+  output logic         ig_eop,
+  output logic         ig_bad,
+  output logic [2:0]   ig_class,
+
+  // LOOKUP REQUEST
+  output logic         lk_valid,
+  output logic [15:0]  lk_dlid,
+  output logic [3:0]   lk_sl,
+
+  // FLOW CONTROL
+  input  logic         fc_release_valid,
+  input  logic [2:0]   fc_release_class,
+  input  logic [4:0]   fc_release_blocks,
+  output logic         fc_fccl_valid,
+  output logic [1:0]   fc_fccl_vl,
+  output logic [11:0]  fc_fccl,
+  output logic [47:0]  adv_fccl,
+
+  // CONFIGURATION AND STATUS
+  input  logic         cfg_enable,
+  input  logic [1:0]   cfg_vl_count,
+  output logic [15:0]  st_discards,
+  output logic [15:0]  st_vcrc_errors,
+  output logic [15:0]  st_framing_errors
+);
+
+  localparam logic [2:0] CLASS_VL15 = 3'd4;
+
+  // Each entry is the control bit, the kind and, for flow control, the VL and FCCL.
+  logic         first_control;
+  logic [2:0]   first_kind;
+  logic         second_control;
+  logic [2:0]   second_kind;
+  logic [127:0] word;
+
+  logic         in_packet_q;
+  logic         header_next_q;   // next word carries the LRH
+  logic         forward_q;       // accepted and still open on the word link
+  logic         count_blocks_q;  // passed the VL check, so its blocks go to ABR
+  logic [1:0]   vl_q;
+  logic [2:0]   class_q;
+  logic [6:0]   left_q;          // stored words still expected after the held one
+  logic         last_next_q;
+  logic [1:0]   last_dwords_q;
+  logic [1:0]   phase_q;         // wire words mod 4
+  logic [7:0]   blocks_q;        // wire blocks, saturating
+
+  logic [127:0] held_data_q;
+  logic         held_valid_q;
+  logic         held_sop_q;
+  logic         held_block_q;
+
+  logic [5:0]   free_q [5];
+  logic [11:0]  abr_q [4];
+  logic         enable_q;
+  logic [1:0]   vl_count_q;      // taken when the port is enabled
+  logic         release_q;
+  logic [2:0]   release_class_q;
+  logic [4:0]   release_blocks_q;
+
+  // SLOT DECODE
+  assign first_control = slot_first[CONTROL_BIT];
+  assign first_kind = slot_first[KIND_LSB+:3];
+  assign second_control = slot_second[CONTROL_BIT];
+  assign second_kind = slot_second[KIND_LSB+:3];
+  assign word = {slot_first[63:0], slot_second[63:0]};
+
+  logic slot_word;
+  logic slot_end;
+  logic slot_truncate;
+  logic first_outside;
+  logic second_outside;
+  logic packet_start;
+
+  assign slot_word = slot_valid && in_packet_q && !first_control && !second_control;
+  assign slot_end = slot_valid && in_packet_q && first_control
+                    && (first_kind == KIND_END_GOOD || first_kind == KIND_END_BAD);
+  assign slot_truncate = in_packet_q && (slot_abort || (slot_valid && !slot_word && !slot_end));
+
+  // A block that may not stand inside a packet ends it and is then taken as a block between
+  // packets, so a START in the odd position still opens the next packet.
+  assign first_outside = slot_valid && (!in_packet_q || (first_control && !slot_end));
+  assign second_outside = slot_valid && !slot_word;
+  assign packet_start = second_outside && second_control && second_kind == KIND_START;
+
+  // HEADER CHECKS
+  logic [3:0]  lrh_vl;
+  logic [10:0] lrh_length;
+  logic        vl15;
+  logic        vl_operational;
+  logic        length_ok;
+  logic        room_ok;
+  logic [2:0]  lrh_class;
+  logic [5:0]  class_free;
+  logic        header_word;
+  logic        accept;
+
+  assign lrh_vl = word[127:124];
+  assign lrh_length = word[90:80];
+  assign vl15 = lrh_vl == 4'd15;
+  assign lrh_class = vl15 ? CLASS_VL15 : {1'b0, lrh_vl[1:0]};
+
+  always_comb begin
+    case (vl_count_q)
+      2'd0: vl_operational = vl15 || lrh_vl == 4'd0;
+      2'd1: vl_operational = vl15 || lrh_vl < 4'd2;
+      default: vl_operational = vl15 || lrh_vl < 4'd4;
+    endcase
+  end
+
+  // Stored words are PktLen/4 + 1 and blocks PktLen/16 + 1, so both limits compare PktLen
+  // against fixed values: words from 2 up to 20 (VL15), 34 (four VLs) or 66.
+  always_comb begin
+    if (lrh_length[10:2] == 9'd0) begin
+      length_ok = 1'b0;
+    end else if (vl15) begin
+      length_ok = lrh_length < 11'd80;
+    end else if (vl_count_q[1]) begin
+      length_ok = lrh_length < 11'd136;
+    end else begin
+      length_ok = lrh_length < 11'd264;
+    end
+  end
+
+  assign class_free = free_q[lrh_class];
+  assign room_ok = {1'b0, lrh_length[10:4]} < {2'b00, class_free};
+
+  assign header_word = slot_word && header_next_q;
+  assign accept = header_word && enable_q && vl_operational && length_ok && room_ok;
+
+  // FRAMING STATE
+  logic stored_word;
+  logic too_long;
+  logic packet_end;
+
+  assign stored_word = slot_word && !header_next_q && forward_q && left_q != 7'd0;
+  assign too_long = slot_word && !header_next_q && forward_q && left_q == 7'd0;
+  assign packet_end = slot_end || slot_truncate;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      in_packet_q <= 1'b0;
+      header_next_q <= 1'b0;
+      forward_q <= 1'b0;
+      count_blocks_q <= 1'b0;
+    end else begin
+      if (packet_start) begin
+        in_packet_q <= 1'b1;
+        header_next_q <= 1'b1;
+        forward_q <= 1'b0;
+        count_blocks_q <= 1'b0;
+      end else if (packet_end) begin
+        in_packet_q <= 1'b0;
+        header_next_q <= 1'b0;
+        forward_q <= 1'b0;
+        count_blocks_q <= 1'b0;
+      end else if (header_word) begin
+        header_next_q <= 1'b0;
+        forward_q <= accept;
+        count_blocks_q <= vl_operational && !vl15;
+      end else if (too_long) begin
+        forward_q <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (header_word) begin
+      vl_q <= lrh_vl[1:0];
+      class_q <= lrh_class;
+      last_dwords_q <= lrh_length[1:0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (header_word) begin
+      left_q <= lrh_length[8:2];
+      last_next_q <= lrh_length[8:2] == 7'd1;
+    end else if (stored_word) begin
+      left_q <= left_q - 1'b1;
+      last_next_q <= left_q == 7'd2;
+    end
+  end
+
+  // Wire words of the open packet, kept as blocks for ABR
+  always_ff @(posedge clk) begin
+    if (header_word) begin
+      phase_q <= 2'd1;
+      blocks_q <= 8'd1;
+    end else if (slot_word) begin
+      phase_q <= phase_q + 1'b1;
+      if (phase_q == 2'd0 && blocks_q != 8'hFF) begin
+        blocks_q <= blocks_q + 1'b1;
+      end
+    end
+  end
+
+  // HELD WORD
+  // Each stored word waits here for the next slot, which tells whether it ends the packet
+  // and with which verdict.
+  logic held_release;
+  logic held_eop;
+  logic held_bad;
+  logic vcrc_match;
+  logic vcrc_error;
+
+  assign held_release = held_valid_q && (stored_word || too_long || (forward_q && packet_end));
+  assign held_eop = !stored_word;
+  assign vcrc_error = slot_end && forward_q && left_q == 7'd0 && !vcrc_match;
+
+  always_comb begin
+    if (stored_word) begin
+      held_bad = 1'b0;
+    end else if (slot_end) begin
+      held_bad = first_kind == KIND_END_BAD || left_q != 7'd0 || !vcrc_match;
+    end else begin
+      held_bad = 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      held_valid_q <= 1'b0;
+    end else if (accept || stored_word) begin
+      held_valid_q <= 1'b1;
+    end else if (held_release) begin
+      held_valid_q <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (accept || stored_word) begin
+      held_data_q <= word;
+      held_sop_q <= accept;
+      held_block_q <= accept || phase_q == 2'd0;
+    end
+  end
+
+  tarn_ingress_vcrc u_vcrc (
+    .clk         (clk),
+    .start       (packet_start),
+    .word_valid  (accept || stored_word),
+    .word_last   (stored_word && last_next_q),
+    .last_dwords (last_dwords_q),
+    .word        (word),
+    .match       (vcrc_match)
+  );
+
+  // INGRESS OUTPUT
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ig_valid <= 1'b0;
+      lk_valid <= 1'b0;
+    end else begin
+      ig_valid <= held_release;
+      lk_valid <= held_release && held_sop_q;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (held_release) begin
+      ig_data <= held_data_q;
+      ig_sop <= held_sop_q;
+      ig_eop <= held_eop;
+      ig_bad <= held_eop && held_bad;
+      ig_class <= class_q;
+    end
+  end
+
+  assign lk_dlid = ig_data[111:96];
+  assign lk_sl = ig_data[119:116];
+
+  // RECEIVED FLOW CONTROL
+  // Partners send flow-control blocks far apart, so a second block in one slot waits a
+  // cycle and is dropped only if yet another one arrives before it leaves.
+  logic       first_fc;
+  logic       second_fc;
+  logic       fc_hold_q;
+  logic [1:0] fc_hold_vl_q;
+  logic [11:0] fc_hold_fccl_q;
+
+  function automatic logic fc_operational(logic [3:0] vl, logic [1:0] vl_count);
+    case (vl_count)
+      2'd0: return vl == 4'd0;
+      2'd1: return vl < 4'd2;
+      default: return vl < 4'd4;
+    endcase
+  endfunction
+
+  assign first_fc = first_outside && first_control && first_kind == KIND_FC
+                    && fc_operational(slot_first[FC_VL_LSB+:4], vl_count_q);
+  assign second_fc = second_outside && second_control && second_kind == KIND_FC
+                     && fc_operational(slot_second[FC_VL_LSB+:4], vl_count_q);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fc_fccl_valid <= 1'b0;
+      fc_hold_q <= 1'b0;
+    end else begin
+      fc_fccl_valid <= fc_hold_q || first_fc || second_fc;
+      fc_hold_q <= (fc_hold_q && (first_fc || second_fc)) || (first_fc && second_fc);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (fc_hold_q) begin
+      fc_fccl_vl <= fc_hold_vl_q;
+      fc_fccl <= fc_hold_fccl_q;
+    end else if (first_fc) begin
+      fc_fccl_vl <= slot_first[FC_VL_LSB+:2];
+      fc_fccl <= slot_first[11:0];
+    end else if (second_fc) begin
+      fc_fccl_vl <= slot_second[FC_VL_LSB+:2];
+      fc_fccl <= slot_second[11:0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (second_fc && (fc_hold_q || first_fc)) begin
+      fc_hold_vl_q <= slot_second[FC_VL_LSB+:2];
+      fc_hold_fccl_q <= slot_second[11:0];
+    end else if (first_fc && fc_hold_q) begin
+      fc_hold_vl_q <= slot_first[FC_VL_LSB+:2];
+      fc_hold_fccl_q <= slot_first[11:0];
+    end
+  end
+
+  // FREE BLOCKS
+  // Regions are laid out when the port is enabled; a block is taken when its first word
+  // leaves on the word link and given back by the release from the buffer.
+  logic       enable_rise;
+  logic       take_block;
+  logic [5:0] region_blocks [5];
+
+  assign enable_rise = cfg_enable && !enable_q;
+  assign take_block = held_release && held_block_q;
+
+  always_comb begin
+    case (cfg_vl_count)
+      2'd0: begin
+        region_blocks[0] = 6'd54;
+        region_blocks[1] = 6'd0;
+        region_blocks[2] = 6'd0;
+        region_blocks[3] = 6'd0;
+      end
+      2'd1: begin
+        region_blocks[0] = 6'd27;
+        region_blocks[1] = 6'd27;
+        region_blocks[2] = 6'd0;
+        region_blocks[3] = 6'd0;
+      end
+      default: begin
+        region_blocks[0] = 6'd13;
+        region_blocks[1] = 6'd13;
+        region_blocks[2] = 6'd13;
+        region_blocks[3] = 6'd13;
+      end
+    endcase
+    region_blocks[4] = 6'd10;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      enable_q <= 1'b0;
+      release_q <= 1'b0;
+    end else begin
+      enable_q <= cfg_enable;
+      release_q <= fc_release_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      vl_count_q <= 2'd0;
+    end else if (enable_rise) begin
+      vl_count_q <= cfg_vl_count;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (fc_release_valid) begin
+      release_class_q <= fc_release_class;
+      release_blocks_q <= fc_release_blocks;
+    end
+  end
+
+  for (genvar c = 0; c < 5; c++) begin : g_free
+    logic [5:0] returned;
+    logic       taken;
+
+    assign returned = (release_q && release_class_q == 3'(c)) ? {1'b0, release_blocks_q} : 6'd0;
+    assign taken = take_block && class_q == 3'(c);
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        free_q[c] <= 6'd0;
+      end else if (enable_rise) begin
+        free_q[c] <= region_blocks[c];
+      end else begin
+        free_q[c] <= free_q[c] + returned - {5'd0, taken};
+      end
+    end
+  end
+
+  // ABR
+  // Blocks of a packet that passed the VL check are added when it ends, and ABR restarts
+  // with the regions so that a new link starts from matching counts.
+  logic       abr_add_q;
+  logic [1:0] abr_vl_q;
+  logic [7:0] abr_blocks_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      abr_add_q <= 1'b0;
+    end else begin
+      abr_add_q <= packet_end && count_blocks_q;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (packet_end && count_blocks_q) begin
+      abr_vl_q <= vl_q;
+      abr_blocks_q <= blocks_q;
+    end
+  end
+
+  for (genvar v = 0; v < 4; v++) begin : g_abr
+    always_ff @(posedge clk) begin
+      if (!rst_n || enable_rise) begin
+        abr_q[v] <= 12'd0;
+      end else if (abr_add_q && abr_vl_q == 2'(v)) begin
+        abr_q[v] <= abr_q[v] + {4'd0, abr_blocks_q};
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        adv_fccl[12*v+:12] <= 12'd0;
+      end else begin
+        adv_fccl[12*v+:12] <= abr_q[v] + {6'd0, free_q[v]};
+      end
+    end
+  end
+
+  // STATUS COUNTERS
+  logic       discard_q;
+  logic       vcrc_error_q;
+  logic [1:0] framing_q;
+  logic [1:0] framing_count;
+
+  assign framing_count = 2'(slot_truncate)
+                       + 2'(first_outside && (first_control ? (first_kind == KIND_START || first_kind == KIND_ERROR) : 1'b1))
+                       + 2'(second_outside && (second_control ? second_kind == KIND_ERROR : 1'b1));
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      discard_q <= 1'b0;
+      vcrc_error_q <= 1'b0;
+      framing_q <= 2'd0;
+    end else begin
+      discard_q <= header_word && !accept;
+      vcrc_error_q <= vcrc_error;
+      framing_q <= framing_count;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      st_discards <= 16'd0;
+      st_vcrc_errors <= 16'd0;
+      st_framing_errors <= 16'd0;
+    end else begin
+      if (discard_q && st_discards != 16'hFFFF) begin
+        st_discards <= st_discards + 1'b1;
+      end
+      if (vcrc_error_q && st_vcrc_errors != 16'hFFFF) begin
+        st_vcrc_errors <= st_vcrc_errors + 1'b1;
+      end
+      if (framing_q != 2'd0) begin
+        if (st_framing_errors > 16'hFFFF - 16'(framing_q)) begin
+          st_framing_errors <= 16'hFFFF;
+        end else begin
+          st_framing_errors <= st_framing_errors + 16'(framing_q);
+        end
+      end
+    end
+  end
+
+endmodule
