@@ -315,6 +315,7 @@ module tarn_ctr (
     .fc_fccl_vl        (fc_fccl_vl[0]),
     .fc_fccl           (fc_fccl[0]),
     .tx_ready          (st_tx_ready[0]),
+    .cfg_enable        (cfg_enable[0]),
     .cfg_vl_count      (cfg_vl_count[0]),
     .cfg_sl2vl         (cfg_sl2vl[0])
   );
@@ -459,6 +460,7 @@ module tarn_ctr (
     .fc_fccl_vl        (fc_fccl_vl[1]),
     .fc_fccl           (fc_fccl[1]),
     .tx_ready          (st_tx_ready[1]),
+    .cfg_enable        (cfg_enable[1]),
     .cfg_vl_count      (cfg_vl_count[1]),
     .cfg_sl2vl         (cfg_sl2vl[1])
   );
@@ -603,6 +605,7 @@ module tarn_ctr (
     .fc_fccl_vl        (fc_fccl_vl[2]),
     .fc_fccl           (fc_fccl[2]),
     .tx_ready          (st_tx_ready[2]),
+    .cfg_enable        (cfg_enable[2]),
     .cfg_vl_count      (cfg_vl_count[2]),
     .cfg_sl2vl         (cfg_sl2vl[2])
   );
@@ -747,6 +750,7 @@ module tarn_ctr (
     .fc_fccl_vl        (fc_fccl_vl[3]),
     .fc_fccl           (fc_fccl[3]),
     .tx_ready          (st_tx_ready[3]),
+    .cfg_enable        (cfg_enable[3]),
     .cfg_vl_count      (cfg_vl_count[3]),
     .cfg_sl2vl         (cfg_sl2vl[3])
   );
@@ -891,6 +895,7 @@ module tarn_ctr (
     .fc_fccl_vl        (fc_fccl_vl[4]),
     .fc_fccl           (fc_fccl[4]),
     .tx_ready          (st_tx_ready[4]),
+    .cfg_enable        (cfg_enable[4]),
     .cfg_vl_count      (cfg_vl_count[4]),
     .cfg_sl2vl         (cfg_sl2vl[4])
   );
@@ -1035,6 +1040,7 @@ module tarn_ctr (
     .fc_fccl_vl        (fc_fccl_vl[5]),
     .fc_fccl           (fc_fccl[5]),
     .tx_ready          (st_tx_ready[5]),
+    .cfg_enable        (cfg_enable[5]),
     .cfg_vl_count      (cfg_vl_count[5]),
     .cfg_sl2vl         (cfg_sl2vl[5])
   );
@@ -1179,6 +1185,7 @@ module tarn_ctr (
     .fc_fccl_vl        (fc_fccl_vl[6]),
     .fc_fccl           (fc_fccl[6]),
     .tx_ready          (st_tx_ready[6]),
+    .cfg_enable        (cfg_enable[6]),
     .cfg_vl_count      (cfg_vl_count[6]),
     .cfg_sl2vl         (cfg_sl2vl[6])
   );
@@ -1323,6 +1330,7 @@ module tarn_ctr (
     .fc_fccl_vl        (fc_fccl_vl[7]),
     .fc_fccl           (fc_fccl[7]),
     .tx_ready          (st_tx_ready[7]),
+    .cfg_enable        (cfg_enable[7]),
     .cfg_vl_count      (cfg_vl_count[7]),
     .cfg_sl2vl         (cfg_sl2vl[7])
   );

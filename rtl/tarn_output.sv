@@ -50,6 +50,7 @@ module tarn_output #(
   input  logic [1:0]          fc_fccl_vl,
   input  logic [11:0]         fc_fccl,
   input  logic                tx_ready,
+  input  logic                cfg_enable,
   input  logic [1:0]          cfg_vl_count,
   input  logic [31:0]         cfg_sl2vl
 );
@@ -111,19 +112,37 @@ module tarn_output #(
   logic       tx_ready_q;
   logic       tx_ready_d;
   logic [4:0] dn_req_q;
-  logic [4:0] mtu_q;
+  logic       enable_q;
+  logic       enable_rise;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       tx_ready_q <= 1'b0;
       tx_ready_d <= 1'b0;
       dn_req_q <= '0;
-      mtu_q <= 5'd17;
+      enable_q <= 1'b0;
     end else begin
       tx_ready_q <= tx_ready;
       tx_ready_d <= tx_ready_q;
       dn_req_q <= cs_dn_req;
+      enable_q <= cfg_enable;
+    end
+  end
+
+  // PORT CONFIGURATION
+  // The VL count is taken when the port is enabled, together with a fresh credit state.
+  logic [4:0] mtu_q;
+  logic [3:0] operational_q;
+
+  assign enable_rise = cfg_enable & ~enable_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      mtu_q <= 5'd17;
+      operational_q <= 4'b0001;
+    end else if (enable_rise) begin
       mtu_q <= (cfg_vl_count >= 2'd2) ? 5'd9 : 5'd17;
+      operational_q <= {{2{cfg_vl_count >= 2'd2}}, cfg_vl_count != 2'd0, 1'b1};
     end
   end
 
@@ -178,9 +197,12 @@ module tarn_output #(
   end
 
   // SOURCE ARBITER
-  // Source 8 is the downlink, whose packets were reserved when their permit was sent.
+  // Source 8 is the downlink, whose packets were reserved when their permit was sent, and
+  // whose permitted packets still leave while the port is disabled.
   // An input still sending may be granted its next packet early if it also wins the round robin.
   logic [8:0] candidate;
+  logic [8:0] urgent;
+  logic [8:0] pool;
   logic [8:0] above_q;
   logic [8:0] masked;
   logic [8:0] winner;
@@ -189,9 +211,11 @@ module tarn_output #(
   logic       free_same;
   logic       grant_any;
 
-  assign candidate = {head_valid & head_sop, want & fits};
-  assign masked = candidate & above_q;
-  assign winner = (masked != 9'd0) ? lowest9(masked) : lowest9(candidate);
+  assign candidate = {head_valid & head_sop, want & fits & {8{enable_q}}};
+  assign urgent = candidate & {head_class[2], req_vl15};
+  assign pool = (urgent != 9'd0) ? urgent : candidate;
+  assign masked = pool & above_q;
+  assign winner = (masked != 9'd0) ? lowest9(masked) : lowest9(pool);
   assign cur_onehot = 8'd1 << cur_src_q;
   assign free_all = ~dn_active_q & ~nxt_valid_q & (~cur_valid_q | (xb_valid & xb_eop));
   assign free_same = ~dn_active_q & ~nxt_valid_q & cur_valid_q & ((winner[7:0] & cur_onehot) != 8'd0);
@@ -204,9 +228,10 @@ module tarn_output #(
 
   always_comb begin
     for (int c = 0; c < 4; c++) begin
-      permit_candidate[c] = dn_req_q[c] & ~perm_out_q[c] & link_up & (~tx_ready_q | room(avail_q[c], mtu_q));
+      permit_candidate[c] = enable_q & operational_q[c] & dn_req_q[c] & ~perm_out_q[c] & link_up
+                            & (~tx_ready_q | room(avail_q[c], mtu_q));
     end
-    permit_candidate[4] = dn_req_q[4] & ~perm_out_q[4] & link_up;
+    permit_candidate[4] = enable_q & dn_req_q[4] & ~perm_out_q[4] & link_up;
   end
 
   assign permit_any = permit_candidate != 5'd0;
@@ -400,6 +425,8 @@ module tarn_output #(
       dn_class_q <= head_class;
       dn_blocks_q <= perm_blocks_q[head_vl];
       dn_credit_q <= ~head_class[2] & perm_out_q[head_class] & perm_credit_q[head_vl];
+    end else if (enable_rise) begin
+      dn_credit_q <= 1'b0;
     end
   end
 
@@ -427,7 +454,7 @@ module tarn_output #(
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n || enable_rise) begin
       perm_credit_q <= '0;
     end else begin
       for (int c = 0; c < 4; c++) begin
@@ -539,7 +566,7 @@ module tarn_output #(
 
   // LINK CREDITS
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n || enable_rise) begin
       fccl_q <= '0;
       sent_q <= '0;
       avail_q <= '0;
