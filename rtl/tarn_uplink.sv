@@ -1,0 +1,136 @@
+// Uplink sender of one port towards the central stage.
+module tarn_uplink (
+  input  logic         clk,
+  input  logic         rst_n,
+
+  // CENTRAL STAGE
+  output logic         cs_up_valid,
+  output logic [127:0] cs_up_data,
+  output logic         cs_up_sop,
+  output logic         cs_up_eop,
+  output logic         cs_up_bad,
+  output logic [2:0]   cs_up_class,
+  input  logic         cs_up_credit,
+  output logic [4:0]   cs_up_req,
+  input  logic [4:0]   cs_up_permit,
+  output logic         cs_up_link_up,
+  input  logic         cs_up_peer_up,
+
+  // READER
+  input  logic         issue,
+  input  logic         issue_sop,
+  input  logic         issue_eop,
+  input  logic         issue_bad,
+  input  logic [2:0]   issue_class,
+  input  logic [127:0] read_data,
+  output logic         credit_ok,
+  output logic         peer_up,
+
+  // SCHEDULER
+  input  logic [4:0]   want,
+  input  logic [4:0]   take,
+  output logic [4:0]   permit
+);
+
+  // INPUT REGISTERS
+  logic       credit_in;
+  logic [4:0] permit_in;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      credit_in <= 1'b0;
+      permit_in <= 5'd0;
+      peer_up <= 1'b0;
+    end else begin
+      credit_in <= cs_up_credit;
+      permit_in <= cs_up_permit;
+      peer_up <= cs_up_peer_up;
+    end
+  end
+
+  // WORD CREDITS AND PERMITS
+  // Both are cleared while the peer is down. The central stage gives at most
+  // 15 credits. A permit that arrives as the last one is taken belongs to
+  // the next packet of its class.
+  logic [3:0] credits;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || !peer_up) begin
+      credits <= 4'd0;
+    end else begin
+      credits <= credits + 4'(credit_in) - 4'(issue);
+    end
+  end
+
+  assign credit_ok = peer_up & (credits != 4'd0);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || !peer_up) begin
+      permit <= 5'd0;
+    end else begin
+      permit <= (permit & ~take) | permit_in;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      cs_up_req <= 5'd0;
+    end else begin
+      cs_up_req <= want & ~permit;
+    end
+  end
+
+  // LINK UP
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      cs_up_link_up <= 1'b0;
+    end else begin
+      cs_up_link_up <= 1'b1;
+    end
+  end
+
+  // WORD PIPELINE
+  // The buffer returns the word a cycle after the read, and the pins are
+  // registered once more.
+  logic       word_valid;
+  logic       word_sop;
+  logic       word_eop;
+  logic       word_bad;
+  logic [2:0] word_class;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      word_valid <= 1'b0;
+      cs_up_valid <= 1'b0;
+      cs_up_sop <= 1'b0;
+      cs_up_eop <= 1'b0;
+      cs_up_bad <= 1'b0;
+      cs_up_class <= 3'd0;
+    end else begin
+      word_valid <= issue;
+      cs_up_valid <= word_valid;
+      cs_up_sop <= word_valid & word_sop;
+      cs_up_eop <= word_valid & word_eop;
+      cs_up_bad <= word_valid & word_eop & word_bad;
+      if (word_valid) begin
+        cs_up_class <= word_class;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (issue) begin
+      word_sop <= issue_sop;
+      word_eop <= issue_eop;
+      word_bad <= issue_bad;
+      word_class <= issue_class;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (word_valid) begin
+      cs_up_data <= read_data;
+    end
+  end
+
+endmodule
