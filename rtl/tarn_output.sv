@@ -153,6 +153,7 @@ module tarn_output #(
   logic [3:0][7:0]  ret_q;         // blocks given back, two's complement
   logic [3:0][7:0]  ret_next;
   logic [3:0][4:0]  reserve;
+  logic [3:0][4:0]  reserve_q;
 
   logic             cur_valid_q;   // packet whose words come through the crossbar next
   logic [2:0]       cur_src_q;
@@ -181,9 +182,12 @@ module tarn_output #(
   logic [1:0]       word_phase_q;  // word within its block
 
   // REQUEST EVALUATION
+  // Each request is compared with the credits of all four VLs while its SL is mapped, so
+  // that the map only selects a result.
   logic [15:0][1:0] sl2vl;
   logic [7:0]       want;
   logic [7:0][1:0]  want_vl;
+  logic [7:0][3:0]  room_vl;
   logic [7:0]       fits;
 
   assign sl2vl = cfg_sl2vl;
@@ -192,7 +196,10 @@ module tarn_output #(
     for (int i = 0; i < 8; i++) begin
       want[i] = req_valid[i] & (req_port[i] == PORT);
       want_vl[i] = sl2vl[req_sl[i]];
-      fits[i] = req_vl15[i] | ~tx_ready_q | room(avail_q[want_vl[i]], req_blocks[i]);
+      for (int v = 0; v < 4; v++) begin
+        room_vl[i][v] = room(avail_q[v], req_blocks[i]);
+      end
+      fits[i] = req_vl15[i] | ~tx_ready_q | room_vl[i][want_vl[i]];
     end
   end
 
@@ -209,7 +216,7 @@ module tarn_output #(
   logic [7:0] cur_onehot;
   logic       free_all;
   logic       free_same;
-  logic       grant_any;
+  logic [8:0] allowed;
 
   assign candidate = {head_valid & head_sop, want & fits & {8{enable_q}}};
   assign urgent = candidate & {head_class[2], req_vl15};
@@ -218,8 +225,7 @@ module tarn_output #(
   assign winner = (masked != 9'd0) ? lowest9(masked) : lowest9(pool);
   assign cur_onehot = 8'd1 << cur_src_q;
   assign free_all = ~dn_active_q & ~nxt_valid_q & (~cur_valid_q | (xb_valid & xb_eop));
-  assign free_same = ~dn_active_q & ~nxt_valid_q & cur_valid_q & ((winner[7:0] & cur_onehot) != 8'd0);
-  assign grant_any = (candidate != 9'd0) & (free_all | free_same);
+  assign free_same = ~dn_active_q & ~nxt_valid_q & cur_valid_q;
 
   // PERMIT ARBITER
   logic [4:0] permit_candidate;
@@ -239,16 +245,23 @@ module tarn_output #(
 
   // DECISION
   // One decision every third cycle at most, so that each one sees the credits of the last.
+  // The winner is masked bit by bit with whether its source may start now, which keeps the
+  // late arbiter result off any reduction before the pick register.
   logic [8:0] pick_q;
+  logic [8:0] pick_next;
   logic [4:0] permit_q;
   logic [4:0] permit_blocks_q;
   logic [1:0] hold_q;
   logic       permit_turn_q;
+  logic       decide;
   logic       do_grant;
   logic       do_permit;
 
-  assign do_grant = (hold_q == 2'd0) & grant_any & (~permit_any | ~permit_turn_q);
-  assign do_permit = (hold_q == 2'd0) & permit_any & ~do_grant;
+  assign decide = hold_q == 2'd0;
+  assign allowed = {9{decide & ~(permit_any & permit_turn_q)}} & ({9{free_all}} | {1'b0, cur_onehot & {8{free_same}}});
+  assign pick_next = winner & allowed;
+  assign do_grant = pick_next != 9'd0;
+  assign do_permit = decide & permit_any & (permit_turn_q | ~do_grant);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -258,12 +271,12 @@ module tarn_output #(
       permit_turn_q <= 1'b0;
       above_q <= '1;
     end else begin
-      pick_q <= do_grant ? winner : 9'd0;
+      pick_q <= pick_next;
       permit_q <= do_permit ? permit_winner : 5'd0;
       hold_q <= {hold_q[0], do_grant | do_permit};
       if (do_grant) begin
         permit_turn_q <= 1'b1;
-        above_q <= ~(winner | (winner - 9'd1));
+        above_q <= ~(pick_next | (pick_next - 9'd1));
       end else if (do_permit) begin
         permit_turn_q <= 1'b0;
       end
@@ -565,21 +578,25 @@ module tarn_output #(
   end
 
   // LINK CREDITS
+  // A reservation is held for one cycle in reserve_q and is taken from the available credits
+  // in the same cycle that it enters sent_q, so the next decision sees it.
   always_ff @(posedge clk) begin
     if (!rst_n || enable_rise) begin
       fccl_q <= '0;
       sent_q <= '0;
       avail_q <= '0;
       ret_q <= '0;
+      reserve_q <= '0;
     end else begin
       for (int v = 0; v < 4; v++) begin
         if (fc_fccl_valid && fc_fccl_vl == 2'(v)) begin
           fccl_q[v] <= fc_fccl;
         end
-        sent_q[v] <= sent_q[v] + {7'd0, reserve[v]} - {{4{ret_q[v][7]}}, ret_q[v]};
-        avail_q[v] <= fccl_q[v] - sent_q[v];
+        sent_q[v] <= sent_q[v] + {7'd0, reserve_q[v]} - {{4{ret_q[v][7]}}, ret_q[v]};
+        avail_q[v] <= fccl_q[v] - sent_q[v] - {7'd0, reserve_q[v]};
       end
       ret_q <= ret_next;
+      reserve_q <= reserve;
     end
   end
 
