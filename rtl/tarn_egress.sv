@@ -24,6 +24,7 @@ module tarn_egress (
   input  logic         word_take,
 
   // BLOCKS SENT PER DATA VL
+  input  logic         fctbs_clear,
   output logic [47:0]  fctbs
 );
 
@@ -248,7 +249,7 @@ module tarn_egress (
 
   for (genvar v = 0; v < 4; v++) begin : g_fctbs
     always_ff @(posedge clk) begin
-      if (!rst_n) begin
+      if (!rst_n || fctbs_clear) begin
         sent_count_q[v] <= '0;
       end else if (sent_valid_q && sent_vl_q == 2'(v)) begin
         sent_count_q[v] <= sent_count_q[v] + 12'(sent_blocks_q);

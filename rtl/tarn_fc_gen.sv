@@ -15,7 +15,10 @@ module tarn_fc_gen (
   output logic        fc_valid,
   output logic        fc_urgent,
   output logic [63:0] fc_block,
-  input  logic        fc_take
+  input  logic        fc_take,
+
+  // PORT ENABLE
+  output logic        enable_start
 );
 
   localparam logic [7:0] FC_TYPE = 8'hB4;
@@ -27,9 +30,24 @@ module tarn_fc_gen (
   localparam logic [7:0] FC_WAIT_REFRESH = 8'd255;
 
   // OPERATIONAL VLS
-  logic [3:0] operational;
+  // The VL count is taken when the port is enabled, and every operational VL then sends at once.
+  logic       enable_q;
+  logic [3:0] operational_q;
+  logic [3:0] force_q;
 
-  assign operational = {cfg_vl_count[1], cfg_vl_count[1], |cfg_vl_count, 1'b1};
+  assign enable_start = cfg_enable && !enable_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      enable_q <= 1'b0;
+      operational_q <= 4'b0001;
+    end else begin
+      enable_q <= cfg_enable;
+      if (enable_start) begin
+        operational_q <= {cfg_vl_count[1], cfg_vl_count[1], |cfg_vl_count, 1'b1};
+      end
+    end
+  end
 
   // DUE PER VL
   // The take is registered before it updates the sent values, which keeps the framer's decision
@@ -59,7 +77,17 @@ module tarn_fc_gen (
   end
 
   for (genvar v = 0; v < 4; v++) begin : g_vl
-    assign due[v] = operational[v] && (adv_fccl[12*v+11:12*v] != sent_fccl_q[v] || age_q[v] == FC_REFRESH);
+    assign due[v] = operational_q[v] && (force_q[v] || adv_fccl[12*v+11:12*v] != sent_fccl_q[v] || age_q[v] == FC_REFRESH);
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        force_q[v] <= 1'b0;
+      end else if (enable_start) begin
+        force_q[v] <= 1'b1;
+      end else if (taken_q && taken_vl_q == 2'(v)) begin
+        force_q[v] <= 1'b0;
+      end
+    end
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
@@ -133,7 +161,7 @@ module tarn_fc_gen (
   always_ff @(posedge clk) begin
     block_fccl_q <= adv_fccl[12*block_vl +: 12];
     block_fctbs_q <= fctbs[12*block_vl +: 12];
-    changed_q <= adv_fccl[12*block_vl +: 12] != sent_fccl_q[block_vl];
+    changed_q <= force_q[block_vl] || adv_fccl[12*block_vl +: 12] != sent_fccl_q[block_vl];
   end
 
   assign fc_valid = pending_q;

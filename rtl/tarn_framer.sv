@@ -31,27 +31,21 @@ module tarn_framer (
   localparam logic [65:0] START = {CONTROL_HEADER, 8'h78, 56'h0};
   localparam logic [65:0] END_GOOD = {CONTROL_HEADER, 8'h87, 56'h0};
   localparam logic [65:0] END_BAD = {CONTROL_HEADER, 8'h99, 56'h0};
-  localparam logic [263:0] ALIGN_ROW = {
-    CONTROL_HEADER, 8'h4B, 8'd3, 48'h0,
-    CONTROL_HEADER, 8'h4B, 8'd2, 48'h0,
-    CONTROL_HEADER, 8'h4B, 8'd1, 48'h0,
-    CONTROL_HEADER, 8'h4B, 8'd0, 48'h0
-  };
 
   // An alignment row is asked for 448 rows after the last one. The longest packet and its end
   // take 35 more rows, which keeps the spacing within 512 rows.
   localparam logic [8:0] ALIGN_ROWS = 9'd448;
 
   // LINK STATE
-  logic       active;
-  logic       in_packet_q;
-  logic       end_pending_q;
-  logic       end_bad_q;
-  logic       second_slot_q;
+  logic         active;
+  logic         in_packet_q;
+  logic         end_pending_q;
+  logic         end_bad_q;
+  logic         second_slot_q;
   logic [131:0] first_slot_q;     // lane 1 above lane 0
-  logic       align_due_q;
-  logic [8:0] rows_q;
-  logic       level_low_q;
+  logic         align_due_q;
+  logic [8:0]   rows_q;
+  logic         level_low_q;
 
   assign active = rst_n && tx_ready;
 
@@ -60,78 +54,105 @@ module tarn_framer (
     level_low_q <= fifo_count < 4'd2;
   end
 
-  // SLOT CHOICE
-  logic        can_emit;
+  // ROW CHOICE
+  // A row that holds an END is written at once, filled with IDLE or the next START. A packet
+  // starts with its first word beside the START, so only a data word waits in the first slot.
   logic        fc_first;
   logic        start_now;
-  logic        emit;
-  logic        emit_align;
+  logic        starting;
+  logic        put;
+  logic        write;
+  logic        aligning;
   logic        start_packet;
   logic        end_packet;
-  logic [65:0] first_block;
-  logic [65:0] second_block;
+  logic [65:0] lane_block [4];
   logic [65:0] filler;
+  logic [65:0] end_block;
+  logic [65:0] word_high;
+  logic [65:0] word_low;
 
-  assign can_emit = !second_slot_q || !fifo_full;
   assign fc_first = fc_valid && fc_urgent;
   assign filler = fc_valid ? {CONTROL_HEADER, fc_block} : IDLE;
   assign start_now = word_valid && word_sop && !align_due_q;
+  assign starting = start_now && !fc_first;
+  assign end_block = end_bad_q ? END_BAD : END_GOOD;
+  assign word_high = {DATA_HEADER, word_data[127:64]};
+  assign word_low = {DATA_HEADER, word_data[63:0]};
 
   always_comb begin
-    emit = 1'b0;
-    emit_align = 1'b0;
+    put = 1'b0;
+    write = 1'b0;
+    aligning = 1'b0;
     start_packet = 1'b0;
     end_packet = 1'b0;
     word_take = 1'b0;
     fc_take = 1'b0;
-    first_block = IDLE;
-    second_block = IDLE;
-    if (end_pending_q) begin
-      // END slot, with the next START beside it unless a waiting FC block goes first
-      first_block = end_bad_q ? END_BAD : END_GOOD;
-      if (start_now && !fc_first) begin
-        second_block = START;
-        start_packet = 1'b1;
-      end else begin
-        second_block = filler;
-        fc_take = fc_valid;
-      end
-      emit = can_emit && (start_now || level_low_q || align_due_q || fc_first);
-      end_packet = emit;
-    end else if (in_packet_q) begin
-      first_block = {DATA_HEADER, word_data[127:64]};
-      second_block = {DATA_HEADER, word_data[63:0]};
-      emit = can_emit && word_valid;
-      word_take = emit;
-    end else if (align_due_q && !second_slot_q) begin
-      emit_align = !fifo_full;
-    end else begin
-      first_block = filler;
-      fc_take = fc_valid;
-      if (start_now) begin
-        second_block = START;
-        start_packet = 1'b1;
-      end
-      emit = can_emit && (start_now || level_low_q || align_due_q);
+    for (int lane = 0; lane < 4; lane++) begin
+      lane_block[lane] = IDLE;
     end
-    if (!active || !emit) begin
+    if (end_pending_q && second_slot_q) begin
+      lane_block[0] = end_block;
+      lane_block[1] = starting ? START : filler;
+      write = !fifo_full;
+      end_packet = write;
+      start_packet = write && starting;
+      fc_take = write && !starting && fc_valid;
+    end else if (end_pending_q) begin
+      // An FC block that has waited too long goes beside the END and moves the START back.
+      lane_block[0] = end_block;
+      lane_block[1] = starting ? START : filler;
+      lane_block[2] = starting ? word_high : IDLE;
+      lane_block[3] = starting ? word_low : start_now ? START : IDLE;
+      write = !fifo_full;
+      end_packet = write;
+      start_packet = write && start_now;
+      word_take = write && starting;
+      fc_take = write && !starting && fc_valid;
+    end else if (in_packet_q) begin
+      lane_block[0] = word_high;
+      lane_block[1] = word_low;
+      put = word_valid && !second_slot_q;
+      write = word_valid && second_slot_q && !fifo_full;
+      word_take = put || write;
+    end else if (align_due_q) begin
+      for (int lane = 0; lane < 4; lane++) begin
+        lane_block[lane] = {CONTROL_HEADER, 8'h4B, 8'(lane), 48'h0};
+      end
+      write = !fifo_full;
+      aligning = 1'b1;
+    end else if (start_now) begin
+      lane_block[0] = filler;
+      lane_block[1] = START;
+      lane_block[2] = word_high;
+      lane_block[3] = word_low;
+      write = !fifo_full;
+      start_packet = write;
+      word_take = write;
+      fc_take = write && fc_valid;
+    end else if (level_low_q) begin
+      lane_block[0] = filler;
+      write = !fifo_full;
+      fc_take = write && fc_valid;
+    end
+    if (!active) begin
+      put = 1'b0;
+      write = 1'b0;
       start_packet = 1'b0;
       end_packet = 1'b0;
       word_take = 1'b0;
       fc_take = 1'b0;
     end
-    if (!active) begin
-      emit_align = 1'b0;
-    end
   end
 
   // ROW ASSEMBLY
-  assign fifo_write = active && (emit_align || (emit && second_slot_q));
-  assign fifo_row = emit_align ? ALIGN_ROW : {second_block, first_block, first_slot_q};
+  // Between packets the first slot is always free, so a whole row is built in one cycle.
+  assign fifo_write = write;
+  assign fifo_row = second_slot_q ? {lane_block[1], lane_block[0], first_slot_q}
+                                  : {lane_block[3], lane_block[2], lane_block[1], lane_block[0]};
 
   always_ff @(posedge clk) begin
-    if (emit && !second_slot_q) begin
-      first_slot_q <= {second_block, first_block};
+    if (put) begin
+      first_slot_q <= {lane_block[1], lane_block[0]};
     end
   end
 
@@ -143,8 +164,13 @@ module tarn_framer (
       align_due_q <= 1'b1;
       rows_q <= '0;
     end else begin
-      if (emit) begin
-        second_slot_q <= !second_slot_q;
+      if (put) begin
+        second_slot_q <= 1'b1;
+      end else if (write) begin
+        second_slot_q <= 1'b0;
+      end
+      if (end_packet) begin
+        end_pending_q <= 1'b0;
       end
       if (start_packet) begin
         in_packet_q <= 1'b1;
@@ -154,13 +180,10 @@ module tarn_framer (
         end_pending_q <= 1'b1;
         end_bad_q <= word_bad;
       end
-      if (end_packet) begin
-        end_pending_q <= 1'b0;
-      end
-      if (emit_align) begin
+      if (write && aligning) begin
         align_due_q <= 1'b0;
         rows_q <= '0;
-      end else if (fifo_write) begin
+      end else if (write) begin
         rows_q <= rows_q + 9'd1;
         align_due_q <= align_due_q || rows_q + 9'd1 >= ALIGN_ROWS;
       end

@@ -30,6 +30,9 @@ module tarn_tx_path (
 );
 
   logic         tx_rst_sync_n;
+  logic         tx_up;
+  logic         fifo_core_rst_n;
+  logic         enable_start;
   logic         tx_ready;
   logic         word_valid;
   logic [127:0] word_data;
@@ -61,23 +64,24 @@ module tarn_tx_path (
 
   // CORE SIDE
   tarn_egress u_egress (
-    .clk        (core_clk),
-    .rst_n      (core_rst_n),
-    .eg_valid   (eg_valid),
-    .eg_data    (eg_data),
-    .eg_sop     (eg_sop),
-    .eg_eop     (eg_eop),
-    .eg_bad     (eg_bad),
-    .eg_vl      (eg_vl),
-    .eg_credit  (eg_credit),
-    .tx_ready   (tx_ready),
-    .word_valid (word_valid),
-    .word_data  (word_data),
-    .word_sop   (word_sop),
-    .word_eop   (word_eop),
-    .word_bad   (word_bad),
-    .word_take  (word_take),
-    .fctbs      (fctbs)
+    .clk         (core_clk),
+    .rst_n       (core_rst_n),
+    .eg_valid    (eg_valid),
+    .eg_data     (eg_data),
+    .eg_sop      (eg_sop),
+    .eg_eop      (eg_eop),
+    .eg_bad      (eg_bad),
+    .eg_vl       (eg_vl),
+    .eg_credit   (eg_credit),
+    .tx_ready    (tx_ready),
+    .word_valid  (word_valid),
+    .word_data   (word_data),
+    .word_sop    (word_sop),
+    .word_eop    (word_eop),
+    .word_bad    (word_bad),
+    .word_take   (word_take),
+    .fctbs_clear (enable_start),
+    .fctbs       (fctbs)
   );
 
   tarn_fc_gen u_fc_gen (
@@ -90,7 +94,8 @@ module tarn_tx_path (
     .fc_valid     (fc_valid),
     .fc_urgent    (fc_urgent),
     .fc_block     (fc_block),
-    .fc_take      (fc_take)
+    .fc_take      (fc_take),
+    .enable_start (enable_start)
   );
 
   tarn_framer u_framer (
@@ -114,9 +119,19 @@ module tarn_tx_path (
   );
 
   // CROSSING
+  // The core side of the FIFO is held in reset while the transmit side is, so both pointers
+  // restart together and no row from before a transmit reset is sent after it.
+  tarn_sync u_tx_up_sync (
+    .clk (core_clk),
+    .d   (tx_rst_sync_n),
+    .q   (tx_up)
+  );
+
+  assign fifo_core_rst_n = core_rst_n && tx_up;
+
   tarn_tx_fifo u_tx_fifo (
     .core_clk   (core_clk),
-    .core_rst_n (core_rst_n),
+    .core_rst_n (fifo_core_rst_n),
     .write      (fifo_write),
     .write_row  (fifo_write_row),
     .full       (fifo_full),
