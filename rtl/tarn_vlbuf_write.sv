@@ -40,6 +40,10 @@ module tarn_vlbuf_write
 );
 
   // INGRESS REGISTER
+  // The start block of a packet is found while its first word is being
+  // registered, so that the write address and the start block come from a
+  // register through one multiplexer. The word ahead may take a block of the
+  // same class in that cycle, and that block is then passed on.
   logic         in_valid;
   logic [127:0] in_data;
   logic         in_sop;
@@ -47,6 +51,33 @@ module tarn_vlbuf_write
   logic         in_bad;
   logic [2:0]   in_class;
   logic [3:0]   in_sl;
+  logic [5:0]   in_sop_block;
+
+  logic [4:0][5:0] tail;
+  logic [2:0]      wr_class;
+  logic            accept;
+  logic [2:0]      word_class;
+  logic [7:0]      word_addr;
+  logic            new_block;
+  logic [5:0]      block_after;
+  logic [5:0]      class_tail;
+  logic [5:0]      sop_block_next;
+
+  always_comb begin
+    case (ig_class)
+      3'd1: class_tail = tail[1];
+      3'd2: class_tail = tail[2];
+      3'd3: class_tail = tail[3];
+      3'd4: class_tail = tail[4];
+      default: class_tail = tail[0];
+    endcase
+    sop_block_next = class_tail;
+    if (region_reset) begin
+      sop_block_next = region_base(ig_class, cfg_vl_count);
+    end else if (accept && new_block && word_class == ig_class) begin
+      sop_block_next = block_after;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -64,33 +95,17 @@ module tarn_vlbuf_write
       in_bad <= ig_bad;
       in_class <= ig_class;
       in_sl <= lk_sl;
+      in_sop_block <= sop_block_next;
     end
   end
 
   // WORD ADDRESS
   // A packet starts at its region's tail block, and every fourth word takes
   // the next block as it is written.
-  logic [4:0][5:0] tail;
-  logic [2:0]      wr_class;
-  logic            accept;
-  logic [2:0]      word_class;
-  logic [5:0]      sop_block;
-  logic [7:0]      word_addr;
-  logic [5:0]      block_after;
-
-  always_comb begin
-    case (in_class)
-      3'd1: sop_block = tail[1];
-      3'd2: sop_block = tail[2];
-      3'd3: sop_block = tail[3];
-      3'd4: sop_block = tail[4];
-      default: sop_block = tail[0];
-    endcase
-  end
-
   assign accept = in_valid & (in_sop | wr_active) & ~region_reset;
   assign word_class = in_sop ? in_class : wr_class;
-  assign word_addr = in_sop ? {sop_block, 2'b00} : wr_addr;
+  assign word_addr = in_sop ? {in_sop_block, 2'b00} : wr_addr;
+  assign new_block = word_addr[1:0] == 2'b00;
   assign block_after = next_block(word_addr[7:2], word_class, cfg_vl_count);
 
   // REGION TAILS
@@ -98,7 +113,7 @@ module tarn_vlbuf_write
     for (int c = 0; c < 5; c++) begin
       if (!rst_n || region_reset) begin
         tail[c] <= region_base(3'(c), cfg_vl_count);
-      end else if (accept && word_addr[1:0] == 2'b00 && word_class == 3'(c)) begin
+      end else if (accept && new_block && word_class == 3'(c)) begin
         tail[c] <= block_after;
       end
     end
@@ -122,7 +137,7 @@ module tarn_vlbuf_write
   always_ff @(posedge clk) begin
     if (accept && in_sop) begin
       wr_class <= in_class;
-      wr_start <= sop_block;
+      wr_start <= in_sop_block;
     end
   end
 
@@ -136,7 +151,7 @@ module tarn_vlbuf_write
   assign ev_eop = in_eop;
   assign ev_bad = in_bad;
   assign ev_class = word_class;
-  assign ev_start = in_sop ? sop_block : wr_start;
+  assign ev_start = in_sop ? in_sop_block : wr_start;
   assign ev_addr = word_addr;
   assign ev_next = block_after;
   assign ev_sl = in_sl;
