@@ -115,7 +115,8 @@ module tarn_class_sched
 
   // HEAD STATUS
   // A lookup result counts in the cycle it arrives, one cycle before it is
-  // in the head registers.
+  // in the head registers. A head with a drop result or an expired timer is
+  // never sent, and it is discarded once its last word is stored.
   logic [4:0]      head_valid;
   logic [4:0]      head_done;
   logic [4:0]      result_now;
@@ -135,8 +136,8 @@ module tarn_class_sched
       result_now[c] = result_valid & (result_block == head_start[c]);
       head_port[c] = head_result_valid[c] ? head_result[c] : result_port;
       head_ready[c] = head_valid[c] & (head_result_valid[c] | result_now[c]);
-      give_up[c] = head_done[c] & ((head_port[c][3] & (head_port[c] != 4'd8)) | expired[c]);
-      can_discard[c] = head_ready[c] & give_up[c] & reader_room;
+      give_up[c] = (head_port[c][3] & (head_port[c] != 4'd8)) | expired[c];
+      can_discard[c] = head_ready[c] & give_up[c] & head_done[c] & reader_room;
       can_uplink[c] = head_ready[c] & ~give_up[c] & (head_port[c] == 4'd8) & up_permit[c] & reader_room;
       can_request[c] = head_ready[c] & ~give_up[c] & ~head_port[c][3] & reader_room;
       candidate[c] = can_discard[c] | can_uplink[c] | can_request[c];

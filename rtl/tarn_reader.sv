@@ -191,11 +191,25 @@ module tarn_reader
     end
   end
 
+  // After a cycle without a read to an output, rd_port already names the
+  // output of the packet that is active next.
+  logic       next_valid;
+  logic [2:0] next_port;
+
+  always_comb begin
+    next_valid = active.valid;
+    next_port = active.port;
+    if (active_free) begin
+      next_valid = pending.valid | handoff_valid;
+      next_port = pending.valid ? pending.port : pkt_port;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       rd_port_q <= 3'd0;
-    end else if (!(issue && to_port)) begin
-      rd_port_q <= active.port;
+    end else if (next_valid && !(issue && to_port)) begin
+      rd_port_q <= next_port;
     end
   end
 
