@@ -21,17 +21,19 @@ module tarn_deskew_pack
 );
 
   logic [3:0]   head_align;
+  entry_t [3:0] row_q;
+  logic [3:0]   row_valid_q;
   logic [3:0]   row_align;
   logic [3:0]   row_misalign;
-  logic         row_ready;
-  logic         pop_row;
-  logic         popped_q;
-  entry_t [3:0] row_q;
-  logic         row_valid_q;
-  logic         second_pending_q;
+  logic         row_full;
   logic         row_is_align;
   logic         row_broken;
+  logic         row_emit;
+  logic         second_pending_q;
+  logic [3:0]   row_free;
   logic         aligned_q;
+  logic         lock;
+  logic         unlock;
 
   // HEAD DECODE
   for (genvar lane = 0; lane < 4; lane++) begin : g_lane
@@ -42,52 +44,67 @@ module tarn_deskew_pack
                                 && row_q[lane][KIND_LSB+:3] == KIND_MISALIGN;
   end
 
-  assign row_ready = rx_ready && empty == 4'b0000;
+  // ROW CHECK
+  // While the second slot leaves, the row mixes two rows and is not judged.
+  assign row_full = row_valid_q == 4'b1111 && !second_pending_q;
+  assign row_is_align = row_align == 4'b1111;
+  assign row_broken = (row_align | row_misalign) != 4'b0000 && !row_is_align;
+  assign row_emit = aligned_q && rx_ready && row_full && !row_is_align && !row_broken;
 
-  // POP
-  // Rows come at most every other cycle at line rate, so an aligned row pop waits one cycle
-  // after the last and both slots of a row leave before the next row is taken.
+  assign lock = !aligned_q && rx_ready && head_align == 4'b1111;
+  assign unlock = aligned_q && (!rx_ready || (row_full && row_broken));
+
+  // LANE STAGE
+  // Each lane moves its head into the row as soon as its place is free, which empties the
+  // elastic buffers of the early lanes while the row waits for the late one. The second
+  // slot stays in the row for one more cycle, so rows leave at most every other cycle.
+  for (genvar lane = 0; lane < 4; lane++) begin : g_free
+    if (lane < 2) begin : g_first
+      assign row_free[lane] = !row_valid_q[lane] || row_emit || (row_full && row_is_align);
+    end else begin : g_second
+      assign row_free[lane] = !row_valid_q[lane] || second_pending_q || (row_full && row_is_align);
+    end
+  end
+
   always_comb begin
-    pop_row = 1'b0;
-    read = 4'b0000;
     if (aligned_q) begin
-      pop_row = row_ready && !popped_q;
-      read = {4{pop_row}};
+      read = (rx_ready && !unlock) ? (~empty & row_free) : 4'b0000;
     end else if (rx_ready) begin
-      if (head_align == 4'b1111) begin
-        read = 4'b1111;
-      end else begin
-        read = ~empty & ~head_align;
+      read = (head_align == 4'b1111) ? 4'b1111 : (~empty & ~head_align);
+    end else begin
+      read = 4'b0000;
+    end
+  end
+
+  for (genvar lane = 0; lane < 4; lane++) begin : g_stage
+    logic taken;
+
+    assign taken = (lane < 2) ? row_emit : second_pending_q;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n || !aligned_q || unlock) begin
+        row_valid_q[lane] <= 1'b0;
+      end else if (read[lane]) begin
+        row_valid_q[lane] <= 1'b1;
+      end else if (taken || (row_full && row_is_align)) begin
+        row_valid_q[lane] <= 1'b0;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (aligned_q && read[lane]) begin
+        row_q[lane] <= head[lane];
       end
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      popped_q <= 1'b0;
-      row_valid_q <= 1'b0;
-    end else begin
-      popped_q <= pop_row;
-      row_valid_q <= pop_row;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (pop_row) begin
-      row_q <= head;
-    end
-  end
-
-  // ROW CHECK
-  assign row_is_align = row_align == 4'b1111;
-  assign row_broken = (row_align | row_misalign) != 4'b0000 && !row_is_align;
-
+  // ALIGNMENT STATE
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       aligned_q <= 1'b0;
-    end else if (!aligned_q) begin
-      aligned_q <= rx_ready && head_align == 4'b1111;
-    end else if (!rx_ready || (row_valid_q && row_broken)) begin
+    end else if (lock) begin
+      aligned_q <= 1'b1;
+    end else if (unlock) begin
       aligned_q <= 1'b0;
     end
   end
@@ -103,9 +120,9 @@ module tarn_deskew_pack
       slot_valid <= 1'b0;
       slot_abort <= 1'b0;
       second_pending_q <= 1'b0;
-      if (aligned_q && (!rx_ready || (row_valid_q && row_broken))) begin
+      if (unlock) begin
         slot_abort <= 1'b1;
-      end else if (row_valid_q && !row_is_align) begin
+      end else if (row_emit) begin
         slot_valid <= 1'b1;
         second_pending_q <= 1'b1;
       end else if (second_pending_q) begin
@@ -115,7 +132,7 @@ module tarn_deskew_pack
   end
 
   always_ff @(posedge clk) begin
-    if (row_valid_q) begin
+    if (row_emit) begin
       slot_first <= row_q[0];
       slot_second <= row_q[1];
     end else if (second_pending_q) begin
