@@ -1,12 +1,13 @@
 # ARGUMENTS
 # Top, output folder and SDC, then top parameters as NAME=VALUE, black boxes as -blackbox MODULE, reset
-# ports as -reset PORT, and sources.
+# ports as -reset PORT, macro libraries as -lib FILE, and sources.
 set top [lindex $argv 0]
 set out_dir [lindex $argv 1]
 set sdc_file [lindex $argv 2]
 set parameters {}
 set blackboxes {}
 set resets {}
+set macro_libs {}
 set sources {}
 for {set index 3} {$index < [llength $argv]} {incr index} {
     set word [lindex $argv $index]
@@ -16,6 +17,9 @@ for {set index 3} {$index < [llength $argv]} {incr index} {
     } elseif {$word eq "-reset"} {
         incr index
         lappend resets [lindex $argv $index]
+    } elseif {$word eq "-lib"} {
+        incr index
+        lappend macro_libs [lindex $argv $index]
     } elseif {[string match {*=*} $word]} {
         lappend parameters $word
     } else {
@@ -27,9 +31,9 @@ file mkdir $out_dir
 # LIBRARIES
 # The kit's files and the barred cells are those of the layout flow. Slow corner only: RVT comes first and
 # sets the units and the flip-flops, LVT and SLVT serve the late paths, and their share is counted after
-# every run.
+# every run. Macro libraries come last, because the first library sets the units.
 source [file join [file dirname [file normalize [info script]]] .. flow common settings.tcl]
-read_liberty {*}$slow_libs
+read_liberty {*}$slow_libs {*}$macro_libs
 read_lef $tech_lef {*}$cell_lefs
 source $platform_dir/setRC.tcl
 set_dont_use $barred_cells
