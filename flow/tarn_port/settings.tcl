@@ -9,7 +9,7 @@ set utilization_tolerance 0.03
 
 # Port buffers, repair buffers and taps come on top of the synthesized cells during placement, as this
 # share of their area.
-set placement_growth 1.08
+set placement_growth 1.05
 
 # ROUTING
 # The partition owns M1 to M5. M1 holds the cell pins and rails, so signals start on M2.
