@@ -23,7 +23,6 @@ module tarn_class_sched
   // OPEN PACKET
   input  logic        wr_active,
   input  logic [5:0]  wr_start,
-  input  logic [7:0]  wr_addr,
 
   // LOOKUP RESULT
   input  logic        result_valid,
@@ -100,7 +99,6 @@ module tarn_class_sched
   logic [1:0] act_phase;
   logic       act_stale;    // regions were reset after it was picked
 
-  logic       act_open;
   logic       act_ends_now;
   logic [7:0] act_last_next;
   logic       act_bad_next;
@@ -213,7 +211,6 @@ module tarn_class_sched
   // ACTION STAGE
   // A request is held unchanged for three cycles, so that an arbiter that
   // decides on the previous cycle's request can grant it twice over.
-  assign act_open = ~act_stale & wr_active & (wr_start == act_start);
   assign act_ends_now = ~act_stale & ev_valid & ev_eop & (ev_start == act_start);
 
   always_comb begin
@@ -224,8 +221,8 @@ module tarn_class_sched
       act_last_next = ev_addr;
       act_bad_next = ev_bad;
       act_next_next = ev_next;
-    end else if (region_reset && act_open) begin
-      act_last_next = wr_addr;
+    end else if (region_reset) begin
+      act_last_next = {act_start, 2'b00};
     end
   end
 

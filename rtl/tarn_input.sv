@@ -234,7 +234,6 @@ module tarn_input (
     .ev_blocks         (ev_blocks),
     .wr_active         (wr_active),
     .wr_start          (wr_start),
-    .wr_addr           (wr_addr),
     .result_valid      (result_valid),
     .result_block      (result_block),
     .result_port       (result_port),

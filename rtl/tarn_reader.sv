@@ -71,16 +71,15 @@ module tarn_reader
 
   // SLOT UPKEEP
   // A slot follows the end of its packet while it is still being written,
-  // turns stale when the regions are reset, and an uplink packet is read
-  // out without sending once the peer is down.
+  // and an uplink packet is read out without sending once the peer is down.
+  // When the regions are reset, a packet already handed over ends with its
+  // next word, marked bad, because its words may be overwritten.
   logic active_open;
   logic active_ends;
-  logic pending_open;
   logic pending_ends;
 
   assign active_open = active.valid & ~active.stale & wr_active & (wr_start == active.start);
   assign active_ends = active.valid & ~active.stale & ev_valid & ev_eop & (ev_start == active.start);
-  assign pending_open = pending.valid & ~pending.stale & wr_active & (wr_start == pending.start);
   assign pending_ends = pending.valid & ~pending.stale & ev_valid & ev_eop & (ev_start == pending.start);
 
   always_comb begin
@@ -91,9 +90,7 @@ module tarn_reader
     end
     if (region_reset) begin
       active_kept.stale = 1'b1;
-      if (active_open) begin
-        active_kept.last = wr_addr;
-      end
+      active_kept.last = rd_addr;
     end
     if (active.uplink && !up_peer_up) begin
       active_kept.sink = 1'b1;
@@ -108,9 +105,7 @@ module tarn_reader
     end
     if (region_reset) begin
       pending_kept.stale = 1'b1;
-      if (pending_open) begin
-        pending_kept.last = wr_addr;
-      end
+      pending_kept.last = {pending.start, 2'b00};
     end
     if (pending.uplink && !up_peer_up) begin
       pending_kept.sink = 1'b1;
@@ -149,7 +144,7 @@ module tarn_reader
   assign to_port = ~active.uplink;
   assign to_uplink = active.uplink & ~active.sink;
   assign send_ok = active.sink | (active.uplink ? up_credit_ok : (rd_ready & (rd_port_q == active.port)));
-  assign issue = active.valid & ~active.skip & word_ready & send_ok;
+  assign issue = active.valid & ~active.skip & ~region_reset & word_ready & send_ok;
   assign finish = (active.valid & active.skip) | (issue & is_last);
 
   always_comb begin
