@@ -180,12 +180,13 @@ module tarn_egress (
 
   // PACKET DROP
   // While the transmitter is down every word is taken here, and a packet cut by that reset is
-  // dropped to its end, so sending resumes at a packet boundary.
+  // dropped to its end, so sending resumes at a packet boundary. A word without sop between
+  // packets is dropped the same way.
   logic read_open_q;
   logic pass_q;
   logic pass;
 
-  assign pass = tx_ready && (pass_q || !read_open_q);
+  assign pass = tx_ready && (read_open_q ? pass_q : word_sop);
   assign word_valid = head_valid && pass;
   assign word_data = head[127:0];
   assign word_sop = head[130];

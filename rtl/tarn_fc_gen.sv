@@ -24,10 +24,9 @@ module tarn_fc_gen (
   localparam logic [7:0] FC_TYPE = 8'hB4;
   localparam logic [2:0] FC_SPACING = 3'd6;   // next block eight cycles after a take at the earliest
   localparam logic [7:0] FC_REFRESH = 8'd255;
-  // A block that carries new credits may hold back the next packet after 64 cycles, a plain
-  // refresh only after 255. Each such block costs the link one word slot.
-  localparam logic [7:0] FC_WAIT_CHANGED = 8'd63;
-  localparam logic [7:0] FC_WAIT_REFRESH = 8'd255;
+  // A block that has not found a free position in 32 cycles goes ahead of the next packet, where
+  // it costs the link one word slot.
+  localparam logic [5:0] FC_WAIT = 6'd32;
 
   // OPERATIONAL VLS
   // The VL count is taken when the port is enabled, and every operational VL then sends at once.
@@ -123,8 +122,7 @@ module tarn_fc_gen (
   // PENDING BLOCK
   logic        pending_q;
   logic [2:0]  spacing_q;
-  logic [7:0]  wait_q;
-  logic        changed_q;
+  logic [5:0]  wait_q;
   logic [11:0] block_fctbs_q;
   logic [1:0]  block_vl;
 
@@ -150,8 +148,8 @@ module tarn_fc_gen (
   always_ff @(posedge clk) begin
     if (!pending_q) begin
       wait_q <= '0;
-    end else if (wait_q != FC_WAIT_REFRESH) begin
-      wait_q <= wait_q + 8'd1;
+    end else if (wait_q != FC_WAIT) begin
+      wait_q <= wait_q + 6'd1;
     end
   end
 
@@ -161,11 +159,10 @@ module tarn_fc_gen (
   always_ff @(posedge clk) begin
     block_fccl_q <= adv_fccl[12*block_vl +: 12];
     block_fctbs_q <= fctbs[12*block_vl +: 12];
-    changed_q <= force_q[block_vl] || adv_fccl[12*block_vl +: 12] != sent_fccl_q[block_vl];
   end
 
   assign fc_valid = pending_q;
-  assign fc_urgent = (changed_q && wait_q >= FC_WAIT_CHANGED) || wait_q == FC_WAIT_REFRESH;
+  assign fc_urgent = wait_q == FC_WAIT;
   assign fc_block = {FC_TYPE, 2'b00, pending_vl_q, block_fctbs_q, block_fccl_q, 28'h0};
 
 endmodule
