@@ -51,13 +51,14 @@ module tarn_deskew_pack
   assign row_broken = (row_align | row_misalign) != 4'b0000 && !row_is_align;
   assign row_emit = aligned_q && rx_ready && row_full && !row_is_align && !row_broken;
 
-  assign lock = !aligned_q && rx_ready && head_align == 4'b1111;
+  assign lock = !aligned_q && rx_ready && row_valid_q == 4'b1111;
   assign unlock = aligned_q && (!rx_ready || (row_full && row_broken));
 
   // LANE STAGE
   // Each lane moves its head into the row as soon as its place is free, which empties the
   // elastic buffers of the early lanes while the row waits for the late one. The second
   // slot stays in the row for one more cycle, so rows leave at most every other cycle.
+  // Before lock a lane drops every block up to an alignment block and keeps that one here.
   for (genvar lane = 0; lane < 4; lane++) begin : g_free
     if (lane < 2) begin : g_first
       assign row_free[lane] = !row_valid_q[lane] || row_emit || (row_full && row_is_align);
@@ -70,7 +71,7 @@ module tarn_deskew_pack
     if (aligned_q) begin
       read = (rx_ready && !unlock) ? (~empty & row_free) : 4'b0000;
     end else if (rx_ready) begin
-      read = (head_align == 4'b1111) ? 4'b1111 : (~empty & ~head_align);
+      read = ~empty & ~row_valid_q;
     end else begin
       read = 4'b0000;
     end
@@ -82,17 +83,17 @@ module tarn_deskew_pack
     assign taken = (lane < 2) ? row_emit : second_pending_q;
 
     always_ff @(posedge clk) begin
-      if (!rst_n || !aligned_q || unlock) begin
+      if (!rst_n || !rx_ready || lock || unlock) begin
         row_valid_q[lane] <= 1'b0;
       end else if (read[lane]) begin
-        row_valid_q[lane] <= 1'b1;
+        row_valid_q[lane] <= aligned_q || head_align[lane];
       end else if (taken || (row_full && row_is_align)) begin
         row_valid_q[lane] <= 1'b0;
       end
     end
 
     always_ff @(posedge clk) begin
-      if (aligned_q && read[lane]) begin
+      if (read[lane]) begin
         row_q[lane] <= head[lane];
       end
     end
