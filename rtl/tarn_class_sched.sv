@@ -209,8 +209,8 @@ module tarn_class_sched
   end
 
   // ACTION STAGE
-  // A request is held unchanged for three cycles, so that an arbiter that
-  // decides on the previous cycle's request can grant it twice over.
+  // A request is held unchanged for three cycles, which gives an arbiter
+  // that decides on the previous cycle's request two chances to grant it.
   assign act_ends_now = ~act_stale & ev_valid & ev_eop & (ev_start == act_start);
 
   always_comb begin
