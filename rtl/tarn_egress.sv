@@ -30,7 +30,7 @@ module tarn_egress (
 
   import tarn_vcrc_pkg::*;
 
-  localparam int ENTRY_WIDTH = 134;
+  localparam int ENTRY_WIDTH = 135;
 
   // INPUT REGISTER
   logic         in_valid_q;
@@ -39,6 +39,7 @@ module tarn_egress (
   logic         in_eop_q;
   logic         in_bad_q;
   logic [3:0]   in_vl_q;
+  logic         in_ready_q;       // transmitter up when the word arrived
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -55,6 +56,7 @@ module tarn_egress (
       in_eop_q <= eg_eop;
       in_bad_q <= eg_bad;
       in_vl_q <= eg_vl;
+      in_ready_q <= tx_ready;
     end
   end
 
@@ -94,6 +96,7 @@ module tarn_egress (
   logic         term_eop_q;
   logic         term_bad_q;
   logic [3:0]   term_vl_q;
+  logic         term_ready_q;
   logic [2:0]   term_covered_q;
 
   assign covered = in_eop_q ? {1'b0, vcrc_dword_q} : 3'd4;
@@ -114,6 +117,7 @@ module tarn_egress (
       term_eop_q <= in_eop_q;
       term_bad_q <= in_bad_q || (in_eop_q && (word_index != last_index));
       term_vl_q <= in_vl_q;
+      term_ready_q <= in_ready_q;
       term_covered_q <= covered;
     end
   end
@@ -153,6 +157,7 @@ module tarn_egress (
   logic [3:0]             write_ptr_q;
   logic [3:0]             read_ptr_q;
   logic                   head_valid;
+  logic                   head_ready;
   logic                   head_data_vl;
   logic [1:0]             head_vl;
   logic                   take;
@@ -168,25 +173,26 @@ module tarn_egress (
   for (genvar i = 0; i < 8; i++) begin : g_entry
     always_ff @(posedge clk) begin
       if (term_valid_q && write_ptr_q[2:0] == 3'(i)) begin
-        entry[i] <= {term_vl_q[3:2] == 2'b00, term_vl_q[1:0], term_sop_q, term_eop_q, term_bad_q, stamped};
+        entry[i] <= {term_ready_q, term_vl_q[3:2] == 2'b00, term_vl_q[1:0], term_sop_q, term_eop_q, term_bad_q, stamped};
       end
     end
   end
 
   assign head = entry[read_ptr_q[2:0]];
   assign head_valid = write_ptr_q != read_ptr_q;
+  assign head_ready = head[134];
   assign head_data_vl = head[133];
   assign head_vl = head[132:131];
 
   // PACKET DROP
-  // While the transmitter is down every word is taken here, and a packet cut by that reset is
-  // dropped to its end, so sending resumes at a packet boundary. A word without sop between
-  // packets is dropped the same way.
+  // A packet is sent only when the transmitter was up as its first word arrived and stays up to
+  // its end. Any other packet, and a word without sop between packets, is taken here and dropped
+  // to its end, so sending resumes at a packet boundary.
   logic read_open_q;
   logic pass_q;
   logic pass;
 
-  assign pass = tx_ready && (read_open_q ? pass_q : word_sop);
+  assign pass = tx_ready && (read_open_q ? pass_q : word_sop && head_ready);
   assign word_valid = head_valid && pass;
   assign word_data = head[127:0];
   assign word_sop = head[130];
