@@ -10,6 +10,8 @@ set_clock_uncertainty -hold 10 [get_clocks scan_clk]
 set_case_analysis 1 [get_ports scan_mode]
 # Shift mode: scan flip-flops load from the chain.
 set_case_analysis 1 [get_ports scan_en]
+# Shift mode: the functional clocks are held low, and they stop at the root muxes anyway.
+set_case_analysis 0 [get_ports {core_clk rx_clk[*] tx_clk[*] hclk}]
 
 # PORT DRIVERS AND LOADS
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]

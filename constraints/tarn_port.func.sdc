@@ -18,6 +18,8 @@ set_clock_uncertainty -hold 10 [get_clocks *]
 set_case_analysis 0 [get_ports scan_mode]
 # Functional mode: scan flip-flops load their functional data.
 set_case_analysis 0 [get_ports scan_en]
+# Functional mode: the tester holds scan_clk low, and it stops at the root muxes anyway.
+set_case_analysis 0 [get_ports scan_clk]
 
 # PORT DRIVERS AND LOADS
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
