@@ -153,9 +153,10 @@ module tarn_cdc_fifo #(
   assign read = rd_en && !rd_empty;
 
   // While the writer is down its pointer is still, and the reader takes it over, which drops
-  // whatever the FIFO held.
+  // whatever the FIFO held. A reader in reset does the same, so it starts from fresh
+  // entries, and the writer is kept off by the dropped ready flag while the pointer moves.
   always_ff @(posedge rd_clk) begin
-    if (!rd_peer_ready) begin
+    if (!rd_peer_ready || !rd_rst_n) begin
       rd_index <= from_gray(wr_ptr_sync);
       rd_slot <= slot(from_gray(wr_ptr_sync));
       rd_ptr_gray <= wr_ptr_sync;

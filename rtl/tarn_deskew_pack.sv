@@ -34,6 +34,8 @@ module tarn_deskew_pack
   logic         aligned_q;
   logic         lock;
   logic         unlock;
+  logic [3:0]   wait_q;
+  logic         give_up;
 
   // HEAD DECODE
   for (genvar lane = 0; lane < 4; lane++) begin : g_lane
@@ -53,6 +55,22 @@ module tarn_deskew_pack
 
   assign lock = !aligned_q && rx_ready && row_valid_q == 4'b1111;
   assign unlock = aligned_q && (!rx_ready || (row_full && row_broken));
+
+  // LOCK WINDOW
+  // Alignment blocks of one row reach the core within two blocks of skew, about six core
+  // cycles with the pointer synchronizers. A lane still waiting after that holds a block
+  // whose partners were lost, and it drops it rather than stall until its buffer overflows.
+  localparam logic [3:0] LOCK_WINDOW = 4'd8;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || aligned_q || row_valid_q == 4'b0000 || give_up) begin
+      wait_q <= 4'd0;
+    end else begin
+      wait_q <= wait_q + 1'b1;
+    end
+  end
+
+  assign give_up = wait_q == LOCK_WINDOW;
 
   // LANE STAGE
   // Each lane moves its head into the row as soon as its place is free, which empties the
@@ -83,7 +101,7 @@ module tarn_deskew_pack
     assign taken = (lane < 2) ? row_emit : second_pending_q;
 
     always_ff @(posedge clk) begin
-      if (!rst_n || !rx_ready || lock || unlock) begin
+      if (!rst_n || !rx_ready || lock || unlock || give_up) begin
         row_valid_q[lane] <= 1'b0;
       end else if (read[lane]) begin
         row_valid_q[lane] <= aligned_q || head_align[lane];

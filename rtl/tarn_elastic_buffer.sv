@@ -14,6 +14,7 @@ module tarn_elastic_buffer
   input  logic   core_clk,
   input  logic   core_rst_n,
   input  logic   read,
+  input  logic   locked,
   output entry_t head,
   output logic   empty,
   output logic   rx_ready,
@@ -28,6 +29,7 @@ module tarn_elastic_buffer
   logic                       overflow_ack;
   logic                       overflow_seen;
   logic                       overflow_ack_q;
+  logic                       locked_seen;
 
   tarn_cdc_fifo #(
     .WIDTH (ENTRY_WIDTH),
@@ -51,6 +53,14 @@ module tarn_elastic_buffer
   // OVERFLOW REQUEST
   // Full also stands for a peer in reset or a writer still coming up, so only a block refused
   // after the first accepted one since reset counts, and only while the core takes blocks.
+  // Before lock the deskew holds lanes at their alignment blocks and drops what it reads,
+  // so a block refused then is not counted either.
+  tarn_sync u_locked_sync (
+    .clk (rx_clk),
+    .d   (locked),
+    .q   (locked_seen)
+  );
+
   always_ff @(posedge rx_clk) begin
     if (!rx_rst_n || !core_ready) begin
       written_q <= 1'b0;
@@ -62,7 +72,7 @@ module tarn_elastic_buffer
   always_ff @(posedge rx_clk) begin
     if (!rx_rst_n) begin
       overflow_q <= 1'b0;
-    end else if (write && full && written_q && core_ready) begin
+    end else if (write && full && written_q && core_ready && locked_seen) begin
       overflow_q <= 1'b1;
     end else if (overflow_ack) begin
       overflow_q <= 1'b0;

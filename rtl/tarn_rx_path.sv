@@ -93,6 +93,7 @@ module tarn_rx_path
       .core_clk    (core_clk),
       .core_rst_n  (core_rst_n),
       .read        (read[lane]),
+      .locked      (st_aligned),
       .head        (head[lane]),
       .empty       (empty[lane]),
       .rx_ready    (lane_ready[lane]),
