@@ -19,6 +19,7 @@ module tarn_ingress_vcrc
   logic [15:0]  target_q;
   logic [1:0]   last_dwords_q;
   logic [15:0]  crc_q;
+  logic         match_q;
 
   // DATA TERM
   // The last word's term is folded into the received field instead of the running CRC, so
@@ -56,6 +57,10 @@ module tarn_ingress_vcrc
   end
 
   // VERDICT
-  assign match = vcrc_state_term(crc_q, {1'b0, last_dwords_q}) == target_q;
+  always_ff @(posedge clk) begin
+    match_q <= vcrc_state_term(crc_q, {1'b0, last_dwords_q}) == target_q;
+  end
+
+  assign match = match_q;
 
 endmodule

@@ -196,6 +196,8 @@ module tarn_parser
     end else if (stored_word) begin
       left_q <= left_q - 1'b1;
       last_next_q <= left_q == 7'd2;
+    end else if (packet_start) begin
+      last_next_q <= 1'b0;
     end
   end
 
@@ -214,22 +216,42 @@ module tarn_parser
 
   // HELD WORD
   // Each stored word waits here for the next slot, which tells whether it ends the packet
-  // and with which verdict.
+  // and with which verdict. An END releases the last word one cycle later, once the VCRC
+  // comparison has been registered; the next packet's first word comes no earlier.
   logic held_release;
   logic held_eop;
   logic held_bad;
   logic vcrc_match;
   logic vcrc_error;
+  logic end_q;
+  logic end_bad_q;
+  logic end_checked_q;   // all W_len words arrived, so the VCRC field is in place
 
-  assign held_release = held_valid_q && (stored_word || too_long || (forward_q && packet_end));
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      end_q <= 1'b0;
+    end else begin
+      end_q <= slot_end && forward_q;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (slot_end && forward_q) begin
+      end_bad_q <= first_kind == KIND_END_BAD || left_q != 7'd0;
+      end_checked_q <= left_q == 7'd0;
+    end
+  end
+
+  assign held_release = held_valid_q && (stored_word || too_long || end_q
+                                         || (forward_q && slot_truncate));
   assign held_eop = !stored_word;
-  assign vcrc_error = slot_end && forward_q && left_q == 7'd0 && !vcrc_match;
+  assign vcrc_error = end_q && end_checked_q && !vcrc_match;
 
   always_comb begin
     if (stored_word) begin
       held_bad = 1'b0;
-    end else if (slot_end) begin
-      held_bad = first_kind == KIND_END_BAD || left_q != 7'd0 || !vcrc_match;
+    end else if (end_q) begin
+      held_bad = end_bad_q || vcrc_error;
     end else begin
       held_bad = 1'b1;
     end
@@ -257,7 +279,7 @@ module tarn_parser
     .clk         (clk),
     .start       (packet_start),
     .word_valid  (accept || stored_word),
-    .word_last   (stored_word && last_next_q),
+    .word_last   (last_next_q),
     .last_dwords (last_dwords_q),
     .word        (word),
     .match       (vcrc_match)
