@@ -167,7 +167,13 @@ module tarn_cdc_fifo #(
     end
   end
 
-  assign rd_data = entry[rd_slot];
+  // One-hot selection keeps the unused slot codes of a depth below a power of two defined.
+  always_comb begin
+    rd_data = '0;
+    for (int i = 0; i < DEPTH; i++) begin
+      rd_data = rd_data | (entry[i] & {WIDTH{rd_slot == slot_t'(i)}});
+    end
+  end
 
   tarn_sync #(.WIDTH(PTR_WIDTH)) u_wr_ptr_sync (
     .clk (rd_clk),
