@@ -296,13 +296,24 @@ module tarn_parser
     end
   end
 
+  // The flags are reset as well as the valid, so that no control pin is unknown after reset.
   always_ff @(posedge clk) begin
-    if (held_release) begin
-      ig_data <= held_data_q;
+    if (!rst_n) begin
+      ig_sop <= 1'b0;
+      ig_eop <= 1'b0;
+      ig_bad <= 1'b0;
+      ig_class <= 3'd0;
+    end else if (held_release) begin
       ig_sop <= held_sop_q;
       ig_eop <= held_eop;
       ig_bad <= held_eop && held_bad;
       ig_class <= class_q;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (held_release) begin
+      ig_data <= held_data_q;
     end
   end
 
