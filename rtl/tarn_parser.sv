@@ -497,10 +497,14 @@ module tarn_parser
   logic       vcrc_error_q;
   logic [1:0] framing_q;
   logic [1:0] framing_count;
+  logic       first_framing;
+  logic       second_framing;
 
-  assign framing_count = 2'(slot_truncate)
-                       + 2'(first_outside && (first_control ? (first_kind == KIND_START || first_kind == KIND_ERROR) : 1'b1))
-                       + 2'(second_outside && (second_control ? second_kind == KIND_ERROR : 1'b1));
+  // Data, ERROR and an even START count between packets, and a cut packet counts once more.
+  assign first_framing = first_outside
+                         && (!first_control || first_kind == KIND_START || first_kind == KIND_ERROR);
+  assign second_framing = second_outside && (!second_control || second_kind == KIND_ERROR);
+  assign framing_count = 2'(slot_truncate) + 2'(first_framing) + 2'(second_framing);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
