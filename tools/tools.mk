@@ -13,5 +13,8 @@ SYNTH_SCRIPT := tools/synth.tcl
 SYNTH_RUN = PLATFORM_DIR=$(PLATFORM_DIR) SYNTH_THREADS=$(THREADS) $(SYNTH) $(SYNTH_SCRIPT)
 
 # PLACE AND ROUTE
-# $(PNR_RUN) SCRIPT, with the stage's inputs in the environment.
-PNR_RUN = $(PNR) -exit -no_splash -threads $(THREADS)
+# $(call PNR_RUN,SCRIPT,RECORD), with the stage's inputs in the environment. The stage runs under
+# pnr_stage.tcl, which names the checks that end it, and --no-guess stops it at a constraint that
+# matches nothing. RECORD is the run record in JSON.
+PNR_STAGE := tools/pnr_stage.tcl
+PNR_RUN = STAGE_SCRIPT=$(1) $(PNR) --run-record $(2) --no-guess -exit -no_splash -threads $(THREADS) $(PNR_STAGE)
