@@ -130,6 +130,31 @@ foreach net [$block getNets] {
 verdict layers [expr {$max_routing_layer eq $allowed && ![llength $high_shapes]}] \
     "flow routes $min_routing_layer to $max_routing_layer, limits allow up to $allowed, shapes above: [lrange [lsort -unique $high_shapes] 0 4]"
 
+# SUPPLY PINS
+# The top lands its grid on the level's own supply pins, so both rails need pins on the highest supply
+# layer that the limits allow (the routing layer where they name none).
+set limits [open [file join $flow_dir .. signoff $level.limits.toml]]
+set supply_layer $allowed
+regexp {top_supply_layer\s*=\s*"([^"]+)"} [read $limits] -> supply_layer
+close $limits
+set supply_pins {}
+foreach net {VDD VSS} {
+    set count 0
+    set bterm [$block findBTerm $net]
+    if {$bterm ne "NULL"} {
+        foreach bpin [$bterm getBPins] {
+            foreach box [$bpin getBoxes] {
+                if {[[$box getTechLayer] getName] eq $supply_layer} {
+                    incr count
+                }
+            }
+        }
+    }
+    lappend supply_pins $net $count
+}
+verdict supply-pins [expr {[dict get $supply_pins VDD] > 0 && [dict get $supply_pins VSS] > 0}] \
+    "pin shapes on $supply_layer: VDD [dict get $supply_pins VDD], VSS [dict get $supply_pins VSS]"
+
 if {$failures} {
     puts "floorplan check: $failures failed"
     exit 1
