@@ -111,4 +111,4 @@ clean:
 	rm -rf $(PORT_DIR) $(TOP_DIR) $(FLOW_DIR)
 
 # TOP LEVEL
-include flow/tarn_ctr/top.mk
+-include flow/tarn_ctr/top.mk
