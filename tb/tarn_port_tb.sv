@@ -1,0 +1,1924 @@
+module tarn_port_tb;
+  timeunit 1ns;
+  timeprecision 1fs;
+
+  import tarn_model_pkg::*;
+
+  localparam realtime LANE_PERIOD = 2.56;
+  localparam int      EG_CREDITS  = 8;
+
+  // FAULT KINDS
+  localparam int FAULT_PAYLOAD = 0;
+  localparam int FAULT_PKTLEN  = 1;
+  localparam int FAULT_VL      = 2;
+  localparam int FAULT_SYNC    = 3;
+  localparam int FAULT_CONTROL = 4;
+  localparam int FAULT_SHORT   = 5;
+  localparam int FAULT_LONG    = 6;
+  localparam int FAULT_END_BAD = 7;
+  localparam int FAULT_KINDS   = 8;
+
+  // STRAY BLOCKS BETWEEN PACKETS
+  localparam int STRAY_DATA      = 0;
+  localparam int STRAY_START     = 1;
+  localparam int STRAY_ERROR     = 2;
+  localparam int STRAY_FC        = 3;
+  localparam int STRAY_END       = 4;
+  localparam int STRAY_KINDS     = 5;
+
+  // DESIGN PORTS
+  wire  [3:0]   rx_clk;
+  wire  [255:0] rx_block;
+  wire  [7:0]   rx_header;
+  logic         rx_rst_n = 1'b0;
+  logic         tx_clk = 1'b0;
+  logic [255:0] tx_block;
+  logic [7:0]   tx_header;
+  logic         tx_rst_n = 1'b0;
+  logic         scan_clk = 1'b0;
+  logic         scan_mode = 1'b0;
+  logic         scan_en = 1'b0;
+  logic [7:0]   scan_in = 8'h00;
+  logic [7:0]   scan_out;
+  logic         core_clk = 1'b0;
+  logic         core_rst_n = 1'b0;
+  logic         ig_valid;
+  logic [127:0] ig_data;
+  logic         ig_sop;
+  logic         ig_eop;
+  logic         ig_bad;
+  logic [2:0]   ig_class;
+  logic         lk_valid;
+  logic [15:0]  lk_dlid;
+  logic [3:0]   lk_sl;
+  logic         eg_valid = 1'b0;
+  logic [127:0] eg_data = '0;
+  logic         eg_sop = 1'b0;
+  logic         eg_eop = 1'b0;
+  logic         eg_bad = 1'b0;
+  logic [3:0]   eg_vl = 4'h0;
+  logic         eg_credit;
+  logic         fc_release_valid = 1'b0;
+  logic [2:0]   fc_release_class = 3'd0;
+  logic [4:0]   fc_release_blocks = 5'd0;
+  logic         fc_fccl_valid;
+  logic [1:0]   fc_fccl_vl;
+  logic [11:0]  fc_fccl;
+  logic         cfg_enable = 1'b0;
+  logic [1:0]   cfg_vl_count = 2'd0;
+  logic         st_aligned;
+  logic         st_rx_ready;
+  logic         st_tx_ready;
+  logic         st_eb_overflow;
+  logic [15:0]  st_discards;
+  logic [15:0]  st_vcrc_errors;
+  logic [15:0]  st_framing_errors;
+
+  tarn_port dut (
+    .rx_clk            (rx_clk),
+    .rx_block          (rx_block),
+    .rx_header         (rx_header),
+    .rx_rst_n          (rx_rst_n),
+    .tx_clk            (tx_clk),
+    .tx_block          (tx_block),
+    .tx_header         (tx_header),
+    .tx_rst_n          (tx_rst_n),
+    .scan_clk          (scan_clk),
+    .scan_mode         (scan_mode),
+    .scan_en           (scan_en),
+    .scan_in           (scan_in),
+    .scan_out          (scan_out),
+    .core_clk          (core_clk),
+    .core_rst_n        (core_rst_n),
+    .ig_valid          (ig_valid),
+    .ig_data           (ig_data),
+    .ig_sop            (ig_sop),
+    .ig_eop            (ig_eop),
+    .ig_bad            (ig_bad),
+    .ig_class          (ig_class),
+    .lk_valid          (lk_valid),
+    .lk_dlid           (lk_dlid),
+    .lk_sl             (lk_sl),
+    .eg_valid          (eg_valid),
+    .eg_data           (eg_data),
+    .eg_sop            (eg_sop),
+    .eg_eop            (eg_eop),
+    .eg_bad            (eg_bad),
+    .eg_vl             (eg_vl),
+    .eg_credit         (eg_credit),
+    .fc_release_valid  (fc_release_valid),
+    .fc_release_class  (fc_release_class),
+    .fc_release_blocks (fc_release_blocks),
+    .fc_fccl_valid     (fc_fccl_valid),
+    .fc_fccl_vl        (fc_fccl_vl),
+    .fc_fccl           (fc_fccl),
+    .cfg_enable        (cfg_enable),
+    .cfg_vl_count      (cfg_vl_count),
+    .st_aligned        (st_aligned),
+    .st_rx_ready       (st_rx_ready),
+    .st_tx_ready       (st_tx_ready),
+    .st_eb_overflow    (st_eb_overflow),
+    .st_discards       (st_discards),
+    .st_vcrc_errors    (st_vcrc_errors),
+    .st_framing_errors (st_framing_errors)
+  );
+
+  // RUN SETTINGS
+  string   test_name = "workload";
+  bit      debug;
+  int      seed = 1;
+  realtime core_period = 1.0;
+  realtime lane_period [4];
+  realtime lane_delay [4];
+  realtime lane_phase [4];
+  realtime tx_period = LANE_PERIOD;
+  realtime generator_period = LANE_PERIOD;
+  realtime generator_phase = 0.137;
+  realtime watchdog_ns = 60000.0;
+  int      vl_count_code = 0;
+  int      fill_percent = 0;
+  int      min_pktlen = 4;
+  int      max_pktlen = 263;
+  int      vl15_percent = 0;
+  int      vl15_pktlen = 75;
+  int      fault_percent = 0;
+  bit      fault_allowed [FAULT_KINDS];
+  int      stray_percent = 0;
+  bit      stray_allowed [STRAY_KINDS];
+  int      credit_violation_percent = 0;
+  int      release_delay_min = 2;
+  int      release_delay_max = 8;
+  int      eg_gap_percent = 0;
+  int      partner_buffer_blocks = 64;
+  realtime partner_release_min = 10.0;
+  realtime partner_release_max = 40.0;
+  bit      faults_expected;
+  bit      configured;
+
+  tarn_random            random;
+  tarn_link_partner      partner;
+  tarn_port_credit_model credit_model;
+  tarn_link_receiver     tx_receiver;
+  tarn_scoreboard        board;
+
+  // INGRESS EXPECTATIONS
+  typedef struct {
+    tarn_packet       packet;
+    ingress_outcome_t outcome;
+    bit               must_accept;
+    bit               must_discard;
+    bit               lossy;
+    int               written_blocks;
+  } ig_expected_t;
+
+  ig_expected_t ig_expected [$];
+  ig_expected_t ig_current_entry;
+  bit           ig_current_matched;
+  bit           ig_open;
+  longint       core_reset_change_cycle;
+  tarn_packet   abr_pending [$];
+  int      outstanding_high [CLASSES];
+  int      outstanding_low [CLASSES];
+  bit      release_hold [CLASSES];
+  int      discards_low;
+  int      discards_high;
+  int      vcrc_low;
+  int      vcrc_high;
+  int      framing_low;
+  int      framing_high;
+  int      discards_observed;
+  bit      rx_disturbed = 1'b1;
+  longint  rx_lossy_row_from = 0;
+  longint  rx_lossy_row_to = -1;
+  int      ig_packets;
+  int      restarts;
+  int      ig_bad_packets;
+  int      credit_rule_breaks;
+  int      partner_abr [4];
+  int      partner_free [4];
+
+  // CLOCKS
+  initial begin
+    wait (configured);
+    forever #(core_period / 2.0) core_clk = ~core_clk;
+  end
+
+  initial begin
+    wait (configured);
+    #(0.61);
+    forever #(tx_period / 2.0) tx_clk = ~tx_clk;
+  end
+
+  initial begin
+    wait (configured);
+    forever #(5.0) scan_clk = ~scan_clk;
+  end
+
+  // LINK PARTNER ROWS
+  tarn_fifo #(block_t)  lane_fifo [4];
+  tarn_fifo #(realtime) lane_born [4];
+  tarn_fifo #(realtime) lane_pop_time [4];
+  realtime row_time [$];
+  int      committed_seen;
+  int      traffic_budget;
+  int      next_packet_id = 1;
+  bit      generator_on;
+  real     max_lane_skew_blocks;
+  longint  stall_rows_at_commit [int];
+  tarn_packet packet_by_id [int];
+
+  // Edges a lane lets pass before it takes blocks again, so that the first
+  // block after rx_rst_n sits in the first cycle that the lane accepts.
+  int      lane_wait_edges [4];
+  longint  lane_rows_delivered [4];
+  localparam int LANE_CLOSED = 1000;
+
+  for (genvar lane = 0; lane < 4; lane++) begin : g_lane
+    logic        clock = 1'b0;
+    logic [1:0]  header = 2'b10;
+    logic [63:0] payload = {TYPE_FILL, 56'h0};
+
+    assign rx_clk[lane]                  = clock;
+    assign rx_block[64 * lane +: 64]     = payload;
+    assign rx_header[2 * lane +: 2]      = header;
+
+    initial begin
+      wait (configured);
+      #(lane_phase[lane]);
+      forever #(lane_period[lane] / 2.0) clock = ~clock;
+    end
+
+    always @(posedge clock)
+      if (lane_wait_edges[lane] > 0 && lane_wait_edges[lane] < LANE_CLOSED) lane_wait_edges[lane]--;
+
+    // The block changes half a period after the edge, so the design samples it settled.
+    always @(negedge clock) begin
+      block_t block;
+      block = fill_block();
+      if (lane_wait_edges[lane] == 0 && lane_fifo[lane].size() > 0 &&
+          lane_born[lane].front() + lane_delay[lane] <= $realtime) begin
+        lane_fifo[lane].take(block);
+        void'(lane_born[lane].pop_front());
+        lane_rows_delivered[lane]++;
+        lane_pop_time[lane].push_back($realtime);
+      end
+      header  <= block.header;
+      payload <= block.payload;
+    end
+  end
+
+  initial begin
+    wait (configured);
+    #(generator_phase);
+    forever begin
+      #(generator_period);
+      if (generator_on) generate_row();
+    end
+  end
+
+  function automatic void generate_row();
+    block_t row [LANES];
+    if (fill_percent > 0) if (random.chance(fill_percent)) return;
+    while (traffic_budget > 0 && partner.pending_count() < 4) begin
+      partner.queue_packet(make_traffic_packet());
+      traffic_budget--;
+    end
+    for (int v = 0; v < 4; v++) partner.advertise[v] = (partner_abr[v] + partner_free[v]) % CREDIT_MODULUS;
+    if (stray_percent > 0) if (random.chance(stray_percent)) put_stray();
+    partner.next_row(row);
+    row_time.push_back($realtime);
+    for (int lane = 0; lane < LANES; lane++) begin
+      lane_fifo[lane].push_back(row[lane]);
+      lane_born[lane].push_back($realtime);
+    end
+    while (committed_seen < partner.committed.size()) begin
+      note_committed(partner.committed[committed_seen]);
+      committed_seen++;
+    end
+    measure_skew();
+  endfunction
+
+  function automatic void measure_skew();
+    while (lane_pop_time[0].size() > 0 && lane_pop_time[1].size() > 0 &&
+           lane_pop_time[2].size() > 0 && lane_pop_time[3].size() > 0) begin
+      realtime first = lane_pop_time[0].front();
+      realtime last  = lane_pop_time[0].front();
+      for (int lane = 0; lane < 4; lane++) begin
+        realtime seen = lane_pop_time[lane].pop_front();
+        if (seen < first) first = seen;
+        if (seen > last) last = seen;
+      end
+      if ((last - first) / LANE_PERIOD > max_lane_skew_blocks) max_lane_skew_blocks = (last - first) / LANE_PERIOD;
+    end
+  endfunction
+
+  // TRAFFIC
+  function automatic int random_data_vl();
+    return random.range(0, data_vls(vl_count_code) - 1);
+  endfunction
+
+  function automatic tarn_packet make_traffic_packet();
+    tarn_packet packet;
+    int vl     = 15;
+    int pktlen = vl15_pktlen;
+    if (!random.chance(vl15_percent)) begin
+      vl     = random_data_vl();
+      pktlen = random.range(min_pktlen, max_pktlen);
+    end
+    packet = tarn_packet::make(next_packet_id, vl, random.range(0, 15), random.range(0, 65535), pktlen, random);
+    next_packet_id++;
+    if (fault_percent > 0) if (random.chance(fault_percent)) inject_fault(packet);
+    if (credit_violation_percent > 0 && vl != 15) begin
+      if (random.chance(credit_violation_percent)) begin
+        packet.ignore_credits = 1'b1;
+        packet.add_fault("credits");
+      end
+    end
+    return packet;
+  endfunction
+
+  function automatic void inject_fault(tarn_packet packet);
+    int kinds [$];
+    int words  = packet.words.size();
+    int pktlen = packet.pktlen();
+    for (int k = 0; k < FAULT_KINDS; k++) if (fault_allowed[k]) kinds.push_back(k);
+    if (kinds.size() == 0) return;
+    case (kinds[random.range(0, kinds.size() - 1)])
+      FAULT_PAYLOAD: begin
+        int dword     = random.range(2, pktlen);
+        int bit_index = random.range(0, 31);
+        if (dword == pktlen) bit_index = 16 + bit_index % 16;
+        packet.flip_bit(dword / 4, 96 - 32 * (dword % 4) + bit_index);
+        packet.add_fault($sformatf("payload dword %0d bit %0d", dword, bit_index));
+      end
+      FAULT_PKTLEN: begin
+        int bit_index = random.range(80, 90);
+        packet.flip_bit(0, bit_index);
+        packet.add_fault($sformatf("PktLen bit %0d", bit_index - 80));
+      end
+      FAULT_VL: begin
+        int bit_index = random.range(124, 127);
+        packet.flip_bit(0, bit_index);
+        packet.add_fault($sformatf("VL bit %0d", bit_index - 124));
+      end
+      FAULT_SYNC: begin
+        int word = random.range(1, words - 1);
+        packet.cut_block        = 2 * word;
+        packet.cut_with.header  = random.chance(50) ? 2'b00 : 2'b11;
+        packet.cut_with.payload = packet.words[word][127:64];
+        packet.add_fault($sformatf("sync header at word %0d", word));
+      end
+      FAULT_CONTROL: begin
+        int word = random.range(1, words - 1);
+        packet.cut_block = 2 * word;
+        packet.cut_with  = idle_block();
+        packet.add_fault($sformatf("IDLE at word %0d", word));
+      end
+      FAULT_SHORT: begin
+        packet.send_words = random.range(1, words - 1);
+        packet.add_fault($sformatf("%0d of %0d words", packet.send_words, words));
+      end
+      FAULT_LONG: begin
+        int extra = random.range(1, 3);
+        for (int k = 0; k < extra; k++) packet.words.push_back({random.next(), random.next(), random.next(), random.next()});
+        packet.send_words = words + extra;
+        packet.add_fault($sformatf("%0d extra words", extra));
+      end
+      FAULT_END_BAD: begin
+        packet.end_bad = 1'b1;
+        packet.add_fault("END_BAD");
+      end
+      default: ;
+    endcase
+  endfunction
+
+  // Stray blocks go behind the last complete packet, so they stand outside packets.
+  function automatic void put_stray();
+    int kinds [$];
+    for (int k = 0; k < STRAY_KINDS; k++) if (stray_allowed[k]) kinds.push_back(k);
+    if (kinds.size() == 0) return;
+    case (kinds[random.range(0, kinds.size() - 1)])
+      STRAY_DATA: begin
+        partner.encoder.put(data_block({random.next(), random.next()}));
+        framing_low++;
+        framing_high++;
+      end
+      STRAY_START: begin
+        if (partner.encoder.position % 2 == 1) partner.encoder.put_idle();
+        partner.encoder.put(control_block(TYPE_START));
+        partner.encoder.put_idle();
+        framing_low++;
+        framing_high++;
+      end
+      STRAY_ERROR: begin
+        block_t block;
+        block.header  = random.chance(50) ? 2'b00 : 2'b11;
+        block.payload = {random.next(), random.next()};
+        partner.encoder.put(block);
+        framing_low++;
+        framing_high++;
+      end
+      STRAY_FC: begin
+        int vl = random.range(data_vls(vl_count_code), 14);
+        partner.encoder.put_fc(vl, 12'(random.next()), 12'(random.next()));
+      end
+      STRAY_END: begin
+        partner.encoder.put(control_block(random.chance(50) ? TYPE_END_GOOD : TYPE_END_BAD));
+      end
+      default: ;
+    endcase
+  endfunction
+
+  function automatic bit row_lossy(longint first_row, longint last_row);
+    if (rx_disturbed && last_row >= rx_lossy_row_from) return 1'b1;
+    return last_row >= rx_lossy_row_from && first_row <= rx_lossy_row_to;
+  endfunction
+
+  function automatic void note_committed(tarn_packet packet);
+    ingress_outcome_t outcome = ingress_outcome(packet, vl_count_code);
+    bit lossy = row_lossy(packet.start_row, packet.end_row);
+
+    stall_rows_at_commit[packet.id] = partner.credit_stall_rows;
+    packet_by_id[packet.id]         = packet;
+    if (outcome.abr_vl >= 0) abr_pending.push_back(packet);
+    if (packet.cut_block >= 0 && !lossy) begin
+      framing_low++;
+      framing_high++;
+      if (block_kind(packet.cut_with) == KIND_ERROR) framing_high++;
+    end
+    if (lossy) framing_high += 2;
+
+    case (outcome.fate)
+      FATE_NO_WORD: ;
+      FATE_DISCARD_VL, FATE_DISCARD_LENGTH: begin
+        if (!lossy) discards_low++;
+        discards_high++;
+      end
+      FATE_ACCEPT: begin
+        ig_expected_t entry;
+        int c    = outcome.class_index;
+        int need = blocks_for_words(outcome.length_words);
+        entry.packet         = packet;
+        entry.outcome        = outcome;
+        entry.lossy          = lossy;
+        entry.written_blocks = blocks_for_words(outcome.ig_words);
+        entry.must_accept    = region_blocks(c, vl_count_code) - outstanding_high[c] >= need;
+        entry.must_discard   = release_hold[c] && region_blocks(c, vl_count_code) - outstanding_low[c] < need;
+        outstanding_high[c] += entry.written_blocks;
+        if (lossy) discards_high++;
+        if (!faults_expected && !packet.ignore_credits && packet.credit_vl >= 0 && !entry.must_accept && !lossy) begin
+          credit_rule_breaks++;
+          board.fail($sformatf("packet %0d on VL%0d was allowed by our FCCL but its region had no room (%0d of %0d blocks held)",
+                               packet.id, packet.credit_vl, outstanding_high[c] - entry.written_blocks,
+                               region_blocks(c, vl_count_code)));
+        end
+        ig_expected.push_back(entry);
+      end
+      default: ;
+    endcase
+  endfunction
+
+  // Marks what is still on its way through the lanes when a receive disturbance starts.
+  function automatic void start_rx_disturbance();
+    rx_disturbed      = 1'b1;
+    rx_lossy_row_from = partner.encoder.rows_popped - 10;
+    if (ig_open && ig_current_matched && !ig_current_entry.lossy) begin
+      ig_current_entry.lossy = 1'b1;
+      discards_high++;
+      vcrc_high++;
+      framing_high += 2;
+    end
+    foreach (ig_expected[k])
+      if (ig_expected[k].packet.end_row >= rx_lossy_row_from && !ig_expected[k].lossy) begin
+        ig_expected[k].lossy = 1'b1;
+        discards_high++;
+        vcrc_high++;
+        framing_high += 2;
+      end
+  endfunction
+
+  function automatic void end_rx_disturbance();
+    rx_disturbed    = 1'b0;
+    rx_lossy_row_to = partner.encoder.row_of_next_block() - 1;
+  endfunction
+
+  // NORTH SIDE: INGRESS MONITOR AND VL BUFFER
+  class stored_packet;
+    int           id;
+    int           class_index;
+    int           sl;
+    int           eg_vl = -1;     // set for packets that the bench writes itself
+    int           length_words;
+    logic [127:0] words [$];
+    bit           complete;
+    bit           bad;
+  endclass
+
+  tarn_fifo #(stored_packet) class_queue [CLASSES];
+  stored_packet ig_current;
+  logic [127:0] ig_words [$];
+  int           ig_open_cycles;
+  realtime      ig_tx_start [int];
+  longint       core_cycle;
+  bit           top_in_reset = 1'b1;
+  logic [1:0]   top_reset_sync = 2'b00;
+
+  // the top's own core reset synchronizer
+  always @(posedge core_clk or negedge core_rst_n)
+    if (!core_rst_n) top_reset_sync <= 2'b00;
+    else top_reset_sync <= {top_reset_sync[0], 1'b1};
+
+  function automatic int find_expected(logic [127:0] word0);
+    for (int k = 0; k < ig_expected.size() && k < 64; k++)
+      if (ig_expected[k].packet.words[0] === word0) return k;
+    return -1;
+  endfunction
+
+  function automatic void resolve_dropped(ig_expected_t entry);
+    int c = entry.outcome.class_index;
+    outstanding_high[c] -= entry.written_blocks;
+    if (entry.lossy) return;
+    if (entry.must_accept)
+      board.fail($sformatf("packet %0d (VL%0d, %0d words%s%s) was discarded although its region had room",
+                           entry.packet.id, entry.packet.vl(), entry.outcome.length_words,
+                           entry.packet.faults.len() > 0 ? ", " : "", entry.packet.faults));
+    discards_observed++;
+    discards_low++;
+    discards_high++;
+  endfunction
+
+  // ABR grows at a packet's END, whether it was stored or discarded, so the
+  // model takes it when the END row has left every lane.
+  function automatic void take_abr();
+    longint delivered = rows_delivered();
+    while (abr_pending.size() > 0 && abr_pending[0].end_row < delivered) begin
+      tarn_packet       packet  = abr_pending.pop_front();
+      ingress_outcome_t outcome = ingress_outcome(packet, vl_count_code);
+      if (row_lossy(packet.start_row, packet.end_row)) credit_model.packet_lost(outcome.abr_vl, outcome.abr_blocks);
+      else credit_model.packet_end(outcome.abr_vl, outcome.abr_blocks);
+    end
+  endfunction
+
+  function automatic void ingress_start(logic [127:0] word0);
+    int index = find_expected(word0);
+    if (debug) $display("%0.1f ig packet %0d starts, class %0d, expected index %0d", $realtime, lrh_slid(word0), ig_class, index);
+    ig_current_matched = index >= 0;
+    if (index < 0) begin
+      board.fail($sformatf("unexpected ingress packet, first word %032h", word0));
+    end else begin
+      for (int k = 0; k < index; k++) resolve_dropped(ig_expected.pop_front());
+      ig_current_entry = ig_expected.pop_front();
+      if (!ig_current_entry.lossy)
+        board.check_value(int'(ig_class), ig_current_entry.outcome.class_index,
+                          $sformatf("ig_class of packet %0d", ig_current_entry.packet.id));
+      if (ig_current_entry.must_discard)
+        board.fail($sformatf("packet %0d was accepted although its region was full", ig_current_entry.packet.id));
+    end
+    board.check_value(int'(lk_dlid), lrh_dlid(word0), "lk_dlid");
+    board.check_value(int'(lk_sl), lrh_sl(word0), "lk_sl");
+    ig_current              = new();
+    ig_current.id           = lrh_slid(word0);
+    ig_current.class_index  = int'(ig_class);
+    ig_current.sl           = lrh_sl(word0);
+    ig_current.length_words = words_for_pktlen(lrh_pktlen(word0));
+    if (ig_class <= 3'd4) class_queue[ig_class].push_back(ig_current);
+    else board.fail($sformatf("ig_class %0d", ig_class));
+    ig_words       = {};
+    ig_open        = 1'b1;
+    ig_open_cycles = 0;
+  endfunction
+
+  function automatic void ingress_end(bit bad);
+    int actual_blocks = blocks_for_words(ig_words.size());
+    ig_open             = 1'b0;
+    ig_current.complete = 1'b1;
+    ig_current.bad      = bad;
+    ig_packets++;
+    if (bad) ig_bad_packets++;
+    if (!ig_current_matched) return;
+    begin
+      ig_expected_t     entry   = ig_current_entry;
+      ingress_outcome_t outcome = entry.outcome;
+      logic [127:0]     expected [$];
+      int               c = outcome.class_index;
+      string            what = $sformatf("ingress packet %0d%s%s", entry.packet.id,
+                                         entry.packet.faults.len() > 0 ? " with " : "", entry.packet.faults);
+      for (int w = 0; w < outcome.ig_words; w++) expected.push_back(entry.packet.words[w]);
+      if (entry.lossy) begin
+        bit prefix = ig_words.size() <= expected.size();
+        for (int w = 0; w < ig_words.size() && prefix; w++) prefix = ig_words[w] === expected[w];
+        board.check(prefix, $sformatf("%s, cut by a reset, is not a prefix of what was sent", what));
+        vcrc_high++;
+        if (ig_words.size() < expected.size()) board.check(bad, $sformatf("%s was cut by a reset but ended good", what));
+        else if (!bad) board.check(!outcome.bad, $sformatf("%s ended good", what));
+      end else begin
+        void'(board.same_words(expected, ig_words, -1, what));
+        board.check(bad == outcome.bad, $sformatf("%s ended with ig_bad %0d, expected %0d", what, bad, outcome.bad));
+        if (outcome.vcrc_error) vcrc_low++;
+        if (outcome.vcrc_error_maybe) vcrc_high++;
+      end
+      outstanding_high[c] -= entry.written_blocks - actual_blocks;
+      outstanding_low[c]  += actual_blocks;
+    end
+  endfunction
+
+  function automatic void monitor_ingress();
+    if (lk_valid !== (ig_valid & ig_sop)) board.fail($sformatf("lk_valid %b with ig_valid %b ig_sop %b", lk_valid, ig_valid, ig_sop));
+    if (ig_open) ig_open_cycles++;
+    if (ig_valid !== 1'b1) return;
+    if (ig_sop) begin
+      if (ig_open) begin
+        board.fail("ig_sop inside an open packet");
+        ingress_end(1'b1);
+      end
+      ingress_start(ig_data);
+    end else if (!ig_open) begin
+      board.fail("ig word outside a packet");
+      return;
+    end
+    if (ig_words.size() % 4 == 0) credit_model.block_written(ig_current.class_index);
+    ig_words.push_back(ig_data);
+    ig_current.words.push_back(ig_data);
+    if (ig_eop) ingress_end(ig_bad);
+  endfunction
+
+  // NORTH SIDE: EGRESS AND RELEASES
+  typedef struct {
+    int           id;
+    logic [127:0] words [$];
+    int           eg_vl;
+    bit           eg_bad;
+    realtime      sop_time;
+    realtime      eop_time;
+  } eg_sent_t;
+
+  typedef struct {
+    longint due;
+    int     class_index;
+    int     blocks;
+  } release_t;
+
+  stored_packet eg_current;
+  int           first_cycle_id = -1;
+  int           eg_index;
+  int           eg_vl_current;
+  bit           eg_counted;
+  bit           eg_hold;
+  int           eg_credits = EG_CREDITS;
+  int           eg_turn;
+  eg_sent_t     eg_building;
+  eg_sent_t     eg_sent [$];
+  int           north_fccl [4];
+  bit           north_known [4];
+  int           north_sent [4];
+  int           sl_to_vl [16];
+  release_t     releases [$];
+  longint       eg_words_total;
+  longint       eg_credit_total;
+  bit           eg_stalled_check;
+  longint       eg_last_word_cycle;
+  int           fc_fccl_index;
+  int           fc_fccl_seen;
+
+  function automatic int egress_vl(stored_packet packet);
+    if (packet.eg_vl >= 0) return packet.eg_vl;
+    if (packet.class_index == CLASS_VL15) return 15;
+    return sl_to_vl[packet.sl];
+  endfunction
+
+  function automatic bit egress_credit_ok(stored_packet packet);
+    int vl     = egress_vl(packet);
+    int words  = (packet.length_words > packet.words.size()) ? packet.length_words : packet.words.size();
+    if (vl > 3 || st_tx_ready !== 1'b1) return 1'b1;
+    if (!north_known[vl]) return 1'b0;
+    return credits_left(north_fccl[vl], north_sent[vl]) >= blocks_for_words(words);
+  endfunction
+
+  function automatic void choose_egress();
+    if (class_queue[CLASS_VL15].size() > 0 && class_queue[CLASS_VL15].front().words.size() > 0) begin
+      eg_current = class_queue[CLASS_VL15].pop_front();
+    end else begin
+      for (int k = 0; k < 4; k++) begin
+        int c = (eg_turn + k) % 4;
+        if (class_queue[c].size() > 0 && class_queue[c].front().words.size() > 0 && egress_credit_ok(class_queue[c].front())) begin
+          eg_current = class_queue[c].pop_front();
+          eg_turn    = (c + 1) % 4;
+          break;
+        end
+      end
+    end
+    if (eg_current == null) return;
+    eg_index             = 0;
+    eg_vl_current        = egress_vl(eg_current);
+    eg_counted           = st_tx_ready === 1'b1;
+    eg_building.id       = eg_current.id;
+    eg_building.words    = {};
+    eg_building.eg_vl    = eg_vl_current;
+    eg_building.sop_time = $realtime;
+    if (debug) $display("%0.1f eg chose packet %0d, %0d words stored, W_len %0d, class %0d, left %0d", $realtime, eg_current.id,
+                        eg_current.words.size(), eg_current.length_words, eg_current.class_index, class_queue[eg_current.class_index].size());
+  endfunction
+
+  function automatic bit egress_busy();
+    if (eg_current == null) return 1'b0;
+    return 1'b1;
+  endfunction
+
+  // Qualified fields carry noise outside the words that qualify them.
+  function automatic void drive_egress();
+    bit last;
+    eg_valid = 1'b0;
+    eg_sop   = 1'b0;
+    eg_eop   = 1'b0;
+    eg_bad   = random.chance(50);
+    eg_vl    = 4'(random.next());
+    eg_data  = {random.next(), random.next(), random.next(), random.next()};
+    // a held egress starts its next packet in the first cycle of st_tx_ready
+    if (eg_hold && st_tx_ready === 1'b1 && !egress_busy()) begin
+      eg_hold = 1'b0;
+      choose_egress();
+      if (!egress_busy()) board.fail("no packet was ready to start in the first cycle of st_tx_ready");
+    end
+    if (!egress_busy() && !eg_hold) choose_egress();
+    if (!egress_busy() || eg_credits == 0) return;
+    if (eg_gap_percent > 0) if (random.chance(eg_gap_percent)) return;
+    if (eg_index >= eg_current.words.size()) return;
+    if (!(eg_index < eg_current.words.size() - 1 || eg_current.complete)) return;
+    last     = eg_current.complete && eg_index == eg_current.words.size() - 1;
+    if (debug) $display("%0.1f eg word %0d of %0d, last %0d, credits %0d", $realtime, eg_index, eg_current.words.size(), last, eg_credits);
+    eg_valid = 1'b1;
+    eg_data  = eg_current.words[eg_index];
+    eg_sop   = eg_index == 0;
+    eg_eop   = last;
+    if (eg_sop) eg_vl = 4'(eg_vl_current);
+    if (last) eg_bad = eg_current.bad;
+    eg_credits--;
+    eg_words_total++;
+    eg_last_word_cycle = core_cycle;
+    eg_building.words.push_back(eg_current.words[eg_index]);
+    eg_index++;
+    if (last) begin
+      int blocks = blocks_for_words(eg_current.words.size());
+      if (eg_vl_current < 4 && eg_counted) north_sent[eg_vl_current] = (north_sent[eg_vl_current] + blocks) % CREDIT_MODULUS;
+      if (eg_current.eg_vl < 0)
+        releases.push_back('{due: core_cycle + random.range(release_delay_min, release_delay_max),
+                             class_index: eg_current.class_index, blocks: blocks});
+      eg_building.eg_bad   = eg_current.bad;
+      eg_building.eop_time = $realtime;
+      eg_sent.push_back(eg_building);
+      if (debug) $display("%0.1f eg packet %0d sent, %0d words, VL%0d, first %032h", $realtime, eg_building.id,
+                          eg_building.words.size(), eg_building.eg_vl, set_lrh_vl(eg_building.words[0], eg_building.eg_vl));
+      eg_current = null;
+    end
+  endfunction
+
+  function automatic void drive_release();
+    fc_release_valid  = 1'b0;
+    fc_release_class  = 3'(random.next());
+    fc_release_blocks = 5'(random.next());
+    foreach (releases[k])
+      if (releases[k].due <= core_cycle && !release_hold[releases[k].class_index]) begin
+        release_t item = releases[k];
+        releases.delete(k);
+        if (debug) $display("%0.1f fc_release class %0d blocks %0d", $realtime, item.class_index, item.blocks);
+        fc_release_valid  = 1'b1;
+        fc_release_class  = 3'(item.class_index);
+        fc_release_blocks = 5'(item.blocks);
+        credit_model.released(item.class_index, item.blocks);
+        outstanding_high[item.class_index] -= item.blocks;
+        outstanding_low[item.class_index]  -= item.blocks;
+        return;
+      end
+  endfunction
+
+  function automatic bit fc_entry_lossy(fc_sent_t entry);
+    return row_lossy(entry.row, entry.row);
+  endfunction
+
+  // FC blocks from the partner for operational VLs come out in order on
+  // fc_fccl_*. Blocks sent around a reset may be lost, so one of them is
+  // matched only when the next certain block does not match.
+  function automatic void monitor_fccl();
+    int certain = -1;
+    int chosen  = -1;
+    if (fc_fccl_valid !== 1'b1) return;
+    fc_fccl_seen++;
+    for (int k = fc_fccl_index; k < partner.fc_sent.size(); k++) begin
+      fc_sent_t entry = partner.fc_sent[k];
+      bit       same  = entry.vl == int'(fc_fccl_vl) && entry.fccl == int'(fc_fccl);
+      if (entry.vl >= data_vls(vl_count_code)) continue;
+      if (!fc_entry_lossy(entry)) begin
+        certain = k;
+        if (same) chosen = k;
+        break;
+      end
+      if (same) chosen = k;
+    end
+    if (chosen < 0) begin
+      if (certain >= 0)
+        board.fail($sformatf("fc_fccl VL%0d %0d, expected VL%0d %0d", fc_fccl_vl, fc_fccl,
+                             partner.fc_sent[certain].vl, partner.fc_sent[certain].fccl));
+      else board.fail($sformatf("fc_fccl VL%0d %0d without an FC block", fc_fccl_vl, fc_fccl));
+      return;
+    end
+    fc_fccl_index           = chosen + 1;
+    north_fccl[fc_fccl_vl]  = int'(fc_fccl);
+    north_known[fc_fccl_vl] = 1'b1;
+  endfunction
+
+  function automatic void check_fccl_backlog();
+    longint row_now = partner.encoder.rows_popped;
+    for (int k = fc_fccl_index; k < partner.fc_sent.size(); k++) begin
+      fc_sent_t entry = partner.fc_sent[k];
+      if (entry.row > row_now - 40) return;
+      if (entry.vl >= data_vls(vl_count_code) || fc_entry_lossy(entry)) continue;
+      board.fail($sformatf("FC block VL%0d FCCL %0d of row %0d never reached fc_fccl", entry.vl, entry.fccl, entry.row));
+      fc_fccl_index = k + 1;
+      return;
+    end
+  endfunction
+
+  // NORTH SIDE: ONE CYCLE
+  typedef struct {
+    longint cycle;
+    int     vl;
+    int     value;
+  } fc_check_t;
+
+  fc_check_t fc_checks [$];
+  bit        credit_model_valid;
+  longint    credit_valid_from;
+  int        fc_window_before = 400;
+  int        fc_window_after = 64;
+  int        last_discards;
+  int        last_vcrc;
+  int        last_framing;
+
+  // A packet cut on eg by the reset is kept as sent, ended bad, to match the wire.
+  function automatic void reset_north();
+    if (egress_busy() && eg_building.words.size() > 0) begin
+      eg_building.eg_bad   = 1'b1;
+      eg_building.eop_time = $realtime;
+      eg_sent.push_back(eg_building);
+    end
+    eg_current = null;
+    eg_credits = EG_CREDITS;
+    releases   = {};
+    ig_open    = 1'b0;
+    for (int c = 0; c < CLASSES; c++) begin
+      class_queue[c].clear();
+      outstanding_high[c] = 0;
+      outstanding_low[c]  = 0;
+    end
+    for (int v = 0; v < 4; v++) begin
+      north_known[v] = 1'b0;
+      north_fccl[v]  = 0;
+      north_sent[v]  = 0;
+    end
+  endfunction
+
+  function automatic void check_fc_values();
+    while (fc_checks.size() > 0 && fc_checks[0].cycle + fc_window_after <= core_cycle) begin
+      fc_check_t item = fc_checks.pop_front();
+      int low;
+      int high;
+      longint from_cycle = item.cycle - fc_window_before;
+      if (from_cycle < credit_valid_from) from_cycle = credit_valid_from;
+      if (!credit_model_valid || item.cycle < credit_valid_from || !credit_model.covers(from_cycle)) continue;
+      if (!credit_model.plausible(item.vl, item.value, from_cycle, item.cycle + fc_window_after, low, high))
+        board.fail($sformatf("FC block VL%0d FCCL %0d seen at cycle %0d, model between %0d and %0d (mod 4096)",
+                             item.vl, item.value, item.cycle, low % CREDIT_MODULUS, high % CREDIT_MODULUS));
+    end
+  endfunction
+
+  always @(negedge core_clk) begin
+    core_cycle++;
+    if (top_reset_sync != 2'b11) begin
+      if (!top_in_reset) reset_north();
+      if (!core_rst_n && core_cycle - core_reset_change_cycle >= 3 &&
+          (ig_valid !== 1'b0 || lk_valid !== 1'b0 || eg_credit !== 1'b0 || fc_fccl_valid !== 1'b0))
+        board.fail("ig, lk, eg_credit or fc_fccl output active during the core reset");
+      top_in_reset      = 1'b1;
+      eg_valid          = 1'b0;
+      fc_release_valid  = 1'b0;
+      if (ig_open) ig_open = 1'b0;
+    end else begin
+      top_in_reset = 1'b0;
+      monitor_ingress();
+      monitor_fccl();
+      if (eg_credit === 1'b1) begin
+        eg_credits++;
+        eg_credit_total++;
+        if (eg_credits > EG_CREDITS) board.fail($sformatf("eg_credit returned more than %0d credits", EG_CREDITS));
+      end
+      drive_egress();
+      drive_release();
+    end
+    take_abr();
+    if (credit_model_valid) credit_model.record(core_cycle);
+    check_fc_values();
+    check_status();
+  end
+
+  // STATUS
+  longint rx_reset_change_cycle;
+  longint tx_reset_change_cycle;
+  bit     aligned_expected;
+  bit     overflow_allowed;
+  bit     last_rx_rst_n;
+  bit     last_tx_rst_n;
+  bit     last_core_rst_n;
+
+  function automatic void check_status();
+    if (rx_rst_n != last_rx_rst_n) rx_reset_change_cycle = core_cycle;
+    if (tx_rst_n != last_tx_rst_n) tx_reset_change_cycle = core_cycle;
+    if (core_rst_n != last_core_rst_n) core_reset_change_cycle = core_cycle;
+    last_rx_rst_n   = rx_rst_n;
+    last_tx_rst_n   = tx_rst_n;
+    last_core_rst_n = core_rst_n;
+    if (scan_out !== 8'h00) board.fail($sformatf("scan_out %h", scan_out));
+    if (!core_rst_n || core_cycle - core_reset_change_cycle < 12) return;
+    if (!rx_rst_n && core_cycle - rx_reset_change_cycle >= 8 && st_rx_ready !== 1'b0)
+      board.fail("st_rx_ready stays high while rx_rst_n is asserted");
+    if (rx_rst_n && core_cycle - rx_reset_change_cycle >= 24 && st_rx_ready !== 1'b1)
+      board.fail("st_rx_ready stays low after rx_rst_n was released");
+    if (!tx_rst_n && core_cycle - tx_reset_change_cycle >= 8 && st_tx_ready !== 1'b0)
+      board.fail("st_tx_ready stays high while tx_rst_n is asserted");
+    if (tx_rst_n && core_cycle - tx_reset_change_cycle >= 24 && st_tx_ready !== 1'b1)
+      board.fail("st_tx_ready stays low after tx_rst_n was released");
+    if (!rx_rst_n && core_cycle - rx_reset_change_cycle >= 8 && st_aligned !== 1'b0)
+      board.fail("st_aligned stays high while rx_rst_n is asserted");
+    if (aligned_expected && st_aligned !== 1'b1) begin
+      board.fail("receive lanes lost alignment");
+      aligned_expected = 1'b0;
+    end
+    if (!overflow_allowed && st_eb_overflow !== 1'b0) begin
+      board.fail("st_eb_overflow set");
+      overflow_allowed = 1'b1;
+    end
+    if (st_discards < last_discards || st_vcrc_errors < last_vcrc || st_framing_errors < last_framing)
+      board.fail("a status counter went down without a core reset");
+    last_discards = st_discards;
+    last_vcrc     = st_vcrc_errors;
+    last_framing  = st_framing_errors;
+  endfunction
+
+  // TRANSMIT LANES AND LINK PARTNER RECEIVER
+  typedef struct {
+    realtime due;
+    int      vl;
+    int      blocks;
+  } partner_release_t;
+
+  partner_release_t partner_releases [$];
+  int               tx_blocks_sent [4];
+  bit               tx_fctbs_resync [4];
+  bit               tx_fctbs_counting = 1'b1;
+  realtime          tx_lossy_from = 0.0;
+  realtime          tx_lossy_to = 1.0e12;
+  bit               tx_core_disturbance;
+  bit               tx_disturbed = 1'b1;
+  longint           tx_align_rows_at_release;
+  bit               tx_release_seen = 1'b1;
+  realtime          port_fc_times [$];
+  realtime          port_fc_last [4];
+  realtime          fc_gap_limit_ns = 900.0;
+  bit               fccl_never_falls;
+  int               port_fc_value [4];
+  bit               port_fc_seen [4];
+  int               tx_packets;
+  int               tx_end_bad;
+  realtime          tx_start_time [int];
+  realtime          tx_end_time [int];
+
+  function automatic bit tx_time_lossy(realtime from_time, realtime to_time);
+    return to_time + 300.0 >= tx_lossy_from && from_time <= tx_lossy_to;
+  endfunction
+
+  function automatic void partner_take(int vl, int words);
+    int blocks = blocks_for_words(words);
+    if (vl > 3) return;
+    if (blocks > partner_free[vl])
+      board.fail($sformatf("credit overrun on VL%0d: %0d blocks into %0d free", vl, blocks, partner_free[vl]));
+    partner_free[vl] -= blocks;
+    partner_abr[vl]  += blocks;
+    partner_releases.push_back('{due: $realtime + partner_release_min +
+                                      (partner_release_max - partner_release_min) * random.range(0, 1000) / 1000.0,
+                                 vl: vl, blocks: blocks});
+  endfunction
+
+  function automatic int find_sent(logic [127:0] word0);
+    for (int k = 0; k < eg_sent.size() && k < 64; k++)
+      if (set_lrh_vl(eg_sent[k].words[0], eg_sent[k].eg_vl) === word0) return k;
+    return -1;
+  endfunction
+
+  function automatic void check_tx_packet(received_packet_t packet);
+    int       index;
+    eg_sent_t sent;
+    logic [127:0] expected [$];
+    bit       expected_bad;
+    string    what;
+    if (packet.words.size() == 0) begin
+      if (!tx_disturbed) board.fail("transmitted packet without words");
+      return;
+    end
+    tx_packets++;
+    if (packet.end_kind == END_BAD) tx_end_bad++;
+    if (tx_fctbs_counting && lrh_vl(packet.words[0]) < 4)
+      tx_blocks_sent[lrh_vl(packet.words[0])] += blocks_for_words(packet.words.size());
+    if (debug) $display("%0.1f tx packet VL%0d %0d words at position %0d", $realtime, lrh_vl(packet.words[0]),
+                        packet.words.size(), packet.start_position);
+    if (!tx_core_disturbance) partner_take(lrh_vl(packet.words[0]), packet.words.size());
+    index = find_sent(packet.words[0]);
+    if (debug) $display("%0.1f tx packet %032h %0d words %s, eg_sent %0d, index %0d", $realtime, packet.words[0],
+                        packet.words.size(), packet.end_kind == END_GOOD ? "good" : "bad", eg_sent.size(), index);
+    if (index < 0) begin
+      if (!tx_disturbed) board.fail($sformatf("unexpected transmitted packet, first word %032h", packet.words[0]));
+      return;
+    end
+    for (int k = 0; k < index; k++) begin
+      eg_sent_t dropped = eg_sent.pop_front();
+      if (!tx_time_lossy(dropped.sop_time, dropped.eop_time))
+        board.fail($sformatf("egress packet %0d was never transmitted", dropped.id));
+    end
+    sent = eg_sent.pop_front();
+    what = $sformatf("transmitted packet %0d", sent.id);
+    egress_words(sent.words, sent.eg_vl, expected);
+    expected_bad = egress_end_bad(sent.words, sent.eg_bad);
+    if (packet.end_kind == END_TRUNCATED || packet.words.size() != expected.size()) begin
+      bit prefix = packet.words.size() <= expected.size();
+      for (int w = 0; w < packet.words.size() && prefix && w < expected.size() - 1; w++) prefix = packet.words[w] === expected[w];
+      if (!tx_time_lossy(sent.sop_time, sent.eop_time))
+        board.fail($sformatf("%s has %0d words (%s), expected %0d", what, packet.words.size(),
+                             packet.end_kind == END_TRUNCATED ? packet.cause : "ended", expected.size()));
+      else begin
+        board.check(prefix, $sformatf("%s, cut by a reset, is not a prefix of what was sent", what));
+        board.check(packet.end_kind != END_GOOD, $sformatf("%s was cut but ended with END_GOOD", what));
+        if (tx_core_disturbance)
+          board.check(packet.end_kind == END_BAD, $sformatf("%s was cut by the core reset and not ended by END_BAD (%s)",
+                                                             what, packet.cause));
+      end
+      return;
+    end
+    if (board.same_words(expected, packet.words, -1, what)) begin
+      tx_start_time[sent.id] = packet.start_time;
+      tx_end_time[sent.id]   = packet.end_time;
+    end
+    board.check((packet.end_kind == END_BAD) == expected_bad,
+                $sformatf("%s ended with %s, expected %s", what, packet.end_kind == END_BAD ? "END_BAD" : "END_GOOD",
+                          expected_bad ? "END_BAD" : "END_GOOD"));
+  endfunction
+
+  function automatic void check_port_fc(fc_seen_t fc);
+    int vl = fc.vl;
+    if (vl >= data_vls(vl_count_code)) begin
+      if (!tx_disturbed) board.fail($sformatf("FC block for VL%0d, which is not operational", vl));
+      return;
+    end
+    port_fc_times.push_back(fc.time_seen);
+    if (port_fc_times.size() > 20) void'(port_fc_times.pop_front());
+    if (port_fc_times.size() == 20 && fc.time_seen - port_fc_times[0] < 19 * 8 * core_period - 8 * LANE_PERIOD)
+      board.fail($sformatf("20 FC blocks within %0.1f ns", fc.time_seen - port_fc_times[0]));
+    if (!tx_disturbed && port_fc_seen[vl] && fc.time_seen - port_fc_last[vl] > fc_gap_limit_ns)
+      board.fail($sformatf("no FC block for VL%0d for %0.1f ns", vl, fc.time_seen - port_fc_last[vl]));
+    if (debug) $display("%0.1f port FC VL%0d FCTBS %0d FCCL %0d, counted %0d", $realtime, vl, fc.fctbs, fc.fccl, tx_blocks_sent[vl] % CREDIT_MODULUS);
+    // A receiver never takes back credit it has advertised.
+    if (fccl_never_falls && port_fc_seen[vl] && !tx_disturbed &&
+        credit_difference(int'(fc.fccl), port_fc_value[vl]) > CREDIT_MODULUS / 2)
+      board.fail($sformatf("FCCL of VL%0d fell from %0d to %0d", vl, port_fc_value[vl], fc.fccl));
+    port_fc_last[vl]  = fc.time_seen;
+    port_fc_seen[vl]  = 1'b1;
+    port_fc_value[vl] = int'(fc.fccl);
+    if (tx_fctbs_resync[vl] || tx_disturbed) begin
+      tx_blocks_sent[vl]  = int'(fc.fctbs);
+      tx_fctbs_resync[vl] = 1'b0;
+    end else if (int'(fc.fctbs) != tx_blocks_sent[vl] % CREDIT_MODULUS) begin
+      board.fail($sformatf("FC block VL%0d FCTBS %0d, %0d blocks were sent before it", vl, fc.fctbs,
+                           tx_blocks_sent[vl] % CREDIT_MODULUS));
+    end
+    partner_abr[vl] = int'(fc.fctbs);
+    partner.receive_fc(vl, int'(fc.fccl));
+    fc_checks.push_back('{cycle: core_cycle, vl: vl, value: int'(fc.fccl)});
+  endfunction
+
+  // Rows around the resets, as the interface fixes them.
+  typedef enum int {
+    TX_ROWS_FREE,
+    TX_ROWS_END_BAD,
+    TX_ROWS_FILL,
+    TX_ROWS_ALIGN
+  } tx_rows_e;
+
+  tx_rows_e tx_rows = TX_ROWS_FREE;
+  int       tx_rows_cycles;
+  int       tx_reset_cycles;
+
+  function automatic bit row_all(block_t blocks [LANES], block_kind_e kind);
+    for (int lane = 0; lane < LANES; lane++) if (block_kind(blocks[lane]) != kind) return 1'b0;
+    return 1'b1;
+  endfunction
+
+  function automatic void check_tx_rows(block_t blocks [LANES]);
+    bit all_fill = row_all(blocks, KIND_FILL);
+    tx_rows_cycles++;
+    if (!tx_rst_n) tx_reset_cycles++;
+    else tx_reset_cycles = 0;
+    if (tx_reset_cycles > 2 && !all_fill) board.fail("tx lanes not all FILL during tx_rst_n");
+    case (tx_rows)
+      TX_ROWS_END_BAD: begin
+        if (!tx_receiver.in_packet && block_kind(blocks[0]) != KIND_END_BAD) begin
+          tx_rows        = TX_ROWS_FILL;
+          tx_rows_cycles = 0;
+        end else if (block_kind(blocks[0]) == KIND_END_BAD) begin
+          board.check(block_kind(blocks[1]) == KIND_IDLE && block_kind(blocks[2]) == KIND_IDLE &&
+                      block_kind(blocks[3]) == KIND_IDLE, "END_BAD row after the core reset is not END_BAD IDLE IDLE IDLE");
+          tx_rows = TX_ROWS_FILL;
+        end else if (tx_rows_cycles > 24) begin
+          board.fail("the open packet was not ended with END_BAD after the core reset");
+          tx_rows = TX_ROWS_FILL;
+        end
+      end
+      TX_ROWS_FILL:
+        if (!all_fill && tx_rows_cycles > 6) board.fail("tx lanes send something other than FILL while the core is in reset");
+      TX_ROWS_ALIGN:
+        if (!all_fill) begin
+          for (int lane = 0; lane < LANES; lane++)
+            if (block_kind(blocks[lane]) != KIND_ALIGN || align_lane(blocks[lane]) != lane) begin
+              board.fail("the first row after the reset is not an ALIGN row");
+              break;
+            end
+          tx_rows = TX_ROWS_FREE;
+        end
+      default: ;
+    endcase
+  endfunction
+
+  always @(negedge tx_clk) begin
+    block_t blocks [LANES];
+    for (int lane = 0; lane < LANES; lane++) begin
+      blocks[lane].header  = tx_header[2 * lane +: 2];
+      blocks[lane].payload = tx_block[64 * lane +: 64];
+    end
+    check_tx_rows(blocks);
+    tx_receiver.now = $realtime;
+    tx_receiver.push(blocks);
+    if (tx_disturbed && tx_receiver.align_rows > tx_align_rows_at_release && tx_rst_n && core_rst_n &&
+        tx_release_seen) begin
+      tx_disturbed = 1'b0;
+      tx_lossy_to  = $realtime;
+    end
+    while (tx_receiver.packets.size() > 0 || tx_receiver.fc_blocks.size() > 0) begin
+      received_packet_t packet;
+      fc_seen_t         fc;
+      if (tx_receiver.fc_blocks.size() == 0 ||
+          (tx_receiver.packets.size() > 0 && tx_receiver.packets[0].start_position < tx_receiver.fc_blocks[0].position)) begin
+        packet = tx_receiver.packets.pop_front();
+        check_tx_packet(packet);
+      end else begin
+        fc = tx_receiver.fc_blocks.pop_front();
+        check_port_fc(fc);
+      end
+    end
+    while (tx_receiver.faults.size() > 0) begin
+      string fault;
+      fault = tx_receiver.faults.pop_front();
+      if (!tx_disturbed) board.fail(fault);
+    end
+    if (!tx_disturbed && tx_receiver.rows_since_align > ALIGN_ROWS_MAX) begin
+      board.fail($sformatf("%0d transmitted rows without an ALIGN row", tx_receiver.rows_since_align));
+      tx_receiver.rows_since_align = 0;
+    end
+    foreach (partner_releases[k])
+      if (partner_releases[k].due <= $realtime) begin
+        partner_free[partner_releases[k].vl] += partner_releases[k].blocks;
+        partner_releases.delete(k);
+        break;
+      end
+  end
+
+  function automatic void start_tx_disturbance(bit core);
+    tx_disturbed                 = 1'b1;
+    tx_core_disturbance          = core;
+    tx_lossy_from                = $realtime;
+    tx_lossy_to                  = 1.0e12;
+    tx_release_seen              = 1'b0;
+    if (!core) tx_receiver.lose_alignment("reset");
+    for (int v = 0; v < 4; v++) begin
+      tx_fctbs_resync[v] = !core;
+      port_fc_seen[v]    = 1'b0;
+    end
+  endfunction
+
+  // The first ALIGN row after the reset ends the disturbance.
+  function automatic void end_tx_reset();
+    tx_align_rows_at_release = tx_receiver.align_rows;
+    tx_release_seen          = 1'b1;
+  endfunction
+
+  // RUN CONTROL
+  task automatic wait_cycles(int count);
+    repeat (count) @(negedge core_clk);
+  endtask
+
+  function automatic void set_lanes(real ppm [4], realtime delay [4]);
+    realtime slowest = 0.0;
+    for (int lane = 0; lane < 4; lane++) begin
+      lane_period[lane] = LANE_PERIOD * (1.0 + ppm[lane] * 1.0e-6);
+      lane_delay[lane]  = delay[lane];
+      if (lane_period[lane] > slowest) slowest = lane_period[lane];
+    end
+    generator_period = slowest;
+  endfunction
+
+  function automatic void configure();
+    real     ppm [4];
+    realtime delay [4];
+    for (int lane = 0; lane < 4; lane++) begin
+      ppm[lane]        = 0.0;
+      delay[lane]      = 0.0;
+      lane_phase[lane] = 0.23 + 0.41 * lane;
+    end
+    for (int k = 0; k < FAULT_KINDS; k++) fault_allowed[k] = 1'b0;
+    for (int k = 0; k < STRAY_KINDS; k++) stray_allowed[k] = 1'b0;
+    case (test_name)
+      "workload": begin
+        vl_count_code = 0;
+      end
+      "ppm": begin
+        vl_count_code = 1;
+        ppm           = '{100.0, -100.0, -37.0, 100.0};
+        delay         = '{LANE_PERIOD, 0.0, 0.5 * LANE_PERIOD, LANE_PERIOD};
+        tx_period     = LANE_PERIOD * (1.0 + 100.0e-6);
+        fill_percent  = 2;
+
+        // Rows are born just after lane 0 takes a block, so lane 0, which runs
+        // at the generator's rate with a block of delay, lags almost two blocks
+        // behind lane 1 when lane 1 takes a row at once.
+        generator_phase = lane_phase[0] + LANE_PERIOD * (1.0 + 100.0e-6) / 2.0 + 0.05;
+        fault_percent = 20;
+        fault_allowed[FAULT_PAYLOAD] = 1'b1;
+        fault_allowed[FAULT_END_BAD] = 1'b1;
+        fault_allowed[FAULT_SHORT]   = 1'b1;
+        max_pktlen    = 263;
+      end
+      "errors": begin
+        vl_count_code = 2;
+        max_pktlen    = 135;
+        vl15_percent  = 8;
+        fault_percent = 40;
+        for (int k = 0; k < FAULT_KINDS; k++) fault_allowed[k] = 1'b1;
+        stray_percent = 3;
+        for (int k = 0; k < STRAY_KINDS; k++) stray_allowed[k] = 1'b1;
+        credit_violation_percent = 3;
+        ppm           = '{-20.0, 35.0, 0.0, 80.0};
+        delay         = '{0.0, 0.7 * LANE_PERIOD, 0.3 * LANE_PERIOD, 0.0};
+      end
+      "vl15": begin
+        vl_count_code = 1;
+        max_pktlen    = 263;
+        vl15_percent  = 15;
+      end
+      "fc": begin
+        vl_count_code = 2;
+        fccl_never_falls = 1'b1;
+        max_pktlen    = 135;
+        partner_buffer_blocks = 24;
+        partner_release_min   = 60.0;
+        partner_release_max   = 300.0;
+        release_delay_max     = 40;
+        stray_percent = 2;
+        stray_allowed[STRAY_FC] = 1'b1;
+      end
+      "egress": begin
+        vl_count_code  = 2;
+        tx_period      = LANE_PERIOD * (1.0 + 100.0e-6);
+        eg_gap_percent = 15;
+      end
+      "reset_rx", "reset_tx", "reset_core": begin
+        vl_count_code = 1;
+        max_pktlen    = 263;
+        vl15_percent  = 5;
+        ppm           = '{40.0, -60.0, 0.0, 90.0};
+        tx_period     = LANE_PERIOD * (1.0 - 100.0e-6);
+      end
+      default: begin
+        $display("ERROR unknown test %s", test_name);
+        $fatal(1, "BENCH FAIL");
+      end
+    endcase
+    set_lanes(ppm, delay);
+    faults_expected = fault_percent > 0 || credit_violation_percent > 0 || stray_percent > 0;
+  endfunction
+
+  task automatic power_on();
+    core_rst_n   = 1'b0;
+    rx_rst_n     = 1'b0;
+    tx_rst_n     = 1'b0;
+    cfg_enable   = 1'b0;
+    cfg_vl_count = 2'(vl_count_code);
+    #(20.3);
+    rx_rst_n = 1'b1;
+    #(1.7);
+    tx_rst_n = 1'b1;
+    #(2.9);
+    core_rst_n = 1'b1;
+    credit_model.core_reset(core_cycle);
+    wait_cycles(12);
+  endtask
+
+  task automatic enable_port();
+    @(negedge core_clk);
+    cfg_enable = 1'b1;
+    credit_model.enable(vl_count_code);
+    credit_model_valid = 1'b1;
+    credit_valid_from  = core_cycle + 1;
+  endtask
+
+  // Packets wait until the receive lanes are aligned and the port is enabled.
+  task automatic start_partner();
+    int limit = 4000;
+    while (st_aligned !== 1'b1 && limit > 0) begin
+      wait_cycles(1);
+      limit--;
+    end
+    if (limit == 0) board.fail("receive lanes never aligned");
+    aligned_expected        = 1'b1;
+    end_rx_disturbance();
+    partner.packets_enabled = 1'b1;
+  endtask
+
+  function automatic bit idle_everywhere();
+    if (traffic_budget > 0 || partner.pending_count() > 0) return 1'b0;
+    foreach (ig_expected[k]) if (ig_expected[k].must_accept && !ig_expected[k].lossy) return 1'b0;
+    if (ig_open || egress_busy() || releases.size() > 0) return 1'b0;
+    for (int c = 0; c < CLASSES; c++) if (class_queue[c].size() > 0) return 1'b0;
+    foreach (eg_sent[k]) if (!tx_time_lossy(eg_sent[k].sop_time, eg_sent[k].eop_time)) return 1'b0;
+    return 1'b1;
+  endfunction
+
+  task automatic drain(int limit_cycles);
+    int waited = 0;
+    while (!idle_everywhere() && waited < limit_cycles) begin
+      wait_cycles(16);
+      waited += 16;
+    end
+    if (!idle_everywhere()) begin
+      board.fail($sformatf("traffic did not drain: %0d to send, %0d expected on ig, %0d queued, %0d on eg, %0d releases",
+                           traffic_budget + partner.pending_count(), ig_expected.size(),
+                           class_queue[0].size() + class_queue[1].size() + class_queue[2].size() +
+                           class_queue[3].size() + class_queue[4].size(), eg_sent.size(), releases.size()));
+    end
+  endtask
+
+  task automatic run_traffic(int packets);
+    traffic_budget += packets;
+    while (traffic_budget > 0 || partner.pending_count() > 0) wait_cycles(16);
+  endtask
+
+  function automatic void resolve_remaining();
+    while (ig_expected.size() > 0) resolve_dropped(ig_expected.pop_front());
+  endfunction
+
+  function automatic void check_range(int actual, int low, int high, string what);
+    board.check(actual >= low && actual <= high, $sformatf("%s is %0d, expected %0d to %0d", what, actual, low, high));
+  endfunction
+
+  task automatic final_checks();
+    drain(40000);
+    wait_cycles(1200);
+    resolve_remaining();
+    for (int v = 0; v < data_vls(vl_count_code); v++) begin
+      int expected = credit_model.fccl(v);
+      int slack    = credit_model.uncertain[v];
+      board.check(port_fc_seen[v], $sformatf("no FC block for VL%0d at the end", v));
+      board.check(credit_difference(port_fc_value[v], expected) <= slack,
+                  $sformatf("final FCCL of VL%0d is %0d, model %0d (+%0d)", v, port_fc_value[v], expected, slack));
+    end
+    check_fccl_backlog();
+    check_range(st_discards, discards_low, discards_high, "st_discards");
+    check_range(st_vcrc_errors, vcrc_low, vcrc_high, "st_vcrc_errors");
+    check_range(st_framing_errors, framing_low, framing_high, "st_framing_errors");
+    board.check_value(eg_credits, EG_CREDITS, "egress credits held by the top at the end");
+    board.check(st_rx_ready === 1'b1 && st_tx_ready === 1'b1 && st_aligned === 1'b1, "status not ready at the end");
+    board.check(tx_receiver.max_rows_between_align <= ALIGN_ROWS_MAX,
+                $sformatf("%0d rows between transmitted ALIGN rows", tx_receiver.max_rows_between_align));
+    board.check(tx_packets > 0, "no packet was transmitted");
+    board.check(!tx_receiver.in_packet, "a transmitted packet was never ended");
+  endtask
+
+  task automatic finish_run();
+    $display("RESULT ig packets %0d (bad %0d), tx packets %0d (END_BAD %0d), eg words %0d, discards %0d (%0d for room)",
+             ig_packets, ig_bad_packets, tx_packets, tx_end_bad, eg_words_total, st_discards, discards_observed);
+    $display("RESULT vcrc errors %0d, framing errors %0d, fc_fccl %0d, lane skew %0.2f blocks, checks %0d",
+             st_vcrc_errors, st_framing_errors, fc_fccl_seen, max_lane_skew_blocks, board.checks);
+    $display("RESULT port enabled again %0d times for lost credits", restarts);
+    $display("FIGURE lane_skew_blocks %0.2f", max_lane_skew_blocks);
+    if (board.errors > 0) begin
+      board.summary();
+      $display("BENCH FAIL %s: %0d errors", test_name, board.errors);
+      $fatal(1, "BENCH FAIL");
+    end
+    $display("BENCH PASS");
+    $finish;
+  endtask
+
+  // THROUGHPUT
+  // Offered time is the receive span less the rows that the partner lost
+  // waiting for credits; the port keeps up when it transmits in that time.
+  function automatic real port_throughput(int first_id, int last_id);
+    tarn_packet first = packet_by_id[first_id];
+    tarn_packet last  = packet_by_id[last_id];
+    realtime    offered;
+    realtime    transmitted;
+    if (!tx_start_time.exists(first_id) || !tx_end_time.exists(last_id)) begin
+      board.fail($sformatf("packets %0d to %0d were not all transmitted", first_id, last_id));
+      return 0.0;
+    end
+    offered     = row_time[last.end_row] - row_time[first.start_row] -
+                  (stall_rows_at_commit[last_id] - stall_rows_at_commit[first_id]) * generator_period;
+    transmitted = tx_end_time[last_id] - tx_start_time[first_id];
+    $display("RESULT packets %0d to %0d: offered %0.1f ns, transmitted in %0.1f ns, %0d credit stall rows",
+             first_id, last_id, offered, transmitted, stall_rows_at_commit[last_id] - stall_rows_at_commit[first_id]);
+    return 100.0 * offered / transmitted;
+  endfunction
+
+  // Lost blocks stay missing from ABR until the port is enabled again, so a
+  // partner that has stalled on them gets its credits back that way.
+  task automatic run_traffic_with_restarts(int packets);
+    int     committed = partner.committed.size();
+    longint progress  = core_cycle;
+    traffic_budget += packets;
+    while (traffic_budget > 0 || partner.pending_count() > 0) begin
+      wait_cycles(16);
+      if (partner.committed.size() != committed) begin
+        committed = partner.committed.size();
+        progress  = core_cycle;
+      end else if (core_cycle - progress > 3000) begin
+        restarts++;
+        restart_port();
+        progress = core_cycle;
+      end
+    end
+  endtask
+
+  // TESTS
+  task automatic test_workload();
+    int  first_large;
+    int  last_large;
+    int  first_small;
+    int  last_small;
+    real large_rate;
+    real small_rate;
+    min_pktlen  = 263;
+    max_pktlen  = 263;
+    first_large = next_packet_id;
+    run_traffic(60);
+    last_large  = next_packet_id - 1;
+    min_pktlen  = 4;
+    max_pktlen  = 7;
+    first_small = next_packet_id;
+    run_traffic(700);
+    last_small  = next_packet_id - 1;
+    final_checks();
+    large_rate = port_throughput(first_large + 8, last_large);
+    small_rate = port_throughput(first_small + 50, last_small);
+    $display("RESULT throughput %0.2f Gb/s with 1024-byte payloads, %0.2f Gb/s with two-word packets", large_rate, small_rate);
+    $display("FIGURE port_gbps %0.2f", (large_rate < small_rate) ? large_rate : small_rate);
+    board.check(large_rate >= 99.5 && small_rate >= 99.5, "port throughput under 99.5 Gb/s");
+  endtask
+
+  // Lanes 200 ppm apart drift through a whole block in 12.8 us, so the run
+  // lasts long enough for the skew between them to reach its largest value.
+  task automatic test_ppm();
+    run_traffic(650);
+    final_checks();
+    board.check(max_lane_skew_blocks >= 1.8 && max_lane_skew_blocks <= 2.0,
+                $sformatf("lane skew reached %0.2f blocks, not about two", max_lane_skew_blocks));
+  endtask
+
+  task automatic test_vl15();
+    run_traffic(80);
+    drain(20000);
+
+    // VL15 goes on while the data VL waits for credits
+    release_hold[0] = 1'b1;
+    vl15_percent    = 0;
+    traffic_budget += 40;
+    wait_cycles(2500);
+    board.check(partner.pending[0].size() > 0, "the data VL never ran out of credits");
+    vl15_percent    = 100;
+    traffic_budget += 4;
+    wait_cycles(1500);
+    release_hold[0] = 1'b0;
+    vl15_percent    = 0;
+    run_traffic(0);
+    drain(20000);
+
+    // a full VL15 area drops further VL15 packets
+    release_hold[CLASS_VL15] = 1'b1;
+    vl15_percent = 100;
+    for (int k = 0; k < 4; k++) begin
+      traffic_budget += 1;
+      wait_cycles(400);
+    end
+    release_hold[CLASS_VL15] = 1'b0;
+    vl15_percent = 15;
+    run_traffic(60);
+  endtask
+
+  task automatic test_fc();
+    tarn_packet packet;
+    run_traffic(120);
+
+    // VL0 fills its region, the partner stops on VL0 and the others go on
+    release_hold[0] = 1'b1;
+    traffic_budget += 80;
+    wait_cycles(4000);
+    board.check(partner.pending[0].size() > 0, "VL0 never ran out of credits");
+
+    // packets beyond the credits are dropped for lack of room
+    for (int k = 0; k < 2; k++) begin
+      packet = tarn_packet::make(next_packet_id, 0, 3, 77, 135, random);
+      next_packet_id++;
+      packet.ignore_credits = 1'b1;
+      packet.add_fault("credits");
+      partner.pending[0].push_front(packet);
+    end
+    faults_expected = 1'b1;
+    wait_cycles(1500);
+    release_hold[0] = 1'b0;
+    run_traffic(40);
+  endtask
+
+  task automatic test_egress();
+    int count = 0;
+    partner.packets_enabled = 1'b0;
+    while (count < 220) begin
+      int queued = 0;
+      for (int c = 0; c < CLASSES; c++) queued += class_queue[c].size();
+      if (queued < 6) begin
+        stored_packet stored = new();
+        tarn_packet   packet;
+        int           vl     = 15;
+        int           pktlen = random.range(4, 79);
+        int           words;
+        if (!random.chance(10)) begin
+          vl     = random_data_vl();
+          pktlen = random.range(4, 135);
+        end
+        packet = tarn_packet::make(next_packet_id, random.range(0, 15), random.range(0, 15),
+                                   random.range(0, 65535), pktlen, random);
+        next_packet_id++;
+        words  = packet.words.size();
+        packet.words[words - 1] = set_word_dword(packet.words[words - 1], pktlen % 4, random.next());
+        stored.id           = packet.id;
+        stored.eg_vl        = vl;
+        stored.class_index  = class_of_vl(vl);
+        stored.sl           = lrh_sl(packet.words[0]);
+        stored.length_words = words;
+        stored.bad          = random.chance(10);
+        foreach (packet.words[w]) stored.words.push_back(packet.words[w]);
+        if (random.chance(8)) begin
+          int keep = random.range(1, words - 1);
+          while (stored.words.size() > keep) void'(stored.words.pop_back());
+        end else if (random.chance(8)) begin
+          int extra = random.range(1, 3);
+          for (int k = 0; k < extra; k++) stored.words.push_back({random.next(), random.next(), random.next(), random.next()});
+        end
+        stored.complete = 1'b1;
+        class_queue[stored.class_index].push_back(stored);
+        if (debug) $display("%0.1f pushed packet %0d class %0d size now %0d", $realtime, stored.id, stored.class_index, class_queue[stored.class_index].size());
+        count++;
+      end
+      wait_cycles(1);
+    end
+  endtask
+
+  // Waits at most limit cycles for a condition sampled once a cycle.
+  task automatic wait_for_ig_open(int limit);
+    while (!ig_open && limit > 0) begin
+      wait_cycles(1);
+      limit--;
+    end
+  endtask
+
+  task automatic wait_for_tx_packet(int limit);
+    while (!tx_receiver.in_packet && limit > 0) begin
+      @(negedge tx_clk);
+      limit--;
+    end
+  endtask
+
+  function automatic longint rows_delivered();
+    longint delivered = lane_rows_delivered[0];
+    for (int lane = 1; lane < 4; lane++)
+      if (lane_rows_delivered[lane] < delivered) delivered = lane_rows_delivered[lane];
+    return delivered;
+  endfunction
+
+  // The last committed packet is still on its way through the lanes.
+  function automatic bit lanes_busy();
+    if (partner.committed.size() == 0) return 1'b0;
+    return partner.committed[partner.committed.size() - 1].end_row >= rows_delivered();
+  endfunction
+
+  function automatic bit north_idle();
+    if (ig_open || egress_busy() || releases.size() > 0) return 1'b0;
+    for (int c = 0; c < CLASSES; c++) if (class_queue[c].size() > 0) return 1'b0;
+    return 1'b1;
+  endfunction
+
+  // After an rx or tx reset the credits on both sides disagree until the port
+  // is disabled and enabled again, and the partner restarts its counters.
+  task automatic restart_port();
+    int limit = 20000;
+    partner.packets_enabled = 1'b0;
+    while ((partner.encoder.rows_ready() > 1 || lanes_busy() || !north_idle()) && limit > 0) begin
+      wait_cycles(4);
+      limit -= 4;
+    end
+    wait_cycles(100);
+    if (limit <= 0 || !north_idle())
+      board.fail($sformatf("the VL buffer did not drain before the port was disabled (ig open %0d, egress busy %0d, %0d releases, queued %0d %0d %0d %0d %0d)",
+                           ig_open, egress_busy(), releases.size(), class_queue[0].size(), class_queue[1].size(),
+                           class_queue[2].size(), class_queue[3].size(), class_queue[4].size()));
+    resolve_remaining();
+    partner.fc_enabled = 1'b0;
+    cfg_enable         = 1'b0;
+    credit_model_valid = 1'b0;
+    wait_cycles(300);
+    fc_checks = {};
+    partner.reset_credits();
+    partner.forget_fc();
+    for (int v = 0; v < 4; v++) begin
+      north_known[v]    = 1'b0;
+      north_sent[v]     = 0;
+      partner_abr[v]    = 0;
+      tx_blocks_sent[v] = 0;
+      port_fc_seen[v]   = 1'b0;
+    end
+    for (int c = 0; c < CLASSES; c++) begin
+      outstanding_high[c] = 0;
+      outstanding_low[c]  = 0;
+    end
+    abr_pending = {};
+    enable_port();
+    partner.fc_enabled      = 1'b1;
+    partner.packets_enabled = 1'b1;
+  endtask
+
+  task automatic wait_for_packet_on_ig(int id, int limit);
+    while (limit > 0) begin
+      bit waiting = 1'b0;
+      foreach (ig_expected[k]) if (ig_expected[k].packet.id == id) waiting = 1'b1;
+      if (!waiting && !ig_open) return;
+      wait_cycles(1);
+      limit--;
+    end
+    board.fail($sformatf("packet %0d did not reach ig_* after the reset", id));
+  endtask
+
+  // A VL15 packet at the head of the egress, to start in the first cycle that
+  // the egress may send after a reset. VL15 needs no credits.
+  function automatic void queue_first_cycle_packet();
+    stored_packet stored;
+    tarn_packet   packet;
+    packet = tarn_packet::make(next_packet_id, 15, 0, 4242, 40, random);
+    next_packet_id++;
+    stored              = new();
+    stored.id           = packet.id;
+    stored.eg_vl        = 15;
+    stored.class_index  = CLASS_VL15;
+    stored.length_words = packet.words.size();
+    foreach (packet.words[w]) stored.words.push_back(packet.words[w]);
+    stored.complete     = 1'b1;
+    class_queue[CLASS_VL15].push_front(stored);
+    first_cycle_id = packet.id;
+  endfunction
+
+  task automatic test_reset_rx();
+    int         held_budget;
+    int         limit;
+    tarn_packet packet;
+    run_traffic(20);
+    traffic_budget += 40;
+    wait_cycles(100);
+    wait_for_ig_open(2000);
+    board.check(ig_open, "no ingress packet in flight before rx_rst_n");
+
+    // assert in the middle of a packet
+    #(0.31);
+    start_rx_disturbance();
+    partner.packets_enabled = 1'b0;
+    aligned_expected        = 1'b0;
+    rx_rst_n                = 1'b0;
+    wait_cycles(12);
+    board.check(!ig_open, "the open ingress packet was not ended at once by rx_rst_n");
+
+    // the partner finishes its packet into the reset, then goes quiet
+    held_budget    = traffic_budget;
+    traffic_budget = 0;
+    limit          = 2000;
+    while (partner.encoder.rows_ready() > 0 && limit > 0) begin
+      wait_cycles(1);
+      limit--;
+    end
+    generator_on = 1'b0;
+    for (int lane = 0; lane < 4; lane++) lane_wait_edges[lane] = LANE_CLOSED;
+    wait_cycles(40);
+
+    // an ALIGN row and a VL15 packet in the first cycle each lane accepts
+    packet = tarn_packet::make(next_packet_id, 15, 2, 4141, 40, random);
+    next_packet_id++;
+    partner.queue_packet(packet);
+    partner.force_align     = 1'b1;
+    partner.packets_enabled = 1'b1;
+    #(0.47);
+    rx_rst_n = 1'b1;
+    for (int lane = 0; lane < 4; lane++) lane_wait_edges[lane] = 2;
+    end_rx_disturbance();
+    generator_on = 1'b1;
+    generate_row();
+    start_partner();
+    wait_for_packet_on_ig(packet.id, 400);
+
+    restart_port();
+    traffic_budget = held_budget;
+    run_traffic(0);
+  endtask
+
+  task automatic test_reset_tx();
+    longint words_before;
+    int     limit;
+    run_traffic(20);
+    traffic_budget += 40;
+    wait_cycles(100);
+    wait_for_tx_packet(2000);
+    board.check(tx_receiver.in_packet, "no transmitted packet in flight before tx_rst_n");
+
+    // assert in the middle of a transmitted packet
+    #(0.29);
+    start_tx_disturbance(1'b0);
+    tx_rst_n     = 1'b0;
+    words_before = eg_words_total;
+    wait_cycles(80);
+    board.check(eg_words_total > words_before, "egress stopped taking words while tx_rst_n was asserted");
+
+    // no new packet until the transmitter is ready, then one in its first cycle
+    eg_hold = 1'b1;
+    limit   = 400;
+    while ((egress_busy() || st_tx_ready === 1'b1) && limit > 0) begin
+      wait_cycles(1);
+      limit--;
+    end
+    queue_first_cycle_packet();
+    #(0.53);
+    tx_rst_n = 1'b1;
+    tx_rows  = TX_ROWS_ALIGN;
+    end_tx_reset();
+    limit = 100;
+    while (st_tx_ready !== 1'b1 && limit > 0) begin
+      wait_cycles(1);
+      limit--;
+    end
+    wait_cycles(2);
+    board.check(!eg_hold, "st_tx_ready did not rise after tx_rst_n");
+    restart_port();
+    run_traffic(0);
+  endtask
+
+  task automatic test_reset_core();
+    run_traffic(20);
+    traffic_budget += 40;
+    wait_cycles(100);
+    wait_for_tx_packet(2000);
+    wait_for_ig_open(200);
+    board.check(tx_receiver.in_packet, "no transmitted packet in flight before core_rst_n");
+
+    // assert with packets open on both sides
+    #(0.33);
+    start_rx_disturbance();
+    start_tx_disturbance(1'b1);
+    tx_rows                 = tx_receiver.in_packet ? TX_ROWS_END_BAD : TX_ROWS_FILL;
+    tx_rows_cycles          = 0;
+    partner.packets_enabled = 1'b0;
+    partner.fc_enabled      = 1'b0;
+    partner.reset_credits();
+    partner.forget_fc();
+    for (int v = 0; v < 4; v++) begin
+      partner_abr[v]    = 0;
+      tx_blocks_sent[v] = 0;
+      port_fc_seen[v]   = 1'b0;
+    end
+    aligned_expected   = 1'b0;
+    credit_model_valid = 1'b0;
+    tx_fctbs_counting  = 1'b0;
+    core_rst_n         = 1'b0;
+    cfg_enable         = 1'b0;
+    wait_cycles(3);
+
+    // the port forgets everything in flight, and so does the top
+    ig_expected   = {};
+    fc_checks     = {};
+    discards_low  = 0;
+    discards_high = 0;
+    vcrc_low      = 0;
+    vcrc_high     = 0;
+    framing_low   = 0;
+    framing_high  = 0;
+    last_discards = 0;
+    last_vcrc     = 0;
+    last_framing  = 0;
+    fc_fccl_index = partner.fc_sent.size();
+    abr_pending   = {};
+    credit_model.core_reset(core_cycle);
+    wait_cycles(37);
+
+    queue_first_cycle_packet();
+    #(0.41);
+    core_rst_n        = 1'b1;
+    tx_fctbs_counting = 1'b1;
+    tx_rows           = TX_ROWS_ALIGN;
+    end_tx_reset();
+    wait_cycles(4);
+    board.check(st_discards === 16'd0 && st_vcrc_errors === 16'd0 && st_framing_errors === 16'd0,
+                "status counters not cleared by the core reset");
+    board.check(st_eb_overflow === 1'b0, "st_eb_overflow not cleared by the core reset");
+
+    // software enables the port again
+    wait_cycles(260);
+    enable_port();
+    partner.fc_enabled = 1'b1;
+    start_partner();
+    run_traffic(0);
+  endtask
+
+  // MAIN
+
+  initial begin
+    int name_hash;
+    name_hash = 0;
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    void'($value$plusargs("seed=%d", seed));
+    debug = $test$plusargs("debug");
+    void'($value$plusargs("period_ns=%f", core_period));
+    for (int k = 0; k < test_name.len(); k++) name_hash = name_hash * 31 + test_name[k];
+    random       = new(longint'(seed) * 1000003 + name_hash);
+    partner      = new();
+    credit_model = new();
+    for (int lane = 0; lane < 4; lane++) begin
+      lane_fifo[lane]     = new();
+      lane_born[lane]     = new();
+      lane_pop_time[lane] = new();
+    end
+    for (int c = 0; c < CLASSES; c++) class_queue[c] = new();
+    tx_receiver  = new("tx lanes");
+    board        = new(test_name);
+    configure();
+    partner.vl_count_code          = vl_count_code;
+    partner.encoder.align_interval = (test_name.substr(0, 4) == "reset") ? 16 : 200;
+    partner.packets_enabled        = 1'b0;
+    for (int s = 0; s < 16; s++) sl_to_vl[s] = random_data_vl();
+    for (int v = 0; v < 4; v++) partner_free[v] = partner_buffer_blocks;
+    $display("RUN %s seed %0d core %0.3f ns, lanes %0.6f %0.6f %0.6f %0.6f ns, tx %0.6f ns, %0d data VLs",
+             test_name, seed, core_period, lane_period[0], lane_period[1], lane_period[2], lane_period[3],
+             tx_period, data_vls(vl_count_code));
+    configured   = 1'b1;
+    generator_on = 1'b1;
+    power_on();
+    enable_port();
+    start_partner();
+    case (test_name)
+      "workload":   test_workload();
+      "vl15":       test_vl15();
+      "fc":         test_fc();
+      "egress":     test_egress();
+      "reset_rx":   test_reset_rx();
+      "reset_tx":   test_reset_tx();
+      "reset_core": test_reset_core();
+      "errors":     run_traffic_with_restarts(300);
+      "ppm":        test_ppm();
+      default:      run_traffic(250);
+    endcase
+    if (test_name != "workload" && test_name != "ppm") final_checks();
+    if (first_cycle_id >= 0)
+      board.check(tx_start_time.exists(first_cycle_id), "the egress packet of the first cycle after the reset was not transmitted whole");
+    finish_run();
+  end
+
+  initial begin
+    wait (configured);
+    #(watchdog_ns);
+    board.fail("watchdog expired");
+    for (int v = 0; v < 4; v++)
+      $display("STATE VL%0d: partner pending %0d, credits %0d (FCCL %0d, FCTBS %0d); top credits %0d", v,
+               partner.pending[v].size(), partner.credits(v), partner.fccl[v], partner.fctbs[v],
+               credits_left(north_fccl[v], north_sent[v]));
+    $display("STATE st_aligned %b, discards %0d, vcrc %0d, framing %0d, ig expected %0d, queued words %0d",
+             st_aligned, st_discards, st_vcrc_errors, st_framing_errors, ig_expected.size(), traffic_budget);
+    $display("BENCH FAIL watchdog");
+    $fatal(1, "BENCH FAIL");
+  end
+
+endmodule
