@@ -171,6 +171,7 @@ module tarn_port_tb;
     int               written_blocks;
   } ig_expected_t;
 
+  bit           port_disabled = 1'b1;
   ig_expected_t ig_expected [$];
   ig_expected_t ig_current_entry;
   bit           ig_current_matched;
@@ -419,7 +420,7 @@ module tarn_port_tb;
         framing_high++;
       end
       STRAY_FC: begin
-        int vl = random.range(data_vls(vl_count_code), 14);
+        int vl = random.range(data_vls(vl_count_code), 15);
         partner.encoder.put_fc(vl, 12'(random.next()), 12'(random.next()));
       end
       STRAY_END: begin
@@ -448,6 +449,11 @@ module tarn_port_tb;
     end
     if (lossy) framing_high += 2;
 
+    if (port_disabled && outcome.fate != FATE_NO_WORD) begin
+      if (!lossy) discards_low++;
+      discards_high++;
+      return;
+    end
     case (outcome.fate)
       FATE_NO_WORD: ;
       FATE_DISCARD_VL, FATE_DISCARD_LENGTH: begin
@@ -984,6 +990,8 @@ module tarn_port_tb;
   realtime          port_fc_last [4];
   realtime          fc_gap_limit_ns = 900.0;
   bit               fccl_never_falls;
+  bit               port_fc_forbidden;
+  int               first_fc_value [4];
   int               port_fc_value [4];
   bit               port_fc_seen [4];
   int               tx_packets;
@@ -1076,6 +1084,8 @@ module tarn_port_tb;
       if (!tx_disturbed) board.fail($sformatf("FC block for VL%0d, which is not operational", vl));
       return;
     end
+    if (port_fc_forbidden) board.fail($sformatf("FC block for VL%0d while the port is disabled", vl));
+    if (first_fc_value[vl] < 0) first_fc_value[vl] = int'(fc.fccl);
     port_fc_times.push_back(fc.time_seen);
     if (port_fc_times.size() > 20) void'(port_fc_times.pop_front());
     if (port_fc_times.size() == 20 && fc.time_seen - port_fc_times[0] < 19 * 8 * core_period - 8 * LANE_PERIOD)
@@ -1125,6 +1135,12 @@ module tarn_port_tb;
     if (!tx_rst_n) tx_reset_cycles++;
     else tx_reset_cycles = 0;
     if (tx_reset_cycles > 2 && !all_fill) board.fail("tx lanes not all FILL during tx_rst_n");
+    if (!all_fill && tx_rst_n)
+      for (int lane = 0; lane < LANES; lane++)
+        if (block_kind(blocks[lane]) == KIND_FILL) begin
+          board.fail("transmitted row with FILL on some lanes only");
+          break;
+        end
     case (tx_rows)
       TX_ROWS_END_BAD: begin
         if (!tx_receiver.in_packet && block_kind(blocks[0]) != KIND_END_BAD) begin
@@ -1329,7 +1345,9 @@ module tarn_port_tb;
 
   task automatic enable_port();
     @(negedge core_clk);
-    cfg_enable = 1'b1;
+    cfg_enable    = 1'b1;
+    port_disabled = 1'b0;
+    for (int v = 0; v < 4; v++) first_fc_value[v] = -1;
     credit_model.enable(vl_count_code);
     credit_model_valid = 1'b1;
     credit_valid_from  = core_cycle + 1;
@@ -1462,6 +1480,27 @@ module tarn_port_tb;
     end
   endtask
 
+  // Packets at the length and VL limits of the configuration.
+  function automatic void queue_boundary_packets();
+    int mtu   = mtu_words(0, vl_count_code);
+    int vls   = data_vls(vl_count_code);
+    int cases [$][2];
+    cases.push_back('{0, 4 * mtu - 1});          // exactly the MTU
+    cases.push_back('{vls - 1, 4 * mtu});        // one word over
+    cases.push_back('{0, 3});                    // one word
+    cases.push_back('{vls - 1, 4});              // two words
+    cases.push_back('{15, 79});                  // VL15 at its MTU
+    cases.push_back('{15, 80});                  // VL15 one word over
+    cases.push_back('{vls, 20});                 // first VL not operational
+    cases.push_back('{14, 20});
+    foreach (cases[k]) begin
+      tarn_packet packet = tarn_packet::make(next_packet_id, cases[k][0], 1, 100 + k, cases[k][1], random);
+      next_packet_id++;
+      if (cases[k][0] >= vls && cases[k][0] != 15) packet.credit_vl = 0;
+      partner.queue_packet(packet);
+    end
+  endfunction
+
   // TESTS
   task automatic test_workload();
     int  first_large;
@@ -1498,6 +1537,7 @@ module tarn_port_tb;
   endtask
 
   task automatic test_vl15();
+    queue_boundary_packets();
     run_traffic(80);
     drain(20000);
 
@@ -1548,6 +1588,40 @@ module tarn_port_tb;
     faults_expected = 1'b1;
     wait_cycles(1500);
     release_hold[0] = 1'b0;
+    run_traffic(40);
+    test_disable();
+  endtask
+
+  // cfg_enable falls in the middle of a packet: that packet completes, later
+  // ones are discarded and counted, and the port sends no FC block. It comes
+  // back with two data VLs and advertises both regions at once.
+  task automatic test_disable();
+    int discards_before;
+    traffic_budget += 30;
+    wait_cycles(200);
+    wait_for_ig_open(2000);
+    board.check(ig_open, "no ingress packet in flight when cfg_enable falls");
+    cfg_enable         = 1'b0;
+    port_disabled      = 1'b1;
+    credit_model_valid = 1'b0;
+    foreach (ig_expected[k]) begin
+      ig_expected[k].must_accept = 1'b0;
+      discards_high++;
+    end
+    discards_before = discards_low;
+    wait_cycles(40);
+    port_fc_forbidden = 1'b1;
+    for (int k = 0; k < 3; k++) begin
+      partner.queue_packet(tarn_packet::make(next_packet_id, 15, 5, 300 + k, 60, random));
+      next_packet_id++;
+    end
+    wait_cycles(800);
+    board.check(discards_low > discards_before, "no packet arrived while the port was disabled");
+    port_fc_forbidden = 1'b0;
+    restart_port(1);
+    wait_cycles(200);
+    for (int v = 0; v < 2; v++)
+      board.check_value(first_fc_value[v], region_blocks(v, 1), $sformatf("first FCCL of VL%0d after enabling", v));
     run_traffic(40);
   endtask
 
@@ -1631,7 +1705,7 @@ module tarn_port_tb;
 
   // After an rx or tx reset the credits on both sides disagree until the port
   // is disabled and enabled again, and the partner restarts its counters.
-  task automatic restart_port();
+  task automatic restart_port(int new_vl_count = -1);
     int limit = 20000;
     partner.packets_enabled = 1'b0;
     while ((partner.encoder.rows_ready() > 1 || lanes_busy() || !north_idle()) && limit > 0) begin
@@ -1646,8 +1720,10 @@ module tarn_port_tb;
     resolve_remaining();
     partner.fc_enabled = 1'b0;
     cfg_enable         = 1'b0;
+    port_disabled      = 1'b1;
     credit_model_valid = 1'b0;
     wait_cycles(300);
+    if (new_vl_count >= 0) change_vl_count(new_vl_count);
     fc_checks = {};
     partner.reset_credits();
     partner.forget_fc();
@@ -1667,6 +1743,19 @@ module tarn_port_tb;
     partner.fc_enabled      = 1'b1;
     partner.packets_enabled = 1'b1;
   endtask
+
+  // Taken by the port when cfg_enable rises. Packets waiting on VLs that are
+  // no longer operational are sent again on operational ones.
+  function automatic void change_vl_count(int code);
+    vl_count_code         = code;
+    cfg_vl_count          = 2'(code);
+    partner.vl_count_code = code;
+    for (int s = 0; s < 16; s++) sl_to_vl[s] = random_data_vl();
+    for (int v = data_vls(code); v < 4; v++) begin
+      traffic_budget += partner.pending[v].size();
+      partner.pending[v].clear();
+    end
+  endfunction
 
   task automatic wait_for_packet_on_ig(int id, int limit);
     while (limit > 0) begin
@@ -1897,7 +1986,10 @@ module tarn_port_tb;
       "reset_rx":   test_reset_rx();
       "reset_tx":   test_reset_tx();
       "reset_core": test_reset_core();
-      "errors":     run_traffic_with_restarts(300);
+      "errors": begin
+        queue_boundary_packets();
+        run_traffic_with_restarts(300);
+      end
       "ppm":        test_ppm();
       default:      run_traffic(250);
     endcase
