@@ -7,6 +7,7 @@
     "rtl/tarn_ahb_slave.sv",
     "rtl/tarn_cdc_fifo.sv",
     "rtl/tarn_class_sched.sv",
+    "rtl/tarn_clock_gate.sv",
     "rtl/tarn_clock_mux.sv",
     "rtl/tarn_crossbar.sv",
     "rtl/tarn_ctr.sv",

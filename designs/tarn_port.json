@@ -4,6 +4,7 @@
     "rtl/tarn_vcrc_pkg.sv",
     "rtl/tarn_rx_pkg.sv",
     "rtl/tarn_cdc_fifo.sv",
+    "rtl/tarn_clock_gate.sv",
     "rtl/tarn_clock_mux.sv",
     "rtl/tarn_deskew_pack.sv",
     "rtl/tarn_egress.sv",

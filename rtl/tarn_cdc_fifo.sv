@@ -18,7 +18,10 @@ module tarn_cdc_fifo #(
   input  logic                       rd_en,
   output logic [WIDTH-1:0]           rd_data,
   output logic                       rd_empty,
-  output logic                       rd_peer_ready
+  output logic                       rd_peer_ready,
+
+  // SCAN
+  input  logic                       test_enable    // keeps every row clocked in shift
 );
 
   // Pointers count modulo 2*DEPTH through the middle codes of the reflected Gray sequence,
@@ -110,12 +113,24 @@ module tarn_cdc_fifo #(
     end
   end
 
+  // Rows are written on gated clocks, because the kit has no enable flip-flop and a
+  // multiplexer on every bit would cost more.
   for (genvar i = 0; i < DEPTH; i++) begin : g_entry
-    always_ff @(posedge wr_clk) begin
-      if (write && wr_slot == slot_t'(i)) begin
-        entry[i] <= wr_data;
-      end
+    logic             row_clk;
+    logic [WIDTH-1:0] row_q;
+
+    tarn_clock_gate u_row_gate (
+      .clk         (wr_clk),
+      .enable      (write && wr_slot == slot_t'(i)),
+      .test_enable (test_enable),
+      .gated_clk   (row_clk)
+    );
+
+    always_ff @(posedge row_clk) begin
+      row_q <= wr_data;
     end
+
+    assign entry[i] = row_q;
   end
 
   assign rd_index_seen = from_gray(rd_ptr_sync);

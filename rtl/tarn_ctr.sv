@@ -271,7 +271,8 @@ module tarn_ctr (
     .cs_up_permit      (cs_up_permit[4:0]),
     .cs_up_link_up     (cs_up_link_up[0]),
     .cs_up_peer_up     (cs_up_peer_up[0]),
-    .st_drops          (st_drops[0])
+    .st_drops          (st_drops[0]),
+    .scan_en           (scan_en)
   );
 
   tarn_output #(
@@ -317,7 +318,8 @@ module tarn_ctr (
     .tx_ready          (st_tx_ready[0]),
     .cfg_enable        (cfg_enable[0]),
     .cfg_vl_count      (cfg_vl_count[0]),
-    .cfg_sl2vl         (cfg_sl2vl[0])
+    .cfg_sl2vl         (cfg_sl2vl[0]),
+    .scan_en           (scan_en)
   );
 
   // PORT 1
@@ -416,7 +418,8 @@ module tarn_ctr (
     .cs_up_permit      (cs_up_permit[9:5]),
     .cs_up_link_up     (cs_up_link_up[1]),
     .cs_up_peer_up     (cs_up_peer_up[1]),
-    .st_drops          (st_drops[1])
+    .st_drops          (st_drops[1]),
+    .scan_en           (scan_en)
   );
 
   tarn_output #(
@@ -462,7 +465,8 @@ module tarn_ctr (
     .tx_ready          (st_tx_ready[1]),
     .cfg_enable        (cfg_enable[1]),
     .cfg_vl_count      (cfg_vl_count[1]),
-    .cfg_sl2vl         (cfg_sl2vl[1])
+    .cfg_sl2vl         (cfg_sl2vl[1]),
+    .scan_en           (scan_en)
   );
 
   // PORT 2
@@ -561,7 +565,8 @@ module tarn_ctr (
     .cs_up_permit      (cs_up_permit[14:10]),
     .cs_up_link_up     (cs_up_link_up[2]),
     .cs_up_peer_up     (cs_up_peer_up[2]),
-    .st_drops          (st_drops[2])
+    .st_drops          (st_drops[2]),
+    .scan_en           (scan_en)
   );
 
   tarn_output #(
@@ -607,7 +612,8 @@ module tarn_ctr (
     .tx_ready          (st_tx_ready[2]),
     .cfg_enable        (cfg_enable[2]),
     .cfg_vl_count      (cfg_vl_count[2]),
-    .cfg_sl2vl         (cfg_sl2vl[2])
+    .cfg_sl2vl         (cfg_sl2vl[2]),
+    .scan_en           (scan_en)
   );
 
   // PORT 3
@@ -706,7 +712,8 @@ module tarn_ctr (
     .cs_up_permit      (cs_up_permit[19:15]),
     .cs_up_link_up     (cs_up_link_up[3]),
     .cs_up_peer_up     (cs_up_peer_up[3]),
-    .st_drops          (st_drops[3])
+    .st_drops          (st_drops[3]),
+    .scan_en           (scan_en)
   );
 
   tarn_output #(
@@ -752,7 +759,8 @@ module tarn_ctr (
     .tx_ready          (st_tx_ready[3]),
     .cfg_enable        (cfg_enable[3]),
     .cfg_vl_count      (cfg_vl_count[3]),
-    .cfg_sl2vl         (cfg_sl2vl[3])
+    .cfg_sl2vl         (cfg_sl2vl[3]),
+    .scan_en           (scan_en)
   );
 
   // PORT 4
@@ -851,7 +859,8 @@ module tarn_ctr (
     .cs_up_permit      (cs_up_permit[24:20]),
     .cs_up_link_up     (cs_up_link_up[4]),
     .cs_up_peer_up     (cs_up_peer_up[4]),
-    .st_drops          (st_drops[4])
+    .st_drops          (st_drops[4]),
+    .scan_en           (scan_en)
   );
 
   tarn_output #(
@@ -897,7 +906,8 @@ module tarn_ctr (
     .tx_ready          (st_tx_ready[4]),
     .cfg_enable        (cfg_enable[4]),
     .cfg_vl_count      (cfg_vl_count[4]),
-    .cfg_sl2vl         (cfg_sl2vl[4])
+    .cfg_sl2vl         (cfg_sl2vl[4]),
+    .scan_en           (scan_en)
   );
 
   // PORT 5
@@ -996,7 +1006,8 @@ module tarn_ctr (
     .cs_up_permit      (cs_up_permit[29:25]),
     .cs_up_link_up     (cs_up_link_up[5]),
     .cs_up_peer_up     (cs_up_peer_up[5]),
-    .st_drops          (st_drops[5])
+    .st_drops          (st_drops[5]),
+    .scan_en           (scan_en)
   );
 
   tarn_output #(
@@ -1042,7 +1053,8 @@ module tarn_ctr (
     .tx_ready          (st_tx_ready[5]),
     .cfg_enable        (cfg_enable[5]),
     .cfg_vl_count      (cfg_vl_count[5]),
-    .cfg_sl2vl         (cfg_sl2vl[5])
+    .cfg_sl2vl         (cfg_sl2vl[5]),
+    .scan_en           (scan_en)
   );
 
   // PORT 6
@@ -1141,7 +1153,8 @@ module tarn_ctr (
     .cs_up_permit      (cs_up_permit[34:30]),
     .cs_up_link_up     (cs_up_link_up[6]),
     .cs_up_peer_up     (cs_up_peer_up[6]),
-    .st_drops          (st_drops[6])
+    .st_drops          (st_drops[6]),
+    .scan_en           (scan_en)
   );
 
   tarn_output #(
@@ -1187,7 +1200,8 @@ module tarn_ctr (
     .tx_ready          (st_tx_ready[6]),
     .cfg_enable        (cfg_enable[6]),
     .cfg_vl_count      (cfg_vl_count[6]),
-    .cfg_sl2vl         (cfg_sl2vl[6])
+    .cfg_sl2vl         (cfg_sl2vl[6]),
+    .scan_en           (scan_en)
   );
 
   // PORT 7
@@ -1286,7 +1300,8 @@ module tarn_ctr (
     .cs_up_permit      (cs_up_permit[39:35]),
     .cs_up_link_up     (cs_up_link_up[7]),
     .cs_up_peer_up     (cs_up_peer_up[7]),
-    .st_drops          (st_drops[7])
+    .st_drops          (st_drops[7]),
+    .scan_en           (scan_en)
   );
 
   tarn_output #(
@@ -1332,7 +1347,8 @@ module tarn_ctr (
     .tx_ready          (st_tx_ready[7]),
     .cfg_enable        (cfg_enable[7]),
     .cfg_vl_count      (cfg_vl_count[7]),
-    .cfg_sl2vl         (cfg_sl2vl[7])
+    .cfg_sl2vl         (cfg_sl2vl[7]),
+    .scan_en           (scan_en)
   );
 
   // GRANTS AND CROSSBAR

@@ -22,7 +22,10 @@ module tarn_downlink (
   output logic         head_eop,
   output logic         head_bad,
   output logic [2:0]   head_class,
-  input  logic         pop
+  input  logic         pop,
+
+  // SCAN
+  input  logic         test_enable    // keeps every row clocked in shift
 );
 
   localparam int DEPTH = 8;
@@ -74,7 +77,7 @@ module tarn_downlink (
   assign link_up = up_q;
 
   // FIFO
-  logic [DEPTH-1:0][ENTRY-1:0] entry_q;
+  logic [ENTRY-1:0] entry [DEPTH];
   logic [2:0] wr_ptr_q;
   logic [2:0] rd_ptr_q;
   logic [3:0] count_q;
@@ -85,10 +88,24 @@ module tarn_downlink (
   assign push = in_valid_q & up_q;
   assign pull = pop & head_valid;
 
-  always_ff @(posedge clk) begin
-    if (push) begin
-      entry_q[wr_ptr_q] <= {in_class_q, in_bad_q, in_eop_q, in_sop_q, in_data_q};
+  // Rows are written on gated clocks, because the kit has no enable flip-flop and a
+  // multiplexer on every bit would cost more.
+  for (genvar i = 0; i < DEPTH; i++) begin : g_row
+    logic             row_clk;
+    logic [ENTRY-1:0] row_q;
+
+    tarn_clock_gate u_row_gate (
+      .clk         (clk),
+      .enable      (push && wr_ptr_q == 3'(i)),
+      .test_enable (test_enable),
+      .gated_clk   (row_clk)
+    );
+
+    always_ff @(posedge row_clk) begin
+      row_q <= {in_class_q, in_bad_q, in_eop_q, in_sop_q, in_data_q};
     end
+
+    assign entry[i] = row_q;
   end
 
   always_ff @(posedge clk) begin
@@ -108,7 +125,7 @@ module tarn_downlink (
   end
 
   assign head_valid = up_q & (count_q != 4'd0);
-  assign {head_class, head_bad, head_eop, head_sop, head_data} = entry_q[rd_ptr_q];
+  assign {head_class, head_bad, head_eop, head_sop, head_data} = entry[rd_ptr_q];
 
   // WORD CREDITS
   // Eight credits are owed when the link comes up, then one for every word read out.

@@ -18,7 +18,10 @@ module tarn_elastic_buffer
   output entry_t head,
   output logic   empty,
   output logic   rx_ready,
-  output logic   overflow
+  output logic   overflow,
+
+  // SCAN
+  input  logic   scan_mode
 );
 
   logic                       full;
@@ -47,7 +50,8 @@ module tarn_elastic_buffer
     .rd_en         (read),
     .rd_data       (head),
     .rd_empty      (empty),
-    .rd_peer_ready (rx_ready)
+    .rd_peer_ready (rx_ready),
+    .test_enable   (scan_mode)
   );
 
   // OVERFLOW REQUEST

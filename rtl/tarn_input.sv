@@ -56,7 +56,10 @@ module tarn_input (
   output logic         cs_up_link_up,
   input  logic         cs_up_peer_up,
 
-  output logic [15:0]  st_drops
+  output logic [15:0]  st_drops,
+
+  // SCAN
+  input  logic         scan_en
 );
 
   // REGION RESET
@@ -198,7 +201,8 @@ module tarn_input (
     .read_last         (desc_last),
     .read_bad          (desc_bad),
     .read_result       (desc_result),
-    .read_result_valid (desc_result_valid)
+    .read_result_valid (desc_result_valid),
+    .test_enable       (scan_en)
   );
 
   // CLASS QUEUES

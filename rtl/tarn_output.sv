@@ -52,7 +52,10 @@ module tarn_output #(
   input  logic                tx_ready,
   input  logic                cfg_enable,
   input  logic [1:0]          cfg_vl_count,
-  input  logic [31:0]         cfg_sl2vl
+  input  logic [31:0]         cfg_sl2vl,
+
+  // SCAN
+  input  logic                scan_en
 );
 
   localparam logic [2:0] PORT = 3'(INDEX);
@@ -105,7 +108,8 @@ module tarn_output #(
     .head_eop      (head_eop),
     .head_bad      (head_bad),
     .head_class    (head_class),
-    .pop           (dn_move)
+    .pop           (dn_move),
+    .test_enable   (scan_en)
   );
 
   // LOCAL COPIES

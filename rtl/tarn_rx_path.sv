@@ -97,7 +97,8 @@ module tarn_rx_path
       .head        (head[lane]),
       .empty       (empty[lane]),
       .rx_ready    (lane_ready[lane]),
-      .overflow    (overflow[lane])
+      .overflow    (overflow[lane]),
+      .scan_mode   (scan_mode)
     );
   end
 

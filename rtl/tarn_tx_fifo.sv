@@ -15,7 +15,10 @@ module tarn_tx_fifo (
   input  logic         read,
   output logic [263:0] read_row,
   output logic         empty,
-  output logic         core_ready
+  output logic         core_ready,
+
+  // SCAN
+  input  logic         scan_mode
 );
 
   // Eight rows cover the pointer round trip of about five rows and the lead that a packet's
@@ -36,7 +39,8 @@ module tarn_tx_fifo (
     .rd_en         (read),
     .rd_data       (read_row),
     .rd_empty      (empty),
-    .rd_peer_ready (core_ready)
+    .rd_peer_ready (core_ready),
+    .test_enable   (scan_mode)
   );
 
 endmodule

@@ -142,7 +142,8 @@ module tarn_tx_path (
     .read       (fifo_read),
     .read_row   (fifo_read_row),
     .empty      (fifo_empty),
-    .core_ready (core_ready)
+    .core_ready (core_ready),
+    .scan_mode  (scan_mode)
   );
 
   // TRANSMIT SIDE

@@ -26,44 +26,100 @@ module tarn_vlbuf_desc (
   output logic [7:0] read_last,
   output logic       read_bad,
   output logic [3:0] read_result,
-  output logic       read_result_valid
+  output logic       read_result_valid,
+
+  // SCAN
+  input  logic       test_enable    // keeps every row clocked in shift
 );
 
   // Entries need no reset because a packet's start writes every field that
   // is read before its end or its lookup result.
-  logic [63:0][3:0] sl_q;
-  logic [63:0][4:0] blocks_q;
-  logic [63:0][7:0] last_q;
-  logic [63:0]      bad_q;
-  logic [63:0][3:0] result_q;
-  logic [63:0]      result_valid_q;
+  logic [3:0] sl [64];
+  logic [4:0] blocks [64];
+  logic [7:0] last [64];
+  logic       bad [64];
+  logic [3:0] result [64];
+  logic       result_valid [64];
 
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < 64; i++) begin
-      if (init_en && init_block == 6'(i)) begin
-        sl_q[i] <= init_sl;
-        blocks_q[i] <= init_blocks;
-      end
-      if (end_en && end_block == 6'(i)) begin
-        last_q[i] <= end_last;
-        bad_q[i] <= end_bad;
-      end
-      if (result_en && result_block == 6'(i)) begin
-        result_q[i] <= result_port;
-      end
-      if (result_en && result_block == 6'(i)) begin
-        result_valid_q[i] <= 1'b1;
-      end else if (init_en && init_block == 6'(i)) begin
-        result_valid_q[i] <= 1'b0;
+  // ROWS
+  // A packet's start, end and lookup result are written in different cycles, so each row
+  // has a gated clock for each of these field groups. The kit has no enable flip-flop, and
+  // the gates take the place of a multiplexer on every bit. The result's valid flag is
+  // written by both the start and the result, and stays on the free-running clock.
+  for (genvar i = 0; i < 64; i++) begin : g_row
+    logic       init_hit;
+    logic       end_hit;
+    logic       result_hit;
+    logic       init_clk;
+    logic       end_clk;
+    logic       result_clk;
+    logic [3:0] sl_q;
+    logic [4:0] blocks_q;
+    logic [7:0] last_q;
+    logic       bad_q;
+    logic [3:0] result_q;
+    logic       result_valid_q;
+
+    assign init_hit = init_en && init_block == 6'(i);
+    assign end_hit = end_en && end_block == 6'(i);
+    assign result_hit = result_en && result_block == 6'(i);
+
+    tarn_clock_gate u_init_gate (
+      .clk         (clk),
+      .enable      (init_hit),
+      .test_enable (test_enable),
+      .gated_clk   (init_clk)
+    );
+
+    tarn_clock_gate u_end_gate (
+      .clk         (clk),
+      .enable      (end_hit),
+      .test_enable (test_enable),
+      .gated_clk   (end_clk)
+    );
+
+    tarn_clock_gate u_result_gate (
+      .clk         (clk),
+      .enable      (result_hit),
+      .test_enable (test_enable),
+      .gated_clk   (result_clk)
+    );
+
+    always_ff @(posedge init_clk) begin
+      sl_q <= init_sl;
+      blocks_q <= init_blocks;
+    end
+
+    always_ff @(posedge end_clk) begin
+      last_q <= end_last;
+      bad_q <= end_bad;
+    end
+
+    always_ff @(posedge result_clk) begin
+      result_q <= result_port;
+    end
+
+    always_ff @(posedge clk) begin
+      if (result_hit) begin
+        result_valid_q <= 1'b1;
+      end else if (init_hit) begin
+        result_valid_q <= 1'b0;
       end
     end
+
+    assign sl[i] = sl_q;
+    assign blocks[i] = blocks_q;
+    assign last[i] = last_q;
+    assign bad[i] = bad_q;
+    assign result[i] = result_q;
+    assign result_valid[i] = result_valid_q;
   end
 
-  assign read_sl = sl_q[read_block];
-  assign read_blocks = blocks_q[read_block];
-  assign read_last = last_q[read_block];
-  assign read_bad = bad_q[read_block];
-  assign read_result = result_q[read_block];
-  assign read_result_valid = result_valid_q[read_block];
+  assign read_sl = sl[read_block];
+  assign read_blocks = blocks[read_block];
+  assign read_last = last[read_block];
+  assign read_bad = bad[read_block];
+  assign read_result = result[read_block];
+  assign read_result_valid = result_valid[read_block];
 
 endmodule
