@@ -112,3 +112,6 @@ clean:
 
 # TOP LEVEL
 -include flow/tarn_ctr/top.mk
+
+# EQUIVALENCE CHECK
+include tools/equiv.mk
