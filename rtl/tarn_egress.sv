@@ -66,28 +66,30 @@ module tarn_egress (
   logic [1:0]   vcrc_dword_q;     // PktLen[1:0], VCRC dword within that word
   logic [8:0]   word_index_q;
   logic [8:0]   word_index;
-  logic [8:0]   last_index;
+  logic         exact;
 
   assign remapped = in_sop_q ? {in_vl_q, in_data_q[123:0]} : in_data_q;
   assign word_index = in_sop_q ? 9'd0 : word_index_q;
-  assign last_index = in_sop_q ? in_data_q[90:82] : last_index_q;
+
+  // A last word that is also the first never has the right length, since W_len below two is
+  // not a packet, so it keeps its header and ends bad.
+  assign exact = in_eop_q && !in_sop_q && word_index == last_index_q;
 
   always_ff @(posedge clk) begin
-    if (in_valid_q) begin
+    if (!rst_n) begin
+      word_index_q <= '0;
+      last_index_q <= '0;
+      vcrc_dword_q <= '0;
+    end else if (in_valid_q) begin
       word_index_q <= word_index + 9'd1;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (in_valid_q && in_sop_q) begin
-      last_index_q <= in_data_q[90:82];
-      vcrc_dword_q <= in_data_q[81:80];
+      if (in_sop_q) begin
+        last_index_q <= in_data_q[90:82];
+        vcrc_dword_q <= in_data_q[81:80];
+      end
     end
   end
 
   // DATA TERM
-  // A packet whose last word is also its first cannot have the right length, because the
-  // parser discards W_len below two, so that word may take the VCRC dword of the previous packet.
   logic [2:0]   covered;
   logic         term_valid_q;
   logic [127:0] term_data_q;
@@ -95,11 +97,12 @@ module tarn_egress (
   logic         term_sop_q;
   logic         term_eop_q;
   logic         term_bad_q;
+  logic         term_stamp_q;
   logic [3:0]   term_vl_q;
   logic         term_ready_q;
   logic [2:0]   term_covered_q;
 
-  assign covered = in_eop_q ? {1'b0, vcrc_dword_q} : 3'd4;
+  assign covered = (in_eop_q && !in_sop_q) ? {1'b0, vcrc_dword_q} : 3'd4;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -115,7 +118,8 @@ module tarn_egress (
       term_q <= vcrc_data_term(remapped, covered);
       term_sop_q <= in_sop_q;
       term_eop_q <= in_eop_q;
-      term_bad_q <= in_bad_q || (in_eop_q && (word_index != last_index));
+      term_bad_q <= in_bad_q || (in_eop_q && !exact);
+      term_stamp_q <= exact;
       term_vl_q <= in_vl_q;
       term_ready_q <= in_ready_q;
       term_covered_q <= covered;
@@ -140,7 +144,7 @@ module tarn_egress (
   // VCRC dword written at the covered count, padding cleared behind it
   always_comb begin
     stamped = term_data_q;
-    if (term_eop_q) begin
+    if (term_stamp_q) begin
       case (term_covered_q[1:0])
         2'd0: stamped = {crc_next, 112'h0};
         2'd1: stamped = {term_data_q[127:96], crc_next, 80'h0};
@@ -217,20 +221,25 @@ module tarn_egress (
   end
 
   // BLOCKS SENT
-  logic [6:0]  read_words_q;
+  // A packet's block is counted as the word that opens it goes to the framer. The count of
+  // that cycle is passed on at once, so a flow-control block beside the packet's END already
+  // holds its last block.
+  logic [1:0]  read_phase_q;
   logic [1:0]  read_vl_q;
   logic        read_data_vl_q;
-  logic        sent_valid_q;
-  logic [1:0]  sent_vl_q;
-  logic [4:0]  sent_blocks_q;
+  logic [1:0]  read_phase;
+  logic        block_sent;
+  logic [1:0]  block_vl;
   logic [11:0] sent_count_q [4];
-  logic [6:0]  read_words;
 
-  assign read_words = word_sop ? 7'd0 : read_words_q;
+  assign read_phase = word_sop ? 2'd0 : read_phase_q;
+  assign block_sent = take && pass && read_phase == 2'd0
+                      && (word_sop ? head_data_vl : read_data_vl_q);
+  assign block_vl = word_sop ? head_vl : read_vl_q;
 
   always_ff @(posedge clk) begin
     if (take) begin
-      read_words_q <= read_words + 7'd1;
+      read_phase_q <= read_phase + 2'd1;
     end
   end
 
@@ -241,28 +250,20 @@ module tarn_egress (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      sent_valid_q <= 1'b0;
-    end else begin
-      sent_valid_q <= take && pass && word_eop && (word_sop ? head_data_vl : read_data_vl_q);
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    sent_vl_q <= word_sop ? head_vl : read_vl_q;
-    sent_blocks_q <= read_words[6:2] + 5'd1;
-  end
-
   for (genvar v = 0; v < 4; v++) begin : g_fctbs
+    logic counted;
+
+    assign counted = block_sent && block_vl == 2'(v);
+
     always_ff @(posedge clk) begin
       if (!rst_n || fctbs_clear) begin
         sent_count_q[v] <= '0;
-      end else if (sent_valid_q && sent_vl_q == 2'(v)) begin
-        sent_count_q[v] <= sent_count_q[v] + 12'(sent_blocks_q);
+      end else if (counted) begin
+        sent_count_q[v] <= sent_count_q[v] + 12'd1;
       end
     end
-    assign fctbs[12*v+11:12*v] = sent_count_q[v];
+
+    assign fctbs[12*v+11:12*v] = counted ? sent_count_q[v] + 12'd1 : sent_count_q[v];
   end
 
 endmodule
