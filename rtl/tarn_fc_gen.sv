@@ -24,6 +24,9 @@ module tarn_fc_gen (
   localparam logic [7:0] FC_TYPE = 8'hB4;
   localparam logic [2:0] FC_SPACING = 3'd6;   // next block eight cycles after a take at the earliest
   localparam logic [7:0] FC_REFRESH = 8'd255;
+  // The regions and their FCCL settle two cycles after the port is enabled, so the first
+  // block is chosen no earlier.
+  localparam logic [2:0] FC_SETTLE = 3'd2;
   // A block that has not found a free position in 32 cycles goes ahead of the next packet, where
   // it costs the link one word slot.
   localparam logic [5:0] FC_WAIT = 6'd32;
@@ -131,6 +134,8 @@ module tarn_fc_gen (
       pending_q <= 1'b0;
       spacing_q <= '0;
       last_vl_q <= 2'd3;
+    end else if (enable_start) begin
+      spacing_q <= FC_SETTLE;
     end else if (pending_q) begin
       pending_q <= !fc_take;
       if (fc_take) begin
