@@ -60,12 +60,10 @@ module tarn_parser
   logic         last_next_q;
   logic [1:0]   last_dwords_q;
   logic [1:0]   phase_q;         // wire words mod 4
-  logic [7:0]   blocks_q;        // wire blocks, saturating
 
   logic [127:0] held_data_q;
   logic         held_valid_q;
   logic         held_sop_q;
-  logic         held_block_q;
 
   logic [5:0]   free_q [5];
   logic [11:0]  abr_q [4];
@@ -201,16 +199,12 @@ module tarn_parser
     end
   end
 
-  // Wire words of the open packet, kept as blocks for ABR
+  // Wire words of the open packet
   always_ff @(posedge clk) begin
     if (header_word) begin
       phase_q <= 2'd1;
-      blocks_q <= 8'd1;
     end else if (slot_word) begin
       phase_q <= phase_q + 1'b1;
-      if (phase_q == 2'd0 && blocks_q != 8'hFF) begin
-        blocks_q <= blocks_q + 1'b1;
-      end
     end
   end
 
@@ -271,7 +265,6 @@ module tarn_parser
     if (accept || stored_word) begin
       held_data_q <= word;
       held_sop_q <= accept;
-      held_block_q <= accept || phase_q == 2'd0;
     end
   end
 
@@ -365,6 +358,35 @@ module tarn_parser
     end
   end
 
+  // The partner's FCTBS of each block is kept for ABR, the second block of a slot last.
+  logic        abr_first_fc_q;
+  logic        abr_second_fc_q;
+  logic [1:0]  abr_first_vl_q;
+  logic [1:0]  abr_second_vl_q;
+  logic [11:0] abr_first_fctbs_q;
+  logic [11:0] abr_second_fctbs_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      abr_first_fc_q <= 1'b0;
+      abr_second_fc_q <= 1'b0;
+    end else begin
+      abr_first_fc_q <= first_fc;
+      abr_second_fc_q <= second_fc;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (first_fc) begin
+      abr_first_vl_q <= slot_first[FC_VL_LSB+:2];
+      abr_first_fctbs_q <= slot_first[FC_FCTBS_LSB+:12];
+    end
+    if (second_fc) begin
+      abr_second_vl_q <= slot_second[FC_VL_LSB+:2];
+      abr_second_fctbs_q <= slot_second[FC_FCTBS_LSB+:12];
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (second_fc && (fc_hold_q || first_fc)) begin
       fc_hold_vl_q <= slot_second[FC_VL_LSB+:2];
@@ -375,15 +397,39 @@ module tarn_parser
     end
   end
 
-  // FREE BLOCKS
-  // Regions are laid out when the port is enabled; a block is taken when its first word
-  // leaves on the word link and given back by the release from the buffer.
+  // FREE BLOCKS AND ABR
+  // Each wire block of a packet that passed the VL check adds to ABR at its first word, and
+  // each stored block takes a free block at the same word. Both go through one register, so
+  // FCCL does not move while an accepted packet arrives.
   logic       enable_rise;
+  logic       block_word;
+  logic       abr_step;
   logic       take_block;
+  logic       abr_step_q;
+  logic [1:0] abr_step_vl_q;
+  logic       take_q;
+  logic [2:0] take_class_q;
   logic [5:0] region_blocks [5];
 
   assign enable_rise = cfg_enable && !enable_q;
-  assign take_block = held_release && held_block_q;
+  assign block_word = slot_word && (header_next_q || phase_q == 2'd0);
+  assign abr_step = block_word && (header_next_q ? vl_operational && !vl15 : count_blocks_q);
+  assign take_block = accept || (stored_word && phase_q == 2'd0);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      abr_step_q <= 1'b0;
+      take_q <= 1'b0;
+    end else begin
+      abr_step_q <= abr_step;
+      take_q <= take_block;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    abr_step_vl_q <= header_next_q ? lrh_vl[1:0] : vl_q;
+    take_class_q <= header_next_q ? lrh_class : class_q;
+  end
 
   always_comb begin
     case (cfg_vl_count)
@@ -439,7 +485,7 @@ module tarn_parser
     logic       taken;
 
     assign returned = (release_q && release_class_q == 3'(c)) ? {1'b0, release_blocks_q} : 6'd0;
-    assign taken = take_block && class_q == 3'(c);
+    assign taken = take_q && take_class_q == 3'(c);
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
@@ -452,34 +498,24 @@ module tarn_parser
     end
   end
 
-  // ABR
-  // Blocks of a packet that passed the VL check are added when it ends, and ABR restarts
-  // with the regions so that a new link starts from matching counts.
-  logic       abr_add_q;
-  logic [1:0] abr_vl_q;
-  logic [7:0] abr_blocks_q;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      abr_add_q <= 1'b0;
-    end else begin
-      abr_add_q <= packet_end && count_blocks_q;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (packet_end && count_blocks_q) begin
-      abr_vl_q <= vl_q;
-      abr_blocks_q <= blocks_q;
-    end
-  end
-
+  // ABR restarts with the regions, so that a new link starts from matching counts. A received
+  // flow-control block sets it to the partner's FCTBS, which puts back blocks lost on the link.
   for (genvar v = 0; v < 4; v++) begin : g_abr
+    logic first_set;
+    logic second_set;
+
+    assign first_set = abr_first_fc_q && abr_first_vl_q == 2'(v);
+    assign second_set = abr_second_fc_q && abr_second_vl_q == 2'(v);
+
     always_ff @(posedge clk) begin
       if (!rst_n || enable_rise) begin
         abr_q[v] <= 12'd0;
-      end else if (abr_add_q && abr_vl_q == 2'(v)) begin
-        abr_q[v] <= abr_q[v] + {4'd0, abr_blocks_q};
+      end else if (second_set) begin
+        abr_q[v] <= abr_second_fctbs_q;
+      end else if (first_set) begin
+        abr_q[v] <= abr_first_fctbs_q;
+      end else if (abr_step_q && abr_step_vl_q == 2'(v)) begin
+        abr_q[v] <= abr_q[v] + 12'd1;
       end
     end
 
@@ -499,11 +535,17 @@ module tarn_parser
   logic [1:0] framing_count;
   logic       first_framing;
   logic       second_framing;
+  logic       first_cuts;
+  logic       second_cuts;
 
-  // Data, ERROR and an even START count between packets, and a cut packet counts once more.
-  assign first_framing = first_outside
+  // Data, ERROR and an even START count between packets. The block that cuts a packet counts
+  // once, as the cut.
+  assign first_cuts = slot_truncate && slot_valid && first_control;
+  assign second_cuts = slot_truncate && slot_valid && !first_control;
+  assign first_framing = first_outside && !first_cuts
                          && (!first_control || first_kind == KIND_START || first_kind == KIND_ERROR);
-  assign second_framing = second_outside && (!second_control || second_kind == KIND_ERROR);
+  assign second_framing = second_outside && !second_cuts
+                          && (!second_control || second_kind == KIND_ERROR);
   assign framing_count = 2'(slot_truncate) + 2'(first_framing) + 2'(second_framing);
 
   always_ff @(posedge clk) begin

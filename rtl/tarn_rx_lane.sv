@@ -33,26 +33,26 @@ module tarn_rx_lane
     if (header_q == HEADER_DATA) begin
       write_entry = {1'b0, block_q};
     end else if (header_q != HEADER_CONTROL) begin
-      write_entry = control_entry(KIND_ERROR, 4'h0, 12'h000);
+      write_entry = control_entry(KIND_ERROR);
     end else begin
       case (type_byte)
-        TYPE_IDLE: write_entry = control_entry(KIND_IDLE, 4'h0, 12'h000);
+        TYPE_IDLE: write_entry = control_entry(KIND_IDLE);
         TYPE_FILL: begin
           fill = 1'b1;
-          write_entry = control_entry(KIND_IDLE, 4'h0, 12'h000);
+          write_entry = control_entry(KIND_IDLE);
         end
         TYPE_ALIGN: begin
           if (block_q[55:48] == 8'(LANE)) begin
-            write_entry = control_entry(KIND_ALIGN, 4'h0, 12'h000);
+            write_entry = control_entry(KIND_ALIGN);
           end else begin
-            write_entry = control_entry(KIND_MISALIGN, 4'h0, 12'h000);
+            write_entry = control_entry(KIND_MISALIGN);
           end
         end
-        TYPE_START: write_entry = control_entry(KIND_START, 4'h0, 12'h000);
-        TYPE_END_GOOD: write_entry = control_entry(KIND_END_GOOD, 4'h0, 12'h000);
-        TYPE_END_BAD: write_entry = control_entry(KIND_END_BAD, 4'h0, 12'h000);
-        TYPE_FC: write_entry = control_entry(KIND_FC, block_q[55:52], block_q[39:28]);
-        default: write_entry = control_entry(KIND_ERROR, 4'h0, 12'h000);
+        TYPE_START: write_entry = control_entry(KIND_START);
+        TYPE_END_GOOD: write_entry = control_entry(KIND_END_GOOD);
+        TYPE_END_BAD: write_entry = control_entry(KIND_END_BAD);
+        TYPE_FC: write_entry = fc_entry(block_q[55:52], block_q[51:40], block_q[39:28]);
+        default: write_entry = control_entry(KIND_ERROR);
       endcase
     end
   end

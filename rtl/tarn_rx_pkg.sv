@@ -7,6 +7,7 @@ package tarn_rx_pkg;
   localparam int CONTROL_BIT = 64;
   localparam int KIND_LSB = 61;
   localparam int FC_VL_LSB = 12;
+  localparam int FC_FCTBS_LSB = 16;
 
   typedef logic [ENTRY_WIDTH-1:0] entry_t;
 
@@ -33,8 +34,12 @@ package tarn_rx_pkg;
   localparam logic [7:0] TYPE_END_BAD  = 8'h99;
   localparam logic [7:0] TYPE_FC       = 8'hB4;
 
-  function automatic entry_t control_entry(kind_t kind, logic [3:0] fc_vl, logic [11:0] fc_fccl);
-    return {1'b1, kind, 45'h0, fc_vl, fc_fccl};
+  function automatic entry_t control_entry(kind_t kind);
+    return {1'b1, kind, 61'h0};
+  endfunction
+
+  function automatic entry_t fc_entry(logic [3:0] vl, logic [11:0] fctbs, logic [11:0] fccl);
+    return {1'b1, KIND_FC, 33'h0, fctbs, vl, fccl};
   endfunction
 
 endpackage
