@@ -19,10 +19,23 @@ module tarn_rx_lane
   logic        fill;
 
   // INPUT REGISTER
+  // The lane offers blocks from the sixth clock edge after its reset pin rises. By then the
+  // elastic buffer's core side has seen the writer up at any phase of the core clock, so the
+  // first block kept does not depend on that phase.
+  logic [1:0] settle_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      settle_q <= 2'd0;
+    end else if (settle_q != 2'd3) begin
+      settle_q <= settle_q + 2'd1;
+    end
+  end
+
   always_ff @(posedge clk) begin
     block_q <= block;
     header_q <= header;
-    valid_q <= rst_n;
+    valid_q <= rst_n && settle_q == 2'd3;
   end
 
   // CLASSIFY
