@@ -73,7 +73,7 @@ module tarn_tx_path (
     .eg_bad      (eg_bad),
     .eg_vl       (eg_vl),
     .eg_credit   (eg_credit),
-    .tx_ready    (tx_ready),
+    .tx_ready    (tx_up),
     .word_valid  (word_valid),
     .word_data   (word_data),
     .word_sop    (word_sop),
@@ -120,7 +120,9 @@ module tarn_tx_path (
 
   // CROSSING
   // The core side of the FIFO is held in reset while the transmit side is, so both pointers
-  // restart together and no row from before a transmit reset is sent after it.
+  // restart together and no row from before a transmit reset is sent after it. The egress and
+  // the status follow the transmit reset alone, through a synchronizer that a core reset does
+  // not clear, and the framer waits for the FIFO handshake.
   tarn_sync u_tx_up_sync (
     .clk (core_clk),
     .d   (tx_rst_sync_n),
@@ -158,6 +160,13 @@ module tarn_tx_path (
     .tx_header  (tx_header)
   );
 
-  assign st_tx_ready = tx_ready;
+  // STATUS
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      st_tx_ready <= 1'b0;
+    end else begin
+      st_tx_ready <= tx_up;
+    end
+  end
 
 endmodule
