@@ -122,7 +122,8 @@ module tarn_tx_path (
   // The core side of the FIFO is held in reset while the transmit side is, so both pointers
   // restart together and no row from before a transmit reset is sent after it. The egress and
   // the status follow the transmit reset alone, through a synchronizer that a core reset does
-  // not clear, and the framer waits for the FIFO handshake.
+  // not clear, so a packet is dropped exactly while st_tx_ready reads 0. The framer waits for the
+  // FIFO handshake.
   tarn_sync u_tx_up_sync (
     .clk (core_clk),
     .d   (tx_rst_sync_n),
@@ -160,13 +161,6 @@ module tarn_tx_path (
     .tx_header  (tx_header)
   );
 
-  // STATUS
-  always_ff @(posedge core_clk) begin
-    if (!core_rst_n) begin
-      st_tx_ready <= 1'b0;
-    end else begin
-      st_tx_ready <= tx_up;
-    end
-  end
+  assign st_tx_ready = tx_up;
 
 endmodule
