@@ -458,10 +458,12 @@ happens.
 
 - ``eg_sop`` comes with ``eg_vl``, the VL that the egress writes into LRH.VL (15 for VL15).
 - ``eg_eop`` comes with ``eg_bad``. A bad packet ends with END_BAD.
-- A packet whose word count differs from its W_len (from its PktLen) ends with END_BAD.
-  Otherwise the egress writes the new VCRC into dword m of the last word and clears the dwords
-  behind it.
-- FCTBS_v grows by blocks(W) of every packet sent on data VL v, W being the words sent.
+- A packet of exactly W_len words (from its PktLen) gets the new VCRC in dword m of its last
+  word, and the dwords behind it are cleared. A packet of any other length, a one-word packet
+  included, leaves with its words unchanged apart from LRH.VL and ends with END_BAD.
+- FCTBS_v grows by one at the first word of every block of a packet sent on data VL v, so it
+  reaches blocks(W) at the packet's END, W being the words sent. An FC block for VL v counts
+  every block sent on VL v before it in the stream.
 - While ``st_tx_ready`` is 0 the egress takes every word, returns its credit and drops the packet.
   A packet that was started when the transmitter went into reset is dropped to its end.
   Transmission resumes with the first packet that starts while ``st_tx_ready`` is 1.
@@ -475,8 +477,9 @@ released only after its last word has been written. The partition adds them to f
 class.
 
 The partition pulses ``fc_fccl_valid`` for each FC block received between packets for an
-operational data VL, with the VL and the FCCL. FC blocks for other VLs, and the FCTBS field, are
-ignored. The top keeps the latest FCCL of each VL as the partner's credit limit.
+operational data VL, with the VL and the FCCL. The same block sets the partition's ABR of that VL
+to its FCTBS. FC blocks for other VLs are ignored. The top keeps the latest FCCL of each VL as the
+partner's credit limit.
 
 Configuration and status
 ========================
@@ -490,7 +493,8 @@ every packet and counts it, and the FC generator sends nothing.
 - a data block between packets
 - a START at an even stream position
 - an ERROR block
-- a packet cut by a control block, an ERROR block or the loss of alignment
+- a packet cut by a control block, an ERROR block or the loss of alignment. The block that cuts
+  the packet is not counted again, so an ERROR block that cuts a packet counts once.
 
 The ``st_*`` signals reach the registers through ``PORT_STATUS``, ``DISCARDS`` and ``ERRORS``.
 
@@ -633,9 +637,10 @@ its ports accept nothing:
    * - Reset
      - Ports while it is asserted
    * - ``core_rst_n``
-     - ``ig``, ``eg``, ``lk``, ``fc`` and ``cfg`` inputs ignored, outputs 0. Central-link and
-       forwarding-engine inputs ignored, ``cs_*_link_up`` 0, ``cs_*_req``, ``cs_*_permit``,
-       ``cs_*_credit`` and ``fe_req_valid`` 0. AHB transfers end with ERROR.
+     - ``ig``, ``eg``, ``lk``, ``fc`` and ``cfg`` inputs ignored, outputs 0, ``st_rx_ready`` 0.
+       ``st_tx_ready`` still shows the tx domain. Central-link and forwarding-engine inputs
+       ignored, ``cs_*_link_up`` 0, ``cs_*_req``, ``cs_*_permit``, ``cs_*_credit`` and
+       ``fe_req_valid`` 0. AHB transfers end with ERROR.
    * - ``hresetn``
      - AHB inputs ignored, ``ahb_hreadyout`` 1, ``ahb_hresp`` 0. A transfer whose address phase
        comes before the slave leaves reset is not served.
@@ -646,6 +651,19 @@ its ports accept nothing:
 
 The core reset as seen in ``hclk`` ends on the second ``hclk`` edge after ``core_rst_n`` rises. A
 transfer whose address phase comes after that is served normally.
+
+``st_tx_ready`` follows ``tx_rst_n`` alone, so it stays 1 through a core reset alone. A packet
+whose first word comes on ``eg`` in the first cycle after the core reset ends is transmitted whole.
+It leaves behind an ALIGN row once the transmit FIFO has restarted, about ten cycles later, and
+the egress holds its words meanwhile.
+
+The receive lanes take longer than the rule above. After ``rx_rst_n`` rises, each lane keeps
+blocks from the sixth rising edge of its own ``rx_clk`` (the fourth after its domain leaves
+reset), provided the core is out of reset. Blocks on the earlier edges are dropped. The wait lets
+the core side of the elastic buffer see the lane up at any phase of ``core_clk``, so the first
+block kept does not depend on that phase. The lanes then lock on the first complete ALIGN row
+among the blocks kept. Blocks before the lock are dropped and counted nowhere, in the ``st_*``
+counts or in ABR.
 
 Where requests meet
 ===================
@@ -676,7 +694,7 @@ Where requests meet
        but the packet is either sent or dropped and counted, never both.
    * - ``fc_release`` and a block allocation for one class in one cycle
      - Both apply: free rises by the released blocks and falls by one.
-   * - ``fc_release`` and the ABR update at a packet's end in one cycle
+   * - ``fc_release`` and a block of an arriving packet in one cycle
      - Both apply, and the FCCL in the next cycle shows both.
    * - An FC block received in the cycle a packet ends
      - Both are processed. Several FC blocks for one VL each give an ``fc_fccl_valid`` pulse, and

@@ -219,7 +219,9 @@ Inside a packet only data blocks are legal. These cut the packet, which then end
 - a control block or an ERROR block
 - loss of lane alignment
 
-The block that cuts a packet is then taken as if it had come between packets. A START at an even
+The block that cuts a packet is then taken as if it had come between packets (a START in the odd
+position opens the next packet, an FC block is read), but as a framing error it counts once, as
+the cut. A START at an even
 position between packets is ignored, and so is a data block between packets. Both count as
 framing errors.
 
@@ -453,9 +455,14 @@ Egress
 
 Words reach the partition on ``eg_*`` against eight word credits. The egress rewrites LRH.VL with
 ``eg_vl`` and recomputes the VCRC. It writes the VCRC into dword m of the last word when the packet
-has exactly W_len words, and otherwise ends the packet bad. A packet with ``eg_bad`` on its last
-word ends with END_BAD. The egress counts FCTBS_v, blocks(W) of every packet sent on VL v. The framing
-inserts FC blocks and ALIGN rows, and the transmit FIFO carries whole rows into ``tx_clk``.
+has exactly W_len words. Any other packet keeps its words as they came, apart from LRH.VL, and ends
+bad. A packet with ``eg_bad`` on its last word ends with END_BAD. The framing inserts FC blocks and
+ALIGN rows, and the transmit FIFO carries whole rows into ``tx_clk``.
+
+The egress counts FCTBS_v one block at a time, as the first word of each block of a packet on VL v
+goes to the framing, and the FC block takes the count of that same cycle. An FC block placed beside
+a packet's END therefore counts the whole packet, as the partner's ABR will when it reads the FC
+block.
 
 Flow control and credit loops
 =============================
@@ -466,21 +473,34 @@ Link partner
 Each data VL has three counts in the partition. ABR and FCCL are 12 bits wide and count modulo
 4096.
 
-- ABR_v grows at the end of every packet received on VL v that passed check 1, by blocks of its
-  wire length, whether the packet was stored or discarded by checks 2 and 3.
+- ABR_v counts the blocks received on VL v. For every packet that passed check 1, it grows by one
+  at the first wire word and at every fourth word after it, whether the packet is stored or was
+  discarded by checks 2 and 3. Words beyond W_len count as well.
 - free_v is the number of region blocks not in use. It is set to the region size when
-  ``cfg_enable`` rises, drops by one as the top starts writing each block, and rises by n on
-  ``fc_release`` when a packet of n blocks leaves the buffer.
+  ``cfg_enable`` rises, drops by one at the first word of each block that the top writes, and
+  rises by n on ``fc_release`` when a packet of n blocks leaves the buffer.
 - The advertised FCCL_v is (ABR_v + free_v) mod 4096.
+
+A stored block raises ABR and lowers free in the same cycle, so FCCL stays still while a packet
+arrives and never falls. A discarded packet, and the words of a packet beyond W_len, return their
+credits block by block as they arrive. A packet leaves the buffer, and its blocks come back, when
+its last word has been read.
 
 ABR and FCTBS are cleared by the core reset and when ``cfg_enable`` rises. A partner may start a
 packet of b blocks on VL v when (FCCL_v - FCTBS_v) mod 4096 is at least b, and before our first FC
-block it has no credits. We do not use the FCTBS that the partner sends.
+block it has no credits.
 
-When a packet of b_wire blocks is stored in b_stored blocks, ABR rises by b_wire and free falls by
-b_stored, and the partner's available credits fall by b_stored. A discarded packet returns
-its credits at its end. A packet leaves the buffer, and its blocks come back, when its last word
-has been read.
+An FC block received for an operational data VL sets ABR_v to the FCTBS it carries, as InfiniBand
+does. Every block that the partner counted before that FC block came before it in the stream and
+has been counted here, so ABR is then exact. This puts back credits that would otherwise be lost
+for good:
+
+- blocks of a packet cut on the link, or sent while our lanes were in reset
+- blocks counted on the wrong VL after a bit error in LRH.VL, which also takes the extra credit
+  back from the other VL
+
+The partner must restart its FCTBS when the port is enabled, and must have no FC block from before
+that restart still on the link, because such a block would set ABR to its old count.
 
 Credit loop and region size
 ---------------------------
@@ -548,8 +568,9 @@ FC block rate
 
 The FC generator goes round the operational VLs and sends an FC block for a VL whose FCCL has
 changed since it was last sent, or that was last sent 256 cycles ago. After ``cfg_enable`` rises,
-every operational VL counts as changed. It sends at most one FC block per 8 core cycles and none
-while the port is disabled or its transmitter is in reset.
+every operational VL counts as changed. The first block is chosen three cycles after the rise,
+once free holds the region size, so it carries the region size as FCCL. The generator sends at most
+one FC block per 8 core cycles and none while the port is disabled or its transmitter is in reset.
 
 FC blocks go between packets only. An FC block takes a free position when one comes (an IDLE
 position, or beside an END with no START behind it). Between back-to-back packets it waits up to
@@ -780,7 +801,9 @@ leaves reset on that second edge, and no port accepts a transfer before then.
        dropped. The rx lanes keep running, and the elastic buffers accept nothing. In each tx
        domain the open-packet flag sends END_BAD at the next even position, then FILL rows
        follow. AHB accesses end with ERROR. The first row sent after the reset is an ALIGN row.
-       Software enables the ports again, which restarts their flow control.
+       A tx domain that stayed up keeps ``st_tx_ready`` at 1, and the first packet on ``eg`` after
+       the reset is sent once the transmit FIFO is up again. Software enables the ports again,
+       which restarts their flow control.
    * - ``hresetn``
      - Resets the AHB slave only. The slave drives ``ahb_hreadyout`` 1 and ``ahb_hresp`` OKAY
        while in reset. A transfer in progress is abandoned. A write that had already crossed
@@ -788,10 +811,10 @@ leaves reset on that second edge, and no port accepts a transfer before then.
    * - ``rx_rst_n[p]``
      - Resets the four rx lanes of port p. The core sees the elastic buffers empty and
        ``st_rx_ready`` low, drops the lane lock, and ends an open packet at once with ``ig_eop``
-       and ``ig_bad``. ABR counts the blocks of that packet that arrived. After release the lanes
-       lock on the next ALIGN row and packets resume at the next START. Blocks the partner sent
-       during the reset are not counted in ABR, so the partner's credits fall short by that many
-       until the port is enabled again.
+       and ``ig_bad``. ABR counts the blocks of that packet that arrived. After release each lane
+       keeps blocks from the sixth edge of its ``rx_clk``, the lanes lock on the first complete
+       ALIGN row among them, and packets resume at the next START. Blocks the partner sent during
+       the reset are missing from ABR until the partner's next FC block for that VL.
    * - ``tx_rst_n[p]``
      - Resets the tx lanes of port p, which send FILL rows. The transmit FIFO accepts nothing, so
        the egress still takes words and returns credits, and drops them by whole packets. The
