@@ -46,12 +46,202 @@
       "target_ns": 1.0
     },
     {
-      "port": "rx_clk",
+      "port": "rx_clk[0]",
       "period_ns": 2.56,
       "target_ns": 2.5597
     },
     {
-      "port": "tx_clk",
+      "port": "rx_clk[1]",
+      "period_ns": 2.56,
+      "target_ns": 2.5597
+    },
+    {
+      "port": "rx_clk[2]",
+      "period_ns": 2.56,
+      "target_ns": 2.5597
+    },
+    {
+      "port": "rx_clk[3]",
+      "period_ns": 2.56,
+      "target_ns": 2.5597
+    },
+    {
+      "port": "rx_clk[4]",
+      "period_ns": 2.56,
+      "target_ns": 2.5597
+    },
+    {
+      "port": "rx_clk[5]",
+      "period_ns": 2.56,
+      "target_ns": 2.5597
+    },
+    {
+      "port": "rx_clk[6]",
+      "period_ns": 2.56,
+      "target_ns": 2.5597
+    },
+    {
+      "port": "rx_clk[7]",
+      "period_ns": 2.56,
+      "target_ns": 2.5597
+    },
+    {
+      "port": "rx_clk[8]",
+      "period_ns": 2.56,
+      "target_ns": 2.5597
+    },
+    {
+      "port": "rx_clk[9]",
+      "period_ns": 2.56,
+      "target_ns": 2.5597
+    },
+    {
+      "port": "rx_clk[10]",
+      "period_ns": 2.56,
+      "target_ns": 2.5597
+    },
+    {
+      "port": "rx_clk[11]",
+      "period_ns": 2.56,
+      "target_ns": 2.5597
+    },
+    {
+      "port": "rx_clk[12]",
+      "period_ns": 2.56,
+      "target_ns": 2.5597
+    },
+    {
+      "port": "rx_clk[13]",
+      "period_ns": 2.56,
+      "target_ns": 2.5597
+    },
+    {
+      "port": "rx_clk[14]",
+      "period_ns": 2.56,
+      "target_ns": 2.5597
+    },
+    {
+      "port": "rx_clk[15]",
+      "period_ns": 2.56,
+      "target_ns": 2.5597
+    },
+    {
+      "port": "rx_clk[16]",
+      "period_ns": 2.56,
+      "target_ns": 2.5597
+    },
+    {
+      "port": "rx_clk[17]",
+      "period_ns": 2.56,
+      "target_ns": 2.5597
+    },
+    {
+      "port": "rx_clk[18]",
+      "period_ns": 2.56,
+      "target_ns": 2.5597
+    },
+    {
+      "port": "rx_clk[19]",
+      "period_ns": 2.56,
+      "target_ns": 2.5597
+    },
+    {
+      "port": "rx_clk[20]",
+      "period_ns": 2.56,
+      "target_ns": 2.5597
+    },
+    {
+      "port": "rx_clk[21]",
+      "period_ns": 2.56,
+      "target_ns": 2.5597
+    },
+    {
+      "port": "rx_clk[22]",
+      "period_ns": 2.56,
+      "target_ns": 2.5597
+    },
+    {
+      "port": "rx_clk[23]",
+      "period_ns": 2.56,
+      "target_ns": 2.5597
+    },
+    {
+      "port": "rx_clk[24]",
+      "period_ns": 2.56,
+      "target_ns": 2.5597
+    },
+    {
+      "port": "rx_clk[25]",
+      "period_ns": 2.56,
+      "target_ns": 2.5597
+    },
+    {
+      "port": "rx_clk[26]",
+      "period_ns": 2.56,
+      "target_ns": 2.5597
+    },
+    {
+      "port": "rx_clk[27]",
+      "period_ns": 2.56,
+      "target_ns": 2.5597
+    },
+    {
+      "port": "rx_clk[28]",
+      "period_ns": 2.56,
+      "target_ns": 2.5597
+    },
+    {
+      "port": "rx_clk[29]",
+      "period_ns": 2.56,
+      "target_ns": 2.5597
+    },
+    {
+      "port": "rx_clk[30]",
+      "period_ns": 2.56,
+      "target_ns": 2.5597
+    },
+    {
+      "port": "rx_clk[31]",
+      "period_ns": 2.56,
+      "target_ns": 2.5597
+    },
+    {
+      "port": "tx_clk[0]",
+      "period_ns": 2.56,
+      "target_ns": 2.5597
+    },
+    {
+      "port": "tx_clk[1]",
+      "period_ns": 2.56,
+      "target_ns": 2.5597
+    },
+    {
+      "port": "tx_clk[2]",
+      "period_ns": 2.56,
+      "target_ns": 2.5597
+    },
+    {
+      "port": "tx_clk[3]",
+      "period_ns": 2.56,
+      "target_ns": 2.5597
+    },
+    {
+      "port": "tx_clk[4]",
+      "period_ns": 2.56,
+      "target_ns": 2.5597
+    },
+    {
+      "port": "tx_clk[5]",
+      "period_ns": 2.56,
+      "target_ns": 2.5597
+    },
+    {
+      "port": "tx_clk[6]",
+      "period_ns": 2.56,
+      "target_ns": 2.5597
+    },
+    {
+      "port": "tx_clk[7]",
       "period_ns": 2.56,
       "target_ns": 2.5597
     },
