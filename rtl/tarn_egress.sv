@@ -102,7 +102,9 @@ module tarn_egress (
   logic         term_ready_q;
   logic [2:0]   term_covered_q;
 
-  assign covered = (in_eop_q && !in_sop_q) ? {1'b0, vcrc_dword_q} : 3'd4;
+  // A one-word packet takes the previous packet's VCRC dword here, which is harmless because it
+  // gets no VCRC, and keeps the length decode off this path.
+  assign covered = in_eop_q ? {1'b0, vcrc_dword_q} : 3'd4;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
