@@ -1,0 +1,172 @@
+set flow_dir [file dirname [file dirname [file normalize [info script]]]]
+source $flow_dir/common/settings.tcl
+source $flow_dir/tarn_ctr/settings.tcl
+set results $::env(RESULTS_DIR)
+set view_dir $::env(VIEW_DIR)
+set_thread_count $::env(THREADS)
+
+# DESIGN
+foreach lib $slow_libs {
+    read_liberty $lib
+}
+read_liberty $memory_lib
+read_liberty $view_dir/$partition_master.ss.lib
+read_db $results/pdn.odb
+read_sdc $::env(SDC)
+source $platform_dir/setRC.tcl
+set_layer_rc -layer M8 -resistance $m8_resistance
+set_layer_rc -layer M9 -resistance $m9_resistance
+set_dont_use $barred_cells
+set_routing_layers -signal $min_routing_layer-$max_routing_layer
+
+# GLOBAL PLACEMENT
+global_placement -timing_driven -density $place_density
+
+# REPAIR
+# Every port gets a buffer beside its pin, as sign-off asks, before slew and load are repaired.
+estimate_parasitics -placement
+buffer_ports -buffer_cell $repair_buffer
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+
+# The slew repair strings small buffers along the nets that cross the strip, which cost one run about
+# 145 ps on the worst path. A setup repair on the placement takes that back before the clock tree.
+repair_timing -setup
+
+# DETAILED PLACEMENT
+detailed_placement
+check_placement -verbose
+
+# REPORTS
+estimate_parasitics -placement
+source $flow_dir/common/reports.tcl
+report_stage place $results
+
+# Own cells without taps, and their SLVT share.
+set own_cells 0
+set slvt_cells 0
+foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] in {CORE_WELLTAP ENDCAP}} {
+        continue
+    }
+    incr own_cells
+    if {[string match *_SL [$master getName]]} {
+        incr slvt_cells
+    }
+}
+puts [format "cells: %d placed own cells, %.1f%% of them SLVT" $own_cells [expr {100.0 * $slvt_cells / $own_cells}]]
+
+# RESULTS
+write_db $results/place.odb
+write_def $results/place.def
+
+# CONGESTION
+# A quick global route, kept out of the database, shows whether the strip can carry its wires. Each cut is
+# a vertical line across the strip, from the partitions' top to the die's or the notch's edge. On every
+# horizontal layer it counts the nets whose guides cross the line against the layer's tracks there,
+# less those that a memory closes.
+# The unbuffered clock nets are left out.
+global_route -allow_congestion -congestion_iterations 30 -skip_large_fanout_nets $route_fanout_limit -verbose \
+    -guide_file $results/reports/place.guides -congestion_report_file $results/reports/place.congestion.rpt
+
+proc cut_usage {block guide_file x y_low y_high} {
+    set dbu [$block getDbUnitsPerMicron]
+    set cut_x [expr {round($x * $dbu)}]
+    set low [expr {round($y_low * $dbu)}]
+    set high [expr {round($y_high * $dbu)}]
+    set crossing [dict create]
+    set channel [open $guide_file]
+    set net ""
+    while {[gets $channel line] >= 0} {
+        if {[llength $line] == 1 && $line ni {( )}} {
+            set net $line
+        } elseif {[llength $line] == 5} {
+            lassign $line x1 y1 x2 y2 layer
+            if {$x1 < $cut_x && $x2 > $cut_x && $y2 > $low && $y1 < $high} {
+                dict set crossing $layer $net 1
+            }
+        }
+    }
+    close $channel
+
+    set blocks {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            lappend blocks $inst
+        }
+    }
+    set report {}
+    set tech [ord::get_db_tech]
+    set lowest [[$tech findLayer $::min_routing_layer] getRoutingLevel]
+    set highest [[$tech findLayer $::max_routing_layer] getRoutingLevel]
+    foreach layer [$tech getLayers] {
+        if {[$layer getType] ne "ROUTING" || [$layer getDirection] ne "HORIZONTAL"
+            || [$layer getRoutingLevel] < $lowest || [$layer getRoutingLevel] > $highest} {
+            continue
+        }
+        set grid [$block findTrackGrid $layer]
+        if {$grid eq "NULL"} {
+            continue
+        }
+        set tracks 0
+        foreach y [$grid getGridY] {
+            if {$y < $low || $y > $high} {
+                continue
+            }
+            set free 1
+            foreach inst $blocks {
+                set box [$inst getBBox]
+                if {[$box xMin] < $cut_x && [$box xMax] > $cut_x && [$box yMin] <= $y && [$box yMax] >= $y} {
+                    foreach obstruction [[$inst getMaster] getObstructions] {
+                        if {[$obstruction getTechLayer] eq $layer} {
+                            set free 0
+                        }
+                    }
+                }
+            }
+            incr tracks $free
+        }
+        set name [$layer getName]
+        set wires [expr {[dict exists $crossing $name] ? [dict size [dict get $crossing $name]] : 0}]
+        lappend report [list $name $wires $tracks]
+    }
+    return $report
+}
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set strip_low 0.0
+set notch_x [expr {[[$block getDieArea] xMax] / double($dbu)}]
+set notch_y [expr {[[$block getDieArea] yMax] / double($dbu)}]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $partition_master} {
+        set strip_low [expr {max($strip_low, [[$inst getBBox] yMax] / double($dbu))}]
+    }
+}
+foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    set notch_x [expr {min($notch_x, [$box xMin] / double($dbu))}]
+    set notch_y [expr {min($notch_y, [$box yMin] / double($dbu))}]
+}
+set die_top [expr {[[$block getDieArea] yMax] / double($dbu)}]
+set middle [expr {[[$block getDieArea] xMax] / 2.0 / $dbu}]
+set cuts [list [list middle $middle $die_top] [list notch [expr {$notch_x - 0.5}] $notch_y]]
+
+set summary [open $results/reports/place.cuts.txt w]
+puts $summary [format "%-8s %8s %-6s %7s %7s %7s" cut x_um layer wires tracks use_pct]
+foreach cut $cuts {
+    lassign $cut name x y_high
+    set wires_all 0
+    set tracks_all 0
+    foreach entry [cut_usage $block $results/reports/place.guides $x $strip_low $y_high] {
+        lassign $entry layer wires tracks
+        puts $summary [format "%-8s %8.2f %-6s %7d %7d %7.1f" $name $x $layer $wires $tracks \
+            [expr {$tracks ? 100.0 * $wires / $tracks : 0}]]
+        incr wires_all $wires
+        incr tracks_all $tracks
+    }
+    puts $summary [format "%-8s %8.2f %-6s %7d %7d %7.1f" $name $x all $wires_all $tracks_all \
+        [expr {100.0 * $wires_all / $tracks_all}]]
+}
+close $summary
+puts [read [set channel [open $results/reports/place.cuts.txt]]][close $channel]

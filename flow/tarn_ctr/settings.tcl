@@ -1,0 +1,97 @@
+# DESIGN
+set design tarn_ctr
+set partition_master tarn_port
+set memory_master fakeregfile_128x64
+
+# FAST CORNER
+# The partition's hold view is written from these, in a session of its own.
+set fast_libs {}
+foreach vt {RVT LVT SLVT} {
+    lappend fast_libs \
+        $platform_dir/lib/NLDM/asap7sc7p5t_SEQ_${vt}_FF_nldm_220123.lib \
+        $platform_dir/lib/NLDM/asap7sc7p5t_INVBUF_${vt}_FF_nldm_220122.lib.gz \
+        $platform_dir/lib/NLDM/asap7sc7p5t_SIMPLE_${vt}_FF_nldm_211120.lib.gz \
+        $platform_dir/lib/NLDM/asap7sc7p5t_AO_${vt}_FF_nldm_211120.lib.gz \
+        $platform_dir/lib/NLDM/asap7sc7p5t_OA_${vt}_FF_nldm_211120.lib.gz
+}
+set memory_lib $platform_dir/lib/NLDM/fakeregfile_128x64.lib
+set memory_lef $platform_dir/lef/fakeregfile_128x64.lef
+
+# FLOORPLAN
+# The width follows from eight partition columns. The height is the one that puts the top's own cells,
+# grown by what placement adds, at the target utilization of the area that partitions, memories, their
+# halos and the notch leave free.
+set die_width 590.0
+set core_margin 0.54
+set target_utilization 0.60
+set placement_growth 1.10
+
+# South edge up: port buffer band, partitions, pin register band, memory row.
+set buffer_band 3.0
+set partition_channel 8.0
+set register_band 6.0
+
+# The forwarding engine's notch at the north-east corner. The strip under it stays at least as tall as
+# planned, so that the cut across port 7's column keeps its M4 and M6 tracks.
+set notch_width 80.0
+set notch_height 32.0
+set notch_strip_height 57.0
+
+# Each column holds two mirrored memory pairs whose pin edges face a logic channel.
+set memory_edge_margin 4.0
+set memory_channel 10.0
+
+# Rows stay this far from memories and partitions, so that the memory pins keep their access and no cell
+# abuts a block edge.
+set halo_x 1.08
+set halo_y 0.54
+
+# Memory origins sit on this grid: the least common step of the site and the M5 pitch across, and of the
+# row and the M4 pitch upward, so that every memory pin meets an M4 track.
+set macro_grid_x 0.432
+set macro_grid_y 2.16
+
+# ROUTING
+# The top owns M2 to M7; M8 and M9 carry the supply.
+set min_routing_layer M2
+set max_routing_layer M7
+
+# PINS
+# Pins on the south and north edges are on M5, those on the west and east edges on M4, at least two
+# tracks apart. The lookup pins take this much of the edge beside the notch.
+set pin_min_spacing 2
+set lookup_pin_span 24.0
+
+# POWER GRID
+# M8 runs east to west and M9 north to south. Under them, M5 straps reach the rails of the top's own
+# rows and the memories' M4 pins. The partitions' M5 straps are their supply pins. Straps on M8 and M9
+# are 1 um or wider, so the kit's spacing table wants 1 um between them.
+set m5_strap_width 0.12
+set m5_strap_spacing 0.072
+set m5_strap_pitch 10.8
+set m5_strap_offset 2.0
+set memory_strap_pitch 2.88
+set memory_strap_offset 1.2
+set m8_strap_width 1.2
+set m8_strap_spacing 1.0
+set m8_strap_pitch 8.0
+set m8_strap_offset 2.0
+set m9_strap_width 1.6
+set m9_strap_spacing 1.0
+set m9_strap_pitch 10.0
+set m9_strap_offset 3.0
+
+# Resistance per um of M8 and M9 from the kit's extraction rules, in the units of the platform's own
+# layer values. The platform leaves both at zero, which stops any drop analysis.
+set m8_resistance 8.4e-3
+set m9_resistance 8.9e-3
+
+# Via arrays between wide straps above M5 are spread to the cut spacing that the rule deck wants.
+set stack_cut_pitch 0.078
+set top_cut_pitch 0.114
+
+# PLACEMENT
+set place_density 0.64
+
+# The congestion check routes every net below this fanout, which leaves out the clocks before their tree.
+set route_fanout_limit 1000
