@@ -115,3 +115,5 @@ clean:
 
 # EQUIVALENCE CHECK
 include tools/equiv.mk
+include tools/reset_x.mk
+include flow/check_vt.mk
