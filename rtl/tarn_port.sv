@@ -1,6 +1,6 @@
 // Port partition with four receive lanes, the transmit stripe and their clock roots.
 module tarn_port #(
-  parameter int EB_DEPTH = 6
+  parameter int EB_DEPTH = 8
 ) (
   // PHY RECEIVE
   input  logic [3:0]   rx_clk,

@@ -2,7 +2,7 @@
 module tarn_rx_path
   import tarn_rx_pkg::*;
 #(
-  parameter int EB_DEPTH = 6
+  parameter int EB_DEPTH = 8
 ) (
   // PHY RECEIVE
   input  logic [3:0]   rx_clk,

@@ -15,6 +15,21 @@ sdc = ["constraints/tarn_ctr.func.sdc"]
 name = "shift"
 sdc = ["constraints/tarn_ctr.shift.sdc"]
 
+# SCAN PORTS IN FUNCTIONAL MODE
+[[timing.port]]
+name = ["scan_*"]
+modes = ["func"]
+input_ns = [0.0, 0.4]
+output_ns = [0.0, 0.4]
+
+# SCAN SHIFT
+# Every port is held to 40% of the scan clock in shift mode.
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
 # DRIVERS AND LOADS
 [[timing.port]]
 name = ["*"]

@@ -34,6 +34,13 @@ modes = ["func"]
 input_ns = [0.0, 0.4]
 output_ns = [0.0, 0.4]
 
+# SCAN PORTS IN FUNCTIONAL MODE
+[[timing.port]]
+name = ["scan_*"]
+modes = ["func"]
+input_ns = [0.0, 0.4]
+output_ns = [0.0, 0.4]
+
 # SCAN SHIFT
 # Every port is held to 40% of the scan clock in shift mode.
 [[timing.port]]
