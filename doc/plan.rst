@@ -26,12 +26,12 @@ registers are listed in the interface specification.
    * - Port partition
      - ``tarn_port``
      - 8 copies, ``u_port_0`` to ``u_port_7``, hardened once
-     - 28,000 each
+     - about 23,400 each at first placement
      - none
    * - Top
      - ``tarn_ctr``
      - once
-     - 51,000 (see Sizing)
+     - 102,000 at first synthesis (see Sizing)
      - 32 ``fakeregfile_128x64``, 8 ``tarn_port``
 
 Each port carries 100 Gb/s each way. Four lanes of 64-bit payload at 390.625 MHz make one
@@ -44,7 +44,7 @@ Units
 We list the units in the order the data passes them. Cell counts are first estimates that
 include the cells the flow adds (port buffers, hold buffers). The first synthesis replaces them.
 
-.. list-table:: Port partition at ``EB_DEPTH`` 6
+.. list-table:: Port partition (first estimates)
    :header-rows: 1
    :widths: 22 12 52 14
 
@@ -1043,11 +1043,15 @@ A lane's elastic buffer holds, at most:
 - 0.8 block waiting for the core's read, which takes a row in whole cycles (2 or 3)
 - the block being written
 
-That is 5 entries, so ``EB_DEPTH`` is 6, with one entry to spare. A depth of 6 needs pointers that
-count modulo 12 in Gray code, the middle 12 codes of the 4-bit reflected sequence. The ppm offset
-does not add, because the core can read a row every cycle and reads whenever all lanes have one.
-Each entry costs about 800 cells over the four lanes. After the first synthesis the depth is set
-within 6 to 8 to come nearest 28,000 placed cells.
+That is 5 entries, so the function needs a depth of 6 or more. A depth of 6 needs pointers
+that count modulo 12 in Gray code (the middle 12 codes of the 4-bit reflected sequence), a depth of
+7 the middle 14 codes, and a depth of 8 plain 4-bit Gray codes. The ppm offset does not add,
+because the core can read a row every cycle and reads whenever all lanes have one.
+
+The first synthesis with clock-gated entry rows placed the partition at 21,208 cells at depth 6,
+21,488 at depth 7 and 22,072 at depth 8. With about 1,300 receive hold buffers still to come from
+the clock-tree stage, depth 8 comes nearest the planned 28,000, so ``EB_DEPTH`` is 8. The partition
+is thus about 23,400 cells, not 28,000, and the first synthesis replaces the unit estimates below.
 
 Transmit FIFO
 -------------
@@ -1067,9 +1071,12 @@ links and the macro hold buffers. Two of our choices add to it:
   That adds 20,800 cells.
 - The downlink FIFO is 8 words rather than 6, 2,150 more flip-flops, about 2,800 cells.
 
-The top's own count is thus about 51,000 cells, of which about 49,000 are synthesized, plus
-6,900 port buffers. The partition stays at 28,000. These are estimates, and the first synthesis
-of each level replaces them. Nothing is cut to reach a count.
+The first synthesis gave 101,954 cells for the top's own logic (34,096 flip-flops and 1,600
+clock gates), far above this estimate and above the sign-off size bar of 54,000 (1.5 times the
+limit of 36,000). About 29,000 of the cells are inverters on the flip-flops' inverted outputs,
+because the kit's scan flip-flops have only an inverted output. Most of the rest are the read
+multiplexers of the descriptor tables and downlink FIFOs, the crossbar and the schedulers. The
+count stands as an open item, and nothing is cut to reach it.
 
 Port drivers and loads
 ----------------------
