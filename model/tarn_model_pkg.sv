@@ -583,6 +583,7 @@ package tarn_model_pkg;
   typedef struct {
     int     vl;
     int     fccl;
+    int     fctbs;
     longint row;
   } fc_sent_t;
 
@@ -682,7 +683,7 @@ package tarn_model_pkg;
     function void put_fc(int vl, int value);
       longint row = encoder.row_of_next_block();
       encoder.put_fc(vl, 12'(fctbs[vl % 4]), 12'(value));
-      fc_sent.push_back('{vl: vl, fccl: value % CREDIT_MODULUS, row: row});
+      fc_sent.push_back('{vl: vl, fccl: value % CREDIT_MODULUS, fctbs: fctbs[vl % 4], row: row});
       last_fc_row = row;
     endfunction
 
@@ -700,6 +701,18 @@ package tarn_model_pkg;
           return;
         end
       end
+    endfunction
+
+    // Two FC blocks in one word slot, for the VL in turn and the next one.
+    function void put_fc_pair();
+      int count = data_vls(vl_count_code);
+      int first = fc_turn % count;
+      int second = (first + 1) % count;
+      if (encoder.position % 2 == 1) encoder.put_idle();
+      put_fc(first, advertise[first]);
+      put_fc(second, advertise[second]);
+      last_sent_value[first]  = advertise[first];
+      last_sent_value[second] = advertise[second];
     endfunction
 
     function void send_waiting_fc();
@@ -729,7 +742,7 @@ package tarn_model_pkg;
           int rows = (2 * packet.send_words + 4) / 4 + 1;
           if (encoder.align_due(rows)) encoder.put_align_row();
           encoder.put_packet(packet);
-          if (!packet.ignore_credits && packet.credit_vl >= 0)
+          if (packet.credit_vl >= 0)
             fctbs[packet.credit_vl] = (fctbs[packet.credit_vl] + packet.wire_blocks()) % CREDIT_MODULUS;
           committed.push_back(packet);
         end else begin
@@ -1011,7 +1024,8 @@ package tarn_model_pkg;
 
   // FCCL that the port must advertise, ABR plus free blocks of the region,
   // kept unwrapped with one history entry a cycle so that an FC block can be
-  // matched against the values of the cycles around its snapshot.
+  // matched against the values of the cycles around its snapshot. ABR counts
+  // blocks as they arrive and takes the partner's FCTBS from its FC blocks.
   class tarn_port_credit_model;
     int     vl_count_code;
     int     abr[4];
@@ -1052,8 +1066,19 @@ package tarn_model_pkg;
       return value(vl) % CREDIT_MODULUS;
     endfunction
 
-    function void packet_end(int vl, int blocks);
+    function void blocks_arrived(int vl, int blocks);
       if (vl >= 0 && vl < 4) abr[vl] += blocks;
+    endfunction
+
+    // An FC block from the partner sets ABR to its FCTBS, which settles
+    // whatever lost blocks had left uncertain.
+    function void partner_fctbs(int vl, int fctbs);
+      int step;
+      if (vl < 0 || vl > 3) return;
+      step = credit_difference(fctbs, abr[vl] % CREDIT_MODULUS);
+      if (step > CREDIT_MODULUS / 2) step -= CREDIT_MODULUS;
+      abr[vl]      += step;
+      uncertain[vl] = 0;
     endfunction
 
     function void packet_lost(int vl, int blocks);

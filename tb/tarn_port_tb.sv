@@ -24,7 +24,9 @@ module tarn_port_tb;
   localparam int STRAY_ERROR     = 2;
   localparam int STRAY_FC        = 3;
   localparam int STRAY_END       = 4;
-  localparam int STRAY_KINDS     = 5;
+  localparam int STRAY_FC_PAIR   = 5;
+  localparam int STRAY_BAD_ALIGN = 6;
+  localparam int STRAY_KINDS     = 7;
 
   // DESIGN PORTS
   wire  [3:0]   rx_clk;
@@ -177,7 +179,19 @@ module tarn_port_tb;
   bit           ig_current_matched;
   bit           ig_open;
   longint       core_reset_change_cycle;
-  tarn_packet   abr_pending [$];
+  // ABR events in stream order: a packet's END or an FC block of the partner
+  typedef struct {
+    tarn_packet packet;
+    int         fc_index;
+    int         packets_before;   // packets ahead of an FC block in the stream
+    longint     row;
+  } abr_event_t;
+
+  abr_event_t   abr_pending [$];
+  abr_event_t   abr_waiting [$];
+  longint       abr_due [$];
+  int           abr_at_ig [int];
+  int           fc_abr_seen;
   int      outstanding_high [CLASSES];
   int      outstanding_low [CLASSES];
   bit      release_hold [CLASSES];
@@ -189,6 +203,10 @@ module tarn_port_tb;
   int      framing_high;
   int      discards_observed;
   bit      rx_disturbed = 1'b1;
+  bit      relock_expected;
+  bit      relock_saw_drop;
+  longint  relock_row;
+  longint  relock_since;
   longint  rx_lossy_row_from = 0;
   longint  rx_lossy_row_to = -1;
   int      ig_packets;
@@ -231,6 +249,7 @@ module tarn_port_tb;
   // Edges a lane lets pass before it takes blocks again, so that the first
   // block after rx_rst_n sits in the first cycle that the lane accepts.
   int      lane_wait_edges [4];
+  int      lane_preamble [4];
   longint  lane_rows_delivered [4];
   localparam int LANE_CLOSED = 1000;
 
@@ -256,7 +275,10 @@ module tarn_port_tb;
     always @(negedge clock) begin
       block_t block;
       block = fill_block();
-      if (lane_wait_edges[lane] == 0 && lane_fifo[lane].size() > 0 &&
+      if (lane_wait_edges[lane] == 0 && lane_preamble[lane] > 0) begin
+        block = (lane_preamble[lane] == 3) ? align_block(lane) : data_block({random.next(), random.next()});
+        lane_preamble[lane]--;
+      end else if (lane_wait_edges[lane] == 0 && lane_fifo[lane].size() > 0 &&
           lane_born[lane].front() + lane_delay[lane] <= $realtime) begin
         lane_fifo[lane].take(block);
         void'(lane_born[lane].pop_front());
@@ -292,9 +314,17 @@ module tarn_port_tb;
       lane_fifo[lane].push_back(row[lane]);
       lane_born[lane].push_back($realtime);
     end
-    while (committed_seen < partner.committed.size()) begin
-      note_committed(partner.committed[committed_seen]);
-      committed_seen++;
+    while (committed_seen < partner.committed.size() || fc_abr_seen < partner.fc_sent.size()) begin
+      bit packet_first = fc_abr_seen >= partner.fc_sent.size();
+      if (!packet_first && committed_seen < partner.committed.size())
+        packet_first = partner.committed[committed_seen].end_row <= partner.fc_sent[fc_abr_seen].row;
+      if (packet_first) begin
+        note_committed(partner.committed[committed_seen]);
+        committed_seen++;
+      end else begin
+        queue_abr_event(null, fc_abr_seen, partner.fc_sent[fc_abr_seen].row);
+        fc_abr_seen++;
+      end
     end
     measure_skew();
   endfunction
@@ -394,30 +424,37 @@ module tarn_port_tb;
   endfunction
 
   // Stray blocks go behind the last complete packet, so they stand outside packets.
+  // Strays before the lanes lock, or while the port is disabled, may go
+  // uncounted, so they only raise the upper bound.
   function automatic void put_stray();
-    int kinds [$];
+    int  kinds [$];
+    bit  certain;
+    longint row = partner.encoder.row_of_next_block();
+    if (partner.force_align) return;
+    certain = !row_lossy(row, row) && !port_disabled;
     for (int k = 0; k < STRAY_KINDS; k++) if (stray_allowed[k]) kinds.push_back(k);
     if (kinds.size() == 0) return;
     case (kinds[random.range(0, kinds.size() - 1)])
       STRAY_DATA: begin
         partner.encoder.put(data_block({random.next(), random.next()}));
-        framing_low++;
-        framing_high++;
+        if (certain) framing_low++;
+        framing_high += certain ? 1 : 2;
       end
       STRAY_START: begin
         if (partner.encoder.position % 2 == 1) partner.encoder.put_idle();
         partner.encoder.put(control_block(TYPE_START));
         partner.encoder.put_idle();
-        framing_low++;
-        framing_high++;
+        if (certain) framing_low++;
+        framing_high += certain ? 1 : 2;
       end
       STRAY_ERROR: begin
         block_t block;
         block.header  = random.chance(50) ? 2'b00 : 2'b11;
         block.payload = {random.next(), random.next()};
+        if (random.chance(40)) block = control_block(8'h55, 56'(random.next()));
         partner.encoder.put(block);
-        framing_low++;
-        framing_high++;
+        if (certain) framing_low++;
+        framing_high += certain ? 1 : 2;
       end
       STRAY_FC: begin
         int vl = random.range(data_vls(vl_count_code), 15);
@@ -425,6 +462,25 @@ module tarn_port_tb;
       end
       STRAY_END: begin
         partner.encoder.put(control_block(random.chance(50) ? TYPE_END_GOOD : TYPE_END_BAD));
+      end
+      STRAY_FC_PAIR: partner.put_fc_pair();
+
+      // A broken ALIGN row drops the lock, and a good one right behind it
+      // must take it again before the next packet.
+      // Only while locked: during a search the lock rule may pair three good
+      // blocks of the broken row with the next row and lock one row apart.
+      STRAY_BAD_ALIGN: if (certain && aligned_expected && !relock_expected) begin
+        int odd_lane = random.range(0, 3);
+        partner.encoder.pad_to_row();
+        relock_row = partner.encoder.row_of_next_block();
+        for (int lane = 0; lane < LANES; lane++)
+          if (lane != odd_lane) partner.encoder.put(align_block(lane));
+          else if (random.chance(50)) partner.encoder.put(align_block((lane + 1) % LANES));
+          else partner.encoder.put_idle();
+        partner.force_align = 1'b1;
+        relock_expected     = 1'b1;
+        relock_since        = 0;
+        if (!certain) framing_high += 2;
       end
       default: ;
     endcase
@@ -441,11 +497,10 @@ module tarn_port_tb;
 
     stall_rows_at_commit[packet.id] = partner.credit_stall_rows;
     packet_by_id[packet.id]         = packet;
-    if (outcome.abr_vl >= 0) abr_pending.push_back(packet);
+    if (outcome.abr_vl >= 0) queue_abr_event(packet, -1, packet.end_row);
     if (packet.cut_block >= 0 && !lossy) begin
       framing_low++;
       framing_high++;
-      if (block_kind(packet.cut_with) == KIND_ERROR) framing_high++;
     end
     if (lossy) framing_high += 2;
 
@@ -553,16 +608,54 @@ module tarn_port_tb;
     discards_high++;
   endfunction
 
-  // ABR grows at a packet's END, whether it was stored or discarded, so the
-  // model takes it when the END row has left every lane.
+  // An FC block in the row where a packet ends comes after that END.
+  function automatic void queue_abr_event(tarn_packet packet, int fc_index, longint row);
+    abr_event_t event_entry;
+    event_entry.packet         = packet;
+    event_entry.fc_index       = fc_index;
+    event_entry.packets_before = committed_seen;
+    event_entry.row            = row;
+    abr_pending.push_back(event_entry);
+  endfunction
+
+  // ABR counts blocks as they arrive. Stored blocks are counted with their
+  // first word on ig, together with the block they take from free, and the
+  // rest of a packet (words past W_len, or all of a discarded one) a few
+  // cycles after its END row has left every lane. An FC block of the partner
+  // then sets ABR to its FCTBS.
   function automatic void take_abr();
     longint delivered = rows_delivered();
-    while (abr_pending.size() > 0 && abr_pending[0].end_row < delivered) begin
-      tarn_packet       packet  = abr_pending.pop_front();
-      ingress_outcome_t outcome = ingress_outcome(packet, vl_count_code);
-      if (row_lossy(packet.start_row, packet.end_row)) credit_model.packet_lost(outcome.abr_vl, outcome.abr_blocks);
-      else credit_model.packet_end(outcome.abr_vl, outcome.abr_blocks);
+    while (abr_pending.size() > 0 && abr_pending[0].row < delivered) begin
+      abr_due.push_back(core_cycle + 16);
+      abr_waiting.push_back(abr_pending.pop_front());
     end
+    while (abr_due.size() > 0 && abr_due[0] <= core_cycle) begin
+      abr_event_t event_entry = abr_waiting.pop_front();
+      void'(abr_due.pop_front());
+      if (event_entry.fc_index >= 0) take_partner_fctbs(partner.fc_sent[event_entry.fc_index], event_entry.packets_before);
+      else add_abr_rest(event_entry.packet);
+    end
+  endfunction
+
+  function automatic void add_abr_rest(tarn_packet packet);
+    ingress_outcome_t outcome = ingress_outcome(packet, vl_count_code);
+    int               rest    = outcome.abr_blocks;
+    if (abr_at_ig.exists(packet.id)) rest -= abr_at_ig[packet.id];
+    if (rest <= 0) return;
+    if (row_lossy(packet.start_row, packet.end_row)) credit_model.packet_lost(outcome.abr_vl, rest);
+    else credit_model.blocks_arrived(outcome.abr_vl, rest);
+  endfunction
+
+  // Blocks of packets behind the FC block that ig has already shown stay
+  // counted on top of the FCTBS.
+  function automatic void take_partner_fctbs(fc_sent_t entry, int packets_before);
+    int behind = 0;
+    if (entry.vl >= data_vls(vl_count_code) || fc_entry_lossy(entry)) return;
+    for (int k = packets_before; k < committed_seen; k++) begin
+      tarn_packet packet = partner.committed[k];
+      if (packet.vl() == entry.vl && abr_at_ig.exists(packet.id)) behind += abr_at_ig[packet.id];
+    end
+    credit_model.partner_fctbs(entry.vl, entry.fctbs + behind);
   endfunction
 
   function automatic void ingress_start(logic [127:0] word0);
@@ -642,7 +735,14 @@ module tarn_port_tb;
       board.fail("ig word outside a packet");
       return;
     end
-    if (ig_words.size() % 4 == 0) credit_model.block_written(ig_current.class_index);
+    if (ig_words.size() % 4 == 0) begin
+      credit_model.block_written(ig_current.class_index);
+      if (ig_current_matched && ig_current_entry.outcome.abr_vl >= 0) begin
+        int id = ig_current_entry.packet.id;
+        credit_model.blocks_arrived(ig_current_entry.outcome.abr_vl, 1);
+        abr_at_ig[id] = abr_at_ig.exists(id) ? abr_at_ig[id] + 1 : 1;
+      end
+    end
     ig_words.push_back(ig_data);
     ig_current.words.push_back(ig_data);
     if (ig_eop) ingress_end(ig_bad);
@@ -656,6 +756,7 @@ module tarn_port_tb;
     bit           eg_bad;
     realtime      sop_time;
     realtime      eop_time;
+    bit           ready;          // st_tx_ready when the first word went
   } eg_sent_t;
 
   typedef struct {
@@ -666,6 +767,7 @@ module tarn_port_tb;
 
   stored_packet eg_current;
   int           first_cycle_id = -1;
+  bit           first_cycle_ready;
   int           eg_index;
   int           eg_vl_current;
   bit           eg_counted;
@@ -716,7 +818,6 @@ module tarn_port_tb;
     if (eg_current == null) return;
     eg_index             = 0;
     eg_vl_current        = egress_vl(eg_current);
-    eg_counted           = st_tx_ready === 1'b1;
     eg_building.id       = eg_current.id;
     eg_building.words    = {};
     eg_building.eg_vl    = eg_vl_current;
@@ -756,7 +857,13 @@ module tarn_port_tb;
     eg_data  = eg_current.words[eg_index];
     eg_sop   = eg_index == 0;
     eg_eop   = last;
-    if (eg_sop) eg_vl = 4'(eg_vl_current);
+    if (eg_sop) begin
+      eg_vl                = 4'(eg_vl_current);
+      eg_counted           = st_tx_ready === 1'b1;
+      eg_building.ready    = st_tx_ready === 1'b1;
+      eg_building.sop_time = $realtime;
+      if (eg_current.id == first_cycle_id) first_cycle_ready = eg_building.ready;
+    end
     if (last) eg_bad = eg_current.bad;
     eg_credits--;
     eg_words_total++;
@@ -825,6 +932,18 @@ module tarn_port_tb;
         board.fail($sformatf("fc_fccl VL%0d %0d, expected VL%0d %0d", fc_fccl_vl, fc_fccl,
                              partner.fc_sent[certain].vl, partner.fc_sent[certain].fccl));
       else board.fail($sformatf("fc_fccl VL%0d %0d without an FC block", fc_fccl_vl, fc_fccl));
+
+      if (debug)
+        for (int k = (fc_fccl_index > 4) ? fc_fccl_index - 4 : 0; k < partner.fc_sent.size() && k < fc_fccl_index + 6; k++)
+          $display("  fc_sent %0d: VL%0d %0d row %0d lossy %0d%s", k, partner.fc_sent[k].vl, partner.fc_sent[k].fccl,
+                   partner.fc_sent[k].row, fc_entry_lossy(partner.fc_sent[k]), k == fc_fccl_index ? " <- next" : "");
+
+      // carry on from the block it matches, if any
+      for (int k = fc_fccl_index; k < partner.fc_sent.size(); k++)
+        if (partner.fc_sent[k].vl == int'(fc_fccl_vl) && partner.fc_sent[k].fccl == int'(fc_fccl)) begin
+          fc_fccl_index = k + 1;
+          break;
+        end
       return;
     end
     fc_fccl_index           = chosen + 1;
@@ -855,7 +974,7 @@ module tarn_port_tb;
   bit        credit_model_valid;
   longint    credit_valid_from;
   int        fc_window_before = 400;
-  int        fc_window_after = 64;
+  int        fc_window_after = 200;
   int        last_discards;
   int        last_vcrc;
   int        last_framing;
@@ -943,6 +1062,8 @@ module tarn_port_tb;
     last_tx_rst_n   = tx_rst_n;
     last_core_rst_n = core_rst_n;
     if (scan_out !== 8'h00) board.fail($sformatf("scan_out %h", scan_out));
+    if (!core_rst_n && core_cycle - core_reset_change_cycle >= 3 && (st_rx_ready !== 1'b0 || st_tx_ready !== 1'b0))
+      board.fail("st_rx_ready or st_tx_ready high during the core reset");
     if (!core_rst_n || core_cycle - core_reset_change_cycle < 12) return;
     if (!rx_rst_n && core_cycle - rx_reset_change_cycle >= 8 && st_rx_ready !== 1'b0)
       board.fail("st_rx_ready stays high while rx_rst_n is asserted");
@@ -954,7 +1075,17 @@ module tarn_port_tb;
       board.fail("st_tx_ready stays low after tx_rst_n was released");
     if (!rx_rst_n && core_cycle - rx_reset_change_cycle >= 8 && st_aligned !== 1'b0)
       board.fail("st_aligned stays high while rx_rst_n is asserted");
-    if (aligned_expected && st_aligned !== 1'b1) begin
+    if (relock_expected) begin
+      if (relock_since == 0 && rows_delivered() > relock_row) relock_since = core_cycle;
+      if (st_aligned !== 1'b1) relock_saw_drop = 1'b1;
+      if (relock_since > 0 && core_cycle - relock_since > 60) begin
+        if (!relock_saw_drop) board.fail("a broken ALIGN row did not drop the lock");
+        if (st_aligned !== 1'b1) board.fail("the lanes did not lock again on the ALIGN row after a broken one");
+        relock_expected = 1'b0;
+        relock_saw_drop = 1'b0;
+        relock_since    = 0;
+      end
+    end else if (aligned_expected && st_aligned !== 1'b1) begin
       board.fail("receive lanes lost alignment");
       aligned_expected = 1'b0;
     end
@@ -1047,11 +1178,12 @@ module tarn_port_tb;
     end
     for (int k = 0; k < index; k++) begin
       eg_sent_t dropped = eg_sent.pop_front();
-      if (!tx_time_lossy(dropped.sop_time, dropped.eop_time))
+      if (dropped.ready && !tx_time_lossy(dropped.sop_time, dropped.eop_time))
         board.fail($sformatf("egress packet %0d was never transmitted", dropped.id));
     end
     sent = eg_sent.pop_front();
     what = $sformatf("transmitted packet %0d", sent.id);
+    if (!sent.ready) board.fail($sformatf("%s started on eg while st_tx_ready was 0", what));
     egress_words(sent.words, sent.eg_vl, expected);
     expected_bad = egress_end_bad(sent.words, sent.eg_bad);
     if (packet.end_kind == END_TRUNCATED || packet.words.size() != expected.size()) begin
@@ -1304,7 +1436,8 @@ module tarn_port_tb;
         partner_release_max   = 300.0;
         release_delay_max     = 40;
         stray_percent = 2;
-        stray_allowed[STRAY_FC] = 1'b1;
+        stray_allowed[STRAY_FC]      = 1'b1;
+        stray_allowed[STRAY_FC_PAIR] = 1'b1;
       end
       "egress": begin
         vl_count_code  = 2;
@@ -1353,12 +1486,14 @@ module tarn_port_tb;
     credit_valid_from  = core_cycle + 1;
   endtask
 
-  // Packets wait until the receive lanes are aligned and the port is enabled.
+  // Packets wait until the receive lanes have held their lock for a while.
   task automatic start_partner();
-    int limit = 4000;
-    while (st_aligned !== 1'b1 && limit > 0) begin
+    int limit  = 4000;
+    int steady = 0;
+    while (steady < 64 && limit > 0) begin
       wait_cycles(1);
       limit--;
+      steady = (st_aligned === 1'b1) ? steady + 1 : 0;
     end
     if (limit == 0) board.fail("receive lanes never aligned");
     aligned_expected        = 1'b1;
@@ -1371,7 +1506,7 @@ module tarn_port_tb;
     foreach (ig_expected[k]) if (ig_expected[k].must_accept && !ig_expected[k].lossy) return 1'b0;
     if (ig_open || egress_busy() || releases.size() > 0) return 1'b0;
     for (int c = 0; c < CLASSES; c++) if (class_queue[c].size() > 0) return 1'b0;
-    foreach (eg_sent[k]) if (!tx_time_lossy(eg_sent[k].sop_time, eg_sent[k].eop_time)) return 1'b0;
+    foreach (eg_sent[k]) if (eg_sent[k].ready && !tx_time_lossy(eg_sent[k].sop_time, eg_sent[k].eop_time)) return 1'b0;
     return 1'b1;
   endfunction
 
@@ -1403,6 +1538,7 @@ module tarn_port_tb;
   endfunction
 
   task automatic final_checks();
+    stray_percent = 0;
     drain(40000);
     wait_cycles(1200);
     resolve_remaining();
@@ -1431,7 +1567,7 @@ module tarn_port_tb;
     $display("RESULT vcrc errors %0d, framing errors %0d, fc_fccl %0d, lane skew %0.2f blocks, checks %0d",
              st_vcrc_errors, st_framing_errors, fc_fccl_seen, max_lane_skew_blocks, board.checks);
     $display("RESULT port enabled again %0d times for lost credits", restarts);
-    $display("FIGURE lane_skew_blocks %0.2f", max_lane_skew_blocks);
+    if (test_name == "ppm") $display("FIGURE lane_skew_blocks %0.2f", max_lane_skew_blocks);
     if (board.errors > 0) begin
       board.summary();
       $display("BENCH FAIL %s: %0d errors", test_name, board.errors);
@@ -1461,9 +1597,10 @@ module tarn_port_tb;
     return 100.0 * offered / transmitted;
   endfunction
 
-  // Lost blocks stay missing from ABR until the port is enabled again, so a
-  // partner that has stalled on them gets its credits back that way.
-  task automatic run_traffic_with_restarts(int packets);
+  // Blocks lost on the link come back when the partner's FCTBS resets ABR,
+  // so the partner never waits long for credits. Should it stall all the
+  // same, the port is enabled again so that the run can finish.
+  task automatic run_traffic_watching_credits(int packets);
     int     committed = partner.committed.size();
     longint progress  = core_cycle;
     traffic_budget += packets;
@@ -1473,6 +1610,7 @@ module tarn_port_tb;
         committed = partner.committed.size();
         progress  = core_cycle;
       end else if (core_cycle - progress > 3000) begin
+        board.fail("the partner waited 3000 cycles for credits");
         restarts++;
         restart_port();
         progress = core_cycle;
@@ -1739,6 +1877,8 @@ module tarn_port_tb;
       outstanding_low[c]  = 0;
     end
     abr_pending = {};
+    abr_waiting = {};
+    abr_due     = {};
     enable_port();
     partner.fc_enabled      = 1'b1;
     partner.packets_enabled = 1'b1;
@@ -1787,6 +1927,7 @@ module tarn_port_tb;
   endfunction
 
   task automatic test_reset_rx();
+    int         framing_before;
     int         held_budget;
     int         limit;
     tarn_packet packet;
@@ -1817,24 +1958,31 @@ module tarn_port_tb;
     for (int lane = 0; lane < 4; lane++) lane_wait_edges[lane] = LANE_CLOSED;
     wait_cycles(40);
 
-    // an ALIGN row and a VL15 packet in the first cycle each lane accepts
+    // The lanes drop what comes on edges 3 to 5 after the release: an ALIGN
+    // block and two data blocks that would count as framing errors if kept.
+    // An ALIGN row and a VL15 packet follow from the sixth edge.
     packet = tarn_packet::make(next_packet_id, 15, 2, 4141, 40, random);
     next_packet_id++;
     partner.queue_packet(packet);
     partner.force_align     = 1'b1;
     partner.packets_enabled = 1'b1;
+    framing_before          = st_framing_errors;
     #(0.47);
     rx_rst_n = 1'b1;
-    for (int lane = 0; lane < 4; lane++) lane_wait_edges[lane] = 2;
+    for (int lane = 0; lane < 4; lane++) begin
+      lane_preamble[lane]   = 3;
+      lane_wait_edges[lane] = 2;
+    end
     end_rx_disturbance();
     generator_on = 1'b1;
     generate_row();
     start_partner();
     wait_for_packet_on_ig(packet.id, 400);
+    board.check_value(st_framing_errors, framing_before, "st_framing_errors across the rx reset release");
 
-    restart_port();
+    // the partner's next FC blocks give back the credits lost in the reset
     traffic_budget = held_budget;
-    run_traffic(0);
+    run_traffic_watching_credits(0);
   endtask
 
   task automatic test_reset_tx();
@@ -1877,13 +2025,54 @@ module tarn_port_tb;
     run_traffic(0);
   endtask
 
+  // Lanes 1 to 3 stall while lane 0 goes on, so lane 0's elastic buffer is
+  // written while full. The stalled lanes then drop what they held, and the
+  // deskew locks again on the next ALIGN row.
+  task automatic overflow_lane_0();
+    int limit = 2000;
+    partner.packets_enabled = 1'b0;
+    while ((lanes_busy() || ig_open) && limit > 0) begin
+      wait_cycles(1);
+      limit--;
+    end
+    start_rx_disturbance();
+    aligned_expected = 1'b0;
+    overflow_allowed = 1'b1;
+    for (int lane = 1; lane < 4; lane++) lane_wait_edges[lane] = LANE_CLOSED;
+    wait_cycles(40);
+    for (int lane = 1; lane < 4; lane++) begin
+      lane_rows_delivered[lane] += lane_fifo[lane].size();
+      lane_fifo[lane].clear();
+      lane_born[lane].clear();
+      lane_wait_edges[lane] = 0;
+    end
+    for (int lane = 0; lane < 4; lane++) lane_pop_time[lane].clear();
+    board.check(st_eb_overflow === 1'b1, "st_eb_overflow not set after lane 0 was written while full");
+    partner.force_align = 1'b1;
+    limit = 400;
+    while (st_aligned === 1'b1 && limit > 0) begin
+      wait_cycles(1);
+      limit--;
+    end
+    board.check(limit > 0, "the deskew kept its lock with lane 0 blocks ahead of the others");
+    limit = 400;
+    while (st_aligned !== 1'b1 && limit > 0) begin
+      wait_cycles(1);
+      limit--;
+    end
+    wait_cycles(100);
+    start_partner();
+  endtask
+
   task automatic test_reset_core();
+    overflow_lane_0();
     run_traffic(20);
     traffic_budget += 40;
     wait_cycles(100);
     wait_for_tx_packet(2000);
     wait_for_ig_open(200);
     board.check(tx_receiver.in_packet, "no transmitted packet in flight before core_rst_n");
+    board.check(st_eb_overflow === 1'b1, "st_eb_overflow did not stay set until the core reset");
 
     // assert with packets open on both sides
     #(0.33);
@@ -1921,6 +2110,8 @@ module tarn_port_tb;
     last_framing  = 0;
     fc_fccl_index = partner.fc_sent.size();
     abr_pending   = {};
+    abr_waiting   = {};
+    abr_due       = {};
     credit_model.core_reset(core_cycle);
     wait_cycles(37);
 
@@ -1930,10 +2121,14 @@ module tarn_port_tb;
     tx_fctbs_counting = 1'b1;
     tx_rows           = TX_ROWS_ALIGN;
     end_tx_reset();
-    wait_cycles(4);
+    while (top_reset_sync != 2'b11) wait_cycles(1);
+    wait_cycles(1);
+    board.check(st_tx_ready === 1'b1, "st_tx_ready not 1 in the second cycle after the core reset");
+    wait_cycles(2);
     board.check(st_discards === 16'd0 && st_vcrc_errors === 16'd0 && st_framing_errors === 16'd0,
                 "status counters not cleared by the core reset");
     board.check(st_eb_overflow === 1'b0, "st_eb_overflow not cleared by the core reset");
+    overflow_allowed = 1'b0;
 
     // software enables the port again
     wait_cycles(260);
@@ -1988,14 +2183,17 @@ module tarn_port_tb;
       "reset_core": test_reset_core();
       "errors": begin
         queue_boundary_packets();
-        run_traffic_with_restarts(300);
+        run_traffic_watching_credits(300);
       end
       "ppm":        test_ppm();
       default:      run_traffic(250);
     endcase
     if (test_name != "workload" && test_name != "ppm") final_checks();
-    if (first_cycle_id >= 0)
-      board.check(tx_start_time.exists(first_cycle_id), "the egress packet of the first cycle after the reset was not transmitted whole");
+    if (first_cycle_id >= 0) begin
+      if (first_cycle_ready)
+        board.check(tx_start_time.exists(first_cycle_id), "the egress packet of the first cycle after the reset was not transmitted whole");
+      else board.check(!tx_start_time.exists(first_cycle_id), "the egress packet of the first cycle after the reset went out although st_tx_ready was 0");
+    end
     finish_run();
   end
 
