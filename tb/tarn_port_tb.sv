@@ -1062,8 +1062,22 @@ module tarn_port_tb;
     last_tx_rst_n   = tx_rst_n;
     last_core_rst_n = core_rst_n;
     if (scan_out !== 8'h00) board.fail($sformatf("scan_out %h", scan_out));
-    if (!core_rst_n && core_cycle - core_reset_change_cycle >= 3 && (st_rx_ready !== 1'b0 || st_tx_ready !== 1'b0))
-      board.fail("st_rx_ready or st_tx_ready high during the core reset");
+    if (!core_rst_n && core_cycle - core_reset_change_cycle >= 3 && core_cycle > 8 &&
+        (st_rx_ready !== 1'b0 || st_tx_ready !== 1'b0))
+      board.fail($sformatf("st_rx_ready %b, st_tx_ready %b during the core reset", st_rx_ready, st_tx_ready));
+
+    // Control outputs and the counts are known once the core reset has acted.
+    if (core_cycle > 8 && core_cycle - core_reset_change_cycle >= 3) begin
+      if ($isunknown({ig_valid, lk_valid, eg_credit, fc_fccl_valid, st_aligned, st_rx_ready, st_tx_ready, st_eb_overflow}))
+        board.fail($sformatf("unknown control output: ig_valid %b lk_valid %b eg_credit %b fc_fccl_valid %b st %b%b%b%b",
+                             ig_valid, lk_valid, eg_credit, fc_fccl_valid, st_aligned, st_rx_ready, st_tx_ready, st_eb_overflow));
+      if ($isunknown({st_discards, st_vcrc_errors, st_framing_errors}))
+        board.fail($sformatf("unknown status count: discards %h vcrc %h framing %h", st_discards, st_vcrc_errors, st_framing_errors));
+      if (ig_valid === 1'b1 && $isunknown({ig_sop, ig_eop, ig_data}))
+        board.fail("unknown ig_sop, ig_eop or ig_data with ig_valid");
+      if (fc_fccl_valid === 1'b1 && $isunknown({fc_fccl_vl, fc_fccl}))
+        board.fail("unknown fc_fccl_vl or fc_fccl with fc_fccl_valid");
+    end
     if (!core_rst_n || core_cycle - core_reset_change_cycle < 12) return;
     if (!rx_rst_n && core_cycle - rx_reset_change_cycle >= 8 && st_rx_ready !== 1'b0)
       board.fail("st_rx_ready stays high while rx_rst_n is asserted");
@@ -1309,6 +1323,8 @@ module tarn_port_tb;
       blocks[lane].payload = tx_block[64 * lane +: 64];
     end
     check_tx_rows(blocks);
+    if (tx_rst_n && st_tx_ready === 1'b1 && $isunknown({tx_header, tx_block}))
+      board.fail("unknown bits on the transmit lanes");
     tx_receiver.now = $realtime;
     tx_receiver.push(blocks);
     if (tx_disturbed && tx_receiver.align_rows > tx_align_rows_at_release && tx_rst_n && core_rst_n &&
