@@ -344,14 +344,14 @@ package tarn_model_pkg;
 
   // A packet as its sender puts it on the wire, with the faults it carries.
   class tarn_packet;
-    int           id;
-    int           credit_vl;      // VL the sender charges, -1 for none
+    int           id = 0;
+    int           credit_vl = 0;      // VL the sender charges, -1 for none
     logic [127:0] words[$];       // words in order, VCRC included
-    int           send_words;     // words sent before the end delimiter
-    bit           end_bad;
+    int           send_words = 0;     // words sent before the end delimiter
+    bit           end_bad = 0;
     int           cut_block = -1; // data block replaced by cut_with, then no more
-    block_t       cut_with;
-    bit           ignore_credits;
+    block_t       cut_with = '0;
+    bit           ignore_credits = 0;
     string        faults;
     longint       start_row = -1;
     longint       end_row   = -1;
@@ -513,8 +513,8 @@ package tarn_model_pkg;
   // Builds one link's block stream. Position p goes to lane p mod 4 in row p / 4.
   class tarn_block_encoder;
     block_t stream[$];
-    longint position;          // stream position of the next block
-    longint rows_popped;
+    longint position = 0;          // stream position of the next block
+    longint rows_popped = 0;
     longint last_align_row = -1;
     int     align_interval = 256;
 
@@ -594,29 +594,29 @@ package tarn_model_pkg;
   // position, or between two packets once it has waited fc_wait_rows.
   class tarn_link_partner;
     tarn_block_encoder encoder = new();
-    int         vl_count_code;
-    bit         credit_known[4];
-    int         fccl[4];
-    int         fctbs[4];
+    int         vl_count_code = 0;
+    bit         credit_known[4] = '{default: 0};
+    int         fccl[4] = '{default: 0};
+    int         fctbs[4] = '{default: 0};
     tarn_fifo #(tarn_packet) pending[CLASSES];
     tarn_packet committed[$];      // packets put on the wire, in order
     fc_sent_t   fc_sent[$];        // FC blocks put on the wire
-    int         advertise[4];      // FCCL that this partner's receiver offers
+    int         advertise[4] = '{default: 0};      // FCCL that this partner's receiver offers
     int         fc_min_rows = 4;
     int         fc_refresh_rows = 100;
     int         fc_wait_rows = 16;
     int         fc_waiting_vl = -1;
-    longint     fc_waiting_since;
-    bit         force_align;
+    longint     fc_waiting_since = 0;
+    bit         force_align = 0;
     longint     last_fc_row = -1000;
-    int         last_sent_value[4];
-    longint     last_sent_row[4];
-    int         fc_turn;
-    int         next_class;
+    int         last_sent_value[4] = '{default: 0};
+    longint     last_sent_row[4] = '{default: 0};
+    int         fc_turn = 0;
+    int         next_class = 0;
     bit         packets_enabled = 1'b1;
     bit         fc_enabled = 1'b1;
-    longint     credit_stall_rows;
-    longint     idle_rows;
+    longint     credit_stall_rows = 0;
+    longint     idle_rows = 0;
 
     function new();
       foreach (pending[c]) pending[c] = new();
@@ -788,20 +788,20 @@ package tarn_model_pkg;
   class tarn_link_receiver;
     string            name;
     tarn_fifo #(block_t) lane_queue[LANES];
-    bit               aligned;
-    longint           position;          // since the last alignment
-    longint           rows;              // stream rows since alignment
-    longint           rows_since_align;
-    longint           max_rows_between_align;
-    longint           align_rows;
-    longint           alignments;
-    bit               in_packet;
-    logic [63:0]      half_word;
+    bit               aligned = 0;
+    longint           position = 0;          // since the last alignment
+    longint           rows = 0;              // stream rows since alignment
+    longint           rows_since_align = 0;
+    longint           max_rows_between_align = 0;
+    longint           align_rows = 0;
+    longint           alignments = 0;
+    bit               in_packet = 0;
+    logic [63:0]      half_word = '0;
     received_packet_t current;
     received_packet_t packets[$];
     fc_seen_t         fc_blocks[$];
     string            faults[$];
-    realtime          now;
+    realtime          now = 0.0;
     int               skew_limit = 16;
 
     function new(string name);
@@ -938,10 +938,10 @@ package tarn_model_pkg;
   // first few of each kind are shown.
   class tarn_scoreboard;
     string name;
-    int    errors;
-    int    checks;
+    int    errors = 0;
+    int    checks = 0;
     int    shown_per_kind = 3;
-    int    kind_count [string];
+    int    kind_count [string] = '{default: 0};
     string kind_example [string];
 
     function new(string name);
@@ -1027,12 +1027,12 @@ package tarn_model_pkg;
   // matched against the values of the cycles around its snapshot. ABR counts
   // blocks as they arrive and takes the partner's FCTBS from its FC blocks.
   class tarn_port_credit_model;
-    int     vl_count_code;
-    int     abr[4];
-    int     free_blocks[CLASSES];
-    int     uncertain[4];        // ABR blocks that lost packets may have added
+    int     vl_count_code = 0;
+    int     abr[4] = '{default: 0};
+    int     free_blocks[CLASSES] = '{default: 0};
+    int     uncertain[4] = '{default: 0};        // ABR blocks that lost packets may have added
     tarn_fifo #(int) history[4];
-    longint history_first_cycle;
+    longint history_first_cycle = 0;
     int     history_length = 1024;
 
     function new();

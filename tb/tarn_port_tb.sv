@@ -127,12 +127,12 @@ module tarn_port_tb;
 
   // RUN SETTINGS
   string   test_name = "workload";
-  bit      debug;
+  bit      debug = 0;
   int      seed = 1;
   realtime core_period = 1.0;
-  realtime lane_period [4];
-  realtime lane_delay [4];
-  realtime lane_phase [4];
+  realtime lane_period [4] = '{default: 0};
+  realtime lane_delay [4] = '{default: 0};
+  realtime lane_phase [4] = '{default: 0};
   realtime tx_period = LANE_PERIOD;
   realtime generator_period = LANE_PERIOD;
   realtime generator_phase = 0.137;
@@ -144,9 +144,9 @@ module tarn_port_tb;
   int      vl15_percent = 0;
   int      vl15_pktlen = 75;
   int      fault_percent = 0;
-  bit      fault_allowed [FAULT_KINDS];
+  bit      fault_allowed [FAULT_KINDS] = '{default: 0};
   int      stray_percent = 0;
-  bit      stray_allowed [STRAY_KINDS];
+  bit      stray_allowed [STRAY_KINDS] = '{default: 0};
   int      credit_violation_percent = 0;
   int      release_delay_min = 2;
   int      release_delay_max = 8;
@@ -154,8 +154,8 @@ module tarn_port_tb;
   int      partner_buffer_blocks = 64;
   realtime partner_release_min = 10.0;
   realtime partner_release_max = 40.0;
-  bit      faults_expected;
-  bit      configured;
+  bit      faults_expected = 0;
+  bit      configured = 0;
 
   tarn_random            random;
   tarn_link_partner      partner;
@@ -176,9 +176,9 @@ module tarn_port_tb;
   bit           port_disabled = 1'b1;
   ig_expected_t ig_expected [$];
   ig_expected_t ig_current_entry;
-  bit           ig_current_matched;
-  bit           ig_open;
-  longint       core_reset_change_cycle;
+  bit           ig_current_matched = 0;
+  bit           ig_open = 0;
+  longint       core_reset_change_cycle = 0;
   // ABR events in stream order: a packet's END or an FC block of the partner
   typedef struct {
     tarn_packet packet;
@@ -191,30 +191,30 @@ module tarn_port_tb;
   abr_event_t   abr_waiting [$];
   longint       abr_due [$];
   int           abr_at_ig [int];
-  int           fc_abr_seen;
-  int      outstanding_high [CLASSES];
-  int      outstanding_low [CLASSES];
-  bit      release_hold [CLASSES];
-  int      discards_low;
-  int      discards_high;
-  int      vcrc_low;
-  int      vcrc_high;
-  int      framing_low;
-  int      framing_high;
-  int      discards_observed;
+  int           fc_abr_seen = 0;
+  int      outstanding_high [CLASSES] = '{default: 0};
+  int      outstanding_low [CLASSES] = '{default: 0};
+  bit      release_hold [CLASSES] = '{default: 0};
+  int      discards_low = 0;
+  int      discards_high = 0;
+  int      vcrc_low = 0;
+  int      vcrc_high = 0;
+  int      framing_low = 0;
+  int      framing_high = 0;
+  int      discards_observed = 0;
   bit      rx_disturbed = 1'b1;
-  bit      relock_expected;
-  bit      relock_saw_drop;
-  longint  relock_row;
-  longint  relock_since;
+  bit      relock_expected = 0;
+  bit      relock_saw_drop = 0;
+  longint  relock_row = 0;
+  longint  relock_since = 0;
   longint  rx_lossy_row_from = 0;
   longint  rx_lossy_row_to = -1;
-  int      ig_packets;
-  int      restarts;
-  int      ig_bad_packets;
-  int      credit_rule_breaks;
-  int      partner_abr [4];
-  int      partner_free [4];
+  int      ig_packets = 0;
+  int      restarts = 0;
+  int      ig_bad_packets = 0;
+  int      credit_rule_breaks = 0;
+  int      partner_abr [4] = '{default: 0};
+  int      partner_free [4] = '{default: 0};
 
   // CLOCKS
   initial begin
@@ -238,19 +238,19 @@ module tarn_port_tb;
   tarn_fifo #(realtime) lane_born [4];
   tarn_fifo #(realtime) lane_pop_time [4];
   realtime row_time [$];
-  int      committed_seen;
-  int      traffic_budget;
+  int      committed_seen = 0;
+  int      traffic_budget = 0;
   int      next_packet_id = 1;
-  bit      generator_on;
-  real     max_lane_skew_blocks;
+  bit      generator_on = 0;
+  real     max_lane_skew_blocks = 0.0;
   longint  stall_rows_at_commit [int];
   tarn_packet packet_by_id [int];
 
   // Edges a lane lets pass before it takes blocks again, so that the first
   // block after rx_rst_n sits in the first cycle that the lane accepts.
-  int      lane_wait_edges [4];
-  int      lane_preamble [4];
-  longint  lane_rows_delivered [4];
+  int      lane_wait_edges [4] = '{default: 0};
+  int      lane_preamble [4] = '{default: 0};
+  longint  lane_rows_delivered [4] = '{default: 0};
   localparam int LANE_CLOSED = 1000;
 
   for (genvar lane = 0; lane < 4; lane++) begin : g_lane
@@ -565,22 +565,22 @@ module tarn_port_tb;
 
   // NORTH SIDE: INGRESS MONITOR AND VL BUFFER
   class stored_packet;
-    int           id;
-    int           class_index;
-    int           sl;
+    int           id = 0;
+    int           class_index = 0;
+    int           sl = 0;
     int           eg_vl = -1;     // set for packets that the bench writes itself
-    int           length_words;
+    int           length_words = 0;
     logic [127:0] words [$];
-    bit           complete;
-    bit           bad;
+    bit           complete = 0;
+    bit           bad = 0;
   endclass
 
   tarn_fifo #(stored_packet) class_queue [CLASSES];
   stored_packet ig_current;
   logic [127:0] ig_words [$];
-  int           ig_open_cycles;
+  int           ig_open_cycles = 0;
   realtime      ig_tx_start [int];
-  longint       core_cycle;
+  longint       core_cycle = 0;
   bit           top_in_reset = 1'b1;
   logic [1:0]   top_reset_sync = 2'b00;
 
@@ -767,26 +767,26 @@ module tarn_port_tb;
 
   stored_packet eg_current;
   int           first_cycle_id = -1;
-  bit           first_cycle_ready;
-  int           eg_index;
-  int           eg_vl_current;
-  bit           eg_counted;
-  bit           eg_hold;
+  bit           first_cycle_ready = 0;
+  int           eg_index = 0;
+  int           eg_vl_current = 0;
+  bit           eg_counted = 0;
+  bit           eg_hold = 0;
   int           eg_credits = EG_CREDITS;
-  int           eg_turn;
+  int           eg_turn = 0;
   eg_sent_t     eg_building;
   eg_sent_t     eg_sent [$];
-  int           north_fccl [4];
-  bit           north_known [4];
-  int           north_sent [4];
-  int           sl_to_vl [16];
+  int           north_fccl [4] = '{default: 0};
+  bit           north_known [4] = '{default: 0};
+  int           north_sent [4] = '{default: 0};
+  int           sl_to_vl [16] = '{default: 0};
   release_t     releases [$];
-  longint       eg_words_total;
-  longint       eg_credit_total;
-  bit           eg_stalled_check;
-  longint       eg_last_word_cycle;
-  int           fc_fccl_index;
-  int           fc_fccl_seen;
+  longint       eg_words_total = 0;
+  longint       eg_credit_total = 0;
+  bit           eg_stalled_check = 0;
+  longint       eg_last_word_cycle = 0;
+  int           fc_fccl_index = 0;
+  int           fc_fccl_seen = 0;
 
   function automatic int egress_vl(stored_packet packet);
     if (packet.eg_vl >= 0) return packet.eg_vl;
@@ -971,13 +971,13 @@ module tarn_port_tb;
   } fc_check_t;
 
   fc_check_t fc_checks [$];
-  bit        credit_model_valid;
-  longint    credit_valid_from;
+  bit        credit_model_valid = 0;
+  longint    credit_valid_from = 0;
   int        fc_window_before = 400;
   int        fc_window_after = 200;
-  int        last_discards;
-  int        last_vcrc;
-  int        last_framing;
+  int        last_discards = 0;
+  int        last_vcrc = 0;
+  int        last_framing = 0;
 
   // A packet cut on eg by the reset is kept as sent, ended bad, to match the wire.
   function automatic void reset_north();
@@ -1046,13 +1046,13 @@ module tarn_port_tb;
   end
 
   // STATUS
-  longint rx_reset_change_cycle;
-  longint tx_reset_change_cycle;
-  bit     aligned_expected;
-  bit     overflow_allowed;
-  bit     last_rx_rst_n;
-  bit     last_tx_rst_n;
-  bit     last_core_rst_n;
+  longint rx_reset_change_cycle = 0;
+  longint tx_reset_change_cycle = 0;
+  bit     aligned_expected = 0;
+  bit     overflow_allowed = 0;
+  bit     last_rx_rst_n = 0;
+  bit     last_tx_rst_n = 0;
+  bit     last_core_rst_n = 0;
 
   function automatic void check_status();
     if (rx_rst_n != last_rx_rst_n) rx_reset_change_cycle = core_cycle;
@@ -1122,25 +1122,25 @@ module tarn_port_tb;
   } partner_release_t;
 
   partner_release_t partner_releases [$];
-  int               tx_blocks_sent [4];
-  bit               tx_fctbs_resync [4];
+  int               tx_blocks_sent [4] = '{default: 0};
+  bit               tx_fctbs_resync [4] = '{default: 0};
   bit               tx_fctbs_counting = 1'b1;
   realtime          tx_lossy_from = 0.0;
   realtime          tx_lossy_to = 1.0e12;
-  bit               tx_core_disturbance;
+  bit               tx_core_disturbance = 0;
   bit               tx_disturbed = 1'b1;
-  longint           tx_align_rows_at_release;
+  longint           tx_align_rows_at_release = 0;
   bit               tx_release_seen = 1'b1;
   realtime          port_fc_times [$];
-  realtime          port_fc_last [4];
+  realtime          port_fc_last [4] = '{default: 0};
   realtime          fc_gap_limit_ns = 900.0;
-  bit               fccl_never_falls;
-  bit               port_fc_forbidden;
-  int               first_fc_value [4];
-  int               port_fc_value [4];
-  bit               port_fc_seen [4];
-  int               tx_packets;
-  int               tx_end_bad;
+  bit               fccl_never_falls = 0;
+  bit               port_fc_forbidden = 0;
+  int               first_fc_value [4] = '{default: 0};
+  int               port_fc_value [4] = '{default: 0};
+  bit               port_fc_seen [4] = '{default: 0};
+  int               tx_packets = 0;
+  int               tx_end_bad = 0;
   realtime          tx_start_time [int];
   realtime          tx_end_time [int];
 
@@ -1267,8 +1267,8 @@ module tarn_port_tb;
   } tx_rows_e;
 
   tx_rows_e tx_rows = TX_ROWS_FREE;
-  int       tx_rows_cycles;
-  int       tx_reset_cycles;
+  int       tx_rows_cycles = 0;
+  int       tx_reset_cycles = 0;
 
   function automatic bit row_all(block_t blocks [LANES], block_kind_e kind);
     for (int lane = 0; lane < LANES; lane++) if (block_kind(blocks[lane]) != kind) return 1'b0;
