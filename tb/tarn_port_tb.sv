@@ -212,7 +212,6 @@ module tarn_port_tb;
   int      ig_packets = 0;
   int      restarts = 0;
   int      ig_bad_packets = 0;
-  int      credit_rule_breaks = 0;
   int      partner_abr [4] = '{default: 0};
   int      partner_free [4] = '{default: 0};
 
@@ -246,8 +245,8 @@ module tarn_port_tb;
   longint  stall_rows_at_commit [int];
   tarn_packet packet_by_id [int];
 
-  // Edges a lane lets pass before it takes blocks again, so that the first
-  // block after rx_rst_n sits in the first cycle that the lane accepts.
+  // Edges a lane lets pass before it sends again, and blocks it then sends
+  // ahead of its queue, so that blocks after rx_rst_n sit on chosen edges.
   int      lane_wait_edges [4] = '{default: 0};
   int      lane_preamble [4] = '{default: 0};
   longint  lane_rows_delivered [4] = '{default: 0};
@@ -528,7 +527,6 @@ module tarn_port_tb;
         outstanding_high[c] += entry.written_blocks;
         if (lossy) discards_high++;
         if (!faults_expected && !packet.ignore_credits && packet.credit_vl >= 0 && !entry.must_accept && !lossy) begin
-          credit_rule_breaks++;
           board.fail($sformatf("packet %0d on VL%0d was allowed by our FCCL but its region had no room (%0d of %0d blocks held)",
                                packet.id, packet.credit_vl, outstanding_high[c] - entry.written_blocks,
                                region_blocks(c, vl_count_code)));
@@ -578,8 +576,6 @@ module tarn_port_tb;
   tarn_fifo #(stored_packet) class_queue [CLASSES];
   stored_packet ig_current;
   logic [127:0] ig_words [$];
-  int           ig_open_cycles = 0;
-  realtime      ig_tx_start [int];
   longint       core_cycle = 0;
   bit           top_in_reset = 1'b1;
   logic [1:0]   top_reset_sync = 2'b00;
@@ -684,7 +680,6 @@ module tarn_port_tb;
     else board.fail($sformatf("ig_class %0d", ig_class));
     ig_words       = {};
     ig_open        = 1'b1;
-    ig_open_cycles = 0;
   endfunction
 
   function automatic void ingress_end(bit bad);
@@ -723,7 +718,6 @@ module tarn_port_tb;
 
   function automatic void monitor_ingress();
     if (lk_valid !== (ig_valid & ig_sop)) board.fail($sformatf("lk_valid %b with ig_valid %b ig_sop %b", lk_valid, ig_valid, ig_sop));
-    if (ig_open) ig_open_cycles++;
     if (ig_valid !== 1'b1) return;
     if (ig_sop) begin
       if (ig_open) begin
@@ -783,8 +777,6 @@ module tarn_port_tb;
   release_t     releases [$];
   longint       eg_words_total = 0;
   longint       eg_credit_total = 0;
-  bit           eg_stalled_check = 0;
-  longint       eg_last_word_cycle = 0;
   int           fc_fccl_index = 0;
   int           fc_fccl_seen = 0;
 
@@ -867,7 +859,6 @@ module tarn_port_tb;
     if (last) eg_bad = eg_current.bad;
     eg_credits--;
     eg_words_total++;
-    eg_last_word_cycle = core_cycle;
     eg_building.words.push_back(eg_current.words[eg_index]);
     eg_index++;
     if (last) begin
@@ -1857,8 +1848,9 @@ module tarn_port_tb;
     return 1'b1;
   endfunction
 
-  // After an rx or tx reset the credits on both sides disagree until the port
-  // is disabled and enabled again, and the partner restarts its counters.
+  // After a tx reset the output's credits and the partner's count disagree
+  // until the port is disabled and enabled again, and the partner restarts
+  // its own counters with it.
   task automatic restart_port(int new_vl_count = -1);
     int limit = 20000;
     partner.packets_enabled = 1'b0;
