@@ -74,18 +74,24 @@ module tarn_reader
   // and an uplink packet is read out without sending once the peer is down.
   // When the regions are reset, a packet already handed over ends with its
   // next word, marked bad, because its words may be overwritten.
+  // Blocks are released as they are read, so a new packet can start at the
+  // start block of the one being read. A slot therefore stops matching the
+  // writer once its own last word is written.
   logic active_open;
   logic active_ends;
   logic pending_ends;
+  logic incoming_ends;
 
-  assign active_open = active.valid & ~active.stale & wr_active & (wr_start == active.start);
-  assign active_ends = active.valid & ~active.stale & ev_valid & ev_eop & (ev_start == active.start);
-  assign pending_ends = pending.valid & ~pending.stale & ev_valid & ev_eop & (ev_start == pending.start);
+  assign active_open = active.valid & ~active.stale & ~active.stored & wr_active & (wr_start == active.start);
+  assign active_ends = active.valid & ~active.stale & ~active.stored & ev_valid & ev_eop & (ev_start == active.start);
+  assign pending_ends = pending.valid & ~pending.stale & ~pending.stored & ev_valid & ev_eop & (ev_start == pending.start);
+  assign incoming_ends = ev_valid & ev_eop & (ev_start == pkt_start);
 
   always_comb begin
     active_kept = active;
     if (active_ends) begin
       active_kept.last = ev_addr;
+      active_kept.stored = 1'b1;
       active_kept.bad = ev_bad;
     end
     if (region_reset) begin
@@ -101,6 +107,7 @@ module tarn_reader
     pending_kept = pending;
     if (pending_ends) begin
       pending_kept.last = ev_addr;
+      pending_kept.stored = 1'b1;
       pending_kept.bad = ev_bad;
     end
     if (region_reset) begin
@@ -117,6 +124,7 @@ module tarn_reader
     incoming.class_id = pkt_class;
     incoming.start = pkt_start;
     incoming.last = pkt_last;
+    incoming.stored = ~(wr_active & (wr_start == pkt_start)) | incoming_ends;
     incoming.bad = pkt_bad;
     incoming.port = pkt_port;
     incoming.uplink = pkt_uplink;
@@ -235,23 +243,31 @@ module tarn_reader
   assign up_class = active.class_id;
 
   // BLOCK RELEASE
-  // Releases stop while the port is disabled and until the regions are
-  // reset, because the partition counts its free blocks anew from then on.
+  // A block goes back to the partition once its last word has been read, or
+  // the packet's last word in a short final block. A discarded packet gives
+  // back all its blocks at once. Releases stop while the port is disabled
+  // and until the regions are reset, because the partition counts its free
+  // blocks anew from then on.
+  logic       block_read;
   logic       read_end_valid;
+  logic       read_end_skip;
   logic [2:0] read_end_class;
   logic [5:0] read_end_start;
   logic [5:0] read_end_last;
+
+  assign block_read = issue & ((rd_addr[1:0] == 2'b11) | is_last);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       read_end_valid <= 1'b0;
     end else begin
-      read_end_valid <= finish & ~active.stale & ~region_reset;
+      read_end_valid <= (block_read | (active.valid & active.skip)) & ~active.stale & ~region_reset;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (finish) begin
+    if (active.valid) begin
+      read_end_skip <= active.skip;
       read_end_class <= active.class_id;
       read_end_start <= active.start;
       read_end_last <= active.last[7:2];
@@ -269,7 +285,10 @@ module tarn_reader
   always_ff @(posedge clk) begin
     if (read_end_valid) begin
       fc_release_class <= read_end_class;
-      fc_release_blocks <= block_span(read_end_start, read_end_last, read_end_class, cfg_vl_count);
+      fc_release_blocks <= 5'd1;
+      if (read_end_skip) begin
+        fc_release_blocks <= block_span(read_end_start, read_end_last, read_end_class, cfg_vl_count);
+      end
     end
   end
 

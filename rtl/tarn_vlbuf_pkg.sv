@@ -9,6 +9,7 @@ package tarn_vlbuf_pkg;
     logic [2:0] class_id;
     logic [5:0] start;
     logic [7:0] last;      // address of the last word, once written
+    logic       stored;    // last word written
     logic       bad;
     logic [2:0] port;
     logic       uplink;
