@@ -73,10 +73,11 @@ module tarn_output #(
     end
   endfunction
 
-  // Credits count when the difference is below 2048, so that a partner whose limit dips
-  // while it receives a packet is read as having none left rather than 4000.
+  // A packet of b blocks fits when (FCCL - (sent + b)) mod 4096 is at most 2048, as the
+  // partner reads it. With avail = FCCL - sent and b below 32 that is avail from b to 2047,
+  // or from 2048 to 2048 + b, so no 12-bit subtraction is needed on the decision path.
   function automatic logic room(input logic [11:0] avail, input logic [4:0] blocks);
-    room = ~avail[11] & ((avail[10:5] != 6'd0) | (avail[4:0] >= blocks));
+    room = (avail[10:5] != 6'd0) ? ~avail[11] : (avail[11] ? avail[4:0] <= blocks : avail[4:0] >= blocks);
   endfunction
 
   // DOWNLINK RECEIVER
