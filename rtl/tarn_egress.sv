@@ -10,6 +10,7 @@ module tarn_egress (
   input  logic         eg_eop,
   input  logic         eg_bad,
   input  logic [3:0]   eg_vl,
+  input  logic         eg_drop,
   output logic         eg_credit,
 
   // TRANSMIT STATUS
@@ -39,7 +40,7 @@ module tarn_egress (
   logic         in_eop_q;
   logic         in_bad_q;
   logic [3:0]   in_vl_q;
-  logic         in_ready_q;       // transmitter up when the word arrived
+  logic         in_drop_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -56,7 +57,7 @@ module tarn_egress (
       in_eop_q <= eg_eop;
       in_bad_q <= eg_bad;
       in_vl_q <= eg_vl;
-      in_ready_q <= tx_ready;
+      in_drop_q <= eg_sop & eg_drop;
     end
   end
 
@@ -99,7 +100,7 @@ module tarn_egress (
   logic         term_bad_q;
   logic         term_stamp_q;
   logic [3:0]   term_vl_q;
-  logic         term_ready_q;
+  logic         term_drop_q;
   logic [2:0]   term_covered_q;
 
   // A one-word packet takes the previous packet's VCRC dword here, which is harmless because it
@@ -123,7 +124,7 @@ module tarn_egress (
       term_bad_q <= in_bad_q || (in_eop_q && !exact);
       term_stamp_q <= exact;
       term_vl_q <= in_vl_q;
-      term_ready_q <= in_ready_q;
+      term_drop_q <= in_drop_q;
       term_covered_q <= covered;
     end
   end
@@ -163,7 +164,7 @@ module tarn_egress (
   logic [3:0]             write_ptr_q;
   logic [3:0]             read_ptr_q;
   logic                   head_valid;
-  logic                   head_ready;
+  logic                   head_drop;
   logic                   head_data_vl;
   logic [1:0]             head_vl;
   logic                   take;
@@ -179,26 +180,27 @@ module tarn_egress (
   for (genvar i = 0; i < 8; i++) begin : g_entry
     always_ff @(posedge clk) begin
       if (term_valid_q && write_ptr_q[2:0] == 3'(i)) begin
-        entry[i] <= {term_ready_q, term_vl_q[3:2] == 2'b00, term_vl_q[1:0], term_sop_q, term_eop_q, term_bad_q, stamped};
+        entry[i] <= {term_drop_q, term_vl_q[3:2] == 2'b00, term_vl_q[1:0], term_sop_q, term_eop_q, term_bad_q, stamped};
       end
     end
   end
 
   assign head = entry[read_ptr_q[2:0]];
   assign head_valid = write_ptr_q != read_ptr_q;
-  assign head_ready = head[134];
+  assign head_drop = head[134];
   assign head_data_vl = head[133];
   assign head_vl = head[132:131];
 
   // PACKET DROP
-  // A packet is sent only when the transmitter was up as its first word arrived and stays up to
-  // its end. Any other packet, and a word without sop between packets, is taken here and dropped
-  // to its end, so sending resumes at a packet boundary.
+  // A packet marked at its first word is dropped whatever the transmitter state. An unmarked
+  // packet is sent when the transmitter is up as its first word leaves here and stays up to its
+  // end. Any other packet, and a word without sop between packets, is taken here and dropped to
+  // its end, so sending resumes at a packet boundary.
   logic read_open_q;
   logic pass_q;
   logic pass;
 
-  assign pass = tx_ready && (read_open_q ? pass_q : word_sop && head_ready);
+  assign pass = tx_ready && (read_open_q ? pass_q : word_sop && !head_drop);
   assign word_valid = head_valid && pass;
   assign word_data = head[127:0];
   assign word_sop = head[130];

@@ -43,6 +43,7 @@ module tarn_output #(
   output logic                eg_eop,
   output logic                eg_bad,
   output logic [3:0]          eg_vl,
+  output logic                eg_drop,
   input  logic                eg_credit,
 
   // LINK PARTNER CREDITS AND CONFIGURATION
@@ -485,6 +486,9 @@ module tarn_output #(
   end
 
   // EGRESS MERGE
+  // A data packet granted or permitted while the transmitter was in reset had no credit
+  // check and is not counted, so it is marked for the egress to drop whatever the
+  // transmitter does by the time it arrives.
   logic       load;
   logic       load_eop;
   logic [4:0] end_blocks;
@@ -500,6 +504,7 @@ module tarn_output #(
       eg_eop <= 1'b0;
       eg_bad <= 1'b0;
       eg_vl <= '0;
+      eg_drop <= 1'b0;
     end else begin
       eg_valid <= load;
       eg_eop <= load_eop;
@@ -507,10 +512,12 @@ module tarn_output #(
         eg_sop <= xb_sop;
         eg_bad <= xb_bad;
         eg_vl <= cur_vl15_q ? 4'd15 : {2'd0, cur_vl_q};
+        eg_drop <= xb_sop & ~cur_vl15_q & ~cur_credit_q;
       end else begin
         eg_sop <= dn_move & head_sop;
         eg_bad <= dn_move ? head_bad : dn_cut;
         eg_vl <= dn_class_q[2] ? 4'd15 : {1'b0, dn_class_q};
+        eg_drop <= dn_move & head_sop & ~dn_class_q[2] & ~dn_credit_q;
       end
     end
   end

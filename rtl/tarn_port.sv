@@ -45,6 +45,7 @@ module tarn_port #(
   input  logic         eg_eop,
   input  logic         eg_bad,
   input  logic [3:0]   eg_vl,
+  input  logic         eg_drop,
   output logic         eg_credit,
 
   // FLOW CONTROL
@@ -155,6 +156,7 @@ module tarn_port #(
     .eg_eop       (eg_eop),
     .eg_bad       (eg_bad),
     .eg_vl        (eg_vl),
+    .eg_drop      (eg_drop),
     .eg_credit    (eg_credit),
     .adv_fccl     (adv_fccl),
     .cfg_enable   (cfg_enable),

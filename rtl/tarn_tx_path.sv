@@ -16,6 +16,7 @@ module tarn_tx_path (
   input  logic         eg_eop,
   input  logic         eg_bad,
   input  logic [3:0]   eg_vl,
+  input  logic         eg_drop,
   output logic         eg_credit,
 
   // FLOW CONTROL AND CONFIGURATION
@@ -72,6 +73,7 @@ module tarn_tx_path (
     .eg_eop      (eg_eop),
     .eg_bad      (eg_bad),
     .eg_vl       (eg_vl),
+    .eg_drop     (eg_drop),
     .eg_credit   (eg_credit),
     .tx_ready    (tx_up),
     .word_valid  (word_valid),
