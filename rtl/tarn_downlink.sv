@@ -39,19 +39,30 @@ module tarn_downlink (
   logic         in_bad_q;
   logic [2:0]   in_class_q;
   logic         peer_up_q;
-  logic         own_up_q;
+  logic         own_up;        // our bit, 16 cycles after reset
+  logic [4:0]   up_wait;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       in_valid_q <= 1'b0;
       peer_up_q <= 1'b0;
-      own_up_q <= 1'b0;
     end else begin
       in_valid_q <= cs_dn_valid;
       peer_up_q <= cs_dn_peer_up;
-      own_up_q <= 1'b1;
     end
   end
+
+  // Our bit rises 16 cycles after the core reset ends, one round trip of the link, so that
+  // no word from before the reset is still on its way when the link is up.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      up_wait <= 5'd0;
+    end else if (!up_wait[4]) begin
+      up_wait <= up_wait + 5'd1;
+    end
+  end
+
+  assign own_up = up_wait[4];
 
   always_ff @(posedge clk) begin
     in_data_q <= cs_dn_data;
@@ -61,7 +72,7 @@ module tarn_downlink (
     in_class_q <= cs_dn_class;
   end
 
-  assign cs_dn_link_up = own_up_q;
+  assign cs_dn_link_up = own_up;
 
   // LINK STATE
   logic up_q;
@@ -70,7 +81,7 @@ module tarn_downlink (
     if (!rst_n) begin
       up_q <= 1'b0;
     end else begin
-      up_q <= own_up_q & peer_up_q;
+      up_q <= own_up & peer_up_q;
     end
   end
 
@@ -142,7 +153,7 @@ module tarn_downlink (
     end else begin
       credit_q <= send_credit;
       if (!up_q) begin
-        owed_q <= (own_up_q & peer_up_q) ? 4'd8 : 4'd0;
+        owed_q <= (own_up & peer_up_q) ? 4'd8 : 4'd0;
       end else begin
         owed_q <= owed_q + {3'd0, pull} - {3'd0, send_credit};
       end

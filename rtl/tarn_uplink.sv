@@ -44,12 +44,12 @@ module tarn_uplink (
     end else begin
       credit_in <= cs_up_credit;
       permit_in <= cs_up_permit;
-      peer_up <= cs_up_peer_up;
+      peer_up <= cs_up_peer_up & cs_up_link_up;
     end
   end
 
   // WORD CREDITS AND PERMITS
-  // Both are cleared while the peer is down. The central stage gives at most
+  // Both are cleared while either side is down. The central stage gives at most
   // 15 credits. A permit that arrives as the last one is taken belongs to
   // the next packet of its class.
   logic [3:0] credits;
@@ -81,13 +81,19 @@ module tarn_uplink (
   end
 
   // LINK UP
+  // Our bit rises 16 cycles after the core reset ends, one round trip of the link, so that
+  // no credit or permit sent to us before the reset is still on its way when the link is up.
+  logic [4:0] up_wait;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      cs_up_link_up <= 1'b0;
-    end else begin
-      cs_up_link_up <= 1'b1;
+      up_wait <= 5'd0;
+    end else if (!up_wait[4]) begin
+      up_wait <= up_wait + 5'd1;
     end
   end
+
+  assign cs_up_link_up = up_wait[4];
 
   // WORD PIPELINE
   // The buffer returns the word a cycle after the read, and the pins are
