@@ -211,6 +211,10 @@ module tarn_class_sched
   // ACTION STAGE
   // A request is held unchanged for three cycles, which gives an arbiter
   // that decides on the previous cycle's request two chances to grant it.
+  // A new head is picked only while no action is open, so req_valid is low
+  // for at least one cycle between two requests. The grant return passes a
+  // grant only to a request that was also valid in the cycle before, so a
+  // late grant for an old request is given back, never taken by the next.
   assign act_ends_now = ~act_stale & ev_valid & ev_eop & (ev_start == act_start);
 
   always_comb begin
