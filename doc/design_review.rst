@@ -4,7 +4,9 @@ Design review
 
 The plan was worked through with concrete cases before any design work, and the fixes were
 taken into the specification. Rows R1 to R12 come from the first pass over the plan, and rows S1
-to S5 from a second pass over the fixes. Each row gives the case that failed, its severity, the
+to S5 from a second pass over the fixes. Rows T1 to T4 come from the model check of the credit
+protocol and the first partition bench runs, which changed the architecture, and from a pass over
+those fixes. Each row gives the case that failed, its severity, the
 fix as the specification now has it, and the run that covers it. No bench run has been made yet,
 so every run below is planned.
 
@@ -153,3 +155,37 @@ so every run below is planned.
      - Permits are pulses, each for exactly one packet, and the next permit of a class waits
        until that packet has left the downlink FIFO.
      - permits
+   * - T1
+     - Partition bench, one data VL, back-to-back 1,024-byte packets. A packet's blocks came back
+       only after its last word was read, so three whole packets held credits. FC blocks waited
+       behind outgoing largest packets and the loop ran past the 172.8 cycles that 54 blocks
+       cover, and the port carried 94.7 Gb/s.
+     - high
+     - The reader releases each block as its last word is read. Largest packets then hold 50
+       blocks, and 54 blocks cover a loop of 185.6 cycles. Packets of 53 to 61 words reach line
+       rate as well.
+     - workload, ``port_gbps`` at least 99.5
+   * - T2
+     - With T1, an uplink packet of 9 blocks in a 13-block region waits for uplink credits after
+       its first block has been read and released. A 1-block packet starts at that same block,
+       and its end was taken by the reader as the end of the older packet, which then stopped
+       at word 33 of 34.
+     - high
+     - The reader stops matching the writer against a packet once its last word is stored.
+     - permits, an uplink packet held for credits while its region wraps
+   * - T3
+     - With S2, the partner holds its full credit. Its transmitter enters reset, a packet is granted
+       without a credit check, the transmitter comes back before the packet reaches the egress,
+       and the egress sends it, which overruns the partner.
+     - high
+     - The output marks a packet granted without a credit check with ``eg_drop``, and the egress
+       drops exactly the marked packets whatever the transmitter does meanwhile.
+     - reset_tx, packet granted during the reset and dropped after the transmitter returns
+   * - T4
+     - The central stage goes down and up again while a permit or credit pulse from before is on
+       the link. The new central stage receives a permit it did not ask for, and extra credits
+       beyond the 8-word FIFO.
+     - high
+     - Each side keeps its link-up bit at 0 for at least 16 cycles, one round trip, after it goes
+       down, and our side for 16 cycles after the core reset ends.
+     - permits, peer down for one cycle with a permit and credits in flight

@@ -159,6 +159,10 @@ North edge, to the top
      - in
      - 4
      - valid with ``eg_sop``: VL written into the LRH
+   * - ``eg_drop``
+     - in
+     - 1
+     - valid with ``eg_sop``: drop the whole packet, credits still returned
    * - ``eg_credit``
      - out
      - 1
@@ -166,7 +170,7 @@ North edge, to the top
    * - ``fc_release_valid``
      - in
      - 1
-     - a packet has left the VL buffer
+     - blocks have left the VL buffer
    * - ``fc_release_class``
      - in
      - 3
@@ -174,7 +178,7 @@ North edge, to the top
    * - ``fc_release_blocks``
      - in
      - 5
-     - blocks it held, 1 to 17
+     - blocks released, 1 to 17
    * - ``fc_fccl_valid``
      - out
      - 1
@@ -464,17 +468,28 @@ happens.
 - FCTBS_v grows by one at the first word of every block of a packet sent on data VL v, so it
   reaches blocks(W) at the packet's END, W being the words sent. An FC block for VL v counts
   every block sent on VL v before it in the stream.
-- While ``st_tx_ready`` is 0 the egress takes every word, returns its credit and drops the packet.
-  A packet that was started when the transmitter went into reset is dropped to its end.
-  Transmission resumes with the first packet that starts while ``st_tx_ready`` is 1.
+- ``eg_drop`` with ``eg_sop`` marks a packet that the output granted without a credit check
+  while the transmitter was in reset. The egress takes its words, returns their credits and drops
+  it whole, whatever ``st_tx_ready`` is by then. Its blocks do not count in FCTBS.
+- An unmarked packet whose first word reaches the framing while ``st_tx_ready`` is 0 is dropped in
+  the same way and counted nowhere. A packet that was being sent when the transmitter went into
+  reset is dropped to its end. Transmission resumes with the first unmarked packet whose first
+  word comes while ``st_tx_ready`` is 1.
 
 Buffer accounting
 =================
 
-The top pulses ``fc_release_valid`` once for each packet that leaves the VL buffer (read to its
-end, sent to the uplink, or dropped), with its class and the blocks it held. A packet's blocks are
-released only after its last word has been written. The partition adds them to free for that
-class.
+The top pulses ``fc_release_valid`` with a class and a number of blocks, and the partition adds
+them to free for that class.
+
+- A block of a packet that is read, to an output or to the uplink, is released with 1 block when
+  its last word has been read, or the packet's last word if the packet ends in it.
+- A packet dropped at the head of its queue (timeout or drop result) is released whole, with the
+  blocks it holds, after its last word has been written.
+- Blocks of one class are released in the order in which they were taken, so free never counts a
+  block ahead of one still in use.
+- At most one release is pulsed per cycle. Releases stop while the port is disabled, and blocks
+  still held when ``cfg_enable`` rises are not released.
 
 The partition pulses ``fc_fccl_valid`` for each FC block received between packets for an
 operational data VL, with the VL and the FCCL. The same block sets the partition's ABR of that VL
@@ -504,8 +519,11 @@ Central links
 Link-up
 -------
 
-``cs_up_link_up[p]`` and ``cs_dn_link_up[p]`` are 1 while our core is out of reset. A link is up
-when both our bit and the peer's bit are 1. While a link is down:
+``cs_up_link_up[p]`` and ``cs_dn_link_up[p]`` rise 16 cycles after the core reset ends and stay 1
+until the next core reset. A link is up when both our bit and the peer's bit are 1. A side whose
+bit falls must keep it at 0 for at least 16 cycles, one round trip of the link, so that no word,
+credit or permit from before is still in flight when the link is up again. The central stage must
+keep the same rule for its own bits. While a link is down:
 
 - its word credits and permits are cleared on both sides
 - downlink words are dropped and the downlink FIFO is flushed
@@ -639,7 +657,7 @@ its ports accept nothing:
    * - ``core_rst_n``
      - ``ig``, ``eg``, ``lk``, ``fc`` and ``cfg`` inputs ignored, outputs 0, ``st_rx_ready`` 0.
        ``st_tx_ready`` still shows the tx domain. Central-link and forwarding-engine inputs
-       ignored, ``cs_*_link_up`` 0, ``cs_*_req``, ``cs_*_permit``, ``cs_*_credit`` and
+       ignored, ``cs_*_link_up`` 0 (and for 16 cycles after), ``cs_*_req``, ``cs_*_permit``, ``cs_*_credit`` and
        ``fe_req_valid`` 0. AHB transfers end with ERROR.
    * - ``hresetn``
      - AHB inputs ignored, ``ahb_hreadyout`` 1, ``ahb_hresp`` 0. A transfer whose address phase
@@ -683,15 +701,23 @@ Where requests meet
    * - A local grant and a downlink permit both possible in one cycle
      - One decision at a time, and at most one every three cycles. When both are possible they
        alternate, a permit after a grant and a grant after a permit.
-   * - A packet to an output whose transmitter is in reset
-     - Granted without a credit check and without counting blocks. The egress drops it whole and
-       returns its credits. It is not counted in FCTBS.
-   * - The transmitter leaves reset during such a packet
-     - That packet is dropped to its end, and the next one is sent.
+   * - A data packet to an output whose transmitter is in reset
+     - Granted, or permitted on the downlink, without a credit check and without counting blocks,
+       and marked with ``eg_drop``. The egress drops it whole and returns its credits. It is not
+       counted in FCTBS.
+   * - The transmitter leaves reset before or during such a packet
+     - The marked packet is dropped whole, and the next unmarked one is sent.
+   * - The transmitter enters reset before an unmarked packet reaches the framing
+     - That packet is dropped whole and counted nowhere, although the output counted its blocks.
+   * - A grant arrives in the cycle after an input's request has ended
+     - Given back. The input keeps its request low for at least one cycle between two requests,
+       and a grant is taken only by a request that was valid and unchanged in both cycles.
    * - A head packet waits more than ``HOQ_LIMIT`` cycles
      - Dropped within four more cycles, counted in ``DISCARDS[31:16]``, blocks released after its
        last word is stored. A grant that comes in that window may win, and the order is free,
        but the packet is either sent or dropped and counted, never both.
+   * - A new packet starts at the start block of the packet being read
+     - Allowed, since that block was released. The read of the older packet is not affected.
    * - ``fc_release`` and a block allocation for one class in one cycle
      - Both apply: free rises by the released blocks and falls by one.
    * - ``fc_release`` and a block of an arriving packet in one cycle

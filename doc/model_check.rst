@@ -148,7 +148,9 @@ ABR counted block by block, as the specification now has it, FCCL no longer fall
 arrives. It still falls when an FC block resets ABR to the partner's FCTBS after a hit VL field,
 and the output arbiter reads its own credits in the same way.
 Fix: a packet of b blocks may start when (FCCL - (FCTBS + b)) mod 4096 is at most 2048, as
-InfiniBand states it. A negative difference is then no credit. Bench test:
+InfiniBand states it. A negative difference is then no credit. This is now in the specification,
+sections Link partner and Output arbiter, and the output arbiter reads its credits this way. Bench
+test:
 "credits: FC block with FCCL below FCTBS gives no credit".
 
 **C2. Blocks lost on the wire never return.** With FCTBS unused on receive, ABR counts only what
@@ -165,7 +167,8 @@ granted without credits. The transmitter leaves reset before the packet reaches 
 which then sends it, and the partner is overrun. Fix: the arbiter's decision travels with the
 packet (a drop bit with ``eg_sop``), and the egress drops exactly the packets granted without a
 credit check, whatever ``st_tx_ready`` is by then. Those packets are neither reserved nor counted.
-Bench test: "tx reset: packet granted during reset is dropped after the transmitter returns".
+The drop bit is ``eg_drop`` on the partition's egress link (interface specification, section
+Egress link). Bench test: "tx reset: packet granted during reset is dropped after the transmitter returns".
 
 **C4. A short link-down leaves pulses in flight.** Trace: the output sends a permit for class 0.
 The central stage goes down and comes up again while the permit pulse is still on the link. The
@@ -174,7 +177,9 @@ by then, it would have sent it under a permit whose reservation the output had a
 and stale credit pulses would likewise give it more credits than the FIFO holds. Fix: a side
 keeps its link-up bit at 0 for at least one round trip of the link (16 core cycles) after it
 goes down, so that no word, credit or permit from before is still in flight when both bits are 1
-again. Bench test: "central link: peer down for one cycle with a permit and credits in flight".
+again. Our side also holds both bits at 0 for 16 cycles after the core reset ends (interface
+specification, section Link-up). Bench test: "central link: peer down for one cycle with a permit
+and credits in flight".
 
 **C5. A permit and a grant read the same stale credit count.** Trace: in cycle 1 the output
 sends a permit for VL0 and reserves 2 of the partner's 3 blocks. In cycle 2 a local request for
@@ -190,7 +195,10 @@ for a 3-word packet. In the cycle it moves on to a 2-word request, the arbiter g
 one. The grant arrives a cycle later and the input sends its new packet against the reservation
 and VL of the old one. A larger packet, or one of another VL, overruns the partner. Fix: an input
 that moves on keeps its request low for one cycle first. A grant in that cycle belongs to the old
-request and is taken for it. Bench test: "arbiter: grant arrives in the cycle an input moves on".
+request and is taken for it. The RTL keeps the request low for one cycle between two requests, and
+passes a grant only to a request that was valid and unchanged in the cycle before, so a grant in
+that cycle is given back rather than taken (specification, section Output arbiter). Bench test:
+"arbiter: grant arrives in the cycle an input moves on".
 
 Decisions
 =========

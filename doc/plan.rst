@@ -427,8 +427,9 @@ Output arbiter
 --------------
 
 Each output keeps, for each data VL, the partner's FCCL (from ``fc_fccl_*``), the blocks it has
-sent, and the blocks it has reserved. The credits available on VL v are
-(FCCL_v - sent_v - reserved_v) mod 4096, read as the partner's rule reads them.
+sent, and the blocks it has reserved. A request or permit of b blocks on VL v fits when
+(FCCL_v - (sent_v + reserved_v + b)) mod 4096 is at most 2048, the partner's own rule, so an FCCL
+below the blocks already sent gives no credit.
 
 - A local packet of input class 0 to 3 leaves on VL ``SL2VL[SL]`` of the output port. A VL15
   packet leaves on VL15 and needs no credits.
@@ -442,9 +443,17 @@ sent, and the blocks it has reserved. The credits available on VL v are
   so this spacing keeps line rate. Each decision reads the registered credits left by the one
   before, which cuts the one-cycle credit loop named in the requirements, section Known risks.
 
-While the output's transmitter is in reset (``st_tx_ready`` 0), the output keeps granting without
-a credit check and without counting the blocks, and the egress drops the packets. A head packet
+While the output's transmitter is in reset (``st_tx_ready`` 0), the output keeps granting data
+packets and sending permits without a credit check and without counting the blocks. Such a packet
+carries ``eg_drop`` with its first word, and the egress drops it whole even if the transmitter has
+come back by the time it arrives. A packet granted with credits is never marked. A head packet
 bound for that output therefore leaves the queue and does not hold up traffic to other outputs.
+
+An input's request is never answered by a grant meant for the request before it. The input holds
+a request for three cycles at most and keeps its request low for at least one cycle before the
+next. A grant is decided on the previous cycle's request and is passed to the input only when the
+input still presents that same request, valid in both cycles. A grant that comes in the cycle after
+a request ends is therefore given back by the output and is never seen by the next request.
 An output whose port is disabled grants nothing, and its head packets leave by the timeout.
 
 An SL that maps to a VL that is not operational on the output gets no credits, since the partner
@@ -458,6 +467,12 @@ Words reach the partition on ``eg_*`` against eight word credits. The egress rew
 has exactly W_len words. Any other packet keeps its words as they came, apart from LRH.VL, and ends
 bad. A packet with ``eg_bad`` on its last word ends with END_BAD. The framing inserts FC blocks and
 ALIGN rows, and the transmit FIFO carries whole rows into ``tx_clk``.
+
+The egress drops a packet whole when its first word carries ``eg_drop``, or when the transmitter
+is in reset as that first word goes on to the framing. In both cases it takes the words, returns
+their credits and leaves the blocks out of FCTBS. A marked packet was not counted at the output
+either, while an unmarked one was, and its blocks stay counted there until the port is enabled
+again. A packet whose transmitter goes into reset half way is dropped from there to its end.
 
 The egress counts FCTBS_v one block at a time, as the first word of each block of a packet on VL v
 goes to the framing, and the FC block takes the count of that same cycle. An FC block placed beside
@@ -483,12 +498,25 @@ Each data VL has three counts in the partition. ABR and FCCL are 12 bits wide an
 
 A stored block raises ABR and lowers free in the same cycle, so FCCL stays still while a packet
 arrives and never falls. A discarded packet, and the words of a packet beyond W_len, return their
-credits block by block as they arrive. A packet leaves the buffer, and its blocks come back, when
-its last word has been read.
+credits block by block as they arrive.
+
+A stored block comes back as soon as the reader has read its last word, or the packet's last word
+in a short final block, with ``fc_release`` of one block. The head of the class region thus moves
+one block at a time while a packet is read, and a long packet returns most of its credits before
+its end has left. A packet dropped at the head of its queue returns all its blocks at once, after
+its last word is stored. Blocks of one class come back in the order in which they were taken.
+
+Because blocks come back before a packet has been read to its end, a new packet can start at the
+start block of the packet that the reader is still reading. The reader stops matching the writer
+against a packet once that packet's last word is stored, so the new packet is never taken for the
+end of the old one.
 
 ABR and FCTBS are cleared by the core reset and when ``cfg_enable`` rises. A partner may start a
-packet of b blocks on VL v when (FCCL_v - FCTBS_v) mod 4096 is at least b, and before our first FC
-block it has no credits.
+packet of b blocks on VL v when (FCCL_v - (FCTBS_v + b)) mod 4096 is at most 2048, the InfiniBand
+form of the rule, and before our first FC block it has no credits. A difference read as negative
+gives no credit. FCCL can fall below FCTBS when an FC block from the partner resets ABR after a
+bit error in LRH.VL, and the plain form (FCCL_v - FCTBS_v) mod 4096 >= b would then read about
+4,000 credits.
 
 An FC block received for an operational data VL sets ABR_v to the FCTBS it carries, as InfiniBand
 does. Every block that the partner counted before that FC block came before it in the stream and
@@ -505,8 +533,8 @@ that restart still on the link, because such a block would set ABR to its old co
 Credit loop and region size
 ---------------------------
 
-A packet's credits are held from the moment the partner starts it until the partner sees the FC
-block that returns them. We count the loop L from the last block of the packet at our pins.
+A block's credit is held from the moment the partner starts its packet until the partner sees
+the FC block that returns it. We count the loop L from the last word of the block at our pins.
 
 .. list-table:: Link partner loop, worst case, core cycles
    :header-rows: 1
@@ -518,7 +546,7 @@ block that returns them. We count the loop L from the last block of the packet a
      - 6
    * - deskew, pack, VCRC stage, top write register, SRAM write
      - 5
-   * - last word read, ``fc_release``, free_v and FCCL_v updated, FC block chosen
+   * - last word of the block read, ``fc_release``, free_v and FCCL_v updated, FC block chosen
      - 5
    * - FC block waits behind one outgoing largest packet (67 slots) and a full transmit FIFO
        (8 rows)
@@ -531,17 +559,23 @@ block that returns them. We count the loop L from the last block of the packet a
 We assume the partner reacts within 40 cycles. Ours would take about 27 by the same count
 (receive path 11, grant to the wire 16).
 
-A largest packet (66 words, 17 blocks) holds its credits for its own 84.5 cycles on the wire plus
-L, 246.5 cycles. At line rate packets of 67 slots start every 85.8 cycles, so three packets hold
-credits at once: 51 blocks. The one-VL region of 54 blocks covers line rate up to a loop of
-3 x 85.8 - 84.5 = 172.8 cycles, 10.8 cycles more than L.
+Block k (from 0) of a largest packet (66 words, 17 blocks) ends 5.12 (k + 1) cycles after the
+packet starts, 84.5 cycles for the last one, and holds its credit for that time plus L. At line
+rate packets of 67 slots start every 85.8 cycles. When a packet starts, the partner still holds
+the credits of the whole packet before it and of the blocks of the one before that which ended
+less than L earlier, 16 of 17 with L = 162. With the 17 blocks of the new packet that makes 50
+blocks. The one-VL region of 54 blocks covers line rate up to a loop of
+3 x 85.8 - 5.12 x 14 = 185.6 cycles, 23.6 cycles more than L. Had a packet's blocks come back only
+after its last word was read, three whole packets (51 blocks) would be held, and the loop could
+grow only to 172.8 cycles.
 
-In general a stream of W-word packets needs blocks(W) x ceil((1.28 W + L) / (1.28 (W + 1)))
-blocks. With one data VL this stays within 54 for W from 2 to 52 and from 62 to 66 (2-word
-packets need 43). Packets of 53 to 61 words need four packets in flight, and they fall to 90 %
-(53 words) when every FC block meets the worst case above.
+In general a stream of W-word packets needs blocks(W) for the packet that starts, plus every
+block of earlier packets that ended less than L cycles before. With one data VL this stays within
+54 for every W from 2 to 66. The most is 50 blocks (61, 65 and 66 words), and 2-word packets need
+43.
 
-Two or four data VLs split the same 54 blocks, so one VL alone covers less of the loop.
+Two or four data VLs split the same 54 blocks, so one VL alone covers less of the loop. The shares
+below come from the same count, with FC blocks meeting the worst case of the table above.
 
 .. list-table:: Share of line rate with two or four data VLs, worst-case loop
    :header-rows: 1
@@ -551,17 +585,17 @@ Two or four data VLs split the same 54 blocks, so one VL alone covers less of th
      - Two VLs (27 blocks each)
      - Four VLs (13 blocks each)
    * - one VL alone, MTU packets
-     - 35 %
-     - 22 %
+     - 43 %
+     - 24 %
    * - one VL alone, 2-word packets
      - 63 %
      - 30 %
    * - every VL busy, line rate up to
-     - 36 words
+     - 52 words
      - 24 words
    * - every VL busy, MTU packets
-     - 70 %
      - 87 %
+     - 95 %
 
 FC block rate
 -------------
@@ -600,6 +634,11 @@ On the uplink we send a word only while we hold a credit. From a credit pulse at
 word it allows at our pins takes four cycles (input register, counter and read issue, SRAM read,
 uplink register). The central stage needs at least ceil((4 + its turnaround) / 1.28) credits to
 keep the uplink at line rate, six for a turnaround of three cycles.
+
+A side whose link goes down keeps its link-up bit at 0 for at least 16 cycles, and our side keeps
+both bits at 0 for 16 cycles after the core reset ends. A word, credit or permit sent before the
+link went down clears it within one round trip (our 4 cycles and the central stage's 6), so none
+is still in flight when both bits are 1 again.
 
 Packets of each class cross a central link only with a permit, one packet per permit pulse. The
 central stage holds ``cs_dn_req[c]`` while it has a class-c packet for the output. The output
@@ -801,6 +840,7 @@ leaves reset on that second edge, and no port accepts a transfer before then.
        dropped. The rx lanes keep running, and the elastic buffers accept nothing. In each tx
        domain the open-packet flag sends END_BAD at the next even position, then FILL rows
        follow. AHB accesses end with ERROR. The first row sent after the reset is an ALIGN row.
+       Our link-up bits rise again 16 cycles after the reset ends.
        A tx domain that stayed up keeps ``st_tx_ready`` at 1, and the first packet on ``eg`` after
        the reset is sent once the transmit FIFO is up again. Software enables the ports again,
        which restarts their flow control.
@@ -818,7 +858,8 @@ leaves reset on that second edge, and no port accepts a transfer before then.
    * - ``tx_rst_n[p]``
      - Resets the tx lanes of port p, which send FILL rows. The transmit FIFO accepts nothing, so
        the egress still takes words and returns credits, and drops them by whole packets. The
-       output keeps granting port p without a credit check, and port p sends no FC blocks. A
+       output keeps granting port p without a credit check and marks those packets with
+       ``eg_drop``, and port p sends no FC blocks. A
        packet on the wire is cut without an END. After release the framing starts with an ALIGN
        row, which also ends the partner's open packet, and sends from the next packet start.
        Blocks granted with credits and then dropped stay counted, so the output's credits agree
