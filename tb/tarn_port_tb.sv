@@ -1124,7 +1124,7 @@ module tarn_port_tb;
   bit               tx_release_seen = 1'b1;
   realtime          port_fc_times [$];
   realtime          port_fc_last [4] = '{default: 0};
-  realtime          fc_gap_limit_ns = 900.0;
+  realtime          fc_gap_limit_ns = 450.0;
   bit               fccl_never_falls = 0;
   bit               port_fc_forbidden = 0;
   int               first_fc_value [4] = '{default: 0};
