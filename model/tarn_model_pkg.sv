@@ -355,6 +355,7 @@ package tarn_model_pkg;
     string        faults;
     longint       start_row = -1;
     longint       end_row   = -1;
+    longint       start_position = -1;
 
     // Dword 2 carries the id, so every packet starts with a word of its own.
     static function tarn_packet make(int id, int vl, int sl, int dlid, int pktlen, tarn_random random);
@@ -553,7 +554,8 @@ package tarn_model_pkg;
     function void put_packet(tarn_packet packet);
       int data_blocks = 2 * packet.send_words;
       if (position % 2 == 0) put_idle();
-      packet.start_row = row_of_next_block();
+      packet.start_row      = row_of_next_block();
+      packet.start_position = position;
       put(control_block(TYPE_START));
       for (int b = 0; b < data_blocks; b++) begin
         logic [127:0] word = (b / 2 < packet.words.size()) ? packet.words[b / 2] : 128'h0;

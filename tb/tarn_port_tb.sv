@@ -210,6 +210,8 @@ module tarn_port_tb;
   longint  rx_lossy_row_from = 0;
   longint  rx_lossy_row_to = -1;
   int      ig_packets = 0;
+  real     ingress_cycles_max = 0.0;
+  real     egress_cycles_min = 1.0e9;
   int      restarts = 0;
   int      ig_bad_packets = 0;
   int      partner_abr [4] = '{default: 0};
@@ -237,6 +239,7 @@ module tarn_port_tb;
   tarn_fifo #(realtime) lane_born [4];
   tarn_fifo #(realtime) lane_pop_time [4];
   realtime row_time [$];
+  realtime row_arrival [$];      // last lane's block of each row at the pins
   int      committed_seen = 0;
   int      traffic_budget = 0;
   int      next_packet_id = 1;
@@ -338,6 +341,7 @@ module tarn_port_tb;
         if (seen < first) first = seen;
         if (seen > last) last = seen;
       end
+      row_arrival.push_back(last);
       if ((last - first) / LANE_PERIOD > max_lane_skew_blocks) max_lane_skew_blocks = (last - first) / LANE_PERIOD;
     end
   endfunction
@@ -654,6 +658,16 @@ module tarn_port_tb;
     credit_model.partner_fctbs(entry.vl, entry.fctbs + behind);
   endfunction
 
+  // From the row that holds the first word, as the last lane presents it, to
+  // that word on ig.
+  function automatic void note_ingress_latency(tarn_packet packet);
+    longint row = (packet.start_position + 2) / 4;
+    real    cycles;
+    if (row >= row_arrival.size() || row_arrival.size() != rows_delivered()) return;
+    cycles = ($realtime - row_arrival[row]) / core_period;
+    if (cycles > ingress_cycles_max) ingress_cycles_max = cycles;
+  endfunction
+
   function automatic void ingress_start(logic [127:0] word0);
     int index = find_expected(word0);
     if (debug) $display("%0.1f ig packet %0d starts, class %0d, expected index %0d", $realtime, lrh_slid(word0), ig_class, index);
@@ -663,6 +677,7 @@ module tarn_port_tb;
     end else begin
       for (int k = 0; k < index; k++) resolve_dropped(ig_expected.pop_front());
       ig_current_entry = ig_expected.pop_front();
+      note_ingress_latency(ig_current_entry.packet);
       if (!ig_current_entry.lossy)
         board.check_value(int'(ig_class), ig_current_entry.outcome.class_index,
                           $sformatf("ig_class of packet %0d", ig_current_entry.packet.id));
@@ -1209,6 +1224,8 @@ module tarn_port_tb;
     if (board.same_words(expected, packet.words, -1, what)) begin
       tx_start_time[sent.id] = packet.start_time;
       tx_end_time[sent.id]   = packet.end_time;
+      if ((packet.start_time - sent.sop_time) / core_period < egress_cycles_min)
+        egress_cycles_min = (packet.start_time - sent.sop_time) / core_period;
     end
     board.check((packet.end_kind == END_BAD) == expected_bad,
                 $sformatf("%s ended with %s, expected %s", what, packet.end_kind == END_BAD ? "END_BAD" : "END_GOOD",
@@ -1668,6 +1685,8 @@ module tarn_port_tb;
     large_rate = port_throughput(first_large + 8, last_large);
     small_rate = port_throughput(first_small + 50, last_small);
     $display("RESULT throughput %0.2f Gb/s with 1024-byte payloads, %0.2f Gb/s with two-word packets", large_rate, small_rate);
+    $display("FIGURE port_ingress_cycles %0.1f", ingress_cycles_max);
+    $display("FIGURE port_egress_cycles %0.1f", egress_cycles_min);
     $display("FIGURE port_gbps %0.2f", (large_rate < small_rate) ? large_rate : small_rate);
     board.check(large_rate >= 99.5 && small_rate >= 99.5, "port throughput under 99.5 Gb/s");
   endtask
