@@ -59,6 +59,7 @@ module tarn_port_tb;
   logic         eg_eop = 1'b0;
   logic         eg_bad = 1'b0;
   logic [3:0]   eg_vl = 4'h0;
+  logic         eg_drop = 1'b0;
   logic         eg_credit;
   logic         fc_release_valid = 1'b0;
   logic [2:0]   fc_release_class = 3'd0;
@@ -107,6 +108,7 @@ module tarn_port_tb;
     .eg_eop            (eg_eop),
     .eg_bad            (eg_bad),
     .eg_vl             (eg_vl),
+    .eg_drop           (eg_drop),
     .eg_credit         (eg_credit),
     .fc_release_valid  (fc_release_valid),
     .fc_release_class  (fc_release_class),
@@ -148,8 +150,8 @@ module tarn_port_tb;
   int      stray_percent = 0;
   bit      stray_allowed [STRAY_KINDS] = '{default: 0};
   int      credit_violation_percent = 0;
-  int      release_delay_min = 2;
-  int      release_delay_max = 8;
+  int      release_delay_min = 1;
+  int      release_delay_max = 3;
   int      eg_gap_percent = 0;
   int      partner_buffer_blocks = 64;
   realtime partner_release_min = 10.0;
@@ -766,6 +768,7 @@ module tarn_port_tb;
     realtime      sop_time;
     realtime      eop_time;
     bit           ready;          // st_tx_ready when the first word went
+    bit           drop;           // eg_drop with the first word
   } eg_sent_t;
 
   typedef struct {
@@ -790,6 +793,7 @@ module tarn_port_tb;
   int           north_sent [4] = '{default: 0};
   int           sl_to_vl [16] = '{default: 0};
   release_t     releases [$];
+  longint       last_release_due = 0;
   longint       eg_words_total = 0;
   longint       eg_credit_total = 0;
   int           fc_fccl_index = 0;
@@ -844,6 +848,7 @@ module tarn_port_tb;
     eg_valid = 1'b0;
     eg_sop   = 1'b0;
     eg_eop   = 1'b0;
+    eg_drop  = random.chance(50);
     eg_bad   = random.chance(50);
     eg_vl    = 4'(random.next());
     eg_data  = {random.next(), random.next(), random.next(), random.next()};
@@ -868,6 +873,8 @@ module tarn_port_tb;
       eg_vl                = 4'(eg_vl_current);
       eg_counted           = st_tx_ready === 1'b1;
       eg_building.ready    = st_tx_ready === 1'b1;
+      eg_building.drop     = eg_vl_current < 4 && st_tx_ready !== 1'b1;
+      eg_drop              = eg_building.drop;
       eg_building.sop_time = $realtime;
       if (eg_current.id == first_cycle_id) first_cycle_ready = eg_building.ready;
     end
@@ -876,12 +883,10 @@ module tarn_port_tb;
     eg_words_total++;
     eg_building.words.push_back(eg_current.words[eg_index]);
     eg_index++;
+    if (eg_current.eg_vl < 0 && (eg_index % 4 == 0 || last)) queue_release(eg_current.class_index, 1);
     if (last) begin
       int blocks = blocks_for_words(eg_current.words.size());
       if (eg_vl_current < 4 && eg_counted) north_sent[eg_vl_current] = (north_sent[eg_vl_current] + blocks) % CREDIT_MODULUS;
-      if (eg_current.eg_vl < 0)
-        releases.push_back('{due: core_cycle + random.range(release_delay_min, release_delay_max),
-                             class_index: eg_current.class_index, blocks: blocks});
       eg_building.eg_bad   = eg_current.bad;
       eg_building.eop_time = $realtime;
       eg_sent.push_back(eg_building);
@@ -891,10 +896,19 @@ module tarn_port_tb;
     end
   endfunction
 
+  // Blocks come back one at a time as their last word is read, in order.
+  function automatic void queue_release(int class_index, int blocks);
+    longint due = core_cycle + random.range(release_delay_min, release_delay_max);
+    if (due < last_release_due) due = last_release_due;
+    last_release_due = due;
+    releases.push_back('{due: due, class_index: class_index, blocks: blocks});
+  endfunction
+
   function automatic void drive_release();
     fc_release_valid  = 1'b0;
     fc_release_class  = 3'(random.next());
     fc_release_blocks = 5'(random.next());
+    if (cfg_enable !== 1'b1) return;
     foreach (releases[k])
       if (releases[k].due <= core_cycle && !release_hold[releases[k].class_index]) begin
         release_t item = releases[k];
@@ -1024,11 +1038,13 @@ module tarn_port_tb;
 
   always @(negedge core_clk) begin
     core_cycle++;
+    track_resets();
     if (top_reset_sync != 2'b11) begin
       if (!top_in_reset) reset_north();
       if (!core_rst_n && core_cycle - core_reset_change_cycle >= 3 &&
           (ig_valid !== 1'b0 || lk_valid !== 1'b0 || eg_credit !== 1'b0 || fc_fccl_valid !== 1'b0))
-        board.fail("ig, lk, eg_credit or fc_fccl output active during the core reset");
+        board.fail($sformatf("output active during the core reset: ig_valid %b lk_valid %b eg_credit %b fc_fccl_valid %b",
+                             ig_valid, lk_valid, eg_credit, fc_fccl_valid));
       top_in_reset      = 1'b1;
       eg_valid          = 1'b0;
       fc_release_valid  = 1'b0;
@@ -1060,17 +1076,22 @@ module tarn_port_tb;
   bit     last_tx_rst_n = 0;
   bit     last_core_rst_n = 0;
 
-  function automatic void check_status();
+  function automatic void track_resets();
     if (rx_rst_n != last_rx_rst_n) rx_reset_change_cycle = core_cycle;
     if (tx_rst_n != last_tx_rst_n) tx_reset_change_cycle = core_cycle;
     if (core_rst_n != last_core_rst_n) core_reset_change_cycle = core_cycle;
     last_rx_rst_n   = rx_rst_n;
     last_tx_rst_n   = tx_rst_n;
     last_core_rst_n = core_rst_n;
+  endfunction
+
+  function automatic void check_status();
     if (scan_out !== 8'h00) board.fail($sformatf("scan_out %h", scan_out));
-    if (!core_rst_n && core_cycle - core_reset_change_cycle >= 3 && core_cycle > 8 &&
-        (st_rx_ready !== 1'b0 || st_tx_ready !== 1'b0))
-      board.fail($sformatf("st_rx_ready %b, st_tx_ready %b during the core reset", st_rx_ready, st_tx_ready));
+    if (!core_rst_n && core_cycle - core_reset_change_cycle >= 3 && core_cycle > 8 && st_rx_ready !== 1'b0)
+      board.fail("st_rx_ready high during the core reset");
+    if (!core_rst_n && tx_rst_n && core_cycle - core_reset_change_cycle >= 3 && core_cycle > 40 &&
+        core_cycle - tx_reset_change_cycle >= 24 && st_tx_ready !== 1'b1)
+      board.fail("st_tx_ready low during the core reset although the transmitter is up");
 
     // Control outputs and the counts are known once the core reset has acted.
     if (core_cycle > 8 && core_cycle - core_reset_change_cycle >= 3) begin
@@ -1198,12 +1219,13 @@ module tarn_port_tb;
     end
     for (int k = 0; k < index; k++) begin
       eg_sent_t dropped = eg_sent.pop_front();
-      if (dropped.ready && !tx_time_lossy(dropped.sop_time, dropped.eop_time))
+      if (dropped.ready && !dropped.drop && !tx_time_lossy(dropped.sop_time, dropped.eop_time))
         board.fail($sformatf("egress packet %0d was never transmitted", dropped.id));
     end
     sent = eg_sent.pop_front();
     what = $sformatf("transmitted packet %0d", sent.id);
-    if (!sent.ready) board.fail($sformatf("%s started on eg while st_tx_ready was 0", what));
+    if (sent.drop) board.fail($sformatf("%s was marked with eg_drop", what));
+    else if (!sent.ready) board.fail($sformatf("%s started on eg while st_tx_ready was 0", what));
     egress_words(sent.words, sent.eg_vl, expected);
     expected_bad = egress_end_bad(sent.words, sent.eg_bad);
     if (packet.end_kind == END_TRUNCATED || packet.words.size() != expected.size()) begin
@@ -1254,7 +1276,9 @@ module tarn_port_tb;
     port_fc_last[vl]  = fc.time_seen;
     port_fc_seen[vl]  = 1'b1;
     port_fc_value[vl] = int'(fc.fccl);
-    if (tx_fctbs_resync[vl] || tx_disturbed) begin
+    // FC blocks left over from before a core reset carry the old count.
+    if (tx_disturbed && tx_core_disturbance) begin
+    end else if (tx_fctbs_resync[vl] || tx_disturbed) begin
       tx_blocks_sent[vl]  = int'(fc.fctbs);
       tx_fctbs_resync[vl] = 1'b0;
     end else if (int'(fc.fctbs) != tx_blocks_sent[vl] % CREDIT_MODULUS) begin
@@ -1414,8 +1438,13 @@ module tarn_port_tb;
     for (int k = 0; k < FAULT_KINDS; k++) fault_allowed[k] = 1'b0;
     for (int k = 0; k < STRAY_KINDS; k++) stray_allowed[k] = 1'b0;
     case (test_name)
+      // The far side's receive buffer is made large and quick, so that the
+      // transmit direction never waits for it and the figure is the port's.
       "workload": begin
-        vl_count_code = 0;
+        vl_count_code         = 0;
+        partner_buffer_blocks = 256;
+        partner_release_min   = 5.0;
+        partner_release_max   = 10.0;
       end
       "ppm": begin
         vl_count_code = 1;
@@ -1458,7 +1487,7 @@ module tarn_port_tb;
         partner_buffer_blocks = 24;
         partner_release_min   = 60.0;
         partner_release_max   = 300.0;
-        release_delay_max     = 40;
+        release_delay_max     = 20;
         stray_percent = 2;
         stray_allowed[STRAY_FC]      = 1'b1;
         stray_allowed[STRAY_FC_PAIR] = 1'b1;
@@ -1502,6 +1531,7 @@ module tarn_port_tb;
 
   task automatic enable_port();
     @(negedge core_clk);
+    releases      = {};
     cfg_enable    = 1'b1;
     port_disabled = 1'b0;
     for (int v = 0; v < 4; v++) first_fc_value[v] = -1;
@@ -1530,7 +1560,8 @@ module tarn_port_tb;
     foreach (ig_expected[k]) if (ig_expected[k].must_accept && !ig_expected[k].lossy) return 1'b0;
     if (ig_open || egress_busy() || releases.size() > 0) return 1'b0;
     for (int c = 0; c < CLASSES; c++) if (class_queue[c].size() > 0) return 1'b0;
-    foreach (eg_sent[k]) if (eg_sent[k].ready && !tx_time_lossy(eg_sent[k].sop_time, eg_sent[k].eop_time)) return 1'b0;
+    foreach (eg_sent[k])
+      if (eg_sent[k].ready && !eg_sent[k].drop && !tx_time_lossy(eg_sent[k].sop_time, eg_sent[k].eop_time)) return 1'b0;
     return 1'b1;
   endfunction
 
@@ -1862,7 +1893,7 @@ module tarn_port_tb;
   endfunction
 
   function automatic bit north_idle();
-    if (ig_open || egress_busy() || releases.size() > 0) return 1'b0;
+    if (ig_open || egress_busy() || (releases.size() > 0 && cfg_enable === 1'b1)) return 1'b0;
     for (int c = 0; c < CLASSES; c++) if (class_queue[c].size() > 0) return 1'b0;
     return 1'b1;
   endfunction
