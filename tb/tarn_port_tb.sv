@@ -1160,7 +1160,9 @@ module tarn_port_tb;
   bit               tx_release_seen = 1'b1;
   realtime          port_fc_times [$];
   realtime          port_fc_last [4] = '{default: 0};
-  realtime          fc_gap_limit_ns = 450.0;
+  realtime          fc_gap_limit_ns = 600.0;
+  realtime          fc_idle_gap_limit_ns = 330.0;
+  int               port_fc_packets [4] = '{default: 0};
   bit               fccl_never_falls = 0;
   bit               port_fc_forbidden = 0;
   int               first_fc_value [4] = '{default: 0};
@@ -1266,8 +1268,15 @@ module tarn_port_tb;
     if (port_fc_times.size() > 20) void'(port_fc_times.pop_front());
     if (port_fc_times.size() == 20 && fc.time_seen - port_fc_times[0] < 19 * 8 * core_period - 8 * LANE_PERIOD)
       board.fail($sformatf("20 FC blocks within %0.1f ns", fc.time_seen - port_fc_times[0]));
-    if (!tx_disturbed && port_fc_seen[vl] && fc.time_seen - port_fc_last[vl] > fc_gap_limit_ns)
-      board.fail($sformatf("no FC block for VL%0d for %0.1f ns", vl, fc.time_seen - port_fc_last[vl]));
+    // The refresh is due 256 cycles after the last FC block of the VL. With
+    // no packet on the wire the block goes at once, after the turn over the
+    // VLs; with packets it may wait for a free position and then a packet.
+    if (!tx_disturbed && port_fc_seen[vl]) begin
+      realtime limit = (tx_packets == port_fc_packets[vl]) ? fc_idle_gap_limit_ns : fc_gap_limit_ns;
+      if (fc.time_seen - port_fc_last[vl] > limit)
+        board.fail($sformatf("no FC block for VL%0d for %0.1f ns", vl, fc.time_seen - port_fc_last[vl]));
+    end
+    port_fc_packets[vl] = tx_packets;
     if (debug) $display("%0.1f port FC VL%0d FCTBS %0d FCCL %0d, counted %0d", $realtime, vl, fc.fctbs, fc.fccl, tx_blocks_sent[vl] % CREDIT_MODULUS);
     // A receiver never takes back credit it has advertised.
     if (fccl_never_falls && port_fc_seen[vl] && !tx_disturbed &&
