@@ -54,7 +54,7 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival core_clk]
 set core_budget [expr {0.4 * $core_period}]
 
-set core_inputs [get_ports {eg_valid eg_data[*] eg_sop eg_eop eg_bad eg_vl[*] fc_release_* cfg_*}]
+set core_inputs [get_ports {eg_valid eg_data[*] eg_sop eg_eop eg_bad eg_drop eg_vl[*] fc_release_* cfg_*}]
 set_input_delay {*}$outside -max $core_budget $core_inputs
 set_input_delay {*}$outside -min 0 $core_inputs
 

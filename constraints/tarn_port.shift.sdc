@@ -30,7 +30,7 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival scan_clk]
 set scan_budget [expr {0.4 * $scan_period}]
 
-set data_inputs [get_ports {rx_block[*] rx_header[*] rx_rst_n tx_rst_n core_rst_n scan_in[*] eg_valid eg_data[*] eg_sop eg_eop eg_bad eg_vl[*] fc_release_* cfg_*}]
+set data_inputs [get_ports {rx_block[*] rx_header[*] rx_rst_n tx_rst_n core_rst_n scan_in[*] eg_valid eg_data[*] eg_sop eg_eop eg_bad eg_drop eg_vl[*] fc_release_* cfg_*}]
 set_input_delay {*}$outside -max $scan_budget $data_inputs
 set_input_delay {*}$outside -min 0 $data_inputs
 
