@@ -22,15 +22,19 @@ define equiv_reference
 	@cmp -s $(1)/synth/synth.v $(3) || echo "Note: the reference run's netlist differs from $(3)"
 endef
 
-# $(call equiv_prove,WORK,NAME,TOP,NETLIST,CLOCKS,CONSTANTS,WALL)
+# $(call equiv_prove,WORK,NAME,TOP,NETLIST,CLOCKS,CONSTANTS,WALL[,TIED_LOW])
+# TIED_LOW names outputs that the netlist's copy cuts from their drivers and ties low, as the RTL has them.
 define equiv_prove
 	$(PYTHON) $(EQUIV_JOB) --work $(1) --name $(2) --top $(3) --netlist $(4) --threads $(THREADS) --wall $(7) \
-		$(foreach clock,$(5),--clock '$(clock)') $(foreach constant,$(6),--constant $(constant))
+		$(foreach clock,$(5),--clock '$(clock)') $(foreach constant,$(6),--constant $(constant)) \
+		$(foreach port,$(8),--tie-low $(port))
 	@cd $(1) && { $(EQUIV) --config $(2).yaml > $(2).out 2>&1; status=$$?; sed -n 's/.*Verdict: /$(3) $(2): /p' $(2).out; exit $$status; }
 endef
 
 # PARTITION
-# The check proves the synthesized netlist and the placed one, which is written from the database.
+# The check proves the synthesized netlist and the placed one, which is written from the database. The
+# placed netlist has its scan chains, which scan_en at 0 keeps out of the function, but scan_out carries the
+# last flip-flop of each chain where the RTL ties it low. Its copy therefore has scan_out tied low again.
 EQUIV_PORT_DIR = $(call real_path,$(PORT_DIR))/equiv
 EQUIV_PORT_CLOCKS := core_clk rx_clk[0] rx_clk[1] rx_clk[2] rx_clk[3] tx_clk scan_clk
 EQUIV_PORT_CONSTANTS := scan_mode=0 scan_en=0
@@ -39,7 +43,7 @@ equiv-port: $(PORT_DIR)/synth.v $(PORT_DIR)/place.odb
 	$(call equiv_reference,$(EQUIV_PORT_DIR),$(PORT_SYNTH_ARGS),$(PORT_DIR)/synth.v)
 	DB=$(PORT_DIR)/place.odb NETLIST=$(EQUIV_PORT_DIR)/in/place.v $(PNR) -exit -no_splash -threads $(THREADS) $(EQUIV_NETLIST) > $(EQUIV_PORT_DIR)/netlist.log 2>&1 || { tail -20 $(EQUIV_PORT_DIR)/netlist.log; exit 1; }
 	$(call equiv_prove,$(EQUIV_PORT_DIR),synth,tarn_port,$(PORT_DIR)/synth.v,$(EQUIV_PORT_CLOCKS),$(EQUIV_PORT_CONSTANTS),$(EQUIV_PORT_WALL))
-	$(call equiv_prove,$(EQUIV_PORT_DIR),place,tarn_port,$(EQUIV_PORT_DIR)/in/place.v,$(EQUIV_PORT_CLOCKS),$(EQUIV_PORT_CONSTANTS),$(EQUIV_PORT_WALL))
+	$(call equiv_prove,$(EQUIV_PORT_DIR),place,tarn_port,$(EQUIV_PORT_DIR)/in/place.v,$(EQUIV_PORT_CLOCKS),$(EQUIV_PORT_CONSTANTS),$(EQUIV_PORT_WALL),scan_out)
 
 # TOP
 # The partitions and the VL buffer macros are compared at their pins.

@@ -48,6 +48,22 @@ def swap_inputs(text, index):
     return text[:match.start(3)] + pins + text[match.end(3):]
 
 
+def tie_low(text, port):
+    declaration = re.search(r"\boutput\s+(\[(\d+):(\d+)\]\s*)?" + re.escape(port) + r"\s*;", text)
+    if not declaration:
+        fail(f"the netlist has no output {port}")
+    width = abs(int(declaration.group(2)) - int(declaration.group(3))) + 1 if declaration.group(1) else 1
+    loose = port + "_cut"
+    pins = re.compile(r"(\.\w+\(\s*)" + re.escape(port) + r"(\s*\[\d+\])?(\s*\))")
+    text, count = pins.subn(lambda match: match.group(1) + loose + (match.group(2) or "") + match.group(3), text)
+    at = text.rindex("endmodule")
+    text = text[:at] + f"  assign {port} = {width}'b0;\n" + text[at:]
+    at = declaration.end()
+    text = text[:at] + f"\n  wire {declaration.group(1) or ''}{loose};" + text[at:]
+    print(f"equiv_job: {port} cut from {count} pins and tied low", file=sys.stderr)
+    return text
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--work", required=True)
@@ -60,6 +76,7 @@ def main():
     parser.add_argument("--wall", type=int, required=True)
     parser.add_argument("--reference-from")
     parser.add_argument("--swap-inputs", type=int, metavar="INDEX")
+    parser.add_argument("--tie-low", action="append", default=[], metavar="PORT")
     args = parser.parse_args()
 
     # FOLDERS
@@ -87,9 +104,13 @@ def main():
     if not os.path.isfile(netlist):
         fail(f"no netlist {args.netlist}")
     candidate = os.path.join(inputs, args.name + ".v")
-    if args.swap_inputs is not None:
+    if args.swap_inputs is not None or args.tie_low:
         with open(netlist) as handle:
-            text = swap_inputs(handle.read(), args.swap_inputs)
+            text = handle.read()
+        if args.swap_inputs is not None:
+            text = swap_inputs(text, args.swap_inputs)
+        for port in args.tie_low:
+            text = tie_low(text, port)
         with open(candidate, "w") as handle:
             handle.write(text)
     elif netlist != candidate:
