@@ -47,7 +47,7 @@ PORT_PNR_ENV := RESULTS_DIR=$(PORT_DIR) NETLIST=$(PORT_DIR)/synth.v SDC=$(PORT_S
 PORT_FLOW_COMMON := flow/common/settings.tcl flow/tarn_port/settings.tcl $(PORT_SDC) tools/tools.mk $(PNR_STAGE)
 
 $(PORT_DIR)/floorplan.sha: $(PORT_DIR)/synth.v FORCE
-	$(call stamp,$< flow/tarn_port/floorplan.tcl flow/common/pins.tcl $(PORT_FLOW_COMMON))
+	$(call stamp,$< flow/tarn_port/floorplan.tcl flow/tarn_port/scan.tcl flow/common/pins.tcl $(PORT_FLOW_COMMON))
 
 $(PORT_DIR)/floorplan.odb: $(PORT_DIR)/floorplan.sha
 	$(PORT_PNR_ENV) $(call PNR_RUN,flow/tarn_port/floorplan.tcl,$(PORT_DIR)/logs/floorplan.record.json) > $(PORT_DIR)/logs/floorplan.log 2>&1 || { tail -40 $(PORT_DIR)/logs/floorplan.log; exit 1; }
@@ -58,8 +58,9 @@ $(PORT_DIR)/pdn.sha: $(PORT_DIR)/floorplan.odb FORCE
 $(PORT_DIR)/pdn.odb: $(PORT_DIR)/pdn.sha
 	$(PORT_PNR_ENV) $(call PNR_RUN,flow/tarn_port/pdn.tcl,$(PORT_DIR)/logs/pdn.record.json) > $(PORT_DIR)/logs/pdn.log 2>&1 || { tail -40 $(PORT_DIR)/logs/pdn.log; exit 1; }
 
+# Placement swaps the flip-flops for their scan twins and stitches the chains.
 $(PORT_DIR)/place.sha: $(PORT_DIR)/pdn.odb FORCE
-	$(call stamp,$< flow/tarn_port/place.tcl flow/common/reports.tcl $(PORT_FLOW_COMMON))
+	$(call stamp,$< flow/tarn_port/place.tcl flow/tarn_port/scan.tcl flow/common/reports.tcl $(PORT_FLOW_COMMON))
 
 $(PORT_DIR)/place.odb: $(PORT_DIR)/place.sha
 	$(PORT_PNR_ENV) $(call PNR_RUN,flow/tarn_port/place.tcl,$(PORT_DIR)/logs/place.record.json) > $(PORT_DIR)/logs/place.log 2>&1 || { tail -40 $(PORT_DIR)/logs/place.log; exit 1; }

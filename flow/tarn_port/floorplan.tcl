@@ -21,12 +21,21 @@ set_dont_use $barred_cells
 
 # OUTLINE
 # The core height is the one that puts the synthesized cells, grown by what placement adds, at the
-# target utilization. Rows and sites are whole, so the die is exact to the site grid.
+# target utilization. Flip-flops count at the size of the scan twins that replace them before placement.
+# Rows and sites are whole, so the die is exact to the site grid.
+source $flow_dir/tarn_port/scan.tcl
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
+set scan_names {}
+foreach inst [scan_candidates $block] {
+    dict set scan_names [$inst getName] 1
+}
 set cell_area 0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
+    if {[dict exists $scan_names [$inst getName]]} {
+        set master [scan_twin $master]
+    }
     set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
 }
 set core_width [expr {$die_width - 2 * $core_margin}]
@@ -50,8 +59,10 @@ tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_ce
 # span and snapped to its tracks.
 set tech [ord::get_db_tech]
 set layer [$tech findLayer $pin_layer_vertical]
-set pitch [expr {[$layer getPitchX] / double($dbu)}]
-set offset [expr {[$layer getOffsetX] / double($dbu)}]
+# The grid is the one that the platform's tracks give, whose origin is not the LEF's offset.
+lassign [[$block findTrackGrid $layer] getGridPatternX 0] origin lines step
+set pitch [expr {$step / double($dbu)}]
+set offset [expr {$origin / double($dbu)}]
 set pin_width [expr {[$layer getWidth] / double($dbu)}]
 set placed {}
 foreach group $pin_groups {

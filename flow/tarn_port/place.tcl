@@ -9,6 +9,13 @@ foreach lib $slow_libs {
     read_liberty $lib
 }
 read_db $results/pdn.odb
+
+# SCAN FLIP-FLOPS
+# The swap comes before the constraints are read, so that they name the scan flip-flops.
+source $flow_dir/tarn_port/scan.tcl
+set block [ord::get_db_block]
+scan_swap $block
+
 read_sdc $::env(SDC)
 source $platform_dir/setRC.tcl
 set_dont_use $barred_cells
@@ -16,6 +23,13 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer
 
 # GLOBAL PLACEMENT
 global_placement -timing_driven -density $place_density
+
+# SCAN CHAINS
+# The chains follow the first placement. The placer then takes in the chain wires, lockup latches and
+# scan_en buffers from where they stand.
+scan_stitch $block $scan_chains $results
+global_connect
+global_placement -timing_driven -incremental -density $place_density
 
 # REPAIR
 # Every port gets a buffer beside its pin, as sign-off asks, before slew and load are repaired.

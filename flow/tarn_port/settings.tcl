@@ -56,7 +56,7 @@ lappend pin_groups {north 0.000 0.400 {lk_valid lk_dlid[*] lk_sl[*] ig_valid ig_
 lappend pin_groups {north 0.400 0.495 {fc_fccl_valid fc_fccl_vl[*] fc_fccl[*] fc_release_valid fc_release_class[*] fc_release_blocks[*] cfg_enable cfg_vl_count[*] core_rst_n}}
 lappend pin_groups {north 0.495 0.505 {core_clk}}
 lappend pin_groups {north 0.505 0.600 {st_aligned st_rx_ready st_tx_ready st_eb_overflow st_discards[*] st_vcrc_errors[*] st_framing_errors[*]}}
-lappend pin_groups {north 0.600 1.000 {eg_credit eg_valid eg_sop eg_eop eg_bad eg_vl[*] eg_data[*]}}
+lappend pin_groups {north 0.600 1.000 {eg_credit eg_valid eg_sop eg_eop eg_bad eg_drop eg_vl[*] eg_data[*]}}
 
 # POWER GRID
 # Straps on M5 only, which the top reaches from M6 and above. They are the partition's supply pins.
@@ -68,3 +68,23 @@ set strap_offset 1.5
 
 # PLACEMENT
 set place_density 0.62
+
+# SCAN
+# Synchronizer stages keep their plain flip-flops, and every other flip-flop becomes its scan twin. Each
+# chain lists the clock trees that it passes in order, with a lockup latch wherever it enters the next
+# one. The core tree is shared out among the chains that name it, so that these come out equally long.
+set scan_exempt_cells {*.meta_q* *.sync_q*}
+set scan_chains {
+    {rx_clk_0 rx_clk_1}
+    {rx_clk_2 rx_clk_3}
+    core_clk
+    core_clk
+    core_clk
+    core_clk
+    core_clk
+    {tx_clk core_clk}
+}
+set lockup_cell DLLx1_ASAP7_75t_R
+set scan_enable_buffer BUFx4_ASAP7_75t_R
+set scan_enable_fanout 24
+
