@@ -2,6 +2,7 @@ include tools/tools.mk
 
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 OPENROAD ?= openroad
+KLAYOUT ?= klayout
 PYTHON ?= python3
 
 # The partition is synthesized at the RTL's own EB_DEPTH, which the top uses too. EB_DEPTH=N on the
@@ -14,7 +15,7 @@ PORT_DIR := build/tarn_port
 TOP_DIR := build/tarn_ctr
 FLOW_DIR := build/flow
 
-.PHONY: all synth-port floorplan-port pdn-port place-port check-floorplan-port synth-top eb-sweep counts clean FORCE
+.PHONY: all synth-port floorplan-port pdn-port place-port cts-port route-port final-port views-port check-floorplan-port synth-top eb-sweep counts clean FORCE
 
 all: place-port check-floorplan-port synth-top counts
 
@@ -46,28 +47,87 @@ synth-port: $(PORT_DIR)/synth.v
 PORT_PNR_ENV := RESULTS_DIR=$(PORT_DIR) NETLIST=$(PORT_DIR)/synth.v SDC=$(PORT_SDC) PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS)
 PORT_FLOW_COMMON := flow/common/settings.tcl flow/tarn_port/settings.tcl $(PORT_SDC) tools/tools.mk $(PNR_STAGE)
 
+# $(call port_stage,SCRIPT[,RUN]) runs one stage script of the partition; RUN names its log and record.
+port_stage = $(PORT_PNR_ENV) $(call PNR_RUN,flow/tarn_port/$(1).tcl,$(PORT_DIR)/logs/$(or $(2),$(1)).record.json) \
+	> $(PORT_DIR)/logs/$(or $(2),$(1)).log 2>&1 || { tail -40 $(PORT_DIR)/logs/$(or $(2),$(1)).log; exit 1; }
+
 $(PORT_DIR)/floorplan.sha: $(PORT_DIR)/synth.v FORCE
 	$(call stamp,$< flow/tarn_port/floorplan.tcl flow/tarn_port/scan.tcl flow/common/pins.tcl $(PORT_FLOW_COMMON))
 
 $(PORT_DIR)/floorplan.odb: $(PORT_DIR)/floorplan.sha
-	$(PORT_PNR_ENV) $(call PNR_RUN,flow/tarn_port/floorplan.tcl,$(PORT_DIR)/logs/floorplan.record.json) > $(PORT_DIR)/logs/floorplan.log 2>&1 || { tail -40 $(PORT_DIR)/logs/floorplan.log; exit 1; }
+	$(call port_stage,floorplan)
 
 $(PORT_DIR)/pdn.sha: $(PORT_DIR)/floorplan.odb FORCE
 	$(call stamp,$< flow/tarn_port/pdn.tcl $(PORT_FLOW_COMMON))
 
 $(PORT_DIR)/pdn.odb: $(PORT_DIR)/pdn.sha
-	$(PORT_PNR_ENV) $(call PNR_RUN,flow/tarn_port/pdn.tcl,$(PORT_DIR)/logs/pdn.record.json) > $(PORT_DIR)/logs/pdn.log 2>&1 || { tail -40 $(PORT_DIR)/logs/pdn.log; exit 1; }
+	$(call port_stage,pdn)
 
 # Placement swaps the flip-flops for their scan twins and stitches the chains.
 $(PORT_DIR)/place.sha: $(PORT_DIR)/pdn.odb FORCE
 	$(call stamp,$< flow/tarn_port/place.tcl flow/tarn_port/scan.tcl flow/common/reports.tcl $(PORT_FLOW_COMMON))
 
 $(PORT_DIR)/place.odb: $(PORT_DIR)/place.sha
-	$(PORT_PNR_ENV) $(call PNR_RUN,flow/tarn_port/place.tcl,$(PORT_DIR)/logs/place.record.json) > $(PORT_DIR)/logs/place.log 2>&1 || { tail -40 $(PORT_DIR)/logs/place.log; exit 1; }
+	$(call port_stage,place)
+
+$(PORT_DIR)/cts.sha: $(PORT_DIR)/place.odb FORCE
+	$(call stamp,$< flow/tarn_port/cts.tcl flow/tarn_port/reports.tcl $(PORT_FLOW_COMMON))
+
+$(PORT_DIR)/cts.odb: $(PORT_DIR)/cts.sha
+	$(call port_stage,cts)
+
+$(PORT_DIR)/route.sha: $(PORT_DIR)/cts.odb FORCE
+	$(call stamp,$< flow/tarn_port/route.tcl flow/tarn_port/reports.tcl $(PORT_FLOW_COMMON))
+
+$(PORT_DIR)/route.odb: $(PORT_DIR)/route.sha
+	$(call port_stage,route)
+
+# Fill, checks, the final database, DEF, netlist and SPEF.
+$(PORT_DIR)/final.sha: $(PORT_DIR)/route.odb FORCE
+	$(call stamp,$< flow/tarn_port/finish.tcl flow/tarn_port/reports.tcl $(PORT_FLOW_COMMON))
+
+$(PORT_DIR)/final.odb $(PORT_DIR)/final.def $(PORT_DIR)/final.v $(PORT_DIR)/final.spef &: $(PORT_DIR)/final.sha
+	$(call port_stage,finish)
+
+# GDS
+# The kit's cell layouts merged into the final DEF.
+PORT_GDS_CELLS := $(foreach flavour,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
+PORT_GDS_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach flavour,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef)
+
+$(PORT_DIR)/gds.sha: $(PORT_DIR)/final.def FORCE
+	$(call stamp,$< flow/common/gds.py $(PORT_GDS_CELLS) $(PORT_GDS_LEFS))
+
+$(PORT_DIR)/final.gds: $(PORT_DIR)/gds.sha
+	$(KLAYOUT) -zz -rd design=$(PORT_DIR)/final.def -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd 'lefs=$(PORT_GDS_LEFS)' \
+		-rd 'cells=$(PORT_GDS_CELLS)' -rd out=$@ -r flow/common/gds.py > $(PORT_DIR)/logs/gds.log 2>&1 || { tail -20 $(PORT_DIR)/logs/gds.log; exit 1; }
+
+# PICTURE
+$(PORT_DIR)/final.png: $(PORT_DIR)/final.def flow/tarn_port/image.tcl
+	DEF=$< IMAGE=$@ QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) $(OPENROAD) -exit -no_splash flow/tarn_port/image.tcl \
+		> $(PORT_DIR)/logs/image.log 2>&1 || { tail -20 $(PORT_DIR)/logs/image.log; exit 1; }
+
+# VIEWS
+# The abstract and a timing view of each corner, one session a corner, from the final database.
+PORT_VIEW_DIR := $(PORT_DIR)/views
+PORT_VIEW_CORNERS := slow fast typical
+PORT_VIEWS := $(PORT_VIEW_DIR)/tarn_port.lef $(foreach corner,$(PORT_VIEW_CORNERS),$(PORT_VIEW_DIR)/tarn_port_$(corner).lib)
+
+$(PORT_VIEW_DIR)/views.sha: $(PORT_DIR)/final.odb $(PORT_DIR)/final.spef FORCE
+	$(call stamp,$(PORT_DIR)/final.odb $(PORT_DIR)/final.spef flow/tarn_port/views.tcl $(PORT_FLOW_COMMON))
+
+$(PORT_VIEW_DIR)/tarn_port.lef $(PORT_VIEW_DIR)/tarn_port_slow.lib &: $(PORT_VIEW_DIR)/views.sha
+	CORNER=slow $(call port_stage,views,views.slow)
+
+$(PORT_VIEW_DIR)/tarn_port_%.lib: $(PORT_VIEW_DIR)/views.sha
+	CORNER=$* $(call port_stage,views,views.$*)
 
 floorplan-port: $(PORT_DIR)/floorplan.odb
 pdn-port: $(PORT_DIR)/pdn.odb
 place-port: $(PORT_DIR)/place.odb
+cts-port: $(PORT_DIR)/cts.odb
+route-port: $(PORT_DIR)/route.odb
+final-port: $(PORT_DIR)/final.odb $(PORT_DIR)/final.gds $(PORT_DIR)/final.png
+views-port: $(PORT_VIEWS)
 
 # FLOORPLAN CHECK
 # Holds the placed partition and the flow's settings to the floorplan targets, in OpenROAD.

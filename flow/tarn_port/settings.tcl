@@ -88,3 +88,46 @@ set lockup_cell DLLx1_ASAP7_75t_R
 set scan_enable_buffer BUFx4_ASAP7_75t_R
 set scan_enable_fanout 24
 
+# CORNERS
+# Setup is closed at the slow corner and hold at both. The typical corner serves the timing view alone.
+set fast_libs {}
+set typical_libs {}
+foreach vt {RVT LVT SLVT} {
+    foreach {corner list} {FF fast_libs TT typical_libs} {
+        lappend $list \
+            $platform_dir/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib \
+            $platform_dir/lib/NLDM/asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib.gz \
+            $platform_dir/lib/NLDM/asap7sc7p5t_SIMPLE_${vt}_${corner}_nldm_211120.lib.gz \
+            $platform_dir/lib/NLDM/asap7sc7p5t_AO_${vt}_${corner}_nldm_211120.lib.gz \
+            $platform_dir/lib/NLDM/asap7sc7p5t_OA_${vt}_${corner}_nldm_211120.lib.gz
+    }
+}
+
+# CLOCK TREES
+# Clock wires are estimated on M5, where the router puts the trunks, and not at the platform's
+# signal-layer value, which is about 2.7 times as resistive.
+set clock_wire_layer M5
+set clock_max_skew 40
+# SLVT buffers keep the receive trees short, which saves hold buffers on the receive inputs. They are a
+# few hundred cells, well within the SLVT share.
+set clock_buffers {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+
+# TIMING REPAIR
+# The hold buffers are allowed for hold repair alone, which needs them on the receive inputs.
+set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+set hold_margin 5
+
+# ROUTING STAGE
+# Clock nets take the two upper layers, on which their wires were estimated.
+set clock_min_routing_layer M4
+set routing_adjustment 0.25
+set route_iterations 64
+
+# FINISH
+# Every threshold voltage needs fill of its own implant beside it.
+set fill_cells {}
+foreach flavour {R L SL} {
+    foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+        lappend fill_cells ${cell}_ASAP7_75t_$flavour
+    }
+}
