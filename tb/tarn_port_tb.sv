@@ -153,6 +153,7 @@ module tarn_port_tb;
   int      release_delay_min = 1;
   int      release_delay_max = 3;
   int      eg_gap_percent = 0;
+  int      head_drop_percent = 0;
   int      partner_buffer_blocks = 64;
   realtime partner_release_min = 10.0;
   realtime partner_release_max = 40.0;
@@ -468,7 +469,8 @@ module tarn_port_tb;
       STRAY_END: begin
         partner.encoder.put(control_block(random.chance(50) ? TYPE_END_GOOD : TYPE_END_BAD));
       end
-      STRAY_FC_PAIR: partner.put_fc_pair();
+      // Real FC blocks, so they stop with the partner's own before a restart.
+      STRAY_FC_PAIR: if (partner.fc_enabled) partner.put_fc_pair();
 
       // A broken ALIGN row drops the lock, and a good one right behind it
       // must take it again before the next packet.
@@ -779,6 +781,7 @@ module tarn_port_tb;
 
   stored_packet eg_current;
   int           first_cycle_id = -1;
+  int           head_drops = 0;
   bit           first_cycle_ready = 0;
   int           eg_index = 0;
   int           eg_vl_current = 0;
@@ -827,6 +830,16 @@ module tarn_port_tb;
       end
     end
     if (eg_current == null) return;
+
+    // A head packet dropped by the top gives back all its blocks in one release.
+    if (head_drop_percent > 0 && eg_current.complete && eg_current.eg_vl < 0) begin
+      if (random.chance(head_drop_percent)) begin
+        queue_release(eg_current.class_index, blocks_for_words(eg_current.words.size()));
+        head_drops++;
+        eg_current = null;
+        return;
+      end
+    end
     eg_index             = 0;
     eg_vl_current        = egress_vl(eg_current);
     eg_building.id       = eg_current.id;
@@ -1472,8 +1485,10 @@ module tarn_port_tb;
         fault_allowed[FAULT_SHORT]   = 1'b1;
         max_pktlen    = 263;
       end
+      // cfg_vl_count 2'd3 acts as 2'd2.
       "errors": begin
-        vl_count_code = 2;
+        vl_count_code = 3;
+        head_drop_percent = 3;
         max_pktlen    = 135;
         vl15_percent  = 8;
         fault_percent = 40;
@@ -1491,6 +1506,7 @@ module tarn_port_tb;
       end
       "fc": begin
         vl_count_code = 2;
+        head_drop_percent = 3;
         fccl_never_falls = 1'b1;
         max_pktlen    = 135;
         partner_buffer_blocks = 24;
@@ -1630,7 +1646,7 @@ module tarn_port_tb;
              ig_packets, ig_bad_packets, tx_packets, tx_end_bad, eg_words_total, st_discards, discards_observed);
     $display("RESULT vcrc errors %0d, framing errors %0d, fc_fccl %0d, lane skew %0.2f blocks, checks %0d",
              st_vcrc_errors, st_framing_errors, fc_fccl_seen, max_lane_skew_blocks, board.checks);
-    $display("RESULT port enabled again %0d times for lost credits", restarts);
+    $display("RESULT port enabled again %0d times for lost credits, %0d packets dropped at the head", restarts, head_drops);
     if (test_name == "ppm") $display("FIGURE lane_skew_blocks %0.2f", max_lane_skew_blocks);
     if (board.errors > 0) begin
       board.summary();
