@@ -172,9 +172,12 @@ clean:
 	rm -rf $(PORT_DIR) $(TOP_DIR) $(FLOW_DIR)
 
 # TOP LEVEL
--include flow/tarn_ctr/top.mk
+include flow/tarn_ctr/top.mk
 
 # EQUIVALENCE CHECK
 include tools/equiv.mk
 include tools/reset_x.mk
 include flow/check_vt.mk
+
+# PROTOCOL MODELS
+include model/murphi/model.mk

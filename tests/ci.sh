@@ -1,48 +1,74 @@
 #!/usr/bin/env bash
-# Runs every CI step, even after a failure, and ends with a pass/fail count.
+# Runs the CI steps in three independent groups side by side, each group in order, and ends with a pass/fail count.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
 out=build/ci
+rm -rf "$out"
 mkdir -p "$out"
-passed=0
-failed=0
-failures=()
+
+# Each group runs on its own share of the machine.
+export THREADS=${THREADS:-4}
 
 step() {
   local name=$1
   shift
   local start=$SECONDS
-  echo "=== $name"
   if "$@" > "$out/$name.log" 2>&1; then
-    passed=$((passed + 1))
-    echo "--- $name passed in $((SECONDS - start)) s"
+    echo "pass $name $((SECONDS - start))" >> "$out/results"
   else
-    failed=$((failed + 1))
-    failures+=("$name")
-    echo "--- $name FAILED in $((SECONDS - start)) s"
-    tail -30 "$out/$name.log"
+    echo "FAIL $name $((SECONDS - start))" >> "$out/results"
+    return 1
   fi
 }
 
+skip() {
+  echo "FAIL $1 0 (not run: an earlier step of its group failed)" >> "$out/results"
+}
+
 # SOURCES AND BENCHES
-step port_bench signoff run signoff/tarn_port.toml --only ${PORT_CHECKS:-lock,design,bench} --out "$out/port_bench"
-step ctr_bench signoff run signoff/tarn_ctr.toml --only ${CTR_CHECKS:-lock,design,bench} --out "$out/ctr_bench"
+benches() {
+  step port_bench signoff run signoff/tarn_port.toml --only ${PORT_CHECKS:-lock,design,bench} --out "$out/port_bench"
+  step ctr_bench signoff run signoff/tarn_ctr.toml --only ${CTR_CHECKS:-lock,design,bench} --out "$out/ctr_bench"
+}
 
-# PARTITION FLOW THROUGH PLACEMENT
-step port_place make place-port
-step port_floorplan_check make check-floorplan-port
-step port_equivalence make equiv-port
+# PARTITION CHECKS AFTER PLACEMENT
+partition() {
+  step port_floorplan_check make check-floorplan-port
+  step port_equivalence make equiv-port
+  step port_early signoff run signoff/tarn_port.toml --early build/tarn_port/place.def --out "$out/port_early"
+}
 
-# EARLY SIGN-OFF OF BOTH LEVELS
-step port_early signoff run signoff/tarn_port.toml --early build/tarn_port/place.def --out "$out/port_early"
-step ctr_synth make synth-top
-step ctr_equivalence make equiv-top
-step ctr_early signoff run signoff/tarn_ctr.toml --early build/tarn_ctr/synth.v --out "$out/ctr_early"
+# TOP SYNTHESIS ON THE PARTITION'S VIEWS
+top() {
+  step ctr_synth make synth-top || { skip ctr_equivalence; skip ctr_early; return; }
+  step ctr_equivalence make equiv-top
+  step ctr_early signoff run signoff/tarn_ctr.toml --early build/tarn_ctr/synth.v --out "$out/ctr_early"
+}
 
-echo
-if [ "$failed" -gt 0 ]; then
-  echo "failed: ${failures[*]}"
+benches &
+
+# The partition's placement comes first, because the top is synthesized on its views.
+if step port_place make place-port; then
+  partition &
+  top &
+else
+  for name in port_floorplan_check port_equivalence port_early ctr_synth ctr_equivalence ctr_early; do
+    skip $name
+  done
 fi
+wait
+
+sort -k2 "$out/results"
+for log in "$out"/*.log; do
+  name=$(basename "$log" .log)
+  if grep -q "^FAIL $name " "$out/results"; then
+    echo "=== $name (last lines)"
+    tail -30 "$log"
+  fi
+done
+
+passed=$(grep -c '^pass ' "$out/results")
+failed=$(grep -c '^FAIL ' "$out/results")
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
