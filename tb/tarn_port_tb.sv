@@ -1035,6 +1035,19 @@ module tarn_port_tb;
     end
   endfunction
 
+  // The model's FCCL of a VL held one value over the cycles given.
+  function automatic bit fccl_steady(int vl, longint from_cycle, longint to_cycle);
+    int value = -1;
+    if (!credit_model.covers(from_cycle)) return 1'b0;
+    for (longint cycle = from_cycle; cycle <= to_cycle; cycle++) begin
+      longint index = cycle - credit_model.history_first_cycle;
+      if (index < 0 || index >= credit_model.history[vl].size()) return 1'b0;
+      if (value >= 0 && credit_model.history[vl].at(int'(index)) != value) return 1'b0;
+      value = credit_model.history[vl].at(int'(index));
+    end
+    return 1'b1;
+  endfunction
+
   function automatic void check_fc_values();
     while (fc_checks.size() > 0 && fc_checks[0].cycle + fc_window_after <= core_cycle) begin
       fc_check_t item = fc_checks.pop_front();
@@ -1176,9 +1189,11 @@ module tarn_port_tb;
   realtime          fc_gap_limit_ns = 600.0;
   realtime          fc_idle_gap_limit_ns = 330.0;
   int               port_fc_packets [4] = '{default: 0};
+  longint           port_fc_cycle [4] = '{default: 0};
   bit               fccl_never_falls = 0;
   bit               port_fc_forbidden = 0;
   int               first_fc_value [4] = '{default: 0};
+  realtime          enable_time = 0.0;
   int               port_fc_value [4] = '{default: 0};
   bit               port_fc_seen [4] = '{default: 0};
   int               tx_packets = 0;
@@ -1276,7 +1291,11 @@ module tarn_port_tb;
       return;
     end
     if (port_fc_forbidden) board.fail($sformatf("FC block for VL%0d while the port is disabled", vl));
-    if (first_fc_value[vl] < 0) first_fc_value[vl] = int'(fc.fccl);
+    if (first_fc_value[vl] < 0) begin
+      first_fc_value[vl] = int'(fc.fccl);
+      if (!tx_disturbed && fc.time_seen - enable_time > 150.0)
+        board.fail($sformatf("first FC block for VL%0d %0.1f ns after cfg_enable rose", vl, fc.time_seen - enable_time));
+    end
     port_fc_times.push_back(fc.time_seen);
     if (port_fc_times.size() > 20) void'(port_fc_times.pop_front());
     if (port_fc_times.size() == 20 && fc.time_seen - port_fc_times[0] < 19 * 8 * core_period - 8 * LANE_PERIOD)
@@ -1290,6 +1309,14 @@ module tarn_port_tb;
         board.fail($sformatf("no FC block for VL%0d for %0.1f ns", vl, fc.time_seen - port_fc_last[vl]));
     end
     port_fc_packets[vl] = tx_packets;
+
+    // An unchanged FCCL is sent again only after 256 cycles, less the jitter
+    // of the transmit path.
+    if (!tx_disturbed && port_fc_seen[vl] && int'(fc.fccl) == port_fc_value[vl] &&
+        credit_model_valid && fccl_steady(vl, port_fc_cycle[vl] - 40, core_cycle) &&
+        core_cycle - port_fc_cycle[vl] < 240)
+      board.fail($sformatf("FC block for VL%0d after %0d cycles with its FCCL unchanged", vl, core_cycle - port_fc_cycle[vl]));
+    port_fc_cycle[vl] = core_cycle;
     if (debug) $display("%0.1f port FC VL%0d FCTBS %0d FCCL %0d, counted %0d", $realtime, vl, fc.fctbs, fc.fccl, tx_blocks_sent[vl] % CREDIT_MODULUS);
     // A receiver never takes back credit it has advertised.
     if (fccl_never_falls && port_fc_seen[vl] && !tx_disturbed &&
@@ -1558,6 +1585,7 @@ module tarn_port_tb;
     @(negedge core_clk);
     releases      = {};
     cfg_enable    = 1'b1;
+    enable_time   = $realtime;
     port_disabled = 1'b0;
     for (int v = 0; v < 4; v++) first_fc_value[v] = -1;
     credit_model.enable(vl_count_code);
@@ -1756,6 +1784,8 @@ module tarn_port_tb;
                 $sformatf("lane skew reached %0.2f blocks, not about two", max_lane_skew_blocks));
   endtask
 
+  int vl15_boundary_pktlen [5] = '{75, 20, 55, 40, 8};
+
   task automatic test_vl15();
     queue_boundary_packets();
     run_traffic(80);
@@ -1775,11 +1805,12 @@ module tarn_port_tb;
     run_traffic(0);
     drain(20000);
 
-    // a full VL15 area drops further VL15 packets
+    // With no release the 10-block VL15 area takes 5 and 2 blocks, refuses 4
+    // with 3 left, takes exactly 3, and then refuses 1.
     release_hold[CLASS_VL15] = 1'b1;
-    vl15_percent = 100;
-    for (int k = 0; k < 4; k++) begin
-      traffic_budget += 1;
+    foreach (vl15_boundary_pktlen[k]) begin
+      partner.queue_packet(tarn_packet::make(next_packet_id, 15, 4, 500 + k, vl15_boundary_pktlen[k], random));
+      next_packet_id++;
       wait_cycles(400);
     end
     release_hold[CLASS_VL15] = 1'b0;
