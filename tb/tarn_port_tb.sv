@@ -154,6 +154,7 @@ module tarn_port_tb;
   int      release_delay_max = 3;
   int      eg_gap_percent = 0;
   int      head_drop_percent = 0;
+  int      fc_pairs_pending = 0;
   int      partner_buffer_blocks = 64;
   realtime partner_release_min = 10.0;
   realtime partner_release_max = 40.0;
@@ -313,6 +314,11 @@ module tarn_port_tb;
     end
     for (int v = 0; v < 4; v++) partner.advertise[v] = (partner_abr[v] + partner_free[v]) % CREDIT_MODULUS;
     if (stray_percent > 0) if (random.chance(stray_percent)) put_stray();
+    if (fc_pairs_pending > 0 && partner.fc_enabled) begin
+      partner.encoder.pad_to_row();
+      for (int k = 0; k < fc_pairs_pending; k++) partner.put_fc_pair();
+      fc_pairs_pending = 0;
+    end
     partner.next_row(row);
     row_time.push_back($realtime);
     for (int lane = 0; lane < LANES; lane++) begin
@@ -1821,6 +1827,10 @@ module tarn_port_tb;
   task automatic test_fc();
     tarn_packet packet;
     run_traffic(120);
+
+    // four FC blocks in one row, two to a word slot, each owed an fc_fccl pulse
+    fc_pairs_pending = 2;
+    wait_cycles(200);
 
     // VL0 fills its region, the partner stops on VL0 and the others go on
     release_hold[0] = 1'b1;
