@@ -1,0 +1,2251 @@
+module tarn_ctr_tb;
+  import tarn_model_pkg::*;
+  import tarn_ctr_model_pkg::*;
+
+  timeunit 1ns;
+  timeprecision 1fs;
+
+  localparam realtime LANE_PERIOD = 2.56;
+  localparam realtime HCLK_PERIOD = 4.0;
+  localparam realtime SCAN_PERIOD = 10.0;
+  localparam int      LANE_COUNT  = 4 * PORTS;
+  localparam int      DESTS       = 2 * PORTS;
+  localparam int      NO_DEST     = -1;
+
+  // REGISTERS
+  localparam logic [11:0] ADDR_ID        = 12'h000;
+  localparam logic [11:0] ADDR_HOQ_LIMIT = 12'h004;
+  localparam int          REG_PORT_CFG    = 'h00;
+  localparam int          REG_SL2VL       = 'h04;
+  localparam int          REG_PORT_STATUS = 'h08;
+  localparam int          REG_DISCARDS    = 'h0C;
+  localparam int          REG_ERRORS      = 'h10;
+  localparam logic [31:0] ID_VALUE        = 32'h7443_0001;
+
+  function automatic logic [11:0] port_register(int p, int offset);
+    return 12'(32'h100 + 32 * p + offset);
+  endfunction
+
+  // FAULTS ON THE RECEIVE LINKS
+  localparam int FAULT_PAYLOAD = 0;
+  localparam int FAULT_PKTLEN  = 1;
+  localparam int FAULT_VL      = 2;
+  localparam int FAULT_END_BAD = 3;
+  localparam int FAULT_CONTROL = 4;
+  localparam int FAULT_SHORT   = 5;
+  localparam int FAULT_LONG    = 6;
+  localparam int FAULT_KINDS   = 7;
+
+  // DESIGN PORTS
+  logic          core_clk = 1'b0;
+  logic          core_rst_n = 1'b0;
+  wire  [31:0]   rx_clk;
+  wire  [2047:0] rx_block;
+  wire  [63:0]   rx_header;
+  logic [7:0]    rx_rst_n = 8'h00;
+  wire  [7:0]    tx_clk;
+  logic [7:0]    tx_rst_n = 8'h00;
+  logic [2047:0] tx_block;
+  logic [63:0]   tx_header;
+  logic [7:0]    cs_up_valid;
+  logic [7:0]    cs_up_sop;
+  logic [7:0]    cs_up_eop;
+  logic [7:0]    cs_up_bad;
+  logic [1023:0] cs_up_data;
+  logic [23:0]   cs_up_class;
+  logic [7:0]    cs_up_credit = 8'h00;
+  logic [39:0]   cs_up_req;
+  logic [39:0]   cs_up_permit = '0;
+  logic [7:0]    cs_up_link_up;
+  logic [7:0]    cs_up_peer_up = 8'h00;
+  logic [7:0]    cs_dn_valid = 8'h00;
+  logic [7:0]    cs_dn_sop = 8'h00;
+  logic [7:0]    cs_dn_eop = 8'h00;
+  logic [7:0]    cs_dn_bad = 8'h00;
+  logic [1023:0] cs_dn_data = '0;
+  logic [23:0]   cs_dn_class = '0;
+  logic [7:0]    cs_dn_credit;
+  logic [39:0]   cs_dn_req = '0;
+  logic [39:0]   cs_dn_permit;
+  logic [7:0]    cs_dn_link_up;
+  logic [7:0]    cs_dn_peer_up = 8'h00;
+  logic [7:0]    fe_req_valid;
+  logic [127:0]  fe_req_dlid;
+  logic [7:0]    fe_rsp_valid = 8'h00;
+  logic [31:0]   fe_rsp_port = '0;
+  logic          hclk = 1'b0;
+  logic          hresetn = 1'b0;
+  logic          ahb_hsel = 1'b0;
+  logic          ahb_hwrite = 1'b0;
+  wire           ahb_hready;
+  logic [11:0]   ahb_haddr = '0;
+  logic [1:0]    ahb_htrans = 2'b00;
+  logic [2:0]    ahb_hsize = 3'b010;
+  logic [2:0]    ahb_hburst = 3'b000;
+  logic [3:0]    ahb_hprot = 4'b0011;
+  logic [31:0]   ahb_hwdata = '0;
+  logic [31:0]   ahb_hrdata;
+  logic          ahb_hreadyout;
+  logic          ahb_hresp;
+  logic          scan_clk = 1'b0;
+  logic          scan_mode = 1'b0;
+  logic          scan_en = 1'b0;
+  logic [71:0]   scan_in = '0;
+  logic [71:0]   scan_out;
+
+  // A single slave, so its ready closes the bus.
+  assign ahb_hready = ahb_hreadyout;
+
+  tarn_ctr dut (
+    .core_clk      (core_clk),
+    .core_rst_n    (core_rst_n),
+    .rx_clk        (rx_clk),
+    .rx_block      (rx_block),
+    .rx_header     (rx_header),
+    .rx_rst_n      (rx_rst_n),
+    .tx_clk        (tx_clk),
+    .tx_rst_n      (tx_rst_n),
+    .tx_block      (tx_block),
+    .tx_header     (tx_header),
+    .cs_up_valid   (cs_up_valid),
+    .cs_up_sop     (cs_up_sop),
+    .cs_up_eop     (cs_up_eop),
+    .cs_up_bad     (cs_up_bad),
+    .cs_up_data    (cs_up_data),
+    .cs_up_class   (cs_up_class),
+    .cs_up_credit  (cs_up_credit),
+    .cs_up_req     (cs_up_req),
+    .cs_up_permit  (cs_up_permit),
+    .cs_up_link_up (cs_up_link_up),
+    .cs_up_peer_up (cs_up_peer_up),
+    .cs_dn_valid   (cs_dn_valid),
+    .cs_dn_sop     (cs_dn_sop),
+    .cs_dn_eop     (cs_dn_eop),
+    .cs_dn_bad     (cs_dn_bad),
+    .cs_dn_data    (cs_dn_data),
+    .cs_dn_class   (cs_dn_class),
+    .cs_dn_credit  (cs_dn_credit),
+    .cs_dn_req     (cs_dn_req),
+    .cs_dn_permit  (cs_dn_permit),
+    .cs_dn_link_up (cs_dn_link_up),
+    .cs_dn_peer_up (cs_dn_peer_up),
+    .fe_req_valid  (fe_req_valid),
+    .fe_req_dlid   (fe_req_dlid),
+    .fe_rsp_valid  (fe_rsp_valid),
+    .fe_rsp_port   (fe_rsp_port),
+    .hclk          (hclk),
+    .hresetn       (hresetn),
+    .ahb_hsel      (ahb_hsel),
+    .ahb_hwrite    (ahb_hwrite),
+    .ahb_hready    (ahb_hready),
+    .ahb_haddr     (ahb_haddr),
+    .ahb_htrans    (ahb_htrans),
+    .ahb_hsize     (ahb_hsize),
+    .ahb_hburst    (ahb_hburst),
+    .ahb_hprot     (ahb_hprot),
+    .ahb_hwdata    (ahb_hwdata),
+    .ahb_hrdata    (ahb_hrdata),
+    .ahb_hreadyout (ahb_hreadyout),
+    .ahb_hresp     (ahb_hresp),
+    .scan_clk      (scan_clk),
+    .scan_mode     (scan_mode),
+    .scan_en       (scan_en),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out)
+  );
+
+  // RUN SETTINGS
+  string   test_name = "workload";
+  int      seed = 1;
+  realtime core_period = 1.0;
+  realtime watchdog_ns = 30000.0;
+  int      vl_count_code [PORTS];
+  realtime lane_period [LANE_COUNT];
+  realtime lane_phase [LANE_COUNT];
+  realtime lane_delay [LANE_COUNT];
+  realtime tx_period [PORTS];
+  realtime tx_phase [PORTS];
+  realtime generator_period [PORTS];
+  realtime generator_phase [PORTS];
+  bit      scan_clock_on;
+  int      hoq_limit = 4096;
+  int      sl_to_vl [PORTS][16];
+  int      fault_percent;
+  bit      fault_allowed [FAULT_KINDS];
+  int      vl15_percent;
+  int      partner_buffer [PORTS][4];
+  realtime partner_release_min = 10.0;
+  realtime partner_release_max = 40.0;
+  int      align_interval = 128;
+  int      cs_forward [PORTS];
+  int      dn_budget [PORTS];
+  int      dn_pktlen_min = 4;
+  int      dn_pktlen_max = 135;
+  int      dn_vl15_percent;
+  int      dn_bad_percent;
+  int      dn_cut_percent;
+  int      dn_class_mask [PORTS];
+  bit      contention_free;
+  bit      configured;
+  bit      generator_on;
+
+  tarn_random            random;
+  tarn_link_partner      partner [PORTS];
+  tarn_link_receiver     tx_receiver [PORTS];
+  tarn_central_link      central [PORTS];
+  tarn_forwarding_engine engine [PORTS];
+  tarn_scoreboard        board;
+
+  // CLOCKS
+  initial begin
+    wait (configured);
+    forever #(core_period / 2.0) core_clk = ~core_clk;
+  end
+
+  initial begin
+    wait (configured);
+    #(0.31);
+    forever #(HCLK_PERIOD / 2.0) hclk = ~hclk;
+  end
+
+  initial begin
+    wait (configured);
+    if (scan_clock_on) forever #(SCAN_PERIOD / 2.0) scan_clk = ~scan_clk;
+  end
+
+  // RECEIVE LANES
+  tarn_fifo #(block_t)  lane_fifo [LANE_COUNT];
+  tarn_fifo #(realtime) lane_born [LANE_COUNT];
+  tarn_fifo #(realtime) lane_sample [LANE_COUNT];
+  logic [63:0]          lane_payload [LANE_COUNT];
+  logic [1:0]           lane_header [LANE_COUNT];
+  longint               lane_rows [LANE_COUNT];
+  int                   lane_edges [LANE_COUNT];
+  bit                   lane_hold [LANE_COUNT];
+  real                  max_lane_skew [PORTS];
+  realtime              rx_row_time [longint];
+  int                   rx_row_lanes [longint];
+
+  function automatic longint row_key(int p, longint row);
+    return (longint'(p) << 40) | row;
+  endfunction
+
+  for (genvar n = 0; n < LANE_COUNT; n++) begin : g_lane
+    logic clock = 1'b0;
+
+    assign rx_clk[n]             = clock;
+    assign rx_block[64 * n +: 64] = lane_payload[n];
+    assign rx_header[2 * n +: 2]  = lane_header[n];
+
+    initial begin
+      wait (configured);
+      #(lane_phase[n]);
+      forever #(lane_period[n] / 2.0) clock = ~clock;
+    end
+
+    always @(posedge clock) lane_edges[n]++;
+
+    // The block changes half a period after the edge, so the design samples it settled.
+    always @(negedge clock) drive_lane(n);
+  end
+
+  // A row counts as read once its last lane has been sampled.
+  function automatic void note_lane_row(int n, realtime sampled);
+    int     p   = n / 4;
+    longint key = row_key(p, lane_rows[n]);
+    lane_rows[n]++;
+    if (!rx_row_lanes.exists(key)) return;
+    if (sampled > rx_row_time[key]) rx_row_time[key] = sampled;
+    rx_row_lanes[key]++;
+  endfunction
+
+  function automatic void drive_lane(int n);
+    int      p = n / 4;
+    block_t  block = fill_block();
+    realtime born;
+    bit      ready;
+
+    ready = lane_fifo[n].size() > 0;
+    if (ready) begin
+      born  = lane_born[n].front();
+      ready = born + lane_delay[n] <= $realtime;
+    end
+
+    if (rx_rst_n[p] !== 1'b1) begin
+      // in reset the rows pass unseen and the pins carry noise
+      if (ready) begin
+        lane_fifo[n].take(block);
+        void'(lane_born[n].pop_front());
+        note_lane_row(n, $realtime);
+      end
+      block.header  = 2'(random.next());
+      block.payload = {random.next(), random.next()};
+    end else begin
+      if (lane_hold[n] && lane_edges[n] >= 2) lane_hold[n] = 1'b0;
+      if (ready && !lane_hold[n]) begin
+        lane_fifo[n].take(block);
+        void'(lane_born[n].pop_front());
+        lane_sample[n].push_back($realtime + lane_period[n] / 2.0);
+        note_lane_row(n, $realtime + lane_period[n] / 2.0);
+      end
+    end
+    lane_header[n]  = block.header;
+    lane_payload[n] = block.payload;
+  endfunction
+
+  function automatic void measure_skew(int p);
+    while (lane_sample[4 * p].size() > 0 && lane_sample[4 * p + 1].size() > 0 &&
+           lane_sample[4 * p + 2].size() > 0 && lane_sample[4 * p + 3].size() > 0) begin
+      realtime first = lane_sample[4 * p].front();
+      realtime last  = first;
+      for (int lane = 0; lane < 4; lane++) begin
+        realtime seen = lane_sample[4 * p + lane].pop_front();
+        if (seen < first) first = seen;
+        if (seen > last) last = seen;
+      end
+      if ((last - first) / LANE_PERIOD > max_lane_skew[p]) max_lane_skew[p] = (last - first) / LANE_PERIOD;
+    end
+  endfunction
+
+  // LINK PARTNERS, RECEIVE SIDE
+  typedef struct {
+    int route;      // 0 to 7 local output, 8 uplink, other values drop
+    int dlid;       // -1: random upper bits over the route
+    int vl;
+    int sl;
+    int pktlen;
+  } traffic_choice_t;
+
+  int      traffic_budget [PORTS];
+  int      sparse_rows;
+  longint  generated_rows [PORTS];
+  int      committed_seen [PORTS];
+  int      next_id = 1;
+  int      packet_route [int];
+  bit      packet_measured [int];
+  bit      rx_lossy [PORTS];
+  realtime generator_started;
+
+  for (genvar p = 0; p < PORTS; p++) begin : g_partner
+    initial begin
+      wait (configured);
+      #(generator_phase[p]);
+      forever begin
+        #(generator_period[p]);
+        if (generator_on) generate_row(p);
+        measure_skew(p);
+      end
+    end
+  end
+
+  function automatic void generate_row(int p);
+    block_t row [LANES];
+    int     committed_before = partner[p].committed.size();
+    generated_rows[p]++;
+    if (sparse_rows > 0 && traffic_budget[p] > 0 && partner[p].pending_count() == 0 &&
+        generated_rows[p] % sparse_rows == 0) begin
+      partner[p].queue_packet(make_packet(p));
+      traffic_budget[p]--;
+    end
+    while (sparse_rows == 0 && traffic_budget[p] > 0 && partner[p].pending_count() < 4) begin
+      partner[p].queue_packet(make_packet(p));
+      traffic_budget[p]--;
+    end
+    for (int v = 0; v < 4; v++)
+      partner[p].advertise[v] = (partner_abr[p][v] + partner_free[p][v]) % CREDIT_MODULUS;
+    partner[p].next_row(row);
+    for (int lane = 0; lane < LANES; lane++) begin
+      lane_fifo[4 * p + lane].push_back(row[lane]);
+      lane_born[4 * p + lane].push_back($realtime);
+    end
+
+    // at most one packet a row, and it was put last
+    while (committed_seen[p] < partner[p].committed.size()) begin
+      note_committed(p, partner[p].committed[committed_seen[p]], partner[p].encoder.position - 1);
+      committed_seen[p]++;
+    end
+  endfunction
+
+  function automatic tarn_packet make_packet(int p);
+    traffic_choice_t choice = pick_traffic(p);
+    tarn_packet      packet;
+    int              dlid = choice.dlid;
+    if (dlid < 0) dlid = (random.range(0, 4095) << 4) | (choice.route & 15);
+    packet = tarn_packet::make(next_id, choice.vl, choice.sl, dlid, choice.pktlen, random);
+    packet_route[next_id]    = engine[p].result(dlid);
+    packet_measured[next_id] = contention_free;
+    next_id++;
+    if (fault_percent > 0 && random.chance(fault_percent)) inject_fault(p, packet);
+    return packet;
+  endfunction
+
+  // Dword 2 carries the packet id, so no fault touches it.
+  function automatic void inject_fault(int p, tarn_packet packet);
+    int kinds [$];
+    int words  = packet.words.size();
+    int pktlen = packet.pktlen();
+    for (int k = 0; k < FAULT_KINDS; k++) if (fault_allowed[k]) kinds.push_back(k);
+    if (kinds.size() == 0) return;
+    case (kinds[random.range(0, kinds.size() - 1)])
+      FAULT_PAYLOAD: begin
+        int dword     = random.range(3, pktlen);
+        int bit_index = (dword == pktlen) ? random.range(16, 31) : random.range(0, 31);
+        packet.flip_bit(dword / 4, 96 - 32 * (dword % 4) + bit_index);
+        packet.add_fault($sformatf("payload dword %0d bit %0d", dword, bit_index));
+      end
+      FAULT_PKTLEN: begin
+        int bit_index = random.range(80, 90);
+        packet.flip_bit(0, bit_index);
+        packet.add_fault($sformatf("PktLen bit %0d", bit_index - 80));
+      end
+      FAULT_VL: begin
+        // Data VLs only move to VLs that are never operational, so the
+        // partner's credits of other VLs stay right.
+        int bit_index = (packet.vl() == 15) ? random.range(124, 127) : random.range(126, 127);
+        packet.flip_bit(0, bit_index);
+        packet.add_fault($sformatf("VL bit %0d", bit_index - 124));
+      end
+      FAULT_END_BAD: begin
+        packet.end_bad = 1'b1;
+        packet.add_fault("END_BAD");
+      end
+      FAULT_CONTROL: begin
+        int word = random.range(1, words - 1);
+        packet.cut_block = 2 * word;
+        packet.cut_with  = idle_block();
+        packet.add_fault($sformatf("IDLE at word %0d", word));
+      end
+      FAULT_SHORT: begin
+        packet.send_words = random.range(1, words - 1);
+        packet.add_fault($sformatf("%0d of %0d words", packet.send_words, words));
+      end
+      FAULT_LONG: begin
+        int extra = random.range(1, 3);
+        for (int k = 0; k < extra; k++)
+          packet.words.push_back({random.next(), random.next(), random.next(), random.next()});
+        packet.send_words = words + extra;
+        packet.add_fault($sformatf("%0d extra words", extra));
+      end
+      default: ;
+    endcase
+  endfunction
+
+  // EXPECTED DELIVERIES
+  typedef struct {
+    int  dlid;
+    bit  must;
+    int  id;
+  } lookup_expect_t;
+
+  tarn_flow                    flow_at [longint];
+  tarn_flow                    flows [$];
+  tarn_fifo #(tarn_flow)       rx_flows [PORTS];
+  tarn_fifo #(lookup_expect_t) lookup_expected [PORTS];
+  int                          next_serial [longint];
+  int                          last_serial [longint];
+  int                          vl15_open [PORTS];
+  int                          discards_low [PORTS];
+  int                          discards_high [PORTS];
+  int                          drops_low [PORTS];
+  int                          drops_high [PORTS];
+  int                          vcrc_low [PORTS];
+  int                          vcrc_high [PORTS];
+  int                          framing_low [PORTS];
+  int                          framing_high [PORTS];
+  tarn_link_packet             downlink_packet_of [int];
+  int                          downlink_port [int];
+  tarn_flow                    forwarded_flow [int];
+
+  function automatic longint flow_key(int dest, int id);
+    return (longint'(dest) << 32) | longint'(id);
+  endfunction
+
+  function automatic longint stream_key(int origin, int class_index, int dest);
+    return longint'(origin) * 1000 + class_index * 100 + dest;
+  endfunction
+
+  function automatic tarn_flow new_flow(int id, int origin, int class_index, int dest);
+    tarn_flow flow = new();
+    longint   key  = stream_key(origin, class_index, dest);
+    flow.id          = id;
+    flow.origin      = origin;
+    flow.class_index = class_index;
+    flow.dest        = dest;
+    if (!next_serial.exists(key)) next_serial[key] = 0;
+    flow.serial = next_serial[key];
+    next_serial[key]++;
+    if (dest >= 0) flow_at[flow_key(dest, id)] = flow;
+    flows.push_back(flow);
+    return flow;
+  endfunction
+
+  function automatic void watch_row(int p, longint row);
+    longint key = row_key(p, row);
+    if (rx_row_lanes.exists(key)) return;
+    rx_row_lanes[key] = 0;
+    rx_row_time[key]  = 0.0;
+  endfunction
+
+  function automatic void note_committed(int p, tarn_packet packet, longint end_position);
+    ingress_outcome_t outcome = ingress_outcome(packet, vl_count_code[p]);
+    bit               lossy   = rx_lossy[p];
+    bit               faulty  = packet.faults.len() > 0;
+    int               route;
+    int               dest;
+    tarn_flow         flow;
+    lookup_expect_t   lookup;
+
+    if (packet.cut_block >= 0) begin
+      framing_high[p]++;
+      if (!lossy) framing_low[p]++;
+    end
+    if (lossy) begin
+      discards_high[p]++;
+      vcrc_high[p]++;
+      framing_high[p] += 2;
+    end else if (outcome.vcrc_error) begin
+      vcrc_low[p]++;
+      vcrc_high[p]++;
+    end else if (outcome.vcrc_error_maybe) vcrc_high[p]++;
+
+    if (outcome.fate == FATE_NO_WORD) return;
+    if (outcome.fate != FATE_ACCEPT) begin
+      if (!lossy) discards_low[p]++;
+      discards_high[p]++;
+      return;
+    end
+
+    route = packet_route[packet.id];
+    if (route < PORTS) dest = route;
+    else if (route == PORTS) dest = PORTS + p;
+    else dest = NO_DEST;
+    flow = new_flow(packet.id, p, outcome.class_index, dest);
+    for (int w = 0; w < outcome.ig_words; w++) flow.words.push_back(packet.words[w]);
+    flow.bad    = outcome.bad;
+    flow.faults = packet.faults;
+    flow.eg_vl  = -1;
+    if (route < PORTS) flow.eg_vl = (outcome.class_index == CLASS_VL15) ? 15 : sl_to_vl[route][lrh_sl(packet.words[0])];
+    if (route == PORTS && cs_forward[p] >= 0) begin
+      flow.forward_to    = cs_forward[p];
+      flow.forward_class = outcome.class_index;
+    end
+
+    // checks 3 may still drop a packet whose PktLen asks for more room than its wire length took
+    if (lossy) begin
+      flow.fate        = FATE_MAY;
+      flow.cut_allowed = 1'b1;
+    end else if (blocks_for_words(outcome.length_words) > packet.wire_blocks()) begin
+      flow.fate = FATE_MAY;
+      discards_high[p]++;
+    end
+    if (outcome.class_index == CLASS_VL15) begin
+      if (vl15_open[p] >= 2 && flow.fate == FATE_MUST) begin
+        flow.fate = FATE_MAY;
+        discards_high[p]++;
+      end
+      vl15_open[p]++;
+    end
+    if (dest == NO_DEST) begin
+      if (flow.fate == FATE_MUST) drops_low[p]++;
+      drops_high[p]++;
+      flow.fate = (flow.fate == FATE_MUST) ? FATE_MUST_NOT : FATE_MAY;
+    end
+    adjust_fate(p, packet, flow);
+
+    // rows that latency and throughput read
+    flow.stall_rows = partner[p].credit_stall_rows;
+    if (!faulty && !lossy) begin
+      longint first = end_position - 2 * packet.send_words;
+      flow.measured     = packet_measured[packet.id];
+      flow.rx_start_row = (first - 1) / 4;
+      flow.rx_first_row = first / 4;
+      flow.rx_last_row  = (end_position - 1) / 4;
+      flow.rx_end_row   = end_position / 4;
+      if (flow.measured) begin
+        watch_row(p, flow.rx_start_row);
+        watch_row(p, flow.rx_first_row);
+        watch_row(p, flow.rx_last_row);
+        watch_row(p, flow.rx_end_row);
+      end
+    end
+    rx_flows[p].push_back(flow);
+
+    lookup.dlid = lrh_dlid(packet.words[0]);
+    lookup.must = !lossy && flow.fate != FATE_MAY;
+    lookup.id   = packet.id;
+    lookup_expected[p].push_back(lookup);
+  endfunction
+
+  // Runs with a known fate for some packets set it here.
+  function automatic void adjust_fate(int p, tarn_packet packet, tarn_flow flow);
+    if (test_name == "hoq" && flow.fate != FATE_MUST_NOT && hoq_blocked(p, flow)) begin
+      if (flow.fate == FATE_MUST) drops_low[p]++;
+      drops_high[p]++;
+      flow.fate = FATE_MUST_NOT;
+    end
+  endfunction
+
+  function automatic bit hoq_blocked(int p, tarn_flow flow);
+    if (flow.dest == 6 && flow.class_index < CLASS_VL15 && flow.eg_vl == 1) return 1'b1;
+    if (flow.dest == PORTS + 3 && flow.class_index == 1) return 1'b1;
+    return 1'b0;
+  endfunction
+
+  // DELIVERY CHECKS
+  int delivered_count [DESTS];
+  int delivered_from [DESTS][PORTS + PORTS];
+
+  function automatic void transform(tarn_flow flow, int count, ref logic [127:0] expected [$]);
+    logic [127:0] part [$];
+    for (int w = 0; w < count && w < flow.words.size(); w++) part.push_back(flow.words[w]);
+    if (flow.dest < PORTS) egress_words(part, flow.eg_vl, expected);
+    else expected = part;
+  endfunction
+
+  // ended_bad: END_BAD on a transmit port or cs_up_bad; truncated: no end at all
+  function automatic void deliver(tarn_flow flow, logic [127:0] words [$], bit ended_bad,
+                                  bit truncated, bit disturbed, string where);
+    logic [127:0] expected [$];
+    longint       key  = stream_key(flow.origin, flow.class_index, flow.dest);
+    string        what = {flow.describe(), " at ", where};
+    bit           expected_bad;
+
+    if (flow.delivered) begin
+      board.fail({what, " was delivered twice"});
+      return;
+    end
+    flow.delivered = 1'b1;
+    delivered_count[flow.dest]++;
+    delivered_from[flow.dest][flow.origin]++;
+    if (flow.origin < PORTS && flow.class_index == CLASS_VL15 && vl15_open[flow.origin] > 0) vl15_open[flow.origin]--;
+    if (flow.fate == FATE_MUST_NOT) board.fail({what, " was delivered although it must be dropped"});
+    if (last_serial.exists(key) && flow.serial <= last_serial[key])
+      board.fail($sformatf("%s left out of order (serial %0d after %0d)", what, flow.serial, last_serial[key]));
+    last_serial[key] = flow.serial;
+
+    if (words.size() > flow.words.size()) begin
+      board.fail($sformatf("%s has %0d words, expected %0d", what, words.size(), flow.words.size()));
+      return;
+    end
+    transform(flow, words.size(), expected);
+    if (words.size() < flow.words.size() || truncated) begin
+      if (!flow.cut_allowed && !disturbed) begin
+        board.fail($sformatf("%s has %0d of %0d words%s", what, words.size(), flow.words.size(),
+                             truncated ? " and no end" : ""));
+        return;
+      end
+      // A downlink packet cut by its link going down needs a word to carry its
+      // eg_eop, so its last word on the wire may be one that was never sent.
+      foreach (words[w])
+          if (words[w] !== expected[w] && !(flow.words_before_cut >= 0 && w == words.size() - 1)) begin
+            board.fail($sformatf("%s, cut short to %0d words (%0d sent before the cut), differs at word %0d: %032h, expected %032h",
+                                 what, words.size(), flow.words_before_cut, w, words[w], expected[w]));
+            return;
+          end
+      if (!ended_bad && !truncated && words.size() < flow.words.size())
+        board.fail($sformatf("%s was cut to %0d words but ended good", what, words.size()));
+      return;
+    end
+
+    void'(board.same_words(expected, words, -1, what));
+    expected_bad = flow.bad;
+    if (flow.dest < PORTS) begin
+      logic [127:0] stored [$] = flow.words;
+      expected_bad = egress_end_bad(stored, flow.bad);
+    end
+    if (ended_bad != expected_bad && !(disturbed && ended_bad))
+      board.fail($sformatf("%s ended %s, expected %s", what, ended_bad ? "bad" : "good", expected_bad ? "bad" : "good"));
+  endfunction
+
+  // TRANSMIT LANES AND THE PARTNERS' RECEIVE BUFFERS
+  typedef struct {
+    realtime due;
+    int      port;
+    int      vl;
+    int      blocks;
+  } partner_release_t;
+
+  typedef struct {
+    longint  position;
+    realtime sampled;
+  } first_word_t;
+
+  int                       partner_abr [PORTS][4];
+  int                       partner_free [PORTS][4];
+  partner_release_t         partner_releases [$];
+  int                       tx_blocks_sent [PORTS][4];
+  bit                       tx_fctbs_resync [PORTS][4];
+  bit                       tx_disturbed [PORTS];
+  bit                       tx_expect_align [PORTS];
+  bit                       tx_end_bad_allowed [PORTS];
+  realtime                  tx_align_deadline [PORTS];
+  longint                   tx_align_rows_at_release [PORTS];
+  bit                       tx_release_seen [PORTS];
+  bit                       tx_open_at_core_reset [PORTS];
+  longint                   tx_open_start [PORTS];
+  int                       tx_reset_edges [PORTS];
+  tarn_fifo #(first_word_t) tx_first [PORTS];
+  longint                   tx_first_position [PORTS];
+  int                       tx_packets [PORTS];
+  int                       tx_end_bad [PORTS];
+  int                       tx_unexpected;
+  int                       tx_fc_count [PORTS];
+  realtime                  tx_last_end [PORTS];
+  realtime                  core_reset_time;
+
+  for (genvar p = 0; p < PORTS; p++) begin : g_transmit
+    logic clock = 1'b0;
+
+    assign tx_clk[p] = clock;
+
+    initial begin
+      wait (configured);
+      #(tx_phase[p]);
+      forever #(tx_period[p] / 2.0) clock = ~clock;
+    end
+
+    always @(posedge clock) tx_reset_edges[p]++;
+
+    always @(negedge clock) monitor_tx(p);
+  end
+
+  // A $realtime inside an assignment pattern loses its fraction in Verilator 5.046, so it goes through a variable.
+  function automatic void partner_take(int p, int vl, int words);
+    int      blocks = blocks_for_words(words);
+    realtime due    = $realtime + partner_release_min +
+                      (partner_release_max - partner_release_min) * random.range(0, 1000) / 1000.0;
+    if (vl > 3) return;
+    if (blocks > partner_free[p][vl] && !tx_disturbed[p])
+      board.fail($sformatf("port %0d overran the partner's VL%0d credits: %0d blocks into %0d free",
+                           p, vl, blocks, partner_free[p][vl]));
+    partner_free[p][vl] -= blocks;
+    partner_abr[p][vl]  += blocks;
+    partner_releases.push_back('{due: due, port: p, vl: vl, blocks: blocks});
+  endfunction
+
+  function automatic void check_port_fc(int p, fc_seen_t fc);
+    int vl = fc.vl;
+    if (vl >= data_vls(vl_count_code[p])) begin
+      if (!tx_disturbed[p]) board.fail($sformatf("port %0d sent an FC block for VL%0d, which is not operational", p, vl));
+      return;
+    end
+    if (tx_fctbs_resync[p][vl] || tx_disturbed[p]) begin
+      tx_blocks_sent[p][vl]  = int'(fc.fctbs);
+      tx_fctbs_resync[p][vl] = 1'b0;
+    end else if (int'(fc.fctbs) != tx_blocks_sent[p][vl] % CREDIT_MODULUS) begin
+      board.fail($sformatf("port %0d FC block VL%0d has FCTBS %0d, %0d blocks were sent", p, vl, fc.fctbs,
+                           tx_blocks_sent[p][vl] % CREDIT_MODULUS));
+      tx_blocks_sent[p][vl] = int'(fc.fctbs);
+    end
+    partner_abr[p][vl] = int'(fc.fctbs);
+    partner[p].receive_fc(vl, int'(fc.fccl));
+    tx_fc_count[p]++;
+  endfunction
+
+  function automatic void check_tx_packet(int p, received_packet_t packet);
+    tarn_flow flow;
+    int       id;
+    int       vl;
+    if (packet.words.size() == 0) begin
+      if (!tx_disturbed[p]) board.fail($sformatf("port %0d sent a packet without words", p));
+      return;
+    end
+    tx_packets[p]++;
+    if (packet.end_kind == END_BAD) tx_end_bad[p]++;
+    vl = lrh_vl(packet.words[0]);
+    if (vl < 4) tx_blocks_sent[p][vl] += blocks_for_words(packet.words.size());
+    partner_take(p, vl, packet.words.size());
+
+    // Rows already in the transmit FIFO may still finish the packet for a few cycles.
+    if (tx_open_at_core_reset[p] && packet.start_position == tx_open_start[p]) begin
+      tx_open_at_core_reset[p] = 1'b0;
+      if (packet.end_time > core_reset_time + 5.0 * tx_period[p])
+        board.check(packet.end_kind == END_BAD,
+                    $sformatf("the packet open on port %0d at the core reset ended %s %0.1f ns after it", p,
+                              packet.end_kind == END_GOOD ? "good" : {"without END_BAD (", packet.cause, ")"},
+                              packet.end_time - core_reset_time));
+    end
+
+    id = int'(packet.words[0][63:32]);
+    if (!flow_at.exists(flow_key(p, id))) begin
+      tx_unexpected++;
+      if (!tx_disturbed[p]) board.fail($sformatf("port %0d sent an unexpected packet, first word %032h", p, packet.words[0]));
+      return;
+    end
+    flow = flow_at[flow_key(p, id)];
+    flow.tx_start_time = packet.start_time;
+    flow.tx_end_time   = packet.end_time;
+    flow.tx_previous_end = tx_last_end[p];
+    tx_last_end[p]       = packet.end_time;
+    while (tx_first[p].size() > 0 && tx_first[p].front().position < packet.start_position) void'(tx_first[p].pop_front());
+    if (tx_first[p].size() > 0 && tx_first[p].front().position == packet.start_position) begin
+      flow.tx_first_time  = tx_first[p].front().sampled;
+      flow.tx_first_known = 1'b1;
+      void'(tx_first[p].pop_front());
+    end
+    deliver(flow, packet.words, packet.end_kind == END_BAD, packet.end_kind == END_TRUNCATED, tx_disturbed[p],
+            $sformatf("port %0d", p));
+  endfunction
+
+  function automatic bit row_is(block_t blocks [LANES], block_kind_e kind);
+    for (int lane = 0; lane < LANES; lane++) if (block_kind(blocks[lane]) != kind) return 1'b0;
+    return 1'b1;
+  endfunction
+
+  function automatic bit row_has(block_t blocks [LANES], block_kind_e kind);
+    for (int lane = 0; lane < LANES; lane++) if (block_kind(blocks[lane]) == kind) return 1'b1;
+    return 1'b0;
+  endfunction
+
+  function automatic string row_text(block_t blocks [LANES]);
+    return $sformatf("%s %s %s %s", kind_name(block_kind(blocks[0])), kind_name(block_kind(blocks[1])),
+                     kind_name(block_kind(blocks[2])), kind_name(block_kind(blocks[3])));
+  endfunction
+
+  function automatic void monitor_tx(int p);
+    block_t blocks [LANES];
+    bit     fill_row;
+    for (int lane = 0; lane < LANES; lane++) begin
+      blocks[lane].header  = tx_header[8 * p + 2 * lane +: 2];
+      blocks[lane].payload = tx_block[256 * p + 64 * lane +: 64];
+    end
+    fill_row = row_is(blocks, KIND_FILL);
+
+    // Reset and restart of the transmit lanes. In a core reset the rows
+    // already in the transmit FIFO may still leave for a few cycles, then
+    // only the END_BAD of an open packet and FILL.
+    if (!fill_row) begin
+      if (tx_rst_n[p] !== 1'b1) begin
+        if (tx_reset_edges[p] >= 2)
+          board.fail($sformatf("port %0d transmits %s while tx_rst_n is asserted", p, row_text(blocks)));
+      end else if (core_rst_n !== 1'b1) begin
+        if (tx_end_bad_allowed[p] && row_has(blocks, KIND_END_BAD)) tx_end_bad_allowed[p] = 1'b0;
+        else if ($realtime - core_reset_time > 4.0 * tx_period[p])
+          board.fail($sformatf("port %0d transmits %s in the core reset", p, row_text(blocks)));
+      end else if (tx_expect_align[p]) begin
+        if (row_is(blocks, KIND_ALIGN)) tx_expect_align[p] = 1'b0;
+        else if (tx_end_bad_allowed[p] && row_has(blocks, KIND_END_BAD)) tx_end_bad_allowed[p] = 1'b0;
+        else begin
+          board.fail($sformatf("port %0d restarted with %s, not an ALIGN row", p, row_text(blocks)));
+          tx_expect_align[p] = 1'b0;
+        end
+      end
+    end
+    if (tx_expect_align[p] && $realtime > tx_align_deadline[p]) begin
+      board.fail($sformatf("port %0d sent no ALIGN row after its reset", p));
+      tx_expect_align[p] = 1'b0;
+    end
+
+    tx_receiver[p].now = $realtime;
+    tx_receiver[p].push(blocks);
+    if (tx_receiver[p].in_packet && tx_receiver[p].current.words.size() > 0 &&
+        tx_receiver[p].current.start_position != tx_first_position[p]) begin
+      realtime now = $realtime;
+      tx_first_position[p] = tx_receiver[p].current.start_position;
+      tx_first[p].push_back('{position: tx_first_position[p], sampled: now});
+    end
+    if (tx_disturbed[p] && tx_release_seen[p] && tx_receiver[p].align_rows > tx_align_rows_at_release[p])
+      tx_disturbed[p] = 1'b0;
+
+    while (tx_receiver[p].packets.size() > 0 || tx_receiver[p].fc_blocks.size() > 0) begin
+      if (tx_receiver[p].fc_blocks.size() == 0 ||
+          (tx_receiver[p].packets.size() > 0 &&
+           tx_receiver[p].packets[0].start_position < tx_receiver[p].fc_blocks[0].position))
+        check_tx_packet(p, tx_receiver[p].packets.pop_front());
+      else check_port_fc(p, tx_receiver[p].fc_blocks.pop_front());
+    end
+    while (tx_receiver[p].faults.size() > 0) begin
+      string fault = tx_receiver[p].faults.pop_front();
+      if (!tx_disturbed[p]) board.fail(fault);
+    end
+    if (!tx_disturbed[p] && tx_receiver[p].rows_since_align > ALIGN_ROWS_MAX) begin
+      board.fail($sformatf("port %0d sent %0d rows without an ALIGN row", p, tx_receiver[p].rows_since_align));
+      tx_receiver[p].rows_since_align = 0;
+    end
+
+    foreach (partner_releases[k])
+      if (partner_releases[k].due <= $realtime && partner_releases[k].port == p) begin
+        partner_free[p][partner_releases[k].vl] += partner_releases[k].blocks;
+        partner_releases.delete(k);
+        break;
+      end
+  endfunction
+
+  function automatic void start_tx_disturbance(int p, bit core);
+    tx_disturbed[p]         = 1'b1;
+    tx_release_seen[p]      = 1'b0;
+    tx_expect_align[p]      = 1'b1;
+    tx_align_deadline[p]    = 1.0e12;
+    tx_end_bad_allowed[p]   = core;
+    if (core && tx_receiver[p].in_packet) begin
+      tx_open_at_core_reset[p] = 1'b1;
+      tx_open_start[p]         = tx_receiver[p].current.start_position;
+    end
+    for (int v = 0; v < 4; v++) tx_fctbs_resync[p][v] = 1'b1;
+  endfunction
+
+  // The disturbance ends with the first ALIGN row after the release.
+  function automatic void end_tx_disturbance(int p, realtime deadline);
+    tx_align_rows_at_release[p] = tx_receiver[p].align_rows;
+    tx_release_seen[p]          = 1'b1;
+    tx_align_deadline[p]        = $realtime + deadline;
+  endfunction
+
+  // CORE CLOCK: FORWARDING ENGINE, CENTRAL STAGE AND RESET CHECKS
+  longint core_cycle;
+  longint core_reset_cycle;
+  bit     core_in_reset = 1'b1;
+  int     lookups [PORTS];
+  int     uplink_words [PORTS];
+  int     dn_generated [PORTS];
+
+  always @(negedge core_clk) core_step();
+
+  function automatic void core_step();
+    core_cycle++;
+    if (core_rst_n !== 1'b1) begin
+      if (!core_in_reset) core_reset_cycle = core_cycle;
+      core_in_reset = 1'b1;
+    end else core_in_reset = 1'b0;
+
+    if (scan_out !== '0) board.fail($sformatf("scan_out is %h", scan_out));
+    if (core_in_reset && core_cycle - core_reset_cycle >= 2) check_reset_outputs();
+
+    for (int p = 0; p < PORTS; p++) begin
+      engine_step(p);
+      central_step(p);
+      generate_downlink(p);
+    end
+  endfunction
+
+  function automatic void check_reset_outputs();
+    if (cs_up_valid !== '0 || cs_up_req !== '0 || cs_up_link_up !== '0 || cs_dn_credit !== '0 ||
+        cs_dn_permit !== '0 || cs_dn_link_up !== '0 || fe_req_valid !== '0)
+      board.fail($sformatf("outputs active in core reset: up valid %h req %h link %h, dn credit %h permit %h link %h, fe %h",
+                           cs_up_valid, cs_up_req, cs_up_link_up, cs_dn_credit, cs_dn_permit, cs_dn_link_up,
+                           fe_req_valid));
+  endfunction
+
+  function automatic void engine_step(int p);
+    logic       answer_valid;
+    logic [3:0] answer_port;
+    logic       request = fe_req_valid[p];
+    logic [15:0] dlid   = fe_req_dlid[16 * p +: 16];
+    if (core_in_reset) request = 1'b0;
+    engine[p].step(core_cycle, request, dlid, answer_valid, answer_port);
+    fe_rsp_valid[p]         = answer_valid;
+    fe_rsp_port[4 * p +: 4] = answer_port;
+    if (request === 1'b1) check_lookup(p, int'(dlid));
+  endfunction
+
+  // Lookups come in the order of the accepted packets.
+  function automatic void check_lookup(int p, int dlid);
+    lookups[p]++;
+    while (lookup_expected[p].size() > 0) begin
+      lookup_expect_t entry = lookup_expected[p].pop_front();
+      if (entry.dlid == dlid) return;
+      if (entry.must) begin
+        board.fail($sformatf("port %0d looked up DLID %04h while packet %0d (DLID %04h) was next", p, dlid, entry.id, entry.dlid));
+        return;
+      end
+    end
+    if (!rx_lossy[p]) board.fail($sformatf("port %0d looked up DLID %04h without a packet", p, dlid));
+  endfunction
+
+  function automatic void central_step(int p);
+    uplink_out_t   up_out;
+    downlink_out_t dn_out;
+    uplink_in_t    up_in;
+    downlink_in_t  dn_in;
+
+    up_out.link_up     = cs_up_link_up[p];
+    up_out.valid       = cs_up_valid[p];
+    up_out.sop         = cs_up_sop[p];
+    up_out.eop         = cs_up_eop[p];
+    up_out.bad         = cs_up_bad[p];
+    up_out.class_index = cs_up_class[3 * p +: 3];
+    up_out.req         = cs_up_req[5 * p +: 5];
+    up_out.data        = cs_up_data[128 * p +: 128];
+    dn_out.link_up     = cs_dn_link_up[p];
+    dn_out.credit      = cs_dn_credit[p];
+    dn_out.permit      = cs_dn_permit[5 * p +: 5];
+    if (core_in_reset) begin
+      up_out.link_up = 1'b0;
+      dn_out.link_up = 1'b0;
+    end
+    if (cs_up_valid[p] === 1'b1) uplink_words[p]++;
+
+    central[p].step(core_cycle, up_out, dn_out, up_in, dn_in);
+
+    cs_up_credit[p]           = up_in.credit;
+    cs_up_permit[5 * p +: 5]  = up_in.permit;
+    cs_up_peer_up[p]          = up_in.peer_up;
+    cs_dn_valid[p]            = dn_in.valid;
+    cs_dn_sop[p]              = dn_in.sop;
+    cs_dn_eop[p]              = dn_in.eop;
+    cs_dn_bad[p]              = dn_in.bad;
+    cs_dn_class[3 * p +: 3]   = dn_in.class_index;
+    cs_dn_req[5 * p +: 5]     = dn_in.req;
+    cs_dn_peer_up[p]          = dn_in.peer_up;
+    cs_dn_data[128 * p +: 128] = dn_in.data;
+
+    while (central[p].faults.size() > 0) board.fail(central[p].faults.pop_front());
+    while (central[p].up_received.size() > 0) uplink_delivered(p, central[p].up_received.pop_front());
+    while (central[p].dn_cut.size() > 0) downlink_cut(central[p].dn_cut.pop_front());
+  endfunction
+
+  function automatic void uplink_delivered(int p, tarn_link_packet packet);
+    int       id = int'(packet.words[0][63:32]);
+    tarn_flow flow;
+    if (!flow_at.exists(flow_key(PORTS + p, id))) begin
+      board.fail($sformatf("uplink %0d carried an unexpected packet, first word %032h", p, packet.words[0]));
+      return;
+    end
+    flow = flow_at[flow_key(PORTS + p, id)];
+    if (packet.cut) begin
+      flow.cut_allowed = 1'b1;
+      if (flow.fate == FATE_MUST) flow.fate = FATE_MAY;
+    end
+    if (packet.class_index != flow.class_index && !packet.cut)
+      board.fail($sformatf("%s came with cs_up_class %0d", flow.describe(), packet.class_index));
+    deliver(flow, packet.words, packet.bad, packet.cut, 1'b0, $sformatf("uplink %0d", p));
+    if (flow.forward_to >= 0 && !packet.cut) forward(flow, packet);
+  endfunction
+
+  // The central stage sends an uplink packet on down as it came.
+  function automatic void forward(tarn_flow upstream, tarn_link_packet received);
+    tarn_link_packet packet = new();
+    tarn_flow        flow;
+    int              q = upstream.forward_to;
+    packet.id          = upstream.id;
+    packet.class_index = upstream.forward_class;
+    packet.bad         = received.bad;
+    packet.sop_cycle   = -1;
+    foreach (received.words[w]) packet.words.push_back(received.words[w]);
+    flow = new_flow(packet.id, PORTS + q, packet.class_index, q);
+    foreach (packet.words[w]) flow.words.push_back(packet.words[w]);
+    flow.bad      = packet.bad;
+    flow.eg_vl    = (packet.class_index == CLASS_VL15) ? 15 : packet.class_index;
+    flow.faults   = upstream.faults;
+    flow.measured = upstream.measured;
+    upstream.forward_to = -1;
+    forwarded_flow[upstream.id] = flow;
+    downlink_port[packet.id]    = q;
+    downlink_packet_of[packet.id] = packet;
+    central[q].queue_downlink(packet);
+  endfunction
+
+  function automatic void downlink_cut(tarn_link_packet packet);
+    if (!flow_at.exists(flow_key(central_port_of(packet), packet.id))) return;
+    begin
+      tarn_flow flow = flow_at[flow_key(central_port_of(packet), packet.id)];
+      flow.cut_allowed      = 1'b1;
+      flow.words_before_cut = packet.sent_words;
+      if (flow.fate == FATE_MUST) flow.fate = FATE_MAY;
+    end
+  endfunction
+
+  function automatic int central_port_of(tarn_link_packet packet);
+    return downlink_port.exists(packet.id) ? downlink_port[packet.id] : 0;
+  endfunction
+
+  // The central stage's own packets for each output.
+  function automatic void generate_downlink(int q);
+    tarn_link_packet packet;
+    tarn_packet      made;
+    tarn_flow        flow;
+    int              classes [$];
+    int              c;
+    int              pktlen;
+    int              mtu;
+    if (dn_budget[q] == 0 || !generator_on) return;
+    for (int k = 0; k < CLASS_VL15; k++) if (dn_class_mask[q][k] && k < data_vls(vl_count_code[q])) classes.push_back(k);
+    if (classes.size() == 0 || random.chance(dn_vl15_percent)) c = CLASS_VL15;
+    else c = classes[random.range(0, classes.size() - 1)];
+    if (central[q].downlink_backlog() >= 4 || central[q].class_backlog(c) >= 2) return;
+    mtu    = mtu_words(c, vl_count_code[q]);
+    pktlen = random.range(dn_pktlen_min, dn_pktlen_max);
+    if (words_for_pktlen(pktlen) > mtu) pktlen = 4 * mtu - 1;
+    made = tarn_packet::make(next_id, random.range(0, 15), random.range(0, 15), random.range(0, 65535), pktlen, random);
+    next_id++;
+    packet             = new();
+    packet.id          = made.id;
+    packet.class_index = c;
+    packet.bad         = random.chance(dn_bad_percent);
+    packet.sop_cycle   = -1;
+    foreach (made.words[w]) packet.words.push_back(made.words[w]);
+    if (packet.words.size() > 2 && random.chance(dn_cut_percent))
+      while (packet.words.size() > 1 && random.chance(70)) void'(packet.words.pop_back());
+    queue_own_downlink(q, packet, 1'b0);
+    dn_budget[q]--;
+    dn_generated[q]++;
+  endfunction
+
+  function automatic void queue_own_downlink(int q, tarn_link_packet packet, bit never);
+    tarn_flow flow;
+    packet.never_permitted = never;
+    downlink_port[packet.id] = q;
+    downlink_packet_of[packet.id] = packet;
+    if (!never) begin
+      flow = new_flow(packet.id, PORTS + q, packet.class_index, q);
+      foreach (packet.words[w]) flow.words.push_back(packet.words[w]);
+      flow.bad   = packet.bad;
+      flow.eg_vl = (packet.class_index == CLASS_VL15) ? 15 : packet.class_index;
+    end
+    central[q].queue_downlink(packet);
+  endfunction
+
+  // AHB-LITE MASTER
+  typedef struct {
+    int          tag;
+    bit          write;
+    logic [11:0] addr;
+    logic [31:0] data;
+    logic [2:0]  size;
+    logic [1:0]  trans;
+    longint      not_before;
+  } ahb_request_t;
+
+  typedef struct {
+    logic [31:0] data;
+    bit          error;
+    int          cycles;
+  } ahb_result_t;
+
+  ahb_request_t ahb_queue [$];
+  ahb_result_t  ahb_results [int];
+  int           ahb_next_tag = 1;
+  longint       ahb_edges;
+  bit           ahb_address_busy;
+  ahb_request_t ahb_address;
+  bit           ahb_data_busy;
+  ahb_request_t ahb_data;
+  int           ahb_data_cycles;
+  bit           ahb_error_seen;
+  bit           ahb_slow_reported;
+  logic         ahb_ready_seen;
+  logic         ahb_resp_seen;
+  logic [31:0]  ahb_rdata_seen;
+  longint       hreset_edges;
+
+  initial begin
+    wait (configured);
+    forever begin
+      @(negedge hclk);
+      ahb_ready_seen = ahb_hreadyout;
+      ahb_resp_seen  = ahb_hresp;
+      ahb_rdata_seen = ahb_hrdata;
+      if (!hresetn && hreset_edges >= 1 && (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0))
+        board.fail($sformatf("AHB slave in reset drives hreadyout %b hresp %b", ahb_hreadyout, ahb_hresp));
+      @(posedge hclk);
+      ahb_edges++;
+      if (!hresetn) hreset_edges++;
+      else hreset_edges = 0;
+      #(0.2);
+      ahb_cycle();
+    end
+  end
+
+  // The edge just passed ended the data phase when ready was high before it.
+  function automatic void ahb_cycle();
+    bit ready = ahb_ready_seen === 1'b1;
+    bit resp  = ahb_resp_seen === 1'b1;
+    if (ahb_ready_seen === 1'bx || ahb_resp_seen === 1'bx) begin
+      if (hresetn) board.fail("AHB hreadyout or hresp unknown");
+      ready = 1'b1;
+    end
+    if (ahb_data_busy) begin
+      ahb_data_cycles++;
+      if (ready) begin
+        ahb_result_t result;
+        if (resp && !ahb_error_seen) board.fail($sformatf("AHB ERROR at %03h without its first cycle", ahb_data.addr));
+        result.data   = ahb_rdata_seen;
+        result.error  = resp;
+        result.cycles = ahb_data_cycles;
+        ahb_results[ahb_data.tag] = result;
+        ahb_data_busy = 1'b0;
+      end else begin
+        if (resp) ahb_error_seen = 1'b1;
+        else if (ahb_error_seen) board.fail($sformatf("AHB ERROR at %03h dropped hresp in its second cycle", ahb_data.addr));
+        if (ahb_data_cycles > 8 && !ahb_slow_reported) begin
+          board.fail($sformatf("AHB transfer at %03h waits more than 8 cycles", ahb_data.addr));
+          ahb_slow_reported = 1'b1;
+        end
+      end
+    end
+    if (!ready) return;
+
+    if (ahb_address_busy) begin
+      ahb_data_busy   = 1'b1;
+      ahb_data        = ahb_address;
+      ahb_data_cycles = 0;
+      ahb_error_seen  = 1'b0;
+      ahb_hwdata      = ahb_address.write ? ahb_address.data : random.next();
+    end
+    ahb_address_busy = 1'b0;
+    ahb_hsel         = random.chance(50);
+    ahb_htrans       = 2'b00;
+    ahb_haddr        = 12'(random.next());
+    ahb_hwrite       = random.chance(50);
+    ahb_hsize        = 3'b010;
+    if (ahb_queue.size() > 0 && ahb_queue[0].not_before <= ahb_edges) begin
+      ahb_address      = ahb_queue.pop_front();
+      ahb_address_busy = 1'b1;
+      ahb_hsel         = 1'b1;
+      ahb_htrans       = ahb_address.trans;
+      ahb_haddr        = ahb_address.addr;
+      ahb_hwrite       = ahb_address.write;
+      ahb_hsize        = ahb_address.size;
+    end
+  endfunction
+
+  function automatic int ahb_post(bit write, logic [11:0] addr, logic [31:0] data, logic [2:0] size = 3'b010,
+                                  logic [1:0] trans = 2'b10, longint not_before = 0);
+    ahb_request_t request;
+    request.tag        = ahb_next_tag++;
+    request.write      = write;
+    request.addr       = addr;
+    request.data       = data;
+    request.size       = size;
+    request.trans      = trans;
+    request.not_before = not_before;
+    ahb_queue.push_back(request);
+    return request.tag;
+  endfunction
+
+  task automatic ahb_wait(int tag, output ahb_result_t result);
+    int limit = 200;
+    while (!ahb_results.exists(tag) && limit > 0) begin
+      @(posedge hclk);
+      limit--;
+    end
+    #(0.5);
+    if (!ahb_results.exists(tag)) begin
+      board.fail($sformatf("AHB transfer %0d never ended", tag));
+      result.error = 1'b1;
+      return;
+    end
+    result = ahb_results[tag];
+    ahb_results.delete(tag);
+  endtask
+
+  task automatic ahb_write(logic [11:0] addr, logic [31:0] data);
+    ahb_result_t result;
+    ahb_wait(ahb_post(1'b1, addr, data), result);
+    if (result.error) board.fail($sformatf("AHB write of %08h to %03h ended with ERROR", data, addr));
+  endtask
+
+  task automatic ahb_read(logic [11:0] addr, output logic [31:0] data);
+    ahb_result_t result;
+    ahb_wait(ahb_post(1'b0, addr, 32'h0), result);
+    if (result.error) board.fail($sformatf("AHB read of %03h ended with ERROR", addr));
+    data = result.data;
+  endtask
+
+  task automatic ahb_check(logic [11:0] addr, logic [31:0] expected, string what);
+    logic [31:0] data;
+    ahb_read(addr, data);
+    if (data !== expected) board.fail($sformatf("%s reads %08h, expected %08h", what, data, expected));
+  endtask
+
+  // A two-cycle ERROR that starts in the first data-phase cycle.
+  task automatic ahb_expect_error(bit write, logic [11:0] addr, logic [2:0] size, string what);
+    ahb_result_t result;
+    ahb_wait(ahb_post(write, addr, 32'hDEAD_BEEF, size), result);
+    if (!result.error || result.cycles != 2)
+      board.fail($sformatf("%s ended %s after %0d cycles, expected a two-cycle ERROR", what,
+                           result.error ? "ERROR" : "OKAY", result.cycles));
+  endtask
+
+  // PORT SETUP
+  function automatic logic [31:0] sl2vl_value(int p);
+    logic [31:0] value = '0;
+    for (int s = 0; s < 16; s++) value[2 * s +: 2] = 2'(sl_to_vl[p][s]);
+    return value;
+  endfunction
+
+  task automatic configure_registers();
+    int tags [$];
+    ahb_result_t result;
+    if (hoq_limit != 4096) tags.push_back(ahb_post(1'b1, ADDR_HOQ_LIMIT, 32'(hoq_limit)));
+    for (int p = 0; p < PORTS; p++) tags.push_back(ahb_post(1'b1, port_register(p, REG_SL2VL), sl2vl_value(p)));
+    for (int p = 0; p < PORTS; p++)
+      tags.push_back(ahb_post(1'b1, port_register(p, REG_PORT_CFG), {29'h0, 2'(vl_count_code[p]), 1'b1}));
+    foreach (tags[k]) begin
+      ahb_wait(tags[k], result);
+      if (result.error) board.fail("AHB write of the port setup ended with ERROR");
+    end
+  endtask
+
+  task automatic check_setup_registers();
+    ahb_check(ADDR_ID, ID_VALUE, "ID");
+    ahb_check(ADDR_HOQ_LIMIT, 32'(hoq_limit), "HOQ_LIMIT");
+    for (int p = 0; p < PORTS; p++) begin
+      ahb_check(port_register(p, REG_PORT_CFG), {29'h0, 2'(vl_count_code[p]), 1'b1}, $sformatf("PORT_CFG %0d", p));
+      ahb_check(port_register(p, REG_SL2VL), sl2vl_value(p), $sformatf("SL2VL %0d", p));
+    end
+  endtask
+
+  // RUN CONTROL
+  task automatic wait_cycles(int count);
+    repeat (count) @(negedge core_clk);
+  endtask
+
+  function automatic void set_lanes(int p, real ppm [4], realtime delay [4]);
+    realtime slowest = 0.0;
+    for (int lane = 0; lane < 4; lane++) begin
+      lane_period[4 * p + lane] = LANE_PERIOD * (1.0 + ppm[lane] * 1.0e-6);
+      lane_delay[4 * p + lane]  = delay[lane];
+      if (lane_period[4 * p + lane] > slowest) slowest = lane_period[4 * p + lane];
+    end
+    generator_period[p] = slowest;
+  endfunction
+
+  function automatic void random_sl2vl(int p);
+    for (int s = 0; s < 16; s++) sl_to_vl[p][s] = random.range(0, data_vls(vl_count_code[p]) - 1);
+  endfunction
+
+  function automatic traffic_choice_t choice(int route, int vl, int pktlen_min, int pktlen_max);
+    traffic_choice_t result;
+    result.route  = route;
+    result.dlid   = -1;
+    result.vl     = vl;
+    result.sl     = random.range(0, 15);
+    result.pktlen = random.range(pktlen_min, pktlen_max);
+    if (vl == 15) result.pktlen = 72;
+    return result;
+  endfunction
+
+  function automatic int random_data_vl(int p);
+    return random.range(0, data_vls(vl_count_code[p]) - 1);
+  endfunction
+
+  function automatic int traffic_vl(int p);
+    if (vl15_percent > 0 && random.chance(vl15_percent)) return 15;
+    return random_data_vl(p);
+  endfunction
+
+  // TRAFFIC OF EACH RUN
+  int workload_route [PORTS] = '{3, 0, 5, 1, 8, 2, 4, 8};
+  bit workload_large [PORTS] = '{1, 0, 1, 0, 1, 0, 1, 1};
+  int vl15_burst [PORTS];
+
+  function automatic traffic_choice_t pick_traffic(int p);
+    int vl = traffic_vl(p);
+    int roll = random.range(0, 99);
+    if (vl15_burst[p] > 0) begin
+      vl15_burst[p]--;
+      return choice(PORTS, 15, 72, 72);
+    end
+    case (test_name)
+      "workload":
+        return workload_large[p] ? choice(workload_route[p], 0, 263, 263) : choice(workload_route[p], 0, 4, 7);
+      "ppm":
+        if (roll < 65) return choice((p + 3) % PORTS, vl, 4, 263);
+        else if (roll < 85) return choice(PORTS, vl, 4, 263);
+        else return choice((p + 5) % PORTS, vl, 4, 135);
+      "errors": begin
+        if (roll < 60) return choice(random.range(0, PORTS - 1), vl, 4, 71);
+        else if (roll < 90) return choice(PORTS, vl, 4, 71);
+        else return choice(random.range(9, 15), vl, 4, 71);
+      end
+      "contention": begin
+        case (p)
+          0, 1:    return choice(2, 0, 135, 135);
+          2:       return choice(PORTS, vl, 4, 135);
+          3:       return choice(4, vl, 4, 135);
+          4:       return choice(3, vl, 4, 135);
+          5:       return choice(0, vl, 4, 40);
+          6:       return choice(7, vl, 4, 135);
+          default: return choice(6, vl, 4, 135);
+        endcase
+      end
+      "permits": begin
+        int out = (p + 2) % PORTS;
+        int top = (vl_count_code[p] >= 2 || vl_count_code[out] >= 2) ? 135 : 263;
+        if (roll < 50) return choice(out, vl, 4, top);
+        else return choice(PORTS, vl, 4, (vl_count_code[p] >= 2) ? 135 : 263);
+      end
+      "lookup": begin
+        traffic_choice_t result;
+        if (roll < 45) result = choice(random.range(0, PORTS - 1), vl, 4, 135);
+        else if (roll < 70) result = choice(PORTS, vl, 4, 135);
+        else result = choice(random.range(9, 15), vl, 4, 135);
+        if (p == 6 && random.chance(15)) begin
+          result.dlid  = 16'h0ABC;
+          result.route = engine[6].result(16'h0ABC);
+        end
+        return result;
+      end
+      // Only the heads bound for VL1 of output 6 and for uplink 3's class 1 may wait.
+      "hoq": begin
+        traffic_choice_t result;
+        case (p)
+          0: begin
+            result = choice(roll < 50 ? 6 : 1, random_data_vl(p), 4, 135);
+            if (result.route == 6) result.sl = random.range(8, 15);
+          end
+          1:       result = choice(3, vl, 4, 135);
+          2:       result = (roll < 10) ? choice(6, 15, 72, 72) : choice(5, vl, 4, 135);
+          3:       result = (roll < 50) ? choice(PORTS, 1, 4, 135) : choice(2, 0, 4, 135);
+          4: begin
+            result    = choice(6, random_data_vl(p), 4, 100);
+            result.sl = random.range(0, 7);
+          end
+          5:       result = choice(7, vl, 4, 135);
+          6:       result = choice(0, vl, 4, 135);
+          default: result = choice(4, vl, 4, 135);
+        endcase
+        return result;
+      end
+      default: begin
+        // reset runs
+        if (roll < 70) return choice((p + 1) % PORTS, vl, 4, 135);
+        else if (roll < 85) return choice(PORTS, vl, 4, 135);
+        else return choice((p + 4) % PORTS, vl, 4, 135);
+      end
+    endcase
+  endfunction
+
+  // Every distinct clock edge costs a pass over the design's many gated
+  // clocks, so the lanes and transmitters share one phase outside the ppm run.
+  function automatic void configure();
+    real     ppm [4];
+    realtime delay [4];
+    for (int p = 0; p < PORTS; p++) begin
+      vl_count_code[p]   = 1;
+      tx_period[p]       = LANE_PERIOD;
+      tx_phase[p]        = 0.23;
+      generator_phase[p] = 0.23;
+      cs_forward[p]    = -1;
+      dn_budget[p]     = 0;
+      dn_class_mask[p] = 4'hF;
+      for (int v = 0; v < 4; v++) partner_buffer[p][v] = 64;
+      for (int lane = 0; lane < 4; lane++) begin
+        ppm[lane]                 = 0.0;
+        delay[lane]               = 0.0;
+        lane_phase[4 * p + lane]  = 0.23;
+      end
+      set_lanes(p, ppm, delay);
+    end
+    for (int k = 0; k < FAULT_KINDS; k++) fault_allowed[k] = 1'b0;
+
+    case (test_name)
+      "workload": begin
+        for (int p = 0; p < PORTS; p++) vl_count_code[p] = 0;
+        cs_forward[4]   = 7;
+        cs_forward[7]   = 6;
+        align_interval  = 400;
+        contention_free = 1'b1;
+
+        // The partners' own buffers cover their credit loop, which with FC
+        // blocks between 66-word packets is near 300 ns, so that the figure
+        // measures the ports alone.
+        for (int p = 0; p < PORTS; p++) partner_buffer[p][0] = 128;
+      end
+      "ppm": begin
+        for (int p = 0; p < PORTS; p++) begin
+          ppm   = '{100.0, -100.0, -100.0, 100.0};
+          delay = '{0.0, LANE_PERIOD, 0.5 * LANE_PERIOD, LANE_PERIOD};
+          for (int lane = 0; lane < 4; lane++) lane_phase[4 * p + lane] = 0.23 + 0.61 * lane;
+          set_lanes(p, ppm, delay);
+          tx_period[p]       = LANE_PERIOD * (1.0 + ((p % 2 == 0) ? 100.0e-6 : -100.0e-6));
+          tx_phase[p]        = 0.61;
+          generator_phase[p] = 0.137;
+          dn_budget[p] = 20;
+        end
+        vl15_percent  = 5;
+        fault_percent = 15;
+        fault_allowed[FAULT_PAYLOAD] = 1'b1;
+        fault_allowed[FAULT_END_BAD] = 1'b1;
+        fault_allowed[FAULT_SHORT]   = 1'b1;
+      end
+      "errors": begin
+        for (int p = 0; p < PORTS; p++) begin
+          vl_count_code[p] = 0;
+          dn_budget[p]     = 10;
+        end
+        dn_pktlen_max   = 71;
+        dn_vl15_percent = 10;
+        vl15_percent    = 10;
+        fault_percent   = 30;
+        for (int k = 0; k < FAULT_KINDS; k++) fault_allowed[k] = 1'b1;
+      end
+      "contention": begin
+        dn_budget[2]     = 30;
+        dn_budget[5]     = 40;
+        dn_class_mask[2] = 4'b0011;
+        dn_class_mask[5] = 4'b0011;
+        dn_pktlen_min    = 60;
+        partner_buffer[5][0] = 0;
+      end
+      "permits": begin
+        // Each partner holds one largest packet and a block more, so that a
+        // reservation left unsettled stops the output for good.
+        for (int p = 0; p < PORTS; p++) begin
+          vl_count_code[p] = (p < 4) ? 1 : 2;
+          dn_budget[p]     = 40;
+          for (int v = 0; v < 4; v++) partner_buffer[p][v] = (p < 4) ? 18 : 10;
+        end
+        dn_pktlen_max   = 71;
+        dn_vl15_percent = 10;
+        dn_bad_percent  = 10;
+        dn_cut_percent  = 10;
+        vl15_percent    = 5;
+      end
+      "lookup": begin
+        vl15_percent = 5;
+        for (int p = 0; p < PORTS; p++) dn_budget[p] = 10;
+      end
+      "hoq": begin
+        hoq_limit = 300;
+        partner_buffer[6][1] = 0;
+      end
+      "reset_core", "reset_rx", "reset_tx", "reset_hclk": begin
+        vl15_percent  = 5;
+        scan_clock_on = test_name == "reset_hclk";
+        for (int p = 0; p < PORTS; p++) dn_budget[p] = 12;
+      end
+      default: begin
+        $display("BENCH FAIL unknown test %s", test_name);
+        $fatal(1, "BENCH FAIL");
+      end
+    endcase
+
+    for (int p = 0; p < PORTS; p++) random_sl2vl(p);
+    if (test_name == "hoq")
+      for (int s = 0; s < 16; s++) sl_to_vl[6][s] = (s < 8) ? 0 : 1;
+  endfunction
+
+  function automatic void setup_models();
+    for (int p = 0; p < PORTS; p++) begin
+      partner[p]                        = new();
+      partner[p].vl_count_code          = vl_count_code[p];
+      partner[p].encoder.align_interval = align_interval;
+      partner[p].packets_enabled        = 1'b1;
+      tx_receiver[p]                    = new($sformatf("port %0d transmit lanes", p));
+      central[p]                        = new(p, random);
+      engine[p]                         = new(p, random);
+      rx_flows[p]                       = new();
+      lookup_expected[p]                = new();
+      tx_first[p]                       = new();
+      tx_first_position[p]              = -1;
+      tx_disturbed[p]                   = 1'b1;
+      tx_release_seen[p]                = 1'b1;
+      for (int v = 0; v < 4; v++) begin
+        partner_free[p][v]    = partner_buffer[p][v];
+        tx_fctbs_resync[p][v] = 1'b1;
+      end
+      for (int lane = 0; lane < 4; lane++) begin
+        lane_fifo[4 * p + lane]    = new();
+        lane_born[4 * p + lane]    = new();
+        lane_sample[4 * p + lane]  = new();
+        lane_header[4 * p + lane]  = SYNC_CONTROL;
+        lane_payload[4 * p + lane] = {TYPE_FILL, 56'h0};
+      end
+    end
+  endfunction
+
+  function automatic void configure_models();
+    for (int p = 0; p < PORTS; p++) begin
+      if (test_name == "workload") central[p].up_permit_percent = 100;
+      if (test_name == "permits") begin
+        central[p].up_prepermit_percent = 5;
+        central[p].up_permit_percent    = 40;
+        central[p].dn_turnaround_min    = 1;
+        central[p].dn_turnaround_max    = 6;
+        central[p].dn_start_delay_max   = 5;
+        central[p].dn_gap_percent       = 15;
+        central[p].up_credit_limit      = 6 + p;
+      end
+      if (test_name == "lookup") engine[p].spurious_percent = 5;
+    end
+    if (test_name == "lookup") engine[6].result_of_dlid[16'h0ABC] = PORTS;
+    if (test_name == "hoq") central[3].up_permit_enable[1] = 1'b0;
+  endfunction
+
+  task automatic power_on();
+    #(20.3);
+    rx_rst_n = 8'hFF;
+    #(1.7);
+    tx_rst_n = 8'hFF;
+    #(2.1);
+    hresetn = 1'b1;
+    #(1.9);
+    core_rst_n = 1'b1;
+    wait_cycles(8);
+  endtask
+
+  // Packets wait for credits, which come with the first FC blocks after the enable.
+  task automatic start_traffic();
+    configure_registers();
+    generator_started = $realtime;
+    generator_on      = 1'b1;
+    for (int p = 0; p < PORTS; p++) begin
+      partner[p].force_align = 1'b1;
+      end_tx_disturbance(p, 2000.0);
+    end
+  endtask
+
+  function automatic bit flows_settled();
+    foreach (flows[k]) if (flows[k].fate == FATE_MUST && !flows[k].delivered) return 1'b0;
+    return 1'b1;
+  endfunction
+
+  function automatic bit traffic_idle();
+    for (int p = 0; p < PORTS; p++) begin
+      if (traffic_budget[p] > 0 || partner[p].pending_count() > 0 || dn_budget[p] > 0) return 1'b0;
+      if (central[p].downlink_backlog() > 0 || central[p].up_open) return 1'b0;
+    end
+    return flows_settled();
+  endfunction
+
+  task automatic drain(int limit_cycles);
+    int waited = 0;
+    while (!traffic_idle() && waited < limit_cycles) begin
+      wait_cycles(32);
+      waited += 32;
+    end
+  endtask
+
+  task automatic run_traffic(int packets);
+    for (int p = 0; p < PORTS; p++) traffic_budget[p] += packets;
+    while (1) begin
+      bit busy = 1'b0;
+      for (int p = 0; p < PORTS; p++) if (traffic_budget[p] > 0 || partner[p].pending_count() > 0) busy = 1'b1;
+      if (!busy) break;
+      wait_cycles(32);
+    end
+  endtask
+
+  // STATUS REGISTERS
+  function automatic void check_range(int actual, int low, int high, string what);
+    board.check(actual >= low && actual <= high, $sformatf("%s is %0d, expected %0d to %0d", what, actual, low, high));
+  endfunction
+
+  task automatic check_status_registers();
+    logic [31:0] status;
+    logic [31:0] discards;
+    logic [31:0] errors;
+    for (int p = 0; p < PORTS; p++) begin
+      ahb_read(port_register(p, REG_PORT_STATUS), status);
+      ahb_read(port_register(p, REG_DISCARDS), discards);
+      ahb_read(port_register(p, REG_ERRORS), errors);
+      if (status[5:0] !== 6'b110111)
+        board.fail($sformatf("PORT_STATUS %0d is %08h (aligned, rx, tx ready, no overflow, peers up expected)", p, status));
+      if (status[31:6] !== '0) board.fail($sformatf("PORT_STATUS %0d has unlisted bits %08h", p, status));
+      check_range(int'(discards[15:0]), discards_low[p], discards_high[p], $sformatf("port %0d partition discards", p));
+      check_range(int'(discards[31:16]), drops_low[p], drops_high[p], $sformatf("port %0d top drops", p));
+      check_range(int'(errors[15:0]), vcrc_low[p], vcrc_high[p], $sformatf("port %0d VCRC errors", p));
+      check_range(int'(errors[31:16]), framing_low[p], framing_high[p], $sformatf("port %0d framing errors", p));
+    end
+  endtask
+
+  function automatic void clear_expected_counts();
+    for (int p = 0; p < PORTS; p++) begin
+      discards_low[p]  = 0;
+      discards_high[p] = 0;
+      drops_low[p]     = 0;
+      drops_high[p]    = 0;
+      vcrc_low[p]      = 0;
+      vcrc_high[p]     = 0;
+      framing_low[p]   = 0;
+      framing_high[p]  = 0;
+    end
+  endfunction
+
+  function automatic void report_backlog();
+    int shown = 0;
+    for (int p = 0; p < PORTS; p++)
+      $display("BACKLOG port %0d: %0d packets sent, the last ending at %0.1f ns, %0d delivered from each input: %0d %0d %0d %0d %0d %0d %0d %0d",
+               p, tx_packets[p], tx_last_end[p], delivered_count[p], delivered_from[p][0], delivered_from[p][1],
+               delivered_from[p][2], delivered_from[p][3], delivered_from[p][4], delivered_from[p][5], delivered_from[p][6],
+               delivered_from[p][7]);
+    for (int p = 0; p < PORTS; p++)
+      $display("BACKLOG port %0d: budget %0d, partner pending %0d, credits %0d %0d %0d %0d, stall rows %0d, downlink backlog %0d, uplink words %0d",
+               p, traffic_budget[p], partner[p].pending_count(), partner[p].credits(0), partner[p].credits(1),
+               partner[p].credits(2), partner[p].credits(3), partner[p].credit_stall_rows, central[p].downlink_backlog(),
+               central[p].up_words_total);
+    foreach (flows[k])
+      if (flows[k].fate == FATE_MUST && !flows[k].delivered && shown < 12) begin
+        $display("BACKLOG waiting for %s", flows[k].describe());
+        shown++;
+      end
+  endfunction
+
+  // FINAL CHECKS
+  task automatic final_checks();
+    int missing = 0;
+    drain(30000);
+    wait_cycles(1500);
+    foreach (flows[k])
+      if (flows[k].fate == FATE_MUST && !flows[k].delivered) begin
+        missing++;
+        if (missing <= 12) board.fail({flows[k].describe(), " was never delivered"});
+      end
+    if (missing > 12) board.fail($sformatf("%0d packets in all were never delivered", missing));
+    for (int p = 0; p < PORTS; p++) begin
+      board.check(!tx_receiver[p].in_packet, $sformatf("port %0d left a packet open on its transmit lanes", p));
+      board.check(!tx_disturbed[p], $sformatf("port %0d never realigned its transmit lanes", p));
+      board.check(tx_receiver[p].max_rows_between_align <= ALIGN_ROWS_MAX,
+                  $sformatf("port %0d sent %0d rows between ALIGN rows", p, tx_receiver[p].max_rows_between_align));
+      board.check(!central[p].up_open, $sformatf("uplink %0d left a packet open", p));
+    end
+    check_status_registers();
+  endtask
+
+  // FIGURES
+  real     worst_first_cycles;
+  real     worst_last_cycles;
+  realtime worst_first_ns;
+  realtime worst_last_ns;
+  int      latency_samples;
+
+  // Latency from pins: the rx time is the sampling edge of the last lane of
+  // the block's row, the tx time the launching edge of the row. Each side's
+  // crossing is taken off at its longest, so that the largest sample over
+  // many packets meets the core latency from below: the rx lane register (one
+  // lane period) and the write-pointer synchronizer with its phase (three core
+  // cycles), then the transmit FIFO's read-pointer synchronizer with its phase
+  // (three tx periods) and the output row register (one tx period).
+  function automatic real core_cycles(int p, int q, realtime rx_time, realtime tx_sampled);
+    realtime tx_launch = tx_sampled - tx_period[q] / 2.0;
+    realtime crossing  = lane_period[4 * p] + 3.0 * core_period + 4.0 * tx_period[q];
+    return (tx_launch - rx_time - crossing) / core_period;
+  endfunction
+
+  function automatic realtime row_time(int p, longint row);
+    longint key = row_key(p, row);
+    if (!rx_row_lanes.exists(key) || rx_row_lanes[key] < 4) return -1.0;
+    return rx_row_time[key];
+  endfunction
+
+  function automatic void measure_latency();
+    for (int p = 0; p < PORTS; p++)
+      for (int k = 0; k < rx_flows[p].size(); k++) begin
+        tarn_flow flow = rx_flows[p].at(k);
+        realtime  first_rx;
+        realtime  last_rx;
+        real      first;
+        real      last;
+        if (!flow.measured || !flow.delivered || flow.dest >= PORTS || !flow.tx_first_known) continue;
+        first_rx = row_time(p, flow.rx_first_row);
+        last_rx  = row_time(p, flow.rx_last_row);
+        if (first_rx < 0.0 || last_rx < 0.0 || first_rx < flow.tx_previous_end) continue;
+        first = core_cycles(p, flow.dest, first_rx, flow.tx_first_time);
+        last  = core_cycles(p, flow.dest, last_rx, flow.tx_end_time);
+        latency_samples++;
+        if (first > worst_first_cycles) begin
+          worst_first_cycles = first;
+          worst_first_ns     = flow.tx_first_time - first_rx;
+        end
+        if (last > worst_last_cycles) begin
+          worst_last_cycles = last;
+          worst_last_ns     = flow.tx_end_time - last_rx;
+        end
+      end
+  endfunction
+
+  // Offered time is the receive span less the rows that the partner spent
+  // waiting for credits, so a port that starves its partner scores lower.
+  function automatic real port_rate(int p, int skip, int count);
+    tarn_flow first;
+    tarn_flow last;
+    tarn_flow first_out;
+    tarn_flow last_out;
+    realtime  offered;
+    realtime  sent;
+    if (count < skip + 4) begin
+      board.fail($sformatf("port %0d carried only %0d packets", p, count));
+      return 0.0;
+    end
+    first     = rx_flows[p].at(skip);
+    last      = rx_flows[p].at(count - 1);
+    first_out = forwarded_flow.exists(first.id) ? forwarded_flow[first.id] : first;
+    last_out  = forwarded_flow.exists(last.id) ? forwarded_flow[last.id] : last;
+    if (!first_out.delivered || !last_out.delivered || row_time(p, first.rx_start_row) < 0.0 ||
+        row_time(p, last.rx_end_row) < 0.0) begin
+      board.fail($sformatf("port %0d: the packets of the window were not all seen", p));
+      return 0.0;
+    end
+    offered = row_time(p, last.rx_end_row) - row_time(p, first.rx_start_row) -
+              (last.stall_rows - first.stall_rows) * generator_period[p];
+    sent    = last_out.tx_end_time - first_out.tx_start_time;
+    $display("RESULT port %0d to port %0d: %0d packets, offered %0.1f ns, sent in %0.1f ns, %0d credit stall rows",
+             p, last_out.dest, count - skip, offered, sent, last.stall_rows - first.stall_rows);
+    return 100.0 * offered / sent;
+  endfunction
+
+  task automatic report_workload();
+    real lowest = 1.0e9;
+    for (int p = 0; p < PORTS; p++) begin
+      int  count = workload_large[p] ? 40 : 900;
+      real rate  = port_rate(p, count / 5, count);
+      if (rate < lowest) lowest = rate;
+    end
+    for (int p = 0; p < PORTS; p++)
+      $display("RESULT port %0d sent %0d FC blocks and received %0d", p, tx_fc_count[p], partner[p].fc_sent.size());
+    measure_latency();
+    board.check(latency_samples >= 40, $sformatf("only %0d packets measured for latency", latency_samples));
+    $display("RESULT latency over %0d packets: first block %0.1f ns pin to pin (%0.2f core cycles), last block to END %0.1f ns (%0.2f core cycles)",
+             latency_samples, worst_first_ns, worst_first_cycles, worst_last_ns, worst_last_cycles);
+    $display("FIGURE port_gbps %0.2f", lowest);
+    $display("FIGURE cut_through_cycles %0d",
+             $rtoi($ceil((worst_first_cycles > worst_last_cycles) ? worst_first_cycles : worst_last_cycles)));
+    board.check(lowest >= 99.5, $sformatf("lowest port rate %0.2f Gb/s is under 99.5", lowest));
+  endtask
+
+  task automatic finish_run();
+    int total_tx = 0;
+    int total_bad = 0;
+    int total_up = 0;
+    int total_dn = 0;
+    for (int p = 0; p < PORTS; p++) begin
+      total_tx  += tx_packets[p];
+      total_bad += tx_end_bad[p];
+      total_up  += central[p].up_received.size() + delivered_count[PORTS + p];
+      total_dn  += dn_generated[p];
+    end
+    $display("RESULT %0d packets transmitted (%0d END_BAD), %0d on uplinks, %0d downlink packets made, %0d flows, %0d checks",
+             total_tx, total_bad, total_up, total_dn, flows.size(), board.checks);
+    $display("FIGURE cycles %0d", core_cycle);
+    if (board.errors > 0) begin
+      board.summary();
+      $display("BENCH FAIL %s: %0d errors", test_name, board.errors);
+      $fatal(1, "BENCH FAIL");
+    end
+    $display("BENCH PASS");
+    $finish;
+  endtask
+
+  // RUNS
+  task automatic test_workload();
+    for (int p = 0; p < PORTS; p++) traffic_budget[p] = workload_large[p] ? 40 : 900;
+    run_traffic(0);
+    drain(5000);
+
+    // sparse packets find their outputs idle and show the bare latency
+    sparse_rows = 64;
+    run_traffic(8);
+    final_checks();
+    report_workload();
+  endtask
+
+  task automatic test_ppm();
+    logic [31:0] status;
+    run_traffic(70);
+    for (int p = 0; p < PORTS; p++) begin
+      ahb_read(port_register(p, REG_PORT_STATUS), status);
+      if (status[3] !== 1'b0) board.fail($sformatf("port %0d reports an elastic-buffer overflow", p));
+    end
+    final_checks();
+    for (int p = 0; p < PORTS; p++) begin
+      $display("RESULT port %0d lane skew up to %0.2f blocks", p, max_lane_skew[p]);
+      board.check(max_lane_skew[p] >= 1.5 && max_lane_skew[p] <= 2.05,
+                  $sformatf("port %0d lane skew %0.2f blocks, not about two", p, max_lane_skew[p]));
+    end
+  endtask
+
+  task automatic test_errors();
+    run_traffic(50);
+
+    // A full VL15 area drops: two SMPs wait for their uplink permit, two more find no room.
+    central[2].up_permit_enable[CLASS_VL15] = 1'b0;
+    traffic_budget[2] = 0;
+    wait_cycles(1500);
+    fault_percent = 0;
+    vl15_open[2]  = 0;
+    vl15_burst[2] = 2;
+    traffic_budget[2] = 2;
+    wait_cycles(600);
+    vl15_burst[2] = 2;
+    traffic_budget[2] = 2;
+    wait_cycles(600);
+    central[2].up_permit_enable[CLASS_VL15] = 1'b1;
+    fault_percent = 30;
+    for (int k = 0; k < rx_flows[2].size(); k++) begin
+      tarn_flow flow = rx_flows[2].at(k);
+      if (k >= rx_flows[2].size() - 2 && flow.class_index == CLASS_VL15 && flow.fate == FATE_MAY) begin
+        flow.fate = FATE_MUST_NOT;
+        discards_low[2]++;
+      end
+    end
+    run_traffic(20);
+  endtask
+
+  task automatic test_contention();
+    int from_0;
+    int from_1;
+    for (int p = 0; p < PORTS; p++) traffic_budget[p] += 60;
+    while (delivered_from[2][0] + delivered_from[2][1] < 60 && core_cycle < 40000) wait_cycles(8);
+    from_0 = delivered_from[2][0];
+    from_1 = delivered_from[2][1];
+    $display("RESULT output 2 carried %0d packets from input 0 and %0d from input 1, %0d from its downlink",
+             from_0, from_1, delivered_from[2][PORTS + 2]);
+    // The grants alternate with downlink permits over one pointer, so the split need not be even.
+    board.check(4 * from_0 >= from_0 + from_1 && 4 * from_1 >= from_0 + from_1, "inputs 0 and 1 did not share output 2");
+    run_traffic(0);
+
+    // VL0 of output 5 has no credits, VL1 goes on through the same downlink
+    board.check(central[5].dn_permits[0] == 0, "output 5 granted a VL0 permit without credits");
+    board.check(delivered_from[5][PORTS + 5] > 0, "downlink 5 carried nothing while VL0 was starved");
+    partner_free[5][0] = 64;
+    run_traffic(10);
+  endtask
+
+  task automatic test_permits();
+    tarn_link_packet packet;
+
+    // classes that an output cannot carry are never granted
+    packet = new();
+    packet.id          = next_id++;
+    packet.class_index = 3;
+    packet.words.push_back({64'h0, 32'(packet.id), 32'h0});
+    packet.words.push_back('0);
+    queue_own_downlink(0, packet, 1'b1);
+
+    for (int p = 0; p < PORTS; p++) traffic_budget[p] += 30;
+    wait_cycles(800);
+
+    // a downlink peer goes down with a permit outstanding
+    wait_for_downlink_permit(1, 3000);
+    central[1].dn_peer_up = 1'b0;
+    wait_cycles(40);
+    central[1].dn_peer_up = 1'b1;
+
+    // an uplink peer goes down in the middle of a packet
+    wait_for_uplink_open(2, 3000);
+    central[2].up_peer_up = 1'b0;
+    wait_cycles(40);
+    central[2].up_peer_up = 1'b1;
+    run_traffic(0);
+  endtask
+
+  task automatic wait_for_downlink_permit(int q, int limit);
+    while (limit > 0) begin
+      for (int c = 0; c < CLASSES; c++) if (central[q].dn_busy[c]) return;
+      wait_cycles(1);
+      limit--;
+    end
+    board.fail($sformatf("downlink %0d never held a permit", q));
+  endtask
+
+  task automatic wait_for_uplink_open(int p, int limit);
+    while (!central[p].up_open && limit > 0) begin
+      wait_cycles(1);
+      limit--;
+    end
+    board.check(central[p].up_open, $sformatf("uplink %0d never carried a packet", p));
+  endtask
+
+  task automatic test_lookup();
+    run_traffic(80);
+    for (int p = 0; p < PORTS; p++) board.check(engine[p].spurious_answers > 0, "no lookup answer came without a request");
+  endtask
+
+  task automatic test_hoq();
+    run_traffic(60);
+  endtask
+
+  // RESET RUNS
+  task automatic wait_for_tx_packet(int p, int limit);
+    while (!tx_receiver[p].in_packet && limit > 0) begin
+      wait_cycles(1);
+      limit--;
+    end
+  endtask
+
+  function automatic void mark_lost(int p);
+    for (int k = 0; k < rx_flows[p].size(); k++) begin
+      tarn_flow flow = rx_flows[p].at(k);
+      if (!flow.delivered && flow.fate == FATE_MUST) begin
+        flow.fate        = FATE_MAY;
+        flow.cut_allowed = 1'b1;
+      end
+    end
+  endfunction
+
+  function automatic void mark_lost_to(int q);
+    foreach (flows[k])
+      if (flows[k].dest == q && !flows[k].delivered && flows[k].fate == FATE_MUST) begin
+        flows[k].fate        = FATE_MAY;
+        flows[k].cut_allowed = 1'b1;
+      end
+  endfunction
+
+  task automatic test_reset_core();
+    logic [31:0]     data;
+    ahb_result_t     result;
+    longint          edges;
+    int              tag;
+    run_traffic(25);
+    for (int p = 0; p < PORTS; p++) traffic_budget[p] += 40;
+    wait_cycles(300);
+    wait_for_tx_packet(3, 2000);
+    board.check(tx_receiver[3].in_packet, "no packet on the wire before the core reset");
+
+    #(0.37);
+    core_rst_n      = 1'b0;
+    core_reset_time = $realtime;
+    $display("RESULT core reset asserted at %0.1f ns", core_reset_time);
+    for (int p = 0; p < PORTS; p++) begin
+      start_tx_disturbance(p, 1'b1);
+      rx_lossy[p]                = 1'b1;
+      partner[p].packets_enabled = 1'b0;
+      partner[p].reset_credits();
+      partner[p].forget_fc();
+      central[p].junk            = 1'b1;
+      engine[p].junk             = 1'b1;
+      lookup_expected[p].clear();
+      vl15_open[p] = 0;
+    end
+    // everything stored in the top is lost, while the central stage keeps what it has not sent
+    foreach (flows[k])
+      if (!flows[k].delivered && flows[k].fate == FATE_MUST) begin
+        bit kept = flows[k].origin >= PORTS && downlink_packet_of.exists(flows[k].id) &&
+                   downlink_packet_of[flows[k].id].sop_cycle < 0;
+        if (!kept) begin
+          flows[k].fate        = FATE_MAY;
+          flows[k].cut_allowed = 1'b1;
+        end
+      end
+    clear_expected_counts();
+
+    // an access during the reset ends with ERROR at once
+    wait_cycles(10);
+    ahb_expect_error(1'b0, ADDR_ID, 3'b010, "read of ID during the core reset");
+    ahb_expect_error(1'b1, ADDR_HOQ_LIMIT, 3'b010, "write of HOQ_LIMIT during the core reset");
+    wait_cycles(60);
+    for (int p = 0; p < PORTS; p++) begin
+      central[p].junk = 1'b0;
+      engine[p].junk  = 1'b0;
+    end
+    wait_cycles(6);
+
+    // first cycle after the reset: an uplink credit on every link and an AHB access
+    @(posedge hclk);
+    #(1.3);
+    edges = ahb_edges;
+    core_rst_n = 1'b1;
+    tag = ahb_post(1'b1, ADDR_HOQ_LIMIT, 32'd3000, 3'b010, 2'b10, edges + 2);
+    @(posedge core_clk);
+    @(posedge core_clk);
+    #(0.1);
+    for (int p = 0; p < PORTS; p++) central[p].early_credit();
+    ahb_wait(tag, result);
+    board.check(!result.error, "write of HOQ_LIMIT in the first cycle after the core reset ended with ERROR");
+    ahb_check(ADDR_HOQ_LIMIT, 32'd3000, "HOQ_LIMIT written in the first cycle after the core reset");
+    ahb_check(port_register(0, REG_PORT_CFG), 32'h0, "PORT_CFG 0 after the core reset");
+
+    for (int p = 0; p < PORTS; p++) begin
+      end_tx_disturbance(p, 3000.0);
+      partner[p].packets_enabled = 1'b1;
+      partner[p].force_align     = 1'b1;
+    end
+    hoq_limit = 3000;
+    configure_registers();
+    wait_cycles(100);
+    for (int p = 0; p < PORTS; p++) rx_lossy[p] = 1'b0;
+    run_traffic(30);
+  endtask
+
+  task automatic test_reset_rx();
+    int  p = 2;
+    int  others [PORTS];
+    realtime reset_time;
+    run_traffic(25);
+    for (int q = 0; q < PORTS; q++) traffic_budget[q] += 40;
+    wait_cycles(200);
+
+    // assert in the middle of a packet on the receive lanes
+    while (partner[p].committed.size() == 0 || lane_rows[4 * p] > partner[p].committed[$].end_row ||
+           lane_rows[4 * p] <= partner[p].committed[$].start_row + 1)
+      wait_cycles(1);
+    for (int q = 0; q < PORTS; q++) others[q] = delivered_count[q];
+    #(0.29);
+    reset_time                 = $realtime;
+    rx_rst_n[p]                = 1'b0;
+    rx_lossy[p]                = 1'b1;
+    partner[p].packets_enabled = 1'b0;
+    mark_lost(p);
+    for (int k = 0; k < lookup_expected[p].size(); k++) lookup_expected[p].items[k].must = 1'b0;
+    wait_cycles(150);
+    begin
+      logic [31:0] status;
+      ahb_read(port_register(p, REG_PORT_STATUS), status);
+      if (status[1:0] !== 2'b00) board.fail($sformatf("PORT_STATUS %0d is %08h while rx_rst_n is asserted", p, status));
+    end
+
+    // Release off the lane edges; the ALIGN row goes out in the first cycle
+    // after the lanes leave reset, and the next one only 128 rows later.
+    #(0.43);
+    for (int lane = 0; lane < 4; lane++) begin
+      int n = 4 * p + lane;
+      while (lane_fifo[n].size() > 0) begin
+        block_t block;
+        lane_fifo[n].take(block);
+        void'(lane_born[n].pop_front());
+        note_lane_row(n, $realtime);
+      end
+      lane_edges[n] = 0;
+      lane_hold[n]  = 1'b1;
+    end
+    rx_rst_n[p]                = 1'b1;
+    partner[p].force_align     = 1'b1;
+    partner[p].packets_enabled = 1'b1;
+    rx_lossy[p]                = 1'b0;
+    generate_row(p);
+    wait_cycles(40);
+    for (int q = 0; q < PORTS; q++)
+      if (q != p && q != (p + 1) % PORTS)
+        board.check(delivered_count[q] > others[q], $sformatf("port %0d stopped while rx_rst_n[%0d] was asserted", q, p));
+    run_traffic(30);
+  endtask
+
+  task automatic test_reset_tx();
+    int q = 3;
+    int others [DESTS];
+    int from_2;
+    run_traffic(25);
+    for (int d = 0; d < PORTS; d++) traffic_budget[d] += 60;
+    wait_cycles(200);
+    wait_for_tx_packet(q, 3000);
+    board.check(tx_receiver[q].in_packet, "no packet on the wire before tx_rst_n");
+    for (int d = 0; d < DESTS; d++) others[d] = delivered_count[d];
+    from_2 = delivered_from[(2 + 4) % PORTS][2] + delivered_from[PORTS + 2][2];
+
+    #(0.29);
+    tx_reset_edges[q] = 0;
+    tx_rst_n[q]       = 1'b0;
+    start_tx_disturbance(q, 1'b0);
+    tx_receiver[q].lose_alignment("tx_rst_n");
+    mark_lost_to(q);
+    wait_cycles(400);
+
+    // the input that also feeds the port in reset keeps going to its other outputs
+    board.check(delivered_from[(2 + 4) % PORTS][2] + delivered_from[PORTS + 2][2] > from_2,
+                "input 2 stopped while tx_rst_n of its output was asserted");
+    for (int d = 0; d < PORTS; d++)
+      if (d != q) board.check(delivered_count[d] > others[d], $sformatf("port %0d stopped while tx_rst_n[%0d] was asserted", d, q));
+
+    #(0.53);
+    tx_rst_n[q] = 1'b1;
+    end_tx_disturbance(q, 40.0 * LANE_PERIOD);
+    wait_cycles(200);
+    mark_lost_to(q);
+    run_traffic(30);
+  endtask
+
+  task automatic test_reset_hclk();
+    logic [31:0] data;
+    ahb_result_t result;
+    longint      edges;
+    int          tag;
+    run_traffic(20);
+    for (int p = 0; p < PORTS; p++) traffic_budget[p] += 40;
+
+    // registers
+    ahb_check(ADDR_ID, ID_VALUE, "ID");
+    ahb_check(12'h008, 32'h0, "unlisted address 008");
+    ahb_check(12'h11C, 32'h0, "unlisted address 11C");
+    ahb_check(12'hFFC, 32'h0, "unlisted address FFC");
+    ahb_write(12'h008, 32'h1234_5678);
+    ahb_check(12'h008, 32'h0, "unlisted address 008 after a write");
+    ahb_write(ADDR_ID, 32'h0);
+    ahb_check(ADDR_ID, ID_VALUE, "ID after a write");
+    ahb_expect_error(1'b0, ADDR_ID, 3'b000, "byte read of ID");
+    ahb_expect_error(1'b1, ADDR_HOQ_LIMIT, 3'b001, "halfword write of HOQ_LIMIT");
+    ahb_expect_error(1'b0, 12'h006, 3'b010, "read at an unaligned address");
+    ahb_check(ADDR_HOQ_LIMIT, 32'd4096, "HOQ_LIMIT after refused writes");
+
+    // idle and busy transfers end at once
+    begin
+      int idle_tag = ahb_post(1'b0, ADDR_ID, 32'h0, 3'b010, 2'b00);
+      int busy_tag = ahb_post(1'b1, ADDR_HOQ_LIMIT, 32'h0, 3'b010, 2'b01);
+      ahb_wait(idle_tag, result);
+      board.check(!result.error && result.cycles == 1, "IDLE transfer not a zero-wait OKAY");
+      ahb_wait(busy_tag, result);
+      board.check(!result.error && result.cycles == 1, "BUSY transfer not a zero-wait OKAY");
+    end
+
+    // a write and a read of one register back to back
+    begin
+      int write_tag = ahb_post(1'b1, ADDR_HOQ_LIMIT, 32'hFFFF_1770);
+      int read_tag  = ahb_post(1'b0, ADDR_HOQ_LIMIT, 32'h0);
+      ahb_wait(write_tag, result);
+      board.check(!result.error, "pipelined write of HOQ_LIMIT ended with ERROR");
+      ahb_wait(read_tag, result);
+      board.check(!result.error && result.data == 32'h0000_1770,
+                  $sformatf("read of HOQ_LIMIT right after its write gave %08h", result.data));
+    end
+
+    // hresetn in the middle of a transfer and of traffic
+    tag = ahb_post(1'b0, port_register(1, REG_DISCARDS), 32'h0);
+    @(posedge hclk);
+    @(posedge hclk);
+    #(1.1);
+    hresetn = 1'b0;
+    ahb_wait(tag, result);
+    wait_cycles(20);
+    tag = ahb_post(1'b1, port_register(5, REG_SL2VL), ~sl2vl_value(5));
+    ahb_wait(tag, result);
+    wait_cycles(30);
+
+    // first cycle after the slave leaves reset
+    @(posedge hclk);
+    #(1.7);
+    edges   = ahb_edges;
+    hresetn = 1'b1;
+    tag = ahb_post(1'b1, port_register(6, REG_SL2VL), sl2vl_value(6), 3'b010, 2'b10, edges + 2);
+    ahb_wait(tag, result);
+    board.check(!result.error, "write in the first cycle after hresetn ended with ERROR");
+    ahb_check(port_register(5, REG_SL2VL), sl2vl_value(5), "SL2VL 5 written while hresetn was asserted");
+    ahb_check(port_register(6, REG_SL2VL), sl2vl_value(6), "SL2VL 6 written in the first cycle after hresetn");
+    run_traffic(20);
+  endtask
+
+  // MAIN
+  initial begin
+    int name_hash = 0;
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("period_ns=%f", core_period));
+    for (int k = 0; k < test_name.len(); k++) name_hash = name_hash * 31 + test_name[k];
+    random = new(longint'(seed) * 1000003 + name_hash);
+    board  = new(test_name);
+    configure();
+    setup_models();
+    configure_models();
+    $display("RUN %s seed %0d core %0.3f ns", test_name, seed, core_period);
+    configured = 1'b1;
+    power_on();
+    start_traffic();
+    if (test_name != "reset_hclk") check_setup_registers();
+    case (test_name)
+      "workload":   test_workload();
+      "ppm":        test_ppm();
+      "errors":     test_errors();
+      "contention": test_contention();
+      "permits":    test_permits();
+      "lookup":     test_lookup();
+      "hoq":        test_hoq();
+      "reset_core": test_reset_core();
+      "reset_rx":   test_reset_rx();
+      "reset_tx":   test_reset_tx();
+      "reset_hclk": test_reset_hclk();
+      default:      ;
+    endcase
+    if (test_name != "workload") final_checks();
+    finish_run();
+  end
+
+  initial begin
+    wait (configured);
+    #(watchdog_ns);
+    board.fail("watchdog expired");
+    report_backlog();
+    $display("BENCH FAIL watchdog");
+    $fatal(1, "BENCH FAIL");
+  end
+
+endmodule
