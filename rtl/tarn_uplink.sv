@@ -50,9 +50,12 @@ module tarn_uplink (
 
   // WORD CREDITS AND PERMITS
   // Both are cleared while either side is down. The central stage gives at most
-  // 15 credits. A permit that arrives as the last one is taken belongs to
-  // the next packet of its class.
+  // 15 credits. A permit that arrives as a packet of its class starts
+  // belongs to the next packet of that class.
   logic [3:0] credits;
+  logic [4:0] stored;
+  logic [4:0] assigned;
+  logic [4:0] start;
 
   always_ff @(posedge clk) begin
     if (!rst_n || !peer_up) begin
@@ -64,19 +67,33 @@ module tarn_uplink (
 
   assign credit_ok = peer_up & (credits != 4'd0);
 
-  always_ff @(posedge clk) begin
-    if (!rst_n || !peer_up) begin
-      permit <= 5'd0;
-    end else begin
-      permit <= (permit & ~take) | permit_in;
+  // A permit stays stored until its packet sends its first word, as the
+  // central stage sees it. Once the scheduler has handed a packet to the
+  // reader against it, the permit is assigned and serves no other packet.
+  always_comb begin
+    start = 5'd0;
+    if (issue && issue_sop) begin
+      start[issue_class] = 1'b1;
     end
   end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || !peer_up) begin
+      stored <= 5'd0;
+      assigned <= 5'd0;
+    end else begin
+      stored <= (stored & ~start) | permit_in;
+      assigned <= (assigned | take) & ~start;
+    end
+  end
+
+  assign permit = stored & ~assigned;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       cs_up_req <= 5'd0;
     end else begin
-      cs_up_req <= want & ~permit;
+      cs_up_req <= want & ~stored;
     end
   end
 
