@@ -82,7 +82,15 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=ppm",
+      "+test=errors",
+      "+test=vl15",
+      "+test=fc",
+      "+test=egress",
+      "+test=reset_rx",
+      "+test=reset_tx",
+      "+test=reset_core"
     ]
   },
   "spec": "doc/plan.rst",

@@ -492,9 +492,12 @@ them to free for that class.
   still held when ``cfg_enable`` rises are not released.
 
 The partition pulses ``fc_fccl_valid`` for each FC block received between packets for an
-operational data VL, with the VL and the FCCL. The same block sets the partition's ABR of that VL
-to its FCTBS. FC blocks for other VLs are ignored. The top keeps the latest FCCL of each VL as the
-partner's credit limit.
+operational data VL, with the VL and the FCCL, in the order the blocks arrived. Two blocks can
+arrive in one cycle and one pulse leaves a cycle, so a queue of four holds a burst of four blocks
+in one row. A block that finds the queue full is dropped, which only a partner sending beyond its
+stated FC rate can cause. The same block sets the partition's ABR of that VL to its FCTBS. FC
+blocks for other VLs are ignored. The top keeps the latest FCCL of each VL as the partner's credit
+limit.
 
 Configuration and status
 ========================

@@ -314,13 +314,14 @@ module tarn_parser
   assign lk_sl = ig_data[119:116];
 
   // RECEIVED FLOW CONTROL
-  // Partners send flow-control blocks far apart, so a second block in one slot waits a
-  // cycle and is dropped only if yet another one arrives before it leaves.
-  logic       first_fc;
-  logic       second_fc;
-  logic       fc_hold_q;
-  logic [1:0] fc_hold_vl_q;
-  logic [11:0] fc_hold_fccl_q;
+  // Up to two blocks arrive in a cycle and one leaves, so a four-entry queue keeps them in
+  // order through a burst of four blocks in one row.
+  logic        first_fc;
+  logic        second_fc;
+  logic [3:0][13:0] fc_queue_q;
+  logic [2:0]  fc_count_q;
+  logic [2:0]  fc_count_left;
+  logic [3:0][13:0] fc_queue_left;
 
   function automatic logic fc_operational(logic [3:0] vl, logic [1:0] vl_count);
     case (vl_count)
@@ -335,26 +336,47 @@ module tarn_parser
   assign second_fc = second_outside && second_control && second_kind == KIND_FC
                      && fc_operational(slot_second[FC_VL_LSB+:4], vl_count_q);
 
+  // Queue after this cycle's departure
+  always_comb begin
+    fc_queue_left = fc_queue_q;
+    fc_count_left = fc_count_q;
+    if (fc_count_q != 3'd0) begin
+      fc_queue_left = {14'd0, fc_queue_q[3:1]};
+      fc_count_left = fc_count_q - 3'd1;
+    end
+  end
+
+  // A block beyond the partner's stated rate that finds the queue full is dropped.
+  logic first_take;
+  logic second_take;
+
+  assign first_take = first_fc && fc_count_left < 3'd4;
+  assign second_take = second_fc && 3'(fc_count_left + 3'(first_take)) < 3'd4;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      fc_count_q <= 3'd0;
       fc_fccl_valid <= 1'b0;
-      fc_hold_q <= 1'b0;
     end else begin
-      fc_fccl_valid <= fc_hold_q || first_fc || second_fc;
-      fc_hold_q <= (fc_hold_q && (first_fc || second_fc)) || (first_fc && second_fc);
+      fc_count_q <= 3'(fc_count_left + 3'(first_take) + 3'(second_take));
+      fc_fccl_valid <= fc_count_q != 3'd0;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (fc_hold_q) begin
-      fc_fccl_vl <= fc_hold_vl_q;
-      fc_fccl <= fc_hold_fccl_q;
-    end else if (first_fc) begin
-      fc_fccl_vl <= slot_first[FC_VL_LSB+:2];
-      fc_fccl <= slot_first[11:0];
-    end else if (second_fc) begin
-      fc_fccl_vl <= slot_second[FC_VL_LSB+:2];
-      fc_fccl <= slot_second[11:0];
+    fc_queue_q <= fc_queue_left;
+    if (first_take) begin
+      fc_queue_q[fc_count_left[1:0]] <= {slot_first[FC_VL_LSB+:2], slot_first[11:0]};
+    end
+    if (second_take) begin
+      fc_queue_q[2'(fc_count_left[1:0] + 2'(first_take))] <= {slot_second[FC_VL_LSB+:2], slot_second[11:0]};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (fc_count_q != 3'd0) begin
+      fc_fccl_vl <= fc_queue_q[0][13:12];
+      fc_fccl <= fc_queue_q[0][11:0];
     end
   end
 
@@ -384,16 +406,6 @@ module tarn_parser
     if (second_fc) begin
       abr_second_vl_q <= slot_second[FC_VL_LSB+:2];
       abr_second_fctbs_q <= slot_second[FC_FCTBS_LSB+:12];
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (second_fc && (fc_hold_q || first_fc)) begin
-      fc_hold_vl_q <= slot_second[FC_VL_LSB+:2];
-      fc_hold_fccl_q <= slot_second[11:0];
-    end else if (first_fc && fc_hold_q) begin
-      fc_hold_vl_q <= slot_first[FC_VL_LSB+:2];
-      fc_hold_fccl_q <= slot_first[11:0];
     end
   end
 
