@@ -61,8 +61,15 @@ module tarn_output #(
 
   localparam logic [2:0] PORT = 3'(INDEX);
 
+  function automatic logic [8:0] below9(input logic [8:0] bits);
+    below9[0] = 1'b0;
+    for (int i = 1; i < 9; i++) begin
+      below9[i] = below9[i - 1] | bits[i - 1];
+    end
+  endfunction
+
   function automatic logic [8:0] lowest9(input logic [8:0] bits);
-    lowest9 = bits & (~bits + 9'd1);
+    lowest9 = bits & ~below9(bits);
   endfunction
 
   function automatic logic [2:0] encode8(input logic [7:0] onehot);
@@ -156,8 +163,12 @@ module tarn_output #(
   logic [3:0][11:0] fccl_q;
   logic [3:0][11:0] sent_q;
   logic [3:0][11:0] avail_q;       // fccl - sent, one cycle behind
-  logic [3:0][7:0]  ret_q;         // blocks given back, two's complement
+  logic [3:0][7:0]  ret_q;         // blocks given back or released, two's complement
   logic [3:0][7:0]  ret_next;
+  logic [3:0][7:0]  ret_xb_q;      // settled at the end of a crossbar packet
+  logic [3:0][7:0]  ret_xb_next;
+  logic [3:0][7:0]  ret_dn_q;      // settled at the end of a downlink packet
+  logic [3:0][7:0]  ret_dn_next;
   logic [3:0][4:0]  reserve;
   logic [3:0][4:0]  reserve_q;
 
@@ -253,6 +264,8 @@ module tarn_output #(
   // One decision every third cycle at most, so that each one sees the credits of the last.
   // The winner is masked bit by bit with whether its source may start now, which keeps the
   // late arbiter result off any reduction before the pick register.
+  // Whether a grant is made is worked out beside the winner: any candidate when every source may
+  // start, or the current input winning when only it may.
   logic [8:0] pick_q;
   logic [8:0] pick_next;
   logic [4:0] permit_q;
@@ -260,14 +273,33 @@ module tarn_output #(
   logic [1:0] hold_q;
   logic       permit_turn_q;
   logic       decide;
+  logic       permit_first;
+  logic       masked_any;
+  logic [8:0] pool_below;
+  logic [8:0] masked_below;
+  logic [7:0] wins;
+  logic       can_grant;
   logic       do_grant;
   logic       do_permit;
 
   assign decide = hold_q == 2'd0;
-  assign allowed = {9{decide & ~(permit_any & permit_turn_q)}} & ({9{free_all}} | {1'b0, cur_onehot & {8{free_same}}});
+  assign permit_first = permit_any & permit_turn_q;
+  assign allowed = {9{decide & ~permit_first}} & ({9{free_all}} | {1'b0, cur_onehot & {8{free_same}}});
   assign pick_next = winner & allowed;
-  assign do_grant = pick_next != 9'd0;
-  assign do_permit = decide & permit_any & (permit_turn_q | ~do_grant);
+
+  assign masked_any = masked != 9'd0;
+  assign pool_below = below9(pool);
+  assign masked_below = below9(masked);
+
+  always_comb begin
+    for (int i = 0; i < 8; i++) begin
+      wins[i] = pool[i] & (masked_any ? above_q[i] & ~masked_below[i] : ~pool_below[i]);
+    end
+  end
+
+  assign can_grant = (free_all & (candidate != 9'd0)) | (free_same & wins[cur_src_q]);
+  assign do_grant = decide & ~permit_first & can_grant;
+  assign do_permit = decide & permit_any & (permit_turn_q | ~can_grant);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -279,10 +311,10 @@ module tarn_output #(
     end else begin
       pick_q <= pick_next;
       permit_q <= do_permit ? permit_winner : 5'd0;
-      hold_q <= {hold_q[0], do_grant | do_permit};
+      hold_q <= {hold_q[0], decide & (permit_any | can_grant)};
       if (do_grant) begin
         permit_turn_q <= 1'b1;
-        above_q <= ~(pick_next | (pick_next - 9'd1));
+        above_q <= below9(pick_next);
       end else if (do_permit) begin
         permit_turn_q <= 1'b0;
       end
@@ -550,9 +582,20 @@ module tarn_output #(
   // EGRESS CREDITS
   // Three credits beyond the words already counted cover the reads that an input may
   // issue before it sees out_ready fall: the two in its read and crossbar stages and one more.
+  // The threshold is compared for each of the three next counts, so that load only selects.
   logic [3:0] credit_next;
+  logic [3:0] credit_up;
+  logic [3:0] credit_down;
+  logic       ready_same;
+  logic       ready_up;
+  logic       ready_down;
 
-  assign credit_next = credit_q + {3'd0, eg_credit} - {3'd0, load};
+  assign credit_up = credit_q + 4'd1;
+  assign credit_down = credit_q - 4'd1;
+  assign ready_same = credit_q >= 4'd3;
+  assign ready_up = credit_up >= 4'd3;
+  assign ready_down = credit_down >= 4'd3;
+  assign credit_next = (eg_credit == load) ? credit_q : (eg_credit ? credit_up : credit_down);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -560,11 +603,14 @@ module tarn_output #(
       out_ready <= 1'b0;
     end else begin
       credit_q <= credit_next;
-      out_ready <= credit_next >= 4'd3;
+      out_ready <= (eg_credit == load) ? ready_same : (eg_credit ? ready_up : ready_down);
     end
   end
 
   // CREDIT RETURNS
+  // The end of a packet is known late in the cycle, so each source of returns has its own register
+  // and the three are summed into sent_q. Together they stay within -62 to 124, as the single
+  // 8-bit sum did, so extending each one's sign gives the same count.
   logic [7:0] xb_settle;
   logic [7:0] dn_settle;
 
@@ -573,13 +619,9 @@ module tarn_output #(
 
   always_comb begin
     for (int v = 0; v < 4; v++) begin
+      ret_xb_next[v] = (xb_end && cur_credit_q && cur_vl_q == 2'(v)) ? xb_settle : 8'd0;
+      ret_dn_next[v] = (dn_end && dn_credit_q && dn_class_q == 3'(v)) ? dn_settle : 8'd0;
       ret_next[v] = '0;
-      if (xb_end && cur_credit_q && cur_vl_q == 2'(v)) begin
-        ret_next[v] = ret_next[v] + xb_settle;
-      end
-      if (dn_end && dn_credit_q && dn_class_q == 3'(v)) begin
-        ret_next[v] = ret_next[v] + dn_settle;
-      end
       if (giveback_q && giveback_vl_q == 2'(v)) begin
         ret_next[v] = ret_next[v] + {3'd0, giveback_blocks_q};
       end
@@ -598,16 +640,21 @@ module tarn_output #(
       sent_q <= '0;
       avail_q <= '0;
       ret_q <= '0;
+      ret_xb_q <= '0;
+      ret_dn_q <= '0;
       reserve_q <= '0;
     end else begin
       for (int v = 0; v < 4; v++) begin
         if (fc_fccl_valid && fc_fccl_vl == 2'(v)) begin
           fccl_q[v] <= fc_fccl;
         end
-        sent_q[v] <= sent_q[v] + {7'd0, reserve_q[v]} - {{4{ret_q[v][7]}}, ret_q[v]};
+        sent_q[v] <= sent_q[v] + {7'd0, reserve_q[v]} - {{4{ret_q[v][7]}}, ret_q[v]}
+                     - {{4{ret_xb_q[v][7]}}, ret_xb_q[v]} - {{4{ret_dn_q[v][7]}}, ret_dn_q[v]};
         avail_q[v] <= fccl_q[v] - sent_q[v] - {7'd0, reserve_q[v]};
       end
       ret_q <= ret_next;
+      ret_xb_q <= ret_xb_next;
+      ret_dn_q <= ret_dn_next;
       reserve_q <= reserve;
     end
   end
