@@ -105,6 +105,18 @@ module tarn_regs (
     end
   end
 
+  // STATUS BITS
+  // The status bits come from the pins and from every column, so they are registered before the read
+  // multiplexer. A read returns them as they were one cycle earlier.
+  logic [7:0][5:0] status_q;
+
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < 8; p++) begin
+      status_q[p] <= {st_dn_peer_up[p], st_up_peer_up[p], st_eb_overflow[p], st_tx_ready[p], st_rx_ready[p],
+                      st_aligned[p]};
+    end
+  end
+
   // READ DATA
   logic [31:0] port_value;
   logic [31:0] read_value;
@@ -113,8 +125,7 @@ module tarn_regs (
     case (slot)
       3'd0: port_value = {29'd0, cfg_vl_count[port], cfg_enable[port]};
       3'd1: port_value = cfg_sl2vl[port];
-      3'd2: port_value = {26'd0, st_dn_peer_up[port], st_up_peer_up[port], st_eb_overflow[port],
-                          st_tx_ready[port], st_rx_ready[port], st_aligned[port]};
+      3'd2: port_value = {26'd0, status_q[port]};
       3'd3: port_value = {st_drops[port], st_discards[port]};
       3'd4: port_value = {st_framing_errors[port], st_vcrc_errors[port]};
       default: port_value = '0;
