@@ -106,8 +106,10 @@ set_output_delay {*}$core_outside -max [expr {0.4 * $core_period}] [get_ports {s
 set_output_delay {*}$core_outside -min 0 [get_ports {scan_out[*]}]
 
 # RESETS
-# The resets are asynchronous and reach only the clear pins of their synchronizers, at the top and in
-# the partitions. The bound keeps the assertion within one core cycle of every synchronizer.
+# The reset pins are asynchronous and reach only the clear pins of their synchronizers: core_rst_n and
+# hresetn those at the top, rx_rst_n and tx_rst_n those in the partitions. The bound keeps the assertion
+# within one core cycle of every synchronizer. The partitions' core_rst_n pins are driven by core_clk
+# registers at the top, so they are timed as ordinary recovery and removal paths and need no exception.
 set_max_delay $core_period -ignore_clock_latency -from [get_ports {core_rst_n hresetn rx_rst_n[*] tx_rst_n[*]}]
 # Hold on the asynchronous resets is meaningless, see the bound above.
 set_false_path -hold -from [get_ports {core_rst_n hresetn rx_rst_n[*] tx_rst_n[*]}]

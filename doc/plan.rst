@@ -827,6 +827,12 @@ rises. All other flip-flops reset synchronously, because the kit's scan flip-flo
 asynchronous reset. In ``scan_mode`` the synchronizer output is replaced by the pin. A domain
 leaves reset on that second edge, and no port accepts a transfer before then.
 
+The partitions do not see ``core_rst_n`` itself. Each takes the top's synchronized core reset
+from a register in its own pin register band and synchronizes it again, so that the pin only
+has to reach the top's synchronizers within the reset bound. A partition therefore enters the
+core reset at the first ``core_clk`` edge after the pin falls and leaves it three cycles after the
+top, on the fifth edge after the pin rises. The core clock must run while ``core_rst_n`` is low.
+
 .. list-table:: Each reset alone
    :header-rows: 1
    :widths: 16 84

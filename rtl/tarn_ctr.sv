@@ -113,6 +113,19 @@ module tarn_ctr (
     .rst_n     (core_up_bus)
   );
 
+  // PARTITION CORE RESETS
+  // Each partition takes the core reset from a register in its own column, so that the core_rst_n pin
+  // only reaches the synchronizers above. The partition synchronizes it again and leaves reset three
+  // cycles after the top. In scan_mode the pin passes, as it does through the synchronizers.
+  logic [7:0] port_rst_q;
+  logic [7:0] port_rst_n;
+
+  always_ff @(posedge clk) begin
+    port_rst_q <= {8{rst_n}};
+  end
+
+  assign port_rst_n = scan_mode ? {8{core_rst_n}} : port_rst_q;
+
   // PARTITION LINKS
   logic [7:0]        ig_valid;
   logic [7:0][127:0] ig_data;
@@ -192,7 +205,7 @@ module tarn_ctr (
     .scan_in           (scan_in[7:0]),
     .scan_out          (scan_out[7:0]),
     .core_clk          (clk),
-    .core_rst_n        (core_rst_n),
+    .core_rst_n        (port_rst_n[0]),
     .ig_valid          (ig_valid[0]),
     .ig_data           (ig_data[0]),
     .ig_sop            (ig_sop[0]),
@@ -341,7 +354,7 @@ module tarn_ctr (
     .scan_in           (scan_in[15:8]),
     .scan_out          (scan_out[15:8]),
     .core_clk          (clk),
-    .core_rst_n        (core_rst_n),
+    .core_rst_n        (port_rst_n[1]),
     .ig_valid          (ig_valid[1]),
     .ig_data           (ig_data[1]),
     .ig_sop            (ig_sop[1]),
@@ -490,7 +503,7 @@ module tarn_ctr (
     .scan_in           (scan_in[23:16]),
     .scan_out          (scan_out[23:16]),
     .core_clk          (clk),
-    .core_rst_n        (core_rst_n),
+    .core_rst_n        (port_rst_n[2]),
     .ig_valid          (ig_valid[2]),
     .ig_data           (ig_data[2]),
     .ig_sop            (ig_sop[2]),
@@ -639,7 +652,7 @@ module tarn_ctr (
     .scan_in           (scan_in[31:24]),
     .scan_out          (scan_out[31:24]),
     .core_clk          (clk),
-    .core_rst_n        (core_rst_n),
+    .core_rst_n        (port_rst_n[3]),
     .ig_valid          (ig_valid[3]),
     .ig_data           (ig_data[3]),
     .ig_sop            (ig_sop[3]),
@@ -788,7 +801,7 @@ module tarn_ctr (
     .scan_in           (scan_in[39:32]),
     .scan_out          (scan_out[39:32]),
     .core_clk          (clk),
-    .core_rst_n        (core_rst_n),
+    .core_rst_n        (port_rst_n[4]),
     .ig_valid          (ig_valid[4]),
     .ig_data           (ig_data[4]),
     .ig_sop            (ig_sop[4]),
@@ -937,7 +950,7 @@ module tarn_ctr (
     .scan_in           (scan_in[47:40]),
     .scan_out          (scan_out[47:40]),
     .core_clk          (clk),
-    .core_rst_n        (core_rst_n),
+    .core_rst_n        (port_rst_n[5]),
     .ig_valid          (ig_valid[5]),
     .ig_data           (ig_data[5]),
     .ig_sop            (ig_sop[5]),
@@ -1086,7 +1099,7 @@ module tarn_ctr (
     .scan_in           (scan_in[55:48]),
     .scan_out          (scan_out[55:48]),
     .core_clk          (clk),
-    .core_rst_n        (core_rst_n),
+    .core_rst_n        (port_rst_n[6]),
     .ig_valid          (ig_valid[6]),
     .ig_data           (ig_data[6]),
     .ig_sop            (ig_sop[6]),
@@ -1235,7 +1248,7 @@ module tarn_ctr (
     .scan_in           (scan_in[63:56]),
     .scan_out          (scan_out[63:56]),
     .core_clk          (clk),
-    .core_rst_n        (core_rst_n),
+    .core_rst_n        (port_rst_n[7]),
     .ig_valid          (ig_valid[7]),
     .ig_data           (ig_data[7]),
     .ig_sop            (ig_sop[7]),
