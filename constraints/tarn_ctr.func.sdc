@@ -104,6 +104,14 @@ set_input_delay {*}$core_outside -max [expr {0.4 * $core_period}] [get_ports {sc
 set_input_delay {*}$core_outside -min 0 [get_ports {scan_in[*]}]
 set_output_delay {*}$core_outside -max [expr {0.4 * $core_period}] [get_ports {scan_out[*]}]
 set_output_delay {*}$core_outside -min 0 [get_ports {scan_out[*]}]
+# A partition chain that starts or ends in a receive lane or the transmit lanes is captured or launched
+# there by the lane's clock, which has no common period with core_clk. The chains carry nothing in this
+# mode, so one core period bounds those paths instead.
+set_max_delay $core_period -ignore_clock_latency -from [get_ports {scan_in[*]}] -to [get_clocks {rx_clk_* tx_clk_*}]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks {rx_clk_* tx_clk_*}] -to [get_ports {scan_out[*]}]
+# Scan ports and lane clocks: hold is meaningless between unrelated clocks.
+set_false_path -hold -from [get_ports {scan_in[*]}] -to [get_clocks {rx_clk_* tx_clk_*}]
+set_false_path -hold -from [get_clocks {rx_clk_* tx_clk_*}] -to [get_ports {scan_out[*]}]
 
 # RESETS
 # The reset pins are asynchronous and reach only the clear pins of their synchronizers: core_rst_n and
