@@ -12,15 +12,13 @@ set stage [file rootname [file tail $::env(TOP_SCRIPT)]]
 # The timing model leaves out exceptions with -through or -to (LPN-0006). In the partition's SDC those
 # are the bounds between clocks and on the Gray pointers, which lie inside the partition and touch no
 # port, so the views lose nothing.
-# The partition's scan outputs are tied low until its chains are stitched, so its timing view has no
-# arc to them (STA-9716).
 # The top ties the two upper bits of each partition's eg_vl together low, and the partition's scan_clk
 # is constant in the functional mode, so no arc from either pin is ever used (STA-3792, STA-3793).
-# Two gaps leave 88 endpoints unconstrained at the top (STA-9764): the 64 partition scan outputs until the
-# chains are stitched, and the partitions' 24 reset pins, which their views give no check. Only that count
-# passes, so that any other unconstrained endpoint still stops the placement.
-set allowed {LPN-0006 STA-9716:scan_out STA-3792:eg_vl STA-3793:scan_clk
-    {STA-9764:88 unconstrained endpoint(s), first scan_out}}
+# The partitions' 16 lane reset pins are left unconstrained at the top (STA-9764), because their views
+# give rx_rst_n and tx_rst_n no check. Only that count passes, so that any other unconstrained endpoint
+# still stops the placement.
+set allowed {LPN-0006 STA-3792:eg_vl STA-3793:scan_clk
+    {STA-9764:16 unconstrained endpoint(s)}}
 if {[llength [dict get $stage_checks $stage]]} {
     check_run -allow $allowed [dict get $stage_checks $stage]
 } else {
