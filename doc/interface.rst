@@ -534,6 +534,12 @@ keep the same rule for its own bits. While a link is down:
   ``eg_bad``, and one that had not started is dropped with its reservation
 - an uplink packet that had started is dropped, its remaining words read and discarded, and
   the central stage ends its own copy as bad
+- an uplink packet that was waiting to start on a permit is dropped whole, its words read and
+  discarded, and counted in ``DISCARDS[31:16]``, since no part of it reaches the central stage
+
+``cs_up_peer_up`` is registered before the input uses it. Words read before the register falls
+still go out on ``cs_up_*`` up to two cycles after ``cs_up_peer_up`` falls at the pins, and a
+packet whose first word goes out in that window counts as started, not as dropped.
 
 Word credits
 ------------
@@ -635,7 +641,8 @@ address, and only 32-bit transfers at word addresses are served.
    * - 0x10C + 0x20p
      - ``DISCARDS``
      - RO
-     - [15:0] partition discards, [31:16] top drops (timeout or drop result)
+     - [15:0] partition discards, [31:16] top drops (timeout, drop result, or an uplink packet
+       lost before it started)
    * - 0x110 + 0x20p
      - ``ERRORS``
      - RO
@@ -736,7 +743,8 @@ Where requests meet
      - Lost. The central stage must not send it.
    * - A peer goes down with a permit outstanding
      - The permit and its reservation are cleared. A packet already started is ended as described
-       under Link-up.
+       under Link-up. On the uplink, a packet already waiting on that permit is dropped and
+       counted in ``DISCARDS[31:16]``.
    * - A downlink word without a credit, or for a class without a permit
      - A fault of the central stage. Behaviour is not defined, and the benches check that their
        central-stage model never does it.

@@ -659,6 +659,13 @@ On the uplink the input raises ``cs_up_req[c]`` while a head packet of class c w
 and it holds no permit for c. A permit pulse sets the stored permit, and starting a class-c packet
 clears it. The central stage may send a permit before we ask, to hide its turnaround.
 
+The scheduler hands an uplink packet to the read engine against the stored permit, and the
+packet may then wait there behind the packet being read. The permit is marked as taken, so it
+serves no second packet, but it stays stored until the packet's first word is read, and
+``cs_up_req[c]`` stays low until then as the central stage expects. If the peer goes down while
+the packet waits, the permit is gone and the packet cannot start. It is read out unsent and
+counted in ``DISCARDS[31:16]`` like a head-of-queue drop.
+
 Egress link
 -----------
 

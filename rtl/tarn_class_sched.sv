@@ -63,6 +63,7 @@ module tarn_class_sched
   output logic        pkt_skip,
   output logic        pkt_stale,
 
+  input  logic        uplink_drop,
   output logic [15:0] st_drops
 );
 
@@ -395,11 +396,16 @@ module tarn_class_sched
   end
 
   // DROP COUNTER
+  // Head drops and uplink packets lost to a peer going down, saturating.
+  logic [16:0] drops_sum;
+
+  assign drops_sum = {1'b0, st_drops} + 17'(discard) + 17'(uplink_drop);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       st_drops <= 16'd0;
-    end else if (discard && st_drops != 16'hFFFF) begin
-      st_drops <= st_drops + 16'd1;
+    end else begin
+      st_drops <= drops_sum[16] ? 16'hFFFF : drops_sum[15:0];
     end
   end
 

@@ -219,6 +219,7 @@ module tarn_input (
   logic       pkt_uplink;
   logic       pkt_skip;
   logic       pkt_stale;
+  logic       up_dropped;
 
   tarn_class_sched u_sched (
     .clk               (clk),
@@ -267,6 +268,7 @@ module tarn_input (
     .pkt_uplink        (pkt_uplink),
     .pkt_skip          (pkt_skip),
     .pkt_stale         (pkt_stale),
+    .uplink_drop       (up_dropped),
     .st_drops          (st_drops)
   );
 
@@ -318,6 +320,7 @@ module tarn_input (
     .up_eop            (up_eop),
     .up_bad            (up_bad),
     .up_class          (up_class),
+    .up_dropped        (up_dropped),
     .fc_release_valid  (fc_release_valid),
     .fc_release_class  (fc_release_class),
     .fc_release_blocks (fc_release_blocks)

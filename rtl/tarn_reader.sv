@@ -52,6 +52,7 @@ module tarn_reader
   output logic       up_eop,
   output logic       up_bad,
   output logic [2:0] up_class,
+  output logic       up_dropped,
 
   // BLOCK RELEASE
   output logic       fc_release_valid,
@@ -241,6 +242,21 @@ module tarn_reader
   assign up_eop = is_last;
   assign up_bad = active.bad | active.stale;
   assign up_class = active.class_id;
+
+  // An uplink packet that loses its peer before its first word has gone out
+  // counts as dropped. One that had started is cut instead, and the central
+  // stage ends it bad.
+  logic unsent;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || load_active) begin
+      unsent <= 1'b1;
+    end else if (up_issue) begin
+      unsent <= 1'b0;
+    end
+  end
+
+  assign up_dropped = issue & is_last & active.sink & unsent;
 
   // BLOCK RELEASE
   // A block goes back to the partition once its last word has been read, or
