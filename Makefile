@@ -44,8 +44,10 @@ $(PORT_DIR)/synth.v: $(PORT_DIR)/synth.sha
 synth-port: $(PORT_DIR)/synth.v
 
 # PARTITION LAYOUT
-PORT_PNR_ENV := RESULTS_DIR=$(PORT_DIR) NETLIST=$(PORT_DIR)/synth.v SDC=$(PORT_SDC) PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS)
+PORT_SHIFT_SDC := constraints/tarn_port.shift.sdc
+PORT_PNR_ENV := RESULTS_DIR=$(PORT_DIR) NETLIST=$(PORT_DIR)/synth.v SDC=$(PORT_SDC) SHIFT_SDC=$(PORT_SHIFT_SDC) PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS)
 PORT_FLOW_COMMON := flow/common/settings.tcl flow/tarn_port/settings.tcl $(PORT_SDC) tools/tools.mk $(PNR_STAGE)
+PORT_TIMING := flow/tarn_port/modes.tcl flow/tarn_port/reports.tcl $(PORT_SHIFT_SDC)
 
 # $(call port_stage,SCRIPT[,RUN]) runs one stage script of the partition; RUN names its log and record.
 port_stage = $(PORT_PNR_ENV) $(call PNR_RUN,flow/tarn_port/$(1).tcl,$(PORT_DIR)/logs/$(or $(2),$(1)).record.json) \
@@ -71,20 +73,20 @@ $(PORT_DIR)/place.odb: $(PORT_DIR)/place.sha
 	$(call port_stage,place)
 
 $(PORT_DIR)/cts.sha: $(PORT_DIR)/place.odb FORCE
-	$(call stamp,$< flow/tarn_port/cts.tcl flow/tarn_port/reports.tcl $(PORT_FLOW_COMMON))
+	$(call stamp,$< flow/tarn_port/cts.tcl $(PORT_TIMING) $(PORT_FLOW_COMMON))
 
 $(PORT_DIR)/cts.odb: $(PORT_DIR)/cts.sha
 	$(call port_stage,cts)
 
 $(PORT_DIR)/route.sha: $(PORT_DIR)/cts.odb FORCE
-	$(call stamp,$< flow/tarn_port/route.tcl flow/tarn_port/reports.tcl $(PORT_FLOW_COMMON))
+	$(call stamp,$< flow/tarn_port/route.tcl $(PORT_TIMING) $(PORT_FLOW_COMMON))
 
 $(PORT_DIR)/route.odb: $(PORT_DIR)/route.sha
 	$(call port_stage,route)
 
 # Fill, checks, the final database, DEF, netlist and SPEF.
 $(PORT_DIR)/final.sha: $(PORT_DIR)/route.odb FORCE
-	$(call stamp,$< flow/tarn_port/finish.tcl flow/tarn_port/reports.tcl $(PORT_FLOW_COMMON))
+	$(call stamp,$< flow/tarn_port/finish.tcl $(PORT_TIMING) $(PORT_FLOW_COMMON))
 
 $(PORT_DIR)/final.odb $(PORT_DIR)/final.def $(PORT_DIR)/final.v $(PORT_DIR)/final.spef &: $(PORT_DIR)/final.sha
 	$(call port_stage,finish)

@@ -1,21 +1,17 @@
 set flow_dir [file dirname [file dirname [file normalize [info script]]]]
 source $flow_dir/common/settings.tcl
 source $flow_dir/tarn_port/settings.tcl
+source $flow_dir/tarn_port/modes.tcl
 source $flow_dir/tarn_port/reports.tcl
 set results $::env(RESULTS_DIR)
 set_thread_count $::env(THREADS)
 
 # DESIGN
-define_corners slow fast
-foreach lib $slow_libs {
-    read_liberty -corner slow $lib
-}
-foreach lib $fast_libs {
-    read_liberty -corner fast $lib
-}
+read_corner_libraries
 read_db $results/route.odb
 set ::clock_tree_built 1
-read_sdc $::env(SDC)
+read_functional_mode
+read_shift_mode
 source $platform_dir/setRC.tcl
 
 # FILL
@@ -46,4 +42,4 @@ write_verilog -remove_cells $physical_cells $results/final.v
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $results/final.spef
 read_spef $results/final.spef
-report_corners final $results {slow fast}
+report_scenes final $results $timing_scenes

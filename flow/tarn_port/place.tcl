@@ -35,6 +35,12 @@ global_placement -timing_driven -incremental -density $place_density
 # Every port gets a buffer beside its pin, as sign-off asks, before slew and load are repaired.
 estimate_parasitics -placement
 buffer_ports -buffer_cell $repair_buffer
+
+# buffer_ports leaves out the clock inputs and scan_clk, which is constant in this mode, so each of
+# these gets a buffer of its own ahead of its root mux.
+foreach port $clock_ports {
+    insert_buffer -net [[[$block findBTerm $port] getNet] getName] -buffer_cell $clock_port_buffer
+}
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 
 # DETAILED PLACEMENT

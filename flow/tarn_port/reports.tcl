@@ -1,5 +1,5 @@
-# CORNER REPORTS
-# Worst and total negative slack of each path group at each corner, setup and hold, then the clock trees'
+# STAGE REPORTS BY SCENE
+# Worst and total negative slack of each path group in each scene, setup and hold, then the clock trees'
 # latency and skew, the area and the cells, written to the stage's report folder.
 proc slack_table {text} {
     set found {}
@@ -23,16 +23,16 @@ proc slack_table {text} {
     return $found
 }
 
-proc report_corners {stage results corners} {
+proc report_scenes {stage results scenes} {
     set folder $results/reports
     file mkdir $folder
     set summary [open $folder/$stage.timing.txt w]
-    puts $summary [format "%-8s %-12s %10s %10s %7s %10s %10s %7s" corner group setup_ps tns_ps fails hold_ps tns_ps fails]
-    foreach corner $corners {
+    puts $summary [format "%-11s %-12s %10s %10s %7s %10s %10s %7s" scene group setup_ps tns_ps fails hold_ps tns_ps fails]
+    foreach scene $scenes {
         set tables {}
         foreach side {max min} {
-            set file $folder/$stage.$corner.$side.ends.txt
-            report_checks -path_delay $side -corner $corner -group_path_count 1000000 -endpoint_path_count 1 \
+            set file $folder/$stage.$scene.$side.ends.txt
+            report_checks -path_delay $side -scenes $scene -group_path_count 1000000 -endpoint_path_count 1 \
                 -format end -digits 1 > $file
             set channel [open $file]
             dict set tables $side [slack_table [read $channel]]
@@ -40,7 +40,7 @@ proc report_corners {stage results corners} {
         }
         set groups [lsort -unique [concat [dict keys [dict get $tables max]] [dict keys [dict get $tables min]]]]
         foreach group $groups {
-            set row [list $corner [string map {{ } _} $group]]
+            set row [list $scene [string map {{ } _} $group]]
             foreach side {max min} {
                 if {[dict exists $tables $side $group]} {
                     lassign [dict get $tables $side $group] worst total failing
@@ -49,26 +49,27 @@ proc report_corners {stage results corners} {
                     lappend row - - -
                 }
             }
-            puts $summary [format "%-8s %-12s %10s %10s %7s %10s %10s %7s" {*}$row]
+            puts $summary [format "%-11s %-12s %10s %10s %7s %10s %10s %7s" {*}$row]
         }
     }
     close $summary
 
+    # Clock trees in functional mode; shift mode runs on the same trees from scan_clk.
     set clocks $folder/$stage.clocks.txt
     file delete $clocks
-    foreach corner $corners {
+    foreach scene $::clock_scenes {
         foreach clock [all_clocks] {
-            report_clock_latency -clock $clock -corner $corner -digits 1 >> $clocks
-            report_clock_skew -setup -clock $clock -corner $corner -digits 1 >> $clocks
-            report_clock_skew -hold -clock $clock -corner $corner -digits 1 >> $clocks
+            report_clock_latency -clock $clock -scenes $scene -digits 1 >> $clocks
+            report_clock_skew -setup -clock $clock -scenes $scene -digits 1 >> $clocks
+            report_clock_skew -hold -clock $clock -scenes $scene -digits 1 >> $clocks
         }
     }
 
     report_design_area > $folder/$stage.design.txt
     file delete $folder/$stage.paths.txt
-    foreach corner $corners {
+    foreach scene $scenes {
         foreach side {max min} {
-            report_checks -path_delay $side -corner $corner -group_path_count 3 -fields {slew capacitance fanout} \
+            report_checks -path_delay $side -scenes $scene -group_path_count 3 -fields {slew capacitance fanout} \
                 -digits 1 >> $folder/$stage.paths.txt
         }
     }

@@ -1,21 +1,17 @@
 set flow_dir [file dirname [file dirname [file normalize [info script]]]]
 source $flow_dir/common/settings.tcl
 source $flow_dir/tarn_port/settings.tcl
+source $flow_dir/tarn_port/modes.tcl
 source $flow_dir/tarn_port/reports.tcl
 set results $::env(RESULTS_DIR)
 set_thread_count $::env(THREADS)
 
 # DESIGN
-define_corners slow fast
-foreach lib $slow_libs {
-    read_liberty -corner slow $lib
-}
-foreach lib $fast_libs {
-    read_liberty -corner fast $lib
-}
+read_corner_libraries
 read_db $results/cts.odb
 set ::clock_tree_built 1
-read_sdc $::env(SDC)
+read_functional_mode
+read_shift_mode
 source $platform_dir/setRC.tcl
 set_dont_use $barred_cells
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_min_routing_layer-$max_routing_layer
@@ -26,7 +22,7 @@ global_route -congestion_report_file $results/reports/route.congestion.rpt -verb
 
 # REPAIR ON GLOBAL ROUTES
 estimate_parasitics -global_routing
-report_corners route.global $results {slow fast}
+report_scenes route.global $results $timing_scenes
 global_route -start_incremental
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup
@@ -59,4 +55,4 @@ write_def $results/route.def
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $results/route.spef
 read_spef $results/route.spef
-report_corners route $results {slow fast}
+report_scenes route $results $timing_scenes

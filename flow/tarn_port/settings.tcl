@@ -68,6 +68,8 @@ set strap_offset 1.5
 
 # PLACEMENT
 set place_density 0.62
+set clock_ports {core_clk rx_clk[0] rx_clk[1] rx_clk[2] rx_clk[3] tx_clk scan_clk}
+set clock_port_buffer BUFx4_ASAP7_75t_SL
 
 # SCAN
 # Synchronizer stages keep their plain flip-flops, and every other flip-flop becomes its scan twin. Each
