@@ -28,7 +28,7 @@ skip() {
 
 # SOURCES AND BENCHES
 benches() {
-  step port_bench signoff run signoff/tarn_port.toml --only ${PORT_CHECKS:-lock,design,bench} --out "$out/port_bench"
+  step port_bench signoff run signoff/tarn_port.toml --only ${PORT_CHECKS:-lock,design,bench,mutants} --out "$out/port_bench"
   step ctr_bench signoff run signoff/tarn_ctr.toml --only ${CTR_CHECKS:-lock,design,bench} --out "$out/ctr_bench"
 }
 
