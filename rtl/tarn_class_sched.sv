@@ -28,6 +28,8 @@ module tarn_class_sched
   input  logic        result_valid,
   input  logic [5:0]  result_block,
   input  logic [3:0]  result_port,
+  input  logic        result_uplink,
+  input  logic        result_drop,
 
   // DESCRIPTOR OF THE NEXT HEAD
   output logic [5:0]  desc_block,
@@ -83,6 +85,8 @@ module tarn_class_sched
   logic [4:0][4:0]  head_blocks;
   logic [4:0][3:0]  head_result;
   logic [4:0]       head_result_valid;
+  logic [4:0]       head_uplink;
+  logic [4:0]       head_drop;
   logic [4:0][15:0] timer;
   logic [4:0]       expired;
 
@@ -120,6 +124,8 @@ module tarn_class_sched
   logic [4:0]      head_done;
   logic [4:0]      result_now;
   logic [4:0][3:0] head_port;
+  logic [4:0]      port_uplink;
+  logic [4:0]      port_drop;
   logic [4:0]      head_ready;
   logic [4:0]      give_up;
   logic [4:0]      can_discard;
@@ -134,14 +140,16 @@ module tarn_class_sched
       head_done[c] = ~(wr_active & (wr_start == head_start[c]));
       result_now[c] = result_valid & (result_block == head_start[c]);
       head_port[c] = head_result_valid[c] ? head_result[c] : result_port;
+      port_uplink[c] = head_result_valid[c] ? head_uplink[c] : result_uplink;
+      port_drop[c] = head_result_valid[c] ? head_drop[c] : result_drop;
       head_ready[c] = head_valid[c] & (head_result_valid[c] | result_now[c]);
-      give_up[c] = (head_port[c][3] & (head_port[c] != 4'd8)) | expired[c];
+      give_up[c] = port_drop[c] | expired[c];
       can_discard[c] = head_ready[c] & give_up[c] & head_done[c] & reader_room;
-      can_uplink[c] = head_ready[c] & ~give_up[c] & (head_port[c] == 4'd8) & up_permit[c] & reader_room;
-      can_request[c] = head_ready[c] & ~give_up[c] & ~head_port[c][3] & reader_room;
+      can_uplink[c] = head_ready[c] & ~give_up[c] & port_uplink[c] & up_permit[c] & reader_room;
+      can_request[c] = head_ready[c] & ~give_up[c] & ~port_uplink[c] & ~port_drop[c] & reader_room;
       candidate[c] = can_discard[c] | can_uplink[c] | can_request[c];
       head_next[c] = next_block(head_last[c][7:2], 3'(c), cfg_vl_count);
-      up_want[c] = head_ready[c] & (head_port[c] == 4'd8);
+      up_want[c] = head_ready[c] & port_uplink[c];
     end
   end
 
@@ -313,6 +321,8 @@ module tarn_class_sched
   logic       load_bad;
   logic [3:0] load_result;
   logic       load_result_valid;
+  logic       load_uplink;
+  logic       load_drop;
 
   assign desc_block = act_next;
   assign desc_ends_now = ev_valid & ev_eop & (ev_start == act_next);
@@ -321,6 +331,8 @@ module tarn_class_sched
   assign load_bad = desc_ends_now ? ev_bad : desc_bad;
   assign load_result = desc_result_now ? result_port : desc_result;
   assign load_result_valid = desc_result_now | desc_result_valid;
+  assign load_uplink = desc_result_now ? result_uplink : (desc_result == 4'd8);
+  assign load_drop = desc_result_now ? result_drop : (desc_result[3] & (desc_result != 4'd8));
 
   logic [4:0] leave;
   logic [4:0] arrive;
@@ -358,6 +370,8 @@ module tarn_class_sched
         head_blocks[c] <= desc_blocks;
         head_result[c] <= load_result;
         head_result_valid[c] <= load_result_valid;
+        head_uplink[c] <= load_uplink;
+        head_drop[c] <= load_drop;
       end else if (load_new[c]) begin
         head_start[c] <= ev_start;
         head_last[c] <= ev_addr;
@@ -373,6 +387,8 @@ module tarn_class_sched
         if (result_valid && result_block == head_start[c]) begin
           head_result[c] <= result_port;
           head_result_valid[c] <= 1'b1;
+          head_uplink[c] <= result_uplink;
+          head_drop[c] <= result_drop;
         end
       end
     end
@@ -381,6 +397,21 @@ module tarn_class_sched
   // HEAD-OF-QUEUE TIMEOUT
   // The timer counts the cycles that a head has waited. It expires after
   // more than hoq_limit cycles, and a limit of zero turns it off.
+  // The limit is copied next to the timers first, because the register file
+  // sits far from most inputs. A new limit then applies a cycle later.
+  logic [15:0] limit;
+  logic        limit_on;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      limit <= 16'd0;
+      limit_on <= 1'b0;
+    end else begin
+      limit <= hoq_limit;
+      limit_on <= hoq_limit != 16'd0;
+    end
+  end
+
   always_ff @(posedge clk) begin
     for (int c = 0; c < 5; c++) begin
       if (!rst_n || region_reset || head_change[c]) begin
@@ -390,7 +421,7 @@ module tarn_class_sched
         if (timer[c] != 16'hFFFF) begin
           timer[c] <= timer[c] + 16'd1;
         end
-        expired[c] <= (hoq_limit != 16'd0) & (timer[c] >= hoq_limit);
+        expired[c] <= limit_on & (timer[c] >= limit);
       end
     end
   end

@@ -155,22 +155,26 @@ module tarn_input (
   logic       result_valid;
   logic [5:0] result_block;
   logic [3:0] result_port;
+  logic       result_uplink;
+  logic       result_drop;
 
   tarn_lookup u_lookup (
-    .clk          (clk),
-    .rst_n        (rst_n),
-    .flush        (region_reset),
-    .lk_valid     (lk_valid),
-    .lk_dlid      (lk_dlid),
-    .start_valid  (ev_valid & ev_sop),
-    .start_block  (ev_start),
-    .fe_req_valid (fe_req_valid),
-    .fe_req_dlid  (fe_req_dlid),
-    .fe_rsp_valid (fe_rsp_valid),
-    .fe_rsp_port  (fe_rsp_port),
-    .result_valid (result_valid),
-    .result_block (result_block),
-    .result_port  (result_port)
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .flush         (region_reset),
+    .lk_valid      (lk_valid),
+    .lk_dlid       (lk_dlid),
+    .start_valid   (ev_valid & ev_sop),
+    .start_block   (ev_start),
+    .fe_req_valid  (fe_req_valid),
+    .fe_req_dlid   (fe_req_dlid),
+    .fe_rsp_valid  (fe_rsp_valid),
+    .fe_rsp_port   (fe_rsp_port),
+    .result_valid  (result_valid),
+    .result_block  (result_block),
+    .result_port   (result_port),
+    .result_uplink (result_uplink),
+    .result_drop   (result_drop)
   );
 
   // DESCRIPTORS
@@ -242,6 +246,8 @@ module tarn_input (
     .result_valid      (result_valid),
     .result_block      (result_block),
     .result_port       (result_port),
+    .result_uplink     (result_uplink),
+    .result_drop       (result_drop),
     .desc_block        (desc_block),
     .desc_sl           (desc_sl),
     .desc_blocks       (desc_blocks),

@@ -21,7 +21,9 @@ module tarn_lookup (
   // RESULT
   output logic        result_valid,
   output logic [5:0]  result_block,
-  output logic [3:0]  result_port
+  output logic [3:0]  result_port,
+  output logic        result_uplink,
+  output logic        result_drop
 );
 
   // The engine answers exactly four cycles after the request leaves the pins,
@@ -32,6 +34,8 @@ module tarn_lookup (
 
   logic                    rsp_valid_q;
   logic [3:0]              rsp_port_q;
+  logic                    rsp_uplink_q;
+  logic                    rsp_drop_q;
   logic [PENDING-1:0]      pending_valid;
   logic [PENDING-1:0][5:0] pending_block;
 
@@ -52,9 +56,12 @@ module tarn_lookup (
     end
   end
 
+  // The answer is also decoded here, ahead of the scheduler's head choice.
   always_ff @(posedge clk) begin
     if (fe_rsp_valid) begin
       rsp_port_q <= fe_rsp_port;
+      rsp_uplink_q <= fe_rsp_port == 4'd8;
+      rsp_drop_q <= fe_rsp_port[3] & (fe_rsp_port != 4'd8);
     end
   end
 
@@ -74,5 +81,7 @@ module tarn_lookup (
   assign result_valid = rsp_valid_q & pending_valid[PENDING-1];
   assign result_block = pending_block[PENDING-1];
   assign result_port = rsp_port_q;
+  assign result_uplink = rsp_uplink_q;
+  assign result_drop = rsp_drop_q;
 
 endmodule
