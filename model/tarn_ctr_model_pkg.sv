@@ -91,9 +91,9 @@ package tarn_ctr_model_pkg;
     int              up_credits_given;
     int              up_words;
     int              up_credits_owed;
-    bit              up_credit_hold;
+    int              up_credits_deferred;
+    bit              up_slow_start;       // one credit at link-up, the rest after the first word
     bit              up_early_now;
-    int              up_early_credits;
     longint          up_credit_due[$];
     bit              up_permit_enable[CLASSES];
     bit              up_permit_stored[CLASSES];
@@ -166,9 +166,13 @@ package tarn_ctr_model_pkg;
       return total;
     endfunction
 
-    // Gives one credit in this cycle although our link-up bit is not seen yet.
-    function void early_credit();
-      up_early_now = 1'b1;
+    // A credit and a permit of every class while our link-up bit is still
+    // low, which the output must ignore. The link then starts on one credit
+    // and a single permit, so that a pulse the port kept shows up as a word
+    // or a packet beyond them.
+    function void early_pulses();
+      up_early_now  = 1'b1;
+      up_slow_start = 1'b1;
     endfunction
 
     function void step(longint now, uplink_out_t up_out, downlink_out_t dn_out,
@@ -184,21 +188,15 @@ package tarn_ctr_model_pkg;
     function void uplink_step(uplink_out_t pins, inout uplink_in_t drive);
       bit link = pins.link_up === 1'b1 && up_peer_up;
 
-      if (up_early_now) begin
-        drive.credit = 1'b1;
-        up_early_credits++;
-        up_early_now = 1'b0;
-      end
-
       if (link && !up_link) begin
-        up_credits_given  = up_early_credits;
-        up_words          = 0;
-        up_credit_due     = {};
-        up_credits_owed   = up_credit_limit - up_early_credits;
-        up_credit_hold    = up_early_credits > 0;
-        up_credit_start   = cycle + up_credit_start_delay;
-        up_early_credits  = 0;
-        up_link_change    = cycle;
+        up_credits_given    = 0;
+        up_words            = 0;
+        up_credit_due       = {};
+        up_credits_owed     = up_slow_start ? 1 : up_credit_limit;
+        up_credits_deferred = up_credit_limit - up_credits_owed;
+        up_credit_start     = cycle + up_credit_start_delay;
+        up_slow_start       = 1'b0;
+        up_link_change      = cycle;
         for (int c = 0; c < CLASSES; c++) begin
           up_permit_stored[c]  = 1'b0;
           up_request_stored[c] = 0;
@@ -232,8 +230,9 @@ package tarn_ctr_model_pkg;
         end
 
       // word credits
-      if (up_link) begin
-        if (up_credits_owed > 0 && !up_credit_hold && cycle >= up_credit_start) begin
+      if (up_early_now) drive.credit = 1'b1;
+      else if (up_link) begin
+        if (up_credits_owed > 0 && cycle >= up_credit_start) begin
           drive.credit = 1'b1;
           up_credits_owed--;
           up_credits_given++;
@@ -252,8 +251,9 @@ package tarn_ctr_model_pkg;
           up_permit_stored[c] = 1'b1;
           up_permit_cycle[c]  = cycle;
           up_permits[c]++;
-        end else if (!up_link && junk && random.chance(20)) drive.permit[c] = 1'b1;
+        end else if (!up_link && (up_early_now || (junk && random.chance(20)))) drive.permit[c] = 1'b1;
       end
+      up_early_now  = 1'b0;
       drive.peer_up = up_peer_up;
     endfunction
 
@@ -266,7 +266,8 @@ package tarn_ctr_model_pkg;
       due = cycle + random.range(up_credit_delay_min, up_credit_delay_max);
       if (up_credit_due.size() > 0 && due < up_credit_due[$]) due = up_credit_due[$];
       up_credit_due.push_back(due);
-      up_credit_hold = 1'b0;
+      up_credits_owed     += up_credits_deferred;
+      up_credits_deferred  = 0;
 
       if (pins.sop === 1'b1) begin
         int c = int'(pins.class_index);

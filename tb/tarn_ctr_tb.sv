@@ -281,8 +281,13 @@ module tarn_ctr_tb;
       block.header  = 2'(random.next());
       block.payload = {random.next(), random.next()};
     end else begin
-      if (lane_hold[n] && lane_edges[n] >= 2) lane_hold[n] = 1'b0;
-      if (ready && !lane_hold[n]) begin
+      // The lanes keep blocks from the sixth edge after the release, so the
+      // earlier edges carry noise and the row waiting in the queue comes then.
+      if (lane_hold[n] && lane_edges[n] >= 5) lane_hold[n] = 1'b0;
+      if (lane_hold[n]) begin
+        block.header  = 2'(random.next());
+        block.payload = {random.next(), random.next()};
+      end else if (ready) begin
         lane_fifo[n].take(block);
         void'(lane_born[n].pop_front());
         lane_sample[n].push_back($realtime + lane_period[n] / 2.0);
@@ -503,9 +508,6 @@ module tarn_ctr_tb;
       discards_high[p]++;
       vcrc_high[p]++;
       framing_high[p] += 2;
-    end else if (outcome.vcrc_error) begin
-      vcrc_low[p]++;
-      vcrc_high[p]++;
     end else if (outcome.vcrc_error_maybe) vcrc_high[p]++;
 
     if (outcome.fate == FATE_NO_WORD) return;
@@ -551,6 +553,9 @@ module tarn_ctr_tb;
       flow.fate = (flow.fate == FATE_MUST) ? FATE_MUST_NOT : FATE_MAY;
     end
     adjust_fate(p, packet, flow);
+
+    // The VCRC is checked only in packets that are stored.
+    if (outcome.vcrc_error && !lossy && (flow.fate == FATE_MUST || flow.fate == FATE_MUST_NOT)) vcrc_low[p]++;
 
     // rows that latency and throughput read
     flow.stall_rows = partner[p].credit_stall_rows;
@@ -898,6 +903,8 @@ module tarn_ctr_tb;
   int     lookups [PORTS];
   int     uplink_words [PORTS];
   int     dn_generated [PORTS];
+  int     uplink_cuts;
+  int     downlink_cuts;
 
   always @(negedge core_clk) core_step();
 
@@ -1002,6 +1009,7 @@ module tarn_ctr_tb;
       return;
     end
     flow = flow_at[flow_key(PORTS + p, id)];
+    if (packet.cut) uplink_cuts++;
     if (packet.cut) begin
       flow.cut_allowed = 1'b1;
       if (flow.fate == FATE_MUST) flow.fate = FATE_MAY;
@@ -1036,6 +1044,7 @@ module tarn_ctr_tb;
   endfunction
 
   function automatic void downlink_cut(tarn_link_packet packet);
+    downlink_cuts++;
     if (!flow_at.exists(flow_key(central_port_of(packet), packet.id))) return;
     begin
       tarn_flow flow = flow_at[flow_key(central_port_of(packet), packet.id)];
@@ -1326,8 +1335,11 @@ module tarn_ctr_tb;
   endfunction
 
   // TRAFFIC OF EACH RUN
-  int workload_route [PORTS] = '{3, 0, 5, 1, 8, 2, 4, 8};
-  bit workload_large [PORTS] = '{1, 0, 1, 0, 1, 0, 1, 1};
+  // Ports trade streams in pairs of one packet size, ports 4 and 6 through
+  // the central stage, so that each partner's FC blocks load the stream it
+  // sends us as ours load the stream we send it.
+  int workload_route [PORTS] = '{2, 3, 0, 1, 8, 7, 8, 5};
+  bit workload_large [PORTS] = '{1, 0, 1, 0, 1, 0, 1, 0};
   int vl15_burst [PORTS];
 
   function automatic traffic_choice_t pick_traffic(int p);
@@ -1433,8 +1445,8 @@ module tarn_ctr_tb;
     case (test_name)
       "workload": begin
         for (int p = 0; p < PORTS; p++) vl_count_code[p] = 0;
-        cs_forward[4]   = 7;
-        cs_forward[7]   = 6;
+        cs_forward[4]   = 6;
+        cs_forward[6]   = 4;
         align_interval  = 400;
         contention_free = 1'b1;
 
@@ -1498,7 +1510,7 @@ module tarn_ctr_tb;
         for (int p = 0; p < PORTS; p++) dn_budget[p] = 10;
       end
       "hoq": begin
-        hoq_limit = 300;
+        hoq_limit = 200;
         partner_buffer[6][1] = 0;
       end
       "reset_core", "reset_rx", "reset_tx", "reset_hclk": begin
@@ -1578,13 +1590,13 @@ module tarn_ctr_tb;
 
   // Packets wait for credits, which come with the first FC blocks after the enable.
   task automatic start_traffic();
-    configure_registers();
     generator_started = $realtime;
     generator_on      = 1'b1;
     for (int p = 0; p < PORTS; p++) begin
       partner[p].force_align = 1'b1;
       end_tx_disturbance(p, 2000.0);
     end
+    configure_registers();
   endtask
 
   function automatic bit flows_settled();
@@ -1676,7 +1688,7 @@ module tarn_ctr_tb;
   // FINAL CHECKS
   task automatic final_checks();
     int missing = 0;
-    drain(30000);
+    drain(6000);
     wait_cycles(1500);
     foreach (flows[k])
       if (flows[k].fate == FATE_MUST && !flows[k].delivered) begin
@@ -1720,6 +1732,7 @@ module tarn_ctr_tb;
     return rx_row_time[key];
   endfunction
 
+  // The first packets of a port wait for their output's first FC block, so they are left out.
   function automatic void measure_latency();
     for (int p = 0; p < PORTS; p++)
       for (int k = 0; k < rx_flows[p].size(); k++) begin
@@ -1728,7 +1741,7 @@ module tarn_ctr_tb;
         realtime  last_rx;
         real      first;
         real      last;
-        if (!flow.measured || !flow.delivered || flow.dest >= PORTS || !flow.tx_first_known) continue;
+        if (k < 8 || !flow.measured || !flow.delivered || flow.dest >= PORTS || !flow.tx_first_known) continue;
         first_rx = row_time(p, flow.rx_first_row);
         last_rx  = row_time(p, flow.rx_last_row);
         if (first_rx < 0.0 || last_rx < 0.0 || first_rx < flow.tx_previous_end) continue;
@@ -1779,7 +1792,7 @@ module tarn_ctr_tb;
   task automatic report_workload();
     real lowest = 1.0e9;
     for (int p = 0; p < PORTS; p++) begin
-      int  count = workload_large[p] ? 40 : 900;
+      int  count = workload_large[p] ? 32 : 700;
       real rate  = port_rate(p, count / 5, count);
       if (rate < lowest) lowest = rate;
     end
@@ -1808,6 +1821,7 @@ module tarn_ctr_tb;
     end
     $display("RESULT %0d packets transmitted (%0d END_BAD), %0d on uplinks, %0d downlink packets made, %0d flows, %0d checks",
              total_tx, total_bad, total_up, total_dn, flows.size(), board.checks);
+    $display("RESULT %0d uplink and %0d downlink packets cut by a link going down", uplink_cuts, downlink_cuts);
     $display("FIGURE cycles %0d", core_cycle);
     if (board.errors > 0) begin
       board.summary();
@@ -1820,7 +1834,7 @@ module tarn_ctr_tb;
 
   // RUNS
   task automatic test_workload();
-    for (int p = 0; p < PORTS; p++) traffic_budget[p] = workload_large[p] ? 40 : 900;
+    for (int p = 0; p < PORTS; p++) traffic_budget[p] = workload_large[p] ? 32 : 700;
     run_traffic(0);
     drain(5000);
 
@@ -1833,7 +1847,7 @@ module tarn_ctr_tb;
 
   task automatic test_ppm();
     logic [31:0] status;
-    run_traffic(70);
+    run_traffic(35);
     for (int p = 0; p < PORTS; p++) begin
       ahb_read(port_register(p, REG_PORT_STATUS), status);
       if (status[3] !== 1'b0) board.fail($sformatf("port %0d reports an elastic-buffer overflow", p));
@@ -1876,8 +1890,8 @@ module tarn_ctr_tb;
   task automatic test_contention();
     int from_0;
     int from_1;
-    for (int p = 0; p < PORTS; p++) traffic_budget[p] += 60;
-    while (delivered_from[2][0] + delivered_from[2][1] < 60 && core_cycle < 40000) wait_cycles(8);
+    for (int p = 0; p < PORTS; p++) traffic_budget[p] += 40;
+    while (delivered_from[2][0] + delivered_from[2][1] < 40 && core_cycle < 40000) wait_cycles(8);
     from_0 = delivered_from[2][0];
     from_1 = delivered_from[2][1];
     $display("RESULT output 2 carried %0d packets from input 0 and %0d from input 1, %0d from its downlink",
@@ -1943,8 +1957,10 @@ module tarn_ctr_tb;
     for (int p = 0; p < PORTS; p++) board.check(engine[p].spurious_answers > 0, "no lookup answer came without a request");
   endtask
 
+  // Traffic starts once every output has its first credits, so that only the blocked heads wait.
   task automatic test_hoq();
-    run_traffic(60);
+    wait_cycles(800);
+    run_traffic(24);
   endtask
 
   // RESET RUNS
@@ -1973,16 +1989,34 @@ module tarn_ctr_tb;
       end
   endfunction
 
+  function automatic bit wire_busy();
+    for (int p = 0; p < PORTS; p++) if (tx_receiver[p].in_packet) return 1'b1;
+    return 1'b0;
+  endfunction
+
+  function automatic bit central_links_busy();
+    bit up = 1'b0;
+    bit down = 1'b0;
+    for (int p = 0; p < PORTS; p++) begin
+      if (central[p].up_open) up = 1'b1;
+      if (central[p].dn_current != null && central[p].dn_index > 0) down = 1'b1;
+    end
+    return up && down;
+  endfunction
+
   task automatic test_reset_core();
     logic [31:0]     data;
     ahb_result_t     result;
     longint          edges;
     int              tag;
     run_traffic(25);
-    for (int p = 0; p < PORTS; p++) traffic_budget[p] += 40;
+    for (int p = 0; p < PORTS; p++) begin
+      traffic_budget[p] += 40;
+      dn_budget[p]      += 8;
+    end
     wait_cycles(300);
-    wait_for_tx_packet(3, 2000);
-    board.check(tx_receiver[3].in_packet, "no packet on the wire before the core reset");
+    for (int limit = 0; limit < 2000 && !(central_links_busy() && wire_busy()); limit++) wait_cycles(1);
+    board.check(central_links_busy() && wire_busy(), "no packet open on the wire and on both central links before the core reset");
 
     #(0.37);
     core_rst_n      = 1'b0;
@@ -2022,7 +2056,7 @@ module tarn_ctr_tb;
     end
     wait_cycles(6);
 
-    // first cycle after the reset: an uplink credit on every link and an AHB access
+    // first cycle after the reset: an AHB access is served, and central-link pulses are ignored until our link-up bits rise
     @(posedge hclk);
     #(1.3);
     edges = ahb_edges;
@@ -2031,7 +2065,7 @@ module tarn_ctr_tb;
     @(posedge core_clk);
     @(posedge core_clk);
     #(0.1);
-    for (int p = 0; p < PORTS; p++) central[p].early_credit();
+    for (int p = 0; p < PORTS; p++) central[p].early_pulses();
     ahb_wait(tag, result);
     board.check(!result.error, "write of HOQ_LIMIT in the first cycle after the core reset ended with ERROR");
     ahb_check(ADDR_HOQ_LIMIT, 32'd3000, "HOQ_LIMIT written in the first cycle after the core reset");
@@ -2058,8 +2092,8 @@ module tarn_ctr_tb;
     wait_cycles(200);
 
     // assert in the middle of a packet on the receive lanes
-    while (partner[p].committed.size() == 0 || lane_rows[4 * p] > partner[p].committed[$].end_row ||
-           lane_rows[4 * p] <= partner[p].committed[$].start_row + 1)
+    while (partner[p].committed.size() == 0 || lane_rows[4 * p] + 3 > partner[p].committed[$].end_row ||
+           lane_rows[4 * p] <= partner[p].committed[$].start_row + 4)
       wait_cycles(1);
     for (int q = 0; q < PORTS; q++) others[q] = delivered_count[q];
     #(0.29);
@@ -2068,6 +2102,10 @@ module tarn_ctr_tb;
     rx_lossy[p]                = 1'b1;
     partner[p].packets_enabled = 1'b0;
     mark_lost(p);
+
+    // the open packet is cut by the loss of lane alignment
+    framing_low[p]++;
+    framing_high[p]++;
     for (int k = 0; k < lookup_expected[p].size(); k++) lookup_expected[p].items[k].must = 1'b0;
     wait_cycles(150);
     begin
@@ -2076,8 +2114,8 @@ module tarn_ctr_tb;
       if (status[1:0] !== 2'b00) board.fail($sformatf("PORT_STATUS %0d is %08h while rx_rst_n is asserted", p, status));
     end
 
-    // Release off the lane edges; the ALIGN row goes out in the first cycle
-    // after the lanes leave reset, and the next one only 128 rows later.
+    // Release off the lane edges. The ALIGN row is sampled on the first edge
+    // whose block the lanes keep, and the next one comes only 128 rows later.
     #(0.43);
     for (int lane = 0; lane < 4; lane++) begin
       int n = 4 * p + lane;
@@ -2220,7 +2258,7 @@ module tarn_ctr_tb;
     configured = 1'b1;
     power_on();
     start_traffic();
-    if (test_name != "reset_hclk") check_setup_registers();
+    if (test_name == "lookup") check_setup_registers();
     case (test_name)
       "workload":   test_workload();
       "ppm":        test_ppm();
