@@ -19,8 +19,95 @@ set_layer_rc -layer M9 -resistance $m9_resistance
 set_dont_use $barred_cells
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
 
+# PARTITION RESET REGISTERS
+# The register that drives a partition's core_rst_n, and the single-load gates between it and the pin,
+# start in the pin register band beside the pin and are held there through global placement. The
+# partition's own check on that pin can take most of the cycle, and little else pulls them there.
+proc single_driver {net} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+        }
+    }
+    return $driver
+}
+
+# A net whose loads are all pins of one instance, with a driver of its own.
+proc one_load {net} {
+    if {$net eq "NULL" || [single_driver $net] eq "" || [llength [$net getBTerms]]} {
+        return 0
+    }
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend loads [[$iterm getInst] getName]
+        }
+    }
+    return [expr {[llength [lsort -unique $loads]] == 1}]
+}
+
+proc reset_chain {pin} {
+    set chain {}
+    set net [$pin getNet]
+    while {[one_load $net]} {
+        set inst [single_driver $net]
+        lappend chain $inst
+        if {[[$inst getMaster] isSequential]} {
+            break
+        }
+
+        # Follow the one single-load input, or the one from a register where there are several.
+        set inputs {}
+        set from_register {}
+        foreach iterm [$inst getITerms] {
+            set input [$iterm getNet]
+            if {![$iterm isInputSignal] || ![one_load $input] || $input in $inputs} {
+                continue
+            }
+            lappend inputs $input
+            if {[[[single_driver $input] getMaster] isSequential]} {
+                lappend from_register $input
+            }
+        }
+        if {[llength $from_register] == 1} {
+            set net [lindex $from_register 0]
+        } elseif {[llength $inputs] == 1} {
+            set net [lindex $inputs 0]
+        } else {
+            break
+        }
+    }
+    return $chain
+}
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set held {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $partition_master} {
+        continue
+    }
+    set pin [$inst findITerm core_rst_n]
+    set chain [reset_chain $pin]
+    if {![[[lindex $chain end] getMaster] isSequential]} {
+        error "no single-load register path drives [$inst getName]/core_rst_n"
+    }
+    set box [$pin getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {[[$inst getBBox] yMax] + round($reset_register_offset * $dbu)}]
+    foreach cell $chain {
+        $cell setLocation $x $y
+        $cell setPlacementStatus FIRM
+        lappend held $cell
+    }
+}
+
 # GLOBAL PLACEMENT
 global_placement -timing_driven -density $place_density
+foreach cell $held {
+    $cell setPlacementStatus PLACED
+}
 
 # REPAIR
 # Every port gets a buffer beside its pin, as sign-off asks, before slew and load are repaired.

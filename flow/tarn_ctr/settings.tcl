@@ -93,5 +93,8 @@ set top_cut_pitch 0.114
 # PLACEMENT
 set place_density 0.64
 
+# Height above a partition's top edge at which its reset register starts, inside the pin register band.
+set reset_register_offset 2.0
+
 # The congestion check routes every net below this fanout, which leaves out the clocks before their tree.
 set route_fanout_limit 1000
