@@ -278,13 +278,24 @@
     "files": [
       "tb/fakeregfile_128x64.sv",
       "model/tarn_model_pkg.sv",
+      "model/tarn_ctr_model_pkg.sv",
       "tb/tarn_ctr_tb.sv"
     ],
     "inc": [],
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload +seed=1",
+      "+test=ppm +seed=1",
+      "+test=reset_core +seed=1",
+      "+test=reset_rx +seed=1",
+      "+test=reset_tx +seed=1",
+      "+test=reset_hclk +seed=1",
+      "+test=errors +seed=1",
+      "+test=contention +seed=1",
+      "+test=permits +seed=1",
+      "+test=lookup +seed=1",
+      "+test=hoq +seed=1"
     ]
   },
   "spec": "doc/plan.rst",
