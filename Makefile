@@ -184,3 +184,4 @@ include flow/check_vt.mk
 # PROTOCOL MODELS
 include model/murphi/model.mk
 include tools/scan_shift.mk
+include flow/reports.mk
