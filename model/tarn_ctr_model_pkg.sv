@@ -53,17 +53,17 @@ package tarn_ctr_model_pkg;
   } downlink_in_t;
 
   class tarn_link_packet;
-    int           id;
-    int           class_index;
+    int           id = 0;
+    int           class_index = 0;
     logic [127:0] words[$];
-    bit           bad;
-    bit           cut;
-    int           sent_words;
-    bit           never_permitted;  // class that the output must not grant
-    int           start_delay;      // cycles from its permit to its first word
-    longint       start_cycle;
-    longint       sop_cycle;
-    longint       eop_cycle;
+    bit           bad = '0;
+    bit           cut = '0;
+    int           sent_words = 0;
+    bit           never_permitted = '0;  // class that the output must not grant
+    int           start_delay = 0;      // cycles from its permit to its first word
+    longint       start_cycle = 0;
+    longint       sop_cycle = 0;
+    longint       eop_cycle = 0;
   endclass
 
   // CENTRAL STAGE, ONE LINK EACH WAY
@@ -72,64 +72,64 @@ package tarn_ctr_model_pkg;
   // class for the packets it holds, sends one packet per permit against the
   // output's word credits, and checks the output's side of both protocols.
   class tarn_central_link;
-    int         port;
+    int         port = 0;
     string      name;
     tarn_random random;
-    longint     cycle;
+    longint     cycle = 0;
     string      faults[$];
-    bit         junk;                    // drive noise while our core is in reset
+    bit         junk = '0;                    // drive noise while our core is in reset
 
     // UPLINK RECEIVER
     bit              up_peer_up = 1'b1;
-    bit              up_link;
+    bit              up_link = '0;
     longint          up_link_change = -100;
     int              up_credit_limit = 12;
     int              up_credit_delay_min = 1;
     int              up_credit_delay_max = 3;
     int              up_credit_start_delay = 2;
-    longint          up_credit_start;
-    int              up_credits_given;
-    int              up_words;
-    int              up_credits_owed;
-    int              up_credits_deferred;
-    bit              up_slow_start;       // one credit at link-up, the rest after the first word
-    bit              up_early_now;
+    longint          up_credit_start = 0;
+    int              up_credits_given = 0;
+    int              up_words = 0;
+    int              up_credits_owed = 0;
+    int              up_credits_deferred = 0;
+    bit              up_slow_start = '0;       // one credit at link-up, the rest after the first word
+    bit              up_early_now = '0;
     longint          up_credit_due[$];
-    bit              up_permit_enable[CLASSES];
-    bit              up_permit_stored[CLASSES];
-    longint          up_permit_cycle[CLASSES];
+    bit              up_permit_enable[CLASSES] = '{default: 0};
+    bit              up_permit_stored[CLASSES] = '{default: 0};
+    longint          up_permit_cycle[CLASSES] = '{default: 0};
     int              up_permit_percent = 60;
-    int              up_prepermit_percent;
-    int              up_request_stored[CLASSES];
-    bit              up_open;
+    int              up_prepermit_percent = 0;
+    int              up_request_stored[CLASSES] = '{default: 0};
+    bit              up_open = '0;
     tarn_link_packet up_current;
     tarn_link_packet up_received[$];
-    longint          up_words_total;
-    int              up_permits[CLASSES];
-    int              up_starts[CLASSES];
+    longint          up_words_total = 0;
+    int              up_permits[CLASSES] = '{default: 0};
+    int              up_starts[CLASSES] = '{default: 0};
 
     // DOWNLINK SENDER
     bit              dn_peer_up = 1'b1;
-    bit              dn_link;
+    bit              dn_link = '0;
     longint          dn_link_change = -100;
     int              dn_turnaround_min = 3;
     int              dn_turnaround_max = 3;
-    int              dn_start_delay_max;
-    int              dn_gap_percent;
+    int              dn_start_delay_max = 0;
+    int              dn_gap_percent = 0;
     longint          dn_credit_usable[$];
-    int              dn_credit_pulses;
-    int              dn_words_sent;
+    int              dn_credit_pulses = 0;
+    int              dn_words_sent = 0;
     tarn_fifo #(tarn_link_packet) dn_waiting[CLASSES];
     tarn_fifo #(tarn_link_packet) dn_permitted[CLASSES];
-    bit              dn_busy[CLASSES];
-    longint          dn_pass_cycle[CLASSES];
-    int              dn_turn;
+    bit              dn_busy[CLASSES] = '{default: 0};
+    longint          dn_pass_cycle[CLASSES] = '{default: 0};
+    int              dn_turn = 0;
     tarn_link_packet dn_current;
-    int              dn_index;
+    int              dn_index = 0;
     tarn_link_packet dn_sent[$];
     tarn_link_packet dn_cut[$];
-    int              dn_permits[CLASSES];
-    longint          dn_words_total;
+    int              dn_permits[CLASSES] = '{default: 0};
+    longint          dn_words_total = 0;
 
     function new(int port, tarn_random random);
       this.port   = port;
@@ -424,15 +424,15 @@ package tarn_ctr_model_pkg;
   // Answers each request exactly four cycles later from its table; a DLID
   // without an entry gives its own low four bits.
   class tarn_forwarding_engine;
-    int         port;
+    int         port = 0;
     tarn_random random;
     int         result_of_dlid[int];
     longint     due[$];
     int         answer[$];
     longint     last_request = -100;
-    int         spurious_percent;
-    int         spurious_answers;
-    bit         junk;
+    int         spurious_percent = 0;
+    int         spurious_answers = 0;
+    bit         junk = '0;
 
     function new(int port, tarn_random random);
       this.port   = port;
@@ -478,32 +478,32 @@ package tarn_ctr_model_pkg;
   // Destinations 0 to 7 are transmit ports, 8 + p is uplink p. Origins 0 to
   // 7 are receive ports, 8 + q is downlink q.
   class tarn_flow;
-    int           id;
-    int           origin;
-    int           class_index;
-    int           dest;
-    int           serial;
-    int           eg_vl;              // VL on the wire, -1 on the uplink
+    int           id = 0;
+    int           origin = 0;
+    int           class_index = 0;
+    int           dest = 0;
+    int           serial = 0;
+    int           eg_vl = 0;              // VL on the wire, -1 on the uplink
     logic [127:0] words[$];           // words as the top stores them
-    bit           bad;
+    bit           bad = '0;
     delivery_e    fate = FATE_MUST;
-    bit           cut_allowed;        // may arrive shortened and ended bad
+    bit           cut_allowed = '0;        // may arrive shortened and ended bad
     int           words_before_cut = -1;
-    bit           delivered;
+    bit           delivered = '0;
     string        faults;
     int           forward_to = -1;    // downlink that the central stage sends it on
-    int           forward_class;
-    bit           measured;           // counts for latency and throughput
+    int           forward_class = 0;
+    bit           measured = '0;           // counts for latency and throughput
     longint       rx_start_row = -1;
     longint       rx_first_row = -1;
     longint       rx_last_row = -1;
     longint       rx_end_row = -1;
-    longint       stall_rows;
-    realtime      tx_start_time;
-    realtime      tx_first_time;
-    realtime      tx_end_time;
-    bit           tx_first_known;
-    realtime      tx_previous_end;    // END of the packet before it on its output
+    longint       stall_rows = 0;
+    realtime      tx_start_time = 0;
+    realtime      tx_first_time = 0;
+    realtime      tx_end_time = 0;
+    bit           tx_first_known = '0;
+    realtime      tx_previous_end = 0;    // END of the packet before it on its output
 
     function string describe();
       string from = (origin < PORTS) ? "port" : "downlink";

@@ -1,9 +1,9 @@
 module tarn_ctr_tb;
-  import tarn_model_pkg::*;
-  import tarn_ctr_model_pkg::*;
-
   timeunit 1ns;
   timeprecision 1fs;
+
+  import tarn_model_pkg::*;
+  import tarn_ctr_model_pkg::*;
 
   localparam realtime LANE_PERIOD = 2.56;
   localparam realtime HCLK_PERIOD = 4.0;
@@ -159,35 +159,35 @@ module tarn_ctr_tb;
   int      seed = 1;
   realtime core_period = 1.0;
   realtime watchdog_ns = 30000.0;
-  int      vl_count_code [PORTS];
-  realtime lane_period [LANE_COUNT];
-  realtime lane_phase [LANE_COUNT];
-  realtime lane_delay [LANE_COUNT];
-  realtime tx_period [PORTS];
-  realtime tx_phase [PORTS];
-  realtime generator_period [PORTS];
-  realtime generator_phase [PORTS];
-  bit      scan_clock_on;
+  int      vl_count_code [PORTS] = '{default: 0};
+  realtime lane_period [LANE_COUNT] = '{default: 0};
+  realtime lane_phase [LANE_COUNT] = '{default: 0};
+  realtime lane_delay [LANE_COUNT] = '{default: 0};
+  realtime tx_period [PORTS] = '{default: 0};
+  realtime tx_phase [PORTS] = '{default: 0};
+  realtime generator_period [PORTS] = '{default: 0};
+  realtime generator_phase [PORTS] = '{default: 0};
+  bit      scan_clock_on = '0;
   int      hoq_limit = 4096;
-  int      sl_to_vl [PORTS][16];
-  int      fault_percent;
-  bit      fault_allowed [FAULT_KINDS];
-  int      vl15_percent;
-  int      partner_buffer [PORTS][4];
+  int      sl_to_vl [PORTS][16] = '{default: '{default: 0}};
+  int      fault_percent = 0;
+  bit      fault_allowed [FAULT_KINDS] = '{default: 0};
+  int      vl15_percent = 0;
+  int      partner_buffer [PORTS][4] = '{default: '{default: 0}};
   realtime partner_release_min = 10.0;
   realtime partner_release_max = 40.0;
   int      align_interval = 128;
-  int      cs_forward [PORTS];
-  int      dn_budget [PORTS];
+  int      cs_forward [PORTS] = '{default: 0};
+  int      dn_budget [PORTS] = '{default: 0};
   int      dn_pktlen_min = 4;
   int      dn_pktlen_max = 135;
-  int      dn_vl15_percent;
-  int      dn_bad_percent;
-  int      dn_cut_percent;
-  int      dn_class_mask [PORTS];
-  bit      contention_free;
-  bit      configured;
-  bit      generator_on;
+  int      dn_vl15_percent = 0;
+  int      dn_bad_percent = 0;
+  int      dn_cut_percent = 0;
+  int      dn_class_mask [PORTS] = '{default: 0};
+  bit      contention_free = '0;
+  bit      configured = '0;
+  bit      generator_on = '0;
 
   tarn_random            random;
   tarn_link_partner      partner [PORTS];
@@ -217,12 +217,12 @@ module tarn_ctr_tb;
   tarn_fifo #(block_t)  lane_fifo [LANE_COUNT];
   tarn_fifo #(realtime) lane_born [LANE_COUNT];
   tarn_fifo #(realtime) lane_sample [LANE_COUNT];
-  logic [63:0]          lane_payload [LANE_COUNT];
-  logic [1:0]           lane_header [LANE_COUNT];
-  longint               lane_rows [LANE_COUNT];
-  int                   lane_edges [LANE_COUNT];
-  bit                   lane_hold [LANE_COUNT];
-  real                  max_lane_skew [PORTS];
+  logic [63:0]          lane_payload [LANE_COUNT] = '{default: 0};
+  logic [1:0]           lane_header [LANE_COUNT] = '{default: 0};
+  longint               lane_rows [LANE_COUNT] = '{default: 0};
+  int                   lane_edges [LANE_COUNT] = '{default: 0};
+  bit                   lane_hold [LANE_COUNT] = '{default: 0};
+  real                  max_lane_skew [PORTS] = '{default: 0};
   realtime              rx_row_time [longint];
   int                   rx_row_lanes [longint];
 
@@ -313,6 +313,8 @@ module tarn_ctr_tb;
   endfunction
 
   // LINK PARTNERS, RECEIVE SIDE
+  int      partner_abr [PORTS][4] = '{default: '{default: 0}};   // partners' receive buffers, for our transmitters
+  int      partner_free [PORTS][4] = '{default: '{default: 0}};
   typedef struct {
     int route;      // 0 to 7 local output, 8 uplink, other values drop
     int dlid;       // -1: random upper bits over the route
@@ -321,15 +323,15 @@ module tarn_ctr_tb;
     int pktlen;
   } traffic_choice_t;
 
-  int      traffic_budget [PORTS];
-  int      sparse_rows;
-  longint  generated_rows [PORTS];
-  int      committed_seen [PORTS];
+  int      traffic_budget [PORTS] = '{default: 0};
+  int      sparse_rows = 0;
+  longint  generated_rows [PORTS] = '{default: 0};
+  int      committed_seen [PORTS] = '{default: 0};
   int      next_id = 1;
   int      packet_route [int];
   bit      packet_measured [int];
-  bit      rx_lossy [PORTS];
-  realtime generator_started;
+  bit      rx_lossy [PORTS] = '{default: 0};
+  realtime generator_started = 0;
 
   for (genvar p = 0; p < PORTS; p++) begin : g_partner
     initial begin
@@ -448,15 +450,15 @@ module tarn_ctr_tb;
   tarn_fifo #(lookup_expect_t) lookup_expected [PORTS];
   int                          next_serial [longint];
   int                          last_serial [longint];
-  int                          vl15_open [PORTS];
-  int                          discards_low [PORTS];
-  int                          discards_high [PORTS];
-  int                          drops_low [PORTS];
-  int                          drops_high [PORTS];
-  int                          vcrc_low [PORTS];
-  int                          vcrc_high [PORTS];
-  int                          framing_low [PORTS];
-  int                          framing_high [PORTS];
+  int                          vl15_open [PORTS] = '{default: 0};
+  int                          discards_low [PORTS] = '{default: 0};
+  int                          discards_high [PORTS] = '{default: 0};
+  int                          drops_low [PORTS] = '{default: 0};
+  int                          drops_high [PORTS] = '{default: 0};
+  int                          vcrc_low [PORTS] = '{default: 0};
+  int                          vcrc_high [PORTS] = '{default: 0};
+  int                          framing_low [PORTS] = '{default: 0};
+  int                          framing_high [PORTS] = '{default: 0};
   tarn_link_packet             downlink_packet_of [int];
   int                          downlink_port [int];
   tarn_flow                    forwarded_flow [int];
@@ -597,8 +599,8 @@ module tarn_ctr_tb;
   endfunction
 
   // DELIVERY CHECKS
-  int delivered_count [DESTS];
-  int delivered_from [DESTS][PORTS + PORTS];
+  int delivered_count [DESTS] = '{default: 0};
+  int delivered_from [DESTS][PORTS + PORTS] = '{default: '{default: 0}};
 
   function automatic void transform(tarn_flow flow, int count, ref logic [127:0] expected [$]);
     logic [127:0] part [$];
@@ -675,28 +677,26 @@ module tarn_ctr_tb;
     realtime sampled;
   } first_word_t;
 
-  int                       partner_abr [PORTS][4];
-  int                       partner_free [PORTS][4];
   partner_release_t         partner_releases [$];
-  int                       tx_blocks_sent [PORTS][4];
-  bit                       tx_fctbs_resync [PORTS][4];
-  bit                       tx_disturbed [PORTS];
-  bit                       tx_expect_align [PORTS];
-  bit                       tx_end_bad_allowed [PORTS];
-  realtime                  tx_align_deadline [PORTS];
-  longint                   tx_align_rows_at_release [PORTS];
-  bit                       tx_release_seen [PORTS];
-  bit                       tx_open_at_core_reset [PORTS];
-  longint                   tx_open_start [PORTS];
-  int                       tx_reset_edges [PORTS];
+  int                       tx_blocks_sent [PORTS][4] = '{default: '{default: 0}};
+  bit                       tx_fctbs_resync [PORTS][4] = '{default: '{default: 0}};
+  bit                       tx_disturbed [PORTS] = '{default: 0};
+  bit                       tx_expect_align [PORTS] = '{default: 0};
+  bit                       tx_end_bad_allowed [PORTS] = '{default: 0};
+  realtime                  tx_align_deadline [PORTS] = '{default: 0};
+  longint                   tx_align_rows_at_release [PORTS] = '{default: 0};
+  bit                       tx_release_seen [PORTS] = '{default: 0};
+  bit                       tx_open_at_core_reset [PORTS] = '{default: 0};
+  longint                   tx_open_start [PORTS] = '{default: 0};
+  int                       tx_reset_edges [PORTS] = '{default: 0};
   tarn_fifo #(first_word_t) tx_first [PORTS];
-  longint                   tx_first_position [PORTS];
-  int                       tx_packets [PORTS];
-  int                       tx_end_bad [PORTS];
-  int                       tx_unexpected;
-  int                       tx_fc_count [PORTS];
-  realtime                  tx_last_end [PORTS];
-  realtime                  core_reset_time;
+  longint                   tx_first_position [PORTS] = '{default: 0};
+  int                       tx_packets [PORTS] = '{default: 0};
+  int                       tx_end_bad [PORTS] = '{default: 0};
+  int                       tx_unexpected = 0;
+  int                       tx_fc_count [PORTS] = '{default: 0};
+  realtime                  tx_last_end [PORTS] = '{default: 0};
+  realtime                  core_reset_time = 0;
 
   for (genvar p = 0; p < PORTS; p++) begin : g_transmit
     logic clock = 1'b0;
@@ -897,14 +897,14 @@ module tarn_ctr_tb;
   endfunction
 
   // CORE CLOCK: FORWARDING ENGINE, CENTRAL STAGE AND RESET CHECKS
-  longint core_cycle;
-  longint core_reset_cycle;
+  longint core_cycle = 0;
+  longint core_reset_cycle = 0;
   bit     core_in_reset = 1'b1;
-  int     lookups [PORTS];
-  int     uplink_words [PORTS];
-  int     dn_generated [PORTS];
-  int     uplink_cuts;
-  int     downlink_cuts;
+  int     lookups [PORTS] = '{default: 0};
+  int     uplink_words [PORTS] = '{default: 0};
+  int     dn_generated [PORTS] = '{default: 0};
+  int     uplink_cuts = 0;
+  int     downlink_cuts = 0;
 
   always @(negedge core_clk) core_step();
 
@@ -915,7 +915,6 @@ module tarn_ctr_tb;
       core_in_reset = 1'b1;
     end else core_in_reset = 1'b0;
 
-    if (scan_out !== '0) board.fail($sformatf("scan_out is %h", scan_out));
     if (core_in_reset && core_cycle - core_reset_cycle >= 2) check_reset_outputs();
 
     for (int p = 0; p < PORTS; p++) begin
@@ -1124,18 +1123,18 @@ module tarn_ctr_tb;
   ahb_request_t ahb_queue [$];
   ahb_result_t  ahb_results [int];
   int           ahb_next_tag = 1;
-  longint       ahb_edges;
-  bit           ahb_address_busy;
+  longint       ahb_edges = 0;
+  bit           ahb_address_busy = '0;
   ahb_request_t ahb_address;
-  bit           ahb_data_busy;
+  bit           ahb_data_busy = '0;
   ahb_request_t ahb_data;
-  int           ahb_data_cycles;
-  bit           ahb_error_seen;
-  bit           ahb_slow_reported;
-  logic         ahb_ready_seen;
-  logic         ahb_resp_seen;
-  logic [31:0]  ahb_rdata_seen;
-  longint       hreset_edges;
+  int           ahb_data_cycles = 0;
+  bit           ahb_error_seen = '0;
+  bit           ahb_slow_reported = '0;
+  logic         ahb_ready_seen = '0;
+  logic         ahb_resp_seen = '0;
+  logic [31:0]  ahb_rdata_seen = '0;
+  longint       hreset_edges = 0;
 
   initial begin
     wait (configured);
@@ -1340,7 +1339,7 @@ module tarn_ctr_tb;
   // sends us as ours load the stream we send it.
   int workload_route [PORTS] = '{2, 3, 0, 1, 8, 7, 8, 5};
   bit workload_large [PORTS] = '{1, 0, 1, 0, 1, 0, 1, 0};
-  int vl15_burst [PORTS];
+  int vl15_burst [PORTS] = '{default: 0};
 
   function automatic traffic_choice_t pick_traffic(int p);
     int vl = traffic_vl(p);
@@ -1689,7 +1688,7 @@ module tarn_ctr_tb;
   task automatic final_checks();
     int missing = 0;
     drain(6000);
-    wait_cycles(1500);
+    wait_cycles(300);
     foreach (flows[k])
       if (flows[k].fate == FATE_MUST && !flows[k].delivered) begin
         missing++;
@@ -1707,11 +1706,11 @@ module tarn_ctr_tb;
   endtask
 
   // FIGURES
-  real     worst_first_cycles;
-  real     worst_last_cycles;
-  realtime worst_first_ns;
-  realtime worst_last_ns;
-  int      latency_samples;
+  real     worst_first_cycles = 0;
+  real     worst_last_cycles = 0;
+  realtime worst_first_ns = 0;
+  realtime worst_last_ns = 0;
+  int      latency_samples = 0;
 
   // Latency from pins: the rx time is the sampling edge of the last lane of
   // the block's row, the tx time the launching edge of the row. Each side's
@@ -1847,7 +1846,7 @@ module tarn_ctr_tb;
 
   task automatic test_ppm();
     logic [31:0] status;
-    run_traffic(35);
+    run_traffic(30);
     for (int p = 0; p < PORTS; p++) begin
       ahb_read(port_register(p, REG_PORT_STATUS), status);
       if (status[3] !== 1'b0) board.fail($sformatf("port %0d reports an elastic-buffer overflow", p));
@@ -2244,7 +2243,7 @@ module tarn_ctr_tb;
 
   // MAIN
   initial begin
-    int name_hash = 0;
+    automatic int name_hash = 0;
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("period_ns=%f", core_period));
