@@ -301,7 +301,8 @@
   "spec": "doc/plan.rst",
   "model": "model/tarn_model_pkg.sv",
   "macros": [
-    "fakeregfile_128x64"
+    "fakeregfile_128x64",
+    "tarn_port"
   ],
   "platform": "asap7",
   "flow": {
