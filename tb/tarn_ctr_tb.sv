@@ -1400,7 +1400,7 @@ module tarn_ctr_tb;
           2:       result = (roll < 10) ? choice(6, 15, 72, 72) : choice(5, vl, 4, 135);
           3:       result = (roll < 50) ? choice(PORTS, 1, 4, 135) : choice(2, 0, 4, 135);
           4: begin
-            result    = choice(6, random_data_vl(p), 4, 100);
+            result    = choice(roll < 50 ? 6 : PORTS, random_data_vl(p), 4, 100);
             result.sl = random.range(0, 7);
           end
           5:       result = choice(7, vl, 4, 135);
@@ -1960,6 +1960,16 @@ module tarn_ctr_tb;
   task automatic test_hoq();
     wait_cycles(800);
     run_traffic(24);
+
+    // the blocked heads still queued leave one timeout after another
+    for (int round = 0; round < 40; round++) begin
+      logic [31:0] port0;
+      logic [31:0] port3;
+      ahb_read(port_register(0, REG_DISCARDS), port0);
+      ahb_read(port_register(3, REG_DISCARDS), port3);
+      if (int'(port0[31:16]) >= drops_low[0] && int'(port3[31:16]) >= drops_low[3]) break;
+      wait_cycles(hoq_limit);
+    end
   endtask
 
   // RESET RUNS
