@@ -60,7 +60,6 @@ package tarn_ctr_model_pkg;
     bit           cut = '0;
     int           sent_words = 0;
     bit           never_permitted = '0;  // class that the output must not grant
-    int           start_delay = 0;      // cycles from its permit to its first word
     longint       start_cycle = 0;
     longint       sop_cycle = 0;
     longint       eop_cycle = 0;
@@ -105,8 +104,6 @@ package tarn_ctr_model_pkg;
     tarn_link_packet up_current;
     tarn_link_packet up_received[$];
     longint          up_words_total = 0;
-    int              up_permits[CLASSES] = '{default: 0};
-    int              up_starts[CLASSES] = '{default: 0};
 
     // DOWNLINK SENDER
     bit              dn_peer_up = 1'b1;
@@ -129,7 +126,6 @@ package tarn_ctr_model_pkg;
     tarn_link_packet dn_sent[$];
     tarn_link_packet dn_cut[$];
     int              dn_permits[CLASSES] = '{default: 0};
-    longint          dn_words_total = 0;
 
     function new(int port, tarn_random random);
       this.port   = port;
@@ -250,7 +246,6 @@ package tarn_ctr_model_pkg;
           drive.permit[c]     = 1'b1;
           up_permit_stored[c] = 1'b1;
           up_permit_cycle[c]  = cycle;
-          up_permits[c]++;
         end else if (!up_link && (up_early_now || (junk && random.chance(20)))) drive.permit[c] = 1'b1;
       end
       up_early_now  = 1'b0;
@@ -283,7 +278,6 @@ package tarn_ctr_model_pkg;
         end else if (!up_permit_stored[c]) fault($sformatf("uplink packet of class %0d without a permit", c));
         up_permit_stored[c]  = 1'b0;
         up_request_stored[c] = 0;
-        up_starts[c]++;
         up_current             = new();
         up_current.class_index = c;
         up_current.sop_cycle   = cycle;
@@ -407,7 +401,6 @@ package tarn_ctr_model_pkg;
       end
       if (drive.eop) drive.bad = packet.bad;
       dn_words_sent++;
-      dn_words_total++;
       dn_index++;
       packet.sent_words = dn_index;
       if (dn_index > last) begin

@@ -331,7 +331,6 @@ module tarn_ctr_tb;
   int      packet_route [int];
   bit      packet_measured [int];
   bit      rx_lossy [PORTS] = '{default: 0};
-  realtime generator_started = 0;
 
   for (genvar p = 0; p < PORTS; p++) begin : g_partner
     initial begin
@@ -693,7 +692,6 @@ module tarn_ctr_tb;
   longint                   tx_first_position [PORTS] = '{default: 0};
   int                       tx_packets [PORTS] = '{default: 0};
   int                       tx_end_bad [PORTS] = '{default: 0};
-  int                       tx_unexpected = 0;
   int                       tx_fc_count [PORTS] = '{default: 0};
   realtime                  tx_last_end [PORTS] = '{default: 0};
   realtime                  core_reset_time = 0;
@@ -773,7 +771,6 @@ module tarn_ctr_tb;
 
     id = int'(packet.words[0][63:32]);
     if (!flow_at.exists(flow_key(p, id))) begin
-      tx_unexpected++;
       if (!tx_disturbed[p]) board.fail($sformatf("port %0d sent an unexpected packet, first word %032h", p, packet.words[0]));
       return;
     end
@@ -1589,8 +1586,7 @@ module tarn_ctr_tb;
 
   // Packets wait for credits, which come with the first FC blocks after the enable.
   task automatic start_traffic();
-    generator_started = $realtime;
-    generator_on      = 1'b1;
+    generator_on = 1'b1;
     for (int p = 0; p < PORTS; p++) begin
       partner[p].force_align = 1'b1;
       end_tx_disturbance(p, 2000.0);
@@ -1812,15 +1808,20 @@ module tarn_ctr_tb;
     int total_bad = 0;
     int total_up = 0;
     int total_dn = 0;
+    int total_lookups = 0;
+    int total_up_words = 0;
     for (int p = 0; p < PORTS; p++) begin
       total_tx  += tx_packets[p];
       total_bad += tx_end_bad[p];
       total_up  += central[p].up_received.size() + delivered_count[PORTS + p];
       total_dn  += dn_generated[p];
+      total_lookups  += lookups[p];
+      total_up_words += uplink_words[p];
     end
     $display("RESULT %0d packets transmitted (%0d END_BAD), %0d on uplinks, %0d downlink packets made, %0d flows, %0d checks",
              total_tx, total_bad, total_up, total_dn, flows.size(), board.checks);
-    $display("RESULT %0d uplink and %0d downlink packets cut by a link going down", uplink_cuts, downlink_cuts);
+    $display("RESULT %0d lookups, %0d uplink words, %0d uplink and %0d downlink packets cut by a link going down",
+             total_lookups, total_up_words, uplink_cuts, downlink_cuts);
     $display("FIGURE cycles %0d", core_cycle);
     if (board.errors > 0) begin
       board.summary();
@@ -2014,10 +2015,9 @@ module tarn_ctr_tb;
   endfunction
 
   task automatic test_reset_core();
-    logic [31:0]     data;
-    ahb_result_t     result;
-    longint          edges;
-    int              tag;
+    ahb_result_t result;
+    longint      edges;
+    int          tag;
     run_traffic(25);
     for (int p = 0; p < PORTS; p++) begin
       traffic_budget[p] += 40;
@@ -2093,9 +2093,8 @@ module tarn_ctr_tb;
   endtask
 
   task automatic test_reset_rx();
-    int  p = 2;
-    int  others [PORTS];
-    realtime reset_time;
+    int p = 2;
+    int others [PORTS];
     run_traffic(25);
     for (int q = 0; q < PORTS; q++) traffic_budget[q] += 40;
     wait_cycles(200);
@@ -2106,7 +2105,6 @@ module tarn_ctr_tb;
       wait_cycles(1);
     for (int q = 0; q < PORTS; q++) others[q] = delivered_count[q];
     #(0.29);
-    reset_time                 = $realtime;
     rx_rst_n[p]                = 1'b0;
     rx_lossy[p]                = 1'b1;
     partner[p].packets_enabled = 1'b0;
@@ -2184,7 +2182,6 @@ module tarn_ctr_tb;
   endtask
 
   task automatic test_reset_hclk();
-    logic [31:0] data;
     ahb_result_t result;
     longint      edges;
     int          tag;
