@@ -6,6 +6,8 @@ module tarn_port_tb;
 
   localparam realtime LANE_PERIOD = 2.56;
   localparam int      EG_CREDITS  = 8;
+  localparam int      VCRC_PACKETS = 300;
+  localparam int      COUNT_LIMIT  = 65535;
 
   // FAULT KINDS
   localparam int FAULT_PAYLOAD = 0;
@@ -148,6 +150,7 @@ module tarn_port_tb;
   int      fault_percent = 0;
   bit      fault_allowed [FAULT_KINDS] = '{default: 0};
   int      stray_percent = 0;
+  int      stray_rows = 0;
   bit      stray_allowed [STRAY_KINDS] = '{default: 0};
   int      credit_violation_percent = 0;
   int      release_delay_min = 1;
@@ -314,6 +317,7 @@ module tarn_port_tb;
     end
     for (int v = 0; v < 4; v++) partner.advertise[v] = (partner_abr[v] + partner_free[v]) % CREDIT_MODULUS;
     if (stray_percent > 0) if (random.chance(stray_percent)) put_stray();
+    if (stray_rows > 0) put_stray_row();
     if (fc_pairs_pending > 0 && partner.fc_enabled) begin
       partner.encoder.pad_to_row();
       for (int k = 0; k < fc_pairs_pending; k++) partner.put_fc_pair();
@@ -497,6 +501,17 @@ module tarn_port_tb;
       end
       default: ;
     endcase
+  endfunction
+
+  // Every sixteenth row is left to the partner's FC blocks, and no ALIGN row is held back.
+  function automatic void put_stray_row();
+    if (partner.pending_count() > 0 || partner.force_align || partner.encoder.align_due(1)) return;
+    if (partner.encoder.row_of_next_block() % 16 == 0) return;
+    partner.encoder.pad_to_row();
+    for (int lane = 0; lane < LANES; lane++) partner.encoder.put(data_block({random.next(), random.next()}));
+    framing_low  += LANES;
+    framing_high += LANES;
+    stray_rows--;
   endfunction
 
   function automatic bit row_lossy(longint first_row, longint last_row);
@@ -1520,6 +1535,7 @@ module tarn_port_tb;
       end
       // cfg_vl_count 2'd3 acts as 2'd2.
       "errors": begin
+        watchdog_ns   = 150000.0;
         vl_count_code = 3;
         head_drop_percent = 3;
         max_pktlen    = 135;
@@ -1647,6 +1663,10 @@ module tarn_port_tb;
     while (ig_expected.size() > 0) resolve_dropped(ig_expected.pop_front());
   endfunction
 
+  function automatic int saturated(int count);
+    return (count > COUNT_LIMIT) ? COUNT_LIMIT : count;
+  endfunction
+
   function automatic void check_range(int actual, int low, int high, string what);
     board.check(actual >= low && actual <= high, $sformatf("%s is %0d, expected %0d to %0d", what, actual, low, high));
   endfunction
@@ -1664,9 +1684,9 @@ module tarn_port_tb;
                   $sformatf("final FCCL of VL%0d is %0d, model %0d (+%0d)", v, port_fc_value[v], expected, slack));
     end
     check_fccl_backlog();
-    check_range(st_discards, discards_low, discards_high, "st_discards");
-    check_range(st_vcrc_errors, vcrc_low, vcrc_high, "st_vcrc_errors");
-    check_range(st_framing_errors, framing_low, framing_high, "st_framing_errors");
+    check_range(st_discards, saturated(discards_low), saturated(discards_high), "st_discards");
+    check_range(st_vcrc_errors, saturated(vcrc_low), saturated(vcrc_high), "st_vcrc_errors");
+    check_range(st_framing_errors, saturated(framing_low), saturated(framing_high), "st_framing_errors");
     board.check_value(eg_credits, EG_CREDITS, "egress credits held by the top at the end");
     board.check(st_rx_ready === 1'b1 && st_tx_ready === 1'b1 && st_aligned === 1'b1, "status not ready at the end");
     board.check(tx_receiver.max_rows_between_align <= ALIGN_ROWS_MAX,
@@ -1928,6 +1948,40 @@ module tarn_port_tb;
       end
       wait_cycles(1);
     end
+  endtask
+
+  // Enough short packets with a wrong VCRC to carry the count past 8 bits.
+  task automatic test_many_vcrc_errors();
+    int vcrc_before;
+    drain(20000);
+    vcrc_before              = vcrc_low;
+    vl15_percent             = 0;
+    stray_percent            = 0;
+    credit_violation_percent = 0;
+    head_drop_percent        = 0;
+    min_pktlen               = 4;
+    max_pktlen               = 7;
+    fault_percent            = 100;
+    for (int k = 0; k < FAULT_KINDS; k++) fault_allowed[k] = k == FAULT_PAYLOAD;
+    run_traffic_watching_credits(VCRC_PACKETS);
+    drain(20000);
+    board.check(vcrc_low - vcrc_before == VCRC_PACKETS,
+                $sformatf("%0d of %0d packets were counted with a wrong VCRC", vcrc_low - vcrc_before, VCRC_PACKETS));
+    check_range(st_vcrc_errors, vcrc_low, vcrc_high, "st_vcrc_errors after the short corrupted packets");
+  endtask
+
+  // Rows of data blocks between packets take the framing count to its limit and past it.
+  task automatic test_framing_limit();
+    int limit = 100000;
+    drain(20000);
+    stray_rows = (COUNT_LIMIT - framing_low) / LANES + 64;
+    while (stray_rows > 0 && limit > 0) begin
+      wait_cycles(64);
+      limit -= 64;
+    end
+    wait_cycles(200);
+    board.check(framing_low > COUNT_LIMIT, $sformatf("only %0d framing errors were sent", framing_low));
+    board.check_value(st_framing_errors, COUNT_LIMIT, "st_framing_errors past its limit");
   endtask
 
   // Waits at most limit cycles for a condition sampled once a cycle.
@@ -2308,6 +2362,8 @@ module tarn_port_tb;
       "errors": begin
         queue_boundary_packets();
         run_traffic_watching_credits(300);
+        test_many_vcrc_errors();
+        test_framing_limit();
       end
       "ppm":        test_ppm();
       default:      run_traffic(250);
