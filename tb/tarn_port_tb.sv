@@ -2203,10 +2203,10 @@ module tarn_port_tb;
     run_traffic(0);
   endtask
 
-  // Lanes 1 to 3 stall while lane 0 goes on, so lane 0's elastic buffer is
+  // The other lanes stall while this one goes on, so its elastic buffer is
   // written while full. The stalled lanes then drop what they held, and the
   // deskew locks again on the next ALIGN row.
-  task automatic overflow_lane_0();
+  task automatic overflow_lane(int full_lane);
     int limit = 2000;
     partner.packets_enabled = 1'b0;
     while ((lanes_busy() || ig_open) && limit > 0) begin
@@ -2216,23 +2216,24 @@ module tarn_port_tb;
     start_rx_disturbance();
     aligned_expected = 1'b0;
     overflow_allowed = 1'b1;
-    for (int lane = 1; lane < 4; lane++) lane_wait_edges[lane] = LANE_CLOSED;
+    for (int lane = 0; lane < 4; lane++) if (lane != full_lane) lane_wait_edges[lane] = LANE_CLOSED;
     wait_cycles(40);
-    for (int lane = 1; lane < 4; lane++) begin
+    for (int lane = 0; lane < 4; lane++) begin
+      if (lane == full_lane) continue;
       lane_rows_delivered[lane] += lane_fifo[lane].size();
       lane_fifo[lane].clear();
       lane_born[lane].clear();
       lane_wait_edges[lane] = 0;
     end
     for (int lane = 0; lane < 4; lane++) lane_pop_time[lane].clear();
-    board.check(st_eb_overflow === 1'b1, "st_eb_overflow not set after lane 0 was written while full");
+    board.check(st_eb_overflow === 1'b1, $sformatf("st_eb_overflow not set after lane %0d was written while full", full_lane));
     partner.force_align = 1'b1;
     limit = 400;
     while (st_aligned === 1'b1 && limit > 0) begin
       wait_cycles(1);
       limit--;
     end
-    board.check(limit > 0, "the deskew kept its lock with lane 0 blocks ahead of the others");
+    board.check(limit > 0, $sformatf("the deskew kept its lock with lane %0d blocks ahead of the others", full_lane));
     limit = 400;
     while (st_aligned !== 1'b1 && limit > 0) begin
       wait_cycles(1);
@@ -2242,8 +2243,13 @@ module tarn_port_tb;
     start_partner();
   endtask
 
+  // Every lane overflows before the core reset, so each one's request must be
+  // retired for the flag to stay clear after it.
   task automatic test_reset_core();
-    overflow_lane_0();
+    overflow_lane(1);
+    overflow_lane(0);
+    overflow_lane(2);
+    overflow_lane(3);
     run_traffic(20);
     traffic_budget += 40;
     wait_cycles(100);
@@ -2313,7 +2319,11 @@ module tarn_port_tb;
     enable_port();
     partner.fc_enabled = 1'b1;
     start_partner();
-    run_traffic(0);
+    run_traffic(20);
+
+    // the cleared flag is set again by the next overflow
+    overflow_lane(0);
+    run_traffic(20);
   endtask
 
   // MAIN
