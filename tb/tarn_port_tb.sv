@@ -8,6 +8,7 @@ module tarn_port_tb;
   localparam int      EG_CREDITS  = 8;
   localparam int      VCRC_PACKETS = 300;
   localparam int      COUNT_LIMIT  = 65535;
+  localparam int      CORE_PULSES  = 12;
 
   // FAULT KINDS
   localparam int FAULT_PAYLOAD = 0;
@@ -1300,6 +1301,8 @@ module tarn_port_tb;
       if ((packet.start_time - sent.sop_time) / core_period < egress_cycles_min)
         egress_cycles_min = (packet.start_time - sent.sop_time) / core_period;
     end
+    // The core reset ends an open packet with END_BAD even when all its words were out.
+    if (packet.end_kind == END_BAD && tx_core_disturbance && tx_time_lossy(sent.sop_time, sent.eop_time)) expected_bad = 1'b1;
     board.check((packet.end_kind == END_BAD) == expected_bad,
                 $sformatf("%s ended with %s, expected %s", what, packet.end_kind == END_BAD ? "END_BAD" : "END_GOOD",
                           expected_bad ? "END_BAD" : "END_GOOD"));
@@ -1369,11 +1372,18 @@ module tarn_port_tb;
   } tx_rows_e;
 
   tx_rows_e tx_rows = TX_ROWS_FREE;
+  bit       tx_short_reset = 0;
   int       tx_rows_cycles = 0;
   int       tx_reset_cycles = 0;
 
   function automatic bit row_all(block_t blocks [LANES], block_kind_e kind);
     for (int lane = 0; lane < LANES; lane++) if (block_kind(blocks[lane]) != kind) return 1'b0;
+    return 1'b1;
+  endfunction
+
+  function automatic bit row_is_align(block_t blocks [LANES]);
+    for (int lane = 0; lane < LANES; lane++)
+      if (block_kind(blocks[lane]) != KIND_ALIGN || align_lane(blocks[lane]) != lane) return 1'b0;
     return 1'b1;
   endfunction
 
@@ -1403,15 +1413,20 @@ module tarn_port_tb;
           tx_rows = TX_ROWS_FILL;
         end
       end
+      // After a short reset the ALIGN row may come within the rows still in flight.
       TX_ROWS_FILL:
-        if (!all_fill && tx_rows_cycles > 6) board.fail("tx lanes send something other than FILL while the core is in reset");
+        if (tx_short_reset && row_is_align(blocks)) begin
+          tx_rows        = TX_ROWS_FREE;
+          tx_short_reset = 1'b0;
+        end else if (!all_fill && tx_rows_cycles > 6) begin
+          if (tx_short_reset) board.fail("the first row after a short core reset is not an ALIGN row");
+          else board.fail("tx lanes send something other than FILL while the core is in reset");
+          tx_short_reset = 1'b0;
+          tx_rows        = TX_ROWS_FREE;
+        end
       TX_ROWS_ALIGN:
         if (!all_fill) begin
-          for (int lane = 0; lane < LANES; lane++)
-            if (block_kind(blocks[lane]) != KIND_ALIGN || align_lane(blocks[lane]) != lane) begin
-              board.fail("the first row after the reset is not an ALIGN row");
-              break;
-            end
+          if (!row_is_align(blocks)) board.fail("the first row after the reset is not an ALIGN row");
           tx_rows = TX_ROWS_FREE;
         end
       default: ;
@@ -2243,6 +2258,41 @@ module tarn_port_tb;
     start_partner();
   endtask
 
+  // Nothing left on eg for 200 ns, so no packet is on its way to the wire.
+  function automatic bit egress_settled();
+    if (!north_idle() || tx_receiver.in_packet) return 1'b0;
+    foreach (eg_sent[k]) if ($realtime - eg_sent[k].eop_time < 200.0) return 1'b0;
+    return 1'b1;
+  endfunction
+
+  // A core reset too short for the transmit FIFO's writer to restart, so its
+  // reader takes over the writer's place in the FIFO, wherever that is. The
+  // rows read before the reset are followed by FILL rows and then the ALIGN row.
+  task automatic pulse_core_reset(int cycles);
+    int limit = 2000;
+    while ((tx_disturbed || tx_rows != TX_ROWS_FREE || !egress_settled()) && limit > 0) begin
+      wait_cycles(1);
+      limit--;
+    end
+    board.check(limit > 0, "the transmit side did not go idle before a short core reset");
+    start_tx_disturbance(1'b1);
+    tx_rows        = TX_ROWS_FILL;
+    tx_rows_cycles = 0;
+    tx_short_reset = 1'b1;
+    core_rst_n     = 1'b0;
+    wait_cycles(cycles);
+    credit_model.core_reset(core_cycle);
+    #(0.37);
+    core_rst_n = 1'b1;
+    end_tx_reset();
+    limit = 60;
+    while ((tx_disturbed || tx_rows != TX_ROWS_FREE) && limit > 0) begin
+      wait_cycles(1);
+      limit--;
+    end
+    board.check(limit > 0, "no ALIGN row within 60 cycles of a short core reset");
+  endtask
+
   // Every lane overflows before the core reset, so each one's request must be
   // retired for the flag to stay clear after it.
   task automatic test_reset_core();
@@ -2313,6 +2363,12 @@ module tarn_port_tb;
                 "status counters not cleared by the core reset");
     board.check(st_eb_overflow === 1'b0, "st_eb_overflow not cleared by the core reset");
     overflow_allowed = 1'b0;
+
+    // short core resets at different points of the transmit stream
+    for (int k = 0; k < CORE_PULSES; k++) begin
+      wait_cycles(random.range(20, 120));
+      pulse_core_reset(random.range(2, 6));
+    end
 
     // software enables the port again
     wait_cycles(260);
