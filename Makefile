@@ -25,8 +25,8 @@ all: place-port check-floorplan-port synth-top counts
 # never for a timestamp alone.
 define stamp
 	@mkdir -p $(@D)
-	@{ sha256sum $(1); echo '$(2)'; } | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+	@{ sha256sum $(1); echo '$(2)'; } | sha256sum > $@.new.$$$$; \
+	if cmp -s $@.new.$$$$ $@; then rm -f $@.new.$$$$; else mv -f $@.new.$$$$ $@; fi
 endef
 
 # PARTITION SYNTHESIS
