@@ -137,7 +137,7 @@ proc buffer_tree {block net loads cell fanout prefix} {
         foreach group [split_by_location $loads $fanout] {
             set name ${prefix}_${level}_$count
             set buffer [odb::dbInst_create $block $master $name]
-            set branch [odb::dbNet_create $block $name]
+            set branch [odb::dbNet_create $block ${name}_out]
             set xs {}
             set ys {}
             foreach iterm $group {
@@ -294,7 +294,7 @@ proc scan_stitch {block chains results} {
                 $latch setPlacementStatus PLACED
                 connect_pin $latch D $source
                 connect_pin $latch CLK [[$previous findITerm CLK] getNet]
-                set source [odb::dbNet_create $block $name]
+                set source [odb::dbNet_create $block ${name}_q]
                 connect_pin $latch Q $source
                 puts $listing "$index $name"
                 incr lockups
