@@ -124,15 +124,28 @@ mean register arrivals it reads at SS are 258 ps for core_clk, 176 to 215 ps for
 and 127 ps for tx_clk, the largest clock-pin slew at the typical corner is 33.5 ps, and the port
 registers lie within 4 ps of their clock's mean. Its clock_skew figure is 97 ps.
 
+On the same layout the placement, grid, routing, DRC, LVS, constrained and structure checks pass
+(DRC on 36 of 91 windows, with 18,221 markers in 13 rules that stock blocks break too; LVS by
+tracing metal to the cell pins, since the kit has no deck; antenna not applicable). The structure
+check needed the three lockup latches listed as allowed latches.
+
+The hold cells go to scan flip-flops' D pins (1,740, mostly the receive inputs), to SI pins along
+the chains (1,674, where neighbours in a chain hang on different branches of a tree), to the
+transmit outputs (498, for shift mode) and a few to the synchronizers and resets.
+
 What failed or was not checked:
 
+- Sign-off's crossings check fails because the configuration lists no [[crossing]] yet: 4,995
+  crossings between the lane clocks, core_clk, tx_clk and the resets. Its drafts name synchronizer
+  and reset schemes for most and leave the transmit FIFO's rows into the tx lane open. None runs
+  through a scan chain, since scan_en is held at 0 there.
 - The receive trees reach 158 to 239 ps at the slow corner against the plan's aim of about 100 ps,
   within the 350 ps limit. Each lane's registers stretch 40 to 70 um up the core in a strip one
   eighth of the edge wide, and the row clock gates add a level.
 - core_clk's spread at the slow corner, 56 ps with the 5 % derates, is above the 50 ps that the plan
   gives the partition tree; the spread without derates is about 30 ps.
 - Chains 0 and 1 pass from one lane's tree to the next through a lockup latch. In the functional
-  mode that path is timed between two lane clocks that the SDC does not relate; sign-off's
-  crossings and constrained checks were not run on it.
+  mode the layout times that path between two lane clocks that the SDC does not relate. Sign-off's
+  constrained check passes, and its crossing search finds no path between two lanes.
 - The die is 121 um tall, not the 108 um of the plan, because the outline is sized for the scan
   flip-flops and the netlist has grown; the top's floorplan reads the height from the abstract.
