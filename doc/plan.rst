@@ -613,11 +613,26 @@ slot. The overhead is therefore bounded:
 
 - at most one FC block per 8 cycles, one block in 12.5 block times
 - in back-to-back traffic at most one slot per 40 cycles (3.2 % of the slots, 2-word packets)
-- with largest packets at most one slot per packet, since FCCL changes once per packet and the
-  block must wait for the packet's end (1 slot in 68)
+- with largest packets one slot per packet (1 slot in 68). FCCL moves with every block that is
+  read, so a block is always waiting when the packet ends.
 
-A partner that follows the same rule puts the same overhead on the stream it sends us, so a port
-that forwards such a stream keeps pace. The benches' partner models follow it.
+The loop needs that last rate. With one data VL and largest packets at line rate, the start of
+packet n needs the credit of block 13 of packet n - 3 (Credit loop and region size). That block is
+released 16 cycles after its last word, and its FC block must then pass the transmit FIFO
+(20.5 cycles) and the partner (40 cycles) before the start, so it must be taken within
+185.6 - 16 - 20.5 - 40 = 109 cycles of the release. Packet gaps come every 87 cycles (68 slots),
+so every gap must carry an FC block. Skipping one leaves the block waiting 174 cycles.
+
+We send on every change for the same reason. A rule that waits until FCCL has moved by T blocks
+keeps the loop covered for every W from 2 to 66 only up to T = 6 (52 blocks at 46 words), and
+with largest packets it still sends a block at every gap.
+
+The FC blocks on our transmit stream depend on our own receive traffic, not on the stream we
+forward. A partner whose buffer frees whole packets, or is larger than a region, can send fewer
+than one block per packet, and we forward its stream up to one slot per packet slower (0.7 % with
+largest packets and a block at every second gap). The ``port_gbps`` figure compares the two
+streams, so it holds against a partner whose FCCL changes with each block it frees and that
+chooses its next FC block at most 8 cycles after the last one went, as the rule above does.
 
 Central links
 -------------
