@@ -438,6 +438,12 @@ below the blocks already sent gives no credit.
   rises by blocks of the words actually sent.
 - The output serves VL15 requests first, then round robin over its nine sources, inputs 0 to 7
   and its downlink. The pointer moves to one past the winner.
+- An input still sending through the output can be granted its next packet before the current
+  one ends, but only when that input also wins the round robin.
+- The arbitration over the requests that fit runs in every cycle, also when no decision is due.
+  In a cycle in which the input that won in the previous cycle has its request low, the output
+  makes no grant, and a permit may take the cycle instead. Without this rule an output whose
+  decisions kept falling on an input's low cycle between requests would pass that input over.
 - The output makes one decision, a grant or a downlink permit, every three cycles at most, and
   alternates between them when both are waiting. A 2-word packet lasts 3.84 cycles on the wire,
   so this spacing keeps line rate. Each decision reads the registered credits left by the one

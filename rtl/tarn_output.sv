@@ -266,8 +266,13 @@ module tarn_output #(
   // late arbiter result off any reduction before the pick register.
   // Whether a grant is made is worked out beside the winner: any candidate when every source may
   // start, or the current input winning when only it may.
+  // No grant is made while the input that won in the previous cycle has dropped its request,
+  // which is its low cycle between two requests. Otherwise a decision that keeps falling on that
+  // cycle passes the input over for good, typically behind the current input's early grants.
   logic [8:0] pick_q;
   logic [8:0] pick_next;
+  logic [7:0] winner_q;
+  logic       winner_gone;
   logic [4:0] permit_q;
   logic [4:0] permit_blocks_q;
   logic [1:0] hold_q;
@@ -284,7 +289,9 @@ module tarn_output #(
 
   assign decide = hold_q == 2'd0;
   assign permit_first = permit_any & permit_turn_q;
-  assign allowed = {9{decide & ~permit_first}} & ({9{free_all}} | {1'b0, cur_onehot & {8{free_same}}});
+  assign winner_gone = (winner_q & ~req_valid) != 8'd0;
+  assign allowed = {9{decide & ~permit_first & ~winner_gone}}
+                   & ({9{free_all}} | {1'b0, cur_onehot & {8{free_same}}});
   assign pick_next = winner & allowed;
 
   assign masked_any = masked != 9'd0;
@@ -297,19 +304,21 @@ module tarn_output #(
     end
   end
 
-  assign can_grant = (free_all & (candidate != 9'd0)) | (free_same & wins[cur_src_q]);
+  assign can_grant = ~winner_gone & ((free_all & (candidate != 9'd0)) | (free_same & wins[cur_src_q]));
   assign do_grant = decide & ~permit_first & can_grant;
   assign do_permit = decide & permit_any & (permit_turn_q | ~can_grant);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       pick_q <= '0;
+      winner_q <= '0;
       permit_q <= '0;
       hold_q <= '0;
       permit_turn_q <= 1'b0;
       above_q <= '1;
     end else begin
       pick_q <= pick_next;
+      winner_q <= winner[7:0];
       permit_q <= do_permit ? permit_winner : 5'd0;
       hold_q <= {hold_q[0], decide & (permit_any | can_grant)};
       if (do_grant) begin
