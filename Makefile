@@ -32,10 +32,13 @@ endef
 # PARTITION SYNTHESIS
 PORT_SDC := constraints/tarn_port.func.sdc
 PORT_RESETS := -reset core_rst_n -reset rx_rst_n -reset tx_rst_n
-PORT_SYNTH_ARGS := tarn_port $(PORT_DIR) $(PORT_SDC) $(if $(EB_DEPTH),EB_DEPTH=$(EB_DEPTH)) $(PORT_RESETS) $(RTL)
+# The partition reads only its own sources, listed in its design description, so that a change
+# to the top's RTL leaves the partition's stages alone.
+PORT_RTL := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("designs/tarn_port.json"))["files"]))')
+PORT_SYNTH_ARGS := tarn_port $(PORT_DIR) $(PORT_SDC) $(if $(EB_DEPTH),EB_DEPTH=$(EB_DEPTH)) $(PORT_RESETS) $(PORT_RTL)
 
 $(PORT_DIR)/synth.sha: FORCE
-	$(call stamp,$(RTL) $(PORT_SDC) $(SYNTH_SCRIPT) flow/common/settings.tcl tools/tools.mk,$(PORT_SYNTH_ARGS))
+	$(call stamp,$(PORT_RTL) designs/tarn_port.json $(PORT_SDC) $(SYNTH_SCRIPT) flow/common/settings.tcl tools/tools.mk,$(PORT_SYNTH_ARGS))
 
 $(PORT_DIR)/synth.v: $(PORT_DIR)/synth.sha
 	@mkdir -p $(PORT_DIR)/logs
