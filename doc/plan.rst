@@ -934,9 +934,11 @@ to the site grid (0.054 by 0.27 um), and the first synthesis will replace them.
    * - ``core_clk`` pin
      - south edge, x 295, in the channel between partitions 3 and 4
 
-A partition of 64.8 by 108 um (1,200 sites by 400 rows) is 7,000 um^2, and at 58 % utilization it
-holds 4,060 um^2 of cells. That is 28,000 cells at 0.145 um^2 on average, with about a quarter of
-them scan flip-flops of 0.36 um^2. Inside a partition the receive lanes' pins, elastic buffers
+The first layout of each level replaced these numbers. The partition is 64.8 by 120.96 um, sized
+for 58 % utilization of its scan netlist at placement (24,064 cells, 63 % after the clock trees and
+hold repair), and the die came out 589.95 by 191.97 um, its height set by the 57 um strip that the
+plan needs under the notch. The first sketch of 64.8 by 108 um had assumed 28,000 cells at
+0.145 um^2 before scan insertion. Inside a partition the receive lanes' pins, elastic buffers
 and rx trees lie along the south edge in the west half, and the transmit FIFO and tx lane in the
 east half. Ingress logic rises on the west side to the ``ig_*`` and ``lk_*`` pins, and egress logic
 comes down on the east side from the ``eg_*`` pins.
