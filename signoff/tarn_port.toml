@@ -88,13 +88,6 @@ to = ["u_tx_path.u_tx_rst_sync.meta_q", "u_tx_path.u_tx_rst_sync.sync_q"]
 modes = ["func"]
 reason = "The transmit reset is synchronized in tx_clk, asserted at once and released on the second edge."
 
-# In shift mode the reset synchronizers pass the pins, and the tester drives them on scan_clk.
-[[crossing]]
-scheme = "other"
-from = ["core_rst_n", "rx_rst_n", "tx_rst_n"]
-modes = ["shift"]
-reason = "In shift mode the synchronizers are bypassed and the reset pins are held by the tester, which drives them on scan_clk like any other input."
-
 # ELASTIC BUFFERS
 [[crossing]]
 scheme = "synchroniser"
