@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Runs the CI steps in three independent groups side by side, each group in order, and ends with a pass/fail count.
+# Runs the CI steps in four independent groups side by side, each group in order, and ends with a pass/fail count.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -27,9 +27,12 @@ skip() {
 }
 
 # SOURCES AND BENCHES
-benches() {
+port_bench() {
   step port_bench signoff run signoff/tarn_port.toml --only ${PORT_CHECKS:-lock,design,bench,mutants} --out "$out/port_bench"
-  step ctr_bench signoff run signoff/tarn_ctr.toml --only ${CTR_CHECKS:-lock,design,bench} --out "$out/ctr_bench"
+}
+
+ctr_bench() {
+  step ctr_bench signoff run signoff/tarn_ctr.toml --only ${CTR_CHECKS:-lock,design,bench,mutants} --out "$out/ctr_bench"
 }
 
 # PARTITION CHECKS AFTER PLACEMENT
@@ -46,7 +49,8 @@ top() {
   step ctr_early signoff run signoff/tarn_ctr.toml --early build/tarn_ctr/synth.v --out "$out/ctr_early"
 }
 
-benches &
+port_bench &
+ctr_bench &
 
 # The partition's placement comes first, because the top is synthesized on its views.
 if step port_place make place-port; then
