@@ -517,6 +517,7 @@ package tarn_model_pkg;
     longint position = 0;          // stream position of the next block
     longint rows_popped = 0;
     longint last_align_row = -1;
+    longint last_end_position = -2;
     int     align_interval = 256;
 
     function void put(block_t block);
@@ -566,6 +567,7 @@ package tarn_model_pkg;
         end
         put(data_block((b % 2 == 0) ? word[127:64] : word[63:0]));
       end
+      last_end_position = position;
       put(control_block(packet.end_bad ? TYPE_END_BAD : TYPE_END_GOOD));
       packet.end_row = row_of_next_block();
     endfunction
@@ -591,9 +593,11 @@ package tarn_model_pkg;
 
   // Sends packets under per-VL credits: FCCL from the receiver's FC blocks
   // against its own FCTBS. VL15 and packets marked ignore_credits go without.
-  // Its own FC blocks follow the port's rule: a changed FCCL at most every
-  // fc_min_rows rows, every VL again after fc_refresh_rows rows, in an idle
-  // position, or between two packets once it has waited fc_wait_rows.
+  // Its FC blocks follow the port's rule in its own core cycles. A VL whose
+  // FCCL changed, or that was last sent fc_refresh_cycles ago, is chosen
+  // fc_spacing_cycles after the last FC block went. The block takes the next
+  // free position, and between back-to-back packets it goes ahead of the next
+  // START once it has waited fc_wait_cycles.
   class tarn_link_partner;
     tarn_block_encoder encoder = new();
     int         vl_count_code = 0;
@@ -604,15 +608,16 @@ package tarn_model_pkg;
     tarn_packet committed[$];      // packets put on the wire, in order
     fc_sent_t   fc_sent[$];        // FC blocks put on the wire
     int         advertise[4] = '{default: 0};      // FCCL that this partner's receiver offers
-    int         fc_min_rows = 4;
-    int         fc_refresh_rows = 100;
-    int         fc_wait_rows = 16;
+    real        cycles_per_row = 2.56;
+    real        fc_spacing_cycles = 8.0;
+    real        fc_wait_cycles = 32.0;
+    real        fc_refresh_cycles = 256.0;
     int         fc_waiting_vl = -1;
-    longint     fc_waiting_since = 0;
-    bit         force_align = 0;
-    longint     last_fc_row = -1000;
+    real        fc_waiting_since = 0.0;          // cycle at which it was chosen
+    real        last_fc_cycle = -1.0e6;
     int         last_sent_value[4] = '{default: 0};
-    longint     last_sent_row[4] = '{default: 0};
+    real        last_sent_cycle[4] = '{default: 0.0};
+    bit         force_align = 0;
     int         fc_turn = 0;
     int         next_class = 0;
     bit         packets_enabled = 1'b1;
@@ -637,7 +642,7 @@ package tarn_model_pkg;
     function void forget_fc();
       for (int v = 0; v < 4; v++) begin
         last_sent_value[v] = -1;
-        last_sent_row[v]   = -1000;
+        last_sent_cycle[v] = -1.0e6;
       end
       fc_waiting_vl = -1;
     endfunction
@@ -682,23 +687,32 @@ package tarn_model_pkg;
       return null;
     endfunction
 
-    function void put_fc(int vl, int value);
-      longint row = encoder.row_of_next_block();
-      encoder.put_fc(vl, 12'(fctbs[vl % 4]), 12'(value));
-      fc_sent.push_back('{vl: vl, fccl: value % CREDIT_MODULUS, fctbs: fctbs[vl % 4], row: row});
-      last_fc_row = row;
+    // core cycle at which a stream position leaves
+    function real cycle_of(longint position);
+      return position * cycles_per_row / LANES;
     endfunction
 
-    // Picks the VL of the next FC block, which then waits for a position.
+    function void put_fc(int vl, int value);
+      longint row = encoder.row_of_next_block();
+      last_fc_cycle = cycle_of(encoder.position);
+      encoder.put_fc(vl, 12'(fctbs[vl % 4]), 12'(value));
+      fc_sent.push_back('{vl: vl, fccl: value % CREDIT_MODULUS, fctbs: fctbs[vl % 4], row: row});
+    endfunction
+
+    // Runs once a row, as the row leaves, and picks the VL of the next FC
+    // block, which then waits for a position. The block counts as chosen no
+    // earlier than the spacing allows, which may fall inside the row.
     function void choose_fc();
-      longint row   = encoder.row_of_next_block();
-      int     count = data_vls(vl_count_code);
-      if (!fc_enabled || fc_waiting_vl >= 0 || row - last_fc_row < fc_min_rows) return;
+      real row_cycle = cycle_of(LANES * encoder.rows_popped);
+      real earliest  = last_fc_cycle + fc_spacing_cycles;
+      int  count     = data_vls(vl_count_code);
+      if (!fc_enabled || fc_waiting_vl >= 0 || earliest >= row_cycle + cycles_per_row) return;
+      if (earliest < row_cycle) earliest = row_cycle;
       for (int k = 0; k < count; k++) begin
         int v = (fc_turn + k) % count;
-        if (advertise[v] != last_sent_value[v] || row - last_sent_row[v] >= fc_refresh_rows) begin
+        if (advertise[v] != last_sent_value[v] || earliest - last_sent_cycle[v] >= fc_refresh_cycles) begin
           fc_waiting_vl    = v;
-          fc_waiting_since = row;
+          fc_waiting_since = earliest;
           fc_turn          = (v + 1) % count;
           return;
         end
@@ -719,41 +733,64 @@ package tarn_model_pkg;
 
     function void send_waiting_fc();
       int v = fc_waiting_vl;
+      last_sent_cycle[v] = cycle_of(encoder.position);
       put_fc(v, advertise[v]);
       last_sent_value[v] = advertise[v];
-      last_sent_row[v]   = encoder.row_of_next_block();
       fc_waiting_vl      = -1;
+    endfunction
+
+    // A waiting FC block that has been chosen by the next position.
+    function bit fc_ready();
+      return fc_waiting_vl >= 0 && cycle_of(encoder.position) >= fc_waiting_since;
+    endfunction
+
+    // Puts the next packet, with the waiting FC block ahead of it where the
+    // rule lets it go. Right behind an END the block costs a slot, so it goes
+    // there only after its wait. At an even position it takes the IDLE that
+    // would come before the START, and an ALIGN row brings IDLE padding, so
+    // in both cases it goes at once.
+    function void put_packet_and_fc(tarn_packet packet);
+      int rows         = (2 * packet.send_words + 4) / 4 + 1;
+      bit align        = encoder.align_due(rows);
+      bit back_to_back = encoder.position == encoder.last_end_position + 1;
+      if (fc_ready()) begin
+        if (align || (!back_to_back && encoder.position % 2 == 0) ||
+            cycle_of(encoder.position) - fc_waiting_since >= fc_wait_cycles)
+          send_waiting_fc();
+      end
+      if (align) encoder.put_align_row();
+      encoder.put_packet(packet);
+      if (packet.credit_vl >= 0)
+        fctbs[packet.credit_vl] = (fctbs[packet.credit_vl] + packet.wire_blocks()) % CREDIT_MODULUS;
+      committed.push_back(packet);
     endfunction
 
     // Fills the encoder until one row is ready, then returns it.
     function void next_row(output block_t row[LANES]);
+      choose_fc();
       while (encoder.rows_ready() == 0) begin
         tarn_packet packet;
-        bit         have_packet;
         if (force_align) begin
           encoder.put_align_row();
           force_align = 1'b0;
         end
-        choose_fc();
         packet = null;
         if (packets_enabled) packet = choose();
-        have_packet = packet != null;
-        if (fc_waiting_vl >= 0)
-          if (!have_packet || encoder.row_of_next_block() - fc_waiting_since >= fc_wait_rows) send_waiting_fc();
-        if (have_packet) begin
-          int rows = (2 * packet.send_words + 4) / 4 + 1;
-          if (encoder.align_due(rows)) encoder.put_align_row();
-          encoder.put_packet(packet);
-          if (packet.credit_vl >= 0)
-            fctbs[packet.credit_vl] = (fctbs[packet.credit_vl] + packet.wire_blocks()) % CREDIT_MODULUS;
-          committed.push_back(packet);
-        end else begin
+        if (packet != null) put_packet_and_fc(packet);
+        else begin
           if (packets_enabled && pending_count() > 0) credit_stall_rows++;
           else idle_rows++;
-          if (encoder.align_due(1)) encoder.put_align_row();
-          else begin
-            encoder.put_idle();
-            encoder.pad_to_row();
+          if (fc_waiting_vl >= 0) begin
+            longint row_end = LANES * (encoder.rows_popped + 1);
+            while (!fc_ready() && encoder.position < row_end) encoder.put_idle();
+            if (fc_ready()) send_waiting_fc();
+          end
+          if (encoder.rows_ready() == 0) begin
+            if (encoder.align_due(1)) encoder.put_align_row();
+            else begin
+              encoder.put_idle();
+              encoder.pad_to_row();
+            end
           end
         end
       end
@@ -931,6 +968,94 @@ package tarn_model_pkg;
           end else fault($sformatf("START at even position %0d", position));
         default: fault($sformatf("%s outside a packet at position %0d", kind_name(kind), position));
       endcase
+    endfunction
+  endclass
+
+  // LINK PARTNER RECEIVE BUFFER
+
+  typedef struct {
+    realtime due;
+    int      vl;
+  } block_release_t;
+
+  // The partner's buffer for what we transmit, kept as the port keeps its
+  // own. A block is taken at its first word and freed a read delay after its
+  // last word, so FCCL moves block by block. Each packet draws its delay, and
+  // blocks are freed in the order they were taken.
+  class tarn_partner_buffer;
+    int      abr[4] = '{default: 0};
+    int      free_blocks[4] = '{default: 0};
+    realtime delay_min = 10.0;
+    realtime delay_max = 40.0;
+    tarn_random random;
+    tarn_fifo #(block_release_t) releases = new();
+    realtime last_due = 0.0;
+    longint  open_start = -1;           // start position of the packet being taken
+    int      open_vl = -1;
+    int      open_words = 0;
+    int      open_free = 0;             // free blocks of its VL before its first word
+    realtime open_delay = 0.0;
+
+    function new(tarn_random random, realtime delay_min, realtime delay_max);
+      this.random    = random;
+      this.delay_min = delay_min;
+      this.delay_max = delay_max;
+    endfunction
+
+    function int fccl(int vl);
+      return (abr[vl] + free_blocks[vl]) % CREDIT_MODULUS;
+    endfunction
+
+    function void free_later(int vl, realtime now);
+      realtime due = now + open_delay;
+      if (due < last_due) due = last_due;
+      last_due = due;
+      releases.push_back('{due: due, vl: vl});
+    endfunction
+
+    // Takes the words of the packet at start_position that came since the last call.
+    function void take_words(longint start_position, const ref logic [127:0] words[$], input realtime now);
+      if (start_position != open_start) begin
+        open_start = start_position;
+        open_vl    = -1;
+        open_words = 0;
+        open_delay = delay_min + (delay_max - delay_min) * random.range(0, 1000) / 1000.0;
+      end
+      for (int w = open_words; w < words.size(); w++) begin
+        if (w == 0) begin
+          open_vl = lrh_vl(words[0]);
+          if (open_vl < 4) open_free = free_blocks[open_vl];
+        end
+        if (open_vl > 3) continue;
+        if (w % 4 == 0) begin
+          free_blocks[open_vl]--;
+          abr[open_vl]++;
+        end
+        if (w % 4 == 3) free_later(open_vl, now);
+      end
+      open_words = words.size();
+    endfunction
+
+    // Ends a packet, its remaining words taken only when take_rest is set.
+    // Returns the blocks free on its VL before its first word, or -1 for a
+    // packet that took none.
+    function int finish(received_packet_t packet, bit take_rest, realtime now);
+      int free_before;
+      if (take_rest) take_words(packet.start_position, packet.words, now);
+      free_before = -1;
+      if (packet.start_position == open_start && open_vl >= 0 && open_vl < 4 && open_words > 0) begin
+        if (open_words % 4 != 0) free_later(open_vl, now);
+        free_before = open_free;
+      end
+      open_start = -1;
+      return free_before;
+    endfunction
+
+    function void release_due(realtime now);
+      while (releases.size() > 0 && releases.front().due <= now) begin
+        block_release_t entry = releases.pop_front();
+        free_blocks[entry.vl]++;
+      end
     endfunction
   endclass
 

@@ -191,6 +191,7 @@ module tarn_ctr_tb;
 
   tarn_random            random;
   tarn_link_partner      partner [PORTS];
+  tarn_partner_buffer    partner_rx [PORTS];
   tarn_link_receiver     tx_receiver [PORTS];
   tarn_central_link      central [PORTS];
   tarn_forwarding_engine engine [PORTS];
@@ -313,8 +314,6 @@ module tarn_ctr_tb;
   endfunction
 
   // LINK PARTNERS, RECEIVE SIDE
-  int      partner_abr [PORTS][4] = '{default: '{default: 0}};   // partners' receive buffers, for our transmitters
-  int      partner_free [PORTS][4] = '{default: '{default: 0}};
   typedef struct {
     int route;      // 0 to 7 local output, 8 uplink, other values drop
     int dlid;       // -1: random upper bits over the route
@@ -358,7 +357,7 @@ module tarn_ctr_tb;
       traffic_budget[p]--;
     end
     for (int v = 0; v < 4; v++)
-      partner[p].advertise[v] = (partner_abr[p][v] + partner_free[p][v]) % CREDIT_MODULUS;
+      partner[p].advertise[v] = partner_rx[p].fccl(v);
     partner[p].next_row(row);
     for (int lane = 0; lane < LANES; lane++) begin
       lane_fifo[4 * p + lane].push_back(row[lane]);
@@ -665,18 +664,10 @@ module tarn_ctr_tb;
 
   // TRANSMIT LANES AND THE PARTNERS' RECEIVE BUFFERS
   typedef struct {
-    realtime due;
-    int      port;
-    int      vl;
-    int      blocks;
-  } partner_release_t;
-
-  typedef struct {
     longint  position;
     realtime sampled;
   } first_word_t;
 
-  partner_release_t         partner_releases [$];
   int                       tx_blocks_sent [PORTS][4] = '{default: '{default: 0}};
   bit                       tx_fctbs_resync [PORTS][4] = '{default: '{default: 0}};
   bit                       tx_disturbed [PORTS] = '{default: 0};
@@ -712,18 +703,14 @@ module tarn_ctr_tb;
     always @(negedge clock) monitor_tx(p);
   end
 
-  // A $realtime inside an assignment pattern loses its fraction in Verilator 5.046, so it goes through a variable.
-  function automatic void partner_take(int p, int vl, int words);
-    int      blocks = blocks_for_words(words);
-    realtime due    = $realtime + partner_release_min +
-                      (partner_release_max - partner_release_min) * random.range(0, 1000) / 1000.0;
-    if (vl > 3) return;
-    if (blocks > partner_free[p][vl] && !tx_disturbed[p])
+  // A packet must fit the blocks that were free as it started, since the port
+  // saw no FCCL higher than that.
+  function automatic void partner_take(int p, received_packet_t packet);
+    int blocks      = blocks_for_words(packet.words.size());
+    int free_before = partner_rx[p].finish(packet, 1'b1, $realtime);
+    if (free_before >= 0 && blocks > free_before && !tx_disturbed[p])
       board.fail($sformatf("port %0d overran the partner's VL%0d credits: %0d blocks into %0d free",
-                           p, vl, blocks, partner_free[p][vl]));
-    partner_free[p][vl] -= blocks;
-    partner_abr[p][vl]  += blocks;
-    partner_releases.push_back('{due: due, port: p, vl: vl, blocks: blocks});
+                           p, lrh_vl(packet.words[0]), blocks, free_before));
   endfunction
 
   function automatic void check_port_fc(int p, fc_seen_t fc);
@@ -740,7 +727,7 @@ module tarn_ctr_tb;
                            tx_blocks_sent[p][vl] % CREDIT_MODULUS));
       tx_blocks_sent[p][vl] = int'(fc.fctbs);
     end
-    partner_abr[p][vl] = int'(fc.fctbs);
+    partner_rx[p].abr[vl] = int'(fc.fctbs);
     partner[p].receive_fc(vl, int'(fc.fccl));
     tx_fc_count[p]++;
   endfunction
@@ -757,7 +744,7 @@ module tarn_ctr_tb;
     if (packet.end_kind == END_BAD) tx_end_bad[p]++;
     vl = lrh_vl(packet.words[0]);
     if (vl < 4) tx_blocks_sent[p][vl] += blocks_for_words(packet.words.size());
-    partner_take(p, vl, packet.words.size());
+    partner_take(p, packet);
 
     // Rows already in the transmit FIFO may still finish the packet for a few cycles.
     if (tx_open_at_core_reset[p] && packet.start_position == tx_open_start[p]) begin
@@ -865,12 +852,9 @@ module tarn_ctr_tb;
       tx_receiver[p].rows_since_align = 0;
     end
 
-    foreach (partner_releases[k])
-      if (partner_releases[k].due <= $realtime && partner_releases[k].port == p) begin
-        partner_free[p][partner_releases[k].vl] += partner_releases[k].blocks;
-        partner_releases.delete(k);
-        break;
-      end
+    if (tx_receiver[p].in_packet)
+      partner_rx[p].take_words(tx_receiver[p].current.start_position, tx_receiver[p].current.words, $realtime);
+    partner_rx[p].release_due($realtime);
   endfunction
 
   function automatic void start_tx_disturbance(int p, bit core);
@@ -1531,6 +1515,8 @@ module tarn_ctr_tb;
       partner[p].vl_count_code          = vl_count_code[p];
       partner[p].encoder.align_interval = align_interval;
       partner[p].packets_enabled        = 1'b1;
+      partner[p].cycles_per_row         = LANE_PERIOD / core_period;
+      partner_rx[p]                     = new(random, partner_release_min, partner_release_max);
       tx_receiver[p]                    = new($sformatf("port %0d transmit lanes", p));
       central[p]                        = new(p, random);
       engine[p]                         = new(p, random);
@@ -1541,7 +1527,7 @@ module tarn_ctr_tb;
       tx_disturbed[p]                   = 1'b1;
       tx_release_seen[p]                = 1'b1;
       for (int v = 0; v < 4; v++) begin
-        partner_free[p][v]    = partner_buffer[p][v];
+        partner_rx[p].free_blocks[v] = partner_buffer[p][v];
         tx_fctbs_resync[p][v] = 1'b1;
       end
       for (int lane = 0; lane < 4; lane++) begin
@@ -1903,7 +1889,7 @@ module tarn_ctr_tb;
     // VL0 of output 5 has no credits, VL1 goes on through the same downlink
     board.check(central[5].dn_permits[0] == 0, "output 5 granted a VL0 permit without credits");
     board.check(delivered_from[5][PORTS + 5] > 0, "downlink 5 carried nothing while VL0 was starved");
-    partner_free[5][0] = 64;
+    partner_rx[5].free_blocks[0] = 64;
     run_traffic(10);
   endtask
 

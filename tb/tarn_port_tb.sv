@@ -167,6 +167,7 @@ module tarn_port_tb;
 
   tarn_random            random;
   tarn_link_partner      partner;
+  tarn_partner_buffer    partner_rx;
   tarn_port_credit_model credit_model;
   tarn_link_receiver     tx_receiver;
   tarn_scoreboard        board;
@@ -222,8 +223,6 @@ module tarn_port_tb;
   real     egress_cycles_min = 1.0e9;
   int      restarts = 0;
   int      ig_bad_packets = 0;
-  int      partner_abr [4] = '{default: 0};
-  int      partner_free [4] = '{default: 0};
 
   // CLOCKS
   initial begin
@@ -316,7 +315,7 @@ module tarn_port_tb;
       partner.queue_packet(make_traffic_packet());
       traffic_budget--;
     end
-    for (int v = 0; v < 4; v++) partner.advertise[v] = (partner_abr[v] + partner_free[v]) % CREDIT_MODULUS;
+    for (int v = 0; v < 4; v++) partner.advertise[v] = partner_rx.fccl(v);
     if (stray_percent > 0) if (random.chance(stray_percent)) put_stray();
     if (stray_rows > 0) put_stray_row();
     if (fc_pairs_pending > 0 && partner.fc_enabled) begin
@@ -1190,13 +1189,6 @@ module tarn_port_tb;
   endfunction
 
   // TRANSMIT LANES AND LINK PARTNER RECEIVER
-  typedef struct {
-    realtime due;
-    int      vl;
-    int      blocks;
-  } partner_release_t;
-
-  partner_release_t partner_releases [$];
   int               tx_blocks_sent [4] = '{default: 0};
   bit               tx_fctbs_resync [4] = '{default: 0};
   bit               tx_fctbs_counting = 1'b1;
@@ -1227,16 +1219,14 @@ module tarn_port_tb;
     return to_time + 300.0 >= tx_lossy_from && from_time <= tx_lossy_to;
   endfunction
 
-  function automatic void partner_take(int vl, int words);
-    int blocks = blocks_for_words(words);
-    if (vl > 3) return;
-    if (blocks > partner_free[vl])
-      board.fail($sformatf("credit overrun on VL%0d: %0d blocks into %0d free", vl, blocks, partner_free[vl]));
-    partner_free[vl] -= blocks;
-    partner_abr[vl]  += blocks;
-    partner_releases.push_back('{due: $realtime + partner_release_min +
-                                      (partner_release_max - partner_release_min) * random.range(0, 1000) / 1000.0,
-                                 vl: vl, blocks: blocks});
+  // Packets that cross a core reset are not charged. The rest must fit the
+  // blocks that were free as they started, since the port saw no FCCL higher.
+  function automatic void partner_take(received_packet_t packet);
+    int blocks      = blocks_for_words(packet.words.size());
+    int free_before = partner_rx.finish(packet, !tx_core_disturbance, $realtime);
+    if (!tx_core_disturbance && free_before >= 0 && blocks > free_before)
+      board.fail($sformatf("credit overrun on VL%0d: %0d blocks into %0d free", lrh_vl(packet.words[0]), blocks,
+                           free_before));
   endfunction
 
   function automatic int find_sent(logic [127:0] word0);
@@ -1261,7 +1251,7 @@ module tarn_port_tb;
       tx_blocks_sent[lrh_vl(packet.words[0])] += blocks_for_words(packet.words.size());
     if (debug) $display("%0.1f tx packet VL%0d %0d words at position %0d", $realtime, lrh_vl(packet.words[0]),
                         packet.words.size(), packet.start_position);
-    if (!tx_core_disturbance) partner_take(lrh_vl(packet.words[0]), packet.words.size());
+    partner_take(packet);
     index = find_sent(packet.words[0]);
     if (debug) $display("%0.1f tx packet %032h %0d words %s, eg_sent %0d, index %0d", $realtime, packet.words[0],
                         packet.words.size(), packet.end_kind == END_GOOD ? "good" : "bad", eg_sent.size(), index);
@@ -1358,7 +1348,7 @@ module tarn_port_tb;
       board.fail($sformatf("FC block VL%0d FCTBS %0d, %0d blocks were sent before it", vl, fc.fctbs,
                            tx_blocks_sent[vl] % CREDIT_MODULUS));
     end
-    partner_abr[vl] = int'(fc.fctbs);
+    partner_rx.abr[vl] = int'(fc.fctbs);
     partner.receive_fc(vl, int'(fc.fccl));
     fc_checks.push_back('{cycle: core_cycle, vl: vl, value: int'(fc.fccl)});
   endfunction
@@ -1470,12 +1460,9 @@ module tarn_port_tb;
       board.fail($sformatf("%0d transmitted rows without an ALIGN row", tx_receiver.rows_since_align));
       tx_receiver.rows_since_align = 0;
     end
-    foreach (partner_releases[k])
-      if (partner_releases[k].due <= $realtime) begin
-        partner_free[partner_releases[k].vl] += partner_releases[k].blocks;
-        partner_releases.delete(k);
-        break;
-      end
+    if (!tx_core_disturbance && tx_receiver.in_packet)
+      partner_rx.take_words(tx_receiver.current.start_position, tx_receiver.current.words, $realtime);
+    partner_rx.release_due($realtime);
   end
 
   function automatic void start_tx_disturbance(bit core);
@@ -2061,7 +2048,7 @@ module tarn_port_tb;
     for (int v = 0; v < 4; v++) begin
       north_known[v]    = 1'b0;
       north_sent[v]     = 0;
-      partner_abr[v]    = 0;
+      partner_rx.abr[v] = 0;
       tx_blocks_sent[v] = 0;
       port_fc_seen[v]   = 1'b0;
     end
@@ -2319,7 +2306,7 @@ module tarn_port_tb;
     partner.reset_credits();
     partner.forget_fc();
     for (int v = 0; v < 4; v++) begin
-      partner_abr[v]    = 0;
+      partner_rx.abr[v] = 0;
       tx_blocks_sent[v] = 0;
       port_fc_seen[v]   = 1'b0;
     end
@@ -2407,8 +2394,10 @@ module tarn_port_tb;
     partner.vl_count_code          = vl_count_code;
     partner.encoder.align_interval = (test_name.substr(0, 4) == "reset") ? 16 : 200;
     partner.packets_enabled        = 1'b0;
+    partner.cycles_per_row         = LANE_PERIOD / core_period;
     for (int s = 0; s < 16; s++) sl_to_vl[s] = random_data_vl();
-    for (int v = 0; v < 4; v++) partner_free[v] = partner_buffer_blocks;
+    partner_rx = new(random, partner_release_min, partner_release_max);
+    for (int v = 0; v < 4; v++) partner_rx.free_blocks[v] = partner_buffer_blocks;
     $display("RUN %s seed %0d core %0.3f ns, lanes %0.6f %0.6f %0.6f %0.6f ns, tx %0.6f ns, %0d data VLs",
              test_name, seed, core_period, lane_period[0], lane_period[1], lane_period[2], lane_period[3],
              tx_period, data_vls(vl_count_code));
