@@ -1432,8 +1432,12 @@ module tarn_ctr_tb;
 
         // The partners' own buffers cover their credit loop, which with FC
         // blocks between 66-word packets is near 300 ns, so that the figure
-        // measures the ports alone.
+        // measures the ports alone. They read each block 16 ns after its last
+        // word, as the port does. A delay drawn per packet leaves FCCL still
+        // for up to 30 ns, and the partner then skips gaps that the port fills.
         for (int p = 0; p < PORTS; p++) partner_buffer[p][0] = 128;
+        partner_release_min = 16.0;
+        partner_release_max = 16.0;
       end
       "ppm": begin
         for (int p = 0; p < PORTS; p++) begin
