@@ -1427,7 +1427,9 @@ module tarn_ctr_tb;
         for (int p = 0; p < PORTS; p++) vl_count_code[p] = 0;
         cs_forward[4]   = 6;
         cs_forward[6]   = 4;
-        align_interval  = 400;
+        // Partners send ALIGN rows as often as our framer does, so that the
+        // offered stream carries no more alignment overhead than ours.
+        align_interval  = 448;
         contention_free = 1'b1;
 
         // The partners' own buffers cover their credit loop, which with FC
