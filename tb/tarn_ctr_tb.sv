@@ -223,6 +223,9 @@ module tarn_ctr_tb;
   longint               lane_rows [LANE_COUNT] = '{default: 0};
   int                   lane_edges [LANE_COUNT] = '{default: 0};
   bit                   lane_hold [LANE_COUNT] = '{default: 0};
+  int                   lane_fill [LANE_COUNT] = '{default: 0};
+  int                   lane_insert [LANE_COUNT] = '{default: 0};
+  block_t               lane_insert_block [LANE_COUNT];
   real                  max_lane_skew [PORTS] = '{default: 0};
   realtime              rx_row_time [longint];
   int                   rx_row_lanes [longint];
@@ -282,12 +285,25 @@ module tarn_ctr_tb;
       block.header  = 2'(random.next());
       block.payload = {random.next(), random.next()};
     end else begin
-      // The lanes keep blocks from the sixth edge after the release, so the
-      // earlier edges carry noise and the row waiting in the queue comes then.
+      // The lanes keep blocks from the sixth edge after the release, and the
+      // row waiting in the queue comes then. The earlier edges carry ALIGN
+      // blocks, which lock a lane on the wrong row if it keeps one of them.
       if (lane_hold[n] && lane_edges[n] >= 5) lane_hold[n] = 1'b0;
       if (lane_hold[n]) begin
-        block.header  = 2'(random.next());
-        block.payload = {random.next(), random.next()};
+        block = align_block(n % 4);
+      end else if (lane_fill[n] > 0) begin
+        block = fill_block();
+        lane_fill[n]--;
+      end else if (lane_insert[n] > 0) begin
+        // the partner's row of this edge is lost, so the lanes stay on its row count
+        if (ready) begin
+          block_t lost;
+          lane_fifo[n].take(lost);
+          void'(lane_born[n].pop_front());
+          note_lane_row(n, $realtime);
+        end
+        block = lane_insert_block[n];
+        lane_insert[n]--;
       end else if (ready) begin
         lane_fifo[n].take(block);
         void'(lane_born[n].pop_front());
@@ -1321,14 +1337,19 @@ module tarn_ctr_tb;
   int workload_route [PORTS] = '{2, 3, 0, 1, 8, 7, 8, 5};
   bit workload_large [PORTS] = '{1, 0, 1, 0, 1, 0, 1, 0};
   int vl15_burst [PORTS] = '{default: 0};
+  int vl15_burst_pktlen [PORTS] = '{default: 72};
+  int fixed_route [PORTS] = '{default: -1};
 
   function automatic traffic_choice_t pick_traffic(int p);
     int vl = traffic_vl(p);
     int roll = random.range(0, 99);
     if (vl15_burst[p] > 0) begin
+      traffic_choice_t result = choice(PORTS, 15, 72, 72);
+      result.pktlen = vl15_burst_pktlen[p];
       vl15_burst[p]--;
-      return choice(PORTS, 15, 72, 72);
+      return result;
     end
+    if (fixed_route[p] >= 0) return choice(fixed_route[p], random_data_vl(p), 4, 71);
     case (test_name)
       "workload":
         return workload_large[p] ? choice(workload_route[p], 0, 263, 263) : choice(workload_route[p], 0, 4, 7);
@@ -1370,6 +1391,8 @@ module tarn_ctr_tb;
         return result;
       end
       // Only the heads bound for VL1 of output 6 and for uplink 3's class 1 may wait.
+      // Input 2 mixes heads for VL1 of output 6 into its classes, so the head
+      // behind one that timed out must still leave.
       "hoq": begin
         traffic_choice_t result;
         case (p)
@@ -1378,7 +1401,13 @@ module tarn_ctr_tb;
             if (result.route == 6) result.sl = random.range(8, 15);
           end
           1:       result = choice(3, vl, 4, 135);
-          2:       result = (roll < 10) ? choice(6, 15, 72, 72) : choice(5, vl, 4, 135);
+          2: begin
+            if (roll < 10) result = choice(6, 15, 72, 72);
+            else if (roll < 25) begin
+              result    = choice(6, vl, 4, 135);
+              result.sl = random.range(8, 15);
+            end else result = choice(5, vl, 4, 135);
+          end
           3:       result = (roll < 50) ? choice(PORTS, 1, 4, 135) : choice(2, 0, 4, 135);
           4: begin
             result    = choice(roll < 50 ? 6 : PORTS, random_data_vl(p), 4, 100);
@@ -1498,6 +1527,7 @@ module tarn_ctr_tb;
       "hoq": begin
         hoq_limit = 200;
         partner_buffer[6][1] = 0;
+        vl_count_code[2] = 2;
       end
       "reset_core", "reset_rx", "reset_tx", "reset_hclk": begin
         vl15_percent  = 5;
@@ -1618,6 +1648,8 @@ module tarn_ctr_tb;
   endtask
 
   // STATUS REGISTERS
+  bit eb_overflow [PORTS] = '{default: 0};
+
   function automatic void check_range(int actual, int low, int high, string what);
     board.check(actual >= low && actual <= high, $sformatf("%s is %0d, expected %0d to %0d", what, actual, low, high));
   endfunction
@@ -1630,8 +1662,9 @@ module tarn_ctr_tb;
       ahb_read(port_register(p, REG_PORT_STATUS), status);
       ahb_read(port_register(p, REG_DISCARDS), discards);
       ahb_read(port_register(p, REG_ERRORS), errors);
-      if (status[5:0] !== 6'b110111)
-        board.fail($sformatf("PORT_STATUS %0d is %08h (aligned, rx, tx ready, no overflow, peers up expected)", p, status));
+      if (status[5:0] !== {2'b11, eb_overflow[p], 3'b111})
+        board.fail($sformatf("PORT_STATUS %0d is %08h (aligned, rx, tx ready, overflow %0d, peers up expected)", p,
+                             status, eb_overflow[p]));
       if (status[31:6] !== '0) board.fail($sformatf("PORT_STATUS %0d has unlisted bits %08h", p, status));
       check_range(int'(discards[15:0]), discards_low[p], discards_high[p], $sformatf("port %0d partition discards", p));
       check_range(int'(discards[31:16]), drops_low[p], drops_high[p], $sformatf("port %0d top drops", p));
@@ -1694,6 +1727,8 @@ module tarn_ctr_tb;
   endtask
 
   // FIGURES
+  localparam int CUT_THROUGH_BOUND = 24;
+
   real     worst_first_cycles = 0;
   real     worst_last_cycles = 0;
   realtime worst_first_ns = 0;
@@ -1778,6 +1813,7 @@ module tarn_ctr_tb;
 
   task automatic report_workload();
     real lowest = 1.0e9;
+    int  cut_through;
     for (int p = 0; p < PORTS; p++) begin
       int  count = workload_large[p] ? 32 : 700;
       real rate  = port_rate(p, count / 5, count);
@@ -1789,10 +1825,12 @@ module tarn_ctr_tb;
     board.check(latency_samples >= 40, $sformatf("only %0d packets measured for latency", latency_samples));
     $display("RESULT latency over %0d packets: first block %0.1f ns pin to pin (%0.2f core cycles), last block to END %0.1f ns (%0.2f core cycles)",
              latency_samples, worst_first_ns, worst_first_cycles, worst_last_ns, worst_last_cycles);
+    cut_through = $rtoi($ceil((worst_first_cycles > worst_last_cycles) ? worst_first_cycles : worst_last_cycles));
     $display("FIGURE port_gbps %0.2f", lowest);
-    $display("FIGURE cut_through_cycles %0d",
-             $rtoi($ceil((worst_first_cycles > worst_last_cycles) ? worst_first_cycles : worst_last_cycles)));
+    $display("FIGURE cut_through_cycles %0d", cut_through);
     board.check(lowest >= 99.5, $sformatf("lowest port rate %0.2f Gb/s is under 99.5", lowest));
+    board.check(cut_through <= CUT_THROUGH_BOUND,
+                $sformatf("cut-through latency %0d cycles is over %0d", cut_through, CUT_THROUGH_BOUND));
   endtask
 
   task automatic finish_run();
@@ -1856,18 +1894,29 @@ module tarn_ctr_tb;
     run_traffic(50);
 
     // A full VL15 area drops: two SMPs wait for their uplink permit, two more find no room.
+    // On port 7 ten single-block VL15 packets fill the area, so one starts at each block,
+    // and later lookups of packets for output 3 must not change their results.
     central[2].up_permit_enable[CLASS_VL15] = 1'b0;
+    central[7].up_permit_enable[CLASS_VL15] = 1'b0;
     traffic_budget[2] = 0;
+    traffic_budget[7] = 0;
     wait_cycles(1500);
     fault_percent = 0;
     vl15_open[2]  = 0;
     vl15_burst[2] = 2;
     traffic_budget[2] = 2;
+    vl15_open[7]  = 0;
+    vl15_burst[7] = 10;
+    vl15_burst_pktlen[7] = 8;
+    fixed_route[7] = 3;
+    traffic_budget[7] = 16;
     wait_cycles(600);
     vl15_burst[2] = 2;
     traffic_budget[2] = 2;
     wait_cycles(600);
     central[2].up_permit_enable[CLASS_VL15] = 1'b1;
+    central[7].up_permit_enable[CLASS_VL15] = 1'b1;
+    fixed_route[7] = -1;
     fault_percent = 30;
     for (int k = 0; k < rx_flows[2].size(); k++) begin
       tarn_flow flow = rx_flows[2].at(k);
@@ -1957,10 +2006,13 @@ module tarn_ctr_tb;
     // the blocked heads still queued leave one timeout after another
     for (int round = 0; round < 40; round++) begin
       logic [31:0] port0;
+      logic [31:0] port2;
       logic [31:0] port3;
       ahb_read(port_register(0, REG_DISCARDS), port0);
+      ahb_read(port_register(2, REG_DISCARDS), port2);
       ahb_read(port_register(3, REG_DISCARDS), port3);
-      if (int'(port0[31:16]) >= drops_low[0] && int'(port3[31:16]) >= drops_low[3]) break;
+      if (int'(port0[31:16]) >= drops_low[0] && int'(port2[31:16]) >= drops_low[2] &&
+          int'(port3[31:16]) >= drops_low[3]) break;
       wait_cycles(hoq_limit);
     end
   endtask
@@ -2084,12 +2136,39 @@ module tarn_ctr_tb;
     run_traffic(30);
   endtask
 
+  // Lane 3 runs ahead of the other three until its elastic buffer overflows.
+  // The partner sends no packets meanwhile, so only IDLE, FC and ALIGN blocks
+  // are lost, and its forced ALIGN rows bring the lock back.
+  task automatic overflow_lane(int p, int lane);
+    logic [31:0] status;
+    partner[p].packets_enabled = 1'b0;
+    wait_cycles(300);
+    for (int k = 0; k < 4; k++) begin
+      lane_insert_block[4 * p + k] = (k == lane) ? idle_block() : fill_block();
+      lane_insert[4 * p + k]       = 16;
+    end
+    wait_cycles(60);
+    ahb_read(port_register(p, REG_PORT_STATUS), status);
+    board.check(status[3] === 1'b1,
+                $sformatf("PORT_STATUS %0d is %08h after lane %0d ran 16 blocks ahead, expected an overflow", p, status, lane));
+    eb_overflow[p] = 1'b1;
+
+    repeat (3) begin
+      partner[p].force_align = 1'b1;
+      wait_cycles(60);
+    end
+    ahb_read(port_register(p, REG_PORT_STATUS), status);
+    board.check(status[0] === 1'b1, $sformatf("port %0d did not realign after the overflow", p));
+    partner[p].packets_enabled = 1'b1;
+  endtask
+
   task automatic test_reset_rx();
-    int p = 2;
+    int p = 0;
     int others [PORTS];
     run_traffic(25);
     for (int q = 0; q < PORTS; q++) traffic_budget[q] += 40;
     wait_cycles(200);
+    overflow_lane(p, 3);
 
     // assert in the middle of a packet on the receive lanes
     while (partner[p].committed.size() == 0 || lane_rows[4 * p] + 3 > partner[p].committed[$].end_row ||
@@ -2145,7 +2224,12 @@ module tarn_ctr_tb;
     int from_2;
     run_traffic(25);
     for (int d = 0; d < PORTS; d++) traffic_budget[d] += 60;
-    wait_cycles(200);
+
+    // whole FILL rows on the receive lanes of the same port, which the lanes drop
+    repeat (4) begin
+      for (int lane = 0; lane < 4; lane++) lane_fill[4 * q + lane] = 1;
+      wait_cycles(50);
+    end
     wait_for_tx_packet(q, 3000);
     board.check(tx_receiver[q].in_packet, "no packet on the wire before tx_rst_n");
     for (int d = 0; d < DESTS; d++) others[d] = delivered_count[d];
