@@ -13,7 +13,7 @@ extracted_report = @mkdir -p $(REPORT_DIR); \
 	REPORT=$(REPORT_DIR)/$(2).txt $(3) $(REPORT_RUN) flow/$(1).tcl > $(REPORT_DIR)/$(2).log 2>&1 \
 	|| { grep -v WARNING $(REPORT_DIR)/$(2).log | tail -30; exit 1; }; cat $(REPORT_DIR)/$(2).txt
 
-.PHONY: gray-report-port clock-report-port gray-report-top clock-report-top top-routed
+.PHONY: gray-report-port clock-report-port gray-report-top clock-report-top top-routed ir-estimate-port ir-estimate-top
 
 gray-report-port: $(PORT_DIR)/final.def
 	$(call extracted_report,gray_report,gray_buses,$(PORT_REPORT_ENV))
@@ -31,3 +31,26 @@ gray-report-top: top-routed $(PORT_DIR)/final.def
 
 clock-report-top: top-routed $(PORT_DIR)/final.def
 	$(call extracted_report,clock_report,clock_trees_top,$(TOP_REPORT_ENV))
+
+# STATIC IR DROP ESTIMATES
+# Typical corner and a stated toggle rate, ahead of sign-off's own figure from the workload. The
+# partition is fed over its block pins, the top at its sign-off bump points, with each partition at
+# the power of the partition's own estimate. IR_TOP_DEF names the top's latest stage.
+IR_DIR := build/ir
+IR_TOP_DEF ?= $(TOP_DIR)/place.def
+IR_RUN = PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(REPORT_THREADS) $(OPENROAD) -exit -no_splash -threads $(REPORT_THREADS) flow/ir_estimate.tcl
+
+# $(call ir_summary,LEVEL)
+ir_summary = grep -A9 "IR report" $(IR_DIR)/$(1).log | grep "Net\|Worstcase IR\|Percentage"
+
+ir-estimate-port: $(PORT_DIR)/final.def
+	@mkdir -p $(IR_DIR)
+	LEVEL=tarn_port DEF=$< SPEF=$(PORT_DIR)/final.spef SDC=$(PORT_SDC) OUT_DIR=$(IR_DIR)/tarn_port \
+		$(IR_RUN) > $(IR_DIR)/tarn_port.log 2>&1 || { tail -30 $(IR_DIR)/tarn_port.log; exit 1; }
+	@$(call ir_summary,tarn_port)
+
+ir-estimate-top: ir-estimate-port
+	LEVEL=tarn_ctr DEF=$(IR_TOP_DEF) SDC=$(TOP_SDC) VIEW_DIR=$(VIEW_DIR) PORT_LIB=$(PORT_DIR)/views/tarn_port_typical.lib \
+		BUMPS=signoff/tarn_ctr.toml PARTITION_MW=$$(cat $(IR_DIR)/tarn_port/power_mw) OUT_DIR=$(IR_DIR)/tarn_ctr \
+		$(IR_RUN) > $(IR_DIR)/tarn_ctr.log 2>&1 || { tail -30 $(IR_DIR)/tarn_ctr.log; exit 1; }
+	@$(call ir_summary,tarn_ctr)
