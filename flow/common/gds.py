@@ -1,7 +1,10 @@
+import re
+
 import pya
 
 # INPUTS
-# Given with -rd NAME=VALUE: design (the DEF), lefs and cells (space-separated lists), tech (the .lyt), out.
+# Given with -rd NAME=VALUE: design (the DEF), lefs and cells (space-separated lists), tech (the .lyt), out,
+# and optionally empty, a regular expression for the cells that may have no layout.
 lefs = lefs.split()
 cells = cells.split()
 
@@ -19,7 +22,10 @@ lefdef.macro_resolution_mode = 2
 layout = pya.Layout()
 layout.read(design, options)
 top = layout.top_cell()
-missing = [cell.name for cell in layout.each_cell() if cell.is_ghost_cell() or (cell.cell_index() != top.cell_index() and cell.is_empty())]
+may_be_empty = re.compile(globals().get("empty") or "$^")
+missing = [cell.name for cell in layout.each_cell()
+           if (cell.is_ghost_cell() or (cell.cell_index() != top.cell_index() and cell.is_empty()))
+           and not may_be_empty.fullmatch(cell.name)]
 if missing:
     raise RuntimeError("cells without a layout: " + " ".join(sorted(missing)[:20]))
 layout.write(out)

@@ -98,3 +98,69 @@ set reset_register_offset 2.0
 
 # The congestion check routes every net below this fanout, which leaves out the clocks before their tree.
 set route_fanout_limit 1000
+
+# TYPICAL CORNER
+# The top's hand-off views are written at the slow, fast and typical corners.
+set typical_libs {}
+foreach vt {RVT LVT SLVT} {
+    lappend typical_libs \
+        $platform_dir/lib/NLDM/asap7sc7p5t_SEQ_${vt}_TT_nldm_220123.lib \
+        $platform_dir/lib/NLDM/asap7sc7p5t_INVBUF_${vt}_TT_nldm_220122.lib.gz \
+        $platform_dir/lib/NLDM/asap7sc7p5t_SIMPLE_${vt}_TT_nldm_211120.lib.gz \
+        $platform_dir/lib/NLDM/asap7sc7p5t_AO_${vt}_TT_nldm_211120.lib.gz \
+        $platform_dir/lib/NLDM/asap7sc7p5t_OA_${vt}_TT_nldm_211120.lib.gz
+}
+
+# CLOCK TREES
+# Clock wires are estimated on M5, as in the partition, and the trees are built of SLVT buffers.
+set clock_wire_layer M5
+set clock_max_skew 40
+set clock_buffers {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+
+# Each clock input gets a buffer beside its pin. The receive, transmit and scan clocks only pass through
+# to the partitions, so theirs stand beside the partition pins, in the port buffer band.
+set clock_port_buffer BUFx4_ASAP7_75t_SL
+set port_buffer_height 1.5
+
+# The register files' clock pins are hung on the register tree this much ahead of the flip-flops
+# around them, each memory through a buffer of its own. The flip-flops within the radius of a memory's
+# clock pins set its target, and tree nets whose driver lies within the reach are its candidates.
+set memory_clock_lead 30.0
+set memory_clock_buffer BUFx6f_ASAP7_75t_SL
+set memory_clock_buffer_delay 18.0
+set memory_register_radius 25.0
+set memory_tree_reach 40.0
+set memory_clock_tolerance 8.0
+set memory_clock_rounds 3
+
+
+# TIMING REPAIR
+# The hold buffers are allowed for hold repair alone.
+set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+set hold_margin 5
+
+# ROUTING STAGE
+# Clock trunks take M4 to M7, and detailed routing starts only within these slacks, in ps, the setup one
+# 3% of the core period. The global
+# route keeps a tenth of each layer for the detailed router. With the partition's quarter, about 3,600
+# gcell edges in the strip stayed over that capacity, though every one still had free tracks.
+set clock_min_routing_layer M4
+set routing_adjustment 0.10
+set route_congestion_iterations 50
+set route_iterations 64
+set route_setup_gate 30
+set route_hold_gate 5
+
+# Width in um of the M5 strip closed along each memory's pin edge, inside and outside the macro.
+set memory_keepout_layer M5
+set memory_keepout_inside 1.0
+set memory_keepout_outside 0.05
+
+# FINISH
+# Every threshold voltage needs fill of its own implant beside it.
+set fill_cells {}
+foreach flavour {R L SL} {
+    foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+        lappend fill_cells ${cell}_ASAP7_75t_$flavour
+    }
+}

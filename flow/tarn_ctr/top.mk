@@ -62,3 +62,71 @@ $(TOP_DIR)/%.png: $(TOP_DIR)/%.odb flow/tarn_ctr/image.tcl
 floorplan-top: $(TOP_DIR)/floorplan.odb $(TOP_DIR)/floorplan.png
 pdn-top: $(TOP_DIR)/pdn.odb
 place-top: $(TOP_DIR)/place.odb $(TOP_DIR)/floorplan.png $(TOP_DIR)/place.png
+
+# CLOCK TREE TO GDS
+# From the clock tree on, the partition is timed by its routed views, whose insertion delay the top's
+# tree is balanced to, and both modes are loaded at the slow and the fast corner.
+PORT_ROUTED_LIBS := $(PORT_VIEW_DIR)/tarn_port_slow.lib $(PORT_VIEW_DIR)/tarn_port_fast.lib
+TOP_SHIFT_SDC := constraints/tarn_ctr.shift.sdc
+TOP_TIMING := flow/tarn_ctr/modes.tcl flow/tarn_ctr/clocks.tcl flow/tarn_port/reports.tcl $(TOP_SHIFT_SDC) $(PORT_ROUTED_LIBS)
+TOP_STAGE_ENV := $(TOP_PNR_ENV) SHIFT_SDC=$(TOP_SHIFT_SDC) PORT_VIEW_DIR=$(PORT_VIEW_DIR)
+
+.PHONY: cts-top route-top final-top handoff-top
+
+# $(call top_stage,SCRIPT[,RUN]) runs one stage script of the top; RUN names its log and record.
+top_stage = TOP_SCRIPT=flow/tarn_ctr/$(1).tcl $(TOP_STAGE_ENV) $(call PNR_RUN,$(PNR_TOP),$(TOP_DIR)/logs/$(or $(2),$(1)).record.json) \
+	> $(TOP_DIR)/logs/$(or $(2),$(1)).log 2>&1 || { tail -40 $(TOP_DIR)/logs/$(or $(2),$(1)).log; exit 1; }
+
+$(TOP_DIR)/cts.sha: $(TOP_DIR)/place.odb $(PORT_ROUTED_LIBS) FORCE
+	$(call stamp,$(TOP_DIR)/place.odb flow/tarn_ctr/cts.tcl $(TOP_TIMING) $(TOP_FLOW_COMMON))
+
+$(TOP_DIR)/cts.odb: $(TOP_DIR)/cts.sha
+	$(call top_stage,cts)
+
+$(TOP_DIR)/route.sha: $(TOP_DIR)/cts.odb FORCE
+	$(call stamp,$< flow/tarn_ctr/route.tcl $(TOP_TIMING) $(TOP_FLOW_COMMON))
+
+$(TOP_DIR)/route.odb: $(TOP_DIR)/route.sha
+	$(call top_stage,route)
+
+# Fill, checks, the final database, DEF, netlist and SPEF.
+$(TOP_DIR)/final.sha: $(TOP_DIR)/route.odb FORCE
+	$(call stamp,$< flow/tarn_ctr/finish.tcl $(TOP_TIMING) $(TOP_FLOW_COMMON))
+
+$(TOP_DIR)/final.odb $(TOP_DIR)/final.def $(TOP_DIR)/final.v $(TOP_DIR)/final.spef &: $(TOP_DIR)/final.sha
+	$(call top_stage,finish)
+
+# GDS
+# The kit's cells and the routed partition merged into the final DEF. The register files have no layout,
+# so their cells stay empty. The merge finds relative paths from the DEF's folder, so these are absolute.
+TOP_GDS_CELLS := $(PORT_GDS_CELLS) $(abspath $(PORT_DIR)/final.gds)
+TOP_GDS_LEFS := $(PORT_GDS_LEFS) $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(abspath $(PORT_VIEW_DIR)/tarn_port.lef)
+TOP_GDS_EMPTY := fakeregfile_.*
+
+$(TOP_DIR)/gds.sha: $(TOP_DIR)/final.def FORCE
+	$(call stamp,$< flow/common/gds.py $(TOP_GDS_CELLS) $(TOP_GDS_LEFS),$(TOP_GDS_EMPTY))
+
+$(TOP_DIR)/final.gds: $(TOP_DIR)/gds.sha
+	$(KLAYOUT) -zz -rd design=$(TOP_DIR)/final.def -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd 'lefs=$(TOP_GDS_LEFS)' \
+		-rd 'cells=$(TOP_GDS_CELLS)' -rd 'empty=$(TOP_GDS_EMPTY)' -rd out=$@ -r flow/common/gds.py \
+		> $(TOP_DIR)/logs/gds.log 2>&1 || { tail -20 $(TOP_DIR)/logs/gds.log; exit 1; }
+
+# HAND-OFF VIEWS
+# The top's abstract and a timing view of each corner, one session a corner, from the final database.
+HANDOFF_DIR := $(TOP_DIR)/handoff
+HANDOFF_CORNERS := slow fast typical
+HANDOFF_VIEWS := $(HANDOFF_DIR)/tarn_ctr.lef $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/tarn_ctr_$(corner).lib)
+
+$(HANDOFF_DIR)/handoff.sha: $(TOP_DIR)/final.odb $(TOP_DIR)/final.spef FORCE
+	$(call stamp,$(TOP_DIR)/final.odb $(TOP_DIR)/final.spef flow/tarn_ctr/handoff.tcl $(TOP_TIMING) $(TOP_FLOW_COMMON))
+
+$(HANDOFF_DIR)/tarn_ctr.lef $(HANDOFF_DIR)/tarn_ctr_slow.lib &: $(HANDOFF_DIR)/handoff.sha
+	CORNER=slow HANDOFF_DIR=$(HANDOFF_DIR) $(call top_stage,handoff,handoff.slow)
+
+$(HANDOFF_DIR)/tarn_ctr_%.lib: $(HANDOFF_DIR)/handoff.sha
+	CORNER=$* HANDOFF_DIR=$(HANDOFF_DIR) $(call top_stage,handoff,handoff.$*)
+
+cts-top: $(TOP_DIR)/cts.odb $(TOP_DIR)/cts.png
+route-top: $(TOP_DIR)/route.odb
+final-top: $(TOP_DIR)/final.odb $(TOP_DIR)/final.gds $(TOP_DIR)/final.png
+handoff-top: $(HANDOFF_VIEWS)
