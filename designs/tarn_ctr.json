@@ -26,6 +26,7 @@
     "rtl/tarn_port.sv",
     "rtl/tarn_reader.sv",
     "rtl/tarn_regs.sv",
+    "rtl/tarn_reset_bypass.sv",
     "rtl/tarn_reset_sync.sv",
     "rtl/tarn_rx_lane.sv",
     "rtl/tarn_rx_path.sv",

@@ -14,6 +14,7 @@
     "rtl/tarn_ingress_vcrc.sv",
     "rtl/tarn_parser.sv",
     "rtl/tarn_port.sv",
+    "rtl/tarn_reset_bypass.sv",
     "rtl/tarn_reset_sync.sv",
     "rtl/tarn_rx_lane.sv",
     "rtl/tarn_rx_path.sv",

@@ -124,7 +124,14 @@ module tarn_ctr (
     port_rst_q <= {8{rst_n}};
   end
 
-  assign port_rst_n = scan_mode ? {8{core_rst_n}} : port_rst_q;
+  for (genvar p = 0; p < 8; p++) begin : g_port_reset
+    tarn_reset_bypass u_bypass (
+      .scan_mode  (scan_mode),
+      .test_rst_n (core_rst_n),
+      .func_rst_n (port_rst_q[p]),
+      .rst_n      (port_rst_n[p])
+    );
+  end
 
   // PARTITION LINKS
   logic [7:0]        ig_valid;

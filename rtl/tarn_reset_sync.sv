@@ -20,6 +20,11 @@ module tarn_reset_sync (
   end
 
   // Scan shift bypasses the stages so that the reset stays controllable from the pin.
-  assign rst_n = scan_mode ? arst_n : sync_q;
+  tarn_reset_bypass u_bypass (
+    .scan_mode  (scan_mode),
+    .test_rst_n (arst_n),
+    .func_rst_n (sync_q),
+    .rst_n      (rst_n)
+  );
 
 endmodule
