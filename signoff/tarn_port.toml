@@ -66,6 +66,16 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches where a scan chain passes from one clock tree to the next, inserted with the chains"
 
+# SCAN OUTPUTS
+# Listed ahead of the other crossings because entries take crossings in order, and the flip-flop that
+# ends a chain changes with placement and can be a FIFO row.
+[[crossing]]
+scheme = "other"
+from = ["u_rx_path.*"]
+to = ["scan_out"]
+modes = ["func"]
+reason = "Each scan output carries the last flip-flop of its chain, which placement may take from a lane clock. The output is read only in shift mode, on scan_clk."
+
 # RESET SYNCHRONIZERS
 [[crossing]]
 scheme = "reset"
@@ -151,11 +161,3 @@ reason = "Transmit FIFO rows are read only at slots that the synchronized write 
 scheme = "synchroniser"
 from = ["u_tx_path.u_tx_rst_sync.sync_q"]
 reason = "Synchronized transmit reset, taken into core_clk as st_tx_ready, a level that changes only at a transmit reset."
-
-# SCAN OUTPUTS
-[[crossing]]
-scheme = "other"
-from = ["u_rx_path.*"]
-to = ["scan_out"]
-modes = ["func"]
-reason = "Each scan output carries the last flip-flop of its chain, which placement may take from a lane clock. The output is read only in shift mode, on scan_clk."
