@@ -680,6 +680,13 @@ its ports accept nothing:
 The core reset as seen in ``hclk`` ends on the second ``hclk`` edge after ``core_rst_n`` rises. A
 transfer whose address phase comes after that is served normally.
 
+A served transfer that ``hresetn`` cuts off after its request has left for the core is still
+completed there exactly once, so a write takes effect, and only its response is lost. The first
+transfer after the bus reset waits for that access to finish and still ends within the 8 cycles
+given under Registers. Address, direction and write data reach the core only together with a new
+request, so neither that transfer nor one whose address phase came during the reset is combined
+with the data of the transfer that was cut off.
+
 ``st_tx_ready`` follows ``tx_rst_n`` alone, so it stays 1 through a core reset alone. A packet
 whose first word comes on ``eg`` in the first cycle after the core reset ends is transmitted whole.
 It leaves behind an ALIGN row once the transmit FIFO has restarted, about ten cycles later, and

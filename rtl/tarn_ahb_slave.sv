@@ -39,6 +39,9 @@ module tarn_ahb_slave (
   logic        pending;
   logic        start;
   logic        refuse;
+  logic        send;
+  logic        phase_write;
+  logic [9:0]  phase_addr;
 
   tarn_sync #(
     .WIDTH (1)
@@ -59,24 +62,31 @@ module tarn_ahb_slave (
 
   always_ff @(posedge clk) begin
     if (start) begin
-      bus_write <= ahb_hwrite;
-      bus_addr <= ahb_haddr[11:2];
+      phase_write <= ahb_hwrite;
+      phase_addr <= ahb_haddr[11:2];
     end
   end
 
   // REQUEST TOGGLE
-  // While either side is in reset the toggle follows the acknowledge, so that both
-  // sides agree on an idle crossing when they come out of reset.
+  // A bus reset leaves the toggle alone, so that a request in flight is answered once and the next
+  // access waits in ISSUE for that answer. Following the acknowledge through a bus reset would withdraw
+  // the request after the core has taken it, and the toggle could then circulate between the two
+  // synchronizers. The toggle follows the acknowledge only while the core is in reset.
+  assign send = rst_n && core_up && state_q == ISSUE && !pending;
+
   always_ff @(posedge clk) begin
-    if (!rst_n || !core_up) begin
+    if (!core_up) begin
       req_q <= ack_sync;
-    end else if (state_q == ISSUE && !pending) begin
+    end else if (send) begin
       req_q <= ~req_q;
     end
   end
 
+  // The access fields change only with the toggle, when no request is in flight.
   always_ff @(posedge clk) begin
-    if (state_q == ISSUE && !pending) begin
+    if (send) begin
+      bus_write <= phase_write;
+      bus_addr <= phase_addr;
       bus_wdata <= ahb_hwdata;
     end
   end
