@@ -1133,7 +1133,8 @@ module tarn_port_tb;
   endfunction
 
   function automatic void check_status();
-    if (scan_out !== 8'h00) board.fail($sformatf("scan_out %h", scan_out));
+    // Once the chains are stitched, scan_out shows the last flip-flop of each chain, so its
+    // value in the functional mode is not specified and not checked.
     if (!core_rst_n && core_cycle - core_reset_change_cycle >= 3 && core_cycle > 8 && st_rx_ready !== 1'b0)
       board.fail("st_rx_ready high during the core reset");
     if (!core_rst_n && tx_rst_n && core_cycle - core_reset_change_cycle >= 3 && core_cycle > 40 &&
