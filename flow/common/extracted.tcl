@@ -19,6 +19,39 @@ foreach lib $fast_libs {
     read_liberty -corner fast $lib
 }
 
+# RISING ARRIVALS
+# Early and late arrival in ps at a pin of each clock's rising source edge, whichever way the pin then
+# switches, as a dict by clock name. The text of report_arrival is read because the path objects that
+# find_timing_paths returns were seen to go stale in this session and crash it. Both levels use it.
+proc rising_arrivals {pin corner} {
+    if {![info exists ::rising_edges]} {
+        set ::rising_edges {}
+        foreach clock [all_clocks] {
+            dict set ::rising_edges [get_name $clock] [sta::time_sta_ui [lindex [$clock waveform] 0]]
+        }
+    }
+    with_output_to_variable text [list report_arrival -scene $corner -digits 3 $pin]
+    set found {}
+    foreach line [split $text \n] {
+        if {![regexp {^\((\S+) \^\) r (\S+):(\S+) f (\S+):(\S+)} $line -> clock rise_early rise_late fall_early fall_late]} {
+            continue
+        }
+        set early {}
+        set late {}
+        foreach {min max} [list $rise_early $rise_late $fall_early $fall_late] {
+            if {[string is double -strict $min] && [string is double -strict $max]} {
+                lappend early $min
+                lappend late $max
+            }
+        }
+        if {[llength $early] && [dict exists $::rising_edges $clock]} {
+            set edge [dict get $::rising_edges $clock]
+            dict set found $clock [list [expr {[tcl::mathfunc::min {*}$early] - $edge}] [expr {[tcl::mathfunc::max {*}$late] - $edge}]]
+        }
+    }
+    return $found
+}
+
 # TOP LEVEL
 # The top is timed flat: its own netlist and SPEF, and each partition instance with the partition's
 # netlist and SPEF under its path.
@@ -43,7 +76,8 @@ if {$level eq "tarn_ctr"} {
     set ::clock_tree_built 1
     read_sdc $::env(SDC)
     read_spef $results/final.spef
-    foreach instance [get_cells -hierarchical -filter "ref_name == tarn_port"] {
+    # The hierarchical link gives each copy after the first a module of its own (tarn_port_u_port_1).
+    foreach instance [get_cells -hierarchical -filter "ref_name =~ tarn_port*"] {
         read_spef -path [get_full_name $instance] $port_results/final.spef
     }
     set_propagated_clock [all_clocks]
@@ -70,35 +104,3 @@ set spef_file [file rootname $::env(REPORT)].spef
 write_spef $spef_file
 read_spef $spef_file
 set_propagated_clock [all_clocks]
-
-# RISING ARRIVALS
-# Early and late arrival in ps at a pin of each clock's rising source edge, whichever way the pin then
-# switches, as a dict by clock name. The text of report_arrival is read because the path objects that
-# find_timing_paths returns were seen to go stale in this session and crash it.
-set rising_edges {}
-foreach clock [all_clocks] {
-    dict set rising_edges [get_name $clock] [sta::time_sta_ui [lindex [$clock waveform] 0]]
-}
-
-proc rising_arrivals {pin corner} {
-    with_output_to_variable text [list report_arrival -scene $corner -digits 3 $pin]
-    set found {}
-    foreach line [split $text \n] {
-        if {![regexp {^\((\S+) \^\) r (\S+):(\S+) f (\S+):(\S+)} $line -> clock rise_early rise_late fall_early fall_late]} {
-            continue
-        }
-        set early {}
-        set late {}
-        foreach {min max} [list $rise_early $rise_late $fall_early $fall_late] {
-            if {[string is double -strict $min] && [string is double -strict $max]} {
-                lappend early $min
-                lappend late $max
-            }
-        }
-        if {[llength $early] && [dict exists $::rising_edges $clock]} {
-            set edge [dict get $::rising_edges $clock]
-            dict set found $clock [list [expr {[tcl::mathfunc::min {*}$early] - $edge}] [expr {[tcl::mathfunc::max {*}$late] - $edge}]]
-        }
-    }
-    return $found
-}
