@@ -41,7 +41,42 @@ read_spef $results/final.spef
 write_timing_model -library_name ${design}_$corner -cell_name $design $views/${design}_$corner.lib
 
 # ABSTRACT
-# Pins on M4 and M5, the supply straps on M9, and every layer that the top uses closed over the die.
+# Pins on M4 and M5, the supply straps on M9, and every layer that the top uses closed over the die
+# except the forwarding engine's notch. The abstract writer closes the whole rectangle, so each of its
+# die-sized obstructions is cut into the two rectangles of the L. The kit's LEF has no overlap layer, so
+# the obstructions alone leave the notch free.
 if {$corner eq "slow"} {
     write_abstract_lef -bloat_occupied_layers $views/$design.lef
+
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set die [$block getDieArea]
+    set width [expr {[$die xMax] / double($dbu)}]
+    set height [expr {[$die yMax] / double($dbu)}]
+    set notch_x $width
+    set notch_y $height
+    foreach blockage [$block getBlockages] {
+        set box [$blockage getBBox]
+        set notch_x [expr {min($notch_x, [$box xMin] / double($dbu))}]
+        set notch_y [expr {min($notch_y, [$box yMin] / double($dbu))}]
+    }
+
+    set channel [open $views/$design.lef]
+    set lines [split [read $channel] \n]
+    close $channel
+    set whole [format "RECT  0 0 %g %g ;" $width $height]
+    set channel [open $views/$design.lef w]
+    set in_obstructions 0
+    foreach line $lines {
+        if {[string trim $line] eq "OBS"} {
+            set in_obstructions 1
+        }
+        if {$in_obstructions && [string trim $line] eq $whole} {
+            puts $channel [format "     RECT  0 0 %g %g ;" $width $notch_y]
+            puts $channel [format "     RECT  0 %g %g %g ;" $notch_y $notch_x $height]
+            continue
+        }
+        puts $channel $line
+    }
+    close $channel
 }

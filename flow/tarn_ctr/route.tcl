@@ -49,13 +49,15 @@ global_route -congestion_iterations $route_congestion_iterations -verbose \
     -congestion_report_file $results/reports/route.congestion.rpt
 
 # REPAIR ON GLOBAL ROUTES
+# The clock tree stage left the hold ends padded to the margin. Here only ends that miss it are repaired,
+# because padding every end that meets it narrowly took 9,278 more hold buffers and 9 ps of setup.
 estimate_parasitics -global_routing
 report_scenes route.global $results $timing_scenes
 global_route -start_incremental
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup
 unset_dont_use $hold_cells
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin -hold_missed_only
 set_dont_use $hold_cells
 detailed_placement
 check_placement -verbose
@@ -83,7 +85,7 @@ detailed_route -output_drc $results/reports/route.drc.rpt -droute_end_iter $rout
 # REPAIR ON EXTRACTED WIRES
 # Each round repairs setup and hold on extracted parasitics, routes again and is undone if it loses.
 unset_dont_use $hold_cells
-repair_routed_timing -hold_margin $hold_margin \
+repair_routed_timing -hold_margin $hold_margin -hold_args -hold_missed_only \
     -extract_args [list -ext_model_file $platform_dir/rcx_patterns.rules] \
     -route_args [list -output_drc $results/reports/route.drc.rpt -droute_end_iter $route_iterations]
 set_dont_use $hold_cells
