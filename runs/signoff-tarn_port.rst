@@ -1,0 +1,54 @@
+Partition sign-off
+==================
+
+The partition ``tarn_port`` passed a whole sign-off run (``signoff run signoff/tarn_port.toml
+--record``) on its routed layout, built from commit c845c2c by ``make final-port``, with its figures
+written to ``runs/signoff.csv``. Earlier runs of the same session had failed in four places, each
+fixed at its cause before this one:
+
+- the scan tree named its buffers like their output nets, and the netlist reader refused the
+  final netlist, which stopped rtl, structure, crossings, equiv, power and ir;
+- synthesis folded the reset synchronizers' scan bypass into a cell through which the raw
+  ``tx_rst_n`` reached 277 transmit flip-flops in the functional mode (crossings); the bypass is
+  now built from kit cells in ``tarn_reset_bypass``;
+- the bench still expected ``scan_out`` low, which the stitched chains drive (gatesim, power, ir);
+- ``runs/signoff.csv`` had no row yet (record).
+
+Excerpt of the report::
+
+    N/A   frozen       the configuration freezes nothing
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   macros       the layout holds no macro
+    N/A   antenna      the kit has no antenna rules
+    PASS  placement    4 of 4 items passed, 17 s
+    PASS  size         2 of 2 items passed, 30 s
+    PASS  structure    7 of 7 items passed, 33 s
+    PASS  design       14 of 14 items passed, 40 s
+    PASS  grid         7 of 7 items passed, 41 s
+    PASS  crossings    18 of 18 items passed, 88 s
+    PASS  equiv        5 of 5 items passed, 153 s
+    PASS  lvs          7 of 7 items passed, 161 s
+    PASS  parasitics   3 of 3 items passed, 183 s
+    PASS  electrical   13 of 13 items passed, 184 s
+    PASS  corners      11 of 11 items passed, 184 s
+    PASS  slack        39 of 39 items passed, 185 s
+    PASS  routing      6 of 6 items passed, 310 s
+    PASS  coverage     3 of 3 items passed, 335 s
+    PASS  bench        17 of 17 items passed, 401 s
+    PASS  gatesim      18 of 18 items passed, 424 s
+    PASS  drc          3 of 3 items passed, 483 s
+    PASS  mutants      2 of 2 items passed, 523 s
+    PASS  power        8 of 8 items passed, 542 s
+    PASS  ir           2 of 2 items passed, 586 s
+    PASS  rtl          6 of 6 items passed, 722 s
+    PASS  constrained  19 of 19 items passed, 765 s
+    PASS  clocks       25 of 25 items passed, 765 s
+    PASS  exceptions   3 of 3 items passed, 765 s
+    PASS  sdc          27 of 27 items passed, 766 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    N/A   goals        no [[goal]] has a bound
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       17 figures were written to runs/signoff.csv, not compared
+    figures: bench_port_ingress_cycles=11.9 bench_port_egress_cycles=13.6 bench_port_gbps=100.4 bench_lane_skew_blocks=1.96 synth_cells=20615 die_area_um2=7890.
+    SIGNOFF PASS tarn_port: 26 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults, record
