@@ -188,3 +188,6 @@ include flow/check_vt.mk
 include model/murphi/model.mk
 include tools/scan_shift.mk
 include flow/reports.mk
+
+# README PICTURE
+include flow/doc.mk
