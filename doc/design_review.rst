@@ -7,8 +7,11 @@ taken into the specification. Rows R1 to R12 come from the first pass over the p
 to S5 from a second pass over the fixes. Rows T1 to T4 come from the model check of the credit
 protocol and the first partition bench runs, which changed the architecture, and from a pass over
 those fixes. Each row gives the case that failed, its severity, the
-fix as the specification now has it, and the run that covers it. No bench run has been made yet,
-so every run below is planned.
+fix as the specification now has it, and the run that covers it. The runs named are those of
+the partition bench (workload, ppm, errors, vl15, fc, egress, reset_rx, reset_tx, reset_core) and
+of the top bench (workload, ppm, reset_core, reset_rx, reset_tx, reset_hclk, errors, contention,
+permits, lookup, hoq), where VL15 traffic at the top runs inside errors. Every run of both benches
+passes at seed 1.
 
 .. list-table::
    :header-rows: 1
