@@ -1,9 +1,10 @@
 Runs
 ====
 
-Each row is a run of the partition flow that decided something. Slack is the worst at the stage
+Each row is a run of a level's flow that decided something. Slack is the worst at the stage
 named, setup at the slow corner and hold over both corners (and shift mode where it was repaired),
-in ps. Area is the cell area without fill.
+in ps. Area is the cell area without fill. The records named hold the report lines, the cause and
+the fix.
 
 .. list-table::
    :header-rows: 1
@@ -48,3 +49,58 @@ in ps. Area is the cell area without fill.
      - 0
      - 0
      - 4,820
+   * - top_place_timing (first top placement)
+     - place
+     - -32.2
+     - -255.8
+     - not timed
+     - 0
+     - not routed
+     - 17,465 synthesized
+   * - top_place_timing (outputs, status bits, partition resets)
+     - place
+     - 44.9
+     - 0
+     - 2.6
+     - 0
+     - not routed
+     - not kept
+   * - top_cts
+     - cts
+     - 8.7
+     - 0
+     - 15.8 (shift, fast)
+     - not routed
+     - not routed
+     - not kept
+   * - top_route
+     - final
+     - 30.4
+     - 0
+     - 10.6 (shift, fast)
+     - 31 edges over by one track
+     - 0
+     - not kept
+
+Synthesis at the slow corner, cells (``build/flow/counts.txt``, ``make counts``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - ``tarn_port``
+     - ``tarn_ctr`` own cells
+     - Note
+   * - first synthesis, ``EB_DEPTH`` 6
+     - 25,039
+     - 134,307
+     - storage rows on enable multiplexers
+   * - clock-gated storage rows
+     - 19,685
+     - 101,954
+     - 1,600 clock gates at the top
+   * - depth sweep, placed (6, 7, 8)
+     - 21,208, 21,488, 22,072
+     - 
+     - 8 comes nearest 28,000 with the hold buffers still to come
+
