@@ -19,8 +19,9 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # TOP GRID
 # Rails on M1 and M2 follow the rows, M5 straps lift them, and M8 and M9 form the mesh whose M9 straps are
-# the block's supply pins. The M5 to M8 stacks keep to two rows of cuts, so that each blocks only a few
-# of the M6 tracks that the crossbar runs on.
+# the block's supply pins. The M5 to M8 stacks keep to four rows of cuts, so that each blocks only a few
+# of the M6 tracks that the crossbar runs on. Two rows were too few in the channels between memories,
+# where one M5 strap feeds the dense logic at their pin edges.
 define_pdn_grid -name top -voltage_domains CORE -pins M9
 add_pdn_stripe -grid top -layer M1 -width $rail_width -pitch $rail_pitch -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width $rail_width -pitch $rail_pitch -offset 0 -followpins
@@ -32,7 +33,7 @@ add_pdn_stripe -grid top -layer M9 -width $m9_strap_width -spacing $m9_strap_spa
     -pitch $m9_strap_pitch -offset $m9_strap_offset
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
-add_pdn_connect -grid top -layers {M5 M8} -cut_pitch $stack_cut_pitch -max_rows 2
+add_pdn_connect -grid top -layers {M5 M8} -cut_pitch $stack_cut_pitch -max_rows 4
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch $top_cut_pitch
 
 # PARTITIONS
@@ -41,13 +42,15 @@ define_pdn_grid -name partitions -macro -cells $partition_master -voltage_domain
 add_pdn_connect -grid partitions -layers {M5 M8} -cut_pitch $stack_cut_pitch
 
 # MEMORIES
-# M5 straps over each memory join its M4 supply pins and carry them up to M8.
+# M5 straps over each memory join its M4 supply pins and carry them up to M8. A memory draws about three
+# times the current per area of the logic beside it, so its straps are closer than the top's. Full
+# stacks would close a fifth of the M6 tracks across the memory row, where M2 and M4 are already closed.
 define_pdn_grid -name memories -macro -cells $memory_master -voltage_domains CORE \
     -halo [list $halo_x $halo_y $halo_x $halo_y]
 add_pdn_stripe -grid memories -layer M5 -width $m5_strap_width -spacing $m5_strap_spacing \
     -pitch $memory_strap_pitch -offset $memory_strap_offset
 add_pdn_connect -grid memories -layers {M4 M5}
-add_pdn_connect -grid memories -layers {M5 M8} -cut_pitch $stack_cut_pitch -max_rows 2
+add_pdn_connect -grid memories -layers {M5 M8} -cut_pitch $stack_cut_pitch -max_rows 4
 
 pdngen
 

@@ -66,19 +66,23 @@ set lookup_pin_span 24.0
 # M8 runs east to west and M9 north to south. Under them, M5 straps reach the rails of the top's own
 # rows and the memories' M4 pins. The partitions' M5 straps are their supply pins. Straps on M8 and M9
 # are 1 um or wider, so the kit's spacing table wants 1 um between them.
+# The memory strip's drop sets the pitches. Each M5 and M8 crossing holds a stack of a few cuts, so
+# close straps give many stacks, and the M9 pitch puts three straps of a rail under every bump pad.
+# M8 stays 1.2 um wide, because a wider strap at the south edge leaves no room for the one that feeds
+# the port buffer band's VDD rails.
 set m5_strap_width 0.12
 set m5_strap_spacing 0.072
-set m5_strap_pitch 10.8
+set m5_strap_pitch 5.4
 set m5_strap_offset 2.0
-set memory_strap_pitch 2.88
+set memory_strap_pitch 1.44
 set memory_strap_offset 1.2
 set m8_strap_width 1.2
 set m8_strap_spacing 1.0
-set m8_strap_pitch 8.0
+set m8_strap_pitch 4.8
 set m8_strap_offset 2.0
-set m9_strap_width 1.6
+set m9_strap_width 1.5
 set m9_strap_spacing 1.0
-set m9_strap_pitch 10.0
+set m9_strap_pitch 5.0
 set m9_strap_offset 3.0
 
 # Resistance per um of M8 and M9 from the kit's extraction rules, in the units of the platform's own
@@ -150,6 +154,9 @@ set route_congestion_iterations 50
 set route_iterations 64
 set route_setup_gate 30
 set route_hold_gate 5
+
+# Setup slack in ps that the repair on extracted wires keeps in hand.
+set routed_setup_margin 20
 
 # Width in um of the M5 strip closed along each memory's pin edge, inside and outside the macro.
 set memory_keepout_layer M5
