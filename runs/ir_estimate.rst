@@ -44,45 +44,57 @@ Power at this activity:
 Results
 -------
 
+The top first missed its share on both rails. The grid and the bump map were then changed (see
+below), and the same netlist was placed again on the new grid with the top's own stage scripts
+(``build/tarn_ctr_grid/place.def``). The partition's figures are unchanged.
+
 .. list-table::
    :header-rows: 1
 
    * - Level, rail
-     - Worst drop
+     - Worst drop, first grid
+     - Worst drop, new grid
      - Limit
-     - Where
-   * - Partition, VDD
-     - 1.61 mV (0.23%)
+   * - Partition, VDD / VSS
+     - 1.61 / 1.59 mV (0.23%)
+     - unchanged
      - 7 mV (1.0%)
-     - clock leaf buffers near (40, 16)
-   * - Partition, VSS
-     - 1.59 mV (0.23%)
-     - 7 mV (1.0%)
-     - clock leaf buffers near (39, 57)
-   * - Top, VDD
-     - 20.7 mV (3.0%) in cells, 27.6 mV (3.9%) at a register file
+   * - Top, VDD, cells
+     - 20.7 mV (3.0%)
+     - 13.4 mV (1.9%)
      - 14 mV (2.0%)
-     - memory strip, y from 124 to 214 um
-   * - Top, VSS
-     - 26.1 mV (3.7%) in cells, 41.3 mV (5.9%) at a register file
+   * - Top, VDD, register files
+     - 27.6 mV (3.9%)
+     - 14.9 mV (2.1%)
      - 14 mV (2.0%)
-     - west and east ends of the memory strip
+   * - Top, VSS, cells
+     - 26.1 mV (3.7%)
+     - 11.6 mV (1.7%)
+     - 14 mV (2.0%)
+   * - Top, VSS, register files
+     - 41.3 mV (5.9%)
+     - 12.7 mV (1.8%)
+     - 14 mV (2.0%)
+   * - Top, partition supply pins, VDD / VSS
+     - 14.3 to 15.2 / 16.9 to 19.6 mV
+     - 8.1 to 10.9 / 7.4 to 9.8 mV
+     - 14 mV (2.0%)
 
-The partition meets its share with a wide margin, and at the plan's 25 mW it would still read
-about 0.3%.
+On the new grid the cells meet the share on both rails, as do VSS's register files and the
+partition pins. One register file at the die's west end still reads 2.1% on VDD (see Open points).
+The 1.5% we aim for, as margin for the workload's activity, is not reached on either rail.
 
-The top misses on both rails. The tool's own worst figure is 677 mV (VDD) and 597 mV (VSS), but it
-lies at ``_127311_``, the clock root multiplexer above partition 3. Before the clock tree this one
-cell drives every clock pin and carries the whole clock net's switching power, so its island
-(x 230 to 285 um, y 118 to 140 um) is left out of the cell figures above. The figures must be read
-again on the clock tree's database.
+The tool's own worst figure (about 0.6 V) still lies at ``_127311_``, the clock root multiplexer
+above partition 3. Before the clock tree this one cell drives every clock pin and carries the whole
+clock net's switching power, so its island (x 230 to 285 um, y 118 to 140 um) is left out of the
+cell figures. The figures must be read again on the clock tree's database.
 
-Drop map
---------
+Cause on the first grid
+-----------------------
 
-Cells in the partition row read 4 to 6 mV (median). Cells in the strip above read 11 to 12 mV
-(median), and 9 mV even within 5 um of a bump, so most of the loss is vertical rather than in the
-M9 and M8 mesh. Counting the grid's vias over a 40 um square of the strip shows why:
+Cells in the partition row read 4 to 6 mV (median) and cells in the memory strip 11 to 12 mV, and
+9 mV even within 5 um of a bump, so most of the loss was vertical. Counting the grid's vias over a
+40 um square of the strip showed why:
 
 ::
 
@@ -90,59 +102,135 @@ M9 and M8 mesh. Counting the grid's vias over a 40 um square of the strip shows 
     sram_u3_1   VDD stacks/cuts by bottom layer: M4:132/264 M5:15/30 M6:15/30 M7:15/30 M8:5/700
     port3       VDD stacks/cuts by bottom layer: M5:336/4746 M6:336/4746 M7:336/4746 M8:112/15680
 
-The M5 to M8 stacks of the top and memory grids are held to two rows of cuts, two cuts a level
-(about 14 ohm a stack). At 5 uA/um^2 in the strip each stack carries about 0.4 mA, about 6 mV. The
-partitions' stacks are not held and have 14 cuts a level.
+The M5 to M8 stacks of the top and memory grids were held to two rows of cuts (about 14 ohm a
+stack), one at every crossing of a 10.8 um M5 pitch and an 8 um M8 pitch, so each carried about
+0.4 mA in the strip (6 mV). VSS was worse at the die's west and east ends because every VSS bump
+sat in rows of its own, whose nearest column lay 47 and 43 um in from the edges (VDD 22 and 18 um),
+and the VSS bump under the notch was missing.
 
-VSS is worse than VDD at the die's west and east ends because the nearest VSS bump column lies 47
-and 43 um in from the edge (VDD 22 and 18 um), and the VSS bump under the notch is missing.
+Grid changes
+------------
 
-A trial without ``-max_rows 2`` on both M5 to M8 connections (a scratch grid on the placed DEF,
-same loads and bumps) gave:
+We kept the stacks small and made more of them, because every extra row of cuts closes M6 tracks
+that the crossbar needs across the strip, while extra stacks on the same M8 straps close none.
+The changes are:
+
+- M5 straps every 5.4 um instead of 10.8, and M8 straps every 4.8 um instead of 8 (same 1.2 um
+  width). A wider M8 strap does not fit beside the port buffer band at the south edge.
+- Four rows of cuts in the M5 to M8 stacks of the top grid. On the grid before this step the worst
+  cells sat in the 10 um channels between memory pairs, where one M5 strap feeds the registers at
+  the memories' pin edges.
+- M5 straps over the register files every 1.44 um instead of 2.88, with four rows of cuts. Full
+  stacks at 2.88 um read about 5 mV less at the register files than two rows at 1.44 um, but
+  closed 285 M6 tracks at the middle cut (20%) against 109.
+- M9 straps 1.5 um wide every 5 um instead of 1.6 um every 10, so each bump pad covers three straps
+  of its rail instead of one or two.
+- The bumps keep their places on the 25 um checkerboard, but the rails alternate along its rows
+  and its columns, so both rails reach the die's ends. There are 45 VDD and 46 VSS bumps. The
+  notch now drops a VDD bump. ``flow/tarn_ctr/bumps.tcl`` wrote the new sources into
+  ``signoff/tarn_ctr.toml``.
+
+Each step was judged on the drop map and on the congestion at the plan's two cuts. The first three
+rows were grids built on the first placement, the last two full placements on the grid:
 
 .. list-table::
    :header-rows: 1
 
-   * - Figure, mV
-     - VDD now
-     - VDD full stacks
-     - VSS now
-     - VSS full stacks
-   * - Strip cells, median
-     - 12.3
-     - 8.9
-     - 11.0
-     - 7.3
-   * - Strip cells, 99th percentile
-     - 18.4
-     - 13.9
-     - 22.8
-     - 19.2
-   * - Cells, worst
+   * - Grid, mV
+     - VDD cells
+     - VDD register files
+     - VSS cells
+     - VSS register files
+     - Strip median, VDD / VSS
+   * - First grid
      - 20.7
-     - 16.5
-     - 26.1
-     - 22.4
-   * - Register files, worst
      - 27.6
-     - 16.4
+     - 26.1
      - 41.3
+     - 12.3 / 11.0
+   * - Full stacks, first bumps and pitches
+     - 16.5
+     - 16.4
+     - 22.4
      - 27.3
-   * - Partition supply pins
-     - 14.3 to 15.2
-     - 14.2 to 15.1
-     - 16.9 to 19.6
-     - 16.8 to 19.5
+     - 8.9 / 7.3
+   * - Bumps, M9 and memory straps, M5 5.4 um, M8 6 um, two rows
+     - 17.3
+     - 22.0
+     - 14.5
+     - 18.1
+     - 6.9 / 6.6
+   * - As above, M8 4.8 um, four rows over memories
+     - 14.2
+     - 15.0
+     - 12.8
+     - 12.8
+     - 5.5 / 6.1
+   * - As above, four rows in the top grid (new grid)
+     - 13.4
+     - 14.9
+     - 11.6
+     - 12.7
+     - 4.9 / 5.4
 
-Full stacks take about a quarter off the strip's drop but do not reach 14 mV alone.
+Drop map of the new grid on VDD, in mV, the worst cell or register file in each 20 um square of the
+strip. Columns start at x 0 um, and each row is labelled with its lower edge in um:
+
+::
+
+     200   7  7  3  4  6  6  6  3  5  6  6  5  5  5  6  6  5  4  4  6  6  5  3  5  5  6  .  .  .  .
+     180   9  9  5  5  7  8 12  4  7  6  6  6  4  4  5  5  6  6  4  8  6  9  5  6  6 11 11 11  3  1
+     160  12 12 11  6  6  8 10  9  4  5 10 10 10  6  5  7 10  8  4  6 10 10 10  6  7 11 12 11  5  4
+     140  15 14 13  9  8  8 12 13  8  6 11 13 13 10  7  7 11 13  8  6 10 13 13  9  7 10 15 12 10  7
+     120  10  9  9  8  5  5  9 10  7  5  8  8  .  .  5  5  9  9  7  5  9 10 10  8  6  8 10 10  9  7
+
+Congestion
+----------
+
+The placement's quick global route (``place.cuts.txt``) and a count of the horizontal tracks that
+the grid closes within 5.4 um of each cut:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cut, figure
+     - First grid
+     - New grid
+   * - Middle (x 295), wires / tracks
+     - 2,913 / 5,558 (52.4%)
+     - 2,929 / 5,558 (52.7%)
+   * - Middle, M6 wires, M6 tracks closed by the grid
+     - 775, 80 of 1,392
+     - 760, 238 of 1,392
+   * - Notch (x 509.5), wires / tracks
+     - 868 / 1,983 (43.8%)
+     - 789 / 1,983 (39.8%)
+   * - Notch, M6 wires, M6 tracks closed by the grid
+     - 441, 52 of 890
+     - 419, 152 of 890
+   * - Tightest global-route area, share of the die over 100%
+     - 122%, 4.6%
+     - 119%, 3.4%
+
+The middle cut's M6 wires take 66% of the tracks the new grid leaves open (55% before). The global
+route has no overflow on any layer, and the placement's worst core_clk slack is 49.6 ps (44.9 ps on
+the first grid).
+
+The M5 pitch of 5.4 um is below twice the 16 um length of the rail pieces beside each memory, so
+pdngen now warns (PDN-0257, 32 times) that those rail pieces have no via up. They had none on the
+first grid either, and they are fed along M1 and M2 from the rows beside them.
 
 Open points
 -----------
 
-- The partition pins read 14 to 20 mV while the cells around the partitions read 3 to 6 mV, and
-  the stacks onto their M5 pins have plenty of cuts. ``analyze_power_grid`` reports one node for
-  each macro's supply pin, so this figure depends on how the tool attaches a macro's current. It
-  must be compared with sign-off's first IR report before the grid is changed for it.
-- The register files' drop may be overstated for the same reason.
+- The register file at the die's west end (``u_input_0.u_ram.u_ram_0``) reads 14.9 mV on VDD,
+  0.9 mV over the share, while the cells 8 um from it read 12.3 mV. Its own stacks have four rows
+  of cuts at 1.44 um, so most of that step lies in how the tool attaches the memory's current (next
+  point). Full stacks over the two end memories, which few wires pass over, are the next step if
+  sign-off confirms the figure. The worst cells (13.4 mV) sit beside port 7's memories under the
+  notch, where the notch takes a VDD bump.
+- ``analyze_power_grid`` reports one node for each macro's supply pin, so the partition pins' and
+  the register files' figures depend on how the tool attaches a macro's current. They must be
+  compared with sign-off's first IR report.
 - Nothing here used the workload's activity, and the top had no clock tree. Sign-off's figure
   replaces these.
