@@ -280,18 +280,28 @@ puts [read [set channel [open $results/reports/cts.memory_clocks.txt]]][close $c
 # SCAN CLOCK TREE
 # In shift mode scan_clk drives both root muxes and the partitions' scan_clk pins. Its tree is built in
 # that mode from the input buffer, above the standing trees, so that the short bus tree's branch is
-# delayed to meet the core tree and the register file's crossings hold in shift mode too. The mode's
-# port budgets are read without the tree first and again behind it.
+# delayed to meet the core tree and the register file's crossings hold in shift mode too. The cells of
+# the functional trees are held meanwhile, because the tree builder otherwise resized them and spread
+# the core registers' arrivals from 21 to 56 ps. The mode's port budgets are read without the tree
+# first and again behind it.
 set scan_root ""
 foreach iterm [[[lindex [[$block findNet scan_clk] getITerms] 0] getInst] getITerms] {
     if {[$iterm isOutputSignal]} {
         set scan_root [[$iterm getNet] getName]
     }
 }
+set tree_cells {}
+foreach inst [$block getInsts] {
+    if {[string match clkbuf_* [$inst getName]]} {
+        lappend tree_cells [$inst getName]
+    }
+}
+set_dont_touch [get_cells $tree_cells]
 read_shift_mode
 set_mode shift
 clock_tree_synthesis -clk_nets [list $scan_root] -buf_list $clock_buffers
 set_mode func
+unset_dont_touch [get_cells $tree_cells]
 
 # CONSTRAINTS BEHIND THE TREE
 # The core-side port budgets count from the mean register arrival, which the SDCs read off the built

@@ -83,9 +83,10 @@ foreach scene $timing_scenes {
 detailed_route -output_drc $results/reports/route.drc.rpt -droute_end_iter $route_iterations -verbose 1
 
 # REPAIR ON EXTRACTED WIRES
-# Each round repairs setup and hold on extracted parasitics, routes again and is undone if it loses.
+# Each round repairs setup and hold on extracted parasitics, routes again and is undone if it loses. The
+# setup margin keeps the hold repair from spending the setup slack that detailed routing left.
 unset_dont_use $hold_cells
-repair_routed_timing -hold_margin $hold_margin -hold_args -hold_missed_only \
+repair_routed_timing -setup_margin $routed_setup_margin -hold_margin $hold_margin -hold_args -hold_missed_only \
     -extract_args [list -ext_model_file $platform_dir/rcx_patterns.rules] \
     -route_args [list -output_drc $results/reports/route.drc.rpt -droute_end_iter $route_iterations]
 set_dont_use $hold_cells
