@@ -104,3 +104,59 @@ Synthesis at the slow corner, cells (``build/flow/counts.txt``, ``make counts``)
      - 
      - 8 comes nearest 28,000 with the hold buffers still to come
 
+
+The top's runs from its placement on are listed the same way. Setup is core_clk's at SS, and hold
+the worst of both corners in both modes, on placement parasitics at the clock tree stage and on
+extracted parasitics after routing. Area is the top's own cell area without fill and taps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Record
+     - Stage reached
+     - Setup WNS
+     - TNS
+     - Hold WNS
+     - Overflow
+     - Router violations
+     - Area, um2
+   * - top_cts (memories on leaf nets, no scan tree)
+     - cts
+     - 0.2
+     - 0
+     - -297.2 (shift)
+     - not routed
+     - not routed
+     - not kept
+   * - top_route (adjustment 0.25, no keep-out at the memories)
+     - route
+     - not timed
+     - not timed
+     - not timed
+     - 3,582 edges over adjusted capacity
+     - 5,585
+     - not kept
+   * - top_route (padding every hold end)
+     - final
+     - 25.6
+     - 0
+     - 23.5
+     - 31 edges, all with free tracks
+     - 0
+     - 24,531
+   * - top_route (missed hold ends only)
+     - final
+     - 30.3
+     - 0
+     - 10.7
+     - 31 edges, all with free tracks
+     - 0
+     - 23,857
+   * - top_cts and top_route (trees held, setup margin)
+     - final, GDS and views
+     - 21.6
+     - 0
+     - 5.3
+     - 22 edges, all with free tracks
+     - 0
+     - 23,958

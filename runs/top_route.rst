@@ -1,0 +1,126 @@
+Top routing
+===========
+
+The top was routed from its clock tree stage (``runs/top_cts.rst``) on M2 to M7, with clock trunks on
+M4 to M7 and the supply on M8 and M9. Global routing, repair on the global routes, detailed routing
+and a repair on extracted wires make one stage of about four minutes on eight threads. Four runs
+decided its settings.
+
+Global route capacity
+---------------------
+
+With the partition's layer adjustment of 0.25, the global route ended after seven rounds with 3,935
+tracks over the adjusted capacity on 3,582 gcell edges, 3,041 of them on M6 in the strip. Every
+edge still had free tracks. Fifty rounds did not lower it (3,964). We routed the same clock tree
+database at lower adjustments:
+
+.. list-table:: Global route of the clock tree database, 50 rounds
+   :header-rows: 1
+
+   * - Adjustment
+     - Edges over capacity
+     - Usage
+     - Tightest gcell
+   * - 0.25
+     - 3,595
+     - 27.6%
+     - 110%
+   * - 0.15
+     - 230
+     - 24.1%
+     - 115%
+   * - 0.10
+     - 29
+     - 22.0%
+     - 123%
+   * - 0.05
+     - 18
+     - 21.1%
+     - 123%
+
+At 0.10 the remaining edges are single tracks on the short gcell edges beside the memories' pin
+edges (capacity 5 to 8), and the middle and notch cuts are well inside their tracks. The flow uses
+0.10, and the final run left 31 edges over by one track each, all with free tracks.
+
+Memory pins
+-----------
+
+The first detailed route stopped after five rounds with 5,585 violations, all at the memories' pin
+edges and almost all on M4::
+
+    [WARNING DRT-9910] 5585 violations are left after 5 rounds; this layout does not close.
+    2895 Metal Spacing   1431 Short   975 Lef58EolKeepOut   131 Cut Spacing   ...
+    Short  net:_036988_ net:VDD  (26.4000, 132.2390) - (26.4250, 132.2410) on Layer M4
+
+The register file's pins are 24 nm squares on M4 at its edge, every 144 nm, and its M4 supply rails
+start 48 nm inside the edge on the same rows. M5 is open over the macro, so the router dropped vias
+from M5 onto the pins, and their M4 enclosure reached the rails. The route stage now closes M5 over
+a strip from 0.05 um outside to 1 um inside each memory's pin edge, and the pins are reached on M4
+from the channel. Detailed routing then ended with no violation in 44 s.
+
+Timing gate and hold padding
+----------------------------
+
+Detailed routing starts only when the global routes are within 15 ps of setup and 5 ps of hold in
+every scene. The first run through make stopped there on one path of 27 stages into
+``u_input_6.u_sched.st_drops[0]``, -23.5 ps at SS, which the repair on global routes had not mended.
+The gate is now 3% of the period (30 ps), and a repair on extracted wires follows detailed routing.
+
+In that run the hold repair on the global routes found 13 ends under its 5 ps margin and put in
+9,278 hold buffers, because it also pads ends that meet the margin narrowly. The repair after
+detailed routing added 2,039 more, so the design held 17,960 hold buffers. Hold repair on the
+global and extracted routes now mends only the ends that miss the margin.
+
+Setup margin of the routed repair
+---------------------------------
+
+Once the clock trees were held during the scan tree build (``runs/top_cts.rst``), the repair after
+detailed routing mended hold from +2.5 to +5.3 ps at FF in its first round and gave up setup from
++21.7 to +5.4 ps at SS for it::
+
+    [INFO RCX-0910] Routed: setup slack 21.687, total 0.000, hold slack 2.525, ...
+    [INFO RCX-0911] Round 1 kept: setup slack 5.416, total 0.000, hold slack 5.289, ...
+
+With a setup margin of 20 ps the same round keeps +21.7 ps.
+
+Results
+-------
+
+.. list-table:: Route stage, extracted parasitics, ps
+   :header-rows: 1
+
+   * - Figure
+     - Padding every end
+     - Missed ends only
+     - Final, trees held, setup margin
+   * - core_clk setup, SS
+     - +25.6
+     - +30.3
+     - +21.6
+   * - hold, worst scene
+     - +23.5 (FF)
+     - +10.7 (shift, FF)
+     - +5.3 (FF)
+   * - setup at the gate, SS
+     - -23.5
+     - -14.5
+     - +21.8
+   * - hold cells in the design
+     - 17,960
+     - 6,415
+     - 7,634
+   * - global route, edges over adjusted capacity
+     - 31
+     - 31
+     - 22
+   * - router violations
+     - 0
+     - 0
+     - 0
+
+The final route takes 2.8 minutes, detailed routing 43 s of it, and the finishing stage (fill,
+checks, extraction) 25 s. Sign-off's own extraction read the first of these layouts within 7 ps of
+the flow on setup (+32.9 against +25.6 ps) and within 1 ps on hold (+22.6 against +23.5 ps).
+
+Not checked here: antennas, because the kit's LEF has no antenna rules, and the sign-off checker's
+own DRC run.
