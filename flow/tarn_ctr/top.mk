@@ -103,7 +103,7 @@ TOP_GDS_CELLS := $(PORT_GDS_CELLS) $(abspath $(PORT_DIR)/final.gds)
 TOP_GDS_LEFS := $(PORT_GDS_LEFS) $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(abspath $(PORT_VIEW_DIR)/tarn_port.lef)
 TOP_GDS_EMPTY := fakeregfile_.*
 
-$(TOP_DIR)/gds.sha: $(TOP_DIR)/final.def FORCE
+$(TOP_DIR)/gds.sha: $(TOP_DIR)/final.def $(PORT_DIR)/final.gds $(PORT_VIEW_DIR)/tarn_port.lef FORCE
 	$(call stamp,$< flow/common/gds.py $(TOP_GDS_CELLS) $(TOP_GDS_LEFS),$(TOP_GDS_EMPTY))
 
 $(TOP_DIR)/final.gds: $(TOP_DIR)/gds.sha
@@ -117,8 +117,9 @@ HANDOFF_DIR := $(TOP_DIR)/handoff
 HANDOFF_CORNERS := slow fast typical
 HANDOFF_VIEWS := $(HANDOFF_DIR)/tarn_ctr.lef $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/tarn_ctr_$(corner).lib)
 
-$(HANDOFF_DIR)/handoff.sha: $(TOP_DIR)/final.odb $(TOP_DIR)/final.spef FORCE
-	$(call stamp,$(TOP_DIR)/final.odb $(TOP_DIR)/final.spef flow/tarn_ctr/handoff.tcl $(TOP_TIMING) $(TOP_FLOW_COMMON))
+$(HANDOFF_DIR)/handoff.sha: $(TOP_DIR)/final.odb $(TOP_DIR)/final.spef $(PORT_VIEW_DIR)/tarn_port_typical.lib FORCE
+	$(call stamp,$(TOP_DIR)/final.odb $(TOP_DIR)/final.spef $(PORT_VIEW_DIR)/tarn_port_typical.lib flow/tarn_ctr/handoff.tcl \
+		$(TOP_TIMING) $(TOP_FLOW_COMMON))
 
 $(HANDOFF_DIR)/tarn_ctr.lef $(HANDOFF_DIR)/tarn_ctr_slow.lib &: $(HANDOFF_DIR)/handoff.sha
 	CORNER=slow HANDOFF_DIR=$(HANDOFF_DIR) $(call top_stage,handoff,handoff.slow)
