@@ -47,38 +47,30 @@ proc one_load {net} {
     return [expr {[llength [lsort -unique $loads]] == 1}]
 }
 
-proc reset_chain {pin} {
-    set chain {}
-    set net [$pin getNet]
-    while {[one_load $net]} {
-        set inst [single_driver $net]
-        lappend chain $inst
-        if {[[$inst getMaster] isSequential]} {
-            break
+# Walks back from a partition's reset pin over nets of one load to the register that drives it, and
+# returns the cells on the way, the register last. The scan bypass and the inverter on the
+# register's inverted output stand between them.
+proc reset_chain {net {depth 4}} {
+    if {![one_load $net]} {
+        return {}
+    }
+    set inst [single_driver $net]
+    if {[[$inst getMaster] isSequential]} {
+        return [list $inst]
+    }
+    if {$depth == 0} {
+        return {}
+    }
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+            continue
         }
-
-        # Follow the one single-load input, or the one from a register where there are several.
-        set inputs {}
-        set from_register {}
-        foreach iterm [$inst getITerms] {
-            set input [$iterm getNet]
-            if {![$iterm isInputSignal] || ![one_load $input] || $input in $inputs} {
-                continue
-            }
-            lappend inputs $input
-            if {[[[single_driver $input] getMaster] isSequential]} {
-                lappend from_register $input
-            }
-        }
-        if {[llength $from_register] == 1} {
-            set net [lindex $from_register 0]
-        } elseif {[llength $inputs] == 1} {
-            set net [lindex $inputs 0]
-        } else {
-            break
+        set rest [reset_chain [$iterm getNet] [expr {$depth - 1}]]
+        if {[llength $rest] > 0} {
+            return [concat [list $inst] $rest]
         }
     }
-    return $chain
+    return {}
 }
 
 set block [ord::get_db_block]
@@ -89,8 +81,8 @@ foreach inst [$block getInsts] {
         continue
     }
     set pin [$inst findITerm core_rst_n]
-    set chain [reset_chain $pin]
-    if {![[[lindex $chain end] getMaster] isSequential]} {
+    set chain [reset_chain [$pin getNet]]
+    if {[llength $chain] == 0} {
         error "no single-load register path drives [$inst getName]/core_rst_n"
     }
     set box [$pin getBBox]
