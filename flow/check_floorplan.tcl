@@ -155,6 +155,119 @@ foreach net {VDD VSS} {
 verdict supply-pins [expr {[dict get $supply_pins VDD] > 0 && [dict get $supply_pins VSS] > 0}] \
     "pin shapes on $supply_layer: VDD [dict get $supply_pins VDD], VSS [dict get $supply_pins VSS]"
 
+# SCAN CHAINS
+# Each chain is followed from its scan_in port through scan inputs, lockup latches and the hold
+# buffers on the way to its scan_out port. Every scan flip-flop must sit on exactly one chain, and
+# no synchronizer stage on any.
+proc scan_loads {net} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        set pin [[$iterm getMTerm] getName]
+        if {[$iterm isInputSignal] && ($pin eq "SI" || ([string match DLL* [[$inst getMaster] getName]] && $pin eq "D"))} {
+            lappend loads $inst
+        }
+    }
+    return $loads
+}
+
+# A buffer counts as a chain step only when its output leads on to a scan input.
+proc leads_to_scan {net depth} {
+    if {$net eq "NULL"} {
+        return 0
+    }
+    if {[llength [scan_loads $net]] > 0 || [$net getName] eq $::scan_end_net} {
+        return 1
+    }
+    if {$depth == 0} {
+        return 0
+    }
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isInputSignal] && [regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]
+                && [leads_to_scan [output_net $inst] [expr {$depth - 1}]]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+proc scan_next {net} {
+    set next [scan_loads $net]
+    if {[llength $next] > 0} {
+        return $next
+    }
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isInputSignal] && [regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]
+                && [leads_to_scan [output_net $inst] 4]} {
+            lappend next $inst
+        }
+    }
+    return $next
+}
+
+proc output_net {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+            return [$iterm getNet]
+        }
+    }
+    return NULL
+}
+
+set chain_count [llength $scan_chains]
+set scan_flops {}
+foreach inst [$block getInsts] {
+    if {[string match SDF* [[$inst getMaster] getName]]} {
+        lappend scan_flops [$inst getName]
+    }
+}
+set on_chain {}
+set broken {}
+set lengths {}
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+    set start [$block findBTerm "scan_in\[$chain\]"]
+    set end [$block findBTerm "scan_out\[$chain\]"]
+    if {$start eq "NULL" || $end eq "NULL" || [$start getNet] eq "NULL" || [$end getNet] eq "NULL"} {
+        lappend broken "chain $chain has no ports"
+        continue
+    }
+    set end_net [[$end getNet] getName]
+    set ::scan_end_net $end_net
+    set net [$start getNet]
+    set length 0
+    set steps 0
+    while {[$net getName] ne $end_net && $steps < 100000} {
+        incr steps
+        set next [scan_next $net]
+        if {[llength $next] != 1} {
+            lappend broken "chain $chain stops at net [$net getName] with [llength $next] scan loads"
+            break
+        }
+        set inst [lindex $next 0]
+        if {[string match SDF* [[$inst getMaster] getName]]} {
+            incr length
+            lappend on_chain [$inst getName]
+        }
+        if {[string match *meta_q* [$inst getName]] || [string match *sync_q* [$inst getName]]} {
+            lappend broken "chain $chain passes synchronizer stage [$inst getName]"
+        }
+        set net [output_net $inst]
+        if {$net eq "NULL"} {
+            lappend broken "chain $chain ends at [$inst getName] with no output"
+            break
+        }
+    }
+    lappend lengths $length
+}
+set unchained [expr {[llength $scan_flops] - [llength [lsort -unique $on_chain]]}]
+foreach problem $broken {
+    puts "       $problem"
+}
+verdict chains [expr {![llength $broken] && $unchained == 0 && [llength $on_chain] == [llength [lsort -unique $on_chain]]}] \
+    "[llength $lengths] of $chain_count chains traced, lengths $lengths, [llength $scan_flops] scan flip-flops, $unchained on no chain[expr {[llength $broken] ? ", [lindex $broken 0]" : ""}]"
+
 if {$failures} {
     puts "floorplan check: $failures failed"
     exit 1
