@@ -122,5 +122,42 @@ The final route takes 2.8 minutes, detailed routing 43 s of it, and the finishin
 checks, extraction) 25 s. Sign-off's own extraction read the first of these layouts within 7 ps of
 the flow on setup (+32.9 against +25.6 ps) and within 1 ps on hold (+22.6 against +23.5 ps).
 
+Both levels
+-----------
+
+The flat clock report (``make clock-report-top``) times the top with each partition's netlist and
+SPEF in its place. Its first run gave the SPEF to u_port_0 alone, because the hierarchical link names
+the module of every later copy on its own (``tarn_port_u_port_1``), and read the other partitions'
+registers about 70 ps early. With every copy matched, the final layout reads:
+
+.. list-table:: core_clk over both levels, extracted, ps
+   :header-rows: 1
+
+   * - Corner
+     - Sinks
+     - Earliest
+     - Latest
+     - Skew
+     - Target
+   * - SS
+     - 75,361
+     - 445.4 (``u_input_0.u_ram.u_ram_1/rclk``)
+     - 552.6 (``u_input_2.u_desc.g_row[30].bad_q``)
+     - 107.1
+     - 100
+   * - FF
+     - 75,361
+     - 276.6
+     - 352.3
+     - 75.7
+     - 100
+
+Insertion is 553 ps at most, within 600 ps. The skew at SS misses its target by 7 ps. It is the
+latest late arrival less the earliest early one with no credit for the common tree, so the 5%
+derates on about 500 ps of insertion make about 50 ps of it, and the sinks' midway arrivals spread
+37.6 ps. The earliest sinks are the memories, which run ahead of their registers on purpose, and the
+latest are the flip-flops behind the descriptor rows' clock gates. The receive and transmit trees
+pass their limits (227 ps of insertion at most).
+
 Not checked here: antennas, because the kit's LEF has no antenna rules, and the sign-off checker's
 own DRC run.
