@@ -118,7 +118,8 @@ foreach inst [$block getInsts] {
 }
 
 # CLOCK TREES
-clock_tree_synthesis -max_skew $clock_max_skew -buf_list $clock_buffers
+clock_tree_synthesis -max_skew $clock_max_skew -buf_list $clock_buffers -apply_ndr $clock_ndr \
+    -sink_clustering_size $clock_leaf_size
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
@@ -299,7 +300,7 @@ foreach inst [$block getInsts] {
 set_dont_touch [get_cells $tree_cells]
 read_shift_mode
 set_mode shift
-clock_tree_synthesis -clk_nets [list $scan_root] -buf_list $clock_buffers
+clock_tree_synthesis -clk_nets [list $scan_root] -buf_list $clock_buffers -apply_ndr $clock_ndr
 set_mode func
 unset_dont_touch [get_cells $tree_cells]
 

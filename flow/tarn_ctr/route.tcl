@@ -63,6 +63,11 @@ detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $results/reports/route.congestion.rpt
 
+# The incremental route of the repaired nets went round the crowded M6 gcells and took up to 50 ps of
+# the repair back, so every net is routed again, in order of its slack.
+global_route -congestion_iterations $route_congestion_iterations \
+    -congestion_report_file $results/reports/route.congestion.rpt
+
 estimate_parasitics -global_routing
 report_scenes route.repaired $results $timing_scenes
 report_core_levels route.repaired $results

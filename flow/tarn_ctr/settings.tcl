@@ -121,6 +121,15 @@ set clock_wire_layer M5
 set clock_max_skew 40
 set clock_buffers {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 
+# Clock nets get no non-default rule. Under the M5 straps at 5.4 um and the four-row stacks up to M8, a
+# trunk that wants double spacing finds few gaps on M6 and M7. One whose pins span 72 um took a global
+# route of 211 um with the rule, and 73 um without it on M6 and M7.
+set clock_ndr none
+
+# A leaf of the tree drives at most 16 registers. Left to the tree builder, leaves on the denser grid took
+# up to 48 and the registers' arrivals spread twice as far (middle spread 42.6 against 21.0 ps at SS).
+set clock_leaf_size 16
+
 # Each clock input gets a buffer beside its pin. The receive, transmit and scan clocks only pass through
 # to the partitions, so theirs stand beside the partition pins, in the port buffer band.
 set clock_port_buffer BUFx4_ASAP7_75t_SL
