@@ -81,6 +81,14 @@ the fix.
      - 31 edges over by one track
      - 0
      - not kept
+   * - top_new_grid (denser grid for the drop share)
+     - final
+     - 3.3
+     - 0
+     - 5.3 (shift, fast)
+     - 1,261 edges over the adjusted capacity, all with free tracks
+     - 0
+     - not kept
 
 Synthesis at the slow corner, cells (``build/flow/counts.txt``, ``make counts``):
 
