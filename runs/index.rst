@@ -65,30 +65,6 @@ the fix.
      - 0
      - not routed
      - not kept
-   * - top_cts
-     - cts
-     - 8.7
-     - 0
-     - 15.8 (shift, fast)
-     - not routed
-     - not routed
-     - not kept
-   * - top_route
-     - final
-     - 30.4
-     - 0
-     - 10.6 (shift, fast)
-     - 31 edges over by one track
-     - 0
-     - not kept
-   * - top_new_grid (denser grid for the drop share)
-     - final
-     - 3.3
-     - 0
-     - 5.3 (shift, fast)
-     - 1,261 edges over the adjusted capacity, all with free tracks
-     - 0
-     - not kept
 
 Synthesis at the slow corner, cells (``build/flow/counts.txt``, ``make counts``):
 
@@ -168,3 +144,11 @@ extracted parasitics after routing. Area is the top's own cell area without fill
      - 22 edges, all with free tracks
      - 0
      - 23,958
+   * - top_new_grid (denser grid for the drop share)
+     - final
+     - 3.3
+     - 0
+     - 5.3 (shift, fast)
+     - 1,261 edges over the adjusted capacity, all with free tracks
+     - 0
+     - not kept
