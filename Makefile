@@ -191,3 +191,6 @@ include flow/reports.mk
 
 # README PICTURE
 include flow/doc.mk
+
+# WHOLE SIGN-OFF
+include flow/signoff.mk
