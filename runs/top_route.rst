@@ -159,5 +159,21 @@ derates on about 500 ps of insertion make about 50 ps of it, and the sinks' midw
 latest are the flip-flops behind the descriptor rows' clock gates. The receive and transmit trees
 pass their limits (227 ps of insertion at most).
 
-Not checked here: antennas, because the kit's LEF has no antenna rules, and the sign-off checker's
-own DRC run.
+Sign-off
+--------
+
+The partition's routed views were written again after this top's clock tree stage, so a fresh make
+redoes the top from its clock tree. Sign-off's slack and electrical checks on the final layout, with
+the new views (``signoff run signoff/tarn_ctr.toml --only slack,electrical,clocks``), pass::
+
+    PASS  electrical   13 of 13 items passed, 1219 s
+    PASS  slack        45 of 45 items passed, 1222 s
+
+Its worst setup slack is +25.9 ps (functional, SS) and its worst hold slack +3.3 ps (functional and
+shift, FF), against +21.6 and +5.3 ps in the flow. The clocks check ran for over an hour and a half
+without an answer: it audits each of the 6,981 port paths before and after the tree at every
+corner. A session of our own read the largest clock-pin slew at the typical corner as 51.2 ps, at a
+memory's read clock, under the limit of 60 ps.
+
+Not checked here: antennas, because the kit's LEF has no antenna rules, sign-off's DRC, LVS and
+power checks, and the clocks check's port skew.
