@@ -163,17 +163,43 @@ Sign-off
 --------
 
 The partition's routed views were written again after this top's clock tree stage, so a fresh make
-redoes the top from its clock tree. Sign-off's slack and electrical checks on the final layout, with
-the new views (``signoff run signoff/tarn_ctr.toml --only slack,electrical,clocks``), pass::
+redoes the top from its clock tree. Sign-off's slack, electrical and clocks checks on the final
+layout, with the new views (``signoff run signoff/tarn_ctr.toml --only slack,electrical,clocks``),
+pass::
 
     PASS  electrical   13 of 13 items passed, 1219 s
     PASS  slack        45 of 45 items passed, 1222 s
+    PASS  clocks       13 of 13 items passed, 8558 s
+    figures: period_ns=1 setup_slack_ns=0.025877 hold_slack_ns=0.003305
 
-Its worst setup slack is +25.9 ps (functional, SS) and its worst hold slack +3.3 ps (functional and
-shift, FF), against +21.6 and +5.3 ps in the flow. The clocks check ran for over an hour and a half
-without an answer: it audits each of the 6,981 port paths before and after the tree at every
-corner. A session of our own read the largest clock-pin slew at the typical corner as 51.2 ps, at a
-memory's read clock, under the limit of 60 ps.
+.. list-table:: Sign-off figures of the routed top
+   :header-rows: 1
 
-Not checked here: antennas, because the kit's LEF has no antenna rules, sign-off's DRC, LVS and
-power checks, and the clocks check's port skew.
+   * - Figure
+     - Value
+     - Flow's own
+   * - worst setup slack (functional, SS)
+     - +25.9 ps
+     - +21.6 ps
+   * - worst hold slack (functional and shift, FF)
+     - +3.3 ps
+     - +5.3 ps
+   * - core_clk mean register arrival, SS / TT / FF
+     - 503 / 388 / 327 ps
+     -
+   * - skew of the top's own registers (clock_skew)
+     - 32.5 ps
+     -
+   * - port registers off their clock's mean, worst
+     - 12.5 ps of 50 (core_clk, FF)
+     -
+   * - clock-pin slew at TT, worst
+     - 30.4 ps of 60
+     -
+
+The clocks check audits each of the 6,981 port paths before and after the tree at every corner,
+which took most of its two hours and a half. Its largest mean arrival (clock_latency, 607 ps) is
+scan_clk's in shift mode, at 10 ns; core_clk's is 503 ps.
+
+Not checked here: antennas, because the kit's LEF has no antenna rules, and sign-off's DRC, LVS,
+grid, power and IR checks.
