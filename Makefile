@@ -57,7 +57,7 @@ port_stage = $(PORT_PNR_ENV) $(call PNR_RUN,flow/tarn_port/$(1).tcl,$(PORT_DIR)/
 	> $(PORT_DIR)/logs/$(or $(2),$(1)).log 2>&1 || { tail -40 $(PORT_DIR)/logs/$(or $(2),$(1)).log; exit 1; }
 
 $(PORT_DIR)/floorplan.sha: $(PORT_DIR)/synth.v FORCE
-	$(call stamp,$< flow/tarn_port/floorplan.tcl flow/tarn_port/scan.tcl flow/common/pins.tcl $(PORT_FLOW_COMMON))
+	$(call stamp,$< flow/tarn_port/floorplan.tcl flow/common/scan.tcl flow/common/pins.tcl $(PORT_FLOW_COMMON))
 
 $(PORT_DIR)/floorplan.odb: $(PORT_DIR)/floorplan.sha
 	$(call port_stage,floorplan)
@@ -70,7 +70,7 @@ $(PORT_DIR)/pdn.odb: $(PORT_DIR)/pdn.sha
 
 # Placement swaps the flip-flops for their scan twins and stitches the chains.
 $(PORT_DIR)/place.sha: $(PORT_DIR)/pdn.odb FORCE
-	$(call stamp,$< flow/tarn_port/place.tcl flow/tarn_port/scan.tcl flow/common/reports.tcl $(PORT_FLOW_COMMON))
+	$(call stamp,$< flow/tarn_port/place.tcl flow/common/scan.tcl flow/common/reports.tcl $(PORT_FLOW_COMMON))
 
 $(PORT_DIR)/place.odb: $(PORT_DIR)/place.sha
 	$(call port_stage,place)

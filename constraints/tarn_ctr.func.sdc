@@ -99,9 +99,19 @@ set_output_delay {*}$bus_outside -min 0 $bus_outputs
 
 # SCAN PORTS
 # The chains are unused in this mode, and the scan ports get 40% of the core period outside, like the
-# partitions' own.
-set_input_delay {*}$core_outside -max [expr {0.4 * $core_period}] [get_ports {scan_in[*]}]
-set_input_delay {*}$core_outside -min 0 [get_ports {scan_in[*]}]
+# partitions' own. The top's last chain starts in the bus registers, so its input counts from hclk.
+set core_scan_names {}
+for {set chain 0} {$chain < 72} {incr chain} {
+    if {$chain != 71} {
+        lappend core_scan_names "scan_in\[$chain\]"
+    }
+}
+set core_scan_inputs [get_ports $core_scan_names]
+set bus_scan_inputs [get_ports {scan_in[71]}]
+set_input_delay {*}$core_outside -max [expr {0.4 * $core_period}] $core_scan_inputs
+set_input_delay {*}$core_outside -min 0 $core_scan_inputs
+set_input_delay {*}$bus_outside -max [expr {0.4 * $core_period}] $bus_scan_inputs
+set_input_delay {*}$bus_outside -min 0 $bus_scan_inputs
 set_output_delay {*}$core_outside -max [expr {0.4 * $core_period}] [get_ports {scan_out[*]}]
 set_output_delay {*}$core_outside -min 0 [get_ports {scan_out[*]}]
 # A partition chain that starts or ends in a receive lane or the transmit lanes is captured or launched

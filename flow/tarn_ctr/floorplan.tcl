@@ -42,10 +42,19 @@ set tech [ord::get_db_tech]
 set dbu [$block getDbUnitsPerMicron]
 
 # SIZES
-# The top's own cells are every instance that is not a block.
+# The top's own cells are every instance that is not a block. Flip-flops count at the size of the scan
+# twins that replace them before placement.
+source $flow_dir/common/scan.tcl
+set scan_names {}
+foreach inst [scan_candidates $block] {
+    dict set scan_names [$inst getName] 1
+}
 set cell_area 0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
+    if {[dict exists $scan_names [$inst getName]]} {
+        set master [scan_twin $master]
+    }
     if {![$master isBlock]} {
         set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
     }

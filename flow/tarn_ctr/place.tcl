@@ -12,6 +12,13 @@ foreach lib $slow_libs {
 read_liberty $memory_lib
 read_liberty $view_dir/$partition_master.ss.lib
 read_db $results/pdn.odb
+
+# SCAN FLIP-FLOPS
+# The swap comes before the constraints are read, so that they name the scan flip-flops.
+source $flow_dir/common/scan.tcl
+set block [ord::get_db_block]
+scan_swap $block
+
 read_sdc $::env(SDC)
 source $platform_dir/setRC.tcl
 set_layer_rc -layer M8 -resistance $m8_resistance
@@ -100,6 +107,13 @@ global_placement -timing_driven -density $place_density
 foreach cell $held {
     $cell setPlacementStatus PLACED
 }
+
+# SCAN CHAINS
+# The chains follow the first placement. The placer then takes in the chain wires, lockup latches and
+# scan_en buffers from where they stand.
+scan_stitch $block $scan_chains $results $scan_first_port
+global_connect
+global_placement -timing_driven -incremental -density $place_density
 
 # REPAIR
 # Every port gets a buffer beside its pin, as sign-off asks, before slew and load are repaired.

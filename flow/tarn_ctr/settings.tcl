@@ -97,6 +97,26 @@ set top_cut_pitch 0.114
 # PLACEMENT
 set place_density 0.64
 
+# SCAN
+# The top's own chains follow the partitions' 64 on scan_in and scan_out. Synchronizer stages keep their
+# plain flip-flops. The last chain starts with the bus registers, and the core tree is shared out so that
+# all chains come out equally long.
+set scan_first_port 64
+set scan_exempt_cells {*.meta_q* *.sync_q*}
+set scan_chains {
+    core_clk
+    core_clk
+    core_clk
+    core_clk
+    core_clk
+    core_clk
+    core_clk
+    {hclk core_clk}
+}
+set lockup_cell DLLx1_ASAP7_75t_R
+set scan_enable_buffer BUFx4_ASAP7_75t_R
+set scan_enable_fanout 24
+
 # Height above a partition's top edge at which its reset register starts, inside the pin register band.
 set reset_register_offset 2.0
 

@@ -38,7 +38,7 @@ TOP_FLOW_COMMON := flow/common/settings.tcl flow/tarn_ctr/settings.tcl $(TOP_SDC
 TOP_IMAGE = QT_QPA_PLATFORM=offscreen VIEW_DIR=$(VIEW_DIR) PLATFORM_DIR=$(PLATFORM_DIR) $(OPENROAD) -exit -no_splash flow/tarn_ctr/image.tcl
 
 $(TOP_DIR)/floorplan.sha: $(TOP_DIR)/synth.v $(PORT_LEF) $(PORT_LIB_SS) FORCE
-	$(call stamp,$(TOP_DIR)/synth.v $(PORT_LEF) $(PORT_LIB_SS) flow/tarn_ctr/floorplan.tcl flow/tarn_ctr/pins.tcl $(TOP_FLOW_COMMON))
+	$(call stamp,$(TOP_DIR)/synth.v $(PORT_LEF) $(PORT_LIB_SS) flow/tarn_ctr/floorplan.tcl flow/tarn_ctr/pins.tcl flow/common/scan.tcl $(TOP_FLOW_COMMON))
 
 $(TOP_DIR)/floorplan.odb: $(TOP_DIR)/floorplan.sha
 	TOP_SCRIPT=flow/tarn_ctr/floorplan.tcl $(TOP_PNR_ENV) $(call PNR_RUN,$(PNR_TOP),$(TOP_DIR)/logs/floorplan.record.json) > $(TOP_DIR)/logs/floorplan.log 2>&1 || { tail -40 $(TOP_DIR)/logs/floorplan.log; exit 1; }
@@ -50,7 +50,7 @@ $(TOP_DIR)/pdn.odb: $(TOP_DIR)/pdn.sha
 	TOP_SCRIPT=flow/tarn_ctr/pdn.tcl $(TOP_PNR_ENV) $(call PNR_RUN,$(PNR_TOP),$(TOP_DIR)/logs/pdn.record.json) > $(TOP_DIR)/logs/pdn.log 2>&1 || { tail -40 $(TOP_DIR)/logs/pdn.log; exit 1; }
 
 $(TOP_DIR)/place.sha: $(TOP_DIR)/pdn.odb FORCE
-	$(call stamp,$< $(PORT_LIB_SS) flow/tarn_ctr/place.tcl flow/common/reports.tcl $(TOP_FLOW_COMMON))
+	$(call stamp,$< $(PORT_LIB_SS) flow/tarn_ctr/place.tcl flow/common/scan.tcl flow/common/reports.tcl $(TOP_FLOW_COMMON))
 
 $(TOP_DIR)/place.odb: $(TOP_DIR)/place.sha
 	TOP_SCRIPT=flow/tarn_ctr/place.tcl $(TOP_PNR_ENV) $(call PNR_RUN,$(PNR_TOP),$(TOP_DIR)/logs/place.record.json) > $(TOP_DIR)/logs/place.log 2>&1 || { tail -40 $(TOP_DIR)/logs/place.log; exit 1; }

@@ -23,7 +23,7 @@ set_dont_use $barred_cells
 # The core height is the one that puts the synthesized cells, grown by what placement adds, at the
 # target utilization. Flip-flops count at the size of the scan twins that replace them before placement.
 # Rows and sites are whole, so the die is exact to the site grid.
-source $flow_dir/tarn_port/scan.tcl
+source $flow_dir/common/scan.tcl
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set scan_names {}

@@ -12,7 +12,7 @@ read_db $results/pdn.odb
 
 # SCAN FLIP-FLOPS
 # The swap comes before the constraints are read, so that they name the scan flip-flops.
-source $flow_dir/tarn_port/scan.tcl
+source $flow_dir/common/scan.tcl
 set block [ord::get_db_block]
 scan_swap $block
 

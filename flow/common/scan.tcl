@@ -212,6 +212,27 @@ proc output_net {block inst pin} {
     return [$iterm getNet]
 }
 
+# Removes a net that only a tie cell or a buffer after one drives, once nothing else reads it.
+proc remove_tie {net} {
+    if {$net eq "NULL" || [$net getBTermCount] > 0 || [$net getITermCount] > 1} {
+        return
+    }
+    set driver [$net getFirstOutput]
+    odb::dbNet_destroy $net
+    if {$driver eq "NULL"} {
+        return
+    }
+    set inst [$driver getInst]
+    set input_net NULL
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal]} {
+            set input_net [$iterm getNet]
+        }
+    }
+    odb::dbInst_destroy $inst
+    remove_tie $input_net
+}
+
 proc scan_cells {block} {
     set found {}
     foreach inst [$block getInsts] {
@@ -222,9 +243,17 @@ proc scan_cells {block} {
     return $found
 }
 
-proc scan_stitch {block chains results} {
+proc scan_stitch {block chains results {first_port 0}} {
     set scan_cells [scan_cells $block]
     set domains [scan_domains $block $scan_cells]
+
+    # Every tree with scan flip-flops must be named by a chain.
+    set named [lsort -unique [concat {*}$chains]]
+    dict for {domain members} $domains {
+        if {[llength $members] && $domain ni $named} {
+            error "[llength $members] scan flip-flops of $domain are in no chain"
+        }
+    }
 
     # Fixed lengths, and the shared trees' stretches.
     set fixed {}
@@ -282,13 +311,14 @@ proc scan_stitch {block chains results} {
                 lappend trees "$domain [llength $members]"
             }
         }
-        set source [[$block findBTerm "scan_in\[$index\]"] getNet]
+        set port_index [expr {$first_port + $index}]
+        set source [[$block findBTerm "scan_in\[$port_index\]"] getNet]
         set previous ""
         set length 0
         set lockups 0
         foreach members $order {
             if {$previous ne ""} {
-                set name scan_lockup_$index\_$lockups
+                set name scan_lockup_$port_index\_$lockups
                 set latch [odb::dbInst_create $block $lockup $name]
                 $latch setOrigin {*}[$previous getOrigin]
                 $latch setPlacementStatus PLACED
@@ -296,37 +326,27 @@ proc scan_stitch {block chains results} {
                 connect_pin $latch CLK [[$previous findITerm CLK] getNet]
                 set source [odb::dbNet_create $block ${name}_q]
                 connect_pin $latch Q $source
-                puts $listing "$index $name"
+                puts $listing "$port_index $name"
                 incr lockups
             }
             foreach inst $members {
                 connect_pin $inst SI $source
                 set source [output_net $block $inst QN]
-                puts $listing "$index [$inst getName]"
+                puts $listing "$port_index [$inst getName]"
                 set previous $inst
                 incr length
             }
         }
 
-        # scan_out takes the last flip-flop's output in place of the tie that synthesis left on it.
-        set port [$block findBTerm "scan_out\[$index\]"]
+        # scan_out takes the last flip-flop's output in place of the tie that synthesis left on it, with
+        # or without a buffer after the tie.
+        set port [$block findBTerm "scan_out\[$port_index\]"]
         set tied [$port getNet]
         $port disconnect
-        set driver [$tied getFirstOutput]
-        if {$driver ne "NULL" && [$tied getITermCount] == 1} {
-            set buffer [$driver getInst]
-            set tie_net [[$buffer findITerm [signal_pin [$buffer getMaster] INPUT]] getNet]
-            odb::dbInst_destroy $buffer
-            if {$tie_net ne "NULL" && [$tie_net getITermCount] == 1} {
-                set tie [[$tie_net getFirstOutput] getInst]
-                odb::dbInst_destroy $tie
-                odb::dbNet_destroy $tie_net
-            }
-        }
-        odb::dbNet_destroy $tied
+        remove_tie $tied
         $port connect $source
         incr latches $lockups
-        puts $report [format "%-6d %8d %8d  %s" $index $length $lockups [join $trees ", "]]
+        puts $report [format "%-6d %8d %8d  %s" $port_index $length $lockups [join $trees ", "]]
     }
     close $report
     close $listing
