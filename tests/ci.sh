@@ -28,11 +28,11 @@ skip() {
 
 # SOURCES AND BENCHES
 port_bench() {
-  step port_bench signoff run signoff/tarn_port.toml --only ${PORT_CHECKS:-lock,design,bench,mutants} --out "$out/port_bench"
+  step port_bench signoff run signoff/tarn_port.toml --only ${PORT_CHECKS:-lock,design,bench,coverage,mutants} --out "$out/port_bench"
 }
 
 ctr_bench() {
-  step ctr_bench signoff run signoff/tarn_ctr.toml --only ${CTR_CHECKS:-lock,design,bench,mutants} --out "$out/ctr_bench"
+  step ctr_bench signoff run signoff/tarn_ctr.toml --only ${CTR_CHECKS:-lock,design,bench,coverage,mutants} --out "$out/ctr_bench"
 }
 
 # PARTITION CHECKS AFTER PLACEMENT
