@@ -98,8 +98,11 @@ set_output_delay {*}$bus_outside -max 1800 $bus_outputs
 set_output_delay {*}$bus_outside -min 0 $bus_outputs
 
 # SCAN PORTS
-# The chains are unused in this mode, and the scan ports get 40% of the core period outside, like the
-# partitions' own. The top's last chain starts in the bus registers, so its input counts from hclk.
+# The chains are unused in this mode. The scan outputs get 40% of the core period outside, like the
+# partitions' own, and the scan inputs 30%. An input counts from the core tree's mean arrival (about
+# 640 ps late at SS), which the one-period bound below does not ignore, so 40% would leave a chain that
+# starts in a lane clock no time for its 20 ps path. The top's last chain starts in the bus registers,
+# so its input counts from hclk.
 set core_scan_names {}
 for {set chain 0} {$chain < 72} {incr chain} {
     if {$chain != 71} {
@@ -108,9 +111,9 @@ for {set chain 0} {$chain < 72} {incr chain} {
 }
 set core_scan_inputs [get_ports $core_scan_names]
 set bus_scan_inputs [get_ports {scan_in[71]}]
-set_input_delay {*}$core_outside -max [expr {0.4 * $core_period}] $core_scan_inputs
+set_input_delay {*}$core_outside -max [expr {0.3 * $core_period}] $core_scan_inputs
 set_input_delay {*}$core_outside -min 0 $core_scan_inputs
-set_input_delay {*}$bus_outside -max [expr {0.4 * $core_period}] $bus_scan_inputs
+set_input_delay {*}$bus_outside -max [expr {0.3 * $core_period}] $bus_scan_inputs
 set_input_delay {*}$bus_outside -min 0 $bus_scan_inputs
 set_output_delay {*}$core_outside -max [expr {0.4 * $core_period}] [get_ports {scan_out[*]}]
 set_output_delay {*}$core_outside -min 0 [get_ports {scan_out[*]}]
