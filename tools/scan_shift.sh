@@ -64,8 +64,9 @@ EOF
 fi
 
 # SCAN FLIP-FLOPS
-# Every scan twin in the netlists, which must all sit in a chain.
-scan_flops=$(cat "${netlists[@]}" | grep -cE '^\s*SDFH\w*_ASAP7_75t_\w+\s')
+# Every scan twin under the level, which must all sit in a chain. A partition counts once for each
+# instance.
+scan_flops=$($PYTHON tests/scan/scan_flops.py "$level" "${netlists[@]}") || fail "scan flip-flops not counted"
 [ "$scan_flops" -gt 0 ] || fail "no scan flip-flops in ${netlists[*]}"
 
 # SOURCES
