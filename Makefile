@@ -139,6 +139,26 @@ views-port: $(PORT_VIEWS)
 check-floorplan-port: $(PORT_DIR)/place.odb
 	LEVEL=tarn_port DEF=$(PORT_DIR)/place.def PLATFORM_DIR=$(PLATFORM_DIR) $(OPENROAD) -exit -no_splash flow/check_floorplan.tcl
 
+# The top's check reads the placed DEF as it stands, so that it never starts a layout stage.
+.PHONY: check-floorplan-top check-floorplan-top-bad
+TOP_FLOORPLAN_CHECK = PORT_LEF=$(PORT_LEF) PLATFORM_DIR=$(PLATFORM_DIR) $(OPENROAD) -exit -no_splash flow/check_floorplan_top.tcl
+TOP_BAD_DEF := $(FLOW_DIR)/floorplan_top_bad.def
+
+check-floorplan-top: $(TOP_DIR)/place.def
+	DEF=$< $(TOP_FLOORPLAN_CHECK)
+
+# A copy with hresetn moved to the middle of the north edge must fail on its pin sides, with that port
+# as the only one misplaced.
+check-floorplan-top-bad: $(TOP_DIR)/place.def
+	@mkdir -p $(FLOW_DIR)
+	awk '/^DIEAREA/ {width = $$7; height = $$8} \
+		/^ *- hresetn \+ NET/ {moved = 1} \
+		moved && /\+ LAYER/ {half = $$10} \
+		moved && /\+ FIXED/ {$$0 = sprintf("        + FIXED ( %d %d ) N ;", width / 2, height - half); moved = 0} \
+		{print}' $< > $(TOP_BAD_DEF)
+	DEF=$(TOP_BAD_DEF) $(TOP_FLOORPLAN_CHECK) > $(FLOW_DIR)/floorplan_top_bad.log 2>&1; test $$? -ne 0
+	grep -E '^FAIL +pin-sides +[0-9]+ ports checked, 1 misplaced: hresetn \(north ' $(FLOW_DIR)/floorplan_top_bad.log
+
 # TOP SYNTHESIS
 # The partition is a hardened block at the top, so synthesis leaves it a black box.
 TOP_SDC := constraints/tarn_ctr.func.sdc

@@ -84,10 +84,22 @@ set memory_blocked [expr {($memory_width + 2 * $halo_x) * ($memory_height + 2 * 
 set blocked [expr {$notch_width * $notch_height + [llength $partitions] * $partition_blocked \
     + [llength $memories] * $memory_blocked}]
 set area_height [expr {($cell_area * $placement_growth / $target_utilization + $blocked) / $core_width}]
-set strip_height [expr {$buffer_band + $partition_height + $notch_strip_height + $notch_height - 2 * $core_margin}]
+set partition_y [expr {$core_margin + [snap [expr {$buffer_band - $core_margin}] $row_height]}]
+set partition_top [expr {$partition_y + $partition_height}]
+set strip_height [expr {$partition_top + $notch_strip_height + $notch_height - 2 * $core_margin}]
 set rows [expr {int(ceil(max($area_height, $strip_height) / $row_height))}]
+
+# The notch's edges lie on the site and row grid, outward of its planned size. A row more is added
+# where that leaves the strip under it short of its planned height.
+while 1 {
+    set die_height [expr {$rows * $row_height + 2 * $core_margin}]
+    set notch_y [expr {$core_margin + floor(($die_height - $notch_height - $core_margin) / $row_height + 1e-6) * $row_height}]
+    if {$notch_y - $partition_top >= $notch_strip_height - 1e-6} {
+        break
+    }
+    incr rows
+}
 set core_height [expr {$rows * $row_height}]
-set die_height [expr {$core_height + 2 * $core_margin}]
 set free_area [expr {$core_width * $core_height - $blocked}]
 puts [format "outline: die %.3f x %.3f um, core %d sites by %d rows, set by the %s" $die_width $die_height \
     $sites $rows [expr {$area_height > $strip_height ? "cell area" : "strip under the notch"}]]
@@ -101,8 +113,7 @@ source $platform_dir/openRoad/make_tracks.tcl
 
 # NOTCH
 # The forwarding engine's corner is closed to cells and to wires on every routing layer.
-set notch_x [expr {$core_margin + [snap [expr {$die_width - $notch_width - $core_margin}] $site_width]}]
-set notch_y [expr {$core_margin + [snap [expr {$die_height - $notch_height - $core_margin}] $row_height]}]
+set notch_x [expr {$core_margin + floor(($die_width - $notch_width - $core_margin) / $site_width + 1e-6) * $site_width}]
 set notch [list $notch_x $notch_y $die_width $die_height]
 create_blockage -region $notch
 foreach layer [$tech getLayers] {
@@ -147,41 +158,43 @@ foreach mterm [$partition_cell getMTerms] {
     }
 }
 
-set row_span [expr {[llength $partitions] * $partition_width + ([llength $partitions] - 1) * $partition_channel}]
-set edge_margin [expr {($die_width - $row_span) / 2.0}]
-set partition_y [expr {$core_margin + [snap [expr {$buffer_band - $core_margin}] $row_height]}]
-set column_pitch [expr {$partition_width + $partition_channel}]
+# The column pitch is a whole number of macro grid steps, which hold whole sites and M5 pitches, so
+# that every channel keeps its planned width after the shift.
+set column_pitch [expr {ceil(($partition_width + $partition_channel) / $macro_grid_x - 1e-6) * $macro_grid_x}]
+set row_span [expr {[llength $partitions] * $column_pitch - ($column_pitch - $partition_width)}]
+set first_x [snap [expr {($die_width - $row_span) / 2.0}] $site_width]
+set shift [expr {fmod($m5_origin - $first_x - $pin_x, $m5_pitch)}]
+if {$shift < 0} {
+    set shift [expr {$shift + $m5_pitch}]
+}
+set first_x [expr {$first_x + $shift}]
 foreach name $partitions {
     regexp {([0-9]+)$} $name -> port
-    set x [snap [expr {$edge_margin + $port * $column_pitch}] $site_width]
-    set shift [expr {fmod($m5_origin - $x - $pin_x, $m5_pitch)}]
-    if {$shift < 0} {
-        set shift [expr {$shift + $m5_pitch}]
-    }
-    set x [expr {round(($x + $shift) * $dbu) / double($dbu)}]
+    set x [expr {round(($first_x + $port * $column_pitch) * $dbu) / double($dbu)}]
     place_macro -macro_name $name -location [list $x $partition_y] -orientation R0 -exact
     set partition_x($port) $x
 }
-set partition_top [expr {$partition_y + $partition_height}]
 
 # MEMORIES
 # Each port's four memories stand in its column above the pin register band, as two pairs that face a
 # logic channel with their pin edges. The west macro of a pair is mirrored so that its pins face east.
 # Bank 0 (u_ram_0, u_ram_1) is the west pair and bank 1 the east pair.
+# The east macro of a pair stands a whole number of grid steps from the west one, rounded up, so that
+# no channel comes out narrower than planned.
 set memory_y [snap [expr {$partition_top + $register_band}] $macro_grid_y]
-set pair_gap [expr {$column_pitch - 2 * $memory_edge_margin - 4 * $memory_width - 2 * $memory_channel}]
-set slot_offsets [list \
-    $memory_edge_margin \
-    [expr {$memory_edge_margin + $memory_width + $memory_channel}] \
-    [expr {$memory_edge_margin + 2 * $memory_width + $memory_channel + $pair_gap}] \
-    [expr {$memory_edge_margin + 3 * $memory_width + 2 * $memory_channel + $pair_gap}]]
+set pair_step [expr {ceil(($memory_width + $memory_channel) / $macro_grid_x - 1e-6) * $macro_grid_x}]
+set pair_gap [expr {$column_pitch - 2 * $memory_edge_margin - 2 * $memory_width - 2 * $pair_step}]
+set pair_offsets [list $memory_edge_margin [expr {$memory_edge_margin + $pair_step + $memory_width + $pair_gap}]]
 set slot_orientations {MY R0 MY R0}
 foreach name $memories {
     if {![regexp {u_input_([0-9]+)\..*u_ram_([0-9]+)$} $name -> port slot]} {
         error "memory $name belongs to no input"
     }
-    set column_x [expr {$partition_x($port) - $partition_channel / 2.0}]
-    set x [snap [expr {$column_x + [lindex $slot_offsets $slot]}] $macro_grid_x]
+    set column_x [expr {$partition_x($port) - ($column_pitch - $partition_width) / 2.0}]
+    set x [snap [expr {$column_x + [lindex $pair_offsets [expr {$slot / 2}]]}] $macro_grid_x]
+    if {$slot % 2} {
+        set x [expr {$x + $pair_step}]
+    }
     place_macro -macro_name $name -location [list $x $memory_y] -orientation [lindex $slot_orientations $slot] -exact
 }
 foreach inst [$block getInsts] {
