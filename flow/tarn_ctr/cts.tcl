@@ -316,11 +316,14 @@ report_scenes cts.built $results $timing_scenes
 report_core_levels cts.built $results
 
 # REPAIR
+# The hold repair may also size buffers on constant nets down to hold cells. Two in scan_en's tree drove
+# seven loads at 464 ps of slew, so slew and load are repaired again after it.
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin
 set_dont_use $hold_cells
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 detailed_placement
 check_placement -verbose
 

@@ -116,9 +116,12 @@ global_connect
 global_placement -timing_driven -incremental -density $place_density
 
 # REPAIR
-# Every port gets a buffer beside its pin, as sign-off asks, before slew and load are repaired.
+# Every port gets a buffer beside its pin, as sign-off asks, before slew and load are repaired, and the
+# repairs keep it. The setup repair had taken the buffers of two inputs away (fe_rsp_valid[7],
+# cs_up_peer_up[7]).
 estimate_parasitics -placement
 buffer_ports -buffer_cell $repair_buffer
+set_opt_config -keep_port_buffers 1
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 
 # The slew repair strings small buffers along the nets that cross the strip, which cost one run about

@@ -18,6 +18,7 @@ set_layer_rc -layer M8 -resistance $m8_resistance
 set_layer_rc -layer M9 -resistance $m9_resistance
 set_dont_use $barred_cells
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_min_routing_layer-$max_routing_layer
+set_opt_config -keep_port_buffers 1
 
 # MEMORY PIN EDGES
 # M5 is closed over a strip along each register file's pin edge, so that the router reaches the pins on
@@ -59,6 +60,7 @@ repair_timing -setup
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin -hold_missed_only
 set_dont_use $hold_cells
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $results/reports/route.congestion.rpt
