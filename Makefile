@@ -214,3 +214,6 @@ include flow/doc.mk
 
 # WHOLE SIGN-OFF
 include flow/signoff.mk
+
+# HAND-OFF SET
+include flow/handoff.mk
