@@ -54,3 +54,32 @@ ir-estimate-top: ir-estimate-port
 		BUMPS=signoff/tarn_ctr.toml PARTITION_MW=$$(cat $(IR_DIR)/tarn_port/power_mw) OUT_DIR=$(IR_DIR)/tarn_ctr \
 		$(IR_RUN) > $(IR_DIR)/tarn_ctr.log 2>&1 || { tail -30 $(IR_DIR)/tarn_ctr.log; exit 1; }
 	@$(call ir_summary,tarn_ctr)
+
+# FLAT TIMING
+# The routed top with every partition's netlist and SPEF, a session for each corner and mode.
+FLAT_DIR := build/reports/flat
+FLAT_SESSIONS := slow.func fast.func slow.shift fast.shift
+FLAT_SDC_func := $(TOP_SDC)
+FLAT_SDC_shift := constraints/tarn_ctr.shift.sdc
+STA ?= sta
+FLAT_RUN = PLATFORM_DIR=$(PLATFORM_DIR) $(STA) -no_init -exit -threads $(REPORT_THREADS)
+
+.PHONY: flat-timing flat-timing-bad
+
+$(FLAT_DIR)/%.txt: top-routed $(PORT_DIR)/final.v $(PORT_DIR)/final.spef FORCE
+	@mkdir -p $(FLAT_DIR)
+	CORNER=$(word 1,$(subst ., ,$*)) SDC=$(FLAT_SDC_$(word 2,$(subst ., ,$*))) REPORT=$@ \
+		RESULTS_DIR=$(TOP_DIR) PORT_DIR=$(PORT_DIR) $(FLAT_RUN) flow/flat_timing.tcl > $(FLAT_DIR)/$*.log 2>&1 \
+		|| { grep -v WARNING $(FLAT_DIR)/$*.log | tail -30; exit 1; }
+
+flat-timing: $(foreach session,$(FLAT_SESSIONS),$(FLAT_DIR)/$(session).txt)
+	@cat $^
+
+# The check must fail on a bad input: the functional constraints with core_clk at 700 ps.
+flat-timing-bad: top-routed
+	@mkdir -p $(FLAT_DIR)
+	sed 's/^set core_period .*/set core_period 700.0/' $(TOP_SDC) > $(FLAT_DIR)/short_period.sdc
+	grep -q "^set core_period 700.0" $(FLAT_DIR)/short_period.sdc
+	CORNER=slow SDC=$(FLAT_DIR)/short_period.sdc REPORT=$(FLAT_DIR)/bad.txt RESULTS_DIR=$(TOP_DIR) PORT_DIR=$(PORT_DIR) \
+		$(FLAT_RUN) flow/flat_timing.tcl > $(FLAT_DIR)/bad.log 2>&1; test $$? -ne 0
+	grep "setup.*fail" $(FLAT_DIR)/bad.txt

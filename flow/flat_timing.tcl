@@ -1,0 +1,95 @@
+# Flat timing of the routed top with every partition's gate netlist and SPEF in the static timer, one
+# corner and one mode a session, so that no clock latency mixes corners. CORNER is slow or fast, SDC the mode's constraints,
+# REPORT the summary file. Setup is judged at the slow corner and hold at both.
+set flow_dir [file dirname [file normalize [info script]]]
+source $flow_dir/common/settings.tcl
+source $flow_dir/tarn_ctr/settings.tcl
+set results $::env(RESULTS_DIR)
+set port_results $::env(PORT_DIR)
+set corner $::env(CORNER)
+
+foreach file [list $results/final.v $results/final.spef $port_results/final.v $port_results/final.spef $::env(SDC)] {
+    if {![file exists $file]} {
+        puts stderr "Error: $file is missing"
+        exit 1
+    }
+}
+
+# LIBRARIES
+switch $corner {
+    slow {set libs $slow_libs}
+    fast {set libs $fast_libs}
+    default {
+        puts stderr "Error: unknown corner $corner"
+        exit 1
+    }
+}
+foreach lib $libs {
+    read_liberty $lib
+}
+read_liberty $memory_lib
+
+# DESIGN
+read_verilog $port_results/final.v
+read_verilog $results/final.v
+link_design $design
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+
+# PARTITION CROSSINGS
+# The top's SDC sees a partition as a block, so the crossings inside each one between its lane clocks
+# and core_clk get the bounds of the partition's own SDC here: one core period, and no hold check.
+if {[get_clocks -quiet core_clk] ne ""} {
+    set core_period [get_property [get_clocks core_clk] period]
+    foreach clock [get_clocks -quiet {rx_clk_* tx_clk_*}] {
+        set_max_delay $core_period -ignore_clock_latency -from $clock -to [get_clocks core_clk]
+        set_false_path -hold -from $clock -to [get_clocks core_clk]
+        set_max_delay $core_period -ignore_clock_latency -from [get_clocks core_clk] -to $clock
+        set_false_path -hold -from [get_clocks core_clk] -to $clock
+    }
+}
+
+# PARASITICS
+# Each partition copy's SPEF is read under its instance path.
+read_spef $results/final.spef
+set copies 0
+foreach instance [get_cells -hierarchical -filter "ref_name =~ tarn_port*"] {
+    read_spef -path [get_full_name $instance] $port_results/final.spef
+    incr copies
+}
+if {$copies != 8} {
+    puts stderr "Error: $copies partition copies found, not 8"
+    exit 1
+}
+set_propagated_clock [all_clocks]
+
+# CHECKS
+set checks {min}
+if {$corner eq "slow"} {
+    set checks {max min}
+}
+set report [open $::env(REPORT) w]
+set failed 0
+foreach check $checks {
+    with_output_to_variable worst [list report_worst_slack -$check -digits 1]
+    with_output_to_variable negative [list report_tns -$check -digits 1]
+    if {![regexp {worst slack(?: max| min)?\s+(-?[0-9.]+)} $worst -> slack]
+            || ![regexp {tns(?: max| min)?\s+(-?[0-9.]+)} $negative -> total]} {
+        puts stderr "Error: slack not read from '$worst' '$negative'"
+        exit 1
+    }
+    set kind [expr {$check eq "max" ? "setup" : "hold"}]
+    set verdict [expr {$slack >= 0 ? "pass" : "fail"}]
+    if {$slack < 0} {
+        set failed 1
+    }
+    puts $report [format "%-6s %-5s worst %9.1f ps  total %10.1f ps  %s" $corner $kind $slack $total $verdict]
+    puts [format "flat timing: %-6s %-5s worst %9.1f ps  total %10.1f ps  %s" $corner $kind $slack $total $verdict]
+    report_checks -path_delay $check -group_path_count 3 -format end -digits 1
+    report_checks -path_delay $check -digits 1 -fields {slew cap fanout}
+}
+close $report
+if {$failed} {
+    puts stderr "Error: flat timing misses at the $corner corner"
+    exit 1
+}
