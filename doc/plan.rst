@@ -934,10 +934,15 @@ to the site grid (0.054 by 0.27 um), and the first synthesis will replace them.
    * - ``core_clk`` pin
      - south edge, x 295, in the channel between partitions 3 and 4
 
-The first layout of each level replaced these numbers. The partition is 64.8 by 120.96 um, sized
-for 58 % utilization of its scan netlist at placement (24,064 cells, 63 % after the clock trees and
-hold repair), and the die came out 589.95 by 191.97 um, its height set by the 57 um strip that the
-plan needs under the notch. The first sketch of 64.8 by 108 um had assumed 28,000 cells at
+The layouts replaced these numbers. The partition is 64.8 by 121.77 um, sized for 58 %
+utilization of its scan netlist at placement (63 % after the clock trees and hold repair). The die
+is 589.95 by 214.11 um (a whole number of sites and rows), its height set by the strip of at least
+57 um that the plan needs under the notch, which ends up 57.24 um tall under a notch of 80.03 by
+32.13 um. Partitions stand at y 2.97 on a column pitch of 73.008 um, a whole number of 0.432 um
+macro grid steps, so that every partition's pins fall on the top's M5 tracks with the same shift
+and every channel is 8.208 um. Memory pairs face channels of 10.216 um. The top's free area is
+56 % used after placement, below the 60 % target, because the strip rather than the cell area sets
+the height. The first sketch of 64.8 by 108 um had assumed 28,000 cells at
 0.145 um^2 before scan insertion. Inside a partition the receive lanes' pins, elastic buffers
 and rx trees lie along the south edge in the west half, and the transmit FIFO and tx lane in the
 east half. Ingress logic rises on the west side to the ``ig_*`` and ``lk_*`` pins, and egress logic
@@ -1106,7 +1111,9 @@ levels, with outputs tied low until stitching.
      - 7
      - AHB slave (``hclk``), lockup latch, core
 
-A partition has about 7,000 scan flip-flops, about 900 a chain. Each partition's chains come out
+A partition has 7,695 scan flip-flops, 1,214 in each of chains 0 and 1 and 877 or 878 in the
+others. The top has 35,065, 4,383 or 4,384 a chain, with one lockup latch where its last chain
+leaves the bus registers. Each partition's chains come out
 as top ports on the south edge under the partition (``scan_in[8p+7:8p]``), and the top's own chains
 on the west edge (``scan_in[71:64]``). A shift simulation flushes every chain at both levels.
 

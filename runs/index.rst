@@ -152,3 +152,27 @@ extracted parasitics after routing. Area is the top's own cell area without fill
      - 1,261 edges over the adjusted capacity, all with free tracks
      - 0
      - not kept
+   * - top_scan (first chain on hclk)
+     - cts
+     - -52.9 (scan input bound)
+     - not kept
+     - -96.2 (shift)
+     - not routed
+     - not routed
+     - not kept
+   * - top_scan (lane-clock scan inputs at 40 %)
+     - route gate
+     - -36.6 (scan input bound)
+     - -614.5
+     - 8.4
+     - 586 edges over the adjusted capacity, all with free tracks
+     - not routed
+     - not kept
+   * - top_scan (scan inputs at 30 %)
+     - final and GDS
+     - 23.3
+     - 0
+     - 5.0
+     - 586 edges over the adjusted capacity, all with free tracks
+     - 0
+     - 27,512
