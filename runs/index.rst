@@ -173,6 +173,6 @@ extracted parasitics after routing. Area is the top's own cell area without fill
      - 23.3
      - 0
      - 5.0
-     - 586 edges over the adjusted capacity, all with free tracks
+     - 1,007 edges over the adjusted capacity, all with free tracks
      - 0
      - 27,512
