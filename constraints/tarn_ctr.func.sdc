@@ -98,22 +98,28 @@ set_output_delay {*}$bus_outside -max 1800 $bus_outputs
 set_output_delay {*}$bus_outside -min 0 $bus_outputs
 
 # SCAN PORTS
-# The chains are unused in this mode. The scan outputs get 40% of the core period outside, like the
-# partitions' own, and the scan inputs 30%. An input counts from the core tree's mean arrival (about
-# 640 ps late at SS), which the one-period bound below does not ignore, so 40% would leave a chain that
-# starts in a lane clock no time for its 20 ps path. The top's last chain starts in the bus registers,
-# so its input counts from hclk.
+# The chains are unused in this mode, and the scan ports get 40% of the core period outside, like the
+# partitions' own. A partition chain that starts in a receive or transmit lane
+# (8p, 8p+1 and 8p+7) takes its input into that lane's clock, so the input is asynchronous there and
+# counts from core_clk at the pin. The others count from the core tree's mean arrival, and the top's last
+# chain, which starts in the bus registers, from hclk's.
+set lane_scan_names {}
 set core_scan_names {}
-for {set chain 0} {$chain < 72} {incr chain} {
-    if {$chain != 71} {
+for {set chain 0} {$chain < 71} {incr chain} {
+    if {$chain < 64 && $chain % 8 in {0 1 7}} {
+        lappend lane_scan_names "scan_in\[$chain\]"
+    } else {
         lappend core_scan_names "scan_in\[$chain\]"
     }
 }
+set lane_scan_inputs [get_ports $lane_scan_names]
 set core_scan_inputs [get_ports $core_scan_names]
 set bus_scan_inputs [get_ports {scan_in[71]}]
-set_input_delay {*}$core_outside -max [expr {0.3 * $core_period}] $core_scan_inputs
+set_input_delay -clock core_clk -max [expr {0.4 * $core_period}] $lane_scan_inputs
+set_input_delay -clock core_clk -min 0 $lane_scan_inputs
+set_input_delay {*}$core_outside -max [expr {0.4 * $core_period}] $core_scan_inputs
 set_input_delay {*}$core_outside -min 0 $core_scan_inputs
-set_input_delay {*}$bus_outside -max [expr {0.3 * $core_period}] $bus_scan_inputs
+set_input_delay {*}$bus_outside -max [expr {0.4 * $core_period}] $bus_scan_inputs
 set_input_delay {*}$bus_outside -min 0 $bus_scan_inputs
 set_output_delay {*}$core_outside -max [expr {0.4 * $core_period}] [get_ports {scan_out[*]}]
 set_output_delay {*}$core_outside -min 0 [get_ports {scan_out[*]}]
