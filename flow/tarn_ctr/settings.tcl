@@ -174,14 +174,15 @@ set hold_margin 5
 
 # ROUTING STAGE
 # Clock trunks take M4 to M7, and detailed routing starts only within these slacks, in ps, the setup one
-# 3% of the core period. The global
-# route keeps a tenth of each layer for the detailed router. With the partition's quarter, about 3,600
-# gcell edges in the strip stayed over that capacity, though every one still had free tracks.
+# 4% of the core period. The repair on extracted wires gained 25 and 31 ps of setup over the global
+# routes in the last two routed runs. The global route keeps a tenth of each layer for the
+# detailed router. With the partition's quarter, about 3,600 gcell edges in the strip stayed over that
+# capacity, though every one still had free tracks.
 set clock_min_routing_layer M4
 set routing_adjustment 0.10
 set route_congestion_iterations 50
 set route_iterations 64
-set route_setup_gate 30
+set route_setup_gate 40
 set route_hold_gate 5
 
 # Setup slack in ps that the repair on extracted wires keeps in hand.
