@@ -1236,3 +1236,11 @@ tests one partition and ``tarn_ctr_tb`` the whole block. The runs are planned as
 
 The credit protocol is checked in a model before the VL buffer control and the output arbiter are
 written. What the model finds is added to this section.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit b0f295d. The first full pass (scan, clock trees, routing and sign-off
+at both levels) called for no RTL change after it: its fixes were in the constraints and the
+layout scripts. From the freeze on, an RTL change needs a reason from a report, a review or a
+failing test, given in its commit message.
