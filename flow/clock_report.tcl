@@ -6,7 +6,7 @@ source [file dirname [file normalize [info script]]]/common/extracted.tcl
 set limits {
     core_clk {600 100}
     rx_clk_* {350 80}
-    tx_clk {350 80}
+    tx_clk* {350 80}
 }
 
 # SINKS
