@@ -10,7 +10,7 @@ read_def $::env(DEF)
 
 # PICTURE
 # A small picture for the documents: cells and the clock trees' wires, without signal wires or straps.
-save_image -width 400 \
+save_image -width 300 \
     -display_option {{Nets/Signal} false} \
     -display_option {{Nets/Power} false} \
     -display_option {{Nets/Ground} false} \
