@@ -176,3 +176,19 @@ extracted parasitics after routing. Area is the top's own cell area without fill
      - 1,007 edges over the adjusted capacity, all with free tracks
      - 0
      - 27,512
+   * - signoff-tarn_ctr (clean build, route gate at 30 ps)
+     - route gate
+     - -33.1
+     - -175.7
+     - -1.4 (FF)
+     - 852 edges over the adjusted capacity, all with free tracks
+     - not routed
+     - not kept
+   * - signoff-tarn_ctr (clean build, gate at 40 ps)
+     - final, GDS and views
+     - 29.4
+     - 0
+     - 6.4
+     - 852 edges over the adjusted capacity, all with free tracks
+     - 0
+     - 27,683

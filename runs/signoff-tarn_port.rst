@@ -52,3 +52,11 @@ Excerpt of the report::
     N/A   record       17 figures were written to runs/signoff.csv, not compared
     figures: bench_port_ingress_cycles=11.9 bench_port_egress_cycles=13.6 bench_port_gbps=100.4 bench_lane_skew_blocks=1.96 synth_cells=20615 die_area_um2=7890.
     SIGNOFF PASS tarn_port: 26 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults, record
+
+Later runs
+----------
+
+The partition gave SIGNOFF PASS again, with the same figures in ``runs/signoff.csv``, in a whole
+run of sign-off 1.6d on the layout built by the flow of commit 65859be, and in the clean
+``make signoff`` of commit d0c204f (``runs/signoff-tarn_ctr.rst``), where the flow's files of the
+partition had not changed.
