@@ -83,14 +83,15 @@ The top's run (``signoff run signoff/tarn_ctr.toml -j 4``) printed, in order::
     OPEN  ir           0 of 2 items passed, 5923 s
             fail drop/VDD: 2.2624 % (at most 2), 15.8 mV at memory_clock_u_input_0.u_ram.u_ram_170760 (23.706, 163.89)
             fail drop/VSS: 2.0889 % (at most 2), 14.6 mV at memory_clock_u_input_7.u_ram.u_ram_270789 (565.812, 163.62)
+    PASS  gatesim      22 of 22 items passed, 6604 s
+    PASS  routing      5 of 5 items passed, 7634 s
 
 The structure and electrical misses of the first run are gone. Sign-off's timing reads setup
 +29.1 ps at SS and hold +4.4 ps at FF in the functional mode (+4.0 ns and +4.4 ps in shift mode),
 with the partitions by their views. Power from its instance table: 54.2 mW in the top's own cells
 and 176.8 mW in the 32 memories. The static drop got worse with the new floorplan (2.13 % to
 2.26 % on VDD) and stays open. The run was still going when
-these files were written (drc, routing, mutants, gatesim, clocks, the SDC checks, levels and record
-left), so its verdict is not recorded here. ``make signoff`` fails in any case on the own check
+these files were written (drc, mutants, clocks, the SDC checks, levels and record left), so its verdict is not recorded here. ``make signoff`` fails in any case on the own check
 ``flat-timing``.
 
 Own checks of the same run:
