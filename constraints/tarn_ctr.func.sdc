@@ -99,37 +99,39 @@ set_output_delay {*}$bus_outside -min 0 $bus_outputs
 
 # SCAN PORTS
 # The chains are unused in this mode, and the scan ports get 40% of the core period outside, like the
-# partitions' own. A partition chain that starts in a receive or transmit lane
-# (8p, 8p+1 and 8p+7) takes its input into that lane's clock, so the input is asynchronous there and
-# counts from core_clk at the pin. The others count from the core tree's mean arrival, and the top's last
-# chain, which starts in the bus registers, from hclk's.
-set lane_scan_names {}
+# partitions' own. A partition chain that starts in a receive or transmit lane takes its input in that
+# lane's clock, so that input counts from the lane clock: chain 8p from rx_clk[4p], chain 8p+1 from
+# rx_clk[4p+2] and chain 8p+7 from tx_clk[p], as the partition's stitching orders them (its timing view
+# shows the same clock pins). Those lane clocks reach no register of the top, so the budget counts from
+# their pins. The other inputs count from the core tree's mean arrival, and the top's last chain, which
+# starts in the bus registers, from hclk's.
 set core_scan_names {}
 for {set chain 0} {$chain < 71} {incr chain} {
-    if {$chain < 64 && $chain % 8 in {0 1 7}} {
-        lappend lane_scan_names "scan_in\[$chain\]"
-    } else {
+    if {$chain >= 64 || $chain % 8 ni {0 1 7}} {
         lappend core_scan_names "scan_in\[$chain\]"
     }
 }
-set lane_scan_inputs [get_ports $lane_scan_names]
+for {set port 0} {$port < 8} {incr port} {
+    foreach {chain clock} [list [expr {8 * $port}] rx_clk_[expr {4 * $port}] [expr {8 * $port + 1}] \
+        rx_clk_[expr {4 * $port + 2}] [expr {8 * $port + 7}] tx_clk_$port] {
+        set lane_outside [at_mean_arrival $clock]
+        set_input_delay {*}$lane_outside -max [expr {0.4 * $core_period}] [get_ports "scan_in\[$chain\]"]
+        set_input_delay {*}$lane_outside -min 0 [get_ports "scan_in\[$chain\]"]
+    }
+}
 set core_scan_inputs [get_ports $core_scan_names]
 set bus_scan_inputs [get_ports {scan_in[71]}]
-set_input_delay -clock core_clk -max [expr {0.4 * $core_period}] $lane_scan_inputs
-set_input_delay -clock core_clk -min 0 $lane_scan_inputs
 set_input_delay {*}$core_outside -max [expr {0.4 * $core_period}] $core_scan_inputs
 set_input_delay {*}$core_outside -min 0 $core_scan_inputs
 set_input_delay {*}$bus_outside -max [expr {0.4 * $core_period}] $bus_scan_inputs
 set_input_delay {*}$bus_outside -min 0 $bus_scan_inputs
 set_output_delay {*}$core_outside -max [expr {0.4 * $core_period}] [get_ports {scan_out[*]}]
 set_output_delay {*}$core_outside -min 0 [get_ports {scan_out[*]}]
-# A partition chain that starts or ends in a receive lane or the transmit lanes is captured or launched
-# there by the lane's clock, which has no common period with core_clk. The chains carry nothing in this
-# mode, so one core period bounds those paths instead.
-set_max_delay $core_period -ignore_clock_latency -from [get_ports {scan_in[*]}] -to [get_clocks {rx_clk_* tx_clk_*}]
+# A partition chain that ends in a receive lane is launched there by the lane's clock, which has no
+# common period with core_clk. The chains carry nothing in this mode, so one core period bounds those
+# paths instead.
 set_max_delay $core_period -ignore_clock_latency -from [get_clocks {rx_clk_* tx_clk_*}] -to [get_ports {scan_out[*]}]
-# Scan ports and lane clocks: hold is meaningless between unrelated clocks.
-set_false_path -hold -from [get_ports {scan_in[*]}] -to [get_clocks {rx_clk_* tx_clk_*}]
+# Lane clocks and scan outputs: hold is meaningless between unrelated clocks.
 set_false_path -hold -from [get_clocks {rx_clk_* tx_clk_*}] -to [get_ports {scan_out[*]}]
 
 # RESETS
