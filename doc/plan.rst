@@ -1027,10 +1027,14 @@ levels, because their drops add:
 Partitions use M1 to M5 for signals and supply, with rails on M1 and M2 and vertical straps on
 M5. The top routes signals up to M7 and puts its grid on M8 (horizontal) and M9 (vertical), with
 stacked vias down to the partitions' M5 straps, the macros' power pins and its own rails. The top's
-drop is computed from bump sources on M9, about 45 a rail over the L outline. The bumps sit on a
-25 um checkerboard whose rails alternate along rows and columns, so both rails reach the die's ends.
-In the memory strip the drop is set by the M5 to M8 stacks, which keep to a few rows of cuts to leave
-the crossbar's M6 tracks open, so the M5 and M8 straps are close (5.4 and 4.8 um) to give many stacks.
+drop is computed from bump sources on M9, 46 to 48 a rail over the L outline. Each rail's bumps sit
+on a square 50 um grid, in rows 25 um apart whose rails alternate, so that no point lies more than
+about 35 um from a bump of either rail; one rail's rows start at the die's west end and the other's
+end at its east end. A 25 um checkerboard whose rails alternated along rows and columns as well gave
+each rail a 35 by 71 um lattice, and the static drop of sign-off read 2.26 % at the memory row's ends
+on it. In the memory strip the drop is set by the M5 to M8 stacks, which keep to a few rows of cuts to
+leave the crossbar's M6 tracks open, so the M5 and M8 straps are close (5.4 and 4.8 um) to give many
+stacks.
 Each macro counts at 3 mW, 4.3 mA at 0.7 V, so a column of four draws 17 mA from the top grid
 above its partition.
 

@@ -49,13 +49,16 @@ foreach net_name {VDD VSS} {
 }
 
 # BUMP ARRAY
-# The pads sit on a 25 um checkerboard, and the rails alternate along its rows and its columns. Each
-# rail's bumps then lie 35 um apart on diagonals, at the same count per area as whole rows of one rail
-# would give, and both rails reach the die's west and east ends. With whole rows, the rail of the
-# shorter rows had its nearest bumps more than 40 um in from each end. The array starts centred on the
-# die and is then shifted east or west by up to half a strap pitch, to the place where the fewest
-# straps of its own rail under any pad is largest. A strap counts there only if it lies half a micron
-# inside the pad's edge.
+# Each rail's pads sit on a square 50 um grid, in rows 25 um apart whose rails alternate, VDD in the
+# lowest. Along its rows a rail's pads lie 50 um apart, and the other rail's rows are offset from them
+# by about half that, so that every point of the die lies within about 35 um of a pad of each rail.
+# The first rail's rows start as far west as the die allows and the second rail's end as far east, so
+# that both reach the die's west and east ends with as many pads as fit in a row. Each pad is centred
+# on a strap of its rail, and so covers three of them.
+# The rail sets how far a point may lie from its nearest pad. In the earlier array, a 25 um
+# checkerboard whose rails alternated along both its rows and columns, each rail's pads lay 35 um
+# apart on one diagonal but 71 um apart on the other, and points up to 40 um from a pad read the most
+# drop, at the memory row's ends.
 set bump_pitch 50.0
 set pad_size 16.0
 set half_pitch [expr {$bump_pitch / 2.0}]
@@ -64,45 +67,50 @@ set die_x0 [expr {[$die xMin] / double($dbu)}]
 set die_y0 [expr {[$die yMin] / double($dbu)}]
 set die_x1 [expr {[$die xMax] / double($dbu)}]
 set die_y1 [expr {[$die yMax] / double($dbu)}]
-set columns [expr {int(($die_x1 - $die_x0 - $pad_size) / $half_pitch) + 1}]
 set rows [expr {int(($die_y1 - $die_y0 - $pad_size) / $half_pitch) + 1}]
-set centred_x0 [expr {($die_x0 + $die_x1 - ($columns - 1) * $half_pitch) / 2.0}]
 set array_y0 [expr {($die_y0 + $die_y1 - ($rows - 1) * $half_pitch) / 2.0}]
 
-proc bump_rail {row column} {
-    return [expr {($row + $column) % 4 == 0 ? "VDD" : "VSS"}]
+proc row_rail {row} {
+    return [expr {$row % 2 == 0 ? "VDD" : "VSS"}]
 }
 
-proc straps_under {strap_list x margin} {
-    set count 0
-    foreach strap $strap_list {
+# Centre lines of a rail's straps, west to east.
+proc strap_centres {net_name} {
+    set centres {}
+    foreach strap $::straps($net_name) {
         lassign $strap sx0 sy0 sx1 sy1
-        if {$sx0 >= $x - $::half_pad + $margin && $sx1 <= $x + $::half_pad - $margin} {
-            incr count
-        }
+        lappend centres [format %.3f [expr {($sx0 + $sx1) / 2.0}]]
     }
-    return $count
+    return [lsort -real -unique $centres]
 }
 
-set best_count -1
-for {set step 0} {$step <= 200} {incr step} {
-    set shift [expr {($step % 2 ? 1 : -1) * ($step + 1) / 2 * 0.05}]
-    set x0 [expr {$centred_x0 + $shift}]
-    if {$x0 - $half_pad < $die_x0 || $x0 + ($columns - 1) * $half_pitch + $half_pad > $die_x1} {
-        continue
-    }
-    set fewest 1000
-    for {set column 0} {$column < $columns} {incr column} {
-        foreach net_name {VDD VSS} {
-            set count [straps_under $straps($net_name) [expr {$x0 + $column * $half_pitch}] 0.5]
-            set fewest [expr {min($fewest, $count)}]
+# Pad centres along a row of the rail: from the westmost strap whose pad fits inside the die eastward,
+# or from the eastmost westward.
+proc row_columns {net_name from_west} {
+    set fitting {}
+    foreach x [strap_centres $net_name] {
+        if {$x - $::half_pad >= $::die_x0 && $x + $::half_pad <= $::die_x1} {
+            lappend fitting $x
         }
     }
-    if {$fewest > $best_count} {
-        set best_count $fewest
-        set array_x0 $x0
+    if {![llength $fitting]} {
+        error "no $net_name strap on which a pad fits"
     }
+    set columns {}
+    if {$from_west} {
+        for {set x [lindex $fitting 0]} {$x + $::half_pad <= $::die_x1} {set x [expr {$x + $::bump_pitch}]} {
+            lappend columns $x
+        }
+    } else {
+        for {set x [lindex $fitting end]} {$x - $::half_pad >= $::die_x0} {set x [expr {$x - $::bump_pitch}]} {
+            set columns [linsert $columns 0 $x]
+        }
+    }
+    return $columns
 }
+
+set columns(VDD) [row_columns VDD 1]
+set columns(VSS) [row_columns VSS 0]
 
 # FEED POINTS
 # A single point per bump overstates the drop, because M9 is thin and the pad spreads the current
@@ -113,9 +121,8 @@ set points(VDD) {}
 set points(VSS) {}
 set dropped {}
 for {set row 0} {$row < $rows} {incr row} {
-    for {set column [expr {$row % 2}]} {$column < $columns} {incr column 2} {
-        set net_name [bump_rail $row $column]
-        set x [expr {$array_x0 + $column * $half_pitch}]
+    set net_name [row_rail $row]
+    foreach x $columns($net_name) {
         set y [expr {$array_y0 + $row * $half_pitch}]
         set pad_x0 [expr {$x - $half_pad}]
         set pad_y0 [expr {$y - $half_pad}]
@@ -157,8 +164,8 @@ for {set row 0} {$row < $rows} {incr row} {
 
 # TOML
 puts "# Generated by flow/tarn_ctr/bumps.tcl from the grid's $bump_layer straps. [llength $points(VDD)] VDD and [llength $points(VSS)] VSS"
-puts "# bumps on a [format %.0f $half_pitch] um checkerboard, the rails alternating along its rows and columns, each a [format %.0f $pad_size] um"
-puts "# pad fed at four points on every strap under it."
+puts "# bumps, each rail's on a square [format %.0f $bump_pitch] um grid in rows [format %.0f $half_pitch] um apart whose rails alternate, each a"
+puts "# [format %.0f $pad_size] um pad fed at four points on every strap under it."
 foreach bump $dropped {
     puts "# The $bump lies in the notch and is left out."
 }
