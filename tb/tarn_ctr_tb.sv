@@ -223,6 +223,8 @@ module tarn_ctr_tb;
   longint               lane_rows [LANE_COUNT] = '{default: 0};
   int                   lane_edges [LANE_COUNT] = '{default: 0};
   bit                   lane_hold [LANE_COUNT] = '{default: 0};
+  bit                   lane_stopped [LANE_COUNT] = '{default: 0};
+  bit                   lane_running [LANE_COUNT] = '{default: 1};
   int                   lane_fill [LANE_COUNT] = '{default: 0};
   int                   lane_insert [LANE_COUNT] = '{default: 0};
   block_t               lane_insert_block [LANE_COUNT];
@@ -237,7 +239,7 @@ module tarn_ctr_tb;
   for (genvar n = 0; n < LANE_COUNT; n++) begin : g_lane
     logic clock = 1'b0;
 
-    assign rx_clk[n]             = clock;
+    assign rx_clk[n]             = clock && lane_running[n];
     assign rx_block[64 * n +: 64] = lane_payload[n];
     assign rx_header[2 * n +: 2]  = lane_header[n];
 
@@ -247,10 +249,14 @@ module tarn_ctr_tb;
       forever #(lane_period[n] / 2.0) clock = ~clock;
     end
 
-    always @(posedge clock) lane_edges[n]++;
+    always @(posedge rx_clk[n]) lane_edges[n]++;
 
     // The block changes half a period after the edge, so the design samples it settled.
-    always @(negedge clock) drive_lane(n);
+    // A lane stops and starts only while its clock is low, to avoid a short pulse.
+    always @(negedge clock) begin
+      lane_running[n] = !lane_stopped[n];
+      if (lane_running[n]) drive_lane(n);
+    end
   end
 
   // A row counts as read once its last lane has been sampled.
@@ -693,6 +699,7 @@ module tarn_ctr_tb;
   longint                   tx_align_rows_at_release [PORTS] = '{default: 0};
   bit                       tx_release_seen [PORTS] = '{default: 0};
   bit                       tx_open_at_core_reset [PORTS] = '{default: 0};
+  bit                       tx_cut_at_core_reset [PORTS] = '{default: 0};
   longint                   tx_open_start [PORTS] = '{default: 0};
   int                       tx_reset_edges [PORTS] = '{default: 0};
   tarn_fifo #(first_word_t) tx_first [PORTS];
@@ -765,7 +772,7 @@ module tarn_ctr_tb;
     // Rows already in the transmit FIFO may still finish the packet for a few cycles.
     if (tx_open_at_core_reset[p] && packet.start_position == tx_open_start[p]) begin
       tx_open_at_core_reset[p] = 1'b0;
-      if (packet.end_time > core_reset_time + 5.0 * tx_period[p])
+      if (tx_cut_at_core_reset[p] || packet.end_time > core_reset_time + 5.0 * tx_period[p])
         board.check(packet.end_kind == END_BAD,
                     $sformatf("the packet open on port %0d at the core reset ended %s %0.1f ns after it", p,
                               packet.end_kind == END_GOOD ? "good" : {"without END_BAD (", packet.cause, ")"},
@@ -873,6 +880,18 @@ module tarn_ctr_tb;
     partner_rx[p].release_due($realtime);
   endfunction
 
+  // A packet with this many words still to send cannot finish from the rows that the
+  // transmit FIFO holds when the core reset comes, so the lanes must end it with END_BAD.
+  localparam int TX_CUT_WORDS = 12;
+
+  function automatic int tx_words_left(int p);
+    int id;
+    if (!tx_receiver[p].in_packet || tx_receiver[p].current.words.size() == 0) return 0;
+    id = int'(tx_receiver[p].current.words[0][63:32]);
+    if (!flow_at.exists(flow_key(p, id))) return 0;
+    return flow_at[flow_key(p, id)].words.size() - tx_receiver[p].current.words.size();
+  endfunction
+
   function automatic void start_tx_disturbance(int p, bit core);
     tx_disturbed[p]         = 1'b1;
     tx_release_seen[p]      = 1'b0;
@@ -882,6 +901,7 @@ module tarn_ctr_tb;
     if (core && tx_receiver[p].in_packet) begin
       tx_open_at_core_reset[p] = 1'b1;
       tx_open_start[p]         = tx_receiver[p].current.start_position;
+      tx_cut_at_core_reset[p]  = tx_words_left(p) >= TX_CUT_WORDS;
     end
     for (int v = 0; v < 4; v++) tx_fctbs_resync[p][v] = 1'b1;
   endfunction
@@ -1339,6 +1359,7 @@ module tarn_ctr_tb;
   int vl15_burst [PORTS] = '{default: 0};
   int vl15_burst_pktlen [PORTS] = '{default: 72};
   int fixed_route [PORTS] = '{default: -1};
+  int long_route [PORTS] = '{default: -1};
 
   function automatic traffic_choice_t pick_traffic(int p);
     int vl = traffic_vl(p);
@@ -1348,6 +1369,10 @@ module tarn_ctr_tb;
       result.pktlen = vl15_burst_pktlen[p];
       vl15_burst[p]--;
       return result;
+    end
+    if (long_route[p] >= 0) begin
+      int longest = 4 * mtu_words(0, vl_count_code[p]) - 1;
+      return choice(long_route[p], random_data_vl(p), longest, longest);
     end
     if (fixed_route[p] >= 0) return choice(fixed_route[p], random_data_vl(p), 4, 71);
     case (test_name)
@@ -2043,9 +2068,9 @@ module tarn_ctr_tb;
       end
   endfunction
 
-  function automatic bit wire_busy();
-    for (int p = 0; p < PORTS; p++) if (tx_receiver[p].in_packet) return 1'b1;
-    return 1'b0;
+  function automatic bit every_wire_busy();
+    for (int p = 0; p < PORTS; p++) if (tx_words_left(p) < TX_CUT_WORDS) return 1'b0;
+    return 1'b1;
   endfunction
 
   function automatic bit central_links_busy();
@@ -2063,20 +2088,29 @@ module tarn_ctr_tb;
     longint      edges;
     int          tag;
     run_traffic(25);
-    for (int p = 0; p < PORTS; p++) begin
-      traffic_budget[p] += 40;
-      dn_budget[p]      += 8;
-    end
-    wait_cycles(300);
-    for (int limit = 0; limit < 2000 && !(central_links_busy() && wire_busy()); limit++) wait_cycles(1);
-    board.check(central_links_busy() && wire_busy(), "no packet open on the wire and on both central links before the core reset");
+    drain(3000);
+
+    // Every output starts a packet of the largest size at about the same time, so that the
+    // reset finds one open on the transmit lanes of every port. Input 7 sends up instead and
+    // output 0 takes a packet from its downlink, which keeps both central links busy as well.
+    for (int p = 0; p < PORTS; p++) long_route[p] = (p == PORTS - 1) ? PORTS : (p + 1) % PORTS;
+    dn_pktlen_min = 4 * mtu_words(0, vl_count_code[0]) - 1;
+    dn_pktlen_max = dn_pktlen_min;
+    dn_budget[0]  = 1;
+    for (int p = 0; p < PORTS; p++) traffic_budget[p] = 1;
+    for (int limit = 0; limit < 600 && !(central_links_busy() && every_wire_busy()); limit++) wait_cycles(1);
+    board.check(central_links_busy() && every_wire_busy(),
+                "no packet open on every port's transmit lanes and on both central links before the core reset");
 
     #(0.37);
     core_rst_n      = 1'b0;
     core_reset_time = $realtime;
     $display("RESULT core reset asserted at %0.1f ns", core_reset_time);
+    dn_pktlen_min = 4;
+    dn_pktlen_max = 135;
     for (int p = 0; p < PORTS; p++) begin
       start_tx_disturbance(p, 1'b1);
+      long_route[p]              = -1;
       rx_lossy[p]                = 1'b1;
       partner[p].packets_enabled = 1'b0;
       partner[p].reset_credits();
@@ -2134,6 +2168,8 @@ module tarn_ctr_tb;
     wait_cycles(100);
     for (int p = 0; p < PORTS; p++) rx_lossy[p] = 1'b0;
     run_traffic(30);
+    for (int p = 0; p < PORTS; p++)
+      board.check(!tx_open_at_core_reset[p], $sformatf("the packet open on port %0d at the core reset never ended", p));
   endtask
 
   // Lane 3 runs ahead of the other three until its elastic buffer overflows.
@@ -2162,9 +2198,66 @@ module tarn_ctr_tb;
     partner[p].packets_enabled = 1'b1;
   endtask
 
+  task automatic read_port_status(output logic [31:0] status [PORTS]);
+    int          tags [PORTS];
+    ahb_result_t result;
+    for (int p = 0; p < PORTS; p++) tags[p] = ahb_post(1'b0, port_register(p, REG_PORT_STATUS), 32'h0);
+    for (int p = 0; p < PORTS; p++) begin
+      ahb_wait(tags[p], result);
+      if (result.error) board.fail($sformatf("AHB read of PORT_STATUS %0d ended with ERROR", p));
+      status[p] = result.data;
+    end
+  endtask
+
+  // The lane skips the rows it missed while stopped, so it comes back in step with the others.
+  function automatic void restart_lane(int n);
+    int other = 4 * (n / 4) + (n + 1) % 4;
+    while (lane_fifo[n].size() > lane_fifo[other].size()) begin
+      block_t block;
+      lane_fifo[n].take(block);
+      void'(lane_born[n].pop_front());
+      note_lane_row(n, $realtime);
+    end
+    for (int lane = 0; lane < 4; lane++) lane_sample[4 * (n / 4) + lane].clear();
+    lane_stopped[n] = 1'b0;
+  endfunction
+
+  // A lane whose clock stops before rx_rst_n rises stays in reset while the other three come
+  // up, and its port must report neither ready nor aligned until it runs again. Each round
+  // holds one lane of every port, so that four rounds take every lane once. No packets are
+  // queued yet, so only IDLE, FC and ALIGN blocks are lost.
+  task automatic hold_one_lane();
+    logic [31:0] status [PORTS];
+    for (int round = 0; round < 4; round++) begin
+      rx_rst_n = 8'h00;
+      wait_cycles(16);
+      for (int p = 0; p < PORTS; p++) lane_stopped[4 * p + (p + round) % 4] = 1'b1;
+      wait_cycles(4);
+      rx_rst_n = 8'hFF;
+      wait_cycles(40);
+      read_port_status(status);
+      for (int p = 0; p < PORTS; p++)
+        if (status[p][1:0] !== 2'b00)
+          board.fail($sformatf("PORT_STATUS %0d is %08h while its lane %0d is held in reset", p, status[p],
+                               (p + round) % 4));
+      wait_cycles(1);
+      for (int p = 0; p < PORTS; p++) restart_lane(4 * p + (p + round) % 4);
+    end
+
+    wait_cycles(20);
+    for (int p = 0; p < PORTS; p++) partner[p].force_align = 1'b1;
+    wait_cycles(80);
+    read_port_status(status);
+    for (int p = 0; p < PORTS; p++)
+      if (status[p][1:0] !== 2'b11)
+        board.fail($sformatf("PORT_STATUS %0d is %08h once all its lanes run again, expected ready and aligned", p,
+                             status[p]));
+  endtask
+
   task automatic test_reset_rx();
     int p = 0;
     int others [PORTS];
+    hold_one_lane();
     run_traffic(25);
     for (int q = 0; q < PORTS; q++) traffic_budget[q] += 40;
     wait_cycles(200);
