@@ -117,26 +117,14 @@ PORT_VIEW_DIR := $(PORT_DIR)/views
 PORT_VIEW_CORNERS := slow fast typical
 PORT_VIEWS := $(PORT_VIEW_DIR)/tarn_port.lef $(foreach corner,$(PORT_VIEW_CORNERS),$(PORT_VIEW_DIR)/tarn_port_$(corner).lib)
 
-# Each corner's view is written once in each mode, each in a session of its own, and the shift view's
-# arcs against scan_clk are then merged into the functional one, since the top reads one view a corner.
 $(PORT_VIEW_DIR)/views.sha: $(PORT_DIR)/final.odb $(PORT_DIR)/final.spef FORCE
-	$(call stamp,$(PORT_DIR)/final.odb $(PORT_DIR)/final.spef flow/tarn_port/views.tcl $(PORT_SHIFT_SDC) $(PORT_FLOW_COMMON))
+	$(call stamp,$(PORT_DIR)/final.odb $(PORT_DIR)/final.spef flow/tarn_port/views.tcl $(PORT_FLOW_COMMON))
 
-$(PORT_VIEW_DIR)/tarn_port.lef $(PORT_VIEW_DIR)/modes/tarn_port_func_slow.lib &: $(PORT_VIEW_DIR)/views.sha
-	MODE=func CORNER=slow $(call port_stage,views,views.func_slow)
+$(PORT_VIEW_DIR)/tarn_port.lef $(PORT_VIEW_DIR)/tarn_port_slow.lib &: $(PORT_VIEW_DIR)/views.sha
+	CORNER=slow $(call port_stage,views,views.slow)
 
-$(PORT_VIEW_DIR)/modes/tarn_port_func_%.lib: $(PORT_VIEW_DIR)/views.sha
-	MODE=func CORNER=$* $(call port_stage,views,views.func_$*)
-
-$(PORT_VIEW_DIR)/modes/tarn_port_shift_%.lib: $(PORT_VIEW_DIR)/views.sha
-	MODE=shift CORNER=$* $(call port_stage,views,views.shift_$*)
-
-PORT_MODE_VIEWS := $(foreach mode,func shift,$(foreach corner,$(PORT_VIEW_CORNERS),$(PORT_VIEW_DIR)/modes/tarn_port_$(mode)_$(corner).lib))
-.SECONDARY: $(PORT_MODE_VIEWS)
-
-$(PORT_VIEW_DIR)/tarn_port_%.lib: $(PORT_VIEW_DIR)/modes/tarn_port_func_%.lib $(PORT_VIEW_DIR)/modes/tarn_port_shift_%.lib \
-		flow/tarn_port/merge_views.py
-	$(PYTHON) flow/tarn_port/merge_views.py $(wordlist 1,2,$^) $@
+$(PORT_VIEW_DIR)/tarn_port_%.lib: $(PORT_VIEW_DIR)/views.sha
+	CORNER=$* $(call port_stage,views,views.$*)
 
 floorplan-port: $(PORT_DIR)/floorplan.odb
 pdn-port: $(PORT_DIR)/pdn.odb

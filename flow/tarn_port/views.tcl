@@ -4,7 +4,6 @@ source $flow_dir/tarn_port/settings.tcl
 set results $::env(RESULTS_DIR)
 set views $results/views
 set corner $::env(CORNER)
-set mode $::env(MODE)
 set_thread_count $::env(THREADS)
 file mkdir $views
 
@@ -24,17 +23,9 @@ read_db $results/final.odb
 
 # CONSTRAINTS
 # The view is written without the input driving cells, because the model would count the clock port's
-# driver into every arc (about 25 ps) and so show hold at the top better than flat timing does. Each
-# mode's view is written in a session of its own and the two are merged afterwards.
-switch $mode {
-    func {set sdc_file $::env(SDC)}
-    shift {set sdc_file $::env(SHIFT_SDC)}
-    default {error "unknown mode $mode"}
-}
-set view ${design}_${mode}_$corner
-file mkdir $views/modes
-set sdc_in [open $sdc_file]
-set sdc_out [open $views/modes/$view.sdc w]
+# driver into every arc (about 25 ps) and so show hold at the top better than flat timing does.
+set sdc_in [open $::env(SDC)]
+set sdc_out [open $views/$design.$corner.sdc w]
 foreach line [split [read $sdc_in] \n] {
     if {![string match {set_driving_cell *} $line]} {
         puts $sdc_out $line
@@ -43,14 +34,14 @@ foreach line [split [read $sdc_in] \n] {
 close $sdc_in
 close $sdc_out
 set ::clock_tree_built 1
-read_sdc $views/modes/$view.sdc
+read_sdc $views/$design.$corner.sdc
 read_spef $results/final.spef
 
 # TIMING VIEW
-write_timing_model -library_name ${design}_$corner -cell_name $design $views/modes/$view.lib
+write_timing_model -library_name ${design}_$corner -cell_name $design $views/${design}_$corner.lib
 
 # ABSTRACT
 # Pins, supply straps on M5, and every layer up to M5 closed over the whole block.
-if {$corner eq "slow" && $mode eq "func"} {
+if {$corner eq "slow"} {
     write_abstract_lef -bloat_occupied_layers $views/$design.lef
 }
