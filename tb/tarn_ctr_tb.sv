@@ -615,6 +615,8 @@ module tarn_ctr_tb;
   function automatic bit hoq_blocked(int p, tarn_flow flow);
     if (flow.dest == 6 && flow.class_index < CLASS_VL15 && flow.eg_vl == 1) return 1'b1;
     if (flow.dest == PORTS + 3 && flow.class_index == 1) return 1'b1;
+    if (flow.dest >= PORTS && flow.class_index == CLASS_VL15 && !central[flow.dest - PORTS].up_permit_enable[CLASS_VL15])
+      return 1'b1;
     return 1'b0;
   endfunction
 
@@ -707,6 +709,7 @@ module tarn_ctr_tb;
   int                       tx_packets [PORTS] = '{default: 0};
   int                       tx_end_bad [PORTS] = '{default: 0};
   int                       tx_fc_count [PORTS] = '{default: 0};
+  int                       tx_fc_vl_count [PORTS][4] = '{default: '{default: 0}};
   realtime                  tx_last_end [PORTS] = '{default: 0};
   realtime                  core_reset_time = 0;
 
@@ -753,6 +756,7 @@ module tarn_ctr_tb;
     partner_rx[p].abr[vl] = int'(fc.fctbs);
     partner[p].receive_fc(vl, int'(fc.fccl));
     tx_fc_count[p]++;
+    tx_fc_vl_count[p][vl]++;
   endfunction
 
   function automatic void check_tx_packet(int p, received_packet_t packet);
@@ -1360,10 +1364,12 @@ module tarn_ctr_tb;
   int vl15_burst_pktlen [PORTS] = '{default: 72};
   int fixed_route [PORTS] = '{default: -1};
   int long_route [PORTS] = '{default: -1};
+  traffic_choice_t queued_choice [PORTS][$];
 
   function automatic traffic_choice_t pick_traffic(int p);
     int vl = traffic_vl(p);
     int roll = random.range(0, 99);
+    if (queued_choice[p].size() > 0) return queued_choice[p].pop_front();
     if (vl15_burst[p] > 0) begin
       traffic_choice_t result = choice(PORTS, 15, 72, 72);
       result.pktlen = vl15_burst_pktlen[p];
@@ -1552,7 +1558,7 @@ module tarn_ctr_tb;
       "hoq": begin
         hoq_limit = 200;
         partner_buffer[6][1] = 0;
-        vl_count_code[2] = 2;
+        for (int p = 0; p < PORTS; p++) vl_count_code[p] = 2;
       end
       "reset_core", "reset_rx", "reset_tx", "reset_hclk": begin
         vl15_percent  = 5;
@@ -2023,23 +2029,77 @@ module tarn_ctr_tb;
     for (int p = 0; p < PORTS; p++) board.check(engine[p].spurious_answers > 0, "no lookup answer came without a request");
   endtask
 
-  // Traffic starts once every output has its first credits, so that only the blocked heads wait.
-  task automatic test_hoq();
-    wait_cycles(800);
-    run_traffic(24);
-
-    // the blocked heads still queued leave one timeout after another
+  // Blocked heads that are still queued leave one timeout after another.
+  task automatic wait_for_hoq_drops();
     for (int round = 0; round < 40; round++) begin
-      logic [31:0] port0;
-      logic [31:0] port2;
-      logic [31:0] port3;
-      ahb_read(port_register(0, REG_DISCARDS), port0);
-      ahb_read(port_register(2, REG_DISCARDS), port2);
-      ahb_read(port_register(3, REG_DISCARDS), port3);
-      if (int'(port0[31:16]) >= drops_low[0] && int'(port2[31:16]) >= drops_low[2] &&
-          int'(port3[31:16]) >= drops_low[3]) break;
+      bit done = 1'b1;
+      for (int p = 0; p < PORTS; p++) begin
+        logic [31:0] discards;
+        if (drops_low[p] == 0) continue;
+        ahb_read(port_register(p, REG_DISCARDS), discards);
+        if (int'(discards[31:16]) < drops_low[p]) done = 1'b0;
+      end
+      if (done) return;
       wait_cycles(hoq_limit);
     end
+  endtask
+
+  // Traffic starts once every output has its first credits, so that only the blocked heads wait.
+  task automatic test_hoq();
+    int fc_before [PORTS][4];
+
+    // FC refresh while FCCL stays still
+    // Each operational VL is due 256 cycles after its last FC block and then waits at most
+    // its turn among the four, so 640 idle cycles must carry at least two blocks of it.
+    wait_cycles(100);
+    fc_before = tx_fc_vl_count;
+    wait_cycles(640);
+    for (int p = 0; p < PORTS; p++)
+      for (int v = 0; v < data_vls(vl_count_code[p]); v++)
+        board.check(tx_fc_vl_count[p][v] - fc_before[p][v] >= 2,
+                    $sformatf("port %0d sent %0d FC blocks for VL%0d in 640 cycles without traffic", p,
+                              tx_fc_vl_count[p][v] - fc_before[p][v], v));
+    wait_cycles(60);
+
+    run_traffic(24);
+    wait_for_hoq_drops();
+
+    // HEAD BEHIND A TIMEOUT
+    // Every input queues, in each of its classes, a head that cannot leave and then a packet
+    // for an open output. The next head's timer starts when it becomes the head, so it must be
+    // sent. Packets come 32 rows apart, so the heads time out one class at a time while the
+    // reader is idle, which is when a stale timeout would discard the next head at once.
+    drain(3000);
+    for (int p = 0; p < PORTS; p++) begin
+      int open_route = (p + 1) % PORTS;
+      central[p].up_permit_enable[CLASS_VL15] = 1'b0;
+      vl15_open[p] = 0;
+      for (int c = 0; c < data_vls(vl_count_code[p]); c++) begin
+        traffic_choice_t blocked = choice(6, c, 20, 40);
+        traffic_choice_t behind  = choice(open_route, c, 20, 40);
+        blocked.sl = random.range(8, 15);
+        if (open_route == 6) behind.sl = random.range(0, 7);
+        queued_choice[p].push_back(blocked);
+        queued_choice[p].push_back(behind);
+      end
+
+      // single-block SMPs, the head waiting for an uplink permit
+      begin
+        traffic_choice_t blocked = choice(PORTS, 15, 72, 72);
+        traffic_choice_t behind  = choice(open_route, 15, 72, 72);
+        blocked.pktlen = 8;
+        behind.pktlen  = 8;
+        queued_choice[p].push_back(blocked);
+        queued_choice[p].push_back(behind);
+      end
+      traffic_budget[p] = queued_choice[p].size();
+    end
+    sparse_rows = 32;
+    run_traffic(0);
+    sparse_rows = 0;
+    wait_cycles(hoq_limit);
+    wait_for_hoq_drops();
+    for (int p = 0; p < PORTS; p++) central[p].up_permit_enable[CLASS_VL15] = 1'b1;
   endtask
 
   // RESET RUNS
@@ -2347,6 +2407,31 @@ module tarn_ctr_tb;
     end_tx_disturbance(q, 40.0 * LANE_PERIOD);
     wait_cycles(200);
     mark_lost_to(q);
+
+    // SHORT TRANSMIT RESETS
+    // Every port at once, between packets, where the framing keeps writing IDLE rows, and no
+    // row written around the reset may leave ahead of the ALIGN row. Each reset holds exactly
+    // two tx_clk edges. With fewer edges the reader can come back before it has seen the
+    // writer drop, and rows from before the reset then still leave, so the run keeps to two.
+    // The transmit clocks share one phase here, and the rounds fall on different phases of
+    // core_clk.
+    run_traffic(0);
+    drain(3000);
+    for (int round = 0; round < 6; round++) begin
+      wait_cycles(40 + 3 * round);
+      @(posedge tx_clk[0]);
+      #(LANE_PERIOD - 0.3);
+      for (int p = 0; p < PORTS; p++) begin
+        tx_reset_edges[p] = 0;
+        tx_rst_n[p]       = 1'b0;
+        start_tx_disturbance(p, 1'b0);
+        tx_receiver[p].lose_alignment("tx_rst_n");
+      end
+      #(LANE_PERIOD + 0.6);
+      tx_rst_n = '1;
+      for (int p = 0; p < PORTS; p++) end_tx_disturbance(p, 40.0 * LANE_PERIOD);
+    end
+    wait_cycles(60);
     run_traffic(30);
   endtask
 
