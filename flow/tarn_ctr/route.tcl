@@ -70,6 +70,18 @@ global_route -end_incremental -congestion_report_file $results/reports/route.con
 global_route -congestion_iterations $route_congestion_iterations \
     -congestion_report_file $results/reports/route.congestion.rpt
 
+# That route also moved a few hold ends back under the margin (15 ends, down to -13.2 ps, in shift mode
+# at FF), so those are padded once more. No design repair follows: after this route it buffered long
+# nets on the slowest paths and took setup from -12.6 to -275.8 ps.
+estimate_parasitics -global_routing
+global_route -start_incremental
+unset_dont_use $hold_cells
+repair_timing -hold -hold_margin $hold_margin -hold_missed_only
+set_dont_use $hold_cells
+detailed_placement
+check_placement -verbose
+global_route -end_incremental -congestion_report_file $results/reports/route.congestion.rpt
+
 estimate_parasitics -global_routing
 report_scenes route.repaired $results $timing_scenes
 report_core_levels route.repaired $results
