@@ -692,6 +692,11 @@ whose first word comes on ``eg`` in the first cycle after the core reset ends is
 It leaves behind an ALIGN row once the transmit FIFO has restarted, about ten cycles later, and
 the egress holds its words meanwhile.
 
+``tx_rst_n[p]`` must stay low over at least two rising edges of ``tx_clk[p]``. After a shorter
+pulse one side of the transmit FIFO can restart before it has seen the other side's reset,
+and rows written before the reset may then leave ahead of the ALIGN row. Pulses of 0.5 and 1.0 ns
+in the middle of a packet did so in simulation of the RTL.
+
 The receive lanes take longer than the rule above. After ``rx_rst_n`` rises, each lane keeps
 blocks from the sixth rising edge of its own ``rx_clk`` (the fourth after its domain leaves
 reset), provided the core is out of reset. Blocks on the earlier edges are dropped. The wait lets
