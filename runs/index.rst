@@ -192,3 +192,43 @@ extracted parasitics after routing. Area is the top's own cell area without fill
      - 852 edges over the adjusted capacity, all with free tracks
      - 0
      - 27,683
+   * - signoff-tarn_ctr (merged timing views, the pin's insertion kept)
+     - global route
+     - -110.9
+     - -2,991.1
+     - -45.2 (shift, FF, 3,313 ends)
+     - not read
+     - not routed
+     - not kept
+   * - signoff-tarn_ctr (merged timing views, no insertion at the scan_clk pin)
+     - route gate
+     - -131.7
+     - -1,290.3 at global route
+     - -93.0 (shift, FF, 2,744 ends)
+     - not read
+     - not routed
+     - not kept
+   * - signoff-tarn_ctr (functional views, lane scan inputs on their lane clocks)
+     - route gate
+     - -12.6
+     - not read
+     - -13.2 (shift, FF, 15 ends)
+     - not read
+     - not routed
+     - not kept
+   * - signoff-tarn_ctr (extra hold round with a design repair)
+     - route gate
+     - -275.8
+     - -74,381.0
+     - 2.2
+     - not read
+     - not routed
+     - not kept
+   * - signoff-tarn_ctr (extra hold round alone)
+     - final and GDS
+     - 23.1
+     - 0
+     - 5.1
+     - 750 tracks over the adjusted gcell capacity
+     - 0
+     - 27,676

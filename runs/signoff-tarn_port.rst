@@ -60,3 +60,9 @@ The partition gave SIGNOFF PASS again, with the same figures in ``runs/signoff.c
 run of sign-off 1.6d on the layout built by the flow of commit 65859be, and in the clean
 ``make signoff`` of commit d0c204f (``runs/signoff-tarn_ctr.rst``), where the flow's files of the
 partition had not changed.
+
+It passed once more (27 passed, with the record check now comparing its figures), in a whole run
+of sign-off 1.6d on the same layout, rebuilt in this pass (the flow's files of the partition are
+those of commit 7b7288c). A run before it, on a partition built from a variant of the functional constraints
+that was then withdrawn, failed drc and lvs only because the partition's GDS was older than its
+database: the flow had not yet redone the GDS, which the top's stages don't need.
