@@ -142,3 +142,159 @@ neither the top's hold repair nor sign-off's timing by those views sees them. Th
 the top's shift scenes, or hold padding on those ports in the top's flow, and a new route. The
 flat check was not run on a deliberately bad input in this run (``make flat-timing-bad``); it had
 failed before on the earlier scan-input constraint (-50.8 ps at SS).
+
+Lane scan inputs, bump array and timing views
+---------------------------------------------
+
+CI failed on the landing of the clean run: sign-off's lock check refuses a ``timing.port`` entry
+with ``against`` outside the locked limits, and the configuration had one for the 24 scan inputs
+of partition chains that start in a lane. Those inputs now count from the lane clock that takes
+them (``rx_clk[4p]``, ``rx_clk[4p+2]`` and ``tx_clk[p]``), with their hold check. The lane clocks
+reach no register of the top, so the mean-arrival budget counts from their pins. The top's clock
+tree stage read the new hold misses before repair (one end a lane clock, -97.2 to -143.9 ps over both corners)
+and padded them.
+
+The static drop of the clean run was open at 2.26 % on VDD. An own analysis in OpenROAD of that
+run's routed top, with sign-off's instance powers, sources and layer resistances (a scratch script,
+not kept), showed where it came from by halving the resistance of one group of layers at a time:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layers halved
+     - VDD drop, %
+   * - none
+     - 2.26
+   * - M8, M9 and their vias
+     - 1.71
+   * - M9 alone
+     - 1.85
+   * - M8 alone
+     - 1.99
+   * - M1 to M3 and their vias
+     - 2.10
+   * - M4, M5 and V4
+     - 2.17
+   * - V5 to V7
+     - 2.21
+
+So the mesh between the bumps dominated, and the checkerboard's lattice (each rail's pads 35 um
+apart on one diagonal and 71 um on the other) left points 40 um from a pad. On the same layout,
+each rail on a square 50 um grid read 1.91 % on VDD and 1.63 % on VSS, and the bumps moved there
+(``flow/tarn_ctr/bumps.tcl``, 48 VDD and 46 VSS bumps).
+
+To show the top the partition's shift-mode paths, each corner's view was written once in each
+mode and the shift view's arcs against ``scan_clk`` were merged into the functional one. The top
+could not route on them. With the view's insertion at the ``scan_clk`` pin the tree builder
+reached the pin early and the global routes held 3,313 shift-mode hold misses at FF (-45.2 ps).
+Without it, 2,744 at FF (-93.0 ps), functional ones too, and setup at the route gate fell to
+-131.7 ps. The partition's domains take ``scan_clk`` 115 to 295 ps after its pin at SS, so no one
+arrival at the pin balances them with the top's registers. The merged views were withdrawn, and
+shift-mode timing across the partition's edge stays with flat timing.
+
+On the functional views the route stage first stopped at its hold gate: the full global route after
+the repair moved 15 shift-mode ends at FF to -13.2 ps. A further hold round with a design repair
+after it buffered long nets on the slowest paths (setup -275.8 ps at the gate). The hold round
+alone passed the gate (setup -12.6 ps, hold +5.5 ps), and the repair on extracted wires kept::
+
+    Round 2 kept: setup slack 23.152, total 0.000, hold slack 5.115, pins at or over limits 123.
+
+Detailed routing left no violation. The top's own cells number 177,626 without fill, taps and
+macros, against 184,299 in the clean run.
+
+Sign-off of this layout
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The partition's whole run gave SIGNOFF PASS (27 passed, ``runs/signoff-tarn_port.rst``). The
+top's whole run (``signoff run signoff/tarn_ctr.toml -j 4``) printed::
+
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   frozen       the configuration freezes nothing
+    N/A   antenna      the kit has no antenna rules
+    OPEN  size         1 of 2 items passed, 91 s
+    PASS  structure    7 of 7 items passed, 175 s
+    PASS  design       14 of 14 items passed, 180 s
+    PASS  placement    4 of 4 items passed, 400 s
+    PASS  coverage     3 of 3 items passed, 477 s
+    PASS  equiv        6 of 6 items passed, 866 s
+    PASS  bench        55 of 55 items passed, 931 s
+    PASS  grid         7 of 7 items passed, 1070 s
+    PASS  crossings    10 of 10 items passed, 1162 s
+    PASS  lvs          7 of 7 items passed, 1820 s
+    PASS  rtl          6 of 6 items passed, 2590 s
+    PASS  macros       11 of 11 items passed, 2961 s
+    PASS  parasitics   3 of 3 items passed, 3189 s
+    PASS  electrical   13 of 13 items passed, 3190 s
+    PASS  slack        45 of 45 items passed, 3201 s
+    PASS  corners      11 of 11 items passed, 3203 s
+    PASS  power        44 of 44 items passed, 3916 s
+    FAIL  ir           2 of 3 items passed, 5260 s
+    PASS  gatesim      22 of 22 items passed, 6223 s
+    PASS  routing      5 of 5 items passed, 7823 s
+
+The run was still going when these files were written: drc, mutants, clocks, the SDC checks
+(sdc, constrained, exceptions), levels and record had printed nothing, so its verdict is not
+recorded here.
+
+Its ir check failed only on the pending row of the earlier drop, which nothing failed under any
+longer (VDD 1.74 % and VSS 1.67 %, at memory clock buffers of ports 5 and 3 at the top of the
+memory row). Once the row was gone, ``signoff run signoff/tarn_ctr.toml --only ir`` gave::
+
+    PASS  ir           2 of 2 items passed, 2572 s
+            note: static, with ideal supplies: VDD at the 576 points of power.sources; VSS at the 552 points of power.sources
+
+Sign-off's timing reads setup +25.4 ps at SS and hold +3.2 ps at FF in the functional mode
+(+4.12 ns and +3.2 ps in shift mode), with the partitions by their views. Power from its instance
+table: 52.5 mW in the top's own cells and 177.7 mW in the 32 memories.
+
+Own checks on the same layout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - ``check-floorplan-port``, ``check-floorplan-top``
+     - all items pass; the top's placed cells use 57.0 % of its free area
+   * - ``check-vt-port``, ``check-vt-top``
+     - SLVT 1.4 % and 10.1 %
+   * - ``reset-x-port``, ``reset-x-top``
+     - pass on RTL and netlist
+   * - ``scan-shift-port``, ``scan-shift-top``
+     - pass, 8 and 72 chains (96,625 flip-flops)
+   * - ``gray-report-port``
+     - worst 347.2 ps and 35.3 ps of bit skew
+   * - ``clock-report-port``, ``clock-report-top``
+     - pass; core_clk over both levels 60.9 ps of skew and 576.8 ps of insertion at SS (nominal),
+       48.6 and 373.0 ps at FF, 147.2 ps between the latest late and earliest early arrival at SS;
+       rx trees in place at most 14.3 ps and 209.4 ps, tx 5.0 ps and 149.0 ps; the memories' clock
+       pins lead the flip-flops' mean by 4.2 ps at SS, against the planned 30 ps
+   * - ``flat-timing``
+     - fail in shift mode: functional setup +22.4 ps at SS, hold +13.1 ps at SS and +5.1 ps at FF;
+       shift hold -87.6 ps at SS and -53.9 ps at FF
+   * - ``flat-timing-bad``
+     - fails as it must: setup -268.6 ps at SS with core_clk at 700 ps
+
+The own checks ran with make told to take the stage stamps as they stood (``make -o`` on each
+``.sha``), since the layout was built in a second work tree of the same commit whose make include
+also let the withdrawn warning pass, a difference that changes every stage's stamp but no result.
+
+The scan inputs of the chains that start in a lane no longer miss in flat timing, as their
+functional hold padded them. Two kinds of shift-mode miss remain (``flat_timing_shift`` in
+``signoff/pending``). The lane resets ``rx_rst_n`` and ``tx_rst_n`` into the partitions' reset
+synchronizers miss by up to 83.1 ps at SS, since the partition's functional views time them
+against the lane clocks alone. Inside each partition, core-side flip-flops into the first stages of
+the lane synchronizers miss by up to 87.6 ps::
+
+    622.8   clock network delay (propagated)
+    699.9 ^ u_port_5/u_rx_path.g_lane[3].u_buffer.overflow_ack_q$_DFF_P_/QN (SDFHx1_ASAP7_75t_R)
+    712.9 v u_port_5/u_rx_path.g_lane[3].u_buffer.u_overflow_ack_sync.meta_q$_DFF_P_/D   data arrival time
+    791.7   clock network delay (propagated)
+    800.5   data required time
+    -87.6   slack (VIOLATED)
+
+The partition's own shift-mode timing reads +46.3 ps on the same path, with the two flip-flops
+clocked within about 15 ps of each other, against 169 ps here. The cause of the difference was
+not found. The clean run's report listed only the three worst ends of each group, all of them scan
+inputs and resets, so whether these paths missed there as well is not known.
