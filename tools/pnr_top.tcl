@@ -11,6 +11,7 @@ set stage_checks [dict create \
     place {placement power_grid} \
     cts {placement power_grid clocked} \
     route {placement power_grid clocked routed} \
+    eco {placement power_grid clocked routed} \
     finish {placement power_grid clocked routed route_violations antennas limits} \
     handoff {}]
 set stage [file rootname [file tail $::env(TOP_SCRIPT)]]
