@@ -64,7 +64,7 @@ FLAT_SDC_shift := constraints/tarn_ctr.shift.sdc
 STA ?= sta
 FLAT_RUN = PLATFORM_DIR=$(PLATFORM_DIR) $(STA) -no_init -exit -threads $(REPORT_THREADS)
 
-.PHONY: flat-timing flat-timing-bad
+.PHONY: flat-timing flat-timing-bad flat-timing-mux-bad
 
 $(FLAT_DIR)/%.txt: top-routed $(PORT_DIR)/final.v $(PORT_DIR)/final.spef FORCE
 	@mkdir -p $(FLAT_DIR)
@@ -83,3 +83,17 @@ flat-timing-bad: top-routed
 	CORNER=slow SDC=$(FLAT_DIR)/short_period.sdc REPORT=$(FLAT_DIR)/bad.txt RESULTS_DIR=$(TOP_DIR) PORT_DIR=$(PORT_DIR) \
 		$(FLAT_RUN) flow/flat_timing.tcl > $(FLAT_DIR)/bad.log 2>&1; test $$? -ne 0
 	grep "setup.*fail" $(FLAT_DIR)/bad.txt
+
+# The shift-mode check of the partitions' root muxes must fail on a bad input: a copy of the partition's
+# netlist in which each root mux takes scan_mode on the pin of its inverse.
+FLAT_MUX_BAD_DIR := $(FLAT_DIR)/mux_bad
+
+flat-timing-mux-bad: top-routed
+	@mkdir -p $(FLAT_MUX_BAD_DIR)
+	perl -0pe 's/(OA222\w+ \S+ \(\.A1\()([^)]*)(\),\s*\.A2\([^)]*\),\s*\.B1\()scan_mode\)/$${1}scan_mode$${3}$${2})/g' \
+		$(PORT_DIR)/final.v > $(FLAT_MUX_BAD_DIR)/final.v
+	! cmp -s $(PORT_DIR)/final.v $(FLAT_MUX_BAD_DIR)/final.v
+	ln -sf $(abspath $(PORT_DIR)/final.spef) $(FLAT_MUX_BAD_DIR)/final.spef
+	CORNER=fast SDC=$(FLAT_SDC_shift) REPORT=$(FLAT_DIR)/mux_bad.txt RESULTS_DIR=$(TOP_DIR) PORT_DIR=$(FLAT_MUX_BAD_DIR) \
+		$(FLAT_RUN) flow/flat_timing.tcl > $(FLAT_DIR)/mux_bad.log 2>&1; test $$? -ne 0
+	grep "not (nS+C)(S+F)(C+F)" $(FLAT_DIR)/mux_bad.log
