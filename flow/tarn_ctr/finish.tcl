@@ -9,7 +9,7 @@ set_thread_count $::env(THREADS)
 
 # DESIGN
 read_corner_libraries
-read_db $results/route.odb
+read_db $results/eco.odb
 set ::clock_tree_built 1
 read_functional_mode
 read_shift_mode

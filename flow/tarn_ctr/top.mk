@@ -71,7 +71,7 @@ TOP_SHIFT_SDC := constraints/tarn_ctr.shift.sdc
 TOP_TIMING := flow/tarn_ctr/modes.tcl flow/tarn_ctr/clocks.tcl flow/tarn_port/reports.tcl $(TOP_SHIFT_SDC) $(PORT_ROUTED_LIBS)
 TOP_STAGE_ENV := $(TOP_PNR_ENV) SHIFT_SDC=$(TOP_SHIFT_SDC) PORT_VIEW_DIR=$(PORT_VIEW_DIR)
 
-.PHONY: cts-top route-top final-top handoff-top
+.PHONY: cts-top route-top eco-top final-top handoff-top
 
 # $(call top_stage,SCRIPT[,RUN]) runs one stage script of the top; RUN names its log and record.
 top_stage = TOP_SCRIPT=flow/tarn_ctr/$(1).tcl $(TOP_STAGE_ENV) $(call PNR_RUN,$(PNR_TOP),$(TOP_DIR)/logs/$(or $(2),$(1)).record.json) \
@@ -89,8 +89,15 @@ $(TOP_DIR)/route.sha: $(TOP_DIR)/cts.odb FORCE
 $(TOP_DIR)/route.odb: $(TOP_DIR)/route.sha
 	$(call top_stage,route)
 
+# Delay cells on the inputs whose shift-mode hold into the partitions only flat timing sees.
+$(TOP_DIR)/eco.sha: $(TOP_DIR)/route.odb FORCE
+	$(call stamp,$< flow/tarn_ctr/eco.tcl $(TOP_TIMING) $(TOP_FLOW_COMMON))
+
+$(TOP_DIR)/eco.odb: $(TOP_DIR)/eco.sha
+	$(call top_stage,eco)
+
 # Fill, checks, the final database, DEF, netlist and SPEF.
-$(TOP_DIR)/final.sha: $(TOP_DIR)/route.odb FORCE
+$(TOP_DIR)/final.sha: $(TOP_DIR)/eco.odb FORCE
 	$(call stamp,$< flow/tarn_ctr/finish.tcl $(TOP_TIMING) $(TOP_FLOW_COMMON))
 
 $(TOP_DIR)/final.odb $(TOP_DIR)/final.def $(TOP_DIR)/final.v $(TOP_DIR)/final.spef &: $(TOP_DIR)/final.sha
@@ -129,5 +136,6 @@ $(HANDOFF_DIR)/tarn_ctr_%.lib: $(HANDOFF_DIR)/handoff.sha
 
 cts-top: $(TOP_DIR)/cts.odb $(TOP_DIR)/cts.png
 route-top: $(TOP_DIR)/route.odb
+eco-top: $(TOP_DIR)/eco.odb
 final-top: $(TOP_DIR)/final.odb $(TOP_DIR)/final.gds $(TOP_DIR)/final.png
 handoff-top: $(HANDOFF_VIEWS)
