@@ -232,3 +232,19 @@ extracted parasitics after routing. Area is the top's own cell area without fill
      - 750 tracks over the adjusted gcell capacity
      - 0
      - 27,676
+   * - signoff-tarn_ctr (ECO stage for shift-mode hold into the partitions, two cells on every input)
+     - ECO stage
+     - -65.5
+     - -908.9
+     - 5.1
+     - not read (incremental)
+     - 0
+     - not kept
+   * - signoff-tarn_ctr (ECO stage, one cell on each chain input)
+     - final and GDS
+     - 23.1
+     - 0
+     - 5.1
+     - not read (incremental)
+     - 0
+     - 27,683

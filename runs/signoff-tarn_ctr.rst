@@ -298,3 +298,142 @@ The partition's own shift-mode timing reads +46.3 ps on the same path, with the 
 clocked within about 15 ps of each other, against 169 ps here. The cause of the difference was
 not found. The clean run's report listed only the three worst ends of each group, all of them scan
 inputs and resets, so whether these paths missed there as well is not known.
+
+Shift-mode hold over both levels
+--------------------------------
+
+We traced the clocks of the worst shift-mode paths of flat timing on the layout above
+(``report_checks -format full_clock_expanded`` at SS) and found two causes.
+
+- In shift mode the top's core clock mux selects scan_clk as well, so each partition's core_clk pin
+  carries the scan clock. The partition's own shift constraints hold that pin low, and its core
+  root mux takes the scan_clk pin instead. Synthesis mapped that mux to OA222 as
+  (not S + C)(S + F)(C + F), with S the scan mode, C the scan clock and F the functional clock. For
+  S = 1 the output is C whatever F does, but the timer traces a clock from F through the last term.
+  The launching flip-flop of the path above was clocked that way, through the top's core tree::
+
+      374.6 ^ clkbuf_leaf_2__048399_/Y (BUFx12f_ASAP7_75t_SL)
+      398.7 ^ u_port_5/clkbuf_0_core_clk/Y (BUFx6f_ASAP7_75t_SL)
+      481.9 ^ u_port_5/_20904_/Y (OA222x2_ASAP7_75t_SL)        entered on C2
+      622.8 ^ u_port_5/u_rx_path.g_lane[3].u_buffer.overflow_ack_q$_DFF_P_/CLK
+
+  while its real clock comes through the partition's scan_clk pin (579.0 ps) about 170 ps later.
+  That is the difference against the partition's own timing that the section above left open.
+- The top's scan tree reaches each partition's scan_clk pin about 580 ps after the die's pin,
+  balanced to the top's registers as if nothing lay behind the pin, because the partition's
+  functional views give that pin no insertion. Inside the partition the registers take the scan
+  clock 150 to 240 ps later. The lane resets and the inputs of the chains that start in a
+  partition's core or transmit domain are timed by the tester against the top's registers, so they
+  reach flip-flops clocked well after those. With the muxes timed right, these were all the misses
+  left: at FF the lane resets by up to 52.6 ps and 40 chain inputs by up to 25.9 ps (flat timing
+  in OpenSTA; the router's timer, with another register as the mean arrival's reference, read
+  55.0 and 34.5 ps).
+
+The fixes:
+
+- ``flow/flat_timing.tcl`` checks each partition's core root mux in shift mode: the pins that
+  core_clk reaches through buffers lie on one OA222, and the others lead through buffers to
+  scan_mode, through one inverter to scan_mode, and to a single scan_clk net, in the terms
+  (not S + C)(S + F)(C + F). In that form, with S = 1, no edge of F reaches the output, so the
+  functional inputs are then disabled, as the partition's own shift mode has them. On a copy of the
+  partition's netlist with scan_mode and its inverse swapped on the root muxes
+  (``make flat-timing-mux-bad``) the check stops, as it must::
+
+      Error: root mux u_port_0/_20904_ is (C+S)(F+nS)(C+F), not (nS+C)(S+F)(C+F) on one clock net
+
+- A new stage on the routed top, ``flow/tarn_ctr/eco.tcl`` between routing and finishing, puts
+  HB4xp67 delay cells beside the partition pins of those 56 inputs until each one's delay from the
+  die's pin at FF has grown by its miss and a margin: at least 70 ps on the 16 lane resets, and 30 ps
+  on the 40 chain inputs. The chain inputs are also timed in the functional mode, against budgets
+  of 0.4 ns, which left them about 110 ps at SS, and a cell costs twice at SS what it gives at FF.
+  A first version with two cells on every input took their functional setup to -65.5 ps at SS (35
+  ends), so they get one cell each and a margin of about 4 ps. The stage ends on a table of every
+  padded input (``reports/eco.inputs.txt``) and fails if one misses setup; the least functional
+  setup among them is +44.2 ps at SS (``scan_in[50]``).
+
+On the routed layout of 7b7288c the stage added 72 cells (7.4 um2), legalized them with every
+other cell locked, and routed them in 7 s with no router violation. The flow's own timing kept
+setup +23.1 ps and hold +5.1 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Before
+     - After the ECO
+   * - Flat shift hold, SS
+     - -87.6 ps (TNS -15,309.3 ps)
+     - +25.5 ps
+   * - Flat shift hold, FF
+     - -53.9 ps (TNS -11,437.9 ps)
+     - +4.0 ps
+   * - Flat functional setup, SS
+     - +22.4 ps
+     - +22.4 ps
+   * - Flat functional hold, SS and FF
+     - +13.1 ps and +5.1 ps
+     - +13.1 ps and +5.1 ps
+   * - Flow timing after finishing, setup (SS) and hold (FF)
+     - +23.1 ps and +5.1 ps
+     - +23.1 ps and +5.1 ps
+   * - Top's own cells and their area (without fill and macros)
+     - 177,626 and 27,676 um2
+     - 177,698 and 27,683 um2
+   * - Router violations
+     - 0
+     - 0
+
+``make scan-shift-top`` on the new netlist still flushes all 72 chains (96,625 flip-flops). The
+other own checks read the placed layout or the synthesized netlists, which the stage does not
+change, and were not run again, except as named below.
+
+Own checks on the ECO layout, run with the commands of their make targets:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - ``flat-timing``
+     - pass: functional setup +22.4 ps at SS, hold +13.1 ps at SS and +5.1 ps at FF; shift setup
+       +4.08 ns at SS, hold +25.5 ps at SS and +4.0 ps at FF
+   * - ``flat-timing-mux-bad``
+     - fails as it must, on the root mux check
+   * - ``scan-shift-top``
+     - pass, 72 chains (96,625 flip-flops)
+   * - ``clock-report-top``
+     - pass, every figure as on the layout before the ECO (core_clk 60.9 ps of skew and 576.8 ps of
+       insertion at SS)
+
+``flat-timing-bad`` was not run again. The floorplan, VT and reset checks read the placed layout
+or the synthesized netlists, which the ECO does not change.
+
+Sign-off of the ECO layout
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top's whole run (``signoff run signoff/tarn_ctr.toml -j 4 --record``) printed, up to the time
+of writing::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    N/A   frozen       the configuration freezes nothing
+    PASS  design       14 of 14 items passed, 113 s
+    N/A   antenna      the kit has no antenna rules
+    OPEN  size         1 of 2 items passed, 152 s
+    PASS  structure    7 of 7 items passed, 287 s
+    PASS  placement    4 of 4 items passed, 376 s
+    PASS  grid         7 of 7 items passed, 452 s
+    PASS  crossings    10 of 10 items passed, 925 s
+    PASS  equiv        6 of 6 items passed, 1137 s
+    PASS  lvs          7 of 7 items passed, 2250 s
+    PASS  bench        55 of 55 items passed, 2294 s
+    PASS  rtl          6 of 6 items passed, 2327 s
+    PASS  coverage     3 of 3 items passed, 2351 s
+    PASS  parasitics   3 of 3 items passed, 3380 s
+    PASS  electrical   13 of 13 items passed, 3381 s
+    PASS  slack        45 of 45 items passed, 3392 s
+    PASS  corners      11 of 11 items passed, 3394 s
+    PASS  macros       11 of 11 items passed, 3667 s
+
+Sign-off's timing reads setup +25.4 ps at SS and hold +3.2 ps at FF in the functional mode, and
++4.12 ns and +3.2 ps in shift mode, as before the ECO.
