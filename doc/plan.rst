@@ -1081,6 +1081,14 @@ data delay on inputs with a 0 ns minimum delay. The flow may use the kit's hold-
 this. ``hclk`` drives only the AHB slave. The scan clock muxes sit at the roots, so shift mode uses
 the same trees.
 
+In shift mode the top's scan tree reaches each partition's ``scan_clk`` pin at about the time it
+reaches the top's registers, because the partition's timing views are functional and give that
+pin no insertion. The partition's registers are therefore clocked 150 to 240 ps after the top's.
+The tester times ``rx_rst_n``, ``tx_rst_n`` and the scan inputs against the top's registers, so
+the lane resets and the inputs of the chains that start in a partition's core or transmit domain
+get delay cells beside their partition pins in an ECO stage after routing: at least 70 ps at FF
+on a reset and 30 ps on a chain input, whose functional budget leaves no more.
+
 Scan
 ====
 
