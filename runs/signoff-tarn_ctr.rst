@@ -411,12 +411,14 @@ or the synthesized netlists, which the ECO does not change.
 Sign-off of the ECO layout
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The top's whole run (``signoff run signoff/tarn_ctr.toml -j 4 --record``) printed, up to the time
-of writing::
+The top's whole run (``signoff run signoff/tarn_ctr.toml -j 4 --record``) had printed these lines
+when these files were written, after 4 hours; drc, mutants, clocks, the SDC checks, levels and
+record were still going, so neither its verdict nor the top's figures in ``runs/signoff.csv`` are
+recorded::
 
+    N/A   frozen       the configuration freezes nothing
     PASS  lock         2 of 2 items passed, 0 s
     N/A   rebuilt      no [[rebuilt]] view is listed
-    N/A   frozen       the configuration freezes nothing
     PASS  design       14 of 14 items passed, 113 s
     N/A   antenna      the kit has no antenna rules
     OPEN  size         1 of 2 items passed, 152 s
@@ -434,6 +436,31 @@ of writing::
     PASS  slack        45 of 45 items passed, 3392 s
     PASS  corners      11 of 11 items passed, 3394 s
     PASS  macros       11 of 11 items passed, 3667 s
+    PASS  power        44 of 44 items passed, 3865 s
+    PASS  ir           2 of 2 items passed, 5636 s
+    PASS  gatesim      22 of 22 items passed, 6232 s
+    PASS  routing      5 of 5 items passed, 8265 s
 
 Sign-off's timing reads setup +25.4 ps at SS and hold +3.2 ps at FF in the functional mode, and
-+4.12 ns and +3.2 ps in shift mode, as before the ECO.
++4.12 ns and +3.2 ps in shift mode, as before the ECO. The drop is 1.74 % on VDD and 1.67 % on VSS,
+and the instance power table sums to 53.4 mW in the top's own cells and 176.8 mW in the 32
+memories.
+
+A run of the drc check alone (``--only drc -j 6``, its own output folder) failed, the first time the
+top's drc check has run to its end::
+
+    FAIL  drc          3 of 4 items passed, 4198 s
+            fail rule/M6.W.2: 237 of 'Max. vertical width of M6 : 640nm' at (447.38, 4.74) in tarn_ctr, (447.19, 7.34) in tarn_ctr, (447.38, 9.54) in tarn_ctr and 234 more; stock blocks have none
+            note: the deck ran on 260 of the die's 1298 windows; --seed draws others
+            note: 167545 markers lie in 15 rules that stock blocks break too, and are not judged
+
+Every marker is 54 nm wide and 1.146 um tall, over the partitions. These are the M6 landings of
+the via stacks from the partitions' M5 straps, their supply pins, to the top's M8 straps. The
+partitions' grid connects those layers with no row limit, so each stack spans the M8 strap's
+width, where the top's own grid limits its stacks to four rows. The ECO did not touch the grid, so
+the layout before it has the same stacks (its drc check never ran to its end). The fix is a row limit in the partitions' grid
+(``flow/tarn_ctr/pdn.tcl``) and a new layout of the top from its power grid. The miss stands in
+``signoff/pending`` as ``tarn_ctr:drc``.
+
+A run of clocks, sdc, constrained, exceptions and levels alone had printed nothing after 4 hours,
+its timing audits still going.
