@@ -37,9 +37,11 @@ add_pdn_connect -grid top -layers {M5 M8} -cut_pitch $stack_cut_pitch -max_rows 
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch $top_cut_pitch
 
 # PARTITIONS
-# Their M5 straps are their supply pins, reached by stacks from the M8 straps that cross them.
+# Their M5 straps are their supply pins, reached by stacks from the M8 straps that cross them. The stacks
+# keep to four rows of cuts as the top's do: with no limit they filled the crossing of the 1.6 um M8 strap,
+# and their 1.146 um tall M6 landings broke the deck's 640 nm width limit on M6 (M6.W.2).
 define_pdn_grid -name partitions -macro -cells $partition_master -voltage_domains CORE
-add_pdn_connect -grid partitions -layers {M5 M8} -cut_pitch $stack_cut_pitch
+add_pdn_connect -grid partitions -layers {M5 M8} -cut_pitch $stack_cut_pitch -max_rows 4
 
 # MEMORIES
 # M5 straps over each memory join its M4 supply pins and carry them up to M8. A memory draws about three
