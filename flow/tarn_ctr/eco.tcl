@@ -42,6 +42,16 @@ for {set partition 0} {$partition < 8} {incr partition} {
         lappend eco_inputs [list "scan_in\[[expr {8 * $partition + $chain}]\]" 30.0]
     }
 }
+# The same lateness reaches the partition pins that the top's registers drive. A register launches there on
+# scan_clk in shift mode, and in capture, about 110 ps before the partition's register takes it at FF.
+# Flat timing of the routed layout of the flow with the grid's row limit missed hold at FF in shift mode
+# by 0.3 ps on port 7's eg_vl[3] and kept 0.5 ps on eg_vl[2], whose registers sit in u_output_7 next to
+# the partition with only an inverter between. Every other such path kept 5.1 ps or more. These pins get
+# delay cells until their arrival at FF has grown by the margin.
+set eco_pins {}
+foreach bit {2 3} {
+    lappend eco_pins [list "u_port_7/eg_vl\[$bit\]" 15.0]
+}
 set eco_cell HB4xp67_ASAP7_75t_R
 set eco_cells_per_input 4
 
@@ -82,7 +92,11 @@ proc early_arrival {pin scene} {
     return [tcl::mathfunc::min {*}$values]
 }
 
+# The delay from the die's pin to the partition pin, or the arrival itself at a pin driven from inside.
 proc input_delay {port pin scene} {
+    if {$port eq ""} {
+        return [early_arrival $pin $scene]
+    }
     return [expr {[early_arrival $pin $scene] - [early_arrival $port $scene]}]
 }
 
@@ -114,6 +128,16 @@ foreach entry $eco_inputs {
     set port [get_ports $port_name]
     lappend eco_plans [list $port_name $iterm $extra [input_delay $port $pin shift_fast] [input_delay $port $pin shift_slow]]
 }
+foreach entry $eco_pins {
+    lassign $entry pin_path extra
+    lassign [split $pin_path /] inst_name term_name
+    set iterm [[$block findInst $inst_name] findITerm $term_name]
+    if {$iterm eq "NULL"} {
+        error "no partition pin $pin_path"
+    }
+    set pin [get_pins [pin_name $iterm]]
+    lappend eco_plans [list - $iterm $extra [input_delay "" $pin shift_fast] [input_delay "" $pin shift_slow]]
+}
 
 global_route -start_incremental
 unset_dont_use $hold_cells
@@ -122,8 +146,13 @@ set eco_report {}
 foreach plan $eco_plans {
     lassign $plan port_name iterm extra fast_before slow_before
     set pin [get_pins [pin_name $iterm]]
-    set port [get_ports $port_name]
-    set label [string map {[ _ ] {}} $port_name]
+    if {$port_name eq "-"} {
+        set port ""
+        set label [string map {[ _ ] {} / _} [pin_name $iterm]]
+    } else {
+        set port [get_ports $port_name]
+        set label [string map {[ _ ] {}} $port_name]
+    }
     set driver_net [$iterm getNet]
     lappend eco_nets $driver_net
     set cells 0
@@ -178,7 +207,7 @@ set eco_failed 0
 foreach entry $eco_report {
     lassign $entry port_name pin_path cells fast_before slow_before
     set pin [get_pins $pin_path]
-    set port [get_ports $port_name]
+    set port [expr {$port_name eq "-" ? "" : [get_ports $port_name]}]
     with_output_to_variable text [list report_checks -to $pin -path_delay max -format end -digits 1]
     if {![regexp {(-?[0-9.]+) \((MET|VIOLATED)\)} $text -> setup]} {
         error "no setup check at $pin_path"
