@@ -97,3 +97,17 @@ flat-timing-mux-bad: top-routed
 	CORNER=fast SDC=$(FLAT_SDC_shift) REPORT=$(FLAT_DIR)/mux_bad.txt RESULTS_DIR=$(TOP_DIR) PORT_DIR=$(FLAT_MUX_BAD_DIR) \
 		$(FLAT_RUN) flow/flat_timing.tcl > $(FLAT_DIR)/mux_bad.log 2>&1; test $$? -ne 0
 	grep "not (nS+C)(S+F)(C+F)" $(FLAT_DIR)/mux_bad.log
+
+# PORT SEARCH COST
+# Times OpenSTA's path search from and to a few of the top's ports on the layout of a sign-off run
+# (SIGNOFF_OUT), the search that sign-off's timing audit makes for every port. A measurement, not a check.
+SIGNOFF_OUT ?= build/signoff/tarn_ctr
+SEARCH_PORTS ?= cs_dn_data[144] cs_dn_data[145] rx_block[100] scan_in[3] cs_up_data[23]
+
+.PHONY: port-search-cost
+port-search-cost:
+	@mkdir -p $(REPORT_DIR)
+	PLATFORM_DIR=$(PLATFORM_DIR) SIGNOFF_OUT=$(SIGNOFF_OUT) PORT_DIR=$(PORT_DIR) PORTS='$(SEARCH_PORTS)' \
+		$(OPENROAD) -exit -no_splash -threads 1 flow/port_search_cost.tcl > $(REPORT_DIR)/port_search_cost.log 2>&1 \
+		|| { tail -20 $(REPORT_DIR)/port_search_cost.log; exit 1; }
+	@grep -v "^\[WARN\|^Warning" $(REPORT_DIR)/port_search_cost.log | grep "ms$$\|full timing"
