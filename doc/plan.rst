@@ -41,7 +41,7 @@ every port. The rates below are measured against that figure.
 Units
 =====
 
-We list the units in the order the data passes them. Cell counts are first estimates that
+The units are listed in the order the data passes them. Cell counts are first estimates that
 include the cells the flow adds (port buffers, hold buffers). The first synthesis replaces them.
 
 .. list-table:: Port partition (first estimates)
@@ -300,7 +300,7 @@ end and never leaves the partition. While ``cfg_enable`` is 0 every packet is di
 counted in the same way.
 
 An accepted packet is passed to the top word by word as it arrives, and its lookup request goes
-out with its first word. We check the header before anything is stored because forwarding starts
+out with its first word. The header is checked before anything is stored because forwarding starts
 before the VCRC is known, and a corrupted PktLen or VL must not reach the buffer accounting.
 
 Storage at received length
@@ -375,7 +375,7 @@ VL15 area
 
 A subnet management packet carries a 256-byte MAD behind the LRH, the BTH and the DETH, so with
 its ICRC it is 288 bytes, PktLen 72, and 19 words with the VCRC dword. Packets start on block
-boundaries, so one SMP takes 5 blocks and two take 10. We keep room for two, so that one SMP can
+boundaries, so one SMP takes 5 blocks and two take 10. The area keeps room for two, so that one SMP can
 arrive while the previous one waits to leave. A 32-word area would hold 8 blocks, one SMP and
 part of a second, and the second SMP of a pair would have been dropped every time. VL15 has no
 credits, and a VL15 packet that finds its area full is discarded by check 3.
@@ -540,7 +540,7 @@ Credit loop and region size
 ---------------------------
 
 A block's credit is held from the moment the partner starts its packet until the partner sees
-the FC block that returns it. We count the loop L from the last word of the block at our pins.
+the FC block that returns it. The loop L counts from the last word of the block at our pins.
 
 .. list-table:: Link partner loop, worst case, core cycles
    :header-rows: 1
@@ -562,7 +562,7 @@ the FC block that returns it. We count the loop L from the last word of the bloc
    * - L
      - 162
 
-We assume the partner reacts within 40 cycles. Ours would take about 27 by the same count
+The plan assumes that the partner reacts within 40 cycles. Ours would take about 27 by the same count
 (receive path 11, grant to the wire 16).
 
 Block k (from 0) of a largest packet (66 words, 17 blocks) ends 5.12 (k + 1) cycles after the
@@ -701,7 +701,7 @@ Cut-through latency
 
 The bound, from the requirements (section Known risks), is 24 core cycles from the elastic-buffer
 read of a block to the transmit-FIFO write of the same block, without contention, and the same from the elastic-buffer read of the last data
-block to the transmit-FIFO write of its END. We count cycles after the read. The lookup is on the
+block to the transmit-FIFO write of its END. Cycles count from the read. The lookup is on the
 first block's path, and the SRAM write overlaps it.
 
 .. list-table:: First data block
@@ -1038,7 +1038,7 @@ stacks.
 Each macro counts at 3 mW, 4.3 mA at 0.7 V, so a column of four draws 17 mA from the top grid
 above its partition.
 
-We start with an estimate of 25 mW a partition (36 mA, 5.1 uA/um^2) and 45 mW for the top's own
+The grid starts from an estimate of 25 mW a partition (36 mA, 5.1 uA/um^2) and 45 mW for the top's own
 logic, about 0.49 A in all, or 11 mA a bump. The strap pitches are first values that the static
 IR analysis of each level confirms, and the workload's activity replaces the estimate.
 
@@ -1076,7 +1076,7 @@ the 100 ps of skew.
 
 Each ``rx_clk[n]`` and the ``tx_clk`` of a partition have a local tree from their south-edge pin,
 with 80 ps of skew and 350 ps of insertion at most. Each lane's pin sits beside its elastic buffer,
-and we aim at about 100 ps of rx insertion, because each picosecond of it must be matched by
+and the plan aims at about 100 ps of rx insertion, because each picosecond of it must be matched by
 data delay on inputs with a 0 ns minimum delay. The flow may use the kit's hold-buffer cells for
 this. ``hclk`` drives only the AHB slave. The scan clock muxes sit at the roots, so shift mode uses
 the same trees.
@@ -1087,7 +1087,10 @@ pin no insertion. The partition's registers are therefore clocked 150 to 240 ps 
 The tester times ``rx_rst_n``, ``tx_rst_n`` and the scan inputs against the top's registers, so
 the lane resets and the inputs of the chains that start in a partition's core or transmit domain
 get delay cells beside their partition pins in an ECO stage after routing: at least 70 ps at FF
-on a reset and 30 ps on a chain input, whose functional budget leaves no more.
+on a reset and 30 ps on a chain input, whose functional budget leaves no more. The same lateness
+meets the top's own registers where they drive a partition pin with little logic between, which
+is also the capture path of scan; partition pins that flat timing of the routed layout shows short
+of hold there (port 7's ``eg_vl[2]`` and ``eg_vl[3]``) get 15 ps more at FF in the same stage.
 
 Scan
 ====

@@ -2,7 +2,7 @@ Static IR drop estimate
 =======================
 
 The 3% static drop budget is split 1.0% (7 mV) inside a partition and 2.0% (14 mV) at the top.
-We estimated both levels with OpenROAD's ``analyze_power_grid`` ahead of sign-off, on the routed
+Both levels were estimated with OpenROAD's ``analyze_power_grid`` ahead of sign-off, on the routed
 partition and on the placed top, so that the grids can still change before the top is routed.
 Every figure below is an estimate.
 
@@ -82,7 +82,7 @@ below), and the same netlist was placed again on the new grid with the top's own
 
 On the new grid the cells meet the share on both rails, as do VSS's register files and the
 partition pins. One register file at the die's west end still reads 2.1% on VDD (see Open points).
-The 1.5% we aim for, as margin for the workload's activity, is not reached on either rail.
+The 1.5% aimed for, as margin for the workload's activity, is not reached on either rail.
 
 The tool's own worst figure (about 0.6 V) still lies at ``_127311_``, the clock root multiplexer
 above partition 3. Before the clock tree this one cell drives every clock pin and carries the whole
@@ -111,7 +111,7 @@ and the VSS bump under the notch was missing.
 Grid changes
 ------------
 
-We kept the stacks small and made more of them, because every extra row of cuts closes M6 tracks
+The stacks stay small and are more in number, because every extra row of cuts closes M6 tracks
 that the crossbar needs across the strip, while extra stacks on the same M8 straps close none.
 The changes are:
 

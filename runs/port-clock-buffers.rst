@@ -10,7 +10,7 @@ delay is 0 ns against the rx_clk pin.
 The receive lanes are tall strips, one eighth of the south edge wide, and each lane's tree has
 six levels: the root mux, a root buffer, the trunk, the elastic buffer's row clock gates and two
 levels of leaf buffers. Larger sink clusters did not remove a level. Faster buffers shorten every
-level, so we ran the same tree with LVT and with SLVT buffers and kept SLVT. The clock buffers are
+level, so the same tree ran with LVT and with SLVT buffers, and SLVT was kept. The clock buffers are
 a few hundred cells, far inside the SLVT share.
 
 Register clock arrivals at the slow corner, derates included, ps:

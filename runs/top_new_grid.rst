@@ -13,7 +13,7 @@ The runs below start from that placement and repeat only the clock tree and rout
 What changed on the new grid
 ----------------------------
 
-We compared the clock tree and global route stages of both grids.
+The clock tree and global route stages of both grids compare as follows.
 
 .. list-table:: core_clk, registers at SS, ps
    :header-rows: 1

@@ -11,8 +11,8 @@ Global route capacity
 
 With the partition's layer adjustment of 0.25, the global route ended after seven rounds with 3,935
 tracks over the adjusted capacity on 3,582 gcell edges, 3,041 of them on M6 in the strip. Every
-edge still had free tracks. Fifty rounds did not lower it (3,964). We routed the same clock tree
-database at lower adjustments:
+edge still had free tracks. Fifty rounds did not lower it (3,964). The same clock tree
+database was routed at lower adjustments:
 
 .. list-table:: Global route of the clock tree database, 50 rounds
    :header-rows: 1

@@ -2,8 +2,8 @@ Workload FC rate
 ================
 
 The top bench's workload run passed at seeds 1, 2 and 6 and missed the 99.5 goal at seeds 3, 4
-and 5. At those seeds the lowest ports are the largest-packet ports 0 and 2. We listed every row of
-their streams from a local copy of the testbench that printed each transmitted and each
+and 5. At those seeds the lowest ports are the largest-packet ports 0 and 2. Every row of
+their streams was listed from a local copy of the testbench that printed each transmitted and each
 generated row (the copy is not kept), over the 26 packets of the measured window.
 
 Cause
@@ -15,7 +15,7 @@ inside. The partner's stream carries an FC block at every second gap only, and i
 three or four slots, depending on where its FC blocks fall. The seed moves only the partner's
 stream, between 1,758 and 1,764 slots, while ours takes 1,770.
 
-We checked whether the partner needs our FC block at every gap. With one data VL and largest
+The question was whether the partner needs our FC block at every gap. With one data VL and largest
 packets at line rate, the FC block that returns block 13 of a packet must be taken within 109
 cycles of its release for the assumed 40-cycle partner, and gaps come every 87 cycles, so it does.
 The bench's own partner reacts at once, and it still had only 20 credits left after every start,
