@@ -248,3 +248,27 @@ extracted parasitics after routing. Area is the top's own cell area without fill
      - not read (incremental)
      - 0
      - 27,683
+   * - signoff-tarn_ctr (row limit on the partitions' stacks, clean rebuild)
+     - final and GDS
+     - 21.5
+     - 0
+     - 5.0
+     - 500 tracks over the adjusted gcell capacity
+     - 0
+     - not kept
+   * - signoff-tarn_ctr (ECO stage also on u_port_7's eg_vl[2] and [3])
+     - final and GDS
+     - 21.5
+     - 0
+     - 5.0
+     - not read (incremental)
+     - 0
+     - 27,444
+   * - signoff-tarn_ctr (clean rebuild of 4c401e1, whole sign-off run SIGNOFF OPEN)
+     - final and GDS
+     - 21.5
+     - 0
+     - 5.0
+     - not read (same flow as the row above)
+     - 0
+     - 27,444

@@ -302,8 +302,8 @@ inputs and resets, so whether these paths missed there as well is not known.
 Shift-mode hold over both levels
 --------------------------------
 
-We traced the clocks of the worst shift-mode paths of flat timing on the layout above
-(``report_checks -format full_clock_expanded`` at SS) and found two causes.
+The clocks of the worst shift-mode paths of flat timing on the layout above were traced
+(``report_checks -format full_clock_expanded`` at SS), which showed two causes.
 
 - In shift mode the top's core clock mux selects scan_clk as well, so each partition's core_clk pin
   carries the scan clock. The partition's own shift constraints hold that pin low, and its core
@@ -464,3 +464,340 @@ the layout before it has the same stacks (its drc check never ran to its end). T
 
 A run of clocks, sdc, constrained, exceptions and levels alone had printed nothing after 4 hours,
 its timing audits still going.
+
+Grid row limit, clean rebuild and the timing audits
+---------------------------------------------------
+
+Commit a961206 gives the partitions' M5 to M8 stacks the top's row limit (``-max_rows 4``). Both
+levels were then built from nothing with ``make -j3 THREADS=8 final-top`` in a fresh build folder:
+the partition through its views in about 4 minutes, the top through its GDS in about 40. The
+partition's whole run (``signoff run signoff/tarn_port.toml -j 4 --record``) gave SIGNOFF PASS with
+the same 17 figures as ``runs/signoff.csv`` already held, so its layout came out as before.
+
+The top's finishing stage read setup +21.5 ps at SS and hold +5.0 ps at FF (shift mode +4037.0 ps
+and +5.0 ps), the router left no violation, and the ECO stage placed the same 72 delay cells.
+
+A run of the drc check alone (``--only drc -j 6``, its own output folder) on this layout::
+
+    FAIL  drc          3 of 4 items passed, 4626 s
+            fail pending/*: nothing fails under the pending row tarn_ctr:drc: remove the row
+            note: the deck ran on 260 of the die's 1298 windows; --seed draws others
+            note: 163680 markers lie in 16 rules that stock blocks break too, and are not judged
+
+M6.W.2 has no marker left, and the row ``tarn_ctr:drc`` has left ``signoff/pending``. The whole run
+on the same layout (``-j 8 --record``), started before the row was removed, printed::
+
+    OPEN  size         1 of 2 items passed, 131 s
+    PASS  design, bench, structure, placement, coverage, grid, crossings, equiv, rtl, gatesim,
+          macros, lvs, parasitics, electrical, slack, corners, power, ir, mutants, routing
+          (every item of each; the last, routing, at 6300 s)
+    FAIL  drc          3 of 4 items passed, 7263 s
+            fail pending/*: nothing fails under the pending row tarn_ctr:drc: remove the row
+
+It was stopped after 2 hours 43 minutes, with only the timing audits of clocks, sdc, constrained
+and exceptions (one OpenSTA session a mode, one thread each) and the levels and record checks left.
+
+Timing audits
+~~~~~~~~~~~~~
+
+The audit searches paths from each input and to each output of the top, one port at a time, before
+and after the SDC's path exceptions, in each mode; with no exceptions in shift mode the search still
+runs twice. Its table (``timing/MODE/SS/audit.tsv`` in the run's folder) showed how far it had come:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Audit started
+     - Rows written when stopped
+   * - shift
+     - 08:49
+     - by 10:27: every clock pair, then 2,609 ports (1,255 of the 3,530 inputs, 1,354 outputs)
+       of the first pass
+   * - func
+     - 08:49
+     - by 10:35: 44 clock pairs with paths, then 571 ports of the first pass
+
+From 09:36 to 09:44 the shift audit wrote 137 input rows, one every 3.3 s. ``make
+port-search-cost`` times the same OpenSTA search on the run's layout and SS parasitics::
+
+    constraints and first full timing: 413.2 s
+    reference  cs_dn_data[144]        input    2 paths     2867 ms
+    reference  rx_block[100]          input    0 paths     3016 ms
+    reference  scan_in[3]             input    2 paths     2845 ms
+    reference  cs_up_data[23]         output   2 paths       16 ms
+    number     cs_dn_data[144]        input    2 paths     2944 ms
+    number     rx_block[100]          input    0 paths     2845 ms
+
+A search from an input costs about 3 s whatever the port's fan-out, with the SDC's reference pins
+or with the same budgets as numbers, and one to an output 16 ms. The 3,530 inputs thus take about
+3 hours a pass and 6 hours a mode, beyond the 240 minutes that ``patience = 4`` gives each tool, so
+these four checks cannot end in a whole run, and with a patience large enough the whole run would
+take over 8 hours (the func audit was still on its clock pairs 49 minutes after it started). They stand in ``signoff/pending`` with reasons that start with ``tool:``. The
+stand-ins are sign-off's own early run on the final layout, which judges sdc, constrained and
+exceptions on the same SDC with ideal clocks and each bus's bits searched together, and ``make
+clock-report-top`` for the tree.
+
+Flat timing and two more delay cells
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make flat-timing`` on this layout missed one path::
+
+    fast   hold  worst      -0.3 ps  total       -0.3 ps  fail
+
+    u_port_7/u_tx_path.u_egress.in_vl_q[3]$_DFFE_PP_/D (SDFHx1_ASAP7_75t_R)  505.9  505.6   -0.3 (VIOLATED)
+    u_port_7/u_tx_path.u_egress.in_vl_q[2]$_DFFE_PP_/D (SDFHx1_ASAP7_75t_R)  506.0  506.5    0.5 (MET)
+    u_output_6.u_downlink.in_data_q[102]$_DFF_P_/SI (SDFHx1_ASAP7_75t_R)  430.3  435.4    5.1 (MET)
+
+The launching flip-flops are u_output_7's eg_vl registers beside partition 7, clocked at 391.5 ps,
+with one inverter before the partition pin; the capturing flip-flop inside takes scan_clk at
+505.0 ps. It is the partitions' shift-mode lateness again (open items in the README), and the path
+is real in capture, where scan_en is low and scan_clk clocks both. The ECO stage (commit 62e8d68)
+now also pads partition pins driven from the top's own registers, here ``u_port_7/eg_vl[2]`` and
+``[3]``, until their arrival at FF has grown by 15 ps::
+
+    input          partition_pin          cells  ff_before   ff_after  ss_before   ss_after func_setup
+    -              u_port_7/eg_vl[2]          1      444.3      476.2      707.8      778.2      489.4
+    -              u_port_7/eg_vl[3]          1      441.9      473.3      701.6      771.0      493.0
+
+The stage then routed 74 cells with no router violation, and the finishing stage read the same
++21.5 ps and +5.0 ps. The top's own cells number 180,039 without fill, taps and macros, 27,444 um2.
+
+Flat timing on the final layout, the four sessions of ``make flat-timing``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Setup, SS
+     - Hold, SS
+     - Hold, FF
+   * - func
+     - +24.4 ps
+     - +13.2 ps
+     - +5.1 ps
+   * - shift
+     - +4087.2 ps
+     - +24.7 ps
+     - +5.1 ps
+
+Sign-off of the final layout
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+On the layout of 62e8d68, sign-off ran every check but the four audits and the five that read only
+the RTL and the benches (``--only size,structure,equiv,rtl,crossings,gatesim,placement,macros,grid,
+routing,power,ir,drc,lvs,corners,parasitics,slack,electrical,levels -j 7``, its own output
+folder)::
+
+    OPEN  size         1 of 2 items passed, 166 s
+    PASS  structure    7 of 7 items passed, 294 s
+    PASS  placement    4 of 4 items passed, 299 s
+    PASS  grid         7 of 7 items passed, 448 s
+    PASS  crossings    10 of 10 items passed, 1210 s
+    PASS  equiv        6 of 6 items passed, 1233 s
+    PASS  rtl          6 of 6 items passed, 1924 s
+    PASS  gatesim      22 of 22 items passed, 2113 s
+    PASS  lvs          7 of 7 items passed, 2554 s
+    PASS  parasitics   3 of 3 items passed, 3325 s
+    PASS  electrical   13 of 13 items passed, 3326 s
+    PASS  slack        45 of 45 items passed, 3346 s
+    PASS  corners      11 of 11 items passed, 3350 s
+    PASS  power        44 of 44 items passed, 3543 s
+    PASS  macros       11 of 11 items passed, 3564 s
+    PASS  ir           2 of 2 items passed, 4243 s
+    PASS  routing      5 of 5 items passed, 5190 s
+    PASS  drc          3 of 3 items passed, 6466 s
+    PASS  levels       1 of 1 items passed, 0 s
+    figures: synth_cells=1.0558e+05 die_area_um2=1.2631e+05 core_area_um2=1.2545e+05 cell_area_um2=27444 wire_length_um=1.8879e+06 power_mw=407.21 period_ns=1 setup_slack_ns=0.026441 hold_slack_ns=0.004218
+    SIGNOFF PARTIAL tarn_ctr (not signed off): 18 passed; open: size; not run: lock, design, bench, coverage, mutants, frozen, antenna, clocks, sdc, constrained, exceptions, rebuilt, goals, faults, record
+
+Its reports read setup +26.4 ps at SS and hold +4.2 ps at FF in both modes (shift setup +4.05 ns),
+a drop of 1.72 % on VDD (0.6879 V at worst) and 1.65 % on VSS (11.5 mV), and an instance power
+table that sums to 55.1 mW in the top's own cells and 176.8 mW in the 32 memories. The drc check
+ran its deck on 260 of the die's 1,298 windows and left unjudged the 163,680 markers of the 16
+rules that stock blocks break too.
+
+Sign-off's early run on the final layout (``--early build/tarn_ctr/final.def``, its own output
+folder), the stand-in for three of the audits::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  placement    2 of 2 items passed, 147 s
+    PASS  exceptions   3 of 3 items passed, 5604 s
+    PASS  constrained  19 of 19 items passed, 5643 s
+            note: timed by set_max_delay alone, with no port budget: rx_rst_n[0], rx_rst_n[1], rx_rst_n[2], rx_rst_n[3], rx_rst_n[4] and 27 more
+    PASS  sdc          63 of 63 items passed, 5643 s
+    figures: timed_endpoints=1.5807e+05 exceptions=14 excepted_endpoints=254 max_delays_ns=1
+
+A run of the coverage check alone on the same RTL and bench passed with 99.35 % of lines
+(1,528 of 1,538) and 98.69 % of branches (679 of 688).
+
+Own checks on the final layout, run with the commands of their make targets in the build of the
+final layout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - ``flat-timing``
+     - pass: functional setup +24.4 ps at SS, hold +13.2 ps at SS and +5.1 ps at FF; shift setup
+       +4087.2 ps at SS, hold +24.7 ps at SS and +5.1 ps at FF (on the layout before the two last
+       cells, -0.3 ps at FF in shift mode)
+   * - ``clock-report-top``
+     - pass: core_clk 51.0 ps of skew and 552.4 ps of insertion at SS, 41.4 and 357.7 ps at FF;
+       rx and tx at most 14.3 ps and 209.3 ps; memory clock pins 10.7 ps (SS) and 5.9 ps (FF)
+       ahead of the flip-flops' mean
+   * - ``scan-shift-top``
+     - pass, 72 chains (96,625 flip-flops), 4,529 cycles
+   * - ``gray-report-top``
+     - pass, all 80 buses at SS and at FF, at most 350.6 ps of delay and 37.3 ps of bit skew
+   * - ``check-vt-top``
+     - pass, SLVT share 9.9 %
+   * - ``check-floorplan-top``
+     - all passed, utilization 56.6 % of the free area after placement, die 589.95 x 214.11 um
+       with the 80.03 x 32.13 um notch
+
+``reset-x-top`` (the RTL and the synthesized netlists of both levels) passed too. ``flat-timing-bad``
+and ``flat-timing-mux-bad`` were not run again on this layout; each failed as it must on an earlier
+one. The partition's own checks read a layout whose sign-off figures the rebuild reproduced
+unchanged, and were not run again.
+
+Whole run of the layout rebuilt from commit 4c401e1
+---------------------------------------------------
+
+Both levels were built again from an empty build folder, on a machine about 1.5 times as fast, with
+``make -j3 THREADS=8 final-top`` and the partition's views: the partition in about 2 minutes, the
+top through its GDS in about 20. The commits since 62e8d68 touch only documents, a measurement
+target and the tools' notes, so this is the same flow, and every flow figure came out as before:
+setup +21.5 ps and hold +5.0 ps at the finishing stage, no router or antenna violation, the same 74
+delay cells in the ECO stage with the same arrivals (``reports/eco.inputs.txt``).
+
+The partition's whole run on it gave SIGNOFF PASS (``runs/signoff-tarn_port.rst``). The top's
+whole run, ``signoff run signoff/tarn_ctr.toml -j 8 --record``, started at 13:04 and printed::
+
+    N/A   frozen       the configuration freezes nothing
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   antenna      the kit has no antenna rules
+    OPEN  size         1 of 2 items passed, 67 s
+    PASS  placement    4 of 4 items passed, 135 s
+    PASS  structure    7 of 7 items passed, 143 s
+    PASS  design       14 of 14 items passed, 149 s
+    PASS  bench        55 of 55 items passed, 155 s
+    PASS  grid         7 of 7 items passed, 205 s
+    PASS  coverage     3 of 3 items passed, 308 s
+    PASS  crossings    10 of 10 items passed, 524 s
+    PASS  equiv        6 of 6 items passed, 554 s
+    PASS  rtl          6 of 6 items passed, 1122 s
+    PASS  lvs          7 of 7 items passed, 1145 s
+    PASS  gatesim      22 of 22 items passed, 1218 s
+    PASS  macros       11 of 11 items passed, 1256 s
+    PASS  parasitics   3 of 3 items passed, 1917 s
+    PASS  electrical   13 of 13 items passed, 1918 s
+    PASS  slack        45 of 45 items passed, 1926 s
+    PASS  corners      11 of 11 items passed, 1926 s
+    PASS  power        44 of 44 items passed, 2076 s
+    PASS  ir           2 of 2 items passed, 2816 s
+    PASS  routing      5 of 5 items passed, 3458 s
+    PASS  mutants      2 of 2 items passed, 3706 s
+    PASS  drc          3 of 3 items passed, 4033 s
+    OPEN  sdc          0 of 1 items passed, 16364 s
+    OPEN  exceptions   0 of 1 items passed, 16364 s
+    OPEN  constrained  0 of 1 items passed, 16364 s
+    OPEN  clocks       0 of 1 items passed, 16364 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        2 of 2 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       12 figures were written to runs/signoff.csv, not compared
+    figures: bench_port_gbps=99.77 bench_cut_through_cycles=21 bench_cycles=5906 synth_cells=1.0558e+05 die_area_um2=1.2631e+05 core_area_um2=1.2545e+05 cell_area_um2=27444 wire_length_um=1.8879e+06 power_mw=407.21 period_ns=1 setup_slack_ns=0.026441 hold_slack_ns=0.004218
+    SIGNOFF OPEN tarn_ctr (not signed off): 24 passed; open: size, clocks, sdc, constrained, exceptions; not applicable: frozen, antenna, rebuilt, faults, record
+
+Each of the four open audits printed the same error, with the reason of its pending row::
+
+        error run: openroad had not finished after 240 minutes (patience = 3 triples every time-out); see .../timing/func/SS/audit.log
+
+This is the first whole run of the top to reach a verdict: SIGNOFF OPEN, with every check passed
+but the open size and the four checks that share the timing audit, all five on the pending list.
+The record check wrote the top's first 12 figures to ``runs/signoff.csv``. Its reports read setup
++26.4 ps at SS and hold +4.2 ps at FF in both modes, a drop of 1.72 % on VDD and 1.65 % on VSS, and
+407.2 mW in all (the eight partitions at 9.917 mW each from their own run), as in the run of every
+check but the audits on the layout of 62e8d68 above. The levels check passed on the partition's
+whole run on its rebuilt layout, and the goals check on the bench's throughput and cut-through
+latency.
+
+The two audit sessions, one OpenSTA thread each, wrote their tables (``timing/MODE/SS/audit.tsv``)
+as follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Started
+     - First pass (before the path exceptions)
+     - Second pass
+   * - shift
+     - 13:38
+     - 2,737 port rows
+     - all 2,737 port rows again; the audit ended at 17:19, after 3 hours 41 minutes
+   * - func
+     - 13:36
+     - 6,997 port rows, ended at about 16:25
+     - 3,886 port rows when the time-out stopped it at 17:36
+
+The functional audit thus needs about 5.5 hours, against the 240 minutes that ``patience = 4``
+gives each tool; a patience large enough would make the whole run longer than a working session.
+The shift mode's audit is the first to have ended, but the four checks fail as a whole on the
+functional one, so they stay open with the ``tool:`` rows, whose text now gives these figures.
+
+Sign-off's early run on the same final layout (``--early build/tarn_ctr/final.def -j 4``, its own
+output folder), the stand-in for three of the audits, passed as before in 35 minutes::
+
+    PASS  exceptions   3 of 3 items passed, 2098 s
+    PASS  sdc          63 of 63 items passed, 2118 s
+    PASS  constrained  19 of 19 items passed, 2122 s
+            note: timed by set_max_delay alone, with no port budget: rx_rst_n[0], rx_rst_n[1], rx_rst_n[2], rx_rst_n[3], rx_rst_n[4] and 27 more
+    figures: timed_endpoints=1.5807e+05 exceptions=14 excepted_endpoints=254 max_delays_ns=1
+
+``make port-search-cost`` on the whole run's layout and SS parasitics, on this machine::
+
+    constraints and first full timing: 244.1 s
+    reference  cs_dn_data[144]        input    2 paths     1430 ms
+    reference  cs_dn_data[145]        input    2 paths     1784 ms
+    reference  rx_block[100]          input    0 paths     1990 ms
+    reference  scan_in[3]             input    2 paths     2003 ms
+    reference  cs_up_data[23]         output   2 paths       15 ms
+    number     cs_dn_data[144]        input    2 paths     1861 ms
+    number     rx_block[100]          input    0 paths     1880 ms
+    number     scan_in[3]             input    2 paths     1669 ms
+
+Own checks on this layout, each through its make target (``make own-checks THREADS=4``, then
+``make flat-timing-bad``, ``make flat-timing-mux-bad`` and ``make gray-report-top``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - ``check-floorplan-port``, ``check-floorplan-top``
+     - all passed; the top's utilization 56.6 % of the free area after placement
+   * - ``check-vt-port``, ``check-vt-top``
+     - pass, SLVT share 1.4 % and 9.9 %
+   * - ``reset-x-port``, ``reset-x-top``
+     - pass, RTL and synthesized netlist of each level
+   * - ``scan-shift-port``, ``scan-shift-top``
+     - pass; the top's 72 chains hold all 96,625 scan flip-flops of the netlist, 4,529 cycles
+   * - ``gray-report-port``, ``gray-report-top``
+     - pass; partition alone at most 347.2 ps of delay and 35.3 ps of bit skew, in place at most
+       37.3 ps of bit skew over all 80 buses at SS and FF
+   * - ``clock-report-port``, ``clock-report-top``
+     - pass; core_clk over both levels 51.0 ps of skew and 552.4 ps of insertion at SS; rx and tx at
+       most 14.3 ps and 209.3 ps
+   * - ``flat-timing``
+     - pass: functional setup +24.4 ps at SS, hold +13.2 ps at SS and +5.1 ps at FF; shift setup
+       +4087.2 ps at SS, hold +24.7 ps at SS and +5.1 ps at FF
+   * - ``flat-timing-bad``
+     - failed as it must with the core period cut to 700 ps: ``slow setup worst -266.6 ps``
+   * - ``flat-timing-mux-bad``
+     - stopped as it must: ``root mux u_port_0/_20904_ is (C+S)(F+nS)(C+F), not (nS+C)(S+F)(C+F)``
+
+The figures of every own check equal those of the layout of 62e8d68 above.

@@ -66,3 +66,10 @@ of sign-off 1.6d on the same layout, rebuilt in this pass (the flow's files of t
 those of commit 7b7288c). A run before it, on a partition built from a variant of the functional constraints
 that was then withdrawn, failed drc and lvs only because the partition's GDS was older than its
 database: the flow had not yet redone the GDS, which the top's stages don't need.
+
+A later whole run (``-j 4 --record``, sign-off 1.6d) on the partition rebuilt from commit 4c401e1
+in an empty build folder gave SIGNOFF PASS (26 passed; the record check, with ``--record``, wrote
+the figures and compared none), with the same 17 figures that ``runs/signoff.csv`` holds: setup
++33.2 ps, hold +4.7 ps, 9.92 mW. Its mutants check passed with two survivors noted, both in
+``tarn_fc_gen``: the condition of a forced FC update inverted (line 90) and a lane FIFO's read
+reset stuck at 1 in the refresh age's logic (line 97).
