@@ -110,8 +110,13 @@ TOP_GDS_CELLS := $(PORT_GDS_CELLS) $(abspath $(PORT_DIR)/final.gds)
 TOP_GDS_LEFS := $(PORT_GDS_LEFS) $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(abspath $(PORT_VIEW_DIR)/tarn_port.lef)
 TOP_GDS_EMPTY := fakeregfile_.*
 
+# The stamp takes the partition's files by their paths in the checkout, since a hash listing of absolute
+# paths changes with the checkout's folder and would redo the merge in every clone.
+TOP_GDS_STAMPED := $(PORT_GDS_CELLS) $(PORT_DIR)/final.gds $(PORT_GDS_LEFS) $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef \
+	$(PORT_VIEW_DIR)/tarn_port.lef
+
 $(TOP_DIR)/gds.sha: $(TOP_DIR)/final.def $(PORT_DIR)/final.gds $(PORT_VIEW_DIR)/tarn_port.lef FORCE
-	$(call stamp,$< flow/common/gds.py $(TOP_GDS_CELLS) $(TOP_GDS_LEFS),$(TOP_GDS_EMPTY))
+	$(call stamp,$< flow/common/gds.py $(TOP_GDS_STAMPED),$(TOP_GDS_EMPTY))
 
 $(TOP_DIR)/final.gds: $(TOP_DIR)/gds.sha
 	$(KLAYOUT) -zz -rd design=$(TOP_DIR)/final.def -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd 'lefs=$(TOP_GDS_LEFS)' \
