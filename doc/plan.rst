@@ -969,6 +969,20 @@ down their column. The central-link pins and FIFOs of port 7, which lies under t
 west of the notch into column 6 and the east half of column 5. The notch is a full placement and
 routing blockage of the die's bounding box, and its outline goes into the top's abstract.
 
+.. figure:: images/tarn_ctr_units.png
+   :width: 100%
+   :alt: The routed top's own cells coloured by unit over the partitions, register files and notch
+
+   The routed top's own cells by unit, on the layout that the flow of commit 4c401e1 built
+   (``make unit-image`` at commit 3f193d6). Registers are coloured by their place in the RTL
+   hierarchy, and every other cell by the unit of its nearest named neighbours.
+
+On that layout the crossbar holds the middle of the strip above partitions 3 and 4, as planned,
+and the downlink FIFOs the north edge. Each port's scheduler and VL buffer engines stay in its
+column. Descriptor rows of inputs 0, 3, 4 and 7 also fill the channels between the partitions, and
+those of inputs 3 and 4, under the crossbar, lie in the channels of the columns west and east of
+theirs.
+
 Pins
 ----
 
