@@ -138,7 +138,7 @@ straps under it end at y 180.98.
 The top's abstract gives the notch as an L of obstructions. The abstract writer closes the whole
 die on every occupied layer, and the top's hand-off step (``flow/tarn_ctr/handoff.tcl``) cuts each
 of those rectangles into the two rectangles of the L, then refuses the abstract if any pin or
-obstruction still reaches into the notch. The kit's technology LEF has no overlap layer, so the
+obstruction still reaches into the notch (run record Top hand-off views). The kit's technology LEF has no overlap layer, so the
 macro's ``SIZE`` stays the bounding box, 589.95 by 214.11 um. A chip floorplan that checks
 overlap by a macro's box must allow the engine inside that box. The pad layer carries no
 obstruction, so that bumps can reach the M9 straps.

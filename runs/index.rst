@@ -272,3 +272,11 @@ extracted parasitics after routing. Area is the top's own cell area without fill
      - not read (same flow as the row above)
      - 0
      - 27,444
+   * - top_handoff (hand-off views of that layout, notch cut out of the abstract)
+     - views
+     - as above
+     - as above
+     - as above
+     - not routed again
+     - 0
+     - 27,444
