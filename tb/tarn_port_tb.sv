@@ -223,6 +223,10 @@ module tarn_port_tb;
   real     egress_cycles_min = 1.0e9;
   int      restarts = 0;
   int      ig_bad_packets = 0;
+  bit      corrupted [int];
+  int      corrupted_sent = 0;
+  int      corrupted_end_bad = 0;
+  int      eb_overflow_rises = 0;
 
   // CLOCKS
   initial begin
@@ -390,6 +394,7 @@ module tarn_port_tb;
     int pktlen = packet.pktlen();
     for (int k = 0; k < FAULT_KINDS; k++) if (fault_allowed[k]) kinds.push_back(k);
     if (kinds.size() == 0) return;
+    corrupted[packet.id] = 1'b1;
     case (kinds[random.range(0, kinds.size() - 1)])
       FAULT_PAYLOAD: begin
         int dword     = random.range(2, pktlen);
@@ -525,6 +530,7 @@ module tarn_port_tb;
 
     stall_rows_at_commit[packet.id] = partner.credit_stall_rows;
     packet_by_id[packet.id]         = packet;
+    if (corrupted.exists(packet.id)) corrupted_sent++;
     if (outcome.abr_vl >= 0) queue_abr_event(packet, -1, packet.end_row);
     if (packet.cut_block >= 0 && !lossy) begin
       framing_low++;
@@ -1122,6 +1128,7 @@ module tarn_port_tb;
   bit     last_rx_rst_n = 0;
   bit     last_tx_rst_n = 0;
   bit     last_core_rst_n = 0;
+  bit     last_eb_overflow = 0;
 
   function automatic void track_resets();
     if (rx_rst_n != last_rx_rst_n) rx_reset_change_cycle = core_cycle;
@@ -1153,6 +1160,15 @@ module tarn_port_tb;
       if (fc_fccl_valid === 1'b1 && $isunknown({fc_fccl_vl, fc_fccl}))
         board.fail("unknown fc_fccl_vl or fc_fccl with fc_fccl_valid");
     end
+
+    // rises of the sticky overflow flag, which the core reset clears
+    if (core_rst_n && core_cycle - core_reset_change_cycle >= 3) begin
+      if (st_eb_overflow === 1'b1 && !last_eb_overflow) eb_overflow_rises++;
+      last_eb_overflow = st_eb_overflow === 1'b1;
+    end else begin
+      last_eb_overflow = 1'b0;
+    end
+
     if (!core_rst_n || core_cycle - core_reset_change_cycle < 12) return;
     if (!rx_rst_n && core_cycle - rx_reset_change_cycle >= 8 && st_rx_ready !== 1'b0)
       board.fail("st_rx_ready stays high while rx_rst_n is asserted");
@@ -1248,6 +1264,7 @@ module tarn_port_tb;
     end
     tx_packets++;
     if (packet.end_kind == END_BAD) tx_end_bad++;
+    if (packet.end_kind == END_BAD && corrupted.exists(lrh_slid(packet.words[0]))) corrupted_end_bad++;
     if (tx_fctbs_counting && lrh_vl(packet.words[0]) < 4)
       tx_blocks_sent[lrh_vl(packet.words[0])] += blocks_for_words(packet.words.size());
     if (debug) $display("%0.1f tx packet VL%0d %0d words at position %0d", $realtime, lrh_vl(packet.words[0]),
@@ -1521,19 +1538,25 @@ module tarn_port_tb;
       end
       "ppm": begin
         vl_count_code = 1;
-        ppm           = '{100.0, -100.0, -37.0, 100.0};
-        delay         = '{LANE_PERIOD, 0.0, 0.5 * LANE_PERIOD, LANE_PERIOD};
+        ppm           = '{100.0, -100.0, -37.0, 64.0};
+        delay         = '{LANE_PERIOD, 0.0, 0.5 * LANE_PERIOD, 0.4 * LANE_PERIOD};
         tx_period     = LANE_PERIOD * (1.0 + 100.0e-6);
         fill_percent  = 2;
 
-        // Rows are born just after lane 0 takes a block, so lane 0, which runs
-        // at the generator's rate with a block of delay, lags almost two blocks
-        // behind lane 1 when lane 1 takes a row at once.
-        generator_phase = lane_phase[0] + LANE_PERIOD * (1.0 + 100.0e-6) / 2.0 + 0.05;
+        // Rows are born 1 ps after a falling edge of lane 0, which runs at the
+        // generator's rate, so lane 0 sends each row two of its edges later,
+        // 5.1195 ns after its birth. The other lanes send a row after its birth
+        // and sooner than that, so the skew stays below two blocks (5.12 ns) and
+        // comes within 0.5 ps of that bound as lane 1 drifts past the births.
+        generator_phase = lane_phase[0] + 0.001;
+        // No fault shortens a packet, since the partner charges the blocks it
+        // sends and check 3 would then be free to discard it for its PktLen.
         fault_percent = 20;
         fault_allowed[FAULT_PAYLOAD] = 1'b1;
         fault_allowed[FAULT_END_BAD] = 1'b1;
-        fault_allowed[FAULT_SHORT]   = 1'b1;
+        fault_allowed[FAULT_CONTROL] = 1'b1;
+        fault_allowed[FAULT_SYNC]    = 1'b1;
+        fault_allowed[FAULT_LONG]    = 1'b1;
         max_pktlen    = 263;
       end
       // cfg_vl_count 2'd3 acts as 2'd2.
@@ -1701,10 +1724,16 @@ module tarn_port_tb;
   task automatic finish_run();
     $display("RESULT ig packets %0d (bad %0d), tx packets %0d (END_BAD %0d), eg words %0d, discards %0d (%0d for room)",
              ig_packets, ig_bad_packets, tx_packets, tx_end_bad, eg_words_total, st_discards, discards_observed);
-    $display("RESULT vcrc errors %0d, framing errors %0d, fc_fccl %0d, lane skew %0.2f blocks, checks %0d",
+    $display("RESULT vcrc errors %0d, framing errors %0d, fc_fccl %0d, lane skew %0.5f blocks, checks %0d",
              st_vcrc_errors, st_framing_errors, fc_fccl_seen, max_lane_skew_blocks, board.checks);
     $display("RESULT port enabled again %0d times for lost credits, %0d packets dropped at the head", restarts, head_drops);
-    if (test_name == "ppm") $display("FIGURE lane_skew_blocks %0.2f", max_lane_skew_blocks);
+    $display("RESULT seed %0d, %0d core cycles, %0d rows sent", seed, core_cycle, row_time.size());
+    if (test_name == "ppm") begin
+      $display("FIGURE eb_overflows %0d", eb_overflow_rises);
+      $display("FIGURE corrupted_packets %0d", corrupted_sent);
+      $display("FIGURE corrupted_end_bad %0d", corrupted_end_bad);
+      $display("FIGURE lane_skew_blocks %0.2f", max_lane_skew_blocks);
+    end
     if (board.errors > 0) begin
       board.summary();
       $display("BENCH FAIL %s: %0d errors", test_name, board.errors);
@@ -1809,8 +1838,13 @@ module tarn_port_tb;
   task automatic test_ppm();
     run_traffic(650);
     final_checks();
-    board.check(max_lane_skew_blocks >= 1.8 && max_lane_skew_blocks <= 2.0,
-                $sformatf("lane skew reached %0.2f blocks, not about two", max_lane_skew_blocks));
+    board.check(eb_overflow_rises == 0 && st_eb_overflow === 1'b0,
+                $sformatf("st_eb_overflow was set %0d times", eb_overflow_rises));
+    board.check(corrupted_sent > 0, "no corrupted packet was sent");
+    board.check(corrupted_end_bad == corrupted_sent,
+                $sformatf("%0d of %0d corrupted packets ended with END_BAD", corrupted_end_bad, corrupted_sent));
+    board.check(max_lane_skew_blocks >= 1.995, $sformatf("lane skew reached only %0.5f blocks", max_lane_skew_blocks));
+    board.check(max_lane_skew_blocks <= 2.0, $sformatf("lane skew of %0.5f blocks is beyond two", max_lane_skew_blocks));
   endtask
 
   int vl15_boundary_pktlen [5] = '{75, 20, 55, 40, 8};
