@@ -13,6 +13,14 @@ of the top bench (workload, ppm, reset_core, reset_rx, reset_tx, reset_hclk, err
 permits, lookup, hoq), where VL15 traffic at the top runs inside errors. Every run of both benches
 passes at seed 1.
 
+The partition bench applies each reset alone in mid-traffic and then accesses the ports behind it
+in the first cycle that they accept. In reset_rx the lanes are reset four times in the middle of a
+received packet, each release coming just ahead of a rising edge of another lane, and every lane
+must drop the blocks of its edges 3 to 5 and keep the ALIGN row of its sixth edge. In reset_tx a
+packet starts on ``eg`` in the first cycle of ``st_tx_ready``, and the first row sent is an ALIGN
+row. In reset_core a packet starts on ``eg`` and ``cfg_enable`` rises in the first cycle after a
+core reset.
+
 .. list-table::
    :header-rows: 1
    :widths: 5 37 8 32 18
@@ -87,7 +95,9 @@ passes at seed 1.
      - Link-up bits each way. A side whose peer is down clears credits and permits, drops words
        and ends open packets bad, and eight credits are sent again at link-up. The tx domain
        keeps its own open-packet flag and sends END_BAD.
-     - reset_core, with a central-stage model that stays up
+     - reset_core, with a central-stage model that stays up; in the partition bench also with an
+       egress packet and a rise of ``cfg_enable`` in the first cycle after a core reset, and the port
+       enabled again after the shortest disable (256 cycles)
    * - R9
      - A status read during ``core_rst_n`` held ``ahb_hreadyout`` low for the whole reset, which
        hangs the bus.

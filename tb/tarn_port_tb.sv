@@ -263,6 +263,7 @@ module tarn_port_tb;
   // ahead of its queue, so that blocks after rx_rst_n sit on chosen edges.
   int      lane_wait_edges [4] = '{default: 0};
   int      lane_preamble [4] = '{default: 0};
+  bit      lane_late_align [4] = '{default: 0};   // ALIGN, not data, as the last preamble block
   longint  lane_rows_delivered [4] = '{default: 0};
   localparam int LANE_CLOSED = 1000;
 
@@ -289,7 +290,8 @@ module tarn_port_tb;
       block_t block;
       block = fill_block();
       if (lane_wait_edges[lane] == 0 && lane_preamble[lane] > 0) begin
-        block = (lane_preamble[lane] == 3) ? align_block(lane) : data_block({random.next(), random.next()});
+        if (lane_preamble[lane] == 3 || (lane_preamble[lane] == 1 && lane_late_align[lane])) block = align_block(lane);
+        else block = data_block({random.next(), random.next()});
         lane_preamble[lane]--;
       end else if (lane_wait_edges[lane] == 0 && lane_fifo[lane].size() > 0 &&
           lane_born[lane].front() + lane_delay[lane] <= $realtime) begin
@@ -1631,15 +1633,22 @@ module tarn_port_tb;
 
   task automatic enable_port();
     @(negedge core_clk);
+    set_enable();
+  endtask
+
+  function automatic void set_enable();
     releases      = {};
     cfg_enable    = 1'b1;
     enable_time   = $realtime;
     port_disabled = 1'b0;
     for (int v = 0; v < 4; v++) first_fc_value[v] = -1;
+
+    // The model's history restarts, so that the disabled cycles leave no gap in it.
+    credit_model.core_reset(core_cycle);
     credit_model.enable(vl_count_code);
     credit_model_valid = 1'b1;
     credit_valid_from  = core_cycle + 1;
-  endtask
+  endfunction
 
   // Packets wait until the receive lanes have held their lock for a while.
   task automatic start_partner();
@@ -2141,16 +2150,32 @@ module tarn_port_tb;
     first_cycle_id = packet.id;
   endfunction
 
+  // One reset for each lane, released just ahead of a rising edge of that
+  // lane's own clock, so every lane in turn starts its count on the first edge
+  // it can.
   task automatic test_reset_rx();
+    run_traffic(20);
+    for (int lane = 0; lane < 4; lane++) reset_rx_once(lane);
+  endtask
+
+  task automatic wait_lanes_empty();
+    int limit = 100;
+    while (lane_fifo[0].size() + lane_fifo[1].size() + lane_fifo[2].size() + lane_fifo[3].size() > 0 && limit > 0) begin
+      wait_cycles(1);
+      limit--;
+    end
+    board.check(limit > 0, "the receive lanes did not send the rows queued for them");
+  endtask
+
+  task automatic reset_rx_once(int probed_lane);
     int         framing_before;
     int         held_budget;
     int         limit;
     tarn_packet packet;
-    run_traffic(20);
     traffic_budget += 40;
     wait_cycles(100);
     wait_for_ig_open(2000);
-    board.check(ig_open, "no ingress packet in flight before rx_rst_n");
+    board.check(ig_open, $sformatf("no ingress packet in flight before rx_rst_n (lane %0d)", probed_lane));
 
     // assert in the middle of a packet
     #(0.31);
@@ -2161,39 +2186,52 @@ module tarn_port_tb;
     wait_cycles(12);
     board.check(!ig_open, "the open ingress packet was not ended at once by rx_rst_n");
 
-    // the partner finishes its packet into the reset, then goes quiet
+    // The partner finishes its packet into the reset, then goes quiet. Its
+    // last row is completed with IDLE, so that the ALIGN row after the release
+    // is the first row of the stream.
     held_budget    = traffic_budget;
     traffic_budget = 0;
     limit          = 2000;
-    while (partner.encoder.rows_ready() > 0 && limit > 0) begin
+    while (partner.encoder.stream.size() > 0 && limit > 0) begin
+      partner.encoder.pad_to_row();
       wait_cycles(1);
       limit--;
     end
     generator_on = 1'b0;
+    wait_lanes_empty();
     for (int lane = 0; lane < 4; lane++) lane_wait_edges[lane] = LANE_CLOSED;
     wait_cycles(40);
 
-    // The lanes drop what comes on edges 3 to 5 after the release: an ALIGN
-    // block and two data blocks that would count as framing errors if kept.
-    // An ALIGN row and a VL15 packet follow from the sixth edge.
+    // The lanes must drop what comes on edges 3 to 5 after the release: ALIGN,
+    // data, and ALIGN on the probed lane or data on the others. An ALIGN row
+    // and a VL15 packet follow from the sixth edge. A lane that keeps a block
+    // early locks out of step or counts a framing error, and one that drops
+    // the sixth loses the ALIGN row, and the packet with it.
     packet = tarn_packet::make(next_packet_id, 15, 2, 4141, 40, random);
     next_packet_id++;
     partner.queue_packet(packet);
     partner.force_align     = 1'b1;
     partner.packets_enabled = 1'b1;
     framing_before          = st_framing_errors;
-    #(0.47);
+    @(posedge rx_clk[probed_lane]);
+    #(lane_period[probed_lane] - 0.02);
     rx_rst_n = 1'b1;
     for (int lane = 0; lane < 4; lane++) begin
       lane_preamble[lane]   = 3;
+      lane_late_align[lane] = lane == probed_lane;
       lane_wait_edges[lane] = 2;
     end
     end_rx_disturbance();
-    generator_on = 1'b1;
+
+    // The generator waits until every lane has taken the ALIGN row, so that
+    // no row is left queued behind the preamble.
     generate_row();
+    wait_lanes_empty();
+    generator_on = 1'b1;
     start_partner();
     wait_for_packet_on_ig(packet.id, 400);
-    board.check_value(st_framing_errors, framing_before, "st_framing_errors across the rx reset release");
+    board.check_value(st_framing_errors, framing_before,
+                      $sformatf("st_framing_errors across the rx reset release (lane %0d)", probed_lane));
 
     // the partner's next FC blocks give back the credits lost in the reset
     traffic_budget = held_budget;
@@ -2290,7 +2328,7 @@ module tarn_port_tb;
   // A core reset too short for the transmit FIFO's writer to restart, so its
   // reader takes over the writer's place in the FIFO, wherever that is. The
   // rows read before the reset are followed by FILL rows and then the ALIGN row.
-  task automatic pulse_core_reset(int cycles);
+  task automatic pulse_core_reset(int cycles, bit enable_after = 0);
     int limit = 2000;
     while ((tx_disturbed || tx_rows != TX_ROWS_FREE || !egress_settled()) && limit > 0) begin
       wait_cycles(1);
@@ -2307,6 +2345,12 @@ module tarn_port_tb;
     #(0.37);
     core_rst_n = 1'b1;
     end_tx_reset();
+
+    // cfg_enable rises in the first cycle in which the port is out of reset
+    if (enable_after) begin
+      while (top_reset_sync != 2'b11) wait_cycles(1);
+      set_enable();
+    end
     limit = 60;
     while ((tx_disturbed || tx_rows != TX_ROWS_FREE) && limit > 0) begin
       wait_cycles(1);
@@ -2315,9 +2359,24 @@ module tarn_port_tb;
     board.check(limit > 0, "no ALIGN row within 60 cycles of a short core reset");
   endtask
 
+  task automatic wait_first_fc_blocks(string when);
+    int limit = 150;
+    bit waiting = 1'b1;
+    while (waiting && limit > 0) begin
+      wait_cycles(1);
+      limit--;
+      waiting = 1'b0;
+      for (int v = 0; v < data_vls(vl_count_code); v++) if (first_fc_value[v] < 0) waiting = 1'b1;
+    end
+    for (int v = 0; v < data_vls(vl_count_code); v++)
+      board.check_value(first_fc_value[v], region_blocks(v, vl_count_code),
+                        $sformatf("first FCCL of VL%0d, %s", v, when));
+  endtask
+
   // Every lane overflows before the core reset, so each one's request must be
   // retired for the flag to stay clear after it.
   task automatic test_reset_core();
+    longint disabled_cycle;
     overflow_lane(1);
     overflow_lane(0);
     overflow_lane(2);
@@ -2350,6 +2409,7 @@ module tarn_port_tb;
     tx_fctbs_counting  = 1'b0;
     core_rst_n         = 1'b0;
     cfg_enable         = 1'b0;
+    disabled_cycle     = core_cycle;
     wait_cycles(3);
 
     // the port forgets everything in flight, and so does the top
@@ -2387,14 +2447,27 @@ module tarn_port_tb;
     overflow_allowed = 1'b0;
 
     // short core resets at different points of the transmit stream
-    for (int k = 0; k < CORE_PULSES; k++) begin
+    for (int k = 0; k < CORE_PULSES - 1; k++) begin
       wait_cycles(random.range(20, 120));
       pulse_core_reset(random.range(2, 6));
     end
 
-    // software enables the port again
-    wait_cycles(260);
+    // The port is enabled again in the first cycle after the last one, with
+    // cfg_enable low for more than 256 cycles before, and must advertise both
+    // whole regions at once.
+    while (core_cycle - disabled_cycle < 300) wait_cycles(1);
+    pulse_core_reset(random.range(2, 6), 1'b1);
+    wait_first_fc_blocks("enabled in the first cycle out of reset");
+
+    // Disabled once those blocks are out, for the shortest time allowed, so
+    // the refresh age of each VL is just past 256 cycles when the port is
+    // enabled again. Its FCCL has not changed, and it must still be sent at once.
+    cfg_enable         = 1'b0;
+    port_disabled      = 1'b1;
+    credit_model_valid = 1'b0;
+    wait_cycles(255);
     enable_port();
+    wait_first_fc_blocks("enabled again after 256 cycles");
     partner.fc_enabled = 1'b1;
     start_partner();
     run_traffic(20);
