@@ -16,10 +16,11 @@ passes at seed 1.
 The partition bench applies each reset alone in mid-traffic and then accesses the ports behind it
 in the first cycle that they accept. In reset_rx the lanes are reset four times in the middle of a
 received packet, each release coming just ahead of a rising edge of another lane, and every lane
-must drop the blocks of its edges 3 to 5 and keep the ALIGN row of its sixth edge. In reset_tx a
-packet starts on ``eg`` in the first cycle of ``st_tx_ready``, and the first row sent is an ALIGN
-row. In reset_core a packet starts on ``eg`` and ``cfg_enable`` rises in the first cycle after a
-core reset.
+must drop the blocks of its edges 3 to 5 and keep the ALIGN row of its sixth edge. In reset_tx,
+after one long reset and three of the shortest allowed (two ``tx_clk`` edges), a packet starts on
+``eg`` in the first cycle of ``st_tx_ready``, and the first row sent is an ALIGN row. In
+reset_core a packet starts on ``eg`` and ``cfg_enable`` rises in the first cycle after a core
+reset.
 
 .. list-table::
    :header-rows: 1

@@ -9,6 +9,7 @@ module tarn_port_tb;
   localparam int      VCRC_PACKETS = 300;
   localparam int      COUNT_LIMIT  = 65535;
   localparam int      CORE_PULSES  = 12;
+  localparam int      TX_PULSES    = 3;
 
   // FAULT KINDS
   localparam int FAULT_PAYLOAD = 0;
@@ -809,9 +810,9 @@ module tarn_port_tb;
   } release_t;
 
   stored_packet eg_current;
-  int           first_cycle_id = -1;
+  bit           first_cycle_ready [int];   // packets started in the first cycle after a reset
   int           head_drops = 0;
-  bit           first_cycle_ready = 0;
+  bit           eg_paused = 0;
   int           eg_index = 0;
   int           eg_vl_current = 0;
   bit           eg_counted = 0;
@@ -900,7 +901,7 @@ module tarn_port_tb;
       choose_egress();
       if (!egress_busy()) board.fail("no packet was ready to start in the first cycle of st_tx_ready");
     end
-    if (!egress_busy() && !eg_hold) choose_egress();
+    if (!egress_busy() && !eg_hold && !eg_paused) choose_egress();
     if (!egress_busy() || eg_credits == 0) return;
     if (eg_gap_percent > 0) if (random.chance(eg_gap_percent)) return;
     if (eg_index >= eg_current.words.size()) return;
@@ -918,7 +919,7 @@ module tarn_port_tb;
       eg_building.drop     = eg_vl_current < 4 && st_tx_ready !== 1'b1;
       eg_drop              = eg_building.drop;
       eg_building.sop_time = $realtime;
-      if (eg_current.id == first_cycle_id) first_cycle_ready = eg_building.ready;
+      if (first_cycle_ready.exists(eg_current.id)) first_cycle_ready[eg_current.id] = eg_building.ready;
     end
     if (last) eg_bad = eg_current.bad;
     eg_credits--;
@@ -2147,7 +2148,7 @@ module tarn_port_tb;
     foreach (packet.words[w]) stored.words.push_back(packet.words[w]);
     stored.complete     = 1'b1;
     class_queue[CLASS_VL15].push_front(stored);
-    first_cycle_id = packet.id;
+    first_cycle_ready[packet.id] = 1'b0;
   endfunction
 
   // One reset for each lane, released just ahead of a rising edge of that
@@ -2275,7 +2276,51 @@ module tarn_port_tb;
     wait_cycles(2);
     board.check(!eg_hold, "st_tx_ready did not rise after tx_rst_n");
     restart_port();
+    for (int k = 0; k < TX_PULSES; k++) short_tx_reset();
     run_traffic(0);
+  endtask
+
+  // The shortest reset allowed, low over two rising edges of tx_clk, while the
+  // lanes still send the tail of a packet whose last word has left eg. A packet
+  // waits on eg for the first cycle of st_tx_ready after it.
+  task automatic short_tx_reset();
+    int limit = 4000;
+    traffic_budget += 20;
+    wait_cycles(200);
+    eg_paused = 1'b1;
+    while (!(tx_receiver.in_packet && !egress_busy()) && limit > 0) begin
+      if (!tx_receiver.in_packet && !egress_busy()) eg_paused = 1'b0;
+      wait_cycles(1);
+      eg_paused = 1'b1;
+      limit--;
+    end
+    board.check(limit > 0, "no packet left on the transmit lanes once eg was idle");
+    @(posedge tx_clk);
+    #(0.1);
+    start_tx_disturbance(1'b0);
+    tx_rst_n = 1'b0;
+    repeat (2) @(posedge tx_clk);
+    #(0.1);
+    tx_rst_n = 1'b1;
+    tx_rows  = TX_ROWS_ALIGN;
+    end_tx_reset();
+
+    limit = 40;
+    while (st_tx_ready === 1'b1 && limit > 0) begin
+      wait_cycles(1);
+      limit--;
+    end
+    board.check(st_tx_ready === 1'b0, "st_tx_ready did not fall for a reset of two tx_clk edges");
+    eg_hold = 1'b1;
+    queue_first_cycle_packet();
+    eg_paused = 1'b0;
+    limit = 100;
+    while (eg_hold && limit > 0) begin
+      wait_cycles(1);
+      limit--;
+    end
+    board.check(!eg_hold, "st_tx_ready did not rise after a reset of two tx_clk edges");
+    restart_port();
   endtask
 
   // The other lanes stall while this one goes on, so its elastic buffer is
@@ -2532,10 +2577,10 @@ module tarn_port_tb;
       default:      run_traffic(250);
     endcase
     if (test_name != "workload" && test_name != "ppm") final_checks();
-    if (first_cycle_id >= 0) begin
-      if (first_cycle_ready)
-        board.check(tx_start_time.exists(first_cycle_id), "the egress packet of the first cycle after the reset was not transmitted whole");
-      else board.check(!tx_start_time.exists(first_cycle_id), "the egress packet of the first cycle after the reset went out although st_tx_ready was 0");
+    foreach (first_cycle_ready[id]) begin
+      if (first_cycle_ready[id])
+        board.check(tx_start_time.exists(id), $sformatf("the egress packet %0d of the first cycle after a reset was not transmitted whole", id));
+      else board.check(!tx_start_time.exists(id), $sformatf("the egress packet %0d of the first cycle after a reset went out although st_tx_ready was 0", id));
     end
     finish_run();
   end
