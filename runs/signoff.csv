@@ -11,7 +11,10 @@ tarn_ctr,power_mw,407.212
 tarn_ctr,setup_slack_ns,0.026441
 tarn_ctr,synth_cells,105577
 tarn_ctr,wire_length_um,1.88785e+06
-tarn_port,bench_lane_skew_blocks,1.96
+tarn_port,bench_corrupted_end_bad,117
+tarn_port,bench_corrupted_packets,117
+tarn_port,bench_eb_overflows,0
+tarn_port,bench_lane_skew_blocks,2
 tarn_port,bench_port_egress_cycles,13.6
 tarn_port,bench_port_gbps,100.4
 tarn_port,bench_port_ingress_cycles,11.9
