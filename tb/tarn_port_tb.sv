@@ -9,6 +9,7 @@ module tarn_port_tb;
   localparam int      VCRC_PACKETS = 300;
   localparam int      COUNT_LIMIT  = 65535;
   localparam int      CORE_PULSES  = 12;
+  localparam int      TX_PULSES    = 3;
 
   // FAULT KINDS
   localparam int FAULT_PAYLOAD = 0;
@@ -223,6 +224,10 @@ module tarn_port_tb;
   real     egress_cycles_min = 1.0e9;
   int      restarts = 0;
   int      ig_bad_packets = 0;
+  bit      corrupted [int];
+  int      corrupted_sent = 0;
+  int      corrupted_end_bad = 0;
+  int      eb_overflow_rises = 0;
 
   // CLOCKS
   initial begin
@@ -259,6 +264,7 @@ module tarn_port_tb;
   // ahead of its queue, so that blocks after rx_rst_n sit on chosen edges.
   int      lane_wait_edges [4] = '{default: 0};
   int      lane_preamble [4] = '{default: 0};
+  bit      lane_late_align [4] = '{default: 0};   // ALIGN, not data, as the last preamble block
   longint  lane_rows_delivered [4] = '{default: 0};
   localparam int LANE_CLOSED = 1000;
 
@@ -285,7 +291,8 @@ module tarn_port_tb;
       block_t block;
       block = fill_block();
       if (lane_wait_edges[lane] == 0 && lane_preamble[lane] > 0) begin
-        block = (lane_preamble[lane] == 3) ? align_block(lane) : data_block({random.next(), random.next()});
+        if (lane_preamble[lane] == 3 || (lane_preamble[lane] == 1 && lane_late_align[lane])) block = align_block(lane);
+        else block = data_block({random.next(), random.next()});
         lane_preamble[lane]--;
       end else if (lane_wait_edges[lane] == 0 && lane_fifo[lane].size() > 0 &&
           lane_born[lane].front() + lane_delay[lane] <= $realtime) begin
@@ -390,6 +397,7 @@ module tarn_port_tb;
     int pktlen = packet.pktlen();
     for (int k = 0; k < FAULT_KINDS; k++) if (fault_allowed[k]) kinds.push_back(k);
     if (kinds.size() == 0) return;
+    corrupted[packet.id] = 1'b1;
     case (kinds[random.range(0, kinds.size() - 1)])
       FAULT_PAYLOAD: begin
         int dword     = random.range(2, pktlen);
@@ -525,6 +533,7 @@ module tarn_port_tb;
 
     stall_rows_at_commit[packet.id] = partner.credit_stall_rows;
     packet_by_id[packet.id]         = packet;
+    if (corrupted.exists(packet.id)) corrupted_sent++;
     if (outcome.abr_vl >= 0) queue_abr_event(packet, -1, packet.end_row);
     if (packet.cut_block >= 0 && !lossy) begin
       framing_low++;
@@ -801,9 +810,9 @@ module tarn_port_tb;
   } release_t;
 
   stored_packet eg_current;
-  int           first_cycle_id = -1;
+  bit           first_cycle_ready [int];   // packets started in the first cycle after a reset
   int           head_drops = 0;
-  bit           first_cycle_ready = 0;
+  bit           eg_paused = 0;
   int           eg_index = 0;
   int           eg_vl_current = 0;
   bit           eg_counted = 0;
@@ -892,7 +901,7 @@ module tarn_port_tb;
       choose_egress();
       if (!egress_busy()) board.fail("no packet was ready to start in the first cycle of st_tx_ready");
     end
-    if (!egress_busy() && !eg_hold) choose_egress();
+    if (!egress_busy() && !eg_hold && !eg_paused) choose_egress();
     if (!egress_busy() || eg_credits == 0) return;
     if (eg_gap_percent > 0) if (random.chance(eg_gap_percent)) return;
     if (eg_index >= eg_current.words.size()) return;
@@ -910,7 +919,7 @@ module tarn_port_tb;
       eg_building.drop     = eg_vl_current < 4 && st_tx_ready !== 1'b1;
       eg_drop              = eg_building.drop;
       eg_building.sop_time = $realtime;
-      if (eg_current.id == first_cycle_id) first_cycle_ready = eg_building.ready;
+      if (first_cycle_ready.exists(eg_current.id)) first_cycle_ready[eg_current.id] = eg_building.ready;
     end
     if (last) eg_bad = eg_current.bad;
     eg_credits--;
@@ -1122,6 +1131,7 @@ module tarn_port_tb;
   bit     last_rx_rst_n = 0;
   bit     last_tx_rst_n = 0;
   bit     last_core_rst_n = 0;
+  bit     last_eb_overflow = 0;
 
   function automatic void track_resets();
     if (rx_rst_n != last_rx_rst_n) rx_reset_change_cycle = core_cycle;
@@ -1153,6 +1163,15 @@ module tarn_port_tb;
       if (fc_fccl_valid === 1'b1 && $isunknown({fc_fccl_vl, fc_fccl}))
         board.fail("unknown fc_fccl_vl or fc_fccl with fc_fccl_valid");
     end
+
+    // rises of the sticky overflow flag, which the core reset clears
+    if (core_rst_n && core_cycle - core_reset_change_cycle >= 3) begin
+      if (st_eb_overflow === 1'b1 && !last_eb_overflow) eb_overflow_rises++;
+      last_eb_overflow = st_eb_overflow === 1'b1;
+    end else begin
+      last_eb_overflow = 1'b0;
+    end
+
     if (!core_rst_n || core_cycle - core_reset_change_cycle < 12) return;
     if (!rx_rst_n && core_cycle - rx_reset_change_cycle >= 8 && st_rx_ready !== 1'b0)
       board.fail("st_rx_ready stays high while rx_rst_n is asserted");
@@ -1248,6 +1267,7 @@ module tarn_port_tb;
     end
     tx_packets++;
     if (packet.end_kind == END_BAD) tx_end_bad++;
+    if (packet.end_kind == END_BAD && corrupted.exists(lrh_slid(packet.words[0]))) corrupted_end_bad++;
     if (tx_fctbs_counting && lrh_vl(packet.words[0]) < 4)
       tx_blocks_sent[lrh_vl(packet.words[0])] += blocks_for_words(packet.words.size());
     if (debug) $display("%0.1f tx packet VL%0d %0d words at position %0d", $realtime, lrh_vl(packet.words[0]),
@@ -1521,19 +1541,25 @@ module tarn_port_tb;
       end
       "ppm": begin
         vl_count_code = 1;
-        ppm           = '{100.0, -100.0, -37.0, 100.0};
-        delay         = '{LANE_PERIOD, 0.0, 0.5 * LANE_PERIOD, LANE_PERIOD};
+        ppm           = '{100.0, -100.0, -37.0, 64.0};
+        delay         = '{LANE_PERIOD, 0.0, 0.5 * LANE_PERIOD, 0.4 * LANE_PERIOD};
         tx_period     = LANE_PERIOD * (1.0 + 100.0e-6);
         fill_percent  = 2;
 
-        // Rows are born just after lane 0 takes a block, so lane 0, which runs
-        // at the generator's rate with a block of delay, lags almost two blocks
-        // behind lane 1 when lane 1 takes a row at once.
-        generator_phase = lane_phase[0] + LANE_PERIOD * (1.0 + 100.0e-6) / 2.0 + 0.05;
+        // Rows are born 1 ps after a falling edge of lane 0, which runs at the
+        // generator's rate, so lane 0 sends each row two of its edges later,
+        // 5.1195 ns after its birth. The other lanes send a row after its birth
+        // and sooner than that, so the skew stays below two blocks (5.12 ns) and
+        // comes within 0.5 ps of that bound as lane 1 drifts past the births.
+        generator_phase = lane_phase[0] + 0.001;
+        // No fault shortens a packet, since the partner charges the blocks it
+        // sends and check 3 would then be free to discard it for its PktLen.
         fault_percent = 20;
         fault_allowed[FAULT_PAYLOAD] = 1'b1;
         fault_allowed[FAULT_END_BAD] = 1'b1;
-        fault_allowed[FAULT_SHORT]   = 1'b1;
+        fault_allowed[FAULT_CONTROL] = 1'b1;
+        fault_allowed[FAULT_SYNC]    = 1'b1;
+        fault_allowed[FAULT_LONG]    = 1'b1;
         max_pktlen    = 263;
       end
       // cfg_vl_count 2'd3 acts as 2'd2.
@@ -1608,15 +1634,22 @@ module tarn_port_tb;
 
   task automatic enable_port();
     @(negedge core_clk);
+    set_enable();
+  endtask
+
+  function automatic void set_enable();
     releases      = {};
     cfg_enable    = 1'b1;
     enable_time   = $realtime;
     port_disabled = 1'b0;
     for (int v = 0; v < 4; v++) first_fc_value[v] = -1;
+
+    // The model's history restarts, so that the disabled cycles leave no gap in it.
+    credit_model.core_reset(core_cycle);
     credit_model.enable(vl_count_code);
     credit_model_valid = 1'b1;
     credit_valid_from  = core_cycle + 1;
-  endtask
+  endfunction
 
   // Packets wait until the receive lanes have held their lock for a while.
   task automatic start_partner();
@@ -1701,10 +1734,16 @@ module tarn_port_tb;
   task automatic finish_run();
     $display("RESULT ig packets %0d (bad %0d), tx packets %0d (END_BAD %0d), eg words %0d, discards %0d (%0d for room)",
              ig_packets, ig_bad_packets, tx_packets, tx_end_bad, eg_words_total, st_discards, discards_observed);
-    $display("RESULT vcrc errors %0d, framing errors %0d, fc_fccl %0d, lane skew %0.2f blocks, checks %0d",
+    $display("RESULT vcrc errors %0d, framing errors %0d, fc_fccl %0d, lane skew %0.5f blocks, checks %0d",
              st_vcrc_errors, st_framing_errors, fc_fccl_seen, max_lane_skew_blocks, board.checks);
     $display("RESULT port enabled again %0d times for lost credits, %0d packets dropped at the head", restarts, head_drops);
-    if (test_name == "ppm") $display("FIGURE lane_skew_blocks %0.2f", max_lane_skew_blocks);
+    $display("RESULT seed %0d, %0d core cycles, %0d rows sent", seed, core_cycle, row_time.size());
+    if (test_name == "ppm") begin
+      $display("FIGURE eb_overflows %0d", eb_overflow_rises);
+      $display("FIGURE corrupted_packets %0d", corrupted_sent);
+      $display("FIGURE corrupted_end_bad %0d", corrupted_end_bad);
+      $display("FIGURE lane_skew_blocks %0.2f", max_lane_skew_blocks);
+    end
     if (board.errors > 0) begin
       board.summary();
       $display("BENCH FAIL %s: %0d errors", test_name, board.errors);
@@ -1809,8 +1848,13 @@ module tarn_port_tb;
   task automatic test_ppm();
     run_traffic(650);
     final_checks();
-    board.check(max_lane_skew_blocks >= 1.8 && max_lane_skew_blocks <= 2.0,
-                $sformatf("lane skew reached %0.2f blocks, not about two", max_lane_skew_blocks));
+    board.check(eb_overflow_rises == 0 && st_eb_overflow === 1'b0,
+                $sformatf("st_eb_overflow was set %0d times", eb_overflow_rises));
+    board.check(corrupted_sent > 0, "no corrupted packet was sent");
+    board.check(corrupted_end_bad == corrupted_sent,
+                $sformatf("%0d of %0d corrupted packets ended with END_BAD", corrupted_end_bad, corrupted_sent));
+    board.check(max_lane_skew_blocks >= 1.995, $sformatf("lane skew reached only %0.5f blocks", max_lane_skew_blocks));
+    board.check(max_lane_skew_blocks <= 2.0, $sformatf("lane skew of %0.5f blocks is beyond two", max_lane_skew_blocks));
   endtask
 
   int vl15_boundary_pktlen [5] = '{75, 20, 55, 40, 8};
@@ -2104,19 +2148,35 @@ module tarn_port_tb;
     foreach (packet.words[w]) stored.words.push_back(packet.words[w]);
     stored.complete     = 1'b1;
     class_queue[CLASS_VL15].push_front(stored);
-    first_cycle_id = packet.id;
+    first_cycle_ready[packet.id] = 1'b0;
   endfunction
 
+  // One reset for each lane, released just ahead of a rising edge of that
+  // lane's own clock, so every lane in turn starts its count on the first edge
+  // it can.
   task automatic test_reset_rx();
+    run_traffic(20);
+    for (int lane = 0; lane < 4; lane++) reset_rx_once(lane);
+  endtask
+
+  task automatic wait_lanes_empty();
+    int limit = 100;
+    while (lane_fifo[0].size() + lane_fifo[1].size() + lane_fifo[2].size() + lane_fifo[3].size() > 0 && limit > 0) begin
+      wait_cycles(1);
+      limit--;
+    end
+    board.check(limit > 0, "the receive lanes did not send the rows queued for them");
+  endtask
+
+  task automatic reset_rx_once(int probed_lane);
     int         framing_before;
     int         held_budget;
     int         limit;
     tarn_packet packet;
-    run_traffic(20);
     traffic_budget += 40;
     wait_cycles(100);
     wait_for_ig_open(2000);
-    board.check(ig_open, "no ingress packet in flight before rx_rst_n");
+    board.check(ig_open, $sformatf("no ingress packet in flight before rx_rst_n (lane %0d)", probed_lane));
 
     // assert in the middle of a packet
     #(0.31);
@@ -2127,39 +2187,52 @@ module tarn_port_tb;
     wait_cycles(12);
     board.check(!ig_open, "the open ingress packet was not ended at once by rx_rst_n");
 
-    // the partner finishes its packet into the reset, then goes quiet
+    // The partner finishes its packet into the reset, then goes quiet. Its
+    // last row is completed with IDLE, so that the ALIGN row after the release
+    // is the first row of the stream.
     held_budget    = traffic_budget;
     traffic_budget = 0;
     limit          = 2000;
-    while (partner.encoder.rows_ready() > 0 && limit > 0) begin
+    while (partner.encoder.stream.size() > 0 && limit > 0) begin
+      partner.encoder.pad_to_row();
       wait_cycles(1);
       limit--;
     end
     generator_on = 1'b0;
+    wait_lanes_empty();
     for (int lane = 0; lane < 4; lane++) lane_wait_edges[lane] = LANE_CLOSED;
     wait_cycles(40);
 
-    // The lanes drop what comes on edges 3 to 5 after the release: an ALIGN
-    // block and two data blocks that would count as framing errors if kept.
-    // An ALIGN row and a VL15 packet follow from the sixth edge.
+    // The lanes must drop what comes on edges 3 to 5 after the release: ALIGN,
+    // data, and ALIGN on the probed lane or data on the others. An ALIGN row
+    // and a VL15 packet follow from the sixth edge. A lane that keeps a block
+    // early locks out of step or counts a framing error, and one that drops
+    // the sixth loses the ALIGN row, and the packet with it.
     packet = tarn_packet::make(next_packet_id, 15, 2, 4141, 40, random);
     next_packet_id++;
     partner.queue_packet(packet);
     partner.force_align     = 1'b1;
     partner.packets_enabled = 1'b1;
     framing_before          = st_framing_errors;
-    #(0.47);
+    @(posedge rx_clk[probed_lane]);
+    #(lane_period[probed_lane] - 0.02);
     rx_rst_n = 1'b1;
     for (int lane = 0; lane < 4; lane++) begin
       lane_preamble[lane]   = 3;
+      lane_late_align[lane] = lane == probed_lane;
       lane_wait_edges[lane] = 2;
     end
     end_rx_disturbance();
-    generator_on = 1'b1;
+
+    // The generator waits until every lane has taken the ALIGN row, so that
+    // no row is left queued behind the preamble.
     generate_row();
+    wait_lanes_empty();
+    generator_on = 1'b1;
     start_partner();
     wait_for_packet_on_ig(packet.id, 400);
-    board.check_value(st_framing_errors, framing_before, "st_framing_errors across the rx reset release");
+    board.check_value(st_framing_errors, framing_before,
+                      $sformatf("st_framing_errors across the rx reset release (lane %0d)", probed_lane));
 
     // the partner's next FC blocks give back the credits lost in the reset
     traffic_budget = held_budget;
@@ -2203,7 +2276,51 @@ module tarn_port_tb;
     wait_cycles(2);
     board.check(!eg_hold, "st_tx_ready did not rise after tx_rst_n");
     restart_port();
+    for (int k = 0; k < TX_PULSES; k++) short_tx_reset();
     run_traffic(0);
+  endtask
+
+  // The shortest reset allowed, low over two rising edges of tx_clk, while the
+  // lanes still send the tail of a packet whose last word has left eg. A packet
+  // waits on eg for the first cycle of st_tx_ready after it.
+  task automatic short_tx_reset();
+    int limit = 4000;
+    traffic_budget += 20;
+    wait_cycles(200);
+    eg_paused = 1'b1;
+    while (!(tx_receiver.in_packet && !egress_busy()) && limit > 0) begin
+      if (!tx_receiver.in_packet && !egress_busy()) eg_paused = 1'b0;
+      wait_cycles(1);
+      eg_paused = 1'b1;
+      limit--;
+    end
+    board.check(limit > 0, "no packet left on the transmit lanes once eg was idle");
+    @(posedge tx_clk);
+    #(0.1);
+    start_tx_disturbance(1'b0);
+    tx_rst_n = 1'b0;
+    repeat (2) @(posedge tx_clk);
+    #(0.1);
+    tx_rst_n = 1'b1;
+    tx_rows  = TX_ROWS_ALIGN;
+    end_tx_reset();
+
+    limit = 40;
+    while (st_tx_ready === 1'b1 && limit > 0) begin
+      wait_cycles(1);
+      limit--;
+    end
+    board.check(st_tx_ready === 1'b0, "st_tx_ready did not fall for a reset of two tx_clk edges");
+    eg_hold = 1'b1;
+    queue_first_cycle_packet();
+    eg_paused = 1'b0;
+    limit = 100;
+    while (eg_hold && limit > 0) begin
+      wait_cycles(1);
+      limit--;
+    end
+    board.check(!eg_hold, "st_tx_ready did not rise after a reset of two tx_clk edges");
+    restart_port();
   endtask
 
   // The other lanes stall while this one goes on, so its elastic buffer is
@@ -2256,7 +2373,7 @@ module tarn_port_tb;
   // A core reset too short for the transmit FIFO's writer to restart, so its
   // reader takes over the writer's place in the FIFO, wherever that is. The
   // rows read before the reset are followed by FILL rows and then the ALIGN row.
-  task automatic pulse_core_reset(int cycles);
+  task automatic pulse_core_reset(int cycles, bit enable_after = 0);
     int limit = 2000;
     while ((tx_disturbed || tx_rows != TX_ROWS_FREE || !egress_settled()) && limit > 0) begin
       wait_cycles(1);
@@ -2273,6 +2390,12 @@ module tarn_port_tb;
     #(0.37);
     core_rst_n = 1'b1;
     end_tx_reset();
+
+    // cfg_enable rises in the first cycle in which the port is out of reset
+    if (enable_after) begin
+      while (top_reset_sync != 2'b11) wait_cycles(1);
+      set_enable();
+    end
     limit = 60;
     while ((tx_disturbed || tx_rows != TX_ROWS_FREE) && limit > 0) begin
       wait_cycles(1);
@@ -2281,9 +2404,24 @@ module tarn_port_tb;
     board.check(limit > 0, "no ALIGN row within 60 cycles of a short core reset");
   endtask
 
+  task automatic wait_first_fc_blocks(string when);
+    int limit = 150;
+    bit waiting = 1'b1;
+    while (waiting && limit > 0) begin
+      wait_cycles(1);
+      limit--;
+      waiting = 1'b0;
+      for (int v = 0; v < data_vls(vl_count_code); v++) if (first_fc_value[v] < 0) waiting = 1'b1;
+    end
+    for (int v = 0; v < data_vls(vl_count_code); v++)
+      board.check_value(first_fc_value[v], region_blocks(v, vl_count_code),
+                        $sformatf("first FCCL of VL%0d, %s", v, when));
+  endtask
+
   // Every lane overflows before the core reset, so each one's request must be
   // retired for the flag to stay clear after it.
   task automatic test_reset_core();
+    longint disabled_cycle;
     overflow_lane(1);
     overflow_lane(0);
     overflow_lane(2);
@@ -2316,6 +2454,7 @@ module tarn_port_tb;
     tx_fctbs_counting  = 1'b0;
     core_rst_n         = 1'b0;
     cfg_enable         = 1'b0;
+    disabled_cycle     = core_cycle;
     wait_cycles(3);
 
     // the port forgets everything in flight, and so does the top
@@ -2353,14 +2492,27 @@ module tarn_port_tb;
     overflow_allowed = 1'b0;
 
     // short core resets at different points of the transmit stream
-    for (int k = 0; k < CORE_PULSES; k++) begin
+    for (int k = 0; k < CORE_PULSES - 1; k++) begin
       wait_cycles(random.range(20, 120));
       pulse_core_reset(random.range(2, 6));
     end
 
-    // software enables the port again
-    wait_cycles(260);
+    // The port is enabled again in the first cycle after the last one, with
+    // cfg_enable low for more than 256 cycles before, and must advertise both
+    // whole regions at once.
+    while (core_cycle - disabled_cycle < 300) wait_cycles(1);
+    pulse_core_reset(random.range(2, 6), 1'b1);
+    wait_first_fc_blocks("enabled in the first cycle out of reset");
+
+    // Disabled once those blocks are out, for the shortest time allowed, so
+    // the refresh age of each VL is just past 256 cycles when the port is
+    // enabled again. Its FCCL has not changed, and it must still be sent at once.
+    cfg_enable         = 1'b0;
+    port_disabled      = 1'b1;
+    credit_model_valid = 1'b0;
+    wait_cycles(255);
     enable_port();
+    wait_first_fc_blocks("enabled again after 256 cycles");
     partner.fc_enabled = 1'b1;
     start_partner();
     run_traffic(20);
@@ -2425,10 +2577,10 @@ module tarn_port_tb;
       default:      run_traffic(250);
     endcase
     if (test_name != "workload" && test_name != "ppm") final_checks();
-    if (first_cycle_id >= 0) begin
-      if (first_cycle_ready)
-        board.check(tx_start_time.exists(first_cycle_id), "the egress packet of the first cycle after the reset was not transmitted whole");
-      else board.check(!tx_start_time.exists(first_cycle_id), "the egress packet of the first cycle after the reset went out although st_tx_ready was 0");
+    foreach (first_cycle_ready[id]) begin
+      if (first_cycle_ready[id])
+        board.check(tx_start_time.exists(id), $sformatf("the egress packet %0d of the first cycle after a reset was not transmitted whole", id));
+      else board.check(!tx_start_time.exists(id), $sformatf("the egress packet %0d of the first cycle after a reset went out although st_tx_ready was 0", id));
     end
     finish_run();
   end
