@@ -193,6 +193,21 @@ $(FLOW_DIR)/counts.txt: $(PORT_DIR)/synth.v $(PORT_DIR)/place.odb $(TOP_DIR)/syn
 
 counts: $(FLOW_DIR)/counts.txt
 
+# CELL TABLE
+# Cells by kind at both levels after synthesis, after placement and at the end of the flow. It reads the
+# netlists and DEFs in the build folder as they stand, so that it never starts a layout stage.
+CELL_TABLE_LEFS := $(foreach flavour,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
+	$(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+CELL_TABLE_STAGES := port/synth=$(PORT_DIR)/synth.v port/place=$(PORT_DIR)/place.def port/final=$(PORT_DIR)/final.def \
+	top/synth=$(TOP_DIR)/synth.v top/place=$(TOP_DIR)/place.def top/final=$(TOP_DIR)/final.def
+
+.PHONY: cell-table
+cell-table:
+	@mkdir -p $(FLOW_DIR)
+	$(PYTHON) flow/cell_counts.py $(foreach lef,$(CELL_TABLE_LEFS) $(PORT_LEF),--lef $(lef)) --top-settings flow/tarn_ctr/settings.tcl \
+		$(foreach stage,$(CELL_TABLE_STAGES),--stage $(stage)) > $(FLOW_DIR)/cell_table.txt
+	@cat $(FLOW_DIR)/cell_table.txt
+
 clean:
 	rm -rf $(PORT_DIR) $(TOP_DIR) $(FLOW_DIR)
 
