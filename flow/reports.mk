@@ -15,8 +15,16 @@ extracted_report = @mkdir -p $(REPORT_DIR); \
 
 .PHONY: gray-report-port clock-report-port gray-report-top clock-report-top top-routed ir-estimate-port ir-estimate-top
 
-gray-report-port: $(PORT_DIR)/final.def
-	$(call extracted_report,gray_report,gray_buses,$(PORT_REPORT_ENV))
+# GRAY POINTER BUSES
+# The list names the partition's buses, and the top expects each of them in every partition instance.
+GRAY_BUSES := flow/gray_buses.txt
+PARTITIONS := $(foreach index,0 1 2 3 4 5 6 7,u_port_$(index))
+GRAY_DELAY_LIMIT := 1000
+GRAY_SKEW_LIMIT := 200
+GRAY_ENV = GRAY_BUSES=$(GRAY_BUSES) PARTITIONS='$(PARTITIONS)' GRAY_DELAY_LIMIT=$(GRAY_DELAY_LIMIT) GRAY_SKEW_LIMIT=$(GRAY_SKEW_LIMIT)
+
+gray-report-port: $(PORT_DIR)/final.def $(GRAY_BUSES)
+	$(call extracted_report,gray_report,gray_buses,$(PORT_REPORT_ENV) $(GRAY_ENV))
 
 clock-report-port: $(PORT_DIR)/final.def
 	$(call extracted_report,clock_report,clock_trees_port,$(PORT_REPORT_ENV))
@@ -26,11 +34,51 @@ top-routed:
 	@for file in $(TOP_DIR)/final.v $(TOP_DIR)/final.spef; do \
 		test -f $$file || { echo "top not routed yet: $$file is missing"; exit 1; }; done
 
-gray-report-top: top-routed $(PORT_DIR)/final.def
-	$(call extracted_report,gray_report,gray_buses_top,$(TOP_REPORT_ENV))
+gray-report-top: top-routed $(PORT_DIR)/final.def $(GRAY_BUSES)
+	$(call extracted_report,gray_report,gray_buses_top,$(TOP_REPORT_ENV) $(GRAY_ENV))
 
 clock-report-top: top-routed $(PORT_DIR)/final.def
 	$(call extracted_report,clock_report,clock_trees_top,$(TOP_REPORT_ENV))
+
+# The committed report of both levels, written from the two tables above.
+GRAY_DOC := flow/gray_report.rst
+
+.PHONY: gray-report gray-report-bad
+gray-report: gray-report-port gray-report-top
+	$(PYTHON) flow/gray_report.py --list $(GRAY_BUSES) --partitions '$(PARTITIONS)' \
+		--port $(REPORT_DIR)/gray_buses.txt --top $(REPORT_DIR)/gray_buses_top.txt \
+		--delay-limit $(GRAY_DELAY_LIMIT) --skew-limit $(GRAY_SKEW_LIMIT) \
+		--commit "$$(git describe --always --dirty --abbrev=7 2>/dev/null || echo unknown)" \
+		--port-stamp "$$(cat $(PORT_DIR)/final.sha)" --top-stamp "$$(cat $(TOP_DIR)/final.sha)" --output $(GRAY_DOC)
+
+# The report must fail on three bad inputs, each of which passes this target only by failing with its
+# own message: the partition with the limits cut to 300 ps and 30 ps, the partition with a list that
+# names a fifth lane and garbles the transmit read pointer's line, and the merge with the top's table cut
+# short.
+GRAY_BAD_DIR := $(REPORT_DIR)/gray_bad
+GRAY_BAD_ENV = $(PORT_REPORT_ENV) $(GRAY_ENV)
+
+gray-report-bad: $(PORT_DIR)/final.def $(GRAY_BUSES)
+	@mkdir -p $(GRAY_BAD_DIR)
+	REPORT=$(GRAY_BAD_DIR)/limits.txt $(GRAY_BAD_ENV) GRAY_DELAY_LIMIT=300 GRAY_SKEW_LIMIT=30 \
+		$(REPORT_RUN) flow/gray_report.tcl > $(GRAY_BAD_DIR)/limits.log 2>&1; test $$? -ne 0
+	grep -F 'u_tx_path.u_tx_fifo.u_fifo.rd_ptr_gray: delay 347.2 ps at slow, limit 300 ps' $(GRAY_BAD_DIR)/limits.log
+	grep -F 'u_rx_path.g_lane[3].u_buffer.u_fifo.wr_ptr_gray: skew 35.3 ps at slow, limit 30 ps' $(GRAY_BAD_DIR)/limits.log
+	sed -e 's/^\(u_tx_path.u_tx_fifo.u_fifo.rd_ptr_gray\) 4$$/\1 four/' -e '$$a u_rx_path.g_lane[4].u_buffer.u_fifo.wr_ptr_gray 4' \
+		$(GRAY_BUSES) > $(GRAY_BAD_DIR)/buses.txt
+	grep -q ' four$$' $(GRAY_BAD_DIR)/buses.txt
+	REPORT=$(GRAY_BAD_DIR)/list.txt $(GRAY_BAD_ENV) GRAY_BUSES=$(GRAY_BAD_DIR)/buses.txt \
+		$(REPORT_RUN) flow/gray_report.tcl > $(GRAY_BAD_DIR)/list.log 2>&1; test $$? -ne 0
+	grep -F 'unparsed line 13 of $(GRAY_BAD_DIR)/buses.txt: u_tx_path.u_tx_fifo.u_fifo.rd_ptr_gray four' $(GRAY_BAD_DIR)/list.log
+	grep -F 'u_rx_path.g_lane[4].u_buffer.u_fifo.wr_ptr_gray: listed bus not found in the netlist' $(GRAY_BAD_DIR)/list.log
+	grep -F 'u_tx_path.u_tx_fifo.u_fifo.rd_ptr_gray: bus synchronizer u_tx_path.u_tx_fifo.u_fifo.u_rd_ptr_sync not in the list' $(GRAY_BAD_DIR)/list.log
+	head -n 100 $(REPORT_DIR)/gray_buses_top.txt > $(GRAY_BAD_DIR)/top_short.txt
+	$(PYTHON) flow/gray_report.py --list $(GRAY_BUSES) --partitions '$(PARTITIONS)' \
+		--port $(REPORT_DIR)/gray_buses.txt --top $(GRAY_BAD_DIR)/top_short.txt \
+		--delay-limit $(GRAY_DELAY_LIMIT) --skew-limit $(GRAY_SKEW_LIMIT) --commit bad --port-stamp bad --top-stamp bad \
+		--output $(GRAY_BAD_DIR)/short.rst > $(GRAY_BAD_DIR)/short.log 2>&1; test $$? -ne 0
+	test ! -e $(GRAY_BAD_DIR)/short.rst
+	grep -F 'bit table header missing' $(GRAY_BAD_DIR)/short.log
 
 # STATIC IR DROP ESTIMATES
 # Typical corner and a stated toggle rate, ahead of sign-off's own figure from the workload. The
