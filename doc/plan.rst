@@ -1188,12 +1188,13 @@ links and the macro hold buffers. Two of our choices add to it:
 - The downlink FIFO is 8 words rather than 6, 2,150 more flip-flops, about 2,800 cells.
 
 The first synthesis gave 101,954 cells for the top's own logic (34,096 flip-flops and 1,600
-clock gates), far above this estimate. About 29,000 of the cells are inverters on the flip-flops'
-inverted outputs, because the kit's scan flip-flops have only an inverted output. Most of the rest
+clock gates), far above this estimate. The synthesis of the frozen RTL gives 105,577 cells, of
+which 10,528 are inverters on the flip-flops' inverted outputs, because the kit's scan flip-flops
+have only an inverted output (``make cell-table``). Most of the rest
 are the read multiplexers of the descriptor tables and downlink FIFOs, the crossbar and the
 schedulers. The top's planned size is therefore corrected to that first synthesis: 110,000 cells
 for its own logic, which holds the 64 descriptors of 23 bits a port, the 8-word downlink FIFOs and
-one inverter on each scan flip-flop. Sign-off's size bar is 1.5 times that figure. Nothing was cut
+the inverters on the flip-flops' outputs. Sign-off's size bar is 1.5 times that figure. Nothing was cut
 or padded to reach it.
 
 Port drivers and loads
