@@ -12,6 +12,12 @@ module tarn_ctr_tb;
   localparam int      DESTS       = 2 * PORTS;
   localparam int      NO_DEST     = -1;
 
+  // PPM RUN
+  localparam realtime PPM_WRAP_NS     = 1000.0;
+  localparam realtime PPM_LATE_MARGIN = 0.01;
+  localparam real     PPM_SKEW_LOW    = 1.98;
+  localparam real     PPM_SKEW_HIGH   = 2.0;
+
   // REGISTERS
   localparam logic [11:0] ADDR_ID        = 12'h000;
   localparam logic [11:0] ADDR_HOQ_LIMIT = 12'h004;
@@ -172,6 +178,8 @@ module tarn_ctr_tb;
   int      sl_to_vl [PORTS][16] = '{default: '{default: 0}};
   int      fault_percent = 0;
   bit      fault_allowed [FAULT_KINDS] = '{default: 0};
+  bit      faults_data_only = '0;
+  bit      faults_keep_blocks = '0;
   int      vl15_percent = 0;
   int      partner_buffer [PORTS][4] = '{default: '{default: 0}};
   realtime partner_release_min = 10.0;
@@ -348,6 +356,8 @@ module tarn_ctr_tb;
   int      sparse_rows = 0;
   longint  generated_rows [PORTS] = '{default: 0};
   int      committed_seen [PORTS] = '{default: 0};
+  int      corrupted_sent = 0;
+  int      corrupted_end_bad = 0;
   int      next_id = 1;
   int      packet_route [int];
   bit      packet_measured [int];
@@ -402,18 +412,25 @@ module tarn_ctr_tb;
     packet_route[next_id]    = engine[p].result(dlid);
     packet_measured[next_id] = contention_free;
     next_id++;
-    if (fault_percent > 0 && random.chance(fault_percent)) inject_fault(p, packet);
+    if (fault_percent > 0 && random.chance(fault_percent) && !(faults_data_only && choice.vl == 15))
+      inject_fault(p, packet);
     return packet;
   endfunction
 
   // Dword 2 carries the packet id, so no fault touches it.
   function automatic void inject_fault(int p, tarn_packet packet);
     int kinds [$];
+    int kind;
     int words  = packet.words.size();
     int pktlen = packet.pktlen();
+    int fewest = 4 * (blocks_for_words(words) - 1) + 1;
     for (int k = 0; k < FAULT_KINDS; k++) if (fault_allowed[k]) kinds.push_back(k);
     if (kinds.size() == 0) return;
-    case (kinds[random.range(0, kinds.size() - 1)])
+    kind = kinds[random.range(0, kinds.size() - 1)];
+
+    // A short packet that fills fewer blocks than its PktLen asks for may be dropped by check 3.
+    if (faults_keep_blocks && kind == FAULT_SHORT && fewest >= words) kind = FAULT_PAYLOAD;
+    case (kind)
       FAULT_PAYLOAD: begin
         int dword     = random.range(3, pktlen);
         int bit_index = (dword == pktlen) ? random.range(16, 31) : random.range(0, 31);
@@ -443,7 +460,7 @@ module tarn_ctr_tb;
         packet.add_fault($sformatf("IDLE at word %0d", word));
       end
       FAULT_SHORT: begin
-        packet.send_words = random.range(1, words - 1);
+        packet.send_words = random.range(faults_keep_blocks ? fewest : 1, words - 1);
         packet.add_fault($sformatf("%0d of %0d words", packet.send_words, words));
       end
       FAULT_LONG: begin
@@ -522,6 +539,7 @@ module tarn_ctr_tb;
     tarn_flow         flow;
     lookup_expect_t   lookup;
 
+    if (faulty) corrupted_sent++;
     if (packet.cut_block >= 0) begin
       framing_high[p]++;
       if (!lossy) framing_low[p]++;
@@ -789,6 +807,7 @@ module tarn_ctr_tb;
       return;
     end
     flow = flow_at[flow_key(p, id)];
+    if (flow.faults.len() > 0 && packet.end_kind == END_BAD) corrupted_end_bad++;
     flow.tx_start_time = packet.start_time;
     flow.tx_end_time   = packet.end_time;
     flow.tx_previous_end = tx_last_end[p];
@@ -1502,21 +1521,66 @@ module tarn_ctr_tb;
         partner_release_max = 16.0;
       end
       "ppm": begin
+        // Every port has its lanes at +100, -100, +40 and -60 ppm, and the roles turn with
+        // the port. The +100 ppm lane is one block late, and its edges fall PPM_LATE_MARGIN
+        // before each block is due, so it samples each block almost a period later still.
+        // The -100 ppm lane takes each block at once, and its edges drift onto the blocks'
+        // arrival at about PPM_WRAP_NS, where the two lanes stand just under two blocks
+        // apart. The ports share the four lane clocks, since each distinct edge costs a pass
+        // over the design.
         for (int p = 0; p < PORTS; p++) begin
-          ppm   = '{100.0, -100.0, -100.0, 100.0};
-          delay = '{0.0, LANE_PERIOD, 0.5 * LANE_PERIOD, LANE_PERIOD};
-          for (int lane = 0; lane < 4; lane++) lane_phase[4 * p + lane] = 0.23 + 0.61 * lane;
-          set_lanes(p, ppm, delay);
-          tx_period[p]       = LANE_PERIOD * (1.0 + ((p % 2 == 0) ? 100.0e-6 : -100.0e-6));
-          tx_phase[p]        = 0.61;
+          realtime slow_period;
+          realtime fast_period;
+          longint  rows;
           generator_phase[p] = 0.137;
+          for (int lane = 0; lane < 4; lane++) begin
+            case ((lane + 4 - p % 4) % 4)
+              0: begin
+                ppm[lane]   = 100.0;
+                delay[lane] = LANE_PERIOD;
+              end
+              1: begin
+                ppm[lane]   = -100.0;
+                delay[lane] = 0.0;
+              end
+              2: begin
+                ppm[lane]   = 40.0;
+                delay[lane] = 0.5 * LANE_PERIOD;
+              end
+              default: begin
+                ppm[lane]   = -60.0;
+                delay[lane] = 0.25 * LANE_PERIOD;
+              end
+            endcase
+          end
+          set_lanes(p, ppm, delay);
+          slow_period = LANE_PERIOD * (1.0 + 100.0e-6);
+          fast_period = LANE_PERIOD * (1.0 - 100.0e-6);
+          rows        = longint'(PPM_WRAP_NS / slow_period);
+          for (int lane = 0; lane < 4; lane++) begin
+            int n = 4 * p + lane;
+            case ((lane + 4 - p % 4) % 4)
+              0:       lane_phase[n] = generator_phase[p] + delay[lane] - PPM_LATE_MARGIN;
+              1:       lane_phase[n] = generator_phase[p] + rows * (slow_period - fast_period) + 0.0002;
+              2:       lane_phase[n] = 1.45;
+              default: lane_phase[n] = 2.06;
+            endcase
+          end
+          tx_period[p] = LANE_PERIOD * (1.0 + ((p % 2 == 0) ? 100.0e-6 : -100.0e-6));
+          tx_phase[p]  = 0.61;
           dn_budget[p] = 20;
+
+          // uplink packets come back down to the next port, so that every corrupted packet
+          // ends on transmit lanes
+          cs_forward[p] = (p + 1) % PORTS;
         end
         vl15_percent  = 5;
         fault_percent = 15;
         fault_allowed[FAULT_PAYLOAD] = 1'b1;
         fault_allowed[FAULT_END_BAD] = 1'b1;
         fault_allowed[FAULT_SHORT]   = 1'b1;
+        faults_data_only   = 1'b1;
+        faults_keep_blocks = 1'b1;
       end
       "errors": begin
         for (int p = 0; p < PORTS; p++) begin
@@ -1907,18 +1971,31 @@ module tarn_ctr_tb;
   endtask
 
   task automatic test_ppm();
-    logic [31:0] status;
+    logic [31:0] status [PORTS];
+    int          overflow_ports = 0;
+    real         widest = 0.0;
     run_traffic(30);
-    for (int p = 0; p < PORTS; p++) begin
-      ahb_read(port_register(p, REG_PORT_STATUS), status);
-      if (status[3] !== 1'b0) board.fail($sformatf("port %0d reports an elastic-buffer overflow", p));
-    end
     final_checks();
+
+    read_port_status(status);
     for (int p = 0; p < PORTS; p++) begin
-      $display("RESULT port %0d lane skew up to %0.2f blocks", p, max_lane_skew[p]);
-      board.check(max_lane_skew[p] >= 1.5 && max_lane_skew[p] <= 2.05,
-                  $sformatf("port %0d lane skew %0.2f blocks, not about two", p, max_lane_skew[p]));
+      if (status[p][3] !== 1'b0) begin
+        overflow_ports++;
+        board.fail($sformatf("port %0d reports an elastic-buffer overflow", p));
+      end
+      $display("RESULT port %0d lane skew up to %0.4f blocks", p, max_lane_skew[p]);
+      board.check(max_lane_skew[p] >= PPM_SKEW_LOW && max_lane_skew[p] <= PPM_SKEW_HIGH,
+                  $sformatf("port %0d lane skew %0.4f blocks, expected %0.2f to %0.2f", p, max_lane_skew[p],
+                            PPM_SKEW_LOW, PPM_SKEW_HIGH));
+      if (max_lane_skew[p] > widest) widest = max_lane_skew[p];
     end
+    $display("FIGURE eb_overflow_ports %0d", overflow_ports);
+    $display("FIGURE corrupted_sent %0d", corrupted_sent);
+    $display("FIGURE corrupted_end_bad %0d", corrupted_end_bad);
+    $display("FIGURE lane_skew_blocks %0.4f", widest);
+    board.check(corrupted_sent >= 20, $sformatf("only %0d corrupted packets were sent", corrupted_sent));
+    board.check(corrupted_end_bad == corrupted_sent,
+                $sformatf("%0d of %0d corrupted packets ended with END_BAD", corrupted_end_bad, corrupted_sent));
   endtask
 
   task automatic test_errors();
@@ -2533,7 +2610,7 @@ module tarn_ctr_tb;
       "reset_hclk": test_reset_hclk();
       default:      ;
     endcase
-    if (test_name != "workload") final_checks();
+    if (test_name != "workload" && test_name != "ppm") final_checks();
     finish_run();
   end
 
