@@ -358,6 +358,7 @@ module tarn_ctr_tb;
   int      committed_seen [PORTS] = '{default: 0};
   int      corrupted_sent = 0;
   int      corrupted_end_bad = 0;
+  longint  packet_end_row [int];
   int      next_id = 1;
   int      packet_route [int];
   bit      packet_measured [int];
@@ -540,6 +541,7 @@ module tarn_ctr_tb;
     lookup_expect_t   lookup;
 
     if (faulty) corrupted_sent++;
+    packet_end_row[packet.id] = packet.end_row;
     if (packet.cut_block >= 0) begin
       framing_high[p]++;
       if (!lossy) framing_low[p]++;
@@ -2187,16 +2189,6 @@ module tarn_ctr_tb;
     end
   endtask
 
-  function automatic void mark_lost(int p);
-    for (int k = 0; k < rx_flows[p].size(); k++) begin
-      tarn_flow flow = rx_flows[p].at(k);
-      if (!flow.delivered && flow.fate == FATE_MUST) begin
-        flow.fate        = FATE_MAY;
-        flow.cut_allowed = 1'b1;
-      end
-    end
-  endfunction
-
   function automatic void mark_lost_to(int q);
     foreach (flows[k])
       if (flows[k].dest == q && !flows[k].delivered && flows[k].fate == FATE_MUST) begin
@@ -2205,8 +2197,8 @@ module tarn_ctr_tb;
       end
   endfunction
 
-  function automatic bit every_wire_busy();
-    for (int p = 0; p < PORTS; p++) if (tx_words_left(p) < TX_CUT_WORDS) return 1'b0;
+  function automatic bit every_wire_busy(int words = TX_CUT_WORDS);
+    for (int p = 0; p < PORTS; p++) if (tx_words_left(p) < words) return 1'b0;
     return 1'b1;
   endfunction
 
@@ -2235,11 +2227,17 @@ module tarn_ctr_tb;
     dn_pktlen_max = dn_pktlen_min;
     dn_budget[0]  = 1;
     for (int p = 0; p < PORTS; p++) traffic_budget[p] = 1;
-    for (int limit = 0; limit < 600 && !(central_links_busy() && every_wire_busy()); limit++) wait_cycles(1);
+    for (int limit = 0; limit < 600 && !(central_links_busy() && every_wire_busy(TX_CUT_WORDS + 8)); limit++)
+      wait_cycles(1);
+
+    // A register read is waiting on the core when the reset comes: its request has left
+    // the bus clock and no answer has come back.
+    tag = ahb_post(1'b0, port_register(2, REG_PORT_STATUS), 32'h0);
+    while (!(ahb_data_busy && ahb_data.tag == tag)) @(posedge hclk);
+    #(1.5);
     board.check(central_links_busy() && every_wire_busy(),
                 "no packet open on every port's transmit lanes and on both central links before the core reset");
 
-    #(0.37);
     core_rst_n      = 1'b0;
     core_reset_time = $realtime;
     $display("RESULT core reset asserted at %0.1f ns", core_reset_time);
@@ -2268,6 +2266,8 @@ module tarn_ctr_tb;
         end
       end
     clear_expected_counts();
+    ahb_wait(tag, result);
+    board.check(result.error, "read of PORT_STATUS waiting on the core when the core reset came ended with OKAY");
 
     // an access during the reset ends with ERROR at once
     wait_cycles(10);
@@ -2391,36 +2391,50 @@ module tarn_ctr_tb;
                              status[p]));
   endtask
 
-  task automatic test_reset_rx();
-    int p = 0;
-    int others [PORTS];
-    hold_one_lane();
-    run_traffic(25);
-    for (int q = 0; q < PORTS; q++) traffic_budget[q] += 40;
-    wait_cycles(200);
-    overflow_lane(p, 3);
+  // A packet whose last row passed every lane this many rows before rx_rst_n fell has left
+  // the elastic buffers, so the reset must not touch it.
+  localparam int RX_SETTLED_ROWS = 6;
 
-    // assert in the middle of a packet on the receive lanes
-    while (partner[p].committed.size() == 0 || lane_rows[4 * p] + 3 > partner[p].committed[$].end_row ||
-           lane_rows[4 * p] <= partner[p].committed[$].start_row + 4)
+  function automatic void mark_lost_rx(int p);
+    longint rows_in = lane_rows[4 * p];
+    for (int lane = 1; lane < 4; lane++) if (lane_rows[4 * p + lane] < rows_in) rows_in = lane_rows[4 * p + lane];
+    for (int k = 0; k < rx_flows[p].size(); k++) begin
+      tarn_flow flow = rx_flows[p].at(k);
+      if (flow.delivered || flow.fate != FATE_MUST) continue;
+      if (packet_end_row.exists(flow.id) && packet_end_row[flow.id] + RX_SETTLED_ROWS <= rows_in) continue;
+      flow.fate        = FATE_MAY;
+      flow.cut_allowed = 1'b1;
+    end
+  endfunction
+
+  // One receive reset alone, asserted in the middle of a largest packet on the lanes.
+  task automatic reset_rx_alone(int p, int hold_cycles, bit check_others);
+    int          others [PORTS];
+    int          limit = 4000;
+    int          longest = 4 * mtu_words(0, vl_count_code[p]) - 1;
+    logic [31:0] status;
+    queued_choice[p].push_back(choice((p + 1) % PORTS, random_data_vl(p), longest, longest));
+    traffic_budget[p]++;
+    while ((partner[p].committed.size() == 0 || lane_rows[4 * p] + 3 > partner[p].committed[$].end_row ||
+            lane_rows[4 * p] <= partner[p].committed[$].start_row + 4) && limit > 0) begin
       wait_cycles(1);
+      limit--;
+    end
+    board.check(limit > 0, $sformatf("no packet on the receive lanes of port %0d before rx_rst_n", p));
     for (int q = 0; q < PORTS; q++) others[q] = delivered_count[q];
     #(0.29);
     rx_rst_n[p]                = 1'b0;
     rx_lossy[p]                = 1'b1;
     partner[p].packets_enabled = 1'b0;
-    mark_lost(p);
+    mark_lost_rx(p);
 
     // the open packet is cut by the loss of lane alignment
     framing_low[p]++;
     framing_high[p]++;
     for (int k = 0; k < lookup_expected[p].size(); k++) lookup_expected[p].items[k].must = 1'b0;
-    wait_cycles(150);
-    begin
-      logic [31:0] status;
-      ahb_read(port_register(p, REG_PORT_STATUS), status);
-      if (status[1:0] !== 2'b00) board.fail($sformatf("PORT_STATUS %0d is %08h while rx_rst_n is asserted", p, status));
-    end
+    wait_cycles(hold_cycles);
+    ahb_read(port_register(p, REG_PORT_STATUS), status);
+    if (status[1:0] !== 2'b00) board.fail($sformatf("PORT_STATUS %0d is %08h while rx_rst_n is asserted", p, status));
 
     // Release off the lane edges. The ALIGN row is sampled on the first edge
     // whose block the lanes keep, and the next one comes only 128 rows later.
@@ -2442,10 +2456,51 @@ module tarn_ctr_tb;
     rx_lossy[p]                = 1'b0;
     generate_row(p);
     wait_cycles(40);
-    for (int q = 0; q < PORTS; q++)
-      if (q != p && q != (p + 1) % PORTS)
-        board.check(delivered_count[q] > others[q], $sformatf("port %0d stopped while rx_rst_n[%0d] was asserted", q, p));
+    if (check_others)
+      for (int q = 0; q < PORTS; q++)
+        if (q != p && q != (p + 1) % PORTS)
+          board.check(delivered_count[q] > others[q], $sformatf("port %0d stopped while rx_rst_n[%0d] was asserted", q, p));
+  endtask
+
+  task automatic test_reset_rx();
+    hold_one_lane();
+    run_traffic(25);
+    for (int q = 0; q < PORTS; q++) traffic_budget[q] += 40;
+    wait_cycles(200);
+    overflow_lane(0, 3);
+
+    // each port's receive reset alone, port 0's long enough to see the others go on
+    reset_rx_alone(0, 150, 1'b1);
+    for (int p = 1; p < PORTS; p++) reset_rx_alone(p, 30, 1'b0);
     run_traffic(30);
+  endtask
+
+  // One transmit reset alone, asserted in the middle of a packet on that port. Packets for the
+  // port granted up to 200 cycles after the release may still be dropped.
+  task automatic reset_tx_alone(int q, int hold_cycles);
+    logic [31:0] status;
+    wait_for_tx_packet(q, 3000);
+    board.check(tx_receiver[q].in_packet, $sformatf("no packet on port %0d before tx_rst_n", q));
+    #(0.29);
+    tx_reset_edges[q] = 0;
+    tx_rst_n[q]       = 1'b0;
+    start_tx_disturbance(q, 1'b0);
+    tx_receiver[q].lose_alignment("tx_rst_n");
+    mark_lost_to(q);
+    wait_cycles(hold_cycles);
+    ahb_read(port_register(q, REG_PORT_STATUS), status);
+    if (status[2] !== 1'b0) board.fail($sformatf("PORT_STATUS %0d is %08h while tx_rst_n is asserted", q, status));
+
+    #(0.53);
+    tx_rst_n[q] = 1'b1;
+    end_tx_disturbance(q, 40.0 * LANE_PERIOD);
+    fork
+      begin
+        automatic int port = q;
+        wait_cycles(200);
+        mark_lost_to(port);
+      end
+    join_none
   endtask
 
   task automatic test_reset_tx();
@@ -2460,30 +2515,21 @@ module tarn_ctr_tb;
       for (int lane = 0; lane < 4; lane++) lane_fill[4 * q + lane] = 1;
       wait_cycles(50);
     end
+
+    // The input that also feeds the port in reset keeps going to its other outputs.
+    // Port 3 is held long enough for that to show.
     wait_for_tx_packet(q, 3000);
-    board.check(tx_receiver[q].in_packet, "no packet on the wire before tx_rst_n");
     for (int d = 0; d < DESTS; d++) others[d] = delivered_count[d];
     from_2 = delivered_from[(2 + 4) % PORTS][2] + delivered_from[PORTS + 2][2];
-
-    #(0.29);
-    tx_reset_edges[q] = 0;
-    tx_rst_n[q]       = 1'b0;
-    start_tx_disturbance(q, 1'b0);
-    tx_receiver[q].lose_alignment("tx_rst_n");
-    mark_lost_to(q);
-    wait_cycles(400);
-
-    // the input that also feeds the port in reset keeps going to its other outputs
+    reset_tx_alone(q, 400);
     board.check(delivered_from[(2 + 4) % PORTS][2] + delivered_from[PORTS + 2][2] > from_2,
                 "input 2 stopped while tx_rst_n of its output was asserted");
     for (int d = 0; d < PORTS; d++)
       if (d != q) board.check(delivered_count[d] > others[d], $sformatf("port %0d stopped while tx_rst_n[%0d] was asserted", d, q));
 
-    #(0.53);
-    tx_rst_n[q] = 1'b1;
-    end_tx_disturbance(q, 40.0 * LANE_PERIOD);
+    // every other port's transmit reset alone
+    for (int p = 0; p < PORTS; p++) if (p != q) reset_tx_alone(p, 20);
     wait_cycles(200);
-    mark_lost_to(q);
 
     // SHORT TRANSMIT RESETS
     // Every port at once, between packets, where the framing keeps writing IDLE rows, and no
@@ -2554,7 +2600,8 @@ module tarn_ctr_tb;
                   $sformatf("read of HOQ_LIMIT right after its write gave %08h", result.data));
     end
 
-    // hresetn in the middle of a transfer and of traffic
+    // hresetn in the middle of a transfer and of traffic, before the transfer's request has
+    // left for the core
     tag = ahb_post(1'b0, port_register(1, REG_DISCARDS), 32'h0);
     @(posedge hclk);
     @(posedge hclk);
@@ -2571,11 +2618,33 @@ module tarn_ctr_tb;
     #(1.7);
     edges   = ahb_edges;
     hresetn = 1'b1;
-    tag = ahb_post(1'b1, port_register(6, REG_SL2VL), sl2vl_value(6), 3'b010, 2'b10, edges + 2);
+    tag = ahb_post(1'b1, ADDR_HOQ_LIMIT, 32'd3000, 3'b010, 2'b10, edges + 2);
     ahb_wait(tag, result);
     board.check(!result.error, "write in the first cycle after hresetn ended with ERROR");
     ahb_check(port_register(5, REG_SL2VL), sl2vl_value(5), "SL2VL 5 written while hresetn was asserted");
-    ahb_check(port_register(6, REG_SL2VL), sl2vl_value(6), "SL2VL 6 written in the first cycle after hresetn");
+    ahb_check(ADDR_HOQ_LIMIT, 32'd3000, "HOQ_LIMIT written in the first cycle after hresetn");
+
+    // A write cut off after its request has left is still done in the core. This bus reset
+    // holds over a single edge, and a read of another register follows in the first cycle
+    // after it, which must neither fail nor take the cut-off write's address.
+    tag = ahb_post(1'b1, ADDR_HOQ_LIMIT, 32'd2500);
+    repeat (3) @(posedge hclk);
+    #(1.1);
+    hresetn = 1'b0;
+    @(posedge hclk);
+    #(1.7);
+    edges   = ahb_edges;
+    hresetn = 1'b1;
+    begin
+      int          read_tag = ahb_post(1'b0, ADDR_ID, 32'h0, 3'b010, 2'b10, edges + 2);
+      ahb_result_t read_result;
+      ahb_wait(tag, result);
+      ahb_wait(read_tag, read_result);
+      board.check(!read_result.error && read_result.data == ID_VALUE,
+                  $sformatf("read of ID in the first cycle after a short hresetn gave %08h%s", read_result.data,
+                            read_result.error ? " with ERROR" : ""));
+    end
+    ahb_check(ADDR_HOQ_LIMIT, 32'd2500, "HOQ_LIMIT written by a transfer that hresetn cut off");
     run_traffic(20);
   endtask
 
