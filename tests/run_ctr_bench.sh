@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # Builds tarn_ctr_tb with Verilator and runs every run of the top-level bench.
-# Usage: tests/run_ctr_bench.sh [RUN ...]   (default: all runs)
+# Usage: [SEED=N] tests/run_ctr_bench.sh [RUN ...]   (default: all runs, seed 1)
 set -u
 cd "$(dirname "$0")/.."
 
@@ -10,6 +10,7 @@ if [ $# -gt 0 ]; then
 fi
 
 BUILD=build/tb_ctr
+SEED=${SEED:-1}
 mkdir -p "$BUILD"
 
 PACKAGES=(rtl/tarn_vcrc_pkg.sv)
@@ -24,7 +25,7 @@ for model in tests/models/*.sv; do
 done
 
 echo "building $BUILD/tarn_ctr_tb"
-if ! verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style \
+if ! verilator --binary --timing -j "${THREADS:-4}" -Wno-fatal -Wno-lint -Wno-style \
     --top-module tarn_ctr_tb -Mdir "$BUILD/obj" -o tarn_ctr_tb \
     "${PACKAGES[@]}" -y rtl "${CELL_MODELS[@]}" tb/fakeregfile_128x64.sv \
     model/tarn_model_pkg.sv model/tarn_ctr_model_pkg.sv tb/tarn_ctr_tb.sv \
@@ -40,7 +41,7 @@ total_seconds=0
 for run in "${RUNS[@]}"; do
   log="$BUILD/$run.log"
   start=$(date +%s.%N)
-  "$BUILD/obj/tarn_ctr_tb" "+test=$run" +seed=1 +period_ns=1.0 > "$log" 2>&1
+  "$BUILD/obj/tarn_ctr_tb" "+test=$run" "+seed=$SEED" +period_ns=1.0 > "$log" 2>&1
   status=$?
   seconds=$(echo "$(date +%s.%N) - $start" | bc)
   total_seconds=$(echo "$total_seconds + $seconds" | bc)
