@@ -2475,8 +2475,9 @@ module tarn_ctr_tb;
     run_traffic(30);
   endtask
 
-  // One transmit reset alone, asserted in the middle of a packet on that port. Packets for the
-  // port granted up to 200 cycles after the release may still be dropped.
+  // One transmit reset alone, asserted in the middle of a packet on that port. A packet for the
+  // port that its partner started before the release may have been granted during the reset and
+  // dropped. One started later reaches the output after st_tx_ready has risen, so it must be sent.
   task automatic reset_tx_alone(int q, int hold_cycles);
     logic [31:0] status;
     wait_for_tx_packet(q, 3000);
@@ -2494,13 +2495,7 @@ module tarn_ctr_tb;
     #(0.53);
     tx_rst_n[q] = 1'b1;
     end_tx_disturbance(q, 40.0 * LANE_PERIOD);
-    fork
-      begin
-        automatic int port = q;
-        wait_cycles(200);
-        mark_lost_to(port);
-      end
-    join_none
+    mark_lost_to(q);
   endtask
 
   task automatic test_reset_tx();
@@ -2529,7 +2524,6 @@ module tarn_ctr_tb;
 
     // every other port's transmit reset alone
     for (int p = 0; p < PORTS; p++) if (p != q) reset_tx_alone(p, 20);
-    wait_cycles(200);
 
     // SHORT TRANSMIT RESETS
     // Every port at once, between packets, where the framing keeps writing IDLE rows, and no
