@@ -272,3 +272,20 @@ extracted parasitics after routing. Area is the top's own cell area without fill
      - not read (same flow as the row above)
      - 0
      - 27,444
+
+The records of testbench runs build no layout, so they are listed apart.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Record
+     - Runs
+     - Result
+   * - top-ppm
+     - top bench ppm run at seeds 1 to 3
+     - pass at every seed: no elastic-buffer overflow, every corrupted packet ended with END_BAD
+       (37 of 37 at seed 1), lane skew 1.9962 blocks
+   * - top-bench
+     - top bench reset runs at seeds 1 to 3, sign-off's bench, coverage and mutants checks
+     - the reset runs pass at every seed; sign-off passed bench, coverage and mutants (29 of 30
+       and 19 of 20 caught), survivors 29 and 102 argued, not proved
