@@ -10,8 +10,11 @@ those fixes. Each row gives the case that failed, its severity, the
 fix as the specification now has it, and the run that covers it. The runs named are those of
 the partition bench (workload, ppm, errors, vl15, fc, egress, reset_rx, reset_tx, reset_core) and
 of the top bench (workload, ppm, reset_core, reset_rx, reset_tx, reset_hclk, errors, contention,
-permits, lookup, hoq), where VL15 traffic at the top runs inside errors. Every run of both benches
-passes at seed 1.
+permits, lookup, hoq), where VL15 traffic at the top runs inside errors. The top's reset runs take
+each reset alone in the middle of traffic and make an access in the first cycle after it ends:
+``core_rst_n`` and ``hresetn`` with AHB transfers, every port's ``rx_rst_n`` with the block on the
+first lane edge that the lanes keep, and every port's ``tx_rst_n`` with the first row after the
+release. Every run of both benches passes at seed 1.
 
 .. list-table::
    :header-rows: 1
@@ -78,7 +81,10 @@ passes at seed 1.
      - high
      - The egress keeps taking words while its transmitter is in reset, returns the credits and
        drops whole packets. The output keeps granting it (S2).
-     - reset_tx
+     - reset_tx: port 3's ``tx_rst_n`` alone for 400 cycles in the middle of a packet while the
+       other outputs and input 2 must go on, then each other port's alone in the middle of a
+       packet, each with ``st_tx_ready`` read 0, an ALIGN row first after the release and every
+       packet started after the release sent
    * - R8
      - ``core_rst_n`` alone while the central stage stays up. Downlink words in flight were
        dropped and their credits lost for good, an uplink packet that had started was never
@@ -87,13 +93,19 @@ passes at seed 1.
      - Link-up bits each way. A side whose peer is down clears credits and permits, drops words
        and ends open packets bad, and eight credits are sent again at link-up. The tx domain
        keeps its own open-packet flag and sends END_BAD.
-     - reset_core, with a central-stage model that stays up
+     - reset_core, with a central-stage model that stays up and a packet open on every port's
+       transmit lanes and on both central links
    * - R9
      - A status read during ``core_rst_n`` held ``ahb_hreadyout`` low for the whole reset, which
        hangs the bus.
      - medium
      - Any access while the core reset is seen in ``hclk`` ends at once with a two-cycle ERROR.
-     - reset_core, reset_hclk, with accesses during and in the first cycle after each reset
+     - reset_core: a read waiting on the core when the reset comes ends with ERROR, accesses
+       during the reset get the two-cycle ERROR, a write in the first ``hclk`` cycle after it is
+       served. reset_hclk: a bus reset before a read's request has left, with a write during the
+       reset that must have no effect and a write in the first cycle after it, and a bus reset
+       over one edge after a write's request has left, which must still take effect, with a read
+       in the first cycle after it
    * - R10
      - 264 receive inputs with a 0 ns minimum delay and up to 350 ps of rx insertion need about
        385 ps of data delay, about 1,300 hold cells, and 1,100 port buffers were also missing
