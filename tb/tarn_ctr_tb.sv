@@ -12,6 +12,12 @@ module tarn_ctr_tb;
   localparam int      DESTS       = 2 * PORTS;
   localparam int      NO_DEST     = -1;
 
+  // PPM RUN
+  localparam realtime PPM_WRAP_NS     = 1000.0;
+  localparam realtime PPM_LATE_MARGIN = 0.01;
+  localparam real     PPM_SKEW_LOW    = 1.98;
+  localparam real     PPM_SKEW_HIGH   = 2.0;
+
   // REGISTERS
   localparam logic [11:0] ADDR_ID        = 12'h000;
   localparam logic [11:0] ADDR_HOQ_LIMIT = 12'h004;
@@ -172,6 +178,8 @@ module tarn_ctr_tb;
   int      sl_to_vl [PORTS][16] = '{default: '{default: 0}};
   int      fault_percent = 0;
   bit      fault_allowed [FAULT_KINDS] = '{default: 0};
+  bit      faults_data_only = '0;
+  bit      faults_keep_blocks = '0;
   int      vl15_percent = 0;
   int      partner_buffer [PORTS][4] = '{default: '{default: 0}};
   realtime partner_release_min = 10.0;
@@ -348,6 +356,9 @@ module tarn_ctr_tb;
   int      sparse_rows = 0;
   longint  generated_rows [PORTS] = '{default: 0};
   int      committed_seen [PORTS] = '{default: 0};
+  int      corrupted_sent = 0;
+  int      corrupted_end_bad = 0;
+  longint  packet_end_row [int];
   int      next_id = 1;
   int      packet_route [int];
   bit      packet_measured [int];
@@ -402,18 +413,25 @@ module tarn_ctr_tb;
     packet_route[next_id]    = engine[p].result(dlid);
     packet_measured[next_id] = contention_free;
     next_id++;
-    if (fault_percent > 0 && random.chance(fault_percent)) inject_fault(p, packet);
+    if (fault_percent > 0 && random.chance(fault_percent) && !(faults_data_only && choice.vl == 15))
+      inject_fault(p, packet);
     return packet;
   endfunction
 
   // Dword 2 carries the packet id, so no fault touches it.
   function automatic void inject_fault(int p, tarn_packet packet);
     int kinds [$];
+    int kind;
     int words  = packet.words.size();
     int pktlen = packet.pktlen();
+    int fewest = 4 * (blocks_for_words(words) - 1) + 1;
     for (int k = 0; k < FAULT_KINDS; k++) if (fault_allowed[k]) kinds.push_back(k);
     if (kinds.size() == 0) return;
-    case (kinds[random.range(0, kinds.size() - 1)])
+    kind = kinds[random.range(0, kinds.size() - 1)];
+
+    // A short packet that fills fewer blocks than its PktLen asks for may be dropped by check 3.
+    if (faults_keep_blocks && kind == FAULT_SHORT && fewest >= words) kind = FAULT_PAYLOAD;
+    case (kind)
       FAULT_PAYLOAD: begin
         int dword     = random.range(3, pktlen);
         int bit_index = (dword == pktlen) ? random.range(16, 31) : random.range(0, 31);
@@ -443,7 +461,7 @@ module tarn_ctr_tb;
         packet.add_fault($sformatf("IDLE at word %0d", word));
       end
       FAULT_SHORT: begin
-        packet.send_words = random.range(1, words - 1);
+        packet.send_words = random.range(faults_keep_blocks ? fewest : 1, words - 1);
         packet.add_fault($sformatf("%0d of %0d words", packet.send_words, words));
       end
       FAULT_LONG: begin
@@ -522,6 +540,8 @@ module tarn_ctr_tb;
     tarn_flow         flow;
     lookup_expect_t   lookup;
 
+    if (faulty) corrupted_sent++;
+    packet_end_row[packet.id] = packet.end_row;
     if (packet.cut_block >= 0) begin
       framing_high[p]++;
       if (!lossy) framing_low[p]++;
@@ -789,6 +809,7 @@ module tarn_ctr_tb;
       return;
     end
     flow = flow_at[flow_key(p, id)];
+    if (flow.faults.len() > 0 && packet.end_kind == END_BAD) corrupted_end_bad++;
     flow.tx_start_time = packet.start_time;
     flow.tx_end_time   = packet.end_time;
     flow.tx_previous_end = tx_last_end[p];
@@ -1502,21 +1523,66 @@ module tarn_ctr_tb;
         partner_release_max = 16.0;
       end
       "ppm": begin
+        // Every port has its lanes at +100, -100, +40 and -60 ppm, and the roles turn with
+        // the port. The +100 ppm lane is one block late, and its edges fall PPM_LATE_MARGIN
+        // before each block is due, so it samples each block almost a period later still.
+        // The -100 ppm lane takes each block at once, and its edges drift onto the blocks'
+        // arrival at about PPM_WRAP_NS, where the two lanes stand just under two blocks
+        // apart. The ports share the four lane clocks, since each distinct edge costs a pass
+        // over the design.
         for (int p = 0; p < PORTS; p++) begin
-          ppm   = '{100.0, -100.0, -100.0, 100.0};
-          delay = '{0.0, LANE_PERIOD, 0.5 * LANE_PERIOD, LANE_PERIOD};
-          for (int lane = 0; lane < 4; lane++) lane_phase[4 * p + lane] = 0.23 + 0.61 * lane;
-          set_lanes(p, ppm, delay);
-          tx_period[p]       = LANE_PERIOD * (1.0 + ((p % 2 == 0) ? 100.0e-6 : -100.0e-6));
-          tx_phase[p]        = 0.61;
+          realtime slow_period;
+          realtime fast_period;
+          longint  rows;
           generator_phase[p] = 0.137;
+          for (int lane = 0; lane < 4; lane++) begin
+            case ((lane + 4 - p % 4) % 4)
+              0: begin
+                ppm[lane]   = 100.0;
+                delay[lane] = LANE_PERIOD;
+              end
+              1: begin
+                ppm[lane]   = -100.0;
+                delay[lane] = 0.0;
+              end
+              2: begin
+                ppm[lane]   = 40.0;
+                delay[lane] = 0.5 * LANE_PERIOD;
+              end
+              default: begin
+                ppm[lane]   = -60.0;
+                delay[lane] = 0.25 * LANE_PERIOD;
+              end
+            endcase
+          end
+          set_lanes(p, ppm, delay);
+          slow_period = LANE_PERIOD * (1.0 + 100.0e-6);
+          fast_period = LANE_PERIOD * (1.0 - 100.0e-6);
+          rows        = longint'(PPM_WRAP_NS / slow_period);
+          for (int lane = 0; lane < 4; lane++) begin
+            int n = 4 * p + lane;
+            case ((lane + 4 - p % 4) % 4)
+              0:       lane_phase[n] = generator_phase[p] + delay[lane] - PPM_LATE_MARGIN;
+              1:       lane_phase[n] = generator_phase[p] + rows * (slow_period - fast_period) + 0.0002;
+              2:       lane_phase[n] = 1.45;
+              default: lane_phase[n] = 2.06;
+            endcase
+          end
+          tx_period[p] = LANE_PERIOD * (1.0 + ((p % 2 == 0) ? 100.0e-6 : -100.0e-6));
+          tx_phase[p]  = 0.61;
           dn_budget[p] = 20;
+
+          // uplink packets come back down to the next port, so that every corrupted packet
+          // ends on transmit lanes
+          cs_forward[p] = (p + 1) % PORTS;
         end
         vl15_percent  = 5;
         fault_percent = 15;
         fault_allowed[FAULT_PAYLOAD] = 1'b1;
         fault_allowed[FAULT_END_BAD] = 1'b1;
         fault_allowed[FAULT_SHORT]   = 1'b1;
+        faults_data_only   = 1'b1;
+        faults_keep_blocks = 1'b1;
       end
       "errors": begin
         for (int p = 0; p < PORTS; p++) begin
@@ -1907,18 +1973,31 @@ module tarn_ctr_tb;
   endtask
 
   task automatic test_ppm();
-    logic [31:0] status;
+    logic [31:0] status [PORTS];
+    int          overflow_ports = 0;
+    real         widest = 0.0;
     run_traffic(30);
-    for (int p = 0; p < PORTS; p++) begin
-      ahb_read(port_register(p, REG_PORT_STATUS), status);
-      if (status[3] !== 1'b0) board.fail($sformatf("port %0d reports an elastic-buffer overflow", p));
-    end
     final_checks();
+
+    read_port_status(status);
     for (int p = 0; p < PORTS; p++) begin
-      $display("RESULT port %0d lane skew up to %0.2f blocks", p, max_lane_skew[p]);
-      board.check(max_lane_skew[p] >= 1.5 && max_lane_skew[p] <= 2.05,
-                  $sformatf("port %0d lane skew %0.2f blocks, not about two", p, max_lane_skew[p]));
+      if (status[p][3] !== 1'b0) begin
+        overflow_ports++;
+        board.fail($sformatf("port %0d reports an elastic-buffer overflow", p));
+      end
+      $display("RESULT port %0d lane skew up to %0.4f blocks", p, max_lane_skew[p]);
+      board.check(max_lane_skew[p] >= PPM_SKEW_LOW && max_lane_skew[p] <= PPM_SKEW_HIGH,
+                  $sformatf("port %0d lane skew %0.4f blocks, expected %0.2f to %0.2f", p, max_lane_skew[p],
+                            PPM_SKEW_LOW, PPM_SKEW_HIGH));
+      if (max_lane_skew[p] > widest) widest = max_lane_skew[p];
     end
+    $display("FIGURE eb_overflow_ports %0d", overflow_ports);
+    $display("FIGURE corrupted_sent %0d", corrupted_sent);
+    $display("FIGURE corrupted_end_bad %0d", corrupted_end_bad);
+    $display("FIGURE lane_skew_blocks %0.4f", widest);
+    board.check(corrupted_sent >= 20, $sformatf("only %0d corrupted packets were sent", corrupted_sent));
+    board.check(corrupted_end_bad == corrupted_sent,
+                $sformatf("%0d of %0d corrupted packets ended with END_BAD", corrupted_end_bad, corrupted_sent));
   endtask
 
   task automatic test_errors();
@@ -2110,16 +2189,6 @@ module tarn_ctr_tb;
     end
   endtask
 
-  function automatic void mark_lost(int p);
-    for (int k = 0; k < rx_flows[p].size(); k++) begin
-      tarn_flow flow = rx_flows[p].at(k);
-      if (!flow.delivered && flow.fate == FATE_MUST) begin
-        flow.fate        = FATE_MAY;
-        flow.cut_allowed = 1'b1;
-      end
-    end
-  endfunction
-
   function automatic void mark_lost_to(int q);
     foreach (flows[k])
       if (flows[k].dest == q && !flows[k].delivered && flows[k].fate == FATE_MUST) begin
@@ -2128,8 +2197,8 @@ module tarn_ctr_tb;
       end
   endfunction
 
-  function automatic bit every_wire_busy();
-    for (int p = 0; p < PORTS; p++) if (tx_words_left(p) < TX_CUT_WORDS) return 1'b0;
+  function automatic bit every_wire_busy(int words = TX_CUT_WORDS);
+    for (int p = 0; p < PORTS; p++) if (tx_words_left(p) < words) return 1'b0;
     return 1'b1;
   endfunction
 
@@ -2158,11 +2227,17 @@ module tarn_ctr_tb;
     dn_pktlen_max = dn_pktlen_min;
     dn_budget[0]  = 1;
     for (int p = 0; p < PORTS; p++) traffic_budget[p] = 1;
-    for (int limit = 0; limit < 600 && !(central_links_busy() && every_wire_busy()); limit++) wait_cycles(1);
+    for (int limit = 0; limit < 600 && !(central_links_busy() && every_wire_busy(TX_CUT_WORDS + 8)); limit++)
+      wait_cycles(1);
+
+    // A register read is waiting on the core when the reset comes: its request has left
+    // the bus clock and no answer has come back.
+    tag = ahb_post(1'b0, port_register(2, REG_PORT_STATUS), 32'h0);
+    while (!(ahb_data_busy && ahb_data.tag == tag)) @(posedge hclk);
+    #(1.5);
     board.check(central_links_busy() && every_wire_busy(),
                 "no packet open on every port's transmit lanes and on both central links before the core reset");
 
-    #(0.37);
     core_rst_n      = 1'b0;
     core_reset_time = $realtime;
     $display("RESULT core reset asserted at %0.1f ns", core_reset_time);
@@ -2191,6 +2266,8 @@ module tarn_ctr_tb;
         end
       end
     clear_expected_counts();
+    ahb_wait(tag, result);
+    board.check(result.error, "read of PORT_STATUS waiting on the core when the core reset came ended with OKAY");
 
     // an access during the reset ends with ERROR at once
     wait_cycles(10);
@@ -2314,36 +2391,50 @@ module tarn_ctr_tb;
                              status[p]));
   endtask
 
-  task automatic test_reset_rx();
-    int p = 0;
-    int others [PORTS];
-    hold_one_lane();
-    run_traffic(25);
-    for (int q = 0; q < PORTS; q++) traffic_budget[q] += 40;
-    wait_cycles(200);
-    overflow_lane(p, 3);
+  // A packet whose last row passed every lane this many rows before rx_rst_n fell has left
+  // the elastic buffers, so the reset must not touch it.
+  localparam int RX_SETTLED_ROWS = 6;
 
-    // assert in the middle of a packet on the receive lanes
-    while (partner[p].committed.size() == 0 || lane_rows[4 * p] + 3 > partner[p].committed[$].end_row ||
-           lane_rows[4 * p] <= partner[p].committed[$].start_row + 4)
+  function automatic void mark_lost_rx(int p);
+    longint rows_in = lane_rows[4 * p];
+    for (int lane = 1; lane < 4; lane++) if (lane_rows[4 * p + lane] < rows_in) rows_in = lane_rows[4 * p + lane];
+    for (int k = 0; k < rx_flows[p].size(); k++) begin
+      tarn_flow flow = rx_flows[p].at(k);
+      if (flow.delivered || flow.fate != FATE_MUST) continue;
+      if (packet_end_row.exists(flow.id) && packet_end_row[flow.id] + RX_SETTLED_ROWS <= rows_in) continue;
+      flow.fate        = FATE_MAY;
+      flow.cut_allowed = 1'b1;
+    end
+  endfunction
+
+  // One receive reset alone, asserted in the middle of a largest packet on the lanes.
+  task automatic reset_rx_alone(int p, int hold_cycles, bit check_others);
+    int          others [PORTS];
+    int          limit = 4000;
+    int          longest = 4 * mtu_words(0, vl_count_code[p]) - 1;
+    logic [31:0] status;
+    queued_choice[p].push_back(choice((p + 1) % PORTS, random_data_vl(p), longest, longest));
+    traffic_budget[p]++;
+    while ((partner[p].committed.size() == 0 || lane_rows[4 * p] + 3 > partner[p].committed[$].end_row ||
+            lane_rows[4 * p] <= partner[p].committed[$].start_row + 4) && limit > 0) begin
       wait_cycles(1);
+      limit--;
+    end
+    board.check(limit > 0, $sformatf("no packet on the receive lanes of port %0d before rx_rst_n", p));
     for (int q = 0; q < PORTS; q++) others[q] = delivered_count[q];
     #(0.29);
     rx_rst_n[p]                = 1'b0;
     rx_lossy[p]                = 1'b1;
     partner[p].packets_enabled = 1'b0;
-    mark_lost(p);
+    mark_lost_rx(p);
 
     // the open packet is cut by the loss of lane alignment
     framing_low[p]++;
     framing_high[p]++;
     for (int k = 0; k < lookup_expected[p].size(); k++) lookup_expected[p].items[k].must = 1'b0;
-    wait_cycles(150);
-    begin
-      logic [31:0] status;
-      ahb_read(port_register(p, REG_PORT_STATUS), status);
-      if (status[1:0] !== 2'b00) board.fail($sformatf("PORT_STATUS %0d is %08h while rx_rst_n is asserted", p, status));
-    end
+    wait_cycles(hold_cycles);
+    ahb_read(port_register(p, REG_PORT_STATUS), status);
+    if (status[1:0] !== 2'b00) board.fail($sformatf("PORT_STATUS %0d is %08h while rx_rst_n is asserted", p, status));
 
     // Release off the lane edges. The ALIGN row is sampled on the first edge
     // whose block the lanes keep, and the next one comes only 128 rows later.
@@ -2365,10 +2456,46 @@ module tarn_ctr_tb;
     rx_lossy[p]                = 1'b0;
     generate_row(p);
     wait_cycles(40);
-    for (int q = 0; q < PORTS; q++)
-      if (q != p && q != (p + 1) % PORTS)
-        board.check(delivered_count[q] > others[q], $sformatf("port %0d stopped while rx_rst_n[%0d] was asserted", q, p));
+    if (check_others)
+      for (int q = 0; q < PORTS; q++)
+        if (q != p && q != (p + 1) % PORTS)
+          board.check(delivered_count[q] > others[q], $sformatf("port %0d stopped while rx_rst_n[%0d] was asserted", q, p));
+  endtask
+
+  task automatic test_reset_rx();
+    hold_one_lane();
+    run_traffic(25);
+    for (int q = 0; q < PORTS; q++) traffic_budget[q] += 40;
+    wait_cycles(200);
+    overflow_lane(0, 3);
+
+    // each port's receive reset alone, port 0's long enough to see the others go on
+    reset_rx_alone(0, 150, 1'b1);
+    for (int p = 1; p < PORTS; p++) reset_rx_alone(p, 30, 1'b0);
     run_traffic(30);
+  endtask
+
+  // One transmit reset alone, asserted in the middle of a packet on that port. A packet for the
+  // port that its partner started before the release may have been granted during the reset and
+  // dropped. One started later reaches the output after st_tx_ready has risen, so it must be sent.
+  task automatic reset_tx_alone(int q, int hold_cycles);
+    logic [31:0] status;
+    wait_for_tx_packet(q, 3000);
+    board.check(tx_receiver[q].in_packet, $sformatf("no packet on port %0d before tx_rst_n", q));
+    #(0.29);
+    tx_reset_edges[q] = 0;
+    tx_rst_n[q]       = 1'b0;
+    start_tx_disturbance(q, 1'b0);
+    tx_receiver[q].lose_alignment("tx_rst_n");
+    mark_lost_to(q);
+    wait_cycles(hold_cycles);
+    ahb_read(port_register(q, REG_PORT_STATUS), status);
+    if (status[2] !== 1'b0) board.fail($sformatf("PORT_STATUS %0d is %08h while tx_rst_n is asserted", q, status));
+
+    #(0.53);
+    tx_rst_n[q] = 1'b1;
+    end_tx_disturbance(q, 40.0 * LANE_PERIOD);
+    mark_lost_to(q);
   endtask
 
   task automatic test_reset_tx();
@@ -2383,30 +2510,20 @@ module tarn_ctr_tb;
       for (int lane = 0; lane < 4; lane++) lane_fill[4 * q + lane] = 1;
       wait_cycles(50);
     end
+
+    // The input that also feeds the port in reset keeps going to its other outputs.
+    // Port 3 is held long enough for that to show.
     wait_for_tx_packet(q, 3000);
-    board.check(tx_receiver[q].in_packet, "no packet on the wire before tx_rst_n");
     for (int d = 0; d < DESTS; d++) others[d] = delivered_count[d];
     from_2 = delivered_from[(2 + 4) % PORTS][2] + delivered_from[PORTS + 2][2];
-
-    #(0.29);
-    tx_reset_edges[q] = 0;
-    tx_rst_n[q]       = 1'b0;
-    start_tx_disturbance(q, 1'b0);
-    tx_receiver[q].lose_alignment("tx_rst_n");
-    mark_lost_to(q);
-    wait_cycles(400);
-
-    // the input that also feeds the port in reset keeps going to its other outputs
+    reset_tx_alone(q, 400);
     board.check(delivered_from[(2 + 4) % PORTS][2] + delivered_from[PORTS + 2][2] > from_2,
                 "input 2 stopped while tx_rst_n of its output was asserted");
     for (int d = 0; d < PORTS; d++)
       if (d != q) board.check(delivered_count[d] > others[d], $sformatf("port %0d stopped while tx_rst_n[%0d] was asserted", d, q));
 
-    #(0.53);
-    tx_rst_n[q] = 1'b1;
-    end_tx_disturbance(q, 40.0 * LANE_PERIOD);
-    wait_cycles(200);
-    mark_lost_to(q);
+    // every other port's transmit reset alone
+    for (int p = 0; p < PORTS; p++) if (p != q) reset_tx_alone(p, 20);
 
     // SHORT TRANSMIT RESETS
     // Every port at once, between packets, where the framing keeps writing IDLE rows, and no
@@ -2477,7 +2594,8 @@ module tarn_ctr_tb;
                   $sformatf("read of HOQ_LIMIT right after its write gave %08h", result.data));
     end
 
-    // hresetn in the middle of a transfer and of traffic
+    // hresetn in the middle of a transfer and of traffic, before the transfer's request has
+    // left for the core
     tag = ahb_post(1'b0, port_register(1, REG_DISCARDS), 32'h0);
     @(posedge hclk);
     @(posedge hclk);
@@ -2494,11 +2612,33 @@ module tarn_ctr_tb;
     #(1.7);
     edges   = ahb_edges;
     hresetn = 1'b1;
-    tag = ahb_post(1'b1, port_register(6, REG_SL2VL), sl2vl_value(6), 3'b010, 2'b10, edges + 2);
+    tag = ahb_post(1'b1, ADDR_HOQ_LIMIT, 32'd3000, 3'b010, 2'b10, edges + 2);
     ahb_wait(tag, result);
     board.check(!result.error, "write in the first cycle after hresetn ended with ERROR");
     ahb_check(port_register(5, REG_SL2VL), sl2vl_value(5), "SL2VL 5 written while hresetn was asserted");
-    ahb_check(port_register(6, REG_SL2VL), sl2vl_value(6), "SL2VL 6 written in the first cycle after hresetn");
+    ahb_check(ADDR_HOQ_LIMIT, 32'd3000, "HOQ_LIMIT written in the first cycle after hresetn");
+
+    // A write cut off after its request has left is still done in the core. This bus reset
+    // holds over a single edge, and a read of another register follows in the first cycle
+    // after it, which must neither fail nor take the cut-off write's address.
+    tag = ahb_post(1'b1, ADDR_HOQ_LIMIT, 32'd2500);
+    repeat (3) @(posedge hclk);
+    #(1.1);
+    hresetn = 1'b0;
+    @(posedge hclk);
+    #(1.7);
+    edges   = ahb_edges;
+    hresetn = 1'b1;
+    begin
+      int          read_tag = ahb_post(1'b0, ADDR_ID, 32'h0, 3'b010, 2'b10, edges + 2);
+      ahb_result_t read_result;
+      ahb_wait(tag, result);
+      ahb_wait(read_tag, read_result);
+      board.check(!read_result.error && read_result.data == ID_VALUE,
+                  $sformatf("read of ID in the first cycle after a short hresetn gave %08h%s", read_result.data,
+                            read_result.error ? " with ERROR" : ""));
+    end
+    ahb_check(ADDR_HOQ_LIMIT, 32'd2500, "HOQ_LIMIT written by a transfer that hresetn cut off");
     run_traffic(20);
   endtask
 
@@ -2533,7 +2673,7 @@ module tarn_ctr_tb;
       "reset_hclk": test_reset_hclk();
       default:      ;
     endcase
-    if (test_name != "workload") final_checks();
+    if (test_name != "workload" && test_name != "ppm") final_checks();
     finish_run();
   end
 
