@@ -1097,7 +1097,13 @@ the same trees.
 
 In shift mode the top's scan tree reaches each partition's ``scan_clk`` pin at about the time it
 reaches the top's registers, because the partition's timing views are functional and give that
-pin no insertion. The partition's registers are therefore clocked 150 to 240 ps after the top's.
+pin no insertion. Behind the pin the partition's trees take 120 to 235 ps at SS, its transmit and
+lane registers about 100 ps before its core registers, so the partition's registers are clocked
+after the top's: in flat timing of the layout of commit 4c401e1, the ungated ones 78 ps later on
+average at SS and 33 ps at FF, and up to about 100 ps. A top tree built to the partition's
+insertion clocks the transmit registers ahead of the top's instead, and the tester's hold on the
+``tx_block`` outputs then needs about 2,000 delay cells along the south edge (run record
+Shift-mode views of the partition and the top's scan tree).
 The tester times ``rx_rst_n``, ``tx_rst_n`` and the scan inputs against the top's registers, so
 the lane resets and the inputs of the chains that start in a partition's core or transmit domain
 get delay cells beside their partition pins in an ECO stage after routing: at least 70 ps at FF

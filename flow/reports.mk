@@ -13,7 +13,7 @@ extracted_report = @mkdir -p $(REPORT_DIR); \
 	REPORT=$(REPORT_DIR)/$(2).txt $(3) $(REPORT_RUN) flow/$(1).tcl > $(REPORT_DIR)/$(2).log 2>&1 \
 	|| { grep -v WARNING $(REPORT_DIR)/$(2).log | tail -30; exit 1; }; cat $(REPORT_DIR)/$(2).txt
 
-.PHONY: gray-report-port clock-report-port gray-report-top clock-report-top top-routed ir-estimate-port ir-estimate-top
+.PHONY: gray-report-port clock-report-port gray-report-top clock-report-top memory-paths-top top-routed ir-estimate-port ir-estimate-top
 
 # GRAY POINTER BUSES
 # The list names the partition's buses, and the top expects each of them in every partition instance.
@@ -39,6 +39,9 @@ gray-report-top: top-routed $(PORT_DIR)/final.def $(GRAY_BUSES)
 
 clock-report-top: top-routed $(PORT_DIR)/final.def
 	$(call extracted_report,clock_report,clock_trees_top,$(TOP_REPORT_ENV))
+
+memory-paths-top: top-routed $(PORT_DIR)/final.def
+	$(call extracted_report,memory_paths,memory_paths_top,$(TOP_REPORT_ENV))
 
 # The committed report of both levels, written from the two tables above.
 GRAY_DOC := flow/gray_report.rst
