@@ -1084,9 +1084,19 @@ partitions' internal insertion, read from their timing views.
      - 0.52 ns, 0.60 ns
      - 0.10 ns, 0.10 ns
 
-The macros' clock pins hang about 30 ps ahead of the registers around them. This pays part of the
-macros' 50 ps hold at every corner and gives the read path the same time, and it counts within
-the 100 ps of skew.
+The macros' clock pins hang a little ahead of the registers around them, each from the tree net
+that best meets the mean of the flip-flops within 25 um less 30 ps, through a buffer of its own
+beside the memory. The tree nets within reach arrive about 40 ps ahead of the flip-flops and the
+memory's buffer takes 18 ps of that, so the tree step reaches a lead of 20.5 ps on average over
+the 32 memories on its estimate, and routing leaves 10.7 ps at SS and 5.9 ps at FF (``make
+clock-report-top``, layout of commit 4c401e1). Trial runs of the tree step that aimed 10 ps further
+ahead reached 23.2 ps, and with nets from up to 80 um away 16.3 ps, because the longer wire costs
+more than the earlier net gains. The smaller lead is kept, because every path at the memories
+meets its limits with it. In flat timing of that layout (``make memory-paths-top``) the memories'
+inputs keep 4.1 ps of hold at FF and 73.0 ps at SS and 111.7 ps of setup at SS, and their read
+paths 35.9 ps of setup at SS and 177.9 ps of hold at FF. A lead of 30 ps would give the read paths
+about 20 ps more and take as much from the inputs' setup. The lead counts within the 100 ps of
+skew.
 
 Each ``rx_clk[n]`` and the ``tx_clk`` of a partition have a local tree from their south-edge pin,
 with 80 ps of skew and 350 ps of insertion at most. Each lane's pin sits beside its elastic buffer,
