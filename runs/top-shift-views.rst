@@ -100,6 +100,17 @@ partition input (not committed):
      - +6.2 ps
      - +50.5 ps
 
+Memory clock lead
+-----------------
+
+Two tree stages of the same build folder also tried to reach the plan's 30 ps memory clock lead,
+which the routed layout of commit 4c401e1 misses (10.7 ps at SS). Aiming 10 ps further ahead,
+with the tolerance halved to 4 ps and five rounds, gave 23.2 ps on average over the 32 memories
+on the tree step's estimate, against 20.5 ps in the flow of commit 4c401e1. Candidate nets up to
+80 um away, in place of 40, gave 16.3 ps, because the longer wires cost more than the earlier
+nets gain. Both were dropped, and the plan keeps the lead that the flow reaches, since every path
+at the memories meets its limits with it (``make memory-paths-top``).
+
 What follows
 ------------
 
