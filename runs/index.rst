@@ -280,6 +280,30 @@ extracted parasitics after routing. Area is the top's own cell area without fill
      - not routed again
      - 0
      - 27,444
+   * - top-shift-views A (partition views of both modes, scan tree to their insertion)
+     - global route, stopped (GRT-0232)
+     - not timed
+     - not timed
+     - not timed
+     - 759 tracks after 50 passes
+     - not routed
+     - not kept
+   * - top-shift-views B (the same, scan tree without insertion)
+     - cts, stopped (shift-mode spread of 460.5 ps at SS)
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - not kept
+   * - top-shift-views C (the views without the scan_clk tree paths)
+     - global route, stopped at the timing gate
+     - 2.2
+     - 0
+     - -44.8 (shift, FF, 40 chain inputs)
+     - not read
+     - not routed
+     - not kept
 
 The records of testbench runs build no layout, so they are listed apart.
 
@@ -297,3 +321,10 @@ The records of testbench runs build no layout, so they are listed apart.
      - top bench reset runs at seeds 1 to 3, sign-off's bench, coverage and mutants checks
      - the reset runs pass at every seed; sign-off passed bench, coverage and mutants (29 of 30
        and 19 of 20 caught), survivors 29 and 102 argued, not proved
+   * - port-ppm
+     - partition bench ppm run at seeds 1 to 10
+     - pass at every seed: no elastic-buffer overflow, 117 of 117 corrupted packets ended with
+       END_BAD at seed 1, lane skew 2.00 blocks
+   * - port-resets, port-mutants
+     - partition bench reset runs, sign-off's bench, coverage and mutants checks
+     - pass; survivors 19 and 22 argued, not proved
