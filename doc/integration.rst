@@ -247,12 +247,13 @@ form and then disables the functional inputs, which a timer would otherwise trac
 consensus term.
 
 The scan tree reaches each partition's ``scan_clk`` pin as if no insertion lay behind it, because
-the partition's timing views are functional, and the partitions' registers take ``scan_clk`` 150
-to 240 ps later than the top's. The figures of this lateness come from flat timing of the routed
-layout before the top's ECO stage (run record Top sign-off, section Shift-mode hold over both
-levels): the scan tree reached the partition pins about 580 ps after the die's pin at SS. The
-scan tree's insertion and skew on the final layout were not reported, since ``make
-clock-report-top`` covers the functional mode only.
+the partition's timing views are functional. Behind the pin the partition's trees take 120 to 235
+ps at SS, its transmit and lane registers about 100 ps before its core registers, so the
+partitions' registers take ``scan_clk`` after the top's: in flat timing of the layout of commit
+4c401e1, the ungated ones 78 ps later on average at SS and 33 ps at FF, and up to about 100 ps
+(run record Shift-mode views of the partition and the top's scan tree). The scan tree's insertion
+and skew are not reported by a make target, since ``make clock-report-top`` covers the functional
+mode only.
 
 Resets
 ======
@@ -529,16 +530,19 @@ Known restrictions and open items
   the bounds between clocks and on the Gray pointers, which touch no port. At the top they are the
   bounds between ``hclk`` and ``core_clk``, inside the block, and those from the lane clocks to
   ``scan_out``, where the views may be tighter than the constraints.
-- In shift mode the partitions' registers are clocked 150 to 240 ps after the top's. The top's ECO
-  stage pads the 16 lane resets, the 40 partition chain inputs that start in a core or transmit
-  domain, and port 7's ``eg_vl[2]`` and ``eg_vl[3]``, from a list that flat timing of a routed
-  layout gives. A new layout needs flat timing before that list is trusted, and the 40 chain
-  inputs keep only about 4 ps of hold margin at FF. A scan tree that allowed for the partitions'
-  insertion would remove the cause.
+- In shift mode the partitions' registers are clocked after the top's, up to about 100 ps, and
+  sign-off's shift-mode timing does not see the partition pins. The top's ECO stage pads the 16
+  lane resets, the 40 partition chain inputs that start in a core or transmit domain, and port
+  7's ``eg_vl[2]`` and ``eg_vl[3]``, from a list that flat timing of a routed layout gives. A new
+  layout needs flat timing before that list is trusted, and the 40 chain inputs keep only about 4
+  ps of hold margin at FF. Views of both modes were tried and did not route, because the
+  partition's own domains take ``scan_clk`` about 100 ps apart (run record Shift-mode views of
+  the partition and the top's scan tree).
 - Flat timing relies on the OA222 form of the partitions' core root muxes (see Shift mode), and
   stops on a mux of another form.
-- The register files' clock pins lead the flip-flops by 10.7 ps at SS and 5.9 ps at FF, not the
-  planned 30 ps.
+- The register files' clock pins lead the flip-flops by 10.7 ps at SS and 5.9 ps at FF. The plan
+  keeps that lead, since every path at the memories meets its limits with it (``make
+  memory-paths-top``: input hold 4.1 ps at FF, read setup 35.9 ps at SS).
 - ``tx_rst_n`` needs a pulse over two ``tx_clk`` edges (see Resets).
 - Sign-off's early run on the final layout notes 32 inputs, the lane resets among them, that are
   timed by a ``set_max_delay`` alone, with no port budget.
