@@ -99,15 +99,101 @@ flat-timing-mux-bad: top-routed
 	grep "not (nS+C)(S+F)(C+F)" $(FLAT_DIR)/mux_bad.log
 
 # PORT SEARCH COST
-# Times OpenSTA's path search from and to a few of the top's ports on the layout of a sign-off run
-# (SIGNOFF_OUT), the search that sign-off's timing audit makes for every port. A measurement, not a check.
+# Times OpenSTA's path search from and to a few ports, the search that sign-off's timing audit makes for
+# every port, at SS on the layout of a sign-off run of the top (SIGNOFF_LAYOUT, SIGNOFF_SPEF_DIR) or on
+# the partition's own. A measurement, not a check: each target prints its figures and the log keeps the
+# rest.
 SIGNOFF_OUT ?= build/signoff/tarn_ctr
-SEARCH_PORTS ?= cs_dn_data[144] cs_dn_data[145] rx_block[100] scan_in[3] cs_up_data[23]
+SIGNOFF_LAYOUT ?= $(SIGNOFF_OUT)/layout/final.odb
+SIGNOFF_SPEF_DIR ?= $(SIGNOFF_OUT)/parasitics
+SEARCH_DIR := $(REPORT_DIR)/search_cost
+SEARCH_PORTS ?= rx_block[100] rx_header[3] cs_dn_data[144] scan_in[3] ahb_haddr[4] cs_up_data[23] tx_block[0]
+SEARCH_PORT_PORTS ?= rx_block[100] rx_header[3] eg_data[100] scan_in[3] cfg_enable ig_data[23] tx_block[0]
+SEARCH_THREADS ?= 1
+SEARCH_REPEATS ?= 3
+SEARCH_CRPR ?= on
 
-.PHONY: port-search-cost
+# $(call search_cost,NAME,LEVEL,LAYOUT,SPEF,SDC,PORTS,THREAD_COUNTS)
+search_cost = @mkdir -p $(SEARCH_DIR); \
+	LEVEL=$(2) LAYOUT=$(3) SPEF=$(4) SDC=$(5) PORTS='$(6)' THREAD_COUNTS='$(7)' REPEATS=$(SEARCH_REPEATS) CRPR=$(SEARCH_CRPR) PLATFORM_DIR=$(PLATFORM_DIR) \
+		PORT_DIR=$(PORT_DIR) $(OPENROAD) -exit -no_splash -threads 1 flow/port_search_cost.tcl > $(SEARCH_DIR)/$(1).log 2>&1 \
+		|| { tail -20 $(SEARCH_DIR)/$(1).log; exit 1; }; \
+	grep -E '^(layout|constraints|size|endpoints|search|fanout|session)' $(SEARCH_DIR)/$(1).log | tee $(SEARCH_DIR)/$(1).txt
+top_search_cost = $(call search_cost,$(1),tarn_ctr,$(SIGNOFF_LAYOUT),$(SIGNOFF_SPEF_DIR)/SS.spef,$(2),$(SEARCH_PORTS),$(3))
+
+# SDC copies
+# Without the path exceptions; with one clock for all 32 receive lanes and one for all eight transmit
+# ports, the exceptions kept; and with core_clk alone, every port delay moved onto it and no exception.
+# Each copy must differ from the committed file where it is meant to.
+EXCEPTION_LINES := ^\s*(set_false_path|set_multicycle_path|set_max_delay|set_clock_groups)
+
+$(SEARCH_DIR)/tarn_ctr.func.no-exceptions.sdc: $(TOP_SDC)
+	@mkdir -p $(@D)
+	grep -Ev '$(EXCEPTION_LINES)' $< > $@
+	test $$(grep -Ec '$(EXCEPTION_LINES)' $<) -gt 0 && ! grep -Eq '$(EXCEPTION_LINES)' $@
+
+$(SEARCH_DIR)/tarn_port.func.no-exceptions.sdc: $(PORT_SDC)
+	@mkdir -p $(@D)
+	grep -Ev '$(EXCEPTION_LINES)' $< > $@
+	test $$(grep -Ec '$(EXCEPTION_LINES)' $<) -gt 0 && ! grep -Eq '$(EXCEPTION_LINES)' $@
+
+$(SEARCH_DIR)/tarn_ctr.func.merged-clocks.sdc: $(TOP_SDC)
+	@mkdir -p $(@D)
+	sed -e 's/^    create_clock -name rx_clk_\$$lane .*/    if {$$lane == 0} {create_clock -name rx_clk_all -period $$lane_period [get_ports {rx_clk[*]}]}/' \
+		-e 's/^    create_clock -name tx_clk_\$$port .*/    if {$$port == 0} {create_clock -name tx_clk_all -period $$lane_period [get_ports {tx_clk[*]}]}/' \
+		-e 's/-clock rx_clk_\$$lane/-clock rx_clk_all/' -e 's/-clock tx_clk_\$$port/-clock tx_clk_all/' \
+		-e 's/rx_clk_\[expr {4 \* \$$port[ +2]*}\]/rx_clk_all/g' -e 's/tx_clk_\$$port\]/tx_clk_all]/' $< > $@
+	! grep -Eq '(rx|tx)_clk_(\$$|\[expr)' $@
+	test $$(grep -c 'create_clock' $@) -eq 4
+
+$(SEARCH_DIR)/tarn_ctr.func.core-only.sdc: $(TOP_SDC)
+	@mkdir -p $(@D)
+	grep -Ev '$(EXCEPTION_LINES)|create_clock -name (rx_clk|tx_clk|hclk)|set_clock_uncertainty .*(rx_clk|hclk)' $< \
+		| sed -e 's/-clock rx_clk_\$$lane/-clock core_clk/' -e 's/-clock tx_clk_\$$port/-clock core_clk/' \
+		-e 's/at_mean_arrival hclk/at_mean_arrival core_clk/' \
+		-e 's/rx_clk_\[expr {4 \* \$$port[ +2]*}\]/core_clk/g' -e 's/tx_clk_\$$port\]/core_clk]/' > $@
+	! grep -Eq '(rx|tx)_clk_(\$$|\[expr)|hclk\]' $@
+	test $$(grep -c 'create_clock' $@) -eq 1
+
+.PHONY: port-search-cost port-search-cost-threads port-search-cost-func port-search-cost-func-no-exceptions \
+	port-search-cost-func-merged-clocks port-search-cost-func-core-only port-search-cost-port port-search-cost-port-shift \
+	port-search-cost-port-no-exceptions port-search-cost-port-no-crpr port-search-cost-port-no-crpr-run
+
+# Shift mode, one thread, as sign-off's audit runs.
 port-search-cost:
-	@mkdir -p $(REPORT_DIR)
-	PLATFORM_DIR=$(PLATFORM_DIR) SIGNOFF_OUT=$(SIGNOFF_OUT) PORT_DIR=$(PORT_DIR) PORTS='$(SEARCH_PORTS)' \
-		$(OPENROAD) -exit -no_splash -threads 1 flow/port_search_cost.tcl > $(REPORT_DIR)/port_search_cost.log 2>&1 \
-		|| { tail -20 $(REPORT_DIR)/port_search_cost.log; exit 1; }
-	@grep -v "^\[WARN\|^Warning" $(REPORT_DIR)/port_search_cost.log | grep "ms$$\|full timing"
+	$(call top_search_cost,shift.as-is,constraints/tarn_ctr.shift.sdc,$(SEARCH_THREADS))
+
+# The only run above four threads: the same searches at 1, 4 and 8.
+port-search-cost-threads:
+	$(call top_search_cost,shift.threads,constraints/tarn_ctr.shift.sdc,1 4 8)
+
+port-search-cost-func:
+	$(call top_search_cost,func.as-is,$(TOP_SDC),$(SEARCH_THREADS))
+
+port-search-cost-func-no-exceptions: $(SEARCH_DIR)/tarn_ctr.func.no-exceptions.sdc
+	$(call top_search_cost,func.no-exceptions,$<,$(SEARCH_THREADS))
+
+port-search-cost-func-merged-clocks: $(SEARCH_DIR)/tarn_ctr.func.merged-clocks.sdc
+	$(call top_search_cost,func.merged-clocks,$<,$(SEARCH_THREADS))
+
+port-search-cost-func-core-only: $(SEARCH_DIR)/tarn_ctr.func.core-only.sdc
+	$(call top_search_cost,func.core-only,$<,$(SEARCH_THREADS))
+
+# The partition's routed layout alone, read from its DEF (the router's database is not OpenROAD's).
+port-search-cost-port:
+	$(call search_cost,port.func.as-is,tarn_port,$(PORT_DIR)/final.def,$(PORT_DIR)/final.spef,$(PORT_SDC),$(SEARCH_PORT_PORTS),$(SEARCH_THREADS))
+
+port-search-cost-port-no-exceptions: $(SEARCH_DIR)/tarn_port.func.no-exceptions.sdc
+	$(call search_cost,port.func.no-exceptions,tarn_port,$(PORT_DIR)/final.def,$(PORT_DIR)/final.spef,$(SEARCH_DIR)/tarn_port.func.no-exceptions.sdc,$(SEARCH_PORT_PORTS),$(SEARCH_THREADS))
+
+# The same with the timer's common-path pessimism removal off: not sign-off's analysis, only a measure of
+# what that removal adds to the tags.
+port-search-cost-port-no-crpr:
+	$(MAKE) --no-print-directory SEARCH_CRPR=off port-search-cost-port-no-crpr-run
+
+port-search-cost-port-no-crpr-run:
+	$(call search_cost,port.func.no-crpr,tarn_port,$(PORT_DIR)/final.def,$(PORT_DIR)/final.spef,$(PORT_SDC),$(SEARCH_PORT_PORTS),$(SEARCH_THREADS))
+
+port-search-cost-port-shift:
+	$(call search_cost,port.shift.as-is,tarn_port,$(PORT_DIR)/final.def,$(PORT_DIR)/final.spef,$(PORT_SHIFT_SDC),$(SEARCH_PORT_PORTS),$(SEARCH_THREADS))
+
