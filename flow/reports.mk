@@ -197,3 +197,33 @@ port-search-cost-port-no-crpr-run:
 port-search-cost-port-shift:
 	$(call search_cost,port.shift.as-is,tarn_port,$(PORT_DIR)/final.def,$(PORT_DIR)/final.spef,$(PORT_SHIFT_SDC),$(SEARCH_PORT_PORTS),$(SEARCH_THREADS))
 
+# PHY PORT TIMING
+# Every receive input and transmit output of the top timed through the partitions' views, as sign-off
+# reads the top: its flat layout and parasitics, one corner a session, the functional SDC. Like the
+# search cost, it reads a sign-off run's layout and the partition's views as they stand, and starts no
+# layout stage.
+PHY_DIR := $(REPORT_DIR)/phy_ports
+PHY_RUN = PLATFORM_DIR=$(PLATFORM_DIR) PORT_DIR=$(PORT_DIR) LAYOUT=$(SIGNOFF_LAYOUT) $(OPENROAD) -exit -no_splash \
+	-threads $(REPORT_THREADS) flow/phy_port_timing.tcl
+
+.PHONY: phy-port-timing phy-port-timing-bad
+
+# The two corners run one after the other, since each session holds the whole top.
+phy-port-timing:
+	@mkdir -p $(PHY_DIR)
+	@for corner in slow fast; do \
+		spef=$(SIGNOFF_SPEF_DIR)/$$(test $$corner = slow && echo SS || echo FF).spef; \
+		CORNER=$$corner SPEF=$$spef SDC=$(TOP_SDC) REPORT=$(PHY_DIR)/$$corner.txt $(PHY_RUN) > $(PHY_DIR)/$$corner.log 2>&1 \
+			|| { grep -v WARNING $(PHY_DIR)/$$corner.log | tail -30; exit 1; }; \
+		cat $(PHY_DIR)/$$corner.txt; done
+
+# The check must fail on a bad input: the functional SDC with rx_block[100]'s input delays left out.
+PHY_BAD_SDC := $(PHY_DIR)/no_rx_block_100.sdc
+
+phy-port-timing-bad:
+	@mkdir -p $(PHY_DIR)
+	sed '/^    lappend lane_pins "rx_header/a\    set lane_pins [lsearch -all -inline -not -exact $$lane_pins {rx_block[100]}]' $(TOP_SDC) > $(PHY_BAD_SDC)
+	grep -q 'lsearch -all -inline -not -exact $$lane_pins {rx_block\[100\]}' $(PHY_BAD_SDC)
+	CORNER=slow SPEF=$(SIGNOFF_SPEF_DIR)/SS.spef SDC=$(PHY_BAD_SDC) REPORT=$(PHY_DIR)/bad.txt $(PHY_RUN) > $(PHY_DIR)/bad.log 2>&1; \
+		test $$? -ne 0
+	grep "FAIL rx_block\[100\] has no timed setup path" $(PHY_DIR)/bad.txt
