@@ -113,19 +113,36 @@ foreach kind [lsort [dict keys $kinds]] {
 }
 
 # SEARCHES
-# Each search is made REPEATS times, and the least and the greatest time are printed.
+# Each search is made REPEATS times, and the least and the greatest time are printed, on the clock and
+# in the session's processor time. The machine is shared, so the processor time is the steadier figure
+# at one thread; at several it is the sum over the threads.
 set repeats $::env(REPEATS)
+set ticks [exec getconf CLK_TCK]
+proc processor_ms {} {
+    set file [open /proc/[pid]/stat]
+    set text [read $file]
+    close $file
+    set fields [string range $text [expr {[string last ")" $text] + 2}] end]
+    lassign [lrange $fields 11 12] user system
+    expr {($user + $system) * 1000 / $::ticks}
+}
+
 proc timed_search {label port args} {
     set times {}
+    set processor {}
     for {set run 0} {$run < $::repeats} {incr run} {
         set start [clock milliseconds]
+        set start_processor [processor_ms]
         set ends [find_timing_paths -path_delay min_max {*}$args]
         lappend times [expr {[clock milliseconds] - $start}]
+        lappend processor [expr {[processor_ms] - $start_processor}]
     }
     set times [lsort -integer $times]
+    set processor [lsort -integer $processor]
     set direction [expr {$port eq "-" ? "-" : [sta::port_direction [get_ports $port]]}]
-    puts [format "search %-14s %-22s %-6s threads %d %4d paths %6d to %6d ms" $label $port $direction \
-        [sta::thread_count] [llength $ends] [lindex $times 0] [lindex $times end]]
+    puts [format "search %-14s %-22s %-6s threads %d %4d paths %6d to %6d ms, processor %6d to %6d ms" $label $port \
+        $direction [sta::thread_count] [llength $ends] [lindex $times 0] [lindex $times end] [lindex $processor 0] \
+        [lindex $processor end]]
     return $ends
 }
 
