@@ -272,3 +272,19 @@ extracted parasitics after routing. Area is the top's own cell area without fill
      - not read (same flow as the row above)
      - 0
      - 27,444
+   * - top-audit-search-cost (the timing audit's port search, a measurement on sign-off's layout of 4c401e1)
+     - final, not rebuilt
+     - not timed
+     - not timed
+     - not timed
+     - not read
+     - not read
+     - 27,444
+   * - top-phy-port-timing (PHY ports through the partitions' views, sign-off's layout of 4c401e1)
+     - final, not rebuilt
+     - 859.1 (PHY ports only, SS)
+     - 0
+     - 24.3 (PHY ports only, FF)
+     - not read
+     - not read
+     - 27,444
