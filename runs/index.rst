@@ -304,6 +304,22 @@ extracted parasitics after routing. Area is the top's own cell area without fill
      - not read
      - not routed
      - not kept
+   * - top-audit-search-cost (the timing audit's port search, a measurement on sign-off's layout of 4c401e1)
+     - final, not rebuilt
+     - not timed
+     - not timed
+     - not timed
+     - not read
+     - not read
+     - 27,444
+   * - top-phy-port-timing (PHY ports through the partitions' views, sign-off's layout of 4c401e1)
+     - final, not rebuilt
+     - 859.1 (PHY ports only, SS)
+     - 0
+     - 24.3 (PHY ports only, FF)
+     - not read
+     - not read
+     - 27,444
 
 The records of testbench runs build no layout, so they are listed apart.
 
@@ -328,19 +344,3 @@ The records of testbench runs build no layout, so they are listed apart.
    * - port-resets, port-mutants
      - partition bench reset runs, sign-off's bench, coverage and mutants checks
      - pass; survivors 19 and 22 argued, not proved
-   * - top-audit-search-cost (the timing audit's port search, a measurement on sign-off's layout of 4c401e1)
-     - final, not rebuilt
-     - not timed
-     - not timed
-     - not timed
-     - not read
-     - not read
-     - 27,444
-   * - top-phy-port-timing (PHY ports through the partitions' views, sign-off's layout of 4c401e1)
-     - final, not rebuilt
-     - 859.1 (PHY ports only, SS)
-     - 0
-     - 24.3 (PHY ports only, FF)
-     - not read
-     - not read
-     - 27,444
