@@ -73,3 +73,14 @@ the figures and compared none), with the same 17 figures that ``runs/signoff.csv
 +33.2 ps, hold +4.7 ps, 9.92 mW. Its mutants check passed with two survivors noted, both in
 ``tarn_fc_gen``: the condition of a forced FC update inverted (line 90) and a lane FIFO's read
 reset stuck at 1 in the refresh age's logic (line 97).
+
+Two whole runs of this pass (``-j 4 --record``, sign-off 1.6d), on the same layout, which the flow
+of commit 4c401e1 built and later commits build alike, gave SIGNOFF PASS with 27 checks passed,
+the goals among them now that the limits hold the partition's outline at RTL freeze (7,890.7 um2
+of die against 7,900). The first ran at commit 4bd63af, which took in the corrected limits. The
+second ran at commit 4539871, after the bench's ppm run had been made to reach two blocks of lane
+skew and print its deliverable figures, and after the reset cases were added. Its record check
+wrote 20 figures, among them ``bench_eb_overflows=0``, ``bench_corrupted_packets=117``,
+``bench_corrupted_end_bad=117`` and ``bench_lane_skew_blocks=2``. The timing figures are those of
+the earlier runs (setup +33.2 ps, hold +4.7 ps, 9.92 mW). The commits after 4539871 change only
+documents and report scripts.
