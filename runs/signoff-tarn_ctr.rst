@@ -801,3 +801,71 @@ Own checks on this layout, each through its make target (``make own-checks THREA
      - stopped as it must: ``root mux u_port_0/_20904_ is (C+S)(F+nS)(C+F), not (nS+C)(S+F)(C+F)``
 
 The figures of every own check equal those of the layout of 62e8d68 above.
+
+Whole run that passed, with the corrected limits
+------------------------------------------------
+
+The corrected limits (the top's planned size of 110,000 cells, both outlines at RTL freeze as
+goals) were taken in at commit 4bd63af, which also raised ``patience`` from 4 to 7, so that the
+timing audit's time-out of 420 minutes exceeds the roughly 5 hours that the functional audit had
+needed by 40 %. The layout is that of commit 4c401e1 above, which no later commit changes. The
+whole run (``signoff run signoff/tarn_ctr.toml -j 8 --record``) started at 19:16 and gave
+SIGNOFF PASS after 3 hours 51 minutes, with 29 checks passed and nothing pending. A first start of
+the same run, 13 minutes earlier, had been killed by the machine's out-of-memory handler while
+other work used the memory; it judged nothing. The run then went alone but for runs of at most four
+threads.
+
+Both audits ended well inside the time-out, on a machine less loaded than in the earlier run: the
+functional audit took 3 hours 8 minutes (19:59 to 23:07) for its 6,997 port rows before the
+exceptions and 7,015 after them, and the shift audit 2 hours 42 minutes for 2,737 rows in each
+pass. The audit's first figures went to ``runs/signoff.csv``: 158,071 timed endpoints, 14
+exceptions covering 254 of them, and a longest ``set_max_delay`` of 1 ns. Every other figure
+equals that of the earlier run (setup +26.4 ps, hold +4.2 ps, 407.2 mW). The four ``tool:`` rows
+and the size row have left ``signoff/pending``, which is now empty. The partition's verdict that
+the levels check read is the partition's whole run at commit 4539871
+(``runs/signoff-tarn_port.rst``), on the same GDS and RTL.
+
+Excerpt of the report::
+
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    N/A   frozen       the configuration freezes nothing
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  size         2 of 2 items passed, 77 s
+    PASS  design       14 of 14 items passed, 77 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  structure    7 of 7 items passed, 184 s
+    PASS  placement    4 of 4 items passed, 190 s
+    PASS  bench        55 of 55 items passed, 224 s
+    PASS  coverage     3 of 3 items passed, 325 s
+    PASS  grid         7 of 7 items passed, 383 s
+    PASS  equiv        6 of 6 items passed, 1042 s
+    PASS  crossings    10 of 10 items passed, 1074 s
+    PASS  rtl          6 of 6 items passed, 1316 s
+    PASS  lvs          7 of 7 items passed, 1698 s
+    PASS  gatesim      22 of 22 items passed, 1912 s
+    PASS  macros       11 of 11 items passed, 2272 s
+    PASS  power        44 of 44 items passed, 2285 s
+    PASS  parasitics   3 of 3 items passed, 2582 s
+    PASS  electrical   13 of 13 items passed, 2582 s
+    PASS  slack        45 of 45 items passed, 2591 s
+    PASS  corners      11 of 11 items passed, 2591 s
+    PASS  ir           2 of 2 items passed, 2688 s
+    PASS  routing      5 of 5 items passed, 3674 s
+    PASS  mutants      2 of 2 items passed, 4182 s
+    PASS  drc          3 of 3 items passed, 4306 s
+    PASS  exceptions   3 of 3 items passed, 13841 s
+    PASS  clocks       13 of 13 items passed, 13843 s
+    PASS  constrained  19 of 19 items passed, 13854 s
+    PASS  sdc          63 of 63 items passed, 13856 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        3 of 3 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       16 figures were written to runs/signoff.csv, not compared
+    figures: bench_port_gbps=99.77 bench_cut_through_cycles=21 bench_cycles=5906 synth_cells=1.0558e+05 die_area_um2=1.2631e+05 core_area_um2=1.2545e+05 cell_area_um2=27444 wire_length_um=1.8879e+06 power_mw=407.21 period_ns=1 setup_slack_ns=0.026441 hold_slack_ns=0.004218 timed_endpoints=1.5807e+05 exceptions=14 excepted_endpoints=254 max_delays_ns=1
+    SIGNOFF PASS tarn_ctr: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+The own checks ran again on this layout at commit f750e58 (``make own-checks THREADS=4``), with
+every figure as in the table above. ``make gray-report``, ``make cell-table``, ``make
+phy-port-timing`` and ``make memory-paths-top`` measured the same layout in this pass too (run
+records Gray pointer bus report and PHY ports at the top through the partitions' views, and the
+plan's clocking section).

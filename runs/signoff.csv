@@ -1,15 +1,23 @@
 name,figure,value
+tarn_ctr,bench_corrupted_end_bad,37
+tarn_ctr,bench_corrupted_sent,37
 tarn_ctr,bench_cut_through_cycles,21
 tarn_ctr,bench_cycles,5906
+tarn_ctr,bench_eb_overflow_ports,0
+tarn_ctr,bench_lane_skew_blocks,1.9962
 tarn_ctr,bench_port_gbps,99.77
 tarn_ctr,cell_area_um2,27444.3
 tarn_ctr,core_area_um2,125447
 tarn_ctr,die_area_um2,126314
+tarn_ctr,excepted_endpoints,254
+tarn_ctr,exceptions,14
 tarn_ctr,hold_slack_ns,0.004218
+tarn_ctr,max_delays_ns,1
 tarn_ctr,period_ns,1
 tarn_ctr,power_mw,407.212
 tarn_ctr,setup_slack_ns,0.026441
 tarn_ctr,synth_cells,105577
+tarn_ctr,timed_endpoints,158071
 tarn_ctr,wire_length_um,1.88785e+06
 tarn_port,bench_corrupted_end_bad,117
 tarn_port,bench_corrupted_packets,117
