@@ -9,8 +9,9 @@ the top and for a look inside. The ports and registers are specified in the inte
 specification, and the reasons behind the floorplan, clocks and grid in the specification. These
 notes give what the chip needs at the macro's edge.
 
-The design is not signed off. The partition gives SIGNOFF PASS, and the top's last whole run ended
-with SIGNOFF OPEN (see Known restrictions and open items).
+Both levels are signed off: the whole sign-off runs of the partition and of the top give SIGNOFF
+PASS on the layouts below, with nothing pending (run records Top sign-off, section Whole run that
+passed, with the corrected limits, and Partition sign-off, section Later runs).
 
 Unless a table names another run, its figures come from the layouts that the flow of commit
 4c401e1 built in an empty build folder, on which the whole sign-off runs of the run records ran
@@ -514,15 +515,9 @@ that helper is installed, with the clock trees built (``::clock_tree_built`` set
 Known restrictions and open items
 =================================
 
-- The top is not signed off. Its last whole sign-off run ended with SIGNOFF OPEN. The size check
-  failed against the bar of that time (54,000 cells), and the clocks, sdc, constrained and
-  exceptions checks failed on the time-out of the timing audit that they share, which makes one
-  path search for each of the top's 3,530 inputs and needs about 5.5 hours in the functional mode.
-  The size bar has since been corrected to 165,000 cells (the synthesized top has about 105,400)
-  and the audit's time-out raised to 420 minutes, and no whole run has been made on them yet.
-  Sign-off's early run on the final layout and ``make clock-report-top`` stand in for the audit,
-  and they do not make its checks of propagated clocks, of each port bit's own paths and of the
-  clock pins' slew at the typical corner.
+- The top's whole sign-off run takes about 4 hours, most of it in the timing audit that its
+  clocks, sdc, constrained and exceptions checks share, which makes one path search for each of
+  the top's 3,530 inputs on one thread (run record Cost of the timing audit's port searches).
 - The register files have a typical Liberty view only, which the SS and FF views of the top use
   with 10 % derates. Every figure through a register file (timing views, power) is an estimate,
   and the GDS holds no layout for them.

@@ -272,6 +272,14 @@ extracted parasitics after routing. Area is the top's own cell area without fill
      - not read (same flow as the row above)
      - 0
      - 27,444
+   * - signoff-tarn_ctr (the same layout, corrected limits, patience 7: SIGNOFF PASS)
+     - final and GDS
+     - 21.5
+     - 0
+     - 5.0
+     - not read (same layout)
+     - 0
+     - 27,444
    * - top_handoff (hand-off views of that layout, notch cut out of the abstract)
      - views
      - as above

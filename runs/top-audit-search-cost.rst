@@ -285,3 +285,8 @@ Not measured
   ``sta::tag_count``, ``sta::tag_group_count``, ``sta::clk_info_count`` and
   ``sta::endpoint_count``, the vertices from the graph's vertex iterator, and the records at each
   endpoint from its path iterators.
+
+The whole run that followed, on the same layout with ``patience = 7``, ended with both audits
+inside the 420-minute time-out: the functional audit took 3 hours 8 minutes and the shift audit 2
+hours 42 minutes, on a machine less loaded than during the earlier run (run record Top sign-off,
+section Whole run that passed, with the corrected limits).
