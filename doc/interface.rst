@@ -463,8 +463,9 @@ happens.
 - ``eg_sop`` comes with ``eg_vl``, the VL that the egress writes into LRH.VL (15 for VL15).
 - ``eg_eop`` comes with ``eg_bad``. A bad packet ends with END_BAD.
 - A packet of exactly W_len words (from its PktLen) gets the new VCRC in dword m of its last
-  word, and the dwords behind it are cleared. A packet of any other length, a one-word packet
-  included, leaves with its words unchanged apart from LRH.VL and ends with END_BAD.
+  word, and the dwords behind it are cleared. A packet of any other length leaves with its words
+  unchanged apart from LRH.VL and ends with END_BAD. A one-word packet always leaves unchanged
+  apart from LRH.VL and ends with END_BAD, whatever its PktLen.
 - FCTBS_v grows by one at the first word of every block of a packet sent on data VL v, so it
   reaches blocks(W) at the packet's END, W being the words sent. An FC block for VL v counts
   every block sent on VL v before it in the stream.
