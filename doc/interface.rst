@@ -222,7 +222,8 @@ North edge, to the top
    * - ``st_vcrc_errors``
      - out
      - 16
-     - accepted packets with a wrong VCRC
+     - packets of exactly W_len words whose VCRC is wrong. Longer, shorter and cut packets are not
+       counted here
    * - ``st_framing_errors``
      - out
      - 16
