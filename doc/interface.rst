@@ -626,7 +626,8 @@ address, and only 32-bit transfers at word addresses are served.
    * - 0x004
      - ``HOQ_LIMIT``
      - RW
-     - [15:0] head-of-queue timeout in core cycles, 0 off, reset 16'd4096
+     - [15:0] head-of-queue timeout in core cycles, 0 off, reset 16'd4096. Values 1 to 3 run out
+       before the lookup result and drop every packet that arrives at an empty class queue.
    * - 0x100 + 0x20p
      - ``PORT_CFG``
      - RW
