@@ -701,8 +701,9 @@ Cut-through latency
 
 The bound, from the requirements (section Known risks), is 24 core cycles from the elastic-buffer
 read of a block to the transmit-FIFO write of the same block, without contention, and the same from the elastic-buffer read of the last data
-block to the transmit-FIFO write of its END. Cycles count from the read. The lookup is on the
-first block's path, and the SRAM write overlaps it.
+block to the transmit-FIFO write of its END. A packet meets no contention when every earlier
+packet on its output has left by the time its first block is read from the elastic buffer. Cycles
+count from the read. The lookup is on the first block's path, and the SRAM write overlaps it.
 
 .. list-table:: First data block
    :header-rows: 1
