@@ -904,7 +904,9 @@ Enabling a port (``PORT_CFG.enable`` rising) sets the regions and free counts, c
 and the output's credit state, and starts the FC blocks. While ``enable`` is 0 the ingress
 discards every packet, the FC generator is silent, the output grants nothing and sends no downlink
 permits, and stored packets still leave. ``enable`` must stay 0 for at least 256 core cycles
-before it is set again, so that stored packets have left. A change of ``vl_count`` takes effect
+and until every packet stored in the port's VL buffer has left. A packet bound for a disabled
+output, or for one that gets no credits, leaves only by the timeout
+(never with ``HOQ_LIMIT`` 0). A change of ``vl_count`` takes effect
 when ``enable`` rises.
 
 Floorplan
