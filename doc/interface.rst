@@ -574,7 +574,8 @@ Uplink:
 
 Downlink:
 
-- The central stage holds ``cs_dn_req[5p+c]`` while it has a class-c packet for output p.
+- The central stage holds ``cs_dn_req[5p+c]`` while it has a class-c packet for output p that has
+  not started.
 - Output p reserves MTU blocks of its VL c credits (nothing for VL15) and pulses
   ``cs_dn_permit[5p+c]`` once.
 - The central stage then sends exactly one class-c packet, and may start it in any later cycle.

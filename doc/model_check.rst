@@ -215,7 +215,8 @@ The models needed these rules, which the specification should state:
   out, so the map is not read again.
 - All changes to one VL's counts in one cycle (grant, permit, settle and a new FCCL) go into one
   write.
-- The central stage drops ``cs_dn_req[c]`` when it starts the packet, not at its end.
+- The central stage holds ``cs_dn_req[5p+c]`` while it has a class-c packet for output p that has
+  not started.
 - A permit that arrives with no packet waiting is a fault of the sender, like a word without a
   credit.
 - When the peer goes down, a downlink packet already on the egress is ended with one more word
