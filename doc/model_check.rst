@@ -217,8 +217,8 @@ The models needed these rules, which the specification should state:
   write.
 - The central stage holds ``cs_dn_req[5p+c]`` while it has a class-c packet for output p that has
   not started.
-- A permit that arrives with no packet waiting is a fault of the sender, like a word without a
-  credit.
+- A downlink permit that arrives with no packet waiting is a fault of the sender, like a word
+  without a credit.
 - When the peer goes down, a downlink packet already on the egress is ended with one more word
   carrying ``eg_eop`` and ``eg_bad``. That word counts in the settle, and the packet stays within
   its MTU reservation because its last word had not arrived.
