@@ -211,8 +211,8 @@ slot, so a packet of W words costs W + 1 slots on the wire.
 
 Outside a packet, IDLE and FC may stand in any position. ALIGN comes only as a full row, all four
 lanes in the same row with lane number equal to the lane. A transmitter sends an ALIGN row at
-least once every 512 rows and only between packets, and sends IDLE or FILL when it has nothing
-else.
+least once every 512 rows of the stream (FILL rows are not counted) and only between packets, and
+sends IDLE or FILL when it has nothing else.
 
 Inside a packet only data blocks are legal. These cut the packet, which then ends bad:
 
