@@ -4,17 +4,19 @@
 # run, reads the partition's verdict. The target fails if any step did.
 SIGNOFF ?= signoff
 SIGNOFF_JOBS ?= 3
+# SIGNOFF_ARGS=--record adds both runs' figures to runs/signoff.csv.
+SIGNOFF_ARGS ?=
 OWN_CHECKS := check-floorplan-port check-floorplan-top check-vt-port check-vt-top reset-x-port reset-x-top \
 	scan-shift-port scan-shift-top gray-report-port clock-report-port clock-report-top flat-timing
 
 .PHONY: signoff signoff-port signoff-top own-checks
 
 signoff-port: final-port views-port
-	$(SIGNOFF) run signoff/tarn_port.toml --out build/signoff/tarn_port
+	$(SIGNOFF) run signoff/tarn_port.toml $(SIGNOFF_ARGS) --out build/signoff/tarn_port
 
 # The top is the largest run, so it gets fewer checks side by side to stay within memory.
 signoff-top: final-top
-	$(SIGNOFF) run signoff/tarn_ctr.toml -j $(SIGNOFF_JOBS) --out build/signoff/tarn_ctr
+	$(SIGNOFF) run signoff/tarn_ctr.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out build/signoff/tarn_ctr
 
 own-checks:
 	@failed=""; for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \
