@@ -2,7 +2,7 @@
 module tarn_ahb_slave (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        core_up,        // core out of reset, synchronized to this clock
+  input  logic        core_up,        // core out of reset, a level clocked in this domain
 
   // AHB-LITE
   input  logic        ahb_hsel,
@@ -22,6 +22,7 @@ module tarn_ahb_slave (
   output logic [9:0]  bus_addr,       // word address
   output logic [31:0] bus_wdata,
   input  logic        bus_ack,        // toggles when the access is done
+  input  logic        bus_okay,       // the core served the access, held with the acknowledge
   input  logic [31:0] bus_rdata
 );
 
@@ -69,10 +70,10 @@ module tarn_ahb_slave (
 
   // REQUEST TOGGLE
   // A bus reset leaves the toggle alone, so that a request in flight is answered once and the next
-  // access waits in ISSUE for that answer. Following the acknowledge through a bus reset would withdraw
-  // the request after the core has taken it, and the toggle could then circulate between the two
-  // synchronizers. The toggle follows the acknowledge only while the core is in reset.
-  assign send = rst_n && core_up && state_q == ISSUE && !pending;
+  // access waits in ISSUE for that answer. While the core is in reset the toggle follows the
+  // acknowledge, which the core holds at 0, and the core takes no request until the two agree.
+  // The bus reset stays out of send, so an access cut off on that edge is sent whole or not at all.
+  assign send = core_up && state_q == ISSUE && !pending;
 
   always_ff @(posedge clk) begin
     if (!core_up) begin
@@ -111,7 +112,7 @@ module tarn_ahb_slave (
           end
         end
         WAIT: begin
-          if (!core_up) begin
+          if (!core_up || (!pending && !bus_okay)) begin
             state_q <= ERROR_FIRST;
             ahb_hresp <= 1'b1;
           end else if (!pending) begin

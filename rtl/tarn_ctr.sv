@@ -105,12 +105,23 @@ module tarn_ctr (
     .rst_n     (bus_rst_n)
   );
 
-  // The bus side sees a core reset at once, so that no access waits on it.
+  // The reset synchronizer catches a core reset of any width, and the two flops behind it give the
+  // bus slave a level that changes only on hclk edges, since the slave uses it as data.
+  logic core_reset_bus_n;
+
   tarn_reset_sync u_core_reset_bus_sync (
     .clk       (bus_clk),
     .arst_n    (core_rst_n),
     .scan_mode (scan_mode),
-    .rst_n     (core_up_bus)
+    .rst_n     (core_reset_bus_n)
+  );
+
+  tarn_sync #(
+    .WIDTH (1)
+  ) u_core_up_sync (
+    .clk (bus_clk),
+    .d   (core_reset_bus_n),
+    .q   (core_up_bus)
   );
 
   // PARTITION CORE RESETS
@@ -1427,6 +1438,7 @@ module tarn_ctr (
   logic [9:0]  bus_addr;
   logic [31:0] bus_wdata;
   logic        bus_ack;
+  logic        bus_okay;
   logic [31:0] bus_rdata;
 
   tarn_ahb_slave u_ahb_slave (
@@ -1448,6 +1460,7 @@ module tarn_ctr (
     .bus_addr      (bus_addr),
     .bus_wdata     (bus_wdata),
     .bus_ack       (bus_ack),
+    .bus_okay      (bus_okay),
     .bus_rdata     (bus_rdata)
   );
 
@@ -1459,6 +1472,7 @@ module tarn_ctr (
     .bus_addr          (bus_addr),
     .bus_wdata         (bus_wdata),
     .bus_ack           (bus_ack),
+    .bus_okay          (bus_okay),
     .bus_rdata         (bus_rdata),
     .cfg_enable        (cfg_enable),
     .cfg_vl_count      (cfg_vl_count),

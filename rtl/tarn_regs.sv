@@ -9,6 +9,7 @@ module tarn_regs (
   input  logic [9:0]      bus_addr,
   input  logic [31:0]     bus_wdata,
   output logic            bus_ack,
+  output logic            bus_okay,
   output logic [31:0]     bus_rdata,
 
   // CONFIGURATION
@@ -37,6 +38,8 @@ module tarn_regs (
   // acknowledge, so they are sampled here only once the toggle has been synchronized.
   logic        req_sync;
   logic        ack_q;
+  logic        okay_q;
+  logic        armed_q;
   logic        busy_q;
   logic        write_q;
   logic [9:0]  addr_q;
@@ -50,20 +53,31 @@ module tarn_regs (
     .q   (req_sync)
   );
 
+  // The reset leaves the bus side's toggle as it was, so the core takes no request until the
+  // bus side has brought its toggle back to the cleared acknowledge. A request left from before
+  // the reset is then dropped, not served a second time. okay_q changes only together with
+  // ack_q, because the bus side samples it once the acknowledge has crossed.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       busy_q <= 1'b0;
+      armed_q <= 1'b0;
       ack_q <= 1'b0;
+      if (ack_q) begin
+        okay_q <= 1'b0;
+      end
     end else if (busy_q) begin
       busy_q <= 1'b0;
       ack_q <= ~ack_q;
+      okay_q <= 1'b1;
+    end else if (!armed_q) begin
+      armed_q <= req_sync == ack_q;
     end else if (req_sync != ack_q) begin
       busy_q <= 1'b1;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (!busy_q && req_sync != ack_q) begin
+    if (armed_q && !busy_q && req_sync != ack_q) begin
       write_q <= bus_write;
       addr_q <= bus_addr;
       wdata_q <= bus_wdata;
@@ -71,6 +85,7 @@ module tarn_regs (
   end
 
   assign bus_ack = ack_q;
+  assign bus_okay = okay_q;
 
   // DECODE
   // Port p has its block of registers at byte 0x100 + 0x20p.
@@ -144,10 +159,9 @@ module tarn_regs (
     end
   end
 
+  // Read data has no reset, so that a core reset never changes it while the bus side samples it.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      bus_rdata <= '0;
-    end else if (busy_q && !write_q) begin
+    if (busy_q) begin
       bus_rdata <= read_value;
     end
   end

@@ -1700,7 +1700,7 @@ module tarn_ctr_tb;
     hresetn = 1'b1;
     #(1.9);
     core_rst_n = 1'b1;
-    wait_cycles(8);
+    wait_cycles(16);
   endtask
 
   // Packets wait for credits, which come with the first FC blocks after the enable.
@@ -2212,6 +2212,125 @@ module tarn_ctr_tb;
     return up && down;
   endfunction
 
+  // SHORT CORE RESETS
+  // Every register is read back after the reset with its reset value expected.
+  task automatic check_reset_registers(string when);
+    ahb_check(ADDR_HOQ_LIMIT, 32'd4096, {"HOQ_LIMIT ", when});
+    for (int p = 0; p < PORTS; p++) begin
+      ahb_check(port_register(p, REG_PORT_CFG), 32'h0, $sformatf("PORT_CFG %0d %s", p, when));
+      ahb_check(port_register(p, REG_SL2VL), 32'h0, $sformatf("SL2VL %0d %s", p, when));
+    end
+  endtask
+
+  // Pulses core_rst_n low for width ns, starting at once, and waits until the bus side serves
+  // transfers again.
+  task automatic pulse_core_reset(realtime width);
+    core_rst_n      = 1'b0;
+    core_reset_time = $realtime;
+    #(width);
+    core_rst_n = 1'b1;
+    repeat (8) @(posedge hclk);
+  endtask
+
+  // A register access that ended OKAY must not be served again after a core reset that comes
+  // while the bus is idle, whatever the pulse width and the gap before it. Each case runs with
+  // an odd and an even number of accesses before it, because the request toggle then stands
+  // at either value.
+  task automatic test_short_core_resets();
+    realtime widths [5] = '{0.5, 1.0, 2.5, 4.0, 11.0};
+    int      gaps [5]   = '{0, 3, 7, 15, 60};
+    int      count = 0;
+    logic [31:0] data;
+    for (int w = 0; w < 5; w++) begin
+      for (int g = 0; g < 10; g++) begin
+        int errors_before = board.errors;
+        if (g / 2 != w && g / 2 != (w + 2) % 5) continue;
+        if (g % 2 == 1) ahb_read(ADDR_ID, data);
+        ahb_write(port_register(1, REG_SL2VL), 32'h1C87_1C87);
+        ahb_write(ADDR_HOQ_LIMIT, 32'h0000_1C87);
+        ahb_write(port_register(1, REG_PORT_CFG), 32'h1);
+        wait_cycles(gaps[g / 2]);
+        #(0.3);
+        pulse_core_reset(widths[w]);
+        check_reset_registers($sformatf("after a core reset of %0.1f ns %0d cycles after a write", widths[w],
+                                        gaps[g / 2]));
+        if (board.errors != errors_before)
+          $display("RESULT core reset of %0.1f ns %0d cycles after the last write left registers written",
+                   widths[w], gaps[g / 2]);
+        count++;
+      end
+    end
+    $display("RESULT %0d short core resets after a write checked", count);
+  endtask
+
+  // A core reset that falls while a transfer waits on the core ends that transfer with ERROR, and
+  // the write takes no effect. The transfer is posted 0.3 ns after an hclk edge, its address phase
+  // ends on the second edge after that and its request leaves on the third, 11.7 ns later. The reset
+  // falls from before the address phase to just after the request has left, so that the bus slave
+  // sees it in each of its states.
+  task automatic test_core_reset_in_wait();
+    realtime delays [8] = '{0.0, 2.5, 5.0, 8.0, 10.5, 12.0, 12.5, 13.5};
+    realtime widths [2] = '{1.0, 30.0};
+    int      errors_ended = 0;
+    for (int w = 0; w < 2; w++) begin
+      for (int k = 0; k < 8; k++) begin
+        ahb_result_t result;
+        int          tag;
+        bit          write = k % 2 == 0;
+        if (widths[w] < 2.0 && delays[k] < 11.7) continue;
+        @(posedge hclk);
+        #(0.3);
+        tag = ahb_post(write, port_register(3, write ? REG_PORT_CFG : REG_SL2VL), 32'h5);
+        fork
+          begin
+            #(delays[k]);
+            pulse_core_reset(widths[w]);
+          end
+          ahb_wait(tag, result);
+        join
+        if (result.error) errors_ended++;
+        else if (write) board.fail($sformatf("write of PORT_CFG 3 ended OKAY with a core reset %0.1f ns after it was posted",
+                                             delays[k]));
+        else board.fail($sformatf("read of SL2VL 3 ended OKAY with %08h, a core reset %0.1f ns after it was posted",
+                                  result.data, delays[k]));
+        ahb_check(port_register(3, REG_PORT_CFG), 32'h0,
+                  $sformatf("PORT_CFG 3 after a core reset of %0.1f ns %0.1f ns after the write was posted",
+                            widths[w], delays[k]));
+      end
+    end
+    $display("RESULT %0d transfers cut off by a core reset ended with ERROR", errors_ended);
+  endtask
+
+  // A bus reset that falls in the cycle in which the request leaves. The write is either served
+  // whole or not at all, and touches no other register.
+  task automatic test_hreset_at_send();
+    realtime     offsets [3] = '{0.8, 2.0, 3.3};
+    ahb_result_t result;
+    logic [31:0] data;
+    for (int k = 0; k < 3; k++) begin
+      logic [31:0] value = 32'h0000_0A00 + 32'(k);
+      int          tag;
+      @(posedge hclk);
+      #(0.3);
+      tag = ahb_post(1'b1, ADDR_HOQ_LIMIT, value);
+      wait (ahb_data_busy && ahb_data.tag == tag);
+      #(offsets[k]);
+      hresetn = 1'b0;
+      repeat (2) @(posedge hclk);
+      #(1.1);
+      hresetn = 1'b1;
+      ahb_wait(tag, result);
+      repeat (2) @(posedge hclk);
+      ahb_read(ADDR_HOQ_LIMIT, data);
+      if (data !== value && data !== 32'd2500)
+        board.fail($sformatf("HOQ_LIMIT reads %08h after a bus reset at the request of %08h", data, value));
+      ahb_check(port_register(5, REG_SL2VL), sl2vl_value(5), "SL2VL 5 after a bus reset at a request");
+      ahb_check(port_register(1, REG_PORT_CFG), {29'h0, 2'(vl_count_code[1]), 1'b1},
+                "PORT_CFG 1 after a bus reset at a request");
+      ahb_write(ADDR_HOQ_LIMIT, 32'd2500);
+    end
+  endtask
+
   task automatic test_reset_core();
     ahb_result_t result;
     longint      edges;
@@ -2285,7 +2404,7 @@ module tarn_ctr_tb;
     #(1.3);
     edges = ahb_edges;
     core_rst_n = 1'b1;
-    tag = ahb_post(1'b1, ADDR_HOQ_LIMIT, 32'd3000, 3'b010, 2'b10, edges + 2);
+    tag = ahb_post(1'b1, ADDR_HOQ_LIMIT, 32'd3000, 3'b010, 2'b10, edges + 4);
     @(posedge core_clk);
     @(posedge core_clk);
     #(0.1);
@@ -2294,6 +2413,8 @@ module tarn_ctr_tb;
     board.check(!result.error, "write of HOQ_LIMIT in the first cycle after the core reset ended with ERROR");
     ahb_check(ADDR_HOQ_LIMIT, 32'd3000, "HOQ_LIMIT written in the first cycle after the core reset");
     ahb_check(port_register(0, REG_PORT_CFG), 32'h0, "PORT_CFG 0 after the core reset");
+    test_short_core_resets();
+    test_core_reset_in_wait();
 
     for (int p = 0; p < PORTS; p++) begin
       end_tx_disturbance(p, 3000.0);
@@ -2639,6 +2760,7 @@ module tarn_ctr_tb;
                             read_result.error ? " with ERROR" : ""));
     end
     ahb_check(ADDR_HOQ_LIMIT, 32'd2500, "HOQ_LIMIT written by a transfer that hresetn cut off");
+    test_hreset_at_send();
     run_traffic(20);
   endtask
 
