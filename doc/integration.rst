@@ -287,9 +287,9 @@ The specification requires no order between the resets. Each may be asserted and
 also during traffic, with the effects that it lists (section Clocks, modes and resets). A domain's ports
 accept nothing until it has left reset, so lanes released before the core only wait for it. After
 the core reset every port is disabled (``PORT_CFG`` reads 0), and the central-link link-up bits
-rise 16 cycles after the reset ends. The core reset as seen in ``hclk`` ends on the second ``hclk``
-edge after ``core_rst_n`` rises, and an AHB transfer whose address phase comes before then ends
-with ERROR. A pulse of ``tx_rst_n`` over fewer than two edges lets rows written before the reset
+rise 16 cycles after the reset ends, whatever the width of the pulse. The core reset as seen in
+``hclk`` ends on the fourth ``hclk`` edge after ``core_rst_n`` rises, and an AHB transfer whose
+address phase comes before then ends with ERROR. A pulse of ``tx_rst_n`` over fewer than two edges lets rows written before the reset
 leave ahead of the ALIGN row. The specification sets no minimum width for the other resets.
 
 In the functional mode the reset pins reach only their synchronizers' clear pins, bounded by

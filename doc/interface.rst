@@ -605,7 +605,10 @@ address, and only 32-bit transfers at word addresses are served.
 - A transfer with ``ahb_hsize`` other than 3'b010, with ``ahb_haddr[1:0]`` not 0, or while the
   core is in reset as seen in ``hclk``, gets a two-cycle ERROR response starting in its first
   data-phase cycle: ``ahb_hreadyout`` 0 and ``ahb_hresp`` 1, then both 1. A transfer waiting on the
-  core when the core reset comes also ends with ERROR.
+  core when the core reset comes also ends with ERROR, and a write that ends so has no effect
+  after the reset. A transfer whose address phase comes in the three ``hclk`` cycles after
+  ``core_rst_n`` falls, before the slave sees the reset, can still reach the core after a short
+  reset has ended and take effect there, whatever its response.
 - Any other address reads 0, writes to it are ignored, and both end with OKAY. Writes to
   read-only registers are ignored.
 
@@ -677,11 +680,14 @@ its ports accept nothing:
    * - ``tx_rst_n[p]``
      - ``tx_block`` and ``tx_header`` of port p carry FILL on every lane, ``st_tx_ready`` 0.
 
-The core reset as seen in ``hclk`` ends on the second ``hclk`` edge after ``core_rst_n`` rises. A
-transfer whose address phase comes after that is served normally.
+The core reset as seen in ``hclk`` starts within three ``hclk`` edges after ``core_rst_n`` falls,
+lasts at least one edge whatever the pulse width, and ends on the fourth ``hclk`` edge after
+``core_rst_n`` rises. A transfer whose address phase comes after that is served normally. After
+a core reset of any width every register holds its reset value, and no access made before the
+reset is served again.
 
-A served transfer that ``hresetn`` cuts off after its request has left for the core is still
-completed there exactly once, so a write takes effect, and only its response is lost. The first
+A served transfer that ``hresetn`` cuts off on or after the edge where its request leaves for the
+core is still completed there exactly once, so a write takes effect, and only its response is lost. The first
 transfer after the bus reset waits for that access to finish and still ends within the 8 cycles
 given under Registers. Address, direction and write data reach the core only together with a new
 request, so neither that transfer nor one whose address phase came during the reset is combined

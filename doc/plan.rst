@@ -861,6 +861,14 @@ has to reach the top's synchronizers within the reset bound. A partition therefo
 core reset at the first ``core_clk`` edge after the pin falls and leaves it three cycles after the
 top, on the fifth edge after the pin rises. The core clock must run while ``core_rst_n`` is low.
 
+The AHB slave sees the core reset through the hclk reset synchronizer and two more hclk flops,
+because it uses the core's state as data. That view falls within three ``hclk`` edges of the pin,
+holds for at least one edge whatever the pulse width, and ends on the fourth ``hclk`` edge after the
+pin rises. In its reset the register file clears its acknowledge toggle, the slave returns its
+request toggle to it, and the register file takes no request until the two agree, so a request
+left over from before the reset is never served again. The acknowledge carries a flag that says
+whether the core served the access, so a transfer whose request the reset dropped ends with ERROR.
+
 .. list-table:: Each reset alone
    :header-rows: 1
    :widths: 16 84
@@ -873,15 +881,18 @@ top, on the fifth edge after the pin rises. The core clock must run while ``core
        clears its credits and permits and ends its open packets as bad. Downlink words are
        dropped. The rx lanes keep running, and the elastic buffers accept nothing. In each tx
        domain the open-packet flag sends END_BAD at the next even position, then FILL rows
-       follow. AHB accesses end with ERROR. The first row sent after the reset is an ALIGN row.
+       follow. AHB accesses waiting on the core end with ERROR and take no effect, and a pulse of
+       any width leaves every register at its reset value. The first row sent after the reset is
+       an ALIGN row.
        Our link-up bits rise again 16 cycles after the reset ends.
        A tx domain that stayed up keeps ``st_tx_ready`` at 1, and the first packet on ``eg`` after
        the reset is sent once the transmit FIFO is up again. Software enables the ports again,
        which restarts their flow control.
    * - ``hresetn``
      - Resets the AHB slave only. The slave drives ``ahb_hreadyout`` 1 and ``ahb_hresp`` OKAY
-       while in reset. A transfer in progress is abandoned. A write that had already crossed
-       into the core completes there. Registers keep their values and traffic is unaffected.
+       while in reset. A transfer in progress is abandoned. A write whose request left on the
+       edge where the reset came, or earlier, completes in the core with its own address and data.
+       Registers keep their values and traffic is unaffected.
    * - ``rx_rst_n[p]``
      - Resets the four rx lanes of port p. The core sees the elastic buffers empty and
        ``st_rx_ready`` low, drops the lane lock, and ends an open packet at once with ``ig_eop``
