@@ -352,3 +352,8 @@ The records of testbench runs build no layout, so they are listed apart.
    * - port-resets, port-mutants
      - partition bench reset runs, sign-off's bench, coverage and mutants checks
      - pass; survivors 19 and 22 argued, not proved
+   * - bus-reset-crossing
+     - top bench ``reset_core`` and ``reset_hclk`` on the frozen RTL and on the mend, review of
+       the reset paths into the register crossing
+     - frozen RTL fails ``reset_core`` (registers written after short core resets), the mend
+       passes both
