@@ -157,25 +157,31 @@ module tarn_parser
       in_packet_q <= 1'b0;
       header_next_q <= 1'b0;
       forward_q <= 1'b0;
-      count_blocks_q <= 1'b0;
     end else begin
       if (packet_start) begin
         in_packet_q <= 1'b1;
         header_next_q <= 1'b1;
         forward_q <= 1'b0;
-        count_blocks_q <= 1'b0;
       end else if (packet_end) begin
         in_packet_q <= 1'b0;
         header_next_q <= 1'b0;
         forward_q <= 1'b0;
-        count_blocks_q <= 1'b0;
       end else if (header_word) begin
         header_next_q <= 1'b0;
         forward_q <= accept;
-        count_blocks_q <= vl_operational && !vl15;
       end else if (too_long) begin
         forward_q <= 1'b0;
       end
+    end
+  end
+
+  // A packet counts in ABR only while the port stays enabled from its header on, because the
+  // rise of cfg_enable clears ABR and the partner restarts its FCTBS there.
+  always_ff @(posedge clk) begin
+    if (!rst_n || !enable_q || packet_start || packet_end) begin
+      count_blocks_q <= 1'b0;
+    end else if (header_word) begin
+      count_blocks_q <= vl_operational && !vl15;
     end
   end
 
@@ -410,9 +416,9 @@ module tarn_parser
   end
 
   // FREE BLOCKS AND ABR
-  // Each wire block of a packet that passed the VL check adds to ABR at its first word, and
-  // each stored block takes a free block at the same word. Both go through one register, so
-  // FCCL does not move while an accepted packet arrives.
+  // Each wire block of a packet that passed the VL check while enabled adds to ABR at its first
+  // word, and each stored block takes a free block at the same word. Both go through one
+  // register, so FCCL does not move while an accepted packet arrives.
   logic       enable_rise;
   logic       block_word;
   logic       abr_step;
@@ -425,7 +431,7 @@ module tarn_parser
 
   assign enable_rise = cfg_enable && !enable_q;
   assign block_word = slot_word && (header_next_q || phase_q == 2'd0);
-  assign abr_step = block_word && (header_next_q ? vl_operational && !vl15 : count_blocks_q);
+  assign abr_step = block_word && enable_q && (header_next_q ? vl_operational && !vl15 : count_blocks_q);
   assign take_block = accept || (stored_word && phase_q == 2'd0);
 
   always_ff @(posedge clk) begin
