@@ -8,6 +8,7 @@ module tarn_deskew_pack
   // LANE HEADS
   input  entry_t [3:0] head,
   input  logic [3:0]   empty,
+  input  logic [3:0]   over_two,
   input  logic         rx_ready,
   output logic [3:0]   read,
 
@@ -34,7 +35,7 @@ module tarn_deskew_pack
   logic         aligned_q;
   logic         lock;
   logic         unlock;
-  logic [3:0]   wait_q;
+  logic         too_far;
   logic         give_up;
 
   // HEAD DECODE
@@ -53,24 +54,16 @@ module tarn_deskew_pack
   assign row_broken = (row_align | row_misalign) != 4'b0000 && !row_is_align;
   assign row_emit = aligned_q && rx_ready && row_full && !row_is_align && !row_broken;
 
-  assign lock = !aligned_q && rx_ready && row_valid_q == 4'b1111;
+  // SKEW LIMIT
+  // A lane holding its ALIGN does not read, so three entries in its buffer are three blocks
+  // written after that ALIGN. Every buffer is judged through its own write pointer
+  // synchronizer, so the lanes are compared at one instant and the skew is counted in blocks
+  // whatever the phase of core_clk. Such a row is dropped at once, before the buffer fills.
+  assign too_far = (row_valid_q & over_two) != 4'b0000;
+  assign give_up = !aligned_q && too_far;
+
+  assign lock = !aligned_q && rx_ready && row_valid_q == 4'b1111 && !too_far;
   assign unlock = aligned_q && (!rx_ready || (row_full && row_broken));
-
-  // LOCK WINDOW
-  // Alignment blocks of one row reach the core within two blocks of skew, about six core
-  // cycles with the pointer synchronizers. A lane still waiting after that holds a block
-  // whose partners were lost, and it drops it rather than stall until its buffer overflows.
-  localparam logic [3:0] LOCK_WINDOW = 4'd8;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n || aligned_q || row_valid_q == 4'b0000 || give_up) begin
-      wait_q <= 4'd0;
-    end else begin
-      wait_q <= wait_q + 1'b1;
-    end
-  end
-
-  assign give_up = wait_q == LOCK_WINDOW;
 
   // LANE STAGE
   // Each lane moves its head into the row as soon as its place is free, which empties the

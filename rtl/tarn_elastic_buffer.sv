@@ -17,6 +17,7 @@ module tarn_elastic_buffer
   input  logic   locked,
   output entry_t head,
   output logic   empty,
+  output logic   over_two,      // three entries or more, as seen by the core
   output logic   rx_ready,
   output logic   overflow,
 
@@ -51,6 +52,7 @@ module tarn_elastic_buffer
     .rd_data       (head),
     .rd_empty      (empty),
     .rd_peer_ready (rx_ready),
+    .rd_over_two   (over_two),
     .test_enable   (scan_mode)
   );
 

@@ -53,6 +53,7 @@ module tarn_rx_path
   entry_t [3:0] lane_entry;
   entry_t [3:0] head;
   logic [3:0]   empty;
+  logic [3:0]   over_two;
   logic [3:0]   read;
   logic [3:0]   lane_ready;
   logic [3:0]   overflow;
@@ -96,6 +97,7 @@ module tarn_rx_path
       .locked      (st_aligned),
       .head        (head[lane]),
       .empty       (empty[lane]),
+      .over_two    (over_two[lane]),
       .rx_ready    (lane_ready[lane]),
       .overflow    (overflow[lane]),
       .scan_mode   (scan_mode)
@@ -110,6 +112,7 @@ module tarn_rx_path
     .rst_n              (core_rst_n),
     .head               (head),
     .empty              (empty),
+    .over_two           (over_two),
     .rx_ready           (rx_ready),
     .read               (read),
     .slot_valid         (slot_valid),

@@ -40,6 +40,7 @@ module tarn_tx_fifo (
     .rd_data       (read_row),
     .rd_empty      (empty),
     .rd_peer_ready (core_ready),
+    .rd_over_two   (),
     .test_enable   (scan_mode)
   );
 
