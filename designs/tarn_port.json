@@ -91,7 +91,9 @@
       "+test=egress",
       "+test=reset_rx",
       "+test=reset_tx",
-      "+test=reset_core"
+      "+test=reset_core",
+      "+test=enable_abr",
+      "+test=skew"
     ]
   },
   "spec": "doc/plan.rst",

@@ -136,6 +136,7 @@ module tarn_port_tb;
   bit      debug = 0;
   int      seed = 1;
   realtime core_period = 1.0;
+  realtime core_stretch = 0.0;
   realtime lane_period [4] = '{default: 0};
   realtime lane_delay [4] = '{default: 0};
   realtime lane_phase [4] = '{default: 0};
@@ -230,9 +231,14 @@ module tarn_port_tb;
   int      eb_overflow_rises = 0;
 
   // CLOCKS
+  // A one-time stretch of core_clk moves its phase against the lanes.
   initial begin
     wait (configured);
-    forever #(core_period / 2.0) core_clk = ~core_clk;
+    forever begin
+      #(core_period / 2.0 + core_stretch);
+      core_stretch = 0.0;
+      core_clk = ~core_clk;
+    end
   end
 
   initial begin
@@ -1600,6 +1606,19 @@ module tarn_port_tb;
         tx_period      = LANE_PERIOD * (1.0 + 100.0e-6);
         eg_gap_percent = 15;
       end
+      "enable_abr": begin
+        vl_count_code = 2;
+        max_pktlen    = 135;
+      end
+      // All four lanes share one clock until the ppm cases. Rows are born
+      // half a lane period before the lanes send them, so the lanes can
+      // drift apart by about 1 ns before a row moves to another edge.
+      "skew": begin
+        vl_count_code = 1;
+        vl15_percent  = 100;
+        for (int lane = 0; lane < 4; lane++) lane_phase[lane] = 0.23;
+        generator_phase = 0.23 + 0.5 * LANE_PERIOD;
+      end
       "reset_rx", "reset_tx", "reset_core": begin
         vl_count_code = 1;
         max_pktlen    = 263;
@@ -2069,6 +2088,15 @@ module tarn_port_tb;
   // until the port is disabled and enabled again, and the partner restarts
   // its own counters with it.
   task automatic restart_port(int new_vl_count = -1);
+    disable_port(new_vl_count);
+    enable_port();
+    partner.fc_enabled      = 1'b1;
+    partner.packets_enabled = 1'b1;
+  endtask
+
+  // Drains the port, disables it for 300 cycles and clears what the bench
+  // counts for the link, ready for the next enable.
+  task automatic disable_port(int new_vl_count);
     int limit = 20000;
     partner.packets_enabled = 1'b0;
     while ((partner.encoder.rows_ready() > 1 || lanes_busy() || !north_idle()) && limit > 0) begin
@@ -2104,9 +2132,6 @@ module tarn_port_tb;
     abr_pending = {};
     abr_waiting = {};
     abr_due     = {};
-    enable_port();
-    partner.fc_enabled      = 1'b1;
-    partner.packets_enabled = 1'b1;
   endtask
 
   // Taken by the port when cfg_enable rises. Packets waiting on VLs that are
@@ -2522,6 +2547,105 @@ module tarn_port_tb;
     run_traffic(20);
   endtask
 
+  // ENABLE DURING A DISCARDED PACKET
+  // cfg_enable rises while a VL0 packet arrives whose header the port saw
+  // disabled. The packet is discarded, the partner restarts its FCTBS with
+  // the enable, and none of the packet's blocks may reach ABR, so the first
+  // FC block of every VL carries the region size.
+  task automatic test_enable_abr();
+    int offsets [8] = '{14, 16, 18, 20, 22, 25, 33, 47};
+    int words [8]   = '{20, 9, 14, 20, 17, 12, 19, 16};
+    for (int k = 0; k < 8; k++) begin
+      tarn_packet packet;
+      int         limit = 2000;
+      disable_port((k % 2 == 0) ? 2 : 3);
+      start_rx_disturbance();
+      packet = tarn_packet::make(next_packet_id, 0, 0, 500 + k, 4 * words[k] - 1, random);
+      next_packet_id++;
+      packet.ignore_credits = 1'b1;
+      partner.queue_packet(packet);
+      partner.packets_enabled = 1'b1;
+      while ((packet.start_row < 0 || rows_delivered() <= packet.start_row) && limit > 0) begin
+        wait_cycles(1);
+        limit--;
+      end
+      board.check(limit > 0, "the packet sent while the port was disabled never reached the lanes");
+      wait_cycles(offsets[k]);
+      partner.reset_credits();
+      set_enable();
+      wait_first_fc_blocks($sformatf("cfg_enable %0d cycles after the START of a %0d-word packet", offsets[k], words[k]));
+      end_rx_disturbance();
+      partner.fc_enabled = 1'b1;
+    end
+    run_traffic(30);
+  endtask
+
+  // LANE SKEW
+  // One lane is delayed by whole blocks, and lanes 0 and 1 run at +ppm and
+  // -ppm. An rx reset makes the deskew search again on ALIGN rows 16 rows
+  // apart with VL15 packets between them.
+  function automatic void set_skew(int blocks, real ppm, int late_lane);
+    real     lane_ppm [4];
+    realtime delay [4];
+    for (int lane = 0; lane < 4; lane++) begin
+      lane_ppm[lane] = (lane == 0) ? ppm : (lane == 1) ? -ppm : 0.0;
+      delay[lane]    = (lane == late_lane) ? blocks * LANE_PERIOD : 0.0;
+    end
+    set_lanes(lane_ppm, delay);
+  endfunction
+
+  task automatic search_again();
+    if (!rx_disturbed) start_rx_disturbance();
+    aligned_expected = 1'b0;
+    traffic_budget += 12;
+    wait_cycles(40);
+    rx_rst_n = 1'b0;
+
+    // A lane whose delay fell would stay behind on its queue, so the rows
+    // queued in the reset are dropped on every lane.
+    for (int lane = 0; lane < 4; lane++) begin
+      lane_rows_delivered[lane] += lane_fifo[lane].size();
+      lane_fifo[lane].clear();
+      lane_born[lane].clear();
+      lane_pop_time[lane].clear();
+    end
+    wait_cycles(20);
+    rx_rst_n = 1'b1;
+  endtask
+
+  task automatic refuse_skew(int blocks, real ppm);
+    int aligned_cycles = 0;
+    int ig_words_seen  = 0;
+    set_skew(blocks, ppm, 3);
+    search_again();
+    repeat (2500) begin
+      wait_cycles(1);
+      if (st_aligned !== 1'b0) aligned_cycles++;
+      if (ig_valid !== 1'b0) ig_words_seen++;
+    end
+    board.check(aligned_cycles == 0, $sformatf("lanes locked for %0d cycles with %0d blocks of skew at +/-%0.0f ppm",
+                                               aligned_cycles, blocks, ppm));
+    board.check(ig_words_seen == 0, $sformatf("%0d ingress words passed with %0d blocks of skew at +/-%0.0f ppm",
+                                              ig_words_seen, blocks, ppm));
+  endtask
+
+  task automatic lock_skew(int blocks, real ppm, int late_lane, realtime stretch);
+    set_skew(blocks, ppm, late_lane);
+    core_stretch = stretch;
+    search_again();
+    start_partner();
+    run_traffic(0);
+    drain(4000);
+  endtask
+
+  task automatic test_skew();
+    run_traffic(10);
+    refuse_skew(3, 0.0);
+    for (int k = 0; k < 4; k++) lock_skew(2, 0.0, k, 0.23 * (k + 1));
+    refuse_skew(3, 100.0);
+    lock_skew(2, 100.0, 1, 0.37);
+  endtask
+
   // MAIN
 
   initial begin
@@ -2545,7 +2669,7 @@ module tarn_port_tb;
     board        = new(test_name);
     configure();
     partner.vl_count_code          = vl_count_code;
-    partner.encoder.align_interval = (test_name.substr(0, 4) == "reset") ? 16 : 200;
+    partner.encoder.align_interval = (test_name.substr(0, 4) == "reset" || test_name == "skew") ? 16 : 200;
     partner.packets_enabled        = 1'b0;
     partner.cycles_per_row         = LANE_PERIOD / core_period;
     for (int s = 0; s < 16; s++) sl_to_vl[s] = random_data_vl();
@@ -2574,6 +2698,8 @@ module tarn_port_tb;
         test_framing_limit();
       end
       "ppm":        test_ppm();
+      "enable_abr": test_enable_abr();
+      "skew":       test_skew();
       default:      run_traffic(250);
     endcase
     if (test_name != "workload" && test_name != "ppm") final_checks();
