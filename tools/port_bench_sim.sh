@@ -5,7 +5,7 @@ cd "$(dirname "$0")/.."
 
 SIM=${SIM:-poppy}
 SEED=${SEED:-1}
-RUNS=(workload ppm errors vl15 fc egress reset_rx reset_tx reset_core)
+RUNS=(workload ppm errors vl15 fc egress reset_rx reset_tx reset_core enable_abr skew)
 if [ $# -gt 0 ]; then
   RUNS=("$@")
 fi
