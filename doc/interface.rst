@@ -762,6 +762,10 @@ Where requests meet
        central-stage model never does it.
    * - ``cfg_enable`` falls while a packet is being received
      - The accepted packet completes. Later packets are discarded.
+   * - ``cfg_enable`` rises while a packet is being received
+     - A packet whose first word came while the port was disabled is discarded, and none of its
+       blocks count in ABR, so the first FC block of each VL after the rise carries the region
+       size.
    * - An AHB write followed by a read of the same register
      - Served in order, so the read returns the written value.
    * - An AHB access during the core reset

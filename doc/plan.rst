@@ -233,6 +233,19 @@ each other, and drops that row. After lock, every ALIGN must come as a full row.
 is incomplete or has a wrong lane number drops the lock, and the deskew searches again. While the
 lanes are not aligned, blocks are dropped and not counted. Skew beyond two blocks does not lock.
 
+We measure the skew in lane blocks, not in core cycles. While searching, a lane keeps its ALIGN
+block in the row stage and stops reading, so every entry in its elastic buffer is a block written
+after that ALIGN. The read side of each buffer flags three entries or more, comparing the
+synchronized write pointer with the Gray codes one and two past its read pointer. The deskew
+drops the row as soon as a lane that holds its ALIGN shows the flag, and locks only when all four
+lanes hold their ALIGN and none shows it.
+
+All four buffers are judged at the same core edge through synchronizers of equal depth, so the
+count does not depend on the phase of ``core_clk``. With the last lane's ALIGN read in the cycle
+it appears, a row locks at every phase up to 5.68 ns of skew (2.22 blocks) and never from 6.68 ns
+(2.61 blocks), so two blocks (5.12 ns) always lock and three (7.68 ns) never do. FILL is not
+written to the buffers, so FILL blocks that follow the ALIGN on an early lane are not counted.
+
 Packets
 =======
 
@@ -494,9 +507,11 @@ Link partner
 Each data VL has three counts in the partition. ABR and FCCL are 12 bits wide and count modulo
 4096.
 
-- ABR_v counts the blocks received on VL v. For every packet that passed check 1, it grows by one
-  at the first wire word and at every fourth word after it, whether the packet is stored or was
-  discarded by checks 2 and 3. Words beyond W_len count as well.
+- ABR_v counts the blocks received on VL v. For every packet that passed check 1 while the port
+  was enabled, it grows by one at the first wire word and at every fourth word after it, whether
+  the packet is stored or was discarded by checks 2 and 3. Words beyond W_len count as well.
+  No block counts while the port is disabled, and a packet whose LRH came before ``cfg_enable``
+  rose adds nothing after the rise.
 - free_v is the number of region blocks not in use. It is set to the region size when
   ``cfg_enable`` rises, drops by one at the first word of each block that the top writes, and
   rises by n on ``fc_release`` when a packet of n blocks leaves the buffer.
