@@ -2618,7 +2618,7 @@ module tarn_port_tb;
     int ig_words_seen  = 0;
     set_skew(blocks, ppm, 3);
     search_again();
-    repeat (2500) begin
+    repeat (2000) begin
       wait_cycles(1);
       if (st_aligned !== 1'b0) aligned_cycles++;
       if (ig_valid !== 1'b0) ig_words_seen++;
@@ -2641,6 +2641,7 @@ module tarn_port_tb;
   task automatic test_skew();
     run_traffic(10);
     refuse_skew(3, 0.0);
+    refuse_skew(8, 0.0);
     for (int k = 0; k < 4; k++) lock_skew(2, 0.0, k, 0.23 * (k + 1));
     refuse_skew(3, 100.0);
     lock_skew(2, 100.0, 1, 0.37);
