@@ -84,8 +84,6 @@ module tarn_cdc_fifo #(
   pointer_t rd_index;
   slot_t    rd_slot;
   pointer_t rd_ptr_gray;
-  pointer_t rd_ptr_gray_one;      // codes one and two entries past the read pointer
-  pointer_t rd_ptr_gray_two;
   pointer_t wr_ptr_sync;
   logic     rd_ready;
   logic     read;
@@ -178,20 +176,18 @@ module tarn_cdc_fifo #(
       rd_index <= from_gray(wr_ptr_sync);
       rd_slot <= slot(from_gray(wr_ptr_sync));
       rd_ptr_gray <= wr_ptr_sync;
-      rd_ptr_gray_one <= to_gray(advance(from_gray(wr_ptr_sync)));
-      rd_ptr_gray_two <= to_gray(advance(advance(from_gray(wr_ptr_sync))));
     end else if (read) begin
       rd_index <= advance(rd_index);
       rd_slot <= slot(advance(rd_index));
       rd_ptr_gray <= to_gray(advance(rd_index));
-      rd_ptr_gray_one <= to_gray(advance(advance(rd_index)));
-      rd_ptr_gray_two <= to_gray(advance(advance(advance(rd_index))));
     end
   end
 
-  // The level is judged by comparing codes, which keeps it as shallow as the empty flag.
-  assign rd_over_two = wr_ptr_sync != rd_ptr_gray && wr_ptr_sync != rd_ptr_gray_one
-                       && wr_ptr_sync != rd_ptr_gray_two;
+  // The level is judged by comparing codes rather than subtracting pointers, which keeps it
+  // shallow.
+  assign rd_over_two = wr_ptr_sync != rd_ptr_gray
+                       && wr_ptr_sync != to_gray(advance(rd_index))
+                       && wr_ptr_sync != to_gray(advance(advance(rd_index)));
 
   // One-hot selection keeps the unused slot codes of a depth below a power of two defined.
   always_comb begin
