@@ -56,9 +56,8 @@ module tarn_deskew_pack
 
   // SKEW LIMIT
   // A lane holding its ALIGN does not read, so three entries in its buffer are three blocks
-  // written after that ALIGN. Every buffer is judged through its own write pointer
-  // synchronizer, so the lanes are compared at one instant and the skew is counted in blocks
-  // whatever the phase of core_clk. Such a row is dropped at once, before the buffer fills.
+  // written after that ALIGN. All buffers are seen through synchronizers of one depth, so the
+  // skew counts in lane blocks at any phase of core_clk. Such a row is dropped at once.
   assign too_far = (row_valid_q & over_two) != 4'b0000;
   assign give_up = !aligned_q && too_far;
 
