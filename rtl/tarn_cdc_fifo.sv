@@ -19,6 +19,7 @@ module tarn_cdc_fifo #(
   output logic [WIDTH-1:0]           rd_data,
   output logic                       rd_empty,
   output logic                       rd_peer_ready,
+  output logic                       rd_over_two,     // three entries or more
 
   // SCAN
   input  logic                       test_enable    // keeps every row clocked in shift
@@ -181,6 +182,12 @@ module tarn_cdc_fifo #(
       rd_ptr_gray <= to_gray(advance(rd_index));
     end
   end
+
+  // The level is judged by comparing codes rather than subtracting pointers, which keeps it
+  // shallow.
+  assign rd_over_two = wr_ptr_sync != rd_ptr_gray
+                       && wr_ptr_sync != to_gray(advance(rd_index))
+                       && wr_ptr_sync != to_gray(advance(advance(rd_index)));
 
   // One-hot selection keeps the unused slot codes of a depth below a power of two defined.
   always_comb begin
