@@ -714,6 +714,7 @@ module tarn_ctr_tb;
 
   int                       tx_blocks_sent [PORTS][4] = '{default: '{default: 0}};
   bit                       tx_fctbs_resync [PORTS][4] = '{default: '{default: 0}};
+  realtime                  tx_fctbs_settle [PORTS] = '{default: 0};
   bit                       tx_disturbed [PORTS] = '{default: 0};
   bit                       tx_expect_align [PORTS] = '{default: 0};
   bit                       tx_end_bad_allowed [PORTS] = '{default: 0};
@@ -765,7 +766,7 @@ module tarn_ctr_tb;
       if (!tx_disturbed[p]) board.fail($sformatf("port %0d sent an FC block for VL%0d, which is not operational", p, vl));
       return;
     end
-    if (tx_fctbs_resync[p][vl] || tx_disturbed[p]) begin
+    if (tx_fctbs_resync[p][vl] || tx_disturbed[p] || $realtime < tx_fctbs_settle[p]) begin
       tx_blocks_sent[p][vl]  = int'(fc.fctbs);
       tx_fctbs_resync[p][vl] = 1'b0;
     end else if (int'(fc.fctbs) != tx_blocks_sent[p][vl] % CREDIT_MODULUS) begin
@@ -909,6 +910,9 @@ module tarn_ctr_tb;
   // transmit FIFO holds when the core reset comes, so the lanes must end it with END_BAD.
   localparam int TX_CUT_WORDS = 12;
 
+  // the output of the credit phase of reset_tx
+  localparam int TX_CREDIT_PORT = 6;
+
   function automatic int tx_words_left(int p);
     int id;
     if (!tx_receiver[p].in_packet || tx_receiver[p].current.words.size() == 0) return 0;
@@ -931,11 +935,15 @@ module tarn_ctr_tb;
     for (int v = 0; v < 4; v++) tx_fctbs_resync[p][v] = 1'b1;
   endfunction
 
-  // The disturbance ends with the first ALIGN row after the release.
+  // The disturbance ends with the first ALIGN row after the release. The egress still drops
+  // the tail of a packet cut by the reset for a while, and its blocks count in FCTBS as they go.
+  localparam realtime TX_TAIL_NS = 300.0;
+
   function automatic void end_tx_disturbance(int p, realtime deadline);
     tx_align_rows_at_release[p] = tx_receiver[p].align_rows;
     tx_release_seen[p]          = 1'b1;
     tx_align_deadline[p]        = $realtime + deadline;
+    tx_fctbs_settle[p]          = $realtime + TX_TAIL_NS;
   endfunction
 
   // CORE CLOCK: FORWARDING ENGINE, CENTRAL STAGE AND RESET CHECKS
@@ -1636,6 +1644,13 @@ module tarn_ctr_tb;
         $fatal(1, "BENCH FAIL");
       end
     endcase
+
+    // The credit phase of reset_tx runs on one VL into a partner buffer of exactly one largest
+    // packet, so that a single block missing from the output's credits stops that packet.
+    if (test_name == "reset_tx") begin
+      vl_count_code[TX_CREDIT_PORT]     = 0;
+      partner_buffer[TX_CREDIT_PORT][0] = 17;
+    end
 
     for (int p = 0; p < PORTS; p++) random_sl2vl(p);
     if (test_name == "hoq")
@@ -2550,6 +2565,84 @@ module tarn_ctr_tb;
     end
     wait_cycles(60);
     run_traffic(30);
+    reset_tx_credits(TX_CREDIT_PORT);
+  endtask
+
+  // CREDITS ACROSS SHORT TRANSMIT RESETS
+  function automatic bit tx_from_downlink(int q);
+    int id;
+    if (!tx_receiver[q].in_packet || tx_receiver[q].current.words.size() == 0) return 1'b0;
+    id = int'(tx_receiver[q].current.words[0][63:32]);
+    return flow_at.exists(flow_key(q, id)) && flow_at[flow_key(q, id)].origin >= PORTS;
+  endfunction
+
+  // Far enough into a packet that its first words were sent, with enough left that its tail
+  // has not yet passed the egress.
+  task automatic cut_tx_packet(int q, bit downlink, realtime width);
+    int    limit  = 3000;
+    string source = downlink ? "downlink" : "local";
+    while (!(tx_receiver[q].in_packet && tx_receiver[q].current.words.size() >= 4 && tx_words_left(q) >= 28 &&
+             tx_from_downlink(q) == downlink) && limit > 0) begin
+      wait_cycles(1);
+      limit--;
+    end
+    board.check(limit > 0, $sformatf("no %s packet in the middle of port %0d's wire", source, q));
+    #(0.29);
+    tx_reset_edges[q] = 0;
+    tx_rst_n[q]       = 1'b0;
+    start_tx_disturbance(q, 1'b0);
+    tx_receiver[q].lose_alignment("tx_rst_n");
+    mark_lost_to(q);
+    #(width);
+    tx_rst_n[q] = 1'b1;
+    end_tx_disturbance(q, 40.0 * LANE_PERIOD);
+    mark_lost_to(q);
+  endtask
+
+  function automatic int delivered_since(int q, int first_id);
+    int count = 0;
+    foreach (flows[k])
+      if (flows[k].dest == q && flows[k].id >= first_id && flows[k].delivered) count++;
+    return count;
+  endfunction
+
+  // Seven inputs and the downlink send 40 to 66 words to one output, whose transmitter is reset
+  // three times in the middle of a packet, for two tx_clk periods up to 25 ns. Packets caught by
+  // a reset may be lost. Afterwards an input and the downlink send it a largest packet each, which
+  // fits only when the output again holds every block that its partner has free. No head timeout
+  // is set, so a packet short of credits waits for good.
+  task automatic reset_tx_credits(int q);
+    int       first_id;
+    int       left;
+    int       limit;
+    realtime  widths [3] = '{2.0 * LANE_PERIOD + 0.1, 12.0, 25.0};
+    hoq_limit = 0;
+    ahb_write(ADDR_HOQ_LIMIT, 32'h0);
+    dn_pktlen_min = 159;
+    dn_pktlen_max = 263;
+    dn_budget[q] += 3;
+    for (int p = 0; p < PORTS; p++)
+      if (p != q) begin
+        queued_choice[p].push_back(choice(q, 0, 159, 263));
+        traffic_budget[p]++;
+      end
+    for (int k = 0; k < 3; k++) cut_tx_packet(q, k == 1, widths[k]);
+
+    wait_cycles(100);
+    first_id = next_id;
+    queued_choice[(q + 1) % PORTS].push_back(choice(q, 0, 263, 263));
+    traffic_budget[(q + 1) % PORTS]++;
+    dn_pktlen_min = 263;
+    dn_budget[q]++;
+    limit = 5000;
+    do begin
+      wait_cycles(50);
+      limit -= 50;
+      left = 2 - delivered_since(q, first_id);
+    end while (left > 0 && limit > 0);
+    if (left > 0)
+      board.fail($sformatf("port %0d: %0d of the 2 largest packets sent after its transmit resets never left, so its output holds fewer credits than the %0d blocks free at its partner",
+                           q, left, partner_buffer[q][0]));
   endtask
 
   task automatic test_reset_hclk();
