@@ -225,20 +225,22 @@ module tarn_egress (
   end
 
   // BLOCKS SENT
-  // A packet's block is counted as the word that opens it goes to the framer. The count of
-  // that cycle is passed on at once, so a flow-control block beside the packet's END already
-  // holds its last block.
+  // A block of an unmarked data packet is counted as the word that opens it leaves the buffer,
+  // to the framer or dropped in a transmit reset. The top counted every such block when it granted
+  // the packet, so both sides agree without knowing where the transmitter cut. The count of that
+  // cycle is passed on at once, so a flow-control block beside the packet's END already holds its
+  // last block.
   logic [1:0]  read_phase_q;
   logic [1:0]  read_vl_q;
-  logic        read_data_vl_q;
+  logic        read_counted_q;
   logic [1:0]  read_phase;
   logic        block_sent;
   logic [1:0]  block_vl;
   logic [11:0] sent_count_q [4];
 
   assign read_phase = word_sop ? 2'd0 : read_phase_q;
-  assign block_sent = take && pass && read_phase == 2'd0
-                      && (word_sop ? head_data_vl : read_data_vl_q);
+  assign block_sent = take && read_phase == 2'd0
+                      && (word_sop ? head_data_vl && !head_drop : read_open_q && read_counted_q);
   assign block_vl = word_sop ? head_vl : read_vl_q;
 
   always_ff @(posedge clk) begin
@@ -250,7 +252,7 @@ module tarn_egress (
   always_ff @(posedge clk) begin
     if (take && word_sop) begin
       read_vl_q <= head_vl;
-      read_data_vl_q <= head_data_vl;
+      read_counted_q <= head_data_vl && !head_drop;
     end
   end
 
