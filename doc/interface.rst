@@ -465,16 +465,18 @@ happens.
 - A packet of exactly W_len words (from its PktLen) gets the new VCRC in dword m of its last
   word, and the dwords behind it are cleared. A packet of any other length, a one-word packet
   included, leaves with its words unchanged apart from LRH.VL and ends with END_BAD.
-- FCTBS_v grows by one at the first word of every block of a packet sent on data VL v, so it
-  reaches blocks(W) at the packet's END, W being the words sent. An FC block for VL v counts
-  every block sent on VL v before it in the stream.
+- FCTBS_v grows by one at the first word of every block of an unmarked packet on data VL v, as
+  that word leaves the egress, so it reaches blocks(W) at the packet's END, W being the words
+  that came on ``eg``. An FC block for VL v counts every block sent on VL v before it in the
+  stream, together with the blocks dropped so far.
 - ``eg_drop`` with ``eg_sop`` marks a packet that the output granted without a credit check
   while the transmitter was in reset. The egress takes its words, returns their credits and drops
   it whole, whatever ``st_tx_ready`` is by then. Its blocks do not count in FCTBS.
 - An unmarked packet whose first word reaches the framing while ``st_tx_ready`` is 0 is dropped in
-  the same way and counted nowhere. A packet that was being sent when the transmitter went into
-  reset is dropped to its end. Transmission resumes with the first unmarked packet whose first
-  word comes while ``st_tx_ready`` is 1.
+  the same way, but its blocks count in FCTBS, as the output counted them. A packet that was being
+  sent when the transmitter went into reset is dropped to its end, and its remaining blocks count
+  as they leave the egress, which can be after ``st_tx_ready`` has risen again. Transmission
+  resumes with the first unmarked packet whose first word comes while ``st_tx_ready`` is 1.
 
 Buffer accounting
 =================
@@ -730,7 +732,8 @@ Where requests meet
    * - The transmitter leaves reset before or during such a packet
      - The marked packet is dropped whole, and the next unmarked one is sent.
    * - The transmitter enters reset before an unmarked packet reaches the framing
-     - That packet is dropped whole and counted nowhere, although the output counted its blocks.
+     - That packet is dropped whole. Its blocks count in FCTBS as they did at the output, so the
+       partner's ABR takes them from our next FC block for that VL and its FCCL gives them back.
    * - A grant arrives in the cycle after an input's request has ended
      - Given back. The input keeps its request low for at least one cycle between two requests,
        and a grant is taken only by a request that was valid and unchanged in both cycles.

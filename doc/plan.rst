@@ -475,15 +475,17 @@ bad. A packet with ``eg_bad`` on its last word ends with END_BAD. The framing in
 ALIGN rows, and the transmit FIFO carries whole rows into ``tx_clk``.
 
 The egress drops a packet whole when its first word carries ``eg_drop``, or when the transmitter
-is in reset as that first word goes on to the framing. In both cases it takes the words, returns
-their credits and leaves the blocks out of FCTBS. A marked packet was not counted at the output
-either, while an unmarked one was, and its blocks stay counted there until the port is enabled
-again. A packet whose transmitter goes into reset half way is dropped from there to its end.
+is in reset as that first word goes on to the framing. A packet whose transmitter goes into reset
+half way is dropped from there to its end. The egress takes the dropped words and returns their
+credits.
 
-The egress counts FCTBS_v one block at a time, as the first word of each block of a packet on VL v
-goes to the framing, and the FC block takes the count of that same cycle. An FC block placed beside
-a packet's END therefore counts the whole packet, as the partner's ABR will when it reads the FC
-block.
+The egress counts FCTBS_v one block at a time, as the first word of each block of an unmarked
+packet on VL v leaves its buffer, and the FC block takes the count of that same cycle. An FC block
+placed beside a packet's END therefore counts the whole packet, as the partner's ABR will when it
+reads the FC block. Blocks that a transmit reset drops are counted too, because the output counted
+them when it granted the packet. The partner's ABR takes them from our next FC block for that VL,
+and its FCCL gives them back to the output. A packet marked with ``eg_drop`` is counted on neither
+side.
 
 Flow control and credit loops
 =============================
@@ -896,8 +898,9 @@ top, on the fifth edge after the pin rises. The core clock must run while ``core
        ``eg_drop``, and port p sends no FC blocks. A
        packet on the wire is cut without an END. After release the framing starts with an ALIGN
        row, which also ends the partner's open packet, and sends from the next packet start.
-       Blocks granted with credits and then dropped stay counted, so the output's credits agree
-       with the partner again only when the port is enabled again.
+       Blocks granted with credits and then dropped still count in FCTBS. The partner's ABR
+       takes them from our next FC block for that VL, so its FCCL gives them back and the
+       output's credits agree with it again while the port stays enabled.
 
 Enabling a port (``PORT_CFG.enable`` rising) sets the regions and free counts, clears ABR, FCTBS
 and the output's credit state, and starts the FC blocks. While ``enable`` is 0 the ingress
