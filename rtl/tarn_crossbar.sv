@@ -15,6 +15,7 @@ module tarn_crossbar (
   // OUTPUTS
   input  logic [7:0][2:0]   out_select,
   input  logic [7:0]        out_ready,
+  output logic [7:0]        xb_take_last, // last word of the selected packet taken this cycle
   output logic [7:0]        xb_valid,
   output logic [7:0][127:0] xb_data,
   output logic [7:0]        xb_sop,
@@ -23,9 +24,18 @@ module tarn_crossbar (
 );
 
   // READ PERMISSION
+  // Only the input that an output has selected may read towards it, so an output can grant
+  // another input's next packet while the current one is still being read.
+  logic [7:0][7:0] go;
+
   always_comb begin
+    for (int o = 0; o < 8; o++) begin
+      for (int i = 0; i < 8; i++) begin
+        go[o][i] = out_ready[o] & (out_select[o] == 3'(i));
+      end
+    end
     for (int i = 0; i < 8; i++) begin
-      rd_ready[i] = out_ready[rd_port[i]];
+      rd_ready[i] = go[rd_port[i]][i];
     end
   end
 
@@ -36,6 +46,7 @@ module tarn_crossbar (
   always_comb begin
     for (int o = 0; o < 8; o++) begin
       take[o] = rd_valid[out_select[o]] & (rd_port[out_select[o]] == 3'(o));
+      xb_take_last[o] = take[o] & rd_eop[out_select[o]];
     end
   end
 

@@ -190,6 +190,7 @@ module tarn_ctr (
   logic [7:0]        rd_bad;
   logic [7:0][2:0]   out_select;
   logic [7:0]        out_ready;
+  logic [7:0]        xb_take_last;
   logic [7:0]        xb_valid;
   logic [7:0][127:0] xb_data;
   logic [7:0]        xb_sop;
@@ -311,6 +312,7 @@ module tarn_ctr (
     .pick              (pick[0]),
     .out_select        (out_select[0]),
     .out_ready         (out_ready[0]),
+    .xb_take_last      (xb_take_last[0]),
     .xb_valid          (xb_valid[0]),
     .xb_data           (xb_data[0]),
     .xb_sop            (xb_sop[0]),
@@ -460,6 +462,7 @@ module tarn_ctr (
     .pick              (pick[1]),
     .out_select        (out_select[1]),
     .out_ready         (out_ready[1]),
+    .xb_take_last      (xb_take_last[1]),
     .xb_valid          (xb_valid[1]),
     .xb_data           (xb_data[1]),
     .xb_sop            (xb_sop[1]),
@@ -609,6 +612,7 @@ module tarn_ctr (
     .pick              (pick[2]),
     .out_select        (out_select[2]),
     .out_ready         (out_ready[2]),
+    .xb_take_last      (xb_take_last[2]),
     .xb_valid          (xb_valid[2]),
     .xb_data           (xb_data[2]),
     .xb_sop            (xb_sop[2]),
@@ -758,6 +762,7 @@ module tarn_ctr (
     .pick              (pick[3]),
     .out_select        (out_select[3]),
     .out_ready         (out_ready[3]),
+    .xb_take_last      (xb_take_last[3]),
     .xb_valid          (xb_valid[3]),
     .xb_data           (xb_data[3]),
     .xb_sop            (xb_sop[3]),
@@ -907,6 +912,7 @@ module tarn_ctr (
     .pick              (pick[4]),
     .out_select        (out_select[4]),
     .out_ready         (out_ready[4]),
+    .xb_take_last      (xb_take_last[4]),
     .xb_valid          (xb_valid[4]),
     .xb_data           (xb_data[4]),
     .xb_sop            (xb_sop[4]),
@@ -1056,6 +1062,7 @@ module tarn_ctr (
     .pick              (pick[5]),
     .out_select        (out_select[5]),
     .out_ready         (out_ready[5]),
+    .xb_take_last      (xb_take_last[5]),
     .xb_valid          (xb_valid[5]),
     .xb_data           (xb_data[5]),
     .xb_sop            (xb_sop[5]),
@@ -1205,6 +1212,7 @@ module tarn_ctr (
     .pick              (pick[6]),
     .out_select        (out_select[6]),
     .out_ready         (out_ready[6]),
+    .xb_take_last      (xb_take_last[6]),
     .xb_valid          (xb_valid[6]),
     .xb_data           (xb_data[6]),
     .xb_sop            (xb_sop[6]),
@@ -1354,6 +1362,7 @@ module tarn_ctr (
     .pick              (pick[7]),
     .out_select        (out_select[7]),
     .out_ready         (out_ready[7]),
+    .xb_take_last      (xb_take_last[7]),
     .xb_valid          (xb_valid[7]),
     .xb_data           (xb_data[7]),
     .xb_sop            (xb_sop[7]),
@@ -1403,22 +1412,23 @@ module tarn_ctr (
   );
 
   tarn_crossbar u_crossbar (
-    .clk        (clk),
-    .rst_n      (rst_n),
-    .rd_valid   (rd_valid),
-    .rd_data    (rd_data),
-    .rd_sop     (rd_sop),
-    .rd_eop     (rd_eop),
-    .rd_bad     (rd_bad),
-    .rd_port    (rd_port),
-    .rd_ready   (rd_ready),
-    .out_select (out_select),
-    .out_ready  (out_ready),
-    .xb_valid   (xb_valid),
-    .xb_data    (xb_data),
-    .xb_sop     (xb_sop),
-    .xb_eop     (xb_eop),
-    .xb_bad     (xb_bad)
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .rd_valid     (rd_valid),
+    .rd_data      (rd_data),
+    .rd_sop       (rd_sop),
+    .rd_eop       (rd_eop),
+    .rd_bad       (rd_bad),
+    .rd_port      (rd_port),
+    .rd_ready     (rd_ready),
+    .out_select   (out_select),
+    .out_ready    (out_ready),
+    .xb_take_last (xb_take_last),
+    .xb_valid     (xb_valid),
+    .xb_data      (xb_data),
+    .xb_sop       (xb_sop),
+    .xb_eop       (xb_eop),
+    .xb_bad       (xb_bad)
   );
 
   // REGISTERS

@@ -23,6 +23,8 @@ module tarn_downlink (
   output logic         head_bad,
   output logic [2:0]   head_class,
   input  logic         pop,
+  output logic         tail_in,      // last word of a packet written this cycle
+  output logic [2:0]   tail_class,
 
   // SCAN
   input  logic         test_enable    // keeps every row clocked in shift
@@ -136,6 +138,18 @@ module tarn_downlink (
   end
 
   assign head_valid = up_q & (count_q != 4'd0);
+
+  // PACKET ENDS IN
+  logic [2:0] in_packet_class_q;
+
+  always_ff @(posedge clk) begin
+    if (push && in_sop_q) begin
+      in_packet_class_q <= in_class_q;
+    end
+  end
+
+  assign tail_in = push & in_eop_q;
+  assign tail_class = in_sop_q ? in_class_q : in_packet_class_q;
   assign {head_class, head_bad, head_eop, head_sop, head_data} = entry[rd_ptr_q];
 
   // WORD CREDITS

@@ -17,6 +17,7 @@ module tarn_output #(
   // CROSSBAR
   output logic [2:0]          out_select,
   output logic                out_ready,
+  input  logic                xb_take_last,
   input  logic                xb_valid,
   input  logic [127:0]        xb_data,
   input  logic                xb_sop,
@@ -61,15 +62,22 @@ module tarn_output #(
 
   localparam logic [2:0] PORT = 3'(INDEX);
 
-  function automatic logic [8:0] below9(input logic [8:0] bits);
-    below9[0] = 1'b0;
-    for (int i = 1; i < 9; i++) begin
-      below9[i] = below9[i - 1] | bits[i - 1];
+  function automatic logic [7:0] below8(input logic [7:0] bits);
+    below8[0] = 1'b0;
+    for (int i = 1; i < 8; i++) begin
+      below8[i] = below8[i - 1] | bits[i - 1];
     end
   endfunction
 
-  function automatic logic [8:0] lowest9(input logic [8:0] bits);
-    lowest9 = bits & ~below9(bits);
+  function automatic logic [7:0] lowest8(input logic [7:0] bits);
+    lowest8 = bits & ~below8(bits);
+  endfunction
+
+  function automatic logic [4:0] below5(input logic [4:0] bits);
+    below5[0] = 1'b0;
+    for (int i = 1; i < 5; i++) begin
+      below5[i] = below5[i - 1] | bits[i - 1];
+    end
   endfunction
 
   function automatic logic [2:0] encode8(input logic [7:0] onehot);
@@ -97,6 +105,8 @@ module tarn_output #(
   logic         head_bad;
   logic [2:0]   head_class;
   logic         dn_move;
+  logic         tail_in;
+  logic [2:0]   tail_class;
 
   tarn_downlink u_downlink (
     .clk           (clk),
@@ -118,6 +128,8 @@ module tarn_output #(
     .head_bad      (head_bad),
     .head_class    (head_class),
     .pop           (dn_move),
+    .tail_in       (tail_in),
+    .tail_class    (tail_class),
     .test_enable   (scan_en)
   );
 
@@ -178,7 +190,8 @@ module tarn_output #(
   logic             cur_vl15_q;
   logic [4:0]       cur_blocks_q;
   logic             cur_credit_q;
-  logic             nxt_valid_q;   // early grant to the same input
+  logic             nxt_valid_q;   // granted while the current packet is read
+  logic [2:0]       nxt_src_q;
   logic [1:0]       nxt_vl_q;
   logic             nxt_vl15_q;
   logic [4:0]       nxt_blocks_q;
@@ -190,7 +203,8 @@ module tarn_output #(
   logic [4:0]       dn_blocks_q;
   logic             dn_credit_q;
 
-  logic [4:0]       perm_out_q;    // permit sent, packet not yet passed
+  logic [4:0]       perm_out_q;    // permit sent, packet not started at the head
+  logic [4:0]       perm_open_q;   // permit sent, last word not yet in the FIFO
   logic [3:0][4:0]  perm_blocks_q;
   logic [3:0]       perm_credit_q;
 
@@ -220,112 +234,121 @@ module tarn_output #(
     end
   end
 
-  // SOURCE ARBITER
-  // Source 8 is the downlink, whose packets were reserved when their permit was sent, and
-  // whose permitted packets still leave while the port is disabled.
-  // An input still sending may be granted its next packet early if it also wins the round robin.
-  logic [8:0] candidate;
-  logic [8:0] urgent;
-  logic [8:0] pool;
-  logic [8:0] above_q;
-  logic [8:0] masked;
-  logic [8:0] winner;
-  logic [7:0] cur_onehot;
-  logic       free_all;
-  logic       free_same;
-  logic [8:0] allowed;
+  // REQUEST AGE
+  // A request is held for three cycles, and a grant decided on its third cycle would come
+  // after it has ended. Such a request takes part in the round robin but cannot be granted,
+  // and a request seen in the previous cycle keeps its place through the low cycle between
+  // two requests, so the pointer waits for it instead of passing it over.
+  logic [7:0] seen_q;
+  logic [7:0] late_q;
+  logic [7:0] waiting_q;
+  logic [7:0] live;
+  logic [7:0] ready;
 
-  assign candidate = {head_valid & head_sop, want & fits & {8{enable_q}}};
-  assign urgent = candidate & {head_class[2], req_vl15};
-  assign pool = (urgent != 9'd0) ? urgent : candidate;
+  assign live = want & fits & {8{enable_q}};
+  assign ready = live & ~late_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      seen_q <= '0;
+      late_q <= '0;
+      waiting_q <= '0;
+    end else begin
+      seen_q <= req_valid;
+      late_q <= req_valid & seen_q;
+      waiting_q <= live;
+    end
+  end
+
+  // SOURCE ARBITER
+  // Any input may be granted its next packet while the current one is read, provided it wins
+  // the round robin. A downlink packet at the FIFO head needs no decision, since its credits
+  // were reserved with its permit, so local grants stop while it waits for the local packets
+  // already granted.
+  logic [7:0] candidate;
+  logic [7:0] urgent;
+  logic [7:0] pool;
+  logic [7:0] above_q;
+  logic [7:0] masked;
+  logic [7:0] winner;
+  logic       dn_waiting;
+  logic       local_free;
+
+  assign candidate = live | waiting_q;
+  assign urgent = live & req_vl15;
+  assign pool = (urgent != 8'd0) ? urgent : candidate;
   assign masked = pool & above_q;
-  assign winner = (masked != 9'd0) ? lowest9(masked) : lowest9(pool);
-  assign cur_onehot = 8'd1 << cur_src_q;
-  assign free_all = ~dn_active_q & ~nxt_valid_q & (~cur_valid_q | (xb_valid & xb_eop));
-  assign free_same = ~dn_active_q & ~nxt_valid_q & cur_valid_q;
+  assign winner = (masked != 8'd0) ? lowest8(masked) : lowest8(pool);
+  assign dn_waiting = head_valid & head_sop & ~dn_active_q;
+  assign local_free = ~dn_active_q & ~dn_waiting & ~nxt_valid_q;
 
   // PERMIT ARBITER
+  // Round robin over the requesting classes, VL15 included.
   logic [4:0] permit_candidate;
+  logic [4:0] permit_masked;
   logic [4:0] permit_winner;
+  logic [4:0] permit_above_q;
   logic       permit_any;
 
   always_comb begin
     for (int c = 0; c < 4; c++) begin
-      permit_candidate[c] = enable_q & operational_q[c] & dn_req_q[c] & ~perm_out_q[c] & link_up
+      permit_candidate[c] = enable_q & operational_q[c] & dn_req_q[c] & ~perm_out_q[c] & ~perm_open_q[c] & link_up
                             & (~tx_ready_q | room(avail_q[c], mtu_q));
     end
-    permit_candidate[4] = enable_q & dn_req_q[4] & ~perm_out_q[4] & link_up;
+    permit_candidate[4] = enable_q & dn_req_q[4] & ~perm_out_q[4] & ~perm_open_q[4] & link_up;
   end
 
   assign permit_any = permit_candidate != 5'd0;
-  assign permit_winner = permit_candidate[4] ? 5'b10000 : {1'b0, permit_candidate[3:0] & (~permit_candidate[3:0] + 4'd1)};
+  assign permit_masked = permit_candidate & permit_above_q;
+
+  assign permit_winner = (permit_masked != 5'd0) ? permit_masked & ~below5(permit_masked)
+                                                  : permit_candidate & ~below5(permit_candidate);
 
   // DECISION
   // One decision every third cycle at most, so that each one sees the credits of the last.
-  // The winner is masked bit by bit with whether its source may start now, which keeps the
-  // late arbiter result off any reduction before the pick register.
-  // Whether a grant is made is worked out beside the winner: any candidate when every source may
-  // start, or the current input winning when only it may.
-  // No grant is made while the input that won in the previous cycle has dropped its request,
-  // which is its low cycle between two requests. Otherwise a decision that keeps falling on that
-  // cycle passes the input over for good, typically behind the current input's early grants.
-  logic [8:0] pick_q;
-  logic [8:0] pick_next;
-  logic [7:0] winner_q;
-  logic       winner_gone;
+  // The spacing is kept from the registered pick and permit, which keeps the late arbiter
+  // result off the hold state.
+  logic [7:0] pick_q;
+  logic [7:0] pick_next;
   logic [4:0] permit_q;
   logic [4:0] permit_blocks_q;
-  logic [1:0] hold_q;
+  logic       decided_q;
   logic       permit_turn_q;
+  logic       decided;
   logic       decide;
   logic       permit_first;
-  logic       masked_any;
-  logic [8:0] pool_below;
-  logic [8:0] masked_below;
-  logic [7:0] wins;
   logic       can_grant;
-  logic       do_grant;
   logic       do_permit;
 
-  assign decide = hold_q == 2'd0;
+  assign decided = (pick_q != 8'd0) | (permit_q != 5'd0);
+  assign decide = ~decided & ~decided_q;
   assign permit_first = permit_any & permit_turn_q;
-  assign winner_gone = (winner_q & ~req_valid) != 8'd0;
-  assign allowed = {9{decide & ~permit_first & ~winner_gone}}
-                   & ({9{free_all}} | {1'b0, cur_onehot & {8{free_same}}});
-  assign pick_next = winner & allowed;
-
-  assign masked_any = masked != 9'd0;
-  assign pool_below = below9(pool);
-  assign masked_below = below9(masked);
-
-  always_comb begin
-    for (int i = 0; i < 8; i++) begin
-      wins[i] = pool[i] & (masked_any ? above_q[i] & ~masked_below[i] : ~pool_below[i]);
-    end
-  end
-
-  assign can_grant = ~winner_gone & ((free_all & (candidate != 9'd0)) | (free_same & wins[cur_src_q]));
-  assign do_grant = decide & ~permit_first & can_grant;
+  assign pick_next = winner & ready & {8{decide & ~permit_first & local_free}};
+  assign can_grant = (winner & ready) != 8'd0;
   assign do_permit = decide & permit_any & (permit_turn_q | ~can_grant);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       pick_q <= '0;
-      winner_q <= '0;
       permit_q <= '0;
-      hold_q <= '0;
+      decided_q <= 1'b0;
       permit_turn_q <= 1'b0;
       above_q <= '1;
+      permit_above_q <= '1;
     end else begin
       pick_q <= pick_next;
-      winner_q <= winner[7:0];
       permit_q <= do_permit ? permit_winner : 5'd0;
-      hold_q <= {hold_q[0], decide & (permit_any | can_grant)};
-      if (do_grant) begin
+      decided_q <= decided;
+      if (pick_q != 8'd0) begin
         permit_turn_q <= 1'b1;
-        above_q <= below9(pick_next);
-      end else if (do_permit) begin
+      end else if (permit_q != 5'd0) begin
         permit_turn_q <= 1'b0;
+      end
+      if ((pick_q & req_held) != 8'd0) begin
+        above_q <= below8(pick_q);
+      end
+      if (permit_q != 5'd0) begin
+        permit_above_q <= below5(permit_q);
       end
     end
   end
@@ -334,7 +357,7 @@ module tarn_output #(
     permit_blocks_q <= mtu_q;
   end
 
-  assign pick = pick_q[7:0];
+  assign pick = pick_q;
   assign cs_dn_permit = permit_q;
 
   // PICKED REQUEST
@@ -422,7 +445,6 @@ module tarn_output #(
     if (!rst_n) begin
       cur_valid_q <= 1'b0;
       nxt_valid_q <= 1'b0;
-      cur_src_q <= '0;
     end else if (xb_end && nxt_valid_q) begin
       cur_vl_q <= nxt_vl_q;
       cur_vl15_q <= nxt_vl15_q;
@@ -431,19 +453,40 @@ module tarn_output #(
       nxt_valid_q <= 1'b0;
     end else if (insert && cur_valid_q && !xb_end) begin
       nxt_valid_q <= 1'b1;
+      nxt_src_q <= picked_src;
       nxt_vl_q <= picked_vl;
       nxt_vl15_q <= picked_vl15;
       nxt_blocks_q <= picked_blocks;
       nxt_credit_q <= picked_credit;
     end else if (insert) begin
       cur_valid_q <= 1'b1;
-      cur_src_q <= picked_src;
       cur_vl_q <= picked_vl;
       cur_vl15_q <= picked_vl15;
       cur_blocks_q <= picked_blocks;
       cur_credit_q <= picked_credit;
     end else if (xb_end) begin
       cur_valid_q <= 1'b0;
+    end
+  end
+
+  // INPUT SELECT
+  // The crossbar lets only the selected input read. The select moves to the next packet's
+  // input as soon as the last word of the current one is taken into the crossbar register,
+  // a cycle before the output sees that word, so a change of input costs one idle cycle.
+  logic sel_open_q;     // selected packet has words still to come
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      cur_src_q <= '0;
+      sel_open_q <= 1'b0;
+    end else if (insert && (!sel_open_q || xb_take_last)) begin
+      cur_src_q <= picked_src;
+      sel_open_q <= 1'b1;
+    end else if (xb_take_last && nxt_valid_q) begin
+      cur_src_q <= nxt_src_q;
+      sel_open_q <= 1'b1;
+    end else if (xb_take_last) begin
+      sel_open_q <= 1'b0;
     end
   end
 
@@ -459,7 +502,7 @@ module tarn_output #(
 
   assign head_vl = head_class[1:0];
   assign egress_room = credit_q != 4'd0;
-  assign dn_start = pick_q[8] & head_valid;
+  assign dn_start = dn_waiting & ~picked & ~nxt_valid_q & (~cur_valid_q | xb_end);
   assign dn_move = dn_active_q & head_valid & egress_room;
   assign dn_cut = dn_active_q & ~link_up & dn_open_q & egress_room;
   assign dn_cancel = dn_active_q & ~link_up & ~dn_open_q;
@@ -491,25 +534,37 @@ module tarn_output #(
   end
 
   // PERMITS
-  // Permits and their reservations are dropped while the link is down; the packet
-  // in progress keeps its own copy and settles when it is ended.
+  // A reservation stays with its class until the packet starts at the FIFO head, which takes
+  // its own copy. The next permit of a class waits for both that start and the packet's last
+  // word in the FIFO, so the central stage never holds two permits of one class.
+  // Permits and their reservations are dropped while the link is down.
   logic [3:0] release_class;
+  logic [4:0] started;
+  logic [4:0] arrived_q;
 
   always_comb begin
     for (int c = 0; c < 4; c++) begin
-      release_class[c] = ~link_up & perm_out_q[c] & perm_credit_q[c] & ~(dn_active_q & (dn_class_q == 3'(c)));
+      release_class[c] = ~link_up & perm_out_q[c] & perm_credit_q[c];
     end
   end
 
-  logic [4:0] passed;
+  assign started = dn_start ? (5'd1 << head_class) : 5'd0;
 
-  assign passed = dn_end ? (5'd1 << dn_class_q) : 5'd0;
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      arrived_q <= '0;
+    end else begin
+      arrived_q <= tail_in ? (5'd1 << tail_class) : 5'd0;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n || !link_up) begin
       perm_out_q <= '0;
+      perm_open_q <= '0;
     end else begin
-      perm_out_q <= (perm_out_q & ~passed) | permit_q;
+      perm_out_q <= (perm_out_q & ~started) | permit_q;
+      perm_open_q <= (perm_open_q & ~arrived_q) | permit_q;
     end
   end
 
