@@ -296,7 +296,8 @@
       "+test=contention +seed=1",
       "+test=permits +seed=1",
       "+test=lookup +seed=1",
-      "+test=hoq +seed=1"
+      "+test=hoq +seed=1",
+      "+test=arbiter +seed=1"
     ]
   },
   "spec": "doc/plan.rst",

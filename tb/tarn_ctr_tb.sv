@@ -1471,6 +1471,14 @@ module tarn_ctr_tb;
         endcase
         return result;
       end
+      "arbiter": begin
+        traffic_choice_t result;
+        if (arbiter_route[p] < 0) return choice(PORTS, 0, 4, 7);
+        if (arbiter_vl15_percent > 0 && random.chance(arbiter_vl15_percent)) return choice(arbiter_route[p], 15, 72, 72);
+        result = choice(arbiter_route[p], 0, arbiter_pktlen_min, arbiter_pktlen_max);
+        if (words_for_pktlen(result.pktlen) > mtu_words(0, vl_count_code[p])) result.pktlen = 4 * mtu_words(0, vl_count_code[p]) - 1;
+        return result;
+      end
       default: begin
         // reset runs
         if (roll < 70) return choice((p + 1) % PORTS, vl, 4, 135);
@@ -1625,6 +1633,19 @@ module tarn_ctr_tb;
         hoq_limit = 200;
         partner_buffer[6][1] = 0;
         for (int p = 0; p < PORTS; p++) vl_count_code[p] = 2;
+      end
+      // Credits are never short, and no head leaves by the timeout. Output 6 carries four
+      // data VLs for the permit order, output 7 two for the downlink rates.
+      "arbiter": begin
+        hoq_limit = 0;
+        for (int p = 0; p < PORTS; p++) begin
+          vl_count_code[p] = 0;
+          for (int v = 0; v < 4; v++) partner_buffer[p][v] = 1500;
+        end
+        vl_count_code[6]    = 2;
+        vl_count_code[7]    = 1;
+        partner_release_min = 10.0;
+        partner_release_max = 20.0;
       end
       "reset_core", "reset_rx", "reset_tx", "reset_hclk": begin
         vl15_percent  = 5;
@@ -2642,6 +2663,244 @@ module tarn_ctr_tb;
     run_traffic(20);
   endtask
 
+  // ARBITER RUN
+  int      arbiter_route [PORTS] = '{default: -1};
+  int      arbiter_pktlen_min = 7;
+  int      arbiter_pktlen_max = 7;
+  int      arbiter_vl15_percent = 0;
+  bit      arbiter_feed_on [PORTS] = '{default: 0};
+  int      arbiter_feed_classes [PORTS] = '{default: 0};
+  int      arbiter_feed_pktlen_min [PORTS] = '{default: 7};
+  int      arbiter_feed_pktlen_max [PORTS] = '{default: 7};
+  longint  tx_gap_blocks [PORTS] = '{default: 0};
+  longint  tx_all_blocks [PORTS] = '{default: 0};
+
+  // The central stage keeps three packets of each fed class waiting, so its requests never drop.
+  function automatic void arbiter_feed(int q);
+    for (int c = 0; c < CLASS_VL15; c++) begin
+      if (!arbiter_feed_classes[q][c]) continue;
+      while (central[q].class_backlog(c) < 3) begin
+        tarn_packet      made;
+        tarn_link_packet packet;
+        int pktlen = random.range(arbiter_feed_pktlen_min[q], arbiter_feed_pktlen_max[q]);
+        made = tarn_packet::make(next_id, random.range(0, 15), random.range(0, 15), random.range(0, 65535), pktlen, random);
+        next_id++;
+        packet             = new();
+        packet.id          = made.id;
+        packet.class_index = c;
+        packet.sop_cycle   = -1;
+        foreach (made.words[w]) packet.words.push_back(made.words[w]);
+        queue_own_downlink(q, packet, 1'b0);
+        dn_generated[q]++;
+      end
+    end
+  endfunction
+
+  always @(negedge core_clk)
+    for (int q = 0; q < PORTS; q++) if (arbiter_feed_on[q] && generator_on) arbiter_feed(q);
+
+  // IDLE and FILL blocks on the transmit lanes are gaps, except the IDLE that completes the
+  // slot of an FC block and those that end the row before an ALIGN row.
+  for (genvar p = 0; p < PORTS; p++) begin : g_slots
+    int held_gaps = 0;
+    bit after_fc = 1'b0;
+
+    always @(negedge tx_clk[p]) begin
+      block_t      blocks [LANES];
+      block_kind_e kind;
+      int          gaps;
+      for (int lane = 0; lane < LANES; lane++) begin
+        blocks[lane].header  = tx_header[8 * p + 2 * lane +: 2];
+        blocks[lane].payload = tx_block[256 * p + 64 * lane +: 64];
+      end
+      if (!row_is(blocks, KIND_ALIGN)) tx_gap_blocks[p] += held_gaps;
+      gaps = 0;
+      for (int lane = 0; lane < LANES; lane++) begin
+        kind = block_kind(blocks[lane]);
+        if (kind inside {KIND_IDLE, KIND_FILL} && !(kind == KIND_IDLE && after_fc)) gaps++;
+        after_fc = kind == KIND_FC;
+      end
+      held_gaps = gaps;
+      tx_all_blocks[p] += LANES;
+    end
+  end
+
+  typedef struct {
+    realtime time_seen;
+    int      packets;
+    longint  gaps;
+    longint  blocks;
+    int      from [PORTS + PORTS];
+    int      permits [CLASSES];
+  } arbiter_mark_t;
+
+  function automatic arbiter_mark_t arbiter_mark(int q);
+    arbiter_mark_t mark;
+    mark.time_seen = $realtime;
+    mark.packets   = tx_packets[q];
+    mark.gaps      = tx_gap_blocks[q];
+    mark.blocks    = tx_all_blocks[q];
+    for (int i = 0; i < PORTS + PORTS; i++) mark.from[i] = delivered_from[q][i];
+    for (int c = 0; c < CLASSES; c++) mark.permits[c] = central[q].dn_permits[c];
+    return mark;
+  endfunction
+
+  // Share of line rate taken by packets of a fixed length, each W + 1 slots of 1.28 ns.
+  function automatic real packet_rate(arbiter_mark_t first, arbiter_mark_t last, int words);
+    return 100.0 * (last.packets - first.packets) * (words + 1) * (LANE_PERIOD / 2.0) / (last.time_seen - first.time_seen);
+  endfunction
+
+  function automatic real busy_share(arbiter_mark_t first, arbiter_mark_t last);
+    return 100.0 - 100.0 * (last.gaps - first.gaps) / real'(last.blocks - first.blocks);
+  endfunction
+
+  function automatic void arbiter_fail(string text);
+    board.fail(text);
+    $display("BENCH FAIL arbiter: %s", text);
+  endfunction
+
+  task automatic arbiter_wait_delivered(int q, int count, int limit);
+    while (tx_packets[q] < count && limit > 0) begin
+      wait_cycles(8);
+      limit -= 8;
+    end
+  endtask
+
+  // Every input sends back-to-back 2-word packets to one output, and a round of the round
+  // robin serves each busy input once. Decisions are three cycles apart at least, and a winner
+  // whose request is in its third or low cycle delays the decision by one cycle at most, so
+  // the bound is one 2-word packet (3.84 cycles on the wire) every four cycles.
+  localparam real ARBITER_LOCAL_RATE = 100.0 * 3.84 / 4.0;
+
+  task automatic arbiter_local(int q, int inputs [$], string what);
+    arbiter_mark_t start;
+    arbiter_mark_t first;
+    arbiter_mark_t last;
+    int            fewest = 1 << 30;
+    int            most = 0;
+    int            budget = 14 + 180 / inputs.size();
+    real           rate;
+    start = arbiter_mark(q);
+    foreach (inputs[k]) begin
+      arbiter_route[inputs[k]] = q;
+      traffic_budget[inputs[k]] += budget;
+    end
+    arbiter_wait_delivered(q, tx_packets[q] + 6 * inputs.size(), 4000);
+    first = arbiter_mark(q);
+    wait_cycles(500);
+    last = arbiter_mark(q);
+    foreach (inputs[k]) begin
+      int served = last.from[inputs[k]] - first.from[inputs[k]];
+      if (last.from[inputs[k]] - start.from[inputs[k]] > budget - 3)
+        arbiter_fail($sformatf("input %0d ran out of packets before output %0d was measured", inputs[k], q));
+      if (served < fewest) fewest = served;
+      if (served > most) most = served;
+    end
+    rate = packet_rate(first, last, 2);
+    $display("arbiter rate 2-word %0d inputs %0.1f %%", inputs.size(), rate);
+    $display("arbiter %s: output %0d served each input %0d to %0d times in %0d packets", what, q, fewest, most,
+             last.packets - first.packets);
+    if (most - fewest > 2)
+      arbiter_fail($sformatf("%s: output %0d served its busy inputs %0d to %0d times, not once a round", what, q,
+                             fewest, most));
+    if (rate < ARBITER_LOCAL_RATE)
+      arbiter_fail($sformatf("%s: 2-word packets from %0d inputs fill %0.1f %% of output %0d, under %0.1f %%", what,
+                             inputs.size(), rate, q, ARBITER_LOCAL_RATE));
+    foreach (inputs[k]) traffic_budget[inputs[k]] = 0;
+  endtask
+
+  // One class of 2-word packets is held up by its permit loop, 1.28 (W + 1) / (W + 8) of
+  // line rate at most, and two classes overlap two loops.
+  localparam real ARBITER_ONE_CLASS_RATE = 100.0 * 1.28 * 3.0 / 10.0;
+  localparam real ARBITER_TWO_CLASS_RATE = 2.0 * ARBITER_ONE_CLASS_RATE;
+
+  task automatic arbiter_downlink_rate(int q, int classes, string what, real bound);
+    arbiter_mark_t first;
+    arbiter_mark_t last;
+    real           rate;
+    arbiter_feed_classes[q]    = classes;
+    arbiter_feed_pktlen_min[q] = 7;
+    arbiter_feed_pktlen_max[q] = 7;
+    arbiter_feed_on[q]         = 1'b1;
+    wait_cycles(100);
+    first = arbiter_mark(q);
+    wait_cycles(500);
+    last = arbiter_mark(q);
+    arbiter_feed_on[q] = 1'b0;
+    rate = packet_rate(first, last, 2);
+    $display("arbiter downlink rate 2-word %s %0.1f %%", what, rate);
+    if (rate < bound)
+      arbiter_fail($sformatf("downlink %0d carries 2-word packets of %s at %0.1f %% of line rate, under %0.1f %%", q, what,
+                             rate, bound));
+    wait_cycles(100);
+  endtask
+
+  task automatic test_arbiter();
+    int            inputs [$];
+    arbiter_mark_t first;
+    arbiter_mark_t last;
+    arbiter_mark_t first_long;
+    arbiter_mark_t last_long;
+    int            total;
+    real           share;
+
+    // the downlinks start at once, beside the local phases
+    arbiter_feed_classes[6]    = 4'b1111;
+    arbiter_feed_on[6]         = 1'b1;
+    arbiter_feed_classes[7]    = 4'b0001;
+    arbiter_feed_pktlen_min[7] = 4 * 30 - 1;
+    arbiter_feed_pktlen_max[7] = 4 * 66 - 1;
+    arbiter_feed_on[7]         = 1'b1;
+
+    // 1A and 1B: seven inputs to one output, then four to another. Port 7 receives nothing,
+    // so that no waiting FC block fills a gap on its transmit lanes.
+    inputs = '{0, 1, 2, 3, 4, 5, 6};
+    arbiter_local(2, inputs, "seven inputs");
+    first      = arbiter_mark(6);
+    first_long = arbiter_mark(7);
+    inputs = '{0, 1, 3, 4};
+    arbiter_local(5, inputs, "four inputs");
+    last      = arbiter_mark(6);
+    last_long = arbiter_mark(7);
+
+    // 2: every requesting class gets permits
+    arbiter_feed_on[6] = 1'b0;
+    total = 0;
+    for (int c = 0; c < CLASS_VL15; c++) total += last.permits[c] - first.permits[c];
+    $display("arbiter permits of output 6 by class: %0d %0d %0d %0d", last.permits[0] - first.permits[0],
+             last.permits[1] - first.permits[1], last.permits[2] - first.permits[2], last.permits[3] - first.permits[3]);
+    for (int c = 0; c < CLASS_VL15; c++) begin
+      share = 100.0 * (last.permits[c] - first.permits[c]) / ((total > 0) ? total : 1);
+      if (share < 20.0) arbiter_fail($sformatf("class %0d got %0.1f %% of the permits of output 6", c, share));
+    end
+
+    // 3A: one class of long packets leaves no slot empty
+    arbiter_feed_on[7] = 1'b0;
+    share = busy_share(first_long, last_long);
+    $display("arbiter downlink rate 30 to 66 words 1 class %0.2f %% (%0d packets)", share,
+             last_long.packets - first_long.packets);
+    if (share < 99.5)
+      arbiter_fail($sformatf("downlink 7 with one class of long packets leaves %0.2f %% of its slots empty",
+                             100.0 - share));
+    wait_cycles(300);
+
+    // 3B: short packets, one class and then two
+    arbiter_downlink_rate(7, 4'b0001, "1 class", ARBITER_ONE_CLASS_RATE);
+    arbiter_downlink_rate(7, 4'b0011, "2 classes", ARBITER_TWO_CLASS_RATE);
+
+    // 1C: VL15 heads among data packets of every length, and every packet must leave
+    arbiter_vl15_percent = 20;
+    arbiter_pktlen_min   = 7;
+    arbiter_pktlen_max   = 263;
+    for (int p = 0; p < PORTS; p++) if (p != 3) begin
+      arbiter_route[p] = 3;
+      traffic_budget[p] += 6;
+    end
+    run_traffic(0);
+    drain(3000);
+    if (!flows_settled()) arbiter_fail("packets to output 3 were never sent, the output hung");
+  endtask
+
   // MAIN
   initial begin
     automatic int name_hash = 0;
@@ -2671,6 +2930,7 @@ module tarn_ctr_tb;
       "reset_rx":   test_reset_rx();
       "reset_tx":   test_reset_tx();
       "reset_hclk": test_reset_hclk();
+      "arbiter":    test_arbiter();
       default:      ;
     endcase
     if (test_name != "workload" && test_name != "ppm") final_checks();
