@@ -5,7 +5,7 @@ cd "$(dirname "$0")/.."
 
 SIM=${SIM:-poppy}
 SEED=${SEED:-1}
-RUNS=(workload ppm reset_core reset_rx reset_tx reset_hclk errors contention permits lookup hoq)
+RUNS=(workload ppm reset_core reset_rx reset_tx reset_hclk errors contention permits lookup hoq arbiter)
 if [ $# -gt 0 ]; then
   RUNS=("$@")
 fi
