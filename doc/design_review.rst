@@ -179,7 +179,7 @@ reset.
        started a second one without a reservation, which then blocked the downlink as in R6.
      - high
      - Permits are pulses, each for exactly one packet, and the next permit of a class waits
-       until that packet has left the downlink FIFO.
+       until that packet has started at the FIFO head and its last word is in the downlink FIFO.
      - permits
    * - T1
      - Partition bench, one data VL, back-to-back 1,024-byte packets. A packet's blocks came back

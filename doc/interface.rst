@@ -576,9 +576,11 @@ Downlink:
 - Output p reserves MTU blocks of its VL c credits (nothing for VL15) and pulses
   ``cs_dn_permit[5p+c]`` once.
 - The central stage then sends exactly one class-c packet, and may start it in any later cycle.
-- Output p sends no further permit for c until the last word of that packet has left the
-  downlink FIFO for the egress. At that word the reservation is settled to the blocks of the
-  words received.
+- Output p sends no further permit for c until that packet has started at the FIFO head and its
+  last word has been written into the downlink FIFO. The reservation is settled at the packet's
+  last word to the blocks of the words received.
+- When several classes can be permitted, the permits take turns in a round robin over the
+  requesting classes, VL15 included.
 - A packet's ``cs_dn_class`` must be a class for which a permit is outstanding. The output
   grants no permit for a data VL that is not operational on port p.
 
@@ -715,11 +717,16 @@ Where requests meet
    * - Case
      - Outcome
    * - Two or more inputs request one output in one cycle
-     - Round robin over nine sources (inputs 0 to 7, the downlink as 8), VL15 requests first.
-       The pointer moves to one past the winner.
+     - Round robin over inputs 0 to 7, VL15 requests first. The pointer moves to one past the
+       winner when the winner takes its grant. A request in its third cycle, or in the low cycle
+       after it, keeps its place but is not granted, and the output waits for it.
    * - A downlink packet at the FIFO head and local requests
-     - The downlink is source 8 in the same round robin. Its credits were reserved with its
-       permit.
+     - The downlink's start at the FIFO head is not one of the output's decisions and is not
+       spaced three cycles from them, since its credits were reserved with its permit. It starts
+       once the local packets already granted have passed the crossbar, and no local grant is
+       made while it waits.
+   * - Downlink permit requests of several classes in one cycle
+     - Round robin over the requesting classes, VL15 included.
    * - A local grant and a downlink permit both possible in one cycle
      - One decision at a time, and at most one every three cycles. When both are possible they
        alternate, a permit after a grant and a grant after a permit.

@@ -436,18 +436,32 @@ below the blocks already sent gives no credit.
 - A grant needs blocks(W_len) of available credits on the output VL, and reserves them. At the
   packet's last word the reservation is settled: reserved_v drops by blocks(W_len) and sent_v
   rises by blocks of the words actually sent.
-- The output serves VL15 requests first, then round robin over its nine sources, inputs 0 to 7
-  and its downlink. The pointer moves to one past the winner.
-- An input still sending through the output can be granted its next packet before the current
-  one ends, but only when that input also wins the round robin.
+- The output serves VL15 requests first, then round robin over inputs 0 to 7. The pointer moves
+  to one past the winner when the winner takes its grant.
+- The grant reaches the input a cycle after the decision, so a request can be granted only in
+  its first two cycles. A request in its third cycle, or in the low cycle after it, keeps its
+  place in the round robin but is not granted. When it wins, the output makes no grant in that
+  cycle and a permit may take it instead. The output thus waits a cycle or two for a busy input
+  and never passes it over.
 - The arbitration over the requests that fit runs in every cycle, also when no decision is due.
-  In a cycle in which the input that won in the previous cycle has its request low, the output
-  makes no grant, and a permit may take the cycle instead. Without this rule an output whose
-  decisions kept falling on an input's low cycle between requests would pass that input over.
+- While one packet is read, the output can grant the next one to whichever input wins. The
+  crossbar lets only the input selected by the output read towards it. The select moves to the
+  next packet's input in the cycle after the current packet's last word enters the crossbar
+  register, so a change of input costs one empty cycle and a 2-word packet takes three cycles of
+  the crossbar.
 - The output makes one decision, a grant or a downlink permit, every three cycles at most, and
-  alternates between them when both are waiting. A 2-word packet lasts 3.84 cycles on the wire,
-  so this spacing keeps line rate. Each decision reads the registered credits left by the one
-  before, which cuts the one-cycle credit loop named in the requirements, section Known risks.
+  alternates between them when both are waiting. Each decision reads the registered credits
+  left by the one before, which cuts the one-cycle credit loop named in the requirements,
+  section Known risks.
+- A downlink packet at the FIFO head is not a decision, because its credits were reserved with
+  its permit. It starts as soon as the local packets already granted have passed the crossbar,
+  and no local grant is made while it waits.
+
+A 2-word packet lasts 3.84 cycles on the wire. Requests are held for three cycles and dropped
+for one, so the decisions of inputs whose requests run in step fall three or four cycles apart.
+At worst every decision waits one cycle for its winner, which still gives 3.84 / 4 = 96 % of
+line rate with 2-word packets. The testbench measures 99 % with four inputs and 97.5 % with
+seven, and requires 96 %.
 
 While the output's transmitter is in reset (``st_tx_ready`` 0), the output keeps granting data
 packets and sending permits without a credit check and without counting the blocks. Such a packet
@@ -663,18 +677,25 @@ is still in flight when both bits are 1 again.
 
 Packets of each class cross a central link only with a permit, one packet per permit pulse. The
 central stage holds ``cs_dn_req[c]`` while it has a class-c packet for the output. The output
-reserves MTU blocks of VL c (nothing for VL15) and pulses ``cs_dn_permit[c]``. It sends no further
-permit for c until the last word of that packet has left the downlink FIFO for the egress, and at
-that word it settles the reservation to the blocks of the words received. A downlink FIFO
-therefore holds only packets whose credits are reserved, and no class blocks another.
+reserves MTU blocks of VL c (nothing for VL15) and pulses ``cs_dn_permit[c]``. When the packet
+starts at the FIFO head it takes its own copy of the reservation, and at its last word it settles
+that copy to the blocks of the words received. The output sends the next permit for c once the
+packet has started and its last word has been written into the downlink FIFO, so the central
+stage never holds two permits of one class. A downlink FIFO therefore holds only packets whose
+credits are reserved, and no class blocks another. The permits of the requesting classes take
+turns in a round robin, VL15 included.
 
-The permit loop limits a stream of one class. From the last word of one packet leaving the FIFO
-to the first word of the next one leaving it takes about 8 cycles: permit cleared, permit
-register, central-stage capture, central-stage launch, our input register, FIFO write, round
-robin, egress start. The transmit FIFO and the egress buffer absorb the gap when the packets are
-at least 24 words long (W + 8 <= 1.28 (W + 1)). Shorter packets of one class reach
-1.28 (W + 1) / (W + 8) of line rate, 38 % for 2-word packets. Several classes on one downlink
-overlap their loops, so only a stream of short packets in a single class is slow.
+The permit loop limits a stream of one class. From the last word of one packet at our pins to
+the first word of the next one takes about 4 cycles with a central stage that launches in the
+cycle after the permit: our input register and FIFO write, arrival register, permit decision
+and permit register, central-stage capture and launch. The words
+still in the downlink FIFO, the egress buffer and the transmit FIFO cover that gap, so packets of
+one class keep line rate when they are at least 10 words long (W + 4 <= 1.28 (W + 1)). Shorter
+packets of one class reach about 1.28 (W + 1) / (W + 4) of line rate, 64 % for 2-word packets,
+so a central stage that takes up to four cycles more still gets the 1.28 (W + 1) / (W + 8) of
+line rate (38 % for 2-word packets) that the testbench requires. Several classes on one downlink overlap their loops, and their packets take no decision
+slot at the FIFO head, so two classes of 2-word packets reach 99 % of line rate against the 77 %
+of two overlapped loops.
 
 On the uplink the input raises ``cs_up_req[c]`` while a head packet of class c wants the uplink
 and it holds no permit for c. A permit pulse sets the stored permit, and starting a class-c packet
