@@ -117,7 +117,10 @@ set clock_buffers {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUF
 # TIMING REPAIR
 # The hold buffers are allowed for hold repair alone, which needs them on the receive inputs.
 set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
-set hold_margin 5
+# Sign-off times an input's delay from the clock arrival at a register that takes that port, which
+# can sit on another lane's tree than the register the input reaches. In shift mode at FF that put
+# scan_in[1] 5.8 ps below the flow's own figure, so the margin is 10 ps.
+set hold_margin 10
 
 # ROUTING STAGE
 # Clock nets take the two upper layers, on which their wires were estimated.
