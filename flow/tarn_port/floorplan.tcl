@@ -20,9 +20,11 @@ source $platform_dir/setRC.tcl
 set_dont_use $barred_cells
 
 # OUTLINE
-# The core height is the one that puts the synthesized cells, grown by what placement adds, at the
-# target utilization. Flip-flops count at the size of the scan twins that replace them before placement.
-# Rows and sites are whole, so the die is exact to the site grid.
+# The outline was frozen at RTL freeze, when the core height put the synthesized cells, grown by what
+# placement adds, at the target utilization. The estimate is still worked out and reported, and the
+# floorplan check holds the placed utilization to the target. Flip-flops count at the size of the scan
+# twins that replace them before placement. Rows and sites are whole, so the die is exact to the site
+# grid.
 source $flow_dir/common/scan.tcl
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -40,11 +42,12 @@ foreach inst [$block getInsts] {
 }
 set core_width [expr {$die_width - 2 * $core_margin}]
 set core_height [expr {$cell_area * $placement_growth / $target_utilization / $core_width}]
-set rows [expr {int(ceil($core_height / $row_height))}]
+set estimated_rows [expr {int(ceil($core_height / $row_height))}]
+set rows $outline_rows
 set core_height [expr {$rows * $row_height}]
 set die_height [expr {$core_height + 2 * $core_margin}]
-puts [format "outline: %.1f um2 of cells, core %.2f x %.2f um in %d rows, die %.2f x %.2f um" \
-    $cell_area $core_width $core_height $rows $die_width $die_height]
+puts [format "outline: %.1f um2 of cells, %d rows estimated, core %.2f x %.2f um in %d rows, die %.2f x %.2f um" \
+    $cell_area $estimated_rows $core_width $core_height $rows $die_width $die_height]
 
 initialize_floorplan -site $site \
     -die_area [list 0 0 $die_width $die_height] \

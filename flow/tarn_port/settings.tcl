@@ -1,8 +1,10 @@
 # FLOORPLAN
-# The partition is as wide as its column at the top (72.8 um) less the 8 um channel, and its height
-# follows from the cell area at the target utilization.
+# The partition is as wide as its column at the top (72.8 um) less the 8 um channel. Its height, 447
+# rows (die 121.77 um), followed from the cell area at the target utilization at RTL freeze, and the
+# top and the specification's die area hold it there.
 set design tarn_port
 set die_width 64.8
+set outline_rows 447
 set core_margin 0.54
 set target_utilization 0.58
 set utilization_tolerance 0.03
