@@ -102,6 +102,23 @@ foreach inst [$block getInsts] {
     }
 }
 
+# BUFFER BAND
+# The band between the die's south edge and the partitions carries the PHY and scan wires straight up
+# to the partition pins, with their port buffers beside the pins. The top's own logic is kept out of it
+# through global placement, because descriptor registers and their gates placed there left no room for
+# the port, hold and ECO delay cells, which then went up to 30 um away, and crowded the band's
+# horizontal tracks until global routing overflowed under a partition. The blockage is taken away
+# before the port buffers are placed.
+set band_top 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $partition_master} {
+        set band_top [expr {max($band_top, [[$inst getBBox] yMin])}]
+    }
+}
+set die [$block getDieArea]
+set band_blockage [create_blockage -region [list [expr {[$die xMin] / double($dbu)}] [expr {[$die yMin] / double($dbu)}] \
+    [expr {[$die xMax] / double($dbu)}] [expr {$band_top / double($dbu)}]]]
+
 # GLOBAL PLACEMENT
 global_placement -timing_driven -density $place_density
 foreach cell $held {
@@ -114,6 +131,7 @@ foreach cell $held {
 scan_stitch $block $scan_chains $results $scan_first_port
 global_connect
 global_placement -timing_driven -incremental -density $place_density
+odb::dbBlockage_destroy $band_blockage
 
 # REPAIR
 # Every port gets a buffer beside its pin, as sign-off asks, before slew and load are repaired, and the

@@ -63,10 +63,12 @@ set_dont_use $hold_cells
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 detailed_placement
 check_placement -verbose
-global_route -end_incremental -congestion_report_file $results/reports/route.congestion.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file $results/reports/route.congestion.rpt
 
 # The incremental route of the repaired nets went round the crowded M6 gcells and took up to 50 ps of
-# the repair back, so every net is routed again, in order of its slack.
+# the repair back, so every net is routed again, in order of its slack. That route must end without
+# overflow. The incremental one before it may leave a little, because the repair buffers crowd the
+# buffer band under a partition (32 tracks over at u_port_2 in one run), and this route clears it.
 global_route -congestion_iterations $route_congestion_iterations \
     -congestion_report_file $results/reports/route.congestion.rpt
 
