@@ -123,7 +123,9 @@ Not checked
   on the review above and not on a failing case.
 - The ERROR that ``okay_q`` gives (request dropped by the reset, acknowledge changed by it) was
   not reached, because the clocked ``core_up`` ended each of these transfers first.
-- The crossings check of sign-off runs on a synthesized netlist and was not run. The new
-  synchronizer and the ``okay_q`` field have their entries, unverified.
+- The crossings check of sign-off, run on the repaired layout (``--only crossings``), found the
+  ``okay_q`` crossing under the read-data entry. It found no crossing between the hclk reset
+  synchronizer and ``u_core_up_sync``, both in ``hclk``, so that stage has no entry of its own and
+  is named in the core reset's reason.
 - A transfer whose address phase comes before the slave sees a short core reset can reach the
   core after the reset has ended and take effect there, with either response.
