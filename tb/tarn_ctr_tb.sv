@@ -2120,6 +2120,28 @@ module tarn_ctr_tb;
     wait_cycles(40);
     central[2].up_peer_up = 1'b1;
     run_traffic(0);
+
+    // TWO HEADS ON ONE PERMIT
+    // Uplink 1 holds back class 0 until two packets are queued, then gives exactly one permit.
+    // The second packet is picked in the cycle after the first was handed to the reader, so
+    // the permit must be assigned by then, or the second packet leaves without one. The peer
+    // drops the link first to clear a permit stored ahead of a request.
+    drain(3000);
+    central[1].up_permit_enable[0] = 1'b0;
+    central[1].up_peer_up = 1'b0;
+    wait_cycles(40);
+    central[1].up_peer_up = 1'b1;
+    wait_cycles(40);
+    for (int k = 0; k < 2; k++) queued_choice[1].push_back(choice(PORTS, 0, 20, 40));
+    traffic_budget[1] += 2;
+    wait_cycles(300);
+    central[1].up_permit_enable[0] = 1'b1;
+    for (int limit = 0; limit < 100 && !central[1].up_permit_stored[0]; limit++) wait_cycles(1);
+    central[1].up_permit_enable[0] = 1'b0;
+    board.check(central[1].up_permit_stored[0], "uplink 1 got no class 0 permit");
+    wait_cycles(200);
+    central[1].up_permit_enable[0] = 1'b1;
+    run_traffic(0);
   endtask
 
   task automatic wait_for_downlink_permit(int q, int limit);
@@ -2142,6 +2164,30 @@ module tarn_ctr_tb;
   task automatic test_lookup();
     run_traffic(80);
     for (int p = 0; p < PORTS; p++) board.check(engine[p].spurious_answers > 0, "no lookup answer came without a request");
+
+    // RESULTS OF QUEUED VL15 PACKETS
+    // Input 7 queues single-block SMPs behind a VL15 head that waits for its uplink permit, and
+    // then a data packet for another output. Each SMP takes its route from its descriptor when
+    // it becomes the head, after the later lookups have been answered. A round fills 9 of the
+    // 10 VL15 blocks, so three rounds start an SMP behind the head at every block.
+    drain(3000);
+    for (int round = 0; round < 3; round++) begin
+      traffic_choice_t head = choice(PORTS, 15, 72, 72);
+      head.pktlen = 8;
+      central[7].up_permit_enable[CLASS_VL15] = 1'b0;
+      queued_choice[7].push_back(head);
+      for (int k = 0; k < 8; k++) begin
+        traffic_choice_t behind = choice(3, 15, 72, 72);
+        behind.pktlen = 8;
+        queued_choice[7].push_back(behind);
+      end
+      queued_choice[7].push_back(choice(5, 0, 4, 40));
+      traffic_budget[7] += queued_choice[7].size();
+      wait_cycles(300);
+      central[7].up_permit_enable[CLASS_VL15] = 1'b1;
+      run_traffic(0);
+      drain(3000);
+    end
   endtask
 
   // Blocked heads that are still queued leave one timeout after another.
