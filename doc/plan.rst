@@ -955,9 +955,8 @@ and the output's credit state, and starts the FC blocks. While ``enable`` is 0 t
 discards every packet, the FC generator is silent, the output grants nothing and sends no downlink
 permits, and stored packets still leave. ``enable`` must stay 0 for at least 256 core cycles
 and until every packet stored in the port's VL buffer has left. A packet bound for a disabled
-output, or for one that gets no credits, leaves only by the timeout
-(never with ``HOQ_LIMIT`` 0). A change of ``vl_count`` takes effect
-when ``enable`` rises.
+output, or for one that gets no credits, leaves only by the timeout (never with ``HOQ_LIMIT``
+0). A change of ``vl_count`` takes effect when ``enable`` rises.
 
 Floorplan
 =========
