@@ -84,3 +84,61 @@ wrote 20 figures, among them ``bench_eb_overflows=0``, ``bench_corrupted_packets
 ``bench_corrupted_end_bad=117`` and ``bench_lane_skew_blocks=2``. The timing figures are those of
 the earlier runs (setup +33.2 ps, hold +4.7 ps, 9.92 mW). The commits after 4539871 change only
 documents and report scripts.
+
+Repaired RTL
+------------
+
+The repair of the ABR count, the deskew's skew limit and the egress's FCTBS count (run record
+Repair of the output arbiter, downlink, resets, flow control and deskew) changed the partition, and
+its layout was built again. Two sign-off runs on the way failed and decided the flow:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Failed item
+     - Change that followed
+   * - whole run, layout of commit f7b1835
+     - ``hold/shift/FF: -0.00141 ns, scan_in[1] to u_rx_path.g_lane[2].u_lane.block_q[38]$_DFF_P_/SI``
+       (the flow read +4.4 ps there); ``die_area_um2: 7908.2 (at most 7900)``
+     - hold margin 10 ps (ef37a92), since sign-off takes the input's delay from the tree of
+       another lane's register that takes the port; outline held at its 447 rows of RTL freeze
+       (0c71a37)
+   * - whole run, layout of commit 0c71a37
+     - ``wire_length_um: 1.5978e+05, recorded as 1.5482e+05`` (the record check, run without
+       ``--record``)
+     - none; the record is written by the run below
+
+``make signoff SIGNOFF_ARGS=--record`` at commit decb8c4, whose partition files are those of
+0c71a37, gave SIGNOFF PASS with 27 checks passed in 8 minutes 21 seconds::
+
+    PASS  slack        39 of 39 items passed, 134 s
+    PASS  mutants      2 of 2 items passed, 412 s
+    PASS  goals        1 of 1 items passed, 0 s
+    figures: bench_port_gbps=100.4 bench_eb_overflows=0 bench_corrupted_packets=117
+      bench_corrupted_end_bad=117 bench_lane_skew_blocks=2 synth_cells=20764 die_area_um2=7890.7
+      cell_area_um2=4731.2 power_mw=10.009 setup_slack_ns=0.03567 hold_slack_ns=0.007815
+    SIGNOFF PASS tarn_port: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels,
+      faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Frozen RTL (commit 4539871)
+     - Repaired RTL (commit decb8c4)
+   * - Setup, hold
+     - +33.2 ps, +4.7 ps
+     - +35.7 ps, +7.8 ps
+   * - Synthesized cells
+     - 20,615
+     - 20,764
+   * - Cell area, wire length
+     - 4,747.0 um2, 154,821 um
+     - 4,731.2 um2, 159,779 um
+   * - Power
+     - 9.92 mW
+     - 10.01 mW
+   * - Placed utilization
+     - 58.0 %
+     - 58.1 %
