@@ -328,6 +328,46 @@ extracted parasitics after routing. Area is the top's own cell area without fill
      - not read
      - not read
      - 27,444
+   * - top-repair-layout (runs 1 to 3, repaired RTL)
+     - route
+     - -284.2 (run 1), +10.2 (run 3)
+     - not kept
+     - 18.9
+     - GRT-0116 under u_port_2 (runs 2 and 3)
+     - not routed
+     - not kept
+   * - top-repair-layout (run 4, overflow kept between repairs)
+     - eco
+     - +8.5 at the route gate
+     - 0
+     - 5.5
+     - 0
+     - not kept
+     - not kept
+   * - top-repair-layout (run 5, buffer band blockage)
+     - final
+     - 15.1
+     - 0
+     - 5.1
+     - 0
+     - 0
+     - 27,730
+   * - top-repair-layout (trial, 20 % band blockage)
+     - final
+     - 18.0
+     - 0
+     - 7.0
+     - 0
+     - not kept
+     - not kept
+   * - signoff-tarn_port (repaired RTL)
+     - final and views
+     - 35.7 at sign-off
+     - 0
+     - 7.8 at sign-off
+     - 0
+     - 0
+     - 4,731
 
 The records of testbench runs build no layout, so they are listed apart.
 
@@ -357,3 +397,8 @@ The records of testbench runs build no layout, so they are listed apart.
        the reset paths into the register crossing
      - frozen RTL fails ``reset_core`` (registers written after short core resets), the mend
        passes both
+   * - rtl-repair
+     - new top ``arbiter`` run, partition ``enable_abr`` and ``skew`` runs, extended top
+       ``reset_tx``, each on the frozen RTL and on the repair
+     - each case fails on the frozen RTL and passes on the repair, except the arbiter's hang, not
+       reproduced; 2-word packets fill 97.5 % (7 inputs) and 99.1 % (4 inputs) of an output
