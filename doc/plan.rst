@@ -1025,8 +1025,8 @@ routing blockage of the die's bounding box, and its outline goes into the top's 
    :width: 100%
    :alt: The routed top's own cells coloured by unit over the partitions, register files and notch
 
-   The routed top's own cells by unit, on the layout that the flow of commit 4c401e1 built
-   (``make unit-image`` at commit 3f193d6). Registers are coloured by their place in the RTL
+   The routed top's own cells by unit, on the layout that the flow of commit decb8c4 built
+   (``make unit-image``). Registers are coloured by their place in the RTL
    hierarchy, and every other cell by the unit of its nearest named neighbours.
 
 On that layout the crossbar holds the middle of the strip above partitions 3 and 4, as planned,
@@ -1140,13 +1140,14 @@ The macros' clock pins hang a little ahead of the registers around them, each fr
 that best meets the mean of the flip-flops within 25 um less 30 ps, through a buffer of its own
 beside the memory. The tree nets within reach arrive about 40 ps ahead of the flip-flops and the
 memory's buffer takes 18 ps of that, so the tree step reaches a lead of 20.5 ps on average over
-the 32 memories on its estimate, and routing leaves 10.7 ps at SS and 5.9 ps at FF (``make
-clock-report-top``, layout of commit 4c401e1). Trial runs of the tree step that aimed 10 ps further
+the 32 memories on its estimate, and routing leaves 10.7 ps at SS and 5.9 ps at FF on the layout
+of commit 4c401e1 and 5.2 ps at SS and 6.4 ps at FF on the layout of commit decb8c4 (``make
+clock-report-top``). Trial runs of the tree step that aimed 10 ps further
 ahead reached 23.2 ps, and with nets from up to 80 um away 16.3 ps, because the longer wire costs
 more than the earlier net gains. The smaller lead is kept, because every path at the memories
-meets its limits with it. In flat timing of that layout (``make memory-paths-top``) the memories'
-inputs keep 4.1 ps of hold at FF and 73.0 ps at SS and 111.7 ps of setup at SS, and their read
-paths 35.9 ps of setup at SS and 177.9 ps of hold at FF. A lead of 30 ps would give the read paths
+meets its limits with it. In flat timing of the layout of commit decb8c4 (``make
+memory-paths-top``) the memories' inputs keep 1.7 ps of hold at FF and 60.4 ps at SS and 172.6 ps
+of setup at SS, and their read paths 94.4 ps of setup at SS and 188.3 ps of hold at FF. A lead of 30 ps would give the read paths
 about 20 ps more and take as much from the inputs' setup. The lead counts within the 100 ps of
 skew.
 
@@ -1173,6 +1174,10 @@ on a reset and 30 ps on a chain input, whose functional budget leaves no more. T
 meets the top's own registers where they drive a partition pin with little logic between, which
 is also the capture path of scan; partition pins that flat timing of the routed layout shows short
 of hold there (port 7's ``eg_vl[2]`` and ``eg_vl[3]``) get 15 ps more at FF in the same stage.
+These amounts come from the layout of commit 4c401e1. On the layout of the repaired RTL (commit
+decb8c4) the core tree is about 40 ps later, the partitions' registers later still, and flat
+timing misses shift-mode hold by up to 50.3 ps at FF with this padding, so the shift mode is not
+closed there (run record Top layout of the repaired RTL).
 
 Scan
 ====
