@@ -7,7 +7,7 @@ RTL and passes after the mend. The failing lines below come from runs of the sim
 RTL of commit 8432428 put back in a work tree and the new testbench kept. The figures after the
 mend come from the same runs on the repaired RTL, and the benches' times from the Verilator build
 that sign-off uses. The register crossing has a record of its own (Bus slave and register crossing
-under resets).
+under resets), and the layouts have theirs (Top layout of the repaired RTL, Partition sign-off).
 
 Output arbiter
 --------------
