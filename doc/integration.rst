@@ -9,15 +9,15 @@ the top and for a look inside. The ports and registers are specified in the inte
 specification, and the reasons behind the floorplan, clocks and grid in the specification. These
 notes give what the chip needs at the macro's edge.
 
-Both levels are signed off: the whole sign-off runs of the partition and of the top give SIGNOFF
-PASS on the layouts below, with nothing pending (run records Top sign-off, section Whole run that
-passed, with the corrected limits, and Partition sign-off, section Later runs).
+The whole sign-off runs of the partition and of the top give SIGNOFF PASS on the layouts of the
+repaired RTL that the flow of commit decb8c4 built (run records Top sign-off, section Repaired
+RTL, and Partition sign-off, section Repaired RTL). The design is not signed off, because two of
+the project's own checks miss on the top's layout: ``core_clk`` insertion over both levels
+(601.6 ps at SS against 600 ps) and shift-mode hold at the partitions' pins in flat timing (see
+Shift mode and the last section).
 
-Unless a table names another run, its figures come from the layouts that the flow of commit
-4c401e1 built in an empty build folder, on which the whole sign-off runs of the run records ran
-(Top sign-off, section Whole run of the layout rebuilt from commit 4c401e1, and Partition
-sign-off, section Later runs). The hand-off files were written from those layouts by ``make
-views`` at commit 8327a3a.
+Unless a table names another run, its figures come from those layouts. The hand-off files were
+written from them by ``make views``.
 
 Floorplan
 =========
@@ -26,7 +26,7 @@ Floorplan
    :width: 100%
    :alt: The top's placed cells coloured by unit, with the partitions along the south edge, the register files above them and the notch at the north-east corner
 
-   The top's own cells coloured by unit (``make unit-image`` at commit 3f193d6). Registers are
+   The top's own cells coloured by unit (``make unit-image`` on the layout of commit decb8c4). Registers are
    coloured by their place in the RTL hierarchy, and every other cell by the unit of its nearest
    named neighbours.
 
@@ -203,36 +203,38 @@ flip-flops of both levels.
      - Insertion, FF
      - Skew, FF
    * - ``core_clk``
-     - 75,393
-     - 501.4 to 552.4
-     - 51.0
-     - 316.3 to 357.7
-     - 41.4
+     - 75,643
+     - 540.8 to 601.6
+     - 60.9
+     - 339.1 to 374.8
+     - 35.7
    * - ``rx_clk`` (32)
      - 623 or 624 each
-     - 177.1 to 209.3
-     - 14.3 at most
-     - 103.3 to 131.3
-     - 8.6 at most
+     - 178.6 to 226.1
+     - 9.5 at most
+     - 104.2 to 141.9
+     - 11.0 at most
    * - ``tx_clk`` (8)
      - 290 each
-     - 143.9 to 149.6
-     - 5.0
-     - 88.1 to 90.1
-     - 1.7
+     - 145.9 to 151.0
+     - 5.1
+     - 89.5 to 92.0
+     - 2.5
    * - ``hclk``
-     - 99
-     - 243.7 to 257.5
-     - 13.8
-     - 151.1 to 164.7
-     - 13.6
+     - 101
+     - 263.6 to 268.1
+     - 4.5
+     - 167.1 to 170.5
+     - 3.4
 
 The targets are 600 ps of insertion and 100 ps of skew for ``core_clk`` and 350 ps and 80 ps for
-the lane clocks. With the 5 % derates the spread between the latest late and the earliest early
-arrival of ``core_clk`` is 132.2 ps at SS and 92.1 ps at FF. The register files' clock pins lead
-the flip-flops' mean arrival by 10.7 ps at SS and 5.9 ps at FF. Inside a partition alone
-(``make clock-report-port``) ``core_clk`` takes 257.6 to 265.9 ps from the partition's pin at SS,
-the lane clocks at most 188.6 ps with 13.6 ps of skew, and ``tx_clk`` 122.2 to 126.3 ps.
+the lane clocks. ``core_clk`` misses its insertion by 1.6 ps at SS, on four flip-flops of
+``u_input_6``'s descriptors. With the 5 % derates the spread between the latest late and the
+earliest early arrival of ``core_clk`` is 143.5 ps at SS and 85.6 ps at FF. The register files'
+clock pins lead the flip-flops' mean arrival by 5.2 ps at SS and 6.4 ps at FF. Inside a partition
+alone (``make clock-report-port``) ``core_clk`` takes 263.8 to 270.9 ps from the partition's pin
+at SS, the lane clocks at most 205.7 ps with at most 11.2 ps of skew, and ``tx_clk`` 125.1 to
+129.0 ps.
 
 Shift mode
 ----------
@@ -250,9 +252,12 @@ consensus term.
 The scan tree reaches each partition's ``scan_clk`` pin as if no insertion lay behind it, because
 the partition's timing views are functional. Behind the pin the partition's trees take 120 to 235
 ps at SS, its transmit and lane registers about 100 ps before its core registers, so the
-partitions' registers take ``scan_clk`` after the top's: in flat timing of the layout of commit
-4c401e1, the ungated ones 78 ps later on average at SS and 33 ps at FF, and up to about 100 ps
-(run record Shift-mode views of the partition and the top's scan tree). The scan tree's insertion
+partitions' registers take ``scan_clk`` after the top's. On the layout of the frozen RTL (commit
+4c401e1) the ungated ones were 78 ps later on average at SS and 33 ps at FF, and up to about 100
+ps (run record Shift-mode views of the partition and the top's scan tree). On the repaired
+layout, whose core tree is later, the reset synchronizer behind ``tx_rst_n[7]`` takes
+``scan_clk`` 106 ps after the input's reference register at FF, against 49 ps before, and flat
+timing misses shift-mode hold by up to 50.3 ps at FF (run record Top layout of the repaired RTL). The scan tree's insertion
 and skew are not reported by a make target, since ``make clock-report-top`` covers the functional
 mode only.
 
@@ -377,9 +382,9 @@ in sign-off. The partition's north ports get 400 ps outside the partition and ke
 and its PHY ports carry the top's PHY budgets at its own pins.
 
 Against these budgets sign-off's slack check of the top, with the partitions by their views, reads
-setup +26.4 ps at SS and hold +4.2 ps at FF in both modes. Flat timing over both levels (``make
-flat-timing``) reads, in the functional mode, setup +24.4 ps at SS and hold +13.2 ps at SS and
-+5.1 ps at FF, and in shift mode setup +4,087.2 ps at SS and hold +24.7 ps at SS and +5.1 ps at
+setup +25.4 ps at SS and hold +3.4 ps at FF in both modes. Flat timing over both levels (``make
+flat-timing``) reads, in the functional mode, setup +20.3 ps at SS and hold +9.2 ps at SS and
++5.2 ps at FF, and in shift mode setup +4,219.7 ps at SS and hold -21.8 ps at SS and -50.3 ps at
 FF.
 
 Power grid and IR drop
@@ -399,14 +404,13 @@ supply pins and the top at the bump sources below.
      - Drop
    * - ``tarn_port``, M5 straps to the cell rails
      - 1.0 % (7 mV)
-     - VDD 0.165 % and VSS 0.165 %, 1.16 mV each (``signoff run signoff/tarn_port.toml --only
-       ir`` at commit 3f193d6)
+     - VDD 0.167 % (1.17 mV) and VSS 0.168 % (1.18 mV)
    * - ``tarn_ctr``, bumps through M9 and M8 to the partitions' M5 straps, the register files'
        M4 pins and the top's M2 rails
      - 2.0 % (14 mV)
-     - VDD 1.72 % (12.1 mV, 0.6879 V at worst), VSS 1.65 % (11.5 mV)
+     - VDD 1.81 % (12.6 mV), VSS 1.67 % (11.7 mV)
 
-Added up, the two levels drop 13.3 mV (1.9 %) on VDD and 12.7 mV (1.8 %) on VSS, within the 21 mV.
+Added up, the two levels drop 13.8 mV (2.0 %) on VDD and 12.9 mV (1.8 %) on VSS, within the 21 mV.
 
 The top was analysed with the bump plan below (``flow/tarn_ctr/bumps.tcl``, which writes the
 sources of sign-off's configuration of the top). The chip's bumps must feed the M9 straps at
@@ -435,8 +439,8 @@ Power on the workload
 =====================
 
 Sign-off's power check, with the activity of the top bench's workload run (every receive lane
-saturated), reads 407.2 mW for the whole macro (its ``power_mw`` figure, with each partition at
-its own figure of 9.917 mW). Its instance table gives 55.1 mW to the top's own cells and 176.8 mW
+saturated), reads 408.4 mW for the whole macro (its ``power_mw`` figure, with each partition at
+its own figure of 10.01 mW). Its instance table gives 55.5 mW to the top's own cells and 176.8 mW
 to the 32 register files, whose power rests on their typical view and is an estimate. The records
 do not break the rest of the total down.
 
@@ -525,23 +529,28 @@ Known restrictions and open items
   the bounds between clocks and on the Gray pointers, which touch no port. At the top they are the
   bounds between ``hclk`` and ``core_clk``, inside the block, and those from the lane clocks to
   ``scan_out``, where the views may be tighter than the constraints.
-- In shift mode the partitions' registers are clocked after the top's, up to about 100 ps, and
-  sign-off's shift-mode timing does not see the partition pins. The top's ECO stage pads the 16
-  lane resets, the 40 partition chain inputs that start in a core or transmit domain, and port
-  7's ``eg_vl[2]`` and ``eg_vl[3]``, from a list that flat timing of a routed layout gives. A new
-  layout needs flat timing before that list is trusted, and the 40 chain inputs keep only about 4
-  ps of hold margin at FF. Views of both modes were tried and did not route, because the
+- In shift mode the partitions' registers are clocked after the top's, and sign-off's shift-mode
+  timing does not see the partition pins. The top's ECO stage pads the 16 lane resets, the 40
+  partition chain inputs that start in a core or transmit domain, and port 7's ``eg_vl[2]`` and
+  ``eg_vl[3]``, by amounts that flat timing of the frozen RTL's layout gave. On the repaired
+  layout flat timing misses shift-mode hold by 50.3 ps at FF and 21.8 ps at SS, on padded inputs
+  and on paths from the top's registers into the partitions, so the design is not signed off in
+  shift mode.
+- ``core_clk`` insertion over both levels is 601.6 ps at SS, 1.6 ps over its target, because the
+  repaired layout's tree is about 40 ps later than the frozen RTL's. A placement trial with the
+  buffer band filled to at most 20 % brought it back to 553.6 ps (run record Top layout of the
+  repaired RTL). Views of both modes were tried and did not route, because the
   partition's own domains take ``scan_clk`` about 100 ps apart (run record Shift-mode views of
   the partition and the top's scan tree).
 - Flat timing relies on the OA222 form of the partitions' core root muxes (see Shift mode), and
   stops on a mux of another form.
-- The register files' clock pins lead the flip-flops by 10.7 ps at SS and 5.9 ps at FF. The plan
+- The register files' clock pins lead the flip-flops by 5.2 ps at SS and 6.4 ps at FF. The plan
   keeps that lead, since every path at the memories meets its limits with it (``make
-  memory-paths-top``: input hold 4.1 ps at FF, read setup 35.9 ps at SS).
+  memory-paths-top``: input hold 1.7 ps at FF, read setup 94.4 ps at SS).
 - ``tx_rst_n`` needs a pulse over two ``tx_clk`` edges (see Resets).
 - Sign-off's early run on the final layout notes 32 inputs, the lane resets among them, that are
   timed by a ``set_max_delay`` alone, with no port budget.
 - The top's testbench still lets two mutants through (a register file's write clock inverted, and
   the transmit FIFO's read-side reset held inactive, which shows only with a reset shorter than
-  two ``tx_clk`` edges), and the partition's two in the FC generator, one of them argued
-  equivalent from the RTL, not proved.
+  two ``tx_clk`` edges), and the partition's two in the FC generator, both argued from the RTL,
+  not proved.
