@@ -869,3 +869,53 @@ every figure as in the table above. ``make gray-report``, ``make cell-table``, `
 phy-port-timing`` and ``make memory-paths-top`` measured the same layout in this pass too (run
 records Gray pointer bus report and PHY ports at the top through the partitions' views, and the
 plan's clocking section).
+
+Repaired RTL
+------------
+
+``make signoff SIGNOFF_ARGS=--record SIGNOFF_JOBS=6`` at commit decb8c4, on the layouts of the
+repaired RTL (run record Top layout of the repaired RTL), ran both levels' sign-off and the own
+checks side by side. The top's run took 3 hours 46 minutes, the functional timing audit most of it::
+
+    PASS  crossings    10 of 10 items passed, 578 s
+    PASS  mutants      2 of 2 items passed, 3958 s
+    PASS  drc          3 of 3 items passed, 4017 s
+    PASS  exceptions   3 of 3 items passed, 13527 s
+    PASS  clocks       13 of 13 items passed, 13529 s
+    PASS  sdc          63 of 63 items passed, 13548 s
+    figures: bench_port_gbps=99.89 bench_cut_through_cycles=21 bench_eb_overflow_ports=0
+      bench_corrupted_sent=34 bench_corrupted_end_bad=34 bench_lane_skew_blocks=1.9962
+      synth_cells=1.054e+05 power_mw=408.36 setup_slack_ns=0.025407 hold_slack_ns=0.003438
+      timed_endpoints=1.592e+05 exceptions=14 excepted_endpoints=262
+    SIGNOFF PASS tarn_ctr: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+    own checks failed: clock-report-top flat-timing
+    make signoff failed: see the failed targets above
+
+The mutants check kept two survivors, 29 and 101, the two argued before. The draws of the repaired
+RTL had first left 2 and 3 as well, which the lookup and permits runs now catch. The two own checks
+that fail are in the pending list and in the run record of the layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Frozen RTL (layout of 4c401e1)
+     - Repaired RTL (layout of decb8c4)
+   * - Setup, hold
+     - +26.4 ps, +4.2 ps
+     - +25.4 ps, +3.4 ps
+   * - Synthesized cells
+     - 105,577
+     - 105,401
+   * - Power
+     - 407.2 mW
+     - 408.4 mW
+   * - Timed endpoints, exceptions over endpoints
+     - 158,071, 14 over 254
+     - 159,203, 14 over 262
+   * - IR drop, VDD and VSS
+     - 1.72 %, 1.65 %
+     - 1.81 %, 1.67 %
+   * - Audit time, functional and shift
+     - 3 h 8 min, 2 h 42 min
+     - 3 h 36 min, 2 h 42 min
