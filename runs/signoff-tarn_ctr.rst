@@ -918,4 +918,4 @@ that fail are in the pending list and in the run record of the layout.
      - 1.81 %, 1.67 %
    * - Audit time, functional and shift
      - 3 h 8 min, 2 h 42 min
-     - 3 h 36 min, 2 h 42 min
+     - 3 h 21 min, 2 h 42 min
