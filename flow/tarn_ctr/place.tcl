@@ -104,11 +104,15 @@ foreach inst [$block getInsts] {
 
 # BUFFER BAND
 # The band between the die's south edge and the partitions carries the PHY and scan wires straight up
-# to the partition pins, with their port buffers beside the pins. The top's own logic is kept out of it
+# to the partition pins, with their port buffers beside the pins. The top's own logic is mostly kept out of it
 # through global placement, because descriptor registers and their gates placed there left no room for
 # the port, hold and ECO delay cells, which then went up to 30 um away, and crowded the band's
-# horizontal tracks until global routing overflowed under a partition. The blockage is taken away
-# before the port buffers are placed.
+# horizontal tracks until global routing overflowed under a partition. The blockage is partial, at most
+# 20 % of the band's area: a full one packed that logic above the band, and the tree stage then built the
+# whole core tree about 40 ps later (mean register arrival 595.6 ps against 540.0 at SS), over the
+# specification's 600 ps insertion limit on a few registers. The blockage is taken away before the port
+# buffers are placed.
+set band_density 20
 set band_top 0
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] eq $partition_master} {
@@ -116,7 +120,7 @@ foreach inst [$block getInsts] {
     }
 }
 set die [$block getDieArea]
-set band_blockage [create_blockage -region [list [expr {[$die xMin] / double($dbu)}] [expr {[$die yMin] / double($dbu)}] \
+set band_blockage [create_blockage -max_density $band_density -region [list [expr {[$die xMin] / double($dbu)}] [expr {[$die yMin] / double($dbu)}] \
     [expr {[$die xMax] / double($dbu)}] [expr {$band_top / double($dbu)}]]]
 
 # GLOBAL PLACEMENT
