@@ -24,62 +24,51 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # SHIFT-MODE HOLD INTO THE PARTITIONS
-# The partitions' views are functional, so the top never sees a partition's lane reset synchronizers or
-# the heads of its scan chains in shift mode. Inside the partition those flip-flops take scan_clk 150 to
-# 240 ps after its pin, later than the top's registers, against which the tester's inputs are timed.
-# Flat timing of the routed layout missed hold there at FF by up to 52.6 ps on rx_rst_n and tx_rst_n and
-# by up to 25.9 ps on the inputs of the chains that start in a partition's core or transmit domain. Each
-# such input gets delay cells beside its partition pin until its delay from the die's pin at FF has grown
-# by the miss and a margin. The chain inputs are also held to the 0.4 ns budget of the functional mode,
-# which left them about 110 ps at SS, and a delay cell costs twice at SS what it gives at FF, so their
-# margin is only 4 ps.
-set eco_inputs {}
-foreach port [get_ports {rx_rst_n[*] tx_rst_n[*]}] {
-    lappend eco_inputs [list [get_full_name $port] 70.0]
-}
-for {set partition 0} {$partition < 8} {incr partition} {
-    for {set chain 2} {$chain <= 6} {incr chain} {
-        lappend eco_inputs [list "scan_in\[[expr {8 * $partition + $chain}]\]" 30.0]
+# The partitions' views are functional, so the top never sees a partition's scan_clk tree in shift mode.
+# Inside the partition the registers take scan_clk later than the top's registers, against which the
+# tester's inputs are timed, and the lane reset synchronizers and the heads of the chains that start in a
+# partition's core or transmit domain later still. Flat timing of this routed layout, in shift mode at both
+# corners, names every partition pin through which a path misses hold by less than the margin, and the delay
+# that its arrival must gain (eco_hold.tcl). Each such pin gets delay cells beside it until its arrival has
+# grown by that much at FF and at SS. The list is read from the layout, so that it follows each new layout.
+# The margin is small, since most of these pins carry functional paths at 1 ns as well (the egress data,
+# the flow-control release and the chain inputs' 0.4 ns budget), and a delay cell costs about twice at SS
+# what it gives at FF. Each step takes the smallest delay cell whose delay at FF, with a typical load,
+# covers what is still missing: about 13, 20, 28 and 36 ps for the four sizes.
+set eco_margin 4.0
+set eco_steps {{28.0 HB4xp67_ASAP7_75t_R} {20.0 HB3xp67_ASAP7_75t_R} {13.0 HB2xp67_ASAP7_75t_R} {0.0 HB1xp67_ASAP7_75t_R}}
+set eco_cells_per_input 6
+set physical_cells {}
+foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+        if {[$master getType] in {CORE_SPACER CORE_WELLTAP} || [string match ENDCAP* [$master getType]] || [string match DECAP* [$master getName]]} {
+            lappend physical_cells [$master getName]
+        }
     }
 }
-# The same lateness reaches the partition pins that the top's registers drive. A register launches there on
-# scan_clk in shift mode, and in capture, about 110 ps before the partition's register takes it at FF.
-# Flat timing of the routed layout of the flow with the grid's row limit missed hold at FF in shift mode
-# by 0.3 ps on port 7's eg_vl[3] and kept 0.5 ps on eg_vl[2], whose registers sit in u_output_7 next to
-# the partition with only an inverter between. Every other such path kept 5.1 ps or more. These pins get
-# delay cells until their arrival at FF has grown by the margin.
-set eco_pins {}
-foreach bit {2 3} {
-    lappend eco_pins [list "u_port_7/eg_vl\[$bit\]" 15.0]
+write_verilog -remove_cells $physical_cells $results/eco.flat_in.v
+# Both corners are read side by side, and a session that fails stops the stage.
+set sessions {}
+foreach corner {fast slow} {
+    set list $results/reports/eco.hold.$corner.txt
+    file delete $list
+    set env_vars [list CORNER=$corner SDC=$::env(SHIFT_SDC) TOP_NETLIST=$results/eco.flat_in.v TOP_SPEF=$results/route.spef \
+        PORT_DIR=$::env(PORT_DIR) MARGIN=$eco_margin LIST=$list]
+    set command [list env {*}$env_vars sta -no_init -exit -threads [expr {max(1, $::env(THREADS) / 2)}] \
+        $flow_dir/tarn_ctr/eco_hold.tcl >& $results/logs/eco.hold.$corner.log]
+    lappend sessions $corner $list [open |$command w]
 }
-set eco_cell HB4xp67_ASAP7_75t_R
-set eco_cells_per_input 4
-
-# The partition pin that a die pin reaches through buffers.
-proc partition_pin {bterm} {
-    set net [$bterm getNet]
-    for {set step 0} {$step < 8} {incr step} {
-        set next ""
-        foreach iterm [$net getITerms] {
-            if {![$iterm isInputSignal]} {
-                continue
-            }
-            set inst [$iterm getInst]
-            if {[[$inst getMaster] getName] eq $::partition_master} {
-                return $iterm
-            }
-            foreach output [$inst getITerms] {
-                if {[$output isOutputSignal]} {
-                    set next [$output getNet]
-                }
-            }
-        }
-        if {$next eq ""} {
-            break
-        }
-        set net $next
+set eco_needs [dict create]
+foreach {corner list channel} $sessions {
+    if {[catch {close $channel}]} {
+        error "flat shift-mode hold at $corner failed: see $results/logs/eco.hold.$corner.log"
     }
-    error "no partition pin behind [$bterm getName]"
+    set lines [split [string trim [read [set file [open $list]]]] \n]
+    close $file
+    foreach line [lrange $lines 1 end] {
+        lassign $line pin extra
+        dict set eco_needs $pin $corner $extra
+    }
 }
 
 # Earliest arrival in ps at a pin, over both edges, in one scene.
@@ -90,14 +79,6 @@ proc early_arrival {pin scene} {
         error "no arrival at [get_full_name $pin] in $scene"
     }
     return [tcl::mathfunc::min {*}$values]
-}
-
-# The delay from the die's pin to the partition pin, or the arrival itself at a pin driven from inside.
-proc input_delay {port pin scene} {
-    if {$port eq ""} {
-        return [early_arrival $pin $scene]
-    }
-    return [expr {[early_arrival $pin $scene] - [early_arrival $port $scene]}]
 }
 
 proc pin_name {iterm} {
@@ -120,23 +101,18 @@ foreach inst [$block getInsts] {
 
 estimate_parasitics -placement
 set eco_plans {}
-foreach entry $eco_inputs {
-    lassign $entry port_name extra
-    set bterm [$block findBTerm $port_name]
-    set iterm [partition_pin $bterm]
-    set pin [get_pins [pin_name $iterm]]
-    set port [get_ports $port_name]
-    lappend eco_plans [list $port_name $iterm $extra [input_delay $port $pin shift_fast] [input_delay $port $pin shift_slow]]
-}
-foreach entry $eco_pins {
-    lassign $entry pin_path extra
+foreach pin_path [lsort -dictionary [dict keys $eco_needs]] {
     lassign [split $pin_path /] inst_name term_name
-    set iterm [[$block findInst $inst_name] findITerm $term_name]
-    if {$iterm eq "NULL"} {
+    set inst [$block findInst $inst_name]
+    set iterm [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm $term_name]}]
+    if {$iterm eq "NULL" || [[$inst getMaster] getName] ne $partition_master} {
         error "no partition pin $pin_path"
     }
+    set needs [dict get $eco_needs $pin_path]
     set pin [get_pins [pin_name $iterm]]
-    lappend eco_plans [list - $iterm $extra [input_delay "" $pin shift_fast] [input_delay "" $pin shift_slow]]
+    lappend eco_plans [list $iterm [expr {[dict exists $needs fast] ? [dict get $needs fast] : 0.0}] \
+        [expr {[dict exists $needs slow] ? [dict get $needs slow] : 0.0}] \
+        [early_arrival $pin shift_fast] [early_arrival $pin shift_slow]]
 }
 
 global_route -start_incremental
@@ -144,21 +120,26 @@ unset_dont_use $hold_cells
 set eco_nets {}
 set eco_report {}
 foreach plan $eco_plans {
-    lassign $plan port_name iterm extra fast_before slow_before
+    lassign $plan iterm fast_extra slow_extra fast_before slow_before
     set pin [get_pins [pin_name $iterm]]
-    if {$port_name eq "-"} {
-        set port ""
-        set label [string map {[ _ ] {} / _} [pin_name $iterm]]
-    } else {
-        set port [get_ports $port_name]
-        set label [string map {[ _ ] {}} $port_name]
-    }
-    set driver_net [$iterm getNet]
-    lappend eco_nets $driver_net
+    set label [string map {[ _ ] {} / _} [pin_name $iterm]]
+    lappend eco_nets [$iterm getNet]
     set cells 0
-    while {[input_delay $port $pin shift_fast] < $fast_before + $extra} {
+    while {1} {
+        # What is still missing, in ps at FF; a delay cell gives about half as much at FF as at SS.
+        set missing [expr {max($fast_before + $fast_extra - [early_arrival $pin shift_fast],
+            ($slow_before + $slow_extra - [early_arrival $pin shift_slow]) / 2.0)}]
+        if {$missing <= 0} {
+            break
+        }
         if {$cells == $eco_cells_per_input} {
-            error "$port_name: $eco_cells_per_input delay cells did not add $extra ps at FF"
+            error "[pin_name $iterm]: $eco_cells_per_input delay cells did not add $fast_extra ps at FF and $slow_extra ps at SS"
+        }
+        foreach step $eco_steps {
+            lassign $step above eco_cell
+            if {$missing > $above} {
+                break
+            }
         }
         insert_buffer -buffer_cell $eco_cell -load_pins $pin -location [iterm_center $iterm] \
             -buffer_name eco_hold_${label}_$cells -net_name eco_hold_${label}_$cells
@@ -166,7 +147,7 @@ foreach plan $eco_plans {
         incr cells
         estimate_parasitics -placement
     }
-    lappend eco_report [list $port_name [pin_name $iterm] $cells $fast_before $slow_before]
+    lappend eco_report [list [pin_name $iterm] $cells $fast_extra $fast_before $slow_extra $slow_before]
 }
 set_dont_use $hold_cells
 
@@ -201,19 +182,18 @@ extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $results/eco.spef
 read_spef $results/eco.spef
 set channel [open $results/reports/eco.inputs.txt w]
-puts $channel [format "%-14s %-22s %5s %10s %10s %10s %10s %10s" input partition_pin cells ff_before ff_after ss_before \
-    ss_after func_setup]
+puts $channel [format "%-26s %5s %8s %10s %10s %8s %10s %10s %10s" partition_pin cells ff_need ff_before ff_after \
+    ss_need ss_before ss_after func_setup]
 set eco_failed 0
 foreach entry $eco_report {
-    lassign $entry port_name pin_path cells fast_before slow_before
+    lassign $entry pin_path cells fast_extra fast_before slow_extra slow_before
     set pin [get_pins $pin_path]
-    set port [expr {$port_name eq "-" ? "" : [get_ports $port_name]}]
     with_output_to_variable text [list report_checks -to $pin -path_delay max -format end -digits 1]
     if {![regexp {(-?[0-9.]+) \((MET|VIOLATED)\)} $text -> setup]} {
         error "no setup check at $pin_path"
     }
-    puts $channel [format "%-14s %-22s %5d %10.1f %10.1f %10.1f %10.1f %10.1f" $port_name $pin_path $cells $fast_before \
-        [input_delay $port $pin shift_fast] $slow_before [input_delay $port $pin shift_slow] $setup]
+    puts $channel [format "%-26s %5d %8.1f %10.1f %10.1f %8.1f %10.1f %10.1f %10.1f" $pin_path $cells $fast_extra $fast_before \
+        [early_arrival $pin shift_fast] $slow_extra $slow_before [early_arrival $pin shift_slow] $setup]
     if {$setup < 0} {
         set eco_failed 1
     }

@@ -69,7 +69,7 @@ place-top: $(TOP_DIR)/place.odb $(TOP_DIR)/floorplan.png $(TOP_DIR)/place.png
 PORT_ROUTED_LIBS := $(PORT_VIEW_DIR)/tarn_port_slow.lib $(PORT_VIEW_DIR)/tarn_port_fast.lib
 TOP_SHIFT_SDC := constraints/tarn_ctr.shift.sdc
 TOP_TIMING := flow/tarn_ctr/modes.tcl flow/tarn_ctr/clocks.tcl flow/tarn_port/reports.tcl $(TOP_SHIFT_SDC) $(PORT_ROUTED_LIBS)
-TOP_STAGE_ENV := $(TOP_PNR_ENV) SHIFT_SDC=$(TOP_SHIFT_SDC) PORT_VIEW_DIR=$(PORT_VIEW_DIR)
+TOP_STAGE_ENV := $(TOP_PNR_ENV) SHIFT_SDC=$(TOP_SHIFT_SDC) PORT_VIEW_DIR=$(PORT_VIEW_DIR) PORT_DIR=$(PORT_DIR)
 
 .PHONY: cts-top route-top eco-top final-top handoff-top
 
@@ -89,9 +89,12 @@ $(TOP_DIR)/route.sha: $(TOP_DIR)/cts.odb FORCE
 $(TOP_DIR)/route.odb: $(TOP_DIR)/route.sha
 	$(call top_stage,route)
 
-# Delay cells on the inputs whose shift-mode hold into the partitions only flat timing sees.
-$(TOP_DIR)/eco.sha: $(TOP_DIR)/route.odb FORCE
-	$(call stamp,$< flow/tarn_ctr/eco.tcl $(TOP_TIMING) $(TOP_FLOW_COMMON))
+# Delay cells on the partition pins whose shift-mode hold only flat timing sees, read from flat timing of
+# the routed top with the partition's netlist and SPEF.
+TOP_ECO_INPUTS := flow/tarn_ctr/eco.tcl flow/tarn_ctr/eco_hold.tcl flow/flat_design.tcl $(PORT_DIR)/final.v $(PORT_DIR)/final.spef
+
+$(TOP_DIR)/eco.sha: $(TOP_DIR)/route.odb $(PORT_DIR)/final.v $(PORT_DIR)/final.spef FORCE
+	$(call stamp,$< $(TOP_ECO_INPUTS) $(TOP_TIMING) $(TOP_FLOW_COMMON))
 
 $(TOP_DIR)/eco.odb: $(TOP_DIR)/eco.sha
 	$(call top_stage,eco)
