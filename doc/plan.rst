@@ -1025,15 +1025,14 @@ routing blockage of the die's bounding box, and its outline goes into the top's 
    :width: 100%
    :alt: The routed top's own cells coloured by unit over the partitions, register files and notch
 
-   The routed top's own cells by unit, on the layout that the flow of commit decb8c4 built
+   The routed top's own cells by unit, on the layout that the flow of commit afde5c3 built
    (``make unit-image``). Registers are coloured by their place in the RTL
    hierarchy, and every other cell by the unit of its nearest named neighbours.
 
 On that layout the crossbar holds the middle of the strip above partitions 3 and 4, as planned,
 and the downlink FIFOs the north edge. Each port's scheduler and VL buffer engines stay in its
-column. Descriptor rows of inputs 0, 3, 4 and 7 also fill the channels between the partitions, and
-those of inputs 3 and 4, under the crossbar, lie in the channels of the columns west and east of
-theirs.
+column. Descriptor rows fill most of the channels between the partitions, and output-arbiter,
+scheduler and register cells the others.
 
 Pins
 ----
@@ -1141,13 +1140,13 @@ that best meets the mean of the flip-flops within 25 um less 30 ps, through a bu
 beside the memory. The tree nets within reach arrive about 40 ps ahead of the flip-flops and the
 memory's buffer takes 18 ps of that, so the tree step reaches a lead of 20.5 ps on average over
 the 32 memories on its estimate, and routing leaves 10.7 ps at SS and 5.9 ps at FF on the layout
-of commit 4c401e1 and 5.2 ps at SS and 6.4 ps at FF on the layout of commit decb8c4 (``make
+of commit 4c401e1 and 5.5 ps at SS and 6.7 ps at FF on the layout of commit afde5c3 (``make
 clock-report-top``). Trial runs of the tree step that aimed 10 ps further
 ahead reached 23.2 ps, and with nets from up to 80 um away 16.3 ps, because the longer wire costs
 more than the earlier net gains. The smaller lead is kept, because every path at the memories
-meets its limits with it. In flat timing of the layout of commit decb8c4 (``make
-memory-paths-top``) the memories' inputs keep 1.7 ps of hold at FF and 60.4 ps at SS and 172.6 ps
-of setup at SS, and their read paths 94.4 ps of setup at SS and 188.3 ps of hold at FF. A lead of 30 ps would give the read paths
+meets its limits with it. In flat timing of the layout of commit afde5c3 (``make
+memory-paths-top``) the memories' inputs keep 2.6 ps of hold at FF and 67.6 ps at SS and 132.9 ps
+of setup at SS, and their read paths 101.5 ps of setup at SS and 186.5 ps of hold at FF. A lead of 30 ps would give the read paths
 about 20 ps more and take as much from the inputs' setup. The lead counts within the 100 ps of
 skew.
 
@@ -1167,17 +1166,18 @@ average at SS and 33 ps at FF, and up to about 100 ps. A top tree built to the p
 insertion clocks the transmit registers ahead of the top's instead, and the tester's hold on the
 ``tx_block`` outputs then needs about 2,000 delay cells along the south edge (run record
 Shift-mode views of the partition and the top's scan tree).
-The tester times ``rx_rst_n``, ``tx_rst_n`` and the scan inputs against the top's registers, so
-the lane resets and the inputs of the chains that start in a partition's core or transmit domain
-get delay cells beside their partition pins in an ECO stage after routing: at least 70 ps at FF
-on a reset and 30 ps on a chain input, whose functional budget leaves no more. The same lateness
-meets the top's own registers where they drive a partition pin with little logic between, which
-is also the capture path of scan; partition pins that flat timing of the routed layout shows short
-of hold there (port 7's ``eg_vl[2]`` and ``eg_vl[3]``) get 15 ps more at FF in the same stage.
-These amounts come from the layout of commit 4c401e1. On the layout of the repaired RTL (commit
-decb8c4) the core tree is about 40 ps later, the partitions' registers later still, and flat
-timing misses shift-mode hold by up to 50.3 ps at FF with this padding, so the shift mode is not
-closed there (run record Top layout of the repaired RTL).
+The tester times ``rx_rst_n``, ``tx_rst_n`` and the scan inputs against the top's registers, and
+the top's own registers launch into the partitions on the same scan clock, so every path into a
+partition starts early against the register that takes it. An ECO stage after routing reads the
+routed top flat, with the partition's netlist and SPEF, in shift mode at FF and SS, and gives each
+partition pin through which a path keeps less than 4 ps of hold delay cells beside the pin until
+its arrival has grown by the shortfall at both corners. The margin is small because most of these
+pins carry functional paths too: the egress data and flow-control release at 1 ns, and the chain
+inputs within their 0.4 ns budget. On the layout of commit afde5c3 the routed top missed shift-mode
+hold by up to 70.7 ps at FF and 101.4 ps at SS before the stage, and 139 pins (the 16 lane resets,
+32 chain inputs, 73 ``eg_data`` bits, 12 flow-control release bits and 6 ``eg_vl`` bits) took 178
+delay cells. Flat timing of the result keeps 4.4 ps of shift-mode hold at FF and 27.5 ps at SS
+(run record Top layout of the repaired RTL).
 
 Scan
 ====

@@ -360,6 +360,14 @@ extracted parasitics after routing. Area is the top's own cell area without fill
      - 0
      - not kept
      - not kept
+   * - top-repair-layout (run 6, 20 % band blockage, ECO list from flat timing)
+     - final
+     - 18.0
+     - 0
+     - 5.4
+     - 0
+     - 0
+     - 28,022
    * - signoff-tarn_port (repaired RTL)
      - final and views
      - 35.7 at sign-off

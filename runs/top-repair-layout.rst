@@ -39,7 +39,13 @@ report).
    * - 5
      - buffer band kept free of the top's logic through global placement (commit 8e25432)
      - final
-     - setup +15.1 ps, hold +5.1 ps, no router violation; the layout of the sign-off run
+     - setup +15.1 ps, hold +5.1 ps, no router violation; the layout of the sign-off run of
+       commit decb8c4
+   * - 6
+     - band filled to at most 20 %, ECO padding read from flat timing (commit afde5c3)
+     - final
+     - setup +18.0 ps, hold +5.4 ps, no router violation; the layout of the sign-off run of
+       commit afde5c3
 
 The congestion report of runs 2 and 3 named the PHY nets of ``u_port_2`` together with repair
 buffers, clock nets and scan-enable nets, and the placed DEF showed descriptor registers
@@ -100,12 +106,96 @@ A trial kept the blockage but let global placement fill the band to 20 % (``crea
 
 The trial brings the tree back to the reference's insertion. It still misses shift-mode hold on
 paths from the top's registers into ``u_port_7``, which the ECO stage's fixed list (``eg_vl[2]``
-and ``[3]`` of that port) does not cover. Both remaining misses come from the partitions taking
-``scan_clk`` after the top's registers, which only a partition shift tree that meets the top's core
-tree removes (run record Shift-mode views of the partition and the top's scan tree).
+and ``[3]`` of that port) does not cover. No whole sign-off run was made on the trial's layout.
 
-Not run
--------
+Run 6: the partial blockage and padding from flat timing
+--------------------------------------------------------
 
-No whole sign-off run was made on the trial's layout, and its slow shift-mode flat timing was not
-run.
+Run 6 takes the trial's blockage into the flow and replaces the ECO stage's fixed lists. The
+partitions take ``scan_clk`` after the top's registers, and the ECO stage cannot see that in the
+top's own timing, whose partition views are functional. The stage now writes the routed netlist
+and reads it flat with the partition's netlist and SPEF in shift mode, at FF and at SS in two
+sessions side by side (``flow/tarn_ctr/eco_hold.tcl``). Every partition pin through which a path
+keeps less than 4 ps of hold gets delay cells beside it until its arrival has grown by the
+shortfall at both corners, each step with the smallest of the four delay cells that covers what
+is missing. A path that misses hold without entering a partition would stop the stage, and none
+did. The fixed lists of the frozen RTL's layout are kept in ``flow/tarn_ctr/eco_fixed_lists.tcl``,
+outside the flow.
+
+The tree stage gave the trial's figures again (mean register arrival 545.1 ps and at most 598.8 ps
+at SS), and the route stage ended at setup +18.0 ps.
+
+.. list-table:: Shift-mode hold in flat timing, worst slack in ps
+   :header-rows: 1
+
+   * - Layout
+     - FF
+     - SS
+   * - Run 6 routed, before the ECO stage (its lists)
+     - -70.7 (``u_port_7/tx_rst_n``)
+     - -101.4 (``u_port_7/tx_rst_n``)
+   * - Run 6 after the ECO stage (``make flat-timing``)
+     - +4.4 (``u_port_6`` egress ``in_data_q[118]``)
+     - +27.5
+
+The stage padded 139 pins with 178 cells (102 HB1xp67, 32 HB2xp67, 7 HB3xp67 and 37 HB4xp67),
+and detailed routing of the changed nets ended with no violation.
+
+.. list-table:: Padded partition pins by kind
+   :header-rows: 1
+
+   * - Pins
+     - Count
+     - Delay cells
+   * - ``rx_rst_n`` and ``tx_rst_n``
+     - 16
+     - 33
+   * - chain inputs ``scan_in``
+     - 32
+     - 51
+   * - egress data ``eg_data``
+     - 73
+     - 76
+   * - flow-control release ``fc_release_class`` and ``fc_release_blocks``
+     - 12
+     - 12
+   * - ``eg_vl``
+     - 6
+     - 6
+
+The padded pins keep at least 56.7 ps of functional setup at SS (``u_port_7/scan_in[5]``), in
+the ECO stage's report. Flat functional timing of run 6 gives setup +19.4 ps at SS and hold
++25.8 ps at SS and +6.8 ps at FF.
+
+``make signoff`` at commit afde5c3 ran every own check on this layout, and all passed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Run 5 (commit decb8c4)
+     - Run 6 (commit afde5c3)
+   * - ``core_clk`` insertion and skew at SS (``make clock-report-top``)
+     - 601.6 / 60.9 ps, failed
+     - 553.6 / 48.1 ps, passed
+   * - ``core_clk`` insertion and skew at FF
+     - 374.8 / 35.7 ps
+     - 353.0 / 35.9 ps
+   * - Flat shift-mode hold, FF / SS (``make flat-timing``)
+     - -50.3 / -21.8 ps, failed
+     - +4.4 / +27.5 ps, passed
+   * - Flat functional setup at SS, hold at SS / FF
+     - +20.3, +9.2 / +5.2 ps
+     - +19.4, +25.8 / +6.8 ps
+   * - SLVT share of the top (``make check-vt-top``)
+     - 9.4 %
+     - 9.8 %
+   * - Top placed utilization (``make check-floorplan-top``)
+     - 56.6 %
+     - 57.6 %
+
+The top's cells after the whole flow rose from 174,804 to 182,100 (``make cell-table``), most of
+it in hold buffers: the tree stage's hold repair inserted 10,678, against 6,161 hold buffers in
+the final layout of run 5. About 4,300 of them feed the scan inputs of downlink FIFO row registers
+from the row register before them in the chain. Why the earlier tree needs more there was not
+examined.
