@@ -10,11 +10,9 @@ specification, and the reasons behind the floorplan, clocks and grid in the spec
 notes give what the chip needs at the macro's edge.
 
 The whole sign-off runs of the partition and of the top give SIGNOFF PASS on the layouts of the
-repaired RTL that the flow of commit decb8c4 built (run records Top sign-off, section Repaired
-RTL, and Partition sign-off, section Repaired RTL). The design is not signed off, because two of
-the project's own checks miss on the top's layout: ``core_clk`` insertion over both levels
-(601.6 ps at SS against 600 ps) and shift-mode hold at the partitions' pins in flat timing (see
-Shift mode and the last section).
+repaired RTL that the flow of commit afde5c3 built, and every one of the project's own checks
+passes on them (run records Top sign-off, section Layout of commit afde5c3, and Partition
+sign-off, section Repaired RTL).
 
 Unless a table names another run, its figures come from those layouts. The hand-off files were
 written from them by ``make views``.
@@ -26,16 +24,16 @@ Floorplan
    :width: 100%
    :alt: The top's placed cells coloured by unit, with the partitions along the south edge, the register files above them and the notch at the north-east corner
 
-   The top's own cells coloured by unit (``make unit-image`` on the layout of commit decb8c4). Registers are
+   The top's own cells coloured by unit (``make unit-image`` on the layout of commit afde5c3). Registers are
    coloured by their place in the RTL hierarchy, and every other cell by the unit of its nearest
    named neighbours.
 
 The partitions stand in a row along the south edge, the register files of each port in one row
 above its partition, and the top's logic in the strip above them. The crossbar sits in the middle
 of the strip above partitions 3 and 4, the downlink FIFOs run along the north edge above their
-ports, and each port's scheduler and VL buffer engines stay in its own column. Some descriptor
-rows fill the channels between the partitions, those of inputs 3 and 4 in the channels of the
-columns beside theirs. Port 7's central-link logic lies west of the notch.
+ports, and each port's scheduler and VL buffer engines stay in its own column. Descriptor rows
+fill most of the channels between the partitions. Port 7's central-link logic lies west of the
+notch.
 
 .. list-table:: Outlines, um
    :header-rows: 1
@@ -204,10 +202,10 @@ flip-flops of both levels.
      - Skew, FF
    * - ``core_clk``
      - 75,643
-     - 540.8 to 601.6
-     - 60.9
-     - 339.1 to 374.8
-     - 35.7
+     - 505.4 to 553.6
+     - 48.1
+     - 317.1 to 353.0
+     - 35.9
    * - ``rx_clk`` (32)
      - 623 or 624 each
      - 178.6 to 226.1
@@ -216,22 +214,21 @@ flip-flops of both levels.
      - 11.0 at most
    * - ``tx_clk`` (8)
      - 290 each
-     - 145.9 to 151.0
+     - 145.8 to 151.1
      - 5.1
      - 89.5 to 92.0
      - 2.5
    * - ``hclk``
      - 101
-     - 263.6 to 268.1
-     - 4.5
-     - 167.1 to 170.5
-     - 3.4
+     - 236.1 to 241.1
+     - 5.0
+     - 148.3 to 151.5
+     - 3.2
 
 The targets are 600 ps of insertion and 100 ps of skew for ``core_clk`` and 350 ps and 80 ps for
-the lane clocks. ``core_clk`` misses its insertion by 1.6 ps at SS, on four flip-flops of
-``u_input_6``'s descriptors. With the 5 % derates the spread between the latest late and the
-earliest early arrival of ``core_clk`` is 143.5 ps at SS and 85.6 ps at FF. The register files'
-clock pins lead the flip-flops' mean arrival by 5.2 ps at SS and 6.4 ps at FF. Inside a partition
+the lane clocks. With the 5 % derates the spread between the latest late and the earliest early
+arrival of ``core_clk`` is 122.5 ps at SS and 82.5 ps at FF. The register files' clock pins lead
+the flip-flops' mean arrival by 5.5 ps at SS and 6.7 ps at FF. Inside a partition
 alone (``make clock-report-port``) ``core_clk`` takes 263.8 to 270.9 ps from the partition's pin
 at SS, the lane clocks at most 205.7 ps with at most 11.2 ps of skew, and ``tx_clk`` 125.1 to
 129.0 ps.
@@ -254,12 +251,13 @@ the partition's timing views are functional. Behind the pin the partition's tree
 ps at SS, its transmit and lane registers about 100 ps before its core registers, so the
 partitions' registers take ``scan_clk`` after the top's. On the layout of the frozen RTL (commit
 4c401e1) the ungated ones were 78 ps later on average at SS and 33 ps at FF, and up to about 100
-ps (run record Shift-mode views of the partition and the top's scan tree). On the repaired
-layout, whose core tree is later, the reset synchronizer behind ``tx_rst_n[7]`` takes
-``scan_clk`` 106 ps after the input's reference register at FF, against 49 ps before, and flat
-timing misses shift-mode hold by up to 50.3 ps at FF (run record Top layout of the repaired RTL). The scan tree's insertion
-and skew are not reported by a make target, since ``make clock-report-top`` covers the functional
-mode only.
+ps (run record Shift-mode views of the partition and the top's scan tree). The top's ECO stage
+reads the routed top flat in shift mode and pads every partition pin through which a path keeps
+less than 4 ps of hold. On the layout of commit afde5c3 it padded 139 pins with 178 delay cells,
+and flat timing keeps 4.4 ps of shift-mode hold at FF and 27.5 ps at SS (run record Top layout of
+the repaired RTL). An integrator who changes the scan clock's arrival at the partitions must run
+that stage again. The scan tree's insertion and skew are not reported by a make target, since
+``make clock-report-top`` covers the functional mode only.
 
 Resets
 ======
@@ -382,9 +380,9 @@ in sign-off. The partition's north ports get 400 ps outside the partition and ke
 and its PHY ports carry the top's PHY budgets at its own pins.
 
 Against these budgets sign-off's slack check of the top, with the partitions by their views, reads
-setup +25.4 ps at SS and hold +3.4 ps at FF in both modes. Flat timing over both levels (``make
-flat-timing``) reads, in the functional mode, setup +20.3 ps at SS and hold +9.2 ps at SS and
-+5.2 ps at FF, and in shift mode setup +4,219.7 ps at SS and hold -21.8 ps at SS and -50.3 ps at
+setup +23.6 ps at SS and hold +4.9 ps at FF in both modes. Flat timing over both levels (``make
+flat-timing``) reads, in the functional mode, setup +19.4 ps at SS and hold +25.8 ps at SS and
++6.8 ps at FF, and in shift mode setup +3,981.3 ps at SS and hold +27.5 ps at SS and +4.4 ps at
 FF.
 
 Power grid and IR drop
@@ -408,9 +406,9 @@ supply pins and the top at the bump sources below.
    * - ``tarn_ctr``, bumps through M9 and M8 to the partitions' M5 straps, the register files'
        M4 pins and the top's M2 rails
      - 2.0 % (14 mV)
-     - VDD 1.81 % (12.6 mV), VSS 1.67 % (11.7 mV)
+     - VDD 1.76 % (12.3 mV), VSS 1.80 % (12.6 mV)
 
-Added up, the two levels drop 13.8 mV (2.0 %) on VDD and 12.9 mV (1.8 %) on VSS, within the 21 mV.
+Added up, the two levels drop 13.5 mV (1.9 %) on VDD and 13.8 mV (2.0 %) on VSS, within the 21 mV.
 
 The top was analysed with the bump plan below (``flow/tarn_ctr/bumps.tcl``, which writes the
 sources of sign-off's configuration of the top). The chip's bumps must feed the M9 straps at
@@ -439,8 +437,8 @@ Power on the workload
 =====================
 
 Sign-off's power check, with the activity of the top bench's workload run (every receive lane
-saturated), reads 408.4 mW for the whole macro (its ``power_mw`` figure, with each partition at
-its own figure of 10.01 mW). Its instance table gives 55.5 mW to the top's own cells and 176.8 mW
+saturated), reads 410.3 mW for the whole macro (its ``power_mw`` figure, with each partition at
+its own figure of 10.01 mW). Its instance table gives 57.4 mW to the top's own cells and 176.8 mW
 to the 32 register files, whose power rests on their typical view and is an estimate. The records
 do not break the rest of the total down.
 
@@ -461,41 +459,41 @@ about 25 ps better than flat timing does.
      - Size
      - Made by
    * - ``tarn_ctr.gds``
-     - 307,837,606
+     - 297,033,674
      - the merge of the top's final DEF with the kit's cells and the partition's GDS; the register
        files' cells are empty, since the kit has no layout for them
    * - ``tarn_ctr.lef``
      - 1,113,781
      - the top's hand-off step at SS (``flow/tarn_ctr/handoff.tcl``), with the notch cut out
    * - ``tarn_ctr.ss.lib``, ``.ff.lib``, ``.tt.lib``
-     - 18,146,000, 18,230,029 and 18,120,734
+     - 18,324,306, 18,140,711 and 18,157,712
      - the same step, one session a corner, with the partition's view and the register file's
        typical view
    * - ``tarn_ctr.v``
-     - 22,722,003
+     - 23,011,939
      - the top's finishing stage, without fill, decap and tap cells
    * - ``tarn_ctr.ss.spef``, ``.ff.spef``, ``.tt.spef``
-     - 293,416,838 each
+     - 283,496,308 each
      - the top's finishing stage's extraction; the kit's rules hold one corner, so the three files
        are the same extraction
    * - ``tarn_ctr.func.sdc``, ``tarn_ctr.shift.sdc``
      - 8,266 and 2,110
      - the top's constraints of each mode
    * - ``tarn_port.gds``
-     - 36,105,008
+     - 36,383,966
      - the merge of the partition's final DEF with the kit's cells
    * - ``tarn_port.lef``
      - 142,976
      - the partition's view stage at SS (``flow/tarn_port/views.tcl``), every layer up to M5
        closed over the block
    * - ``tarn_port.ss.lib``, ``.ff.lib``, ``.tt.lib``
-     - 2,599,423, 2,615,640 and 2,600,550
+     - 2,590,296, 2,675,922 and 2,648,292
      - the same stage, one session a corner
    * - ``tarn_port.v``
-     - 3,674,350
+     - 3,648,629
      - the partition's finishing stage
    * - ``tarn_port.ss.spef``, ``.ff.spef``, ``.tt.spef``
-     - 30,595,115 each
+     - 31,221,844 each
      - the partition's finishing stage's extraction, one corner as above
    * - ``tarn_port.func.sdc``, ``tarn_port.shift.sdc``
      - 5,745 and 1,606
@@ -530,23 +528,17 @@ Known restrictions and open items
   bounds between ``hclk`` and ``core_clk``, inside the block, and those from the lane clocks to
   ``scan_out``, where the views may be tighter than the constraints.
 - In shift mode the partitions' registers are clocked after the top's, and sign-off's shift-mode
-  timing does not see the partition pins. The top's ECO stage pads the 16 lane resets, the 40
-  partition chain inputs that start in a core or transmit domain, and port 7's ``eg_vl[2]`` and
-  ``eg_vl[3]``, by amounts that flat timing of the frozen RTL's layout gave. On the repaired
-  layout flat timing misses shift-mode hold by 50.3 ps at FF and 21.8 ps at SS, on padded inputs
-  and on paths from the top's registers into the partitions, so the design is not signed off in
-  shift mode.
-- ``core_clk`` insertion over both levels is 601.6 ps at SS, 1.6 ps over its target, because the
-  repaired layout's tree is about 40 ps later than the frozen RTL's. A placement trial with the
-  buffer band filled to at most 20 % brought it back to 553.6 ps (run record Top layout of the
-  repaired RTL). Views of both modes were tried and did not route, because the
-  partition's own domains take ``scan_clk`` about 100 ps apart (run record Shift-mode views of
-  the partition and the top's scan tree).
+  timing does not see the partition pins. The top's ECO stage pads every partition pin that flat
+  timing of the routed top shows within 4 ps of shift-mode hold (139 pins and 178 delay cells on
+  the layout of commit afde5c3), so a change to the scan clock's arrival at the partitions needs
+  that stage again. Views of both modes were tried and did not route, because the partition's own
+  domains take ``scan_clk`` about 100 ps apart (run record Shift-mode views of the partition and
+  the top's scan tree).
 - Flat timing relies on the OA222 form of the partitions' core root muxes (see Shift mode), and
   stops on a mux of another form.
-- The register files' clock pins lead the flip-flops by 5.2 ps at SS and 6.4 ps at FF. The plan
+- The register files' clock pins lead the flip-flops by 5.5 ps at SS and 6.7 ps at FF. The plan
   keeps that lead, since every path at the memories meets its limits with it (``make
-  memory-paths-top``: input hold 1.7 ps at FF, read setup 94.4 ps at SS).
+  memory-paths-top``: input hold 2.6 ps at FF, read setup 101.5 ps at SS).
 - ``tx_rst_n`` needs a pulse over two ``tx_clk`` edges (see Resets).
 - Sign-off's early run on the final layout notes 32 inputs, the lane resets among them, that are
   timed by a ``set_max_delay`` alone, with no port budget.

@@ -368,6 +368,14 @@ extracted parasitics after routing. Area is the top's own cell area without fill
      - 0
      - 0
      - 28,022
+   * - signoff-tarn_ctr (layout of afde5c3, whole sign-off run SIGNOFF PASS, own checks passed)
+     - final and GDS
+     - 23.6 at sign-off
+     - 0
+     - 4.9 at sign-off
+     - 0
+     - 0
+     - 27,458
    * - signoff-tarn_port (repaired RTL)
      - final and views
      - 35.7 at sign-off

@@ -142,3 +142,8 @@ its layout was built again. Two sign-off runs on the way failed and decided the 
    * - Placed utilization
      - 58.0 %
      - 58.1 %
+
+``make signoff SIGNOFF_ARGS=--record`` at commit afde5c3, whose partition files are still those of
+0c71a37, built the same partition layout and gave SIGNOFF PASS with 27 checks passed again, with
+every figure of the run above unchanged (setup +35.7 ps, hold +7.8 ps, 10.009 mW, wire length
+159,779 um).

@@ -6,19 +6,19 @@ tarn_ctr,bench_cycles,5914
 tarn_ctr,bench_eb_overflow_ports,0
 tarn_ctr,bench_lane_skew_blocks,1.9962
 tarn_ctr,bench_port_gbps,99.89
-tarn_ctr,cell_area_um2,27165.5
+tarn_ctr,cell_area_um2,27457.6
 tarn_ctr,core_area_um2,125447
 tarn_ctr,die_area_um2,126314
 tarn_ctr,excepted_endpoints,262
 tarn_ctr,exceptions,14
-tarn_ctr,hold_slack_ns,0.003438
+tarn_ctr,hold_slack_ns,0.004933
 tarn_ctr,max_delays_ns,1
 tarn_ctr,period_ns,1
-tarn_ctr,power_mw,408.355
-tarn_ctr,setup_slack_ns,0.025407
+tarn_ctr,power_mw,410.278
+tarn_ctr,setup_slack_ns,0.023637
 tarn_ctr,synth_cells,105401
 tarn_ctr,timed_endpoints,159203
-tarn_ctr,wire_length_um,1.789e+06
+tarn_ctr,wire_length_um,1.80587e+06
 tarn_port,bench_corrupted_end_bad,117
 tarn_port,bench_corrupted_packets,117
 tarn_port,bench_eb_overflows,0
