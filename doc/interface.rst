@@ -613,9 +613,10 @@ address, and only 32-bit transfers at word addresses are served.
   core is in reset as seen in ``hclk``, gets a two-cycle ERROR response starting in its first
   data-phase cycle: ``ahb_hreadyout`` 0 and ``ahb_hresp`` 1, then both 1. A transfer waiting on the
   core when the core reset comes also ends with ERROR, and a write that ends so has no effect
-  after the reset. A transfer whose address phase comes in the three ``hclk`` cycles after
-  ``core_rst_n`` falls, before the slave sees the reset, can still reach the core after a short
-  reset has ended and take effect there, whatever its response.
+  after the reset. This holds also for a transfer whose address phase comes in the ``hclk``
+  cycles after ``core_rst_n`` falls, before the slave sees the reset: after a reset the core takes
+  no request until the slave has seen the reset and its end, so a request sent before is never
+  performed, and each access is performed at most once.
 - Any other address reads 0, writes to it are ignored, and both end with OKAY. Writes to
   read-only registers are ignored.
 

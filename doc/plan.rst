@@ -457,11 +457,15 @@ below the blocks already sent gives no credit.
   cycle and a permit may take it instead. The output thus waits a cycle or two for a busy input
   and never passes it over.
 - The arbitration over the requests that fit runs in every cycle, also when no decision is due.
-- While one packet is read, the output can grant the next one to whichever input wins. The
-  crossbar lets only the input selected by the output read towards it. The select moves to the
-  next packet's input in the cycle after the current packet's last word enters the crossbar
-  register, so a change of input costs one empty cycle and a 2-word packet takes three cycles of
-  the crossbar.
+- While one packet is read, the output can grant the next one. The input being read may be
+  granted at any time, since it reads that packet right after the current one. The crossbar lets
+  only the input selected by the output read towards it, so any other input that wins is granted
+  only once the packet being read has at most 8 words left by its length in blocks (four words a
+  block), and a granted input waits at most that long before it reads. Until then the output
+  grants nothing, and the input, whose request was refused, serves its other classes. The select
+  moves to the next packet's input in the cycle after the current packet's last word enters the
+  crossbar register, so a change of input costs one empty cycle and a 2-word packet takes three
+  cycles of the crossbar.
 - The output makes one decision, a grant or a downlink permit, every three cycles at most, and
   alternates between them when both are waiting. Each decision reads the registered credits
   left by the one before, which cuts the one-cycle credit loop named in the requirements,
@@ -903,10 +907,14 @@ top, on the fifth edge after the pin rises. The core clock must run while ``core
 The AHB slave sees the core reset through the hclk reset synchronizer and two more hclk flops,
 because it uses the core's state as data. That view falls within three ``hclk`` edges of the pin,
 holds for at least one edge whatever the pulse width, and ends on the fourth ``hclk`` edge after the
-pin rises. In its reset the register file clears its acknowledge toggle, the slave returns its
-request toggle to it, and the register file takes no request until the two agree, so a request
-left over from before the reset is never served again. The acknowledge carries a flag that says
-whether the core served the access, so a transfer whose request the reset dropped ends with ERROR.
+pin rises. In its reset the register file clears its acknowledge toggle, and while the view is
+low the slave ends any transfer with ERROR and returns its request toggle to the acknowledge. The
+view also reaches the register file, through a core_clk synchronizer and two more flops, and after
+its reset the register file takes no request until it has seen the view fall and rise again. A
+request sent before the slave saw the reset, even one that arrives after a short reset has ended,
+is therefore dropped, not served, and the toggle has settled when the register file arms, so each
+access is performed at most once. The acknowledge carries a flag that says whether the core
+served the access, so a transfer whose request the reset dropped ends with ERROR.
 
 .. list-table:: Each reset alone
    :header-rows: 1

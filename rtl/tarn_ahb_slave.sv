@@ -70,8 +70,9 @@ module tarn_ahb_slave (
 
   // REQUEST TOGGLE
   // A bus reset leaves the toggle alone, so that a request in flight is answered once and the next
-  // access waits in ISSUE for that answer. While the core is in reset the toggle follows the
-  // acknowledge, which the core holds at 0, and the core takes no request until the two agree.
+  // access waits in ISSUE for that answer. While core_up is low the toggle follows the
+  // acknowledge, which the core's reset clears, and the core takes no request until it has seen
+  // core_up fall and rise again, so nothing sent before core_up fell is served.
   // The bus reset stays out of send, so an access cut off on that edge is sent whole or not at all.
   assign send = core_up && state_q == ISSUE && !pending;
 

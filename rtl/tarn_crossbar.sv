@@ -15,6 +15,7 @@ module tarn_crossbar (
   // OUTPUTS
   input  logic [7:0][2:0]   out_select,
   input  logic [7:0]        out_ready,
+  output logic [7:0]        xb_take,      // a word of the selected packet taken this cycle
   output logic [7:0]        xb_take_last, // last word of the selected packet taken this cycle
   output logic [7:0]        xb_valid,
   output logic [7:0][127:0] xb_data,
@@ -41,12 +42,10 @@ module tarn_crossbar (
 
   // OUTPUT REGISTERS
   // A word is taken only from the bound input and only if that input addresses this output.
-  logic [7:0] take;
-
   always_comb begin
     for (int o = 0; o < 8; o++) begin
-      take[o] = rd_valid[out_select[o]] & (rd_port[out_select[o]] == 3'(o));
-      xb_take_last[o] = take[o] & rd_eop[out_select[o]];
+      xb_take[o] = rd_valid[out_select[o]] & (rd_port[out_select[o]] == 3'(o));
+      xb_take_last[o] = xb_take[o] & rd_eop[out_select[o]];
     end
   end
 
@@ -54,7 +53,7 @@ module tarn_crossbar (
     if (!rst_n) begin
       xb_valid <= '0;
     end else begin
-      xb_valid <= take;
+      xb_valid <= xb_take;
     end
   end
 

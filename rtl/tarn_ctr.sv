@@ -106,7 +106,8 @@ module tarn_ctr (
   );
 
   // The reset synchronizer catches a core reset of any width, and the two flops behind it give the
-  // bus slave a level that changes only on hclk edges, since the slave uses it as data.
+  // bus slave a level that changes only on hclk edges, since the slave uses it as data. The register
+  // file takes requests only once it has seen this level fall and rise again after its reset.
   logic core_reset_bus_n;
 
   tarn_reset_sync u_core_reset_bus_sync (
@@ -201,6 +202,7 @@ module tarn_ctr (
   logic [7:0]        rd_bad;
   logic [7:0][2:0]   out_select;
   logic [7:0]        out_ready;
+  logic [7:0]        xb_take;
   logic [7:0]        xb_take_last;
   logic [7:0]        xb_valid;
   logic [7:0][127:0] xb_data;
@@ -323,6 +325,7 @@ module tarn_ctr (
     .pick              (pick[0]),
     .out_select        (out_select[0]),
     .out_ready         (out_ready[0]),
+    .xb_take           (xb_take[0]),
     .xb_take_last      (xb_take_last[0]),
     .xb_valid          (xb_valid[0]),
     .xb_data           (xb_data[0]),
@@ -473,6 +476,7 @@ module tarn_ctr (
     .pick              (pick[1]),
     .out_select        (out_select[1]),
     .out_ready         (out_ready[1]),
+    .xb_take           (xb_take[1]),
     .xb_take_last      (xb_take_last[1]),
     .xb_valid          (xb_valid[1]),
     .xb_data           (xb_data[1]),
@@ -623,6 +627,7 @@ module tarn_ctr (
     .pick              (pick[2]),
     .out_select        (out_select[2]),
     .out_ready         (out_ready[2]),
+    .xb_take           (xb_take[2]),
     .xb_take_last      (xb_take_last[2]),
     .xb_valid          (xb_valid[2]),
     .xb_data           (xb_data[2]),
@@ -773,6 +778,7 @@ module tarn_ctr (
     .pick              (pick[3]),
     .out_select        (out_select[3]),
     .out_ready         (out_ready[3]),
+    .xb_take           (xb_take[3]),
     .xb_take_last      (xb_take_last[3]),
     .xb_valid          (xb_valid[3]),
     .xb_data           (xb_data[3]),
@@ -923,6 +929,7 @@ module tarn_ctr (
     .pick              (pick[4]),
     .out_select        (out_select[4]),
     .out_ready         (out_ready[4]),
+    .xb_take           (xb_take[4]),
     .xb_take_last      (xb_take_last[4]),
     .xb_valid          (xb_valid[4]),
     .xb_data           (xb_data[4]),
@@ -1073,6 +1080,7 @@ module tarn_ctr (
     .pick              (pick[5]),
     .out_select        (out_select[5]),
     .out_ready         (out_ready[5]),
+    .xb_take           (xb_take[5]),
     .xb_take_last      (xb_take_last[5]),
     .xb_valid          (xb_valid[5]),
     .xb_data           (xb_data[5]),
@@ -1223,6 +1231,7 @@ module tarn_ctr (
     .pick              (pick[6]),
     .out_select        (out_select[6]),
     .out_ready         (out_ready[6]),
+    .xb_take           (xb_take[6]),
     .xb_take_last      (xb_take_last[6]),
     .xb_valid          (xb_valid[6]),
     .xb_data           (xb_data[6]),
@@ -1373,6 +1382,7 @@ module tarn_ctr (
     .pick              (pick[7]),
     .out_select        (out_select[7]),
     .out_ready         (out_ready[7]),
+    .xb_take           (xb_take[7]),
     .xb_take_last      (xb_take_last[7]),
     .xb_valid          (xb_valid[7]),
     .xb_data           (xb_data[7]),
@@ -1434,6 +1444,7 @@ module tarn_ctr (
     .rd_ready     (rd_ready),
     .out_select   (out_select),
     .out_ready    (out_ready),
+    .xb_take      (xb_take),
     .xb_take_last (xb_take_last),
     .xb_valid     (xb_valid),
     .xb_data      (xb_data),
@@ -1477,6 +1488,7 @@ module tarn_ctr (
   tarn_regs u_regs (
     .clk               (clk),
     .rst_n             (rst_n),
+    .bus_up            (core_up_bus),
     .bus_req           (bus_req),
     .bus_write         (bus_write),
     .bus_addr          (bus_addr),

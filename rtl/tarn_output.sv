@@ -17,6 +17,7 @@ module tarn_output #(
   // CROSSBAR
   output logic [2:0]          out_select,
   output logic                out_ready,
+  input  logic                xb_take,
   input  logic                xb_take_last,
   input  logic                xb_valid,
   input  logic [127:0]        xb_data,
@@ -261,10 +262,12 @@ module tarn_output #(
   end
 
   // SOURCE ARBITER
-  // Any input may be granted its next packet while the current one is read, provided it wins
-  // the round robin. A downlink packet at the FIFO head needs no decision, since its credits
-  // were reserved with its permit, so local grants stop while it waits for the local packets
-  // already granted.
+  // The input being read may be granted its next packet at any time, since it reads that packet
+  // right after the current one. Any other input that wins the round robin is granted only once
+  // the selected packet has at most EARLY_WORDS words left to take (see INPUT SELECT), because
+  // a granted input reads nothing else until the select reaches it. A downlink packet at the
+  // FIFO head needs no decision, since its credits were reserved with its permit, so local
+  // grants stop while it waits for the local packets already granted.
   logic [7:0] candidate;
   logic [7:0] urgent;
   logic [7:0] pool;
@@ -273,6 +276,7 @@ module tarn_output #(
   logic [7:0] winner;
   logic       dn_waiting;
   logic       local_free;
+  logic [7:0] early_ok;
 
   assign candidate = live | waiting_q;
   assign urgent = live & req_vl15;
@@ -323,8 +327,8 @@ module tarn_output #(
   assign decided = (pick_q != 8'd0) | (permit_q != 5'd0);
   assign decide = ~decided & ~decided_q;
   assign permit_first = permit_any & permit_turn_q;
-  assign pick_next = winner & ready & {8{decide & ~permit_first & local_free}};
-  assign can_grant = (winner & ready) != 8'd0;
+  assign pick_next = winner & ready & early_ok & {8{decide & ~permit_first & local_free}};
+  assign can_grant = (winner & ready & early_ok) != 8'd0;
   assign do_permit = decide & permit_any & (permit_turn_q | ~can_grant);
 
   always_ff @(posedge clk) begin
@@ -470,23 +474,60 @@ module tarn_output #(
   end
 
   // INPUT SELECT
-  // The crossbar lets only the selected input read. The select moves to the next packet's
-  // input as soon as the last word of the current one is taken into the crossbar register,
-  // a cycle before the output sees that word, so a change of input costs one idle cycle.
-  logic sel_open_q;     // selected packet has words still to come
+  // The crossbar lets only the selected input read. The select moves to the next granted packet's
+  // input as soon as the last word of the current one is taken into the crossbar register, a cycle
+  // before the output sees that word, so a change of input costs one idle cycle. A packet granted
+  // while the selected one still has words to come waits in wait_q; the select does not depend
+  // on the packet records, which move a cycle later.
+  // sel_left_q counts down the words still to take of the selected packet, from four a block.
+  localparam logic [6:0] EARLY_WORDS = 7'd8;
+
+  logic       sel_open_q;     // selected packet has words still to come
+  logic [6:0] sel_left_q;     // at least the words of the selected packet still to come
+  logic       wait_q;         // granted packet waiting for the select
+  logic [2:0] wait_src_q;
+  logic [4:0] wait_blocks_q;
+  logic       near_end;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       cur_src_q <= '0;
       sel_open_q <= 1'b0;
+      sel_left_q <= '0;
+      wait_q <= 1'b0;
     end else if (insert && (!sel_open_q || xb_take_last)) begin
       cur_src_q <= picked_src;
       sel_open_q <= 1'b1;
-    end else if (xb_take_last && nxt_valid_q) begin
-      cur_src_q <= nxt_src_q;
+      sel_left_q <= {picked_blocks, 2'b00};
+    end else if (insert) begin
+      wait_q <= 1'b1;
+      if (xb_take && sel_left_q != 7'd0) begin
+        sel_left_q <= sel_left_q - 7'd1;
+      end
+    end else if (xb_take_last && wait_q) begin
+      cur_src_q <= wait_src_q;
       sel_open_q <= 1'b1;
+      sel_left_q <= {wait_blocks_q, 2'b00};
+      wait_q <= 1'b0;
     end else if (xb_take_last) begin
       sel_open_q <= 1'b0;
+    end else if (xb_take && sel_left_q != 7'd0) begin
+      sel_left_q <= sel_left_q - 7'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (insert) begin
+      wait_src_q <= picked_src;
+      wait_blocks_q <= picked_blocks;
+    end
+  end
+
+  assign near_end = ~sel_open_q | (sel_left_q <= EARLY_WORDS);
+
+  always_comb begin
+    for (int i = 0; i < 8; i++) begin
+      early_ok[i] = near_end | (cur_src_q == 3'(i));
     end
   end
 

@@ -4,6 +4,7 @@ module tarn_regs (
   input  logic            rst_n,
 
   // CROSSING FROM THE BUS CLOCK
+  input  logic            bus_up,        // the bus side's view of the core out of reset, a level on hclk
   input  logic            bus_req,
   input  logic            bus_write,
   input  logic [9:0]      bus_addr,
@@ -53,14 +54,35 @@ module tarn_regs (
     .q   (req_sync)
   );
 
-  // The reset leaves the bus side's toggle as it was, so the core takes no request until the
-  // bus side has brought its toggle back to the cleared acknowledge. A request left from before
-  // the reset is then dropped, not served a second time. okay_q changes only together with
-  // ack_q, because the bus side samples it once the acknowledge has crossed.
+  // The reset leaves the bus side's toggle as it was. The core takes no request until the bus
+  // side's view of the core has fallen and risen again, since the bus side sees the reset late
+  // and may still send a request after a short reset has ended here. While that view is low the
+  // bus side ends its transfer with ERROR and brings its toggle back to the cleared acknowledge,
+  // so a request left from before the view fell is dropped, not served. The view passes two
+  // flip-flops more than the request toggle, so the toggle has settled when the core arms, and
+  // from then on every change of it is a new request. okay_q changes only together with ack_q,
+  // because the bus side samples it once the acknowledge has crossed.
+  logic       bus_up_sync;
+  logic [1:0] bus_up_q;
+  logic       down_seen_q;
+
+  tarn_sync #(
+    .WIDTH (1)
+  ) u_bus_up_sync (
+    .clk (clk),
+    .d   (bus_up),
+    .q   (bus_up_sync)
+  );
+
+  always_ff @(posedge clk) begin
+    bus_up_q <= {bus_up_q[0], bus_up_sync};
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       busy_q <= 1'b0;
       armed_q <= 1'b0;
+      down_seen_q <= 1'b0;
       ack_q <= 1'b0;
       if (ack_q) begin
         okay_q <= 1'b0;
@@ -70,7 +92,8 @@ module tarn_regs (
       ack_q <= ~ack_q;
       okay_q <= 1'b1;
     end else if (!armed_q) begin
-      armed_q <= req_sync == ack_q;
+      down_seen_q <= down_seen_q | ~bus_up_q[1];
+      armed_q <= down_seen_q & bus_up_q[1];
     end else if (req_sync != ack_q) begin
       busy_q <= 1'b1;
     end
