@@ -2383,6 +2383,80 @@ module tarn_ctr_tb;
     $display("RESULT %0d transfers cut off by a core reset ended with ERROR", errors_ended);
   endtask
 
+  // WRITES CAUGHT BY A CORE RESET
+  // Counts how often the register file performs a write to one word address.
+  logic [9:0] watched_word = '1;
+  int         watched_writes = 0;
+
+  always @(negedge core_clk)
+    if (dut.u_regs.do_write === 1'b1 && dut.u_regs.addr_q === watched_word) watched_writes++;
+
+  // A write whose address phase is on the bus when core_rst_n falls, so that the slave takes it
+  // on the next hclk edge, still sees the core up and sends its request into a core that has
+  // already left a short reset. Its response must agree with what a read finds after the reset,
+  // and the core performs it at most once. The fall comes lead ns before the edge that takes the
+  // address phase, and the spread of leads moves it across the core_clk phases as well.
+  task automatic test_write_at_core_reset();
+    realtime widths [5] = '{0.69, 1.3, 2.6, 4.1, 6.0};
+    realtime leads [7]  = '{0.7, 0.05, 0.3, 1.0, 1.4, 2.3, 3.6};
+    int      ended_error = 0;
+    int      ended_okay = 0;
+    int      count = 0;
+    for (int w = 0; w < 5; w++) begin
+      for (int l = 0; l < 7; l++) begin
+        for (int r = 0; r < 2; r++) begin
+          ahb_result_t result;
+          logic [11:0] addr = (r == 0) ? ADDR_HOQ_LIMIT : port_register(count % PORTS, REG_SL2VL);
+          logic [31:0] value = (r == 0) ? 32'h7750 + 32'(count * 'h111) : 32'hA5C3_7750 ^ 32'(count);
+          logic [31:0] reset_value = (r == 0) ? 32'd4096 : 32'h0;
+          logic [31:0] data;
+          string       what;
+          int          errors_before = board.errors;
+          int          tag;
+          what = $sformatf("write of %08h to %03h with core_rst_n low for %0.2f ns from %0.2f ns before the address phase was taken",
+                           value, addr, widths[w], leads[l]);
+
+          @(posedge hclk);
+          #(0.1);
+          watched_word   = addr[11:2];
+          watched_writes = 0;
+          tag = ahb_post(1'b1, addr, value);
+          fork
+            begin
+              #(HCLK_PERIOD - 0.1 - leads[l]);
+              pulse_core_reset(widths[w]);
+            end
+            begin
+              @(posedge hclk);
+              #(0.5);
+              board.check(ahb_data_busy && ahb_data.tag == tag, {what, ": address phase not taken on the edge after the fall"});
+            end
+            ahb_wait(tag, result);
+          join
+
+          // read back once the core is up again
+          ahb_read(addr, data);
+          wait_cycles(20);
+          if (result.error) ended_error++;
+          else ended_okay++;
+          if (data !== (result.error ? reset_value : value))
+            board.fail($sformatf("%s ended %s and reads %08h", what, result.error ? "ERROR" : "OKAY", data));
+          if (watched_writes > 1 || (!result.error && watched_writes != 1))
+            board.fail($sformatf("%s ended %s and was performed %0d times", what, result.error ? "ERROR" : "OKAY",
+                                 watched_writes));
+          if (board.errors != errors_before)
+            $display("RESULT %s ended %s, reads %08h, performed %0d times", what, result.error ? "ERROR" : "OKAY", data,
+                     watched_writes);
+          count++;
+        end
+      end
+    end
+    watched_word = '1;
+    $display("RESULT %0d writes caught by a core reset checked", count);
+    $display("FIGURE core_reset_writes_error %0d", ended_error);
+    $display("FIGURE core_reset_writes_okay %0d", ended_okay);
+  endtask
+
   // A bus reset that falls in the cycle in which the request leaves. The write is either served
   // whole or not at all, and touches no other register.
   task automatic test_hreset_at_send();
@@ -2497,6 +2571,7 @@ module tarn_ctr_tb;
     ahb_check(port_register(0, REG_PORT_CFG), 32'h0, "PORT_CFG 0 after the core reset");
     test_short_core_resets();
     test_core_reset_in_wait();
+    test_write_at_core_reset();
 
     for (int p = 0; p < PORTS; p++) begin
       end_tx_disturbance(p, 3000.0);
