@@ -1479,6 +1479,18 @@ module tarn_ctr_tb;
         endcase
         return result;
       end
+      "oneword":
+        return choice(random.range(0, PORTS - 1), random_data_vl(p), 4, 39);
+      "vl15_idle": begin
+        traffic_choice_t result;
+        if (p == 1) return choice(7, 0, 263, 263);
+        if (random.chance(25)) begin
+          result        = choice(7, 15, 72, 72);
+          result.pktlen = random.range(16, 75);
+          return result;
+        end
+        return choice(3, 0, 4, 79);
+      end
       "arbiter": begin
         traffic_choice_t result;
         if (arbiter_route[p] < 0) return choice(PORTS, 0, 4, 7);
@@ -1654,6 +1666,27 @@ module tarn_ctr_tb;
         vl_count_code[7]    = 1;
         partner_release_min = 10.0;
         partner_release_max = 20.0;
+      end
+      // Partners free their blocks within a few ns, so credits never run short, and 40 % of
+      // the packets are cut short on the wire, which makes most 2- and 3-word packets one word long.
+      "oneword": begin
+        hoq_limit = 0;
+        for (int p = 0; p < PORTS; p++)
+          for (int v = 0; v < 4; v++) partner_buffer[p][v] = 1500;
+        partner_release_min = 1.0;
+        partner_release_max = 3.0;
+        fault_percent = 40;
+        fault_allowed[FAULT_SHORT] = 1'b1;
+      end
+      "vl15_idle": begin
+        hoq_limit = 0;
+        for (int p = 0; p < PORTS; p++) begin
+          vl_count_code[p] = 0;
+          for (int v = 0; v < 4; v++) partner_buffer[p][v] = 1500;
+        end
+        partner_release_min = 5.0;
+        partner_release_max = 20.0;
+        contention_free     = 1'b1;
       end
       "reset_core", "reset_rx", "reset_tx", "reset_hclk": begin
         vl15_percent  = 5;
@@ -3162,6 +3195,207 @@ module tarn_ctr_tb;
     if (!flows_settled()) arbiter_fail("packets to output 3 were never sent, the output hung");
   endtask
 
+  // PACED INPUTS
+  // A paced input gets its next packet once the ones before it have had their wire slots
+  // (W + 1 of 1.28 ns) divided by the load, and a gap drawn in core cycles.
+  real     pace_load [PORTS] = '{default: 1.0};
+  int      pace_gap_min [PORTS] = '{default: 0};
+  int      pace_gap_max [PORTS] = '{default: 0};
+  int      pace_left [PORTS] = '{default: 0};
+  int      pace_seen [PORTS] = '{default: 0};
+  realtime pace_due [PORTS] = '{default: 0};
+
+  function automatic void pace_start(int p, int packets, real load, int gap_min, int gap_max);
+    pace_load[p]    = load;
+    pace_gap_min[p] = gap_min;
+    pace_gap_max[p] = gap_max;
+    pace_seen[p]    = partner[p].committed.size();
+    pace_due[p]     = $realtime;
+    pace_left[p]    = packets;
+  endfunction
+
+  function automatic void pace_step(int p);
+    while (pace_seen[p] < partner[p].committed.size()) begin
+      tarn_packet packet = partner[p].committed[pace_seen[p]];
+      pace_seen[p]++;
+      pace_due[p] += (packet.send_words + 1) * (LANE_PERIOD / 2.0) / pace_load[p] +
+                     random.range(pace_gap_min[p], pace_gap_max[p]) * core_period;
+    end
+    if (traffic_budget[p] == 0 && partner[p].pending_count() == 0 && $realtime >= pace_due[p]) begin
+      traffic_budget[p] = 1;
+      pace_left[p]--;
+    end
+  endfunction
+
+  always @(negedge core_clk)
+    for (int p = 0; p < PORTS; p++) if (pace_left[p] > 0 && generator_on) pace_step(p);
+
+  function automatic bit pacing_done(int p);
+    return pace_left[p] == 0 && traffic_budget[p] == 0 && partner[p].pending_count() == 0;
+  endfunction
+
+  function automatic int flows_waiting();
+    int waiting = 0;
+    foreach (flows[k]) if (flows[k].fate == FATE_MUST && !flows[k].delivered) waiting++;
+    return waiting;
+  endfunction
+
+  function automatic int partner_committed_total();
+    int total = 0;
+    for (int p = 0; p < PORTS; p++) total += partner[p].committed.size();
+    return total;
+  endfunction
+
+  // ONE-WORD RUN
+  // Every input sends to every output at 90 % of line rate. A group that stops leaves its
+  // partners without credits, so the run waits a bounded time rather than for every packet.
+  localparam int      ONEWORD_PACKETS = 300;
+  localparam realtime ONEWORD_LIMIT_NS = 6000.0;
+
+  task automatic test_oneword();
+    realtime deadline;
+    int      waiting;
+    int      forwarded = 0;
+    bit      done;
+    for (int p = 0; p < PORTS; p++) pace_start(p, ONEWORD_PACKETS, 0.9, 0, 0);
+    deadline = $realtime + ONEWORD_LIMIT_NS;
+    do begin
+      wait_cycles(32);
+      done = 1'b1;
+      for (int p = 0; p < PORTS; p++) if (!pacing_done(p)) done = 1'b0;
+    end while (!done && $realtime < deadline);
+    while (flows_waiting() > 0 && $realtime < deadline + 1000.0) wait_cycles(32);
+
+    waiting = flows_waiting();
+    for (int p = 0; p < PORTS; p++) forwarded += delivered_count[p];
+    $display("RESULT %0d packets made, %0d forwarded, %0d must still leave, %0d input packets still queued at the partners",
+             flows.size(), forwarded, waiting, ONEWORD_PACKETS * PORTS - partner_committed_total());
+    $display("FIGURE oneword_forwarded %0d", forwarded);
+    board.check(waiting == 0, $sformatf("%0d packets still wait for their outputs, the group stopped", waiting));
+    if (waiting > 0) begin
+      report_backlog();
+      for (int p = 0; p < PORTS; p++) begin
+        pace_left[p]      = 0;
+        traffic_budget[p] = 0;
+      end
+    end
+  endtask
+
+  // VL15 RUN
+  // Input 1 streams 66-word packets to output 7. Input 3 sends data packets to output 3, which
+  // nothing else uses, and one packet in four is a VL15 packet of 5 to 19 words for output 7.
+  localparam int VL15_IDLE_PACKETS = 150;
+
+  // Bound on START-to-START latency of input 3's data packets, in ns. Without contention a
+  // packet takes the 24-cycle cut-through bound plus the receive crossing (lane register and
+  // write-pointer synchronizer, 2.56 + 3 ns) and the transmit crossing (read-pointer
+  // synchronizer and row register, 4 x 2.56 ns), 39.8 ns. A VL15 packet granted at output 7
+  // ahead of it waits for at most 8 words of the packet being read there and an empty cycle,
+  // 11.2 ns, and is then read in its 20 slots of 1.28 ns, 25.6 ns. The rest is margin for a
+  // START row on each side and a decision or two of the arbiters.
+  localparam realtime VL15_IDLE_LATENCY_BOUND = 39.8 + 11.2 + 25.6 + 13.4;
+
+  // Bound on START-to-START latency of input 3's VL15 packets, in ns. Output 7 serves VL15
+  // first, so a VL15 packet waits for the rest of the packet being read there and for the next
+  // one, which input 1 may have been granted already, 2 x 67 slots of 1.28 ns. Input 3 may
+  // still be reading one packet of up to 20 words, 21 slots. The base and margin are as above.
+  localparam realtime VL15_IDLE_VL15_BOUND = 39.8 + 171.5 + 26.9 + 11.8;
+
+  task automatic test_vl15_idle();
+    tarn_flow flow;
+    tarn_flow first;
+    tarn_flow last;
+    realtime  worst = 0.0;
+    realtime  latency;
+    realtime  offered;
+    realtime  sent;
+    int       worst_id = 0;
+    realtime  vl15_worst = 0.0;
+    int       vl15_worst_id = 0;
+    int       data_made = 0;
+    int       data_measured = 0;
+    int       vl15_made = 0;
+    int       vl15_left = 0;
+    int       vl15_waiting = 0;
+    int       limit;
+
+    // input 1 keeps output 7 busy before input 3 starts
+    traffic_budget[1] = 1000;
+    wait_cycles(400);
+    pace_start(3, VL15_IDLE_PACKETS, 1.0, 5, 40);
+    for (limit = 0; limit < 20000 && !pacing_done(3); limit += 32) wait_cycles(32);
+    board.check(pacing_done(3), $sformatf("input 3 sent %0d of its %0d packets", VL15_IDLE_PACKETS - pace_left[3],
+                                          VL15_IDLE_PACKETS));
+    for (limit = 0; limit < 3000; limit += 32) begin
+      bit open = 1'b0;
+      for (int k = 0; k < rx_flows[3].size(); k++)
+        if (rx_flows[3].at(k).fate == FATE_MUST && !rx_flows[3].at(k).delivered) open = 1'b1;
+      if (!open) break;
+      wait_cycles(32);
+    end
+    traffic_budget[1] = 0;
+
+    for (int k = 0; k < rx_flows[3].size(); k++) begin
+      flow = rx_flows[3].at(k);
+      if (flow.class_index == CLASS_VL15) begin
+        vl15_made++;
+        if (flow.delivered) vl15_left++;
+        else if (flow.fate == FATE_MUST) vl15_waiting++;
+        if (flow.delivered && row_time(3, flow.rx_start_row) >= 0.0) begin
+          latency = flow.tx_start_time - row_time(3, flow.rx_start_row);
+          if (latency > vl15_worst) begin
+            vl15_worst    = latency;
+            vl15_worst_id = flow.id;
+          end
+        end
+        continue;
+      end
+      data_made++;
+      if (!flow.delivered || row_time(3, flow.rx_start_row) < 0.0) continue;
+      latency = flow.tx_start_time - row_time(3, flow.rx_start_row);
+      data_measured++;
+      if (latency > worst) begin
+        worst    = latency;
+        worst_id = flow.id;
+      end
+      if (first == null) first = flow;
+      last = flow;
+    end
+    $display("RESULT input 3: %0d data packets, %0d measured, worst latency %0.1f ns (packet %0d)", data_made,
+             data_measured, worst, worst_id);
+    $display("RESULT input 3: %0d VL15 packets, %0d left, worst latency %0.1f ns (packet %0d)", vl15_made, vl15_left,
+             vl15_worst, vl15_worst_id);
+    $display("FIGURE vl15_idle_worst_latency_ns %0.1f", worst);
+    $display("FIGURE vl15_idle_vl15_left %0d", vl15_left);
+    $display("FIGURE vl15_idle_vl15_worst_latency_ns %0.1f", vl15_worst);
+    board.check(data_measured == data_made, $sformatf("%0d of input 3's %0d data packets were not measured",
+                                                      data_made - data_measured, data_made));
+    board.check(worst <= VL15_IDLE_LATENCY_BOUND,
+                $sformatf("input 3's data packet %0d to output 3 took %0.1f ns START to START, over %0.1f", worst_id,
+                          worst, VL15_IDLE_LATENCY_BOUND));
+    board.check(vl15_waiting == 0, $sformatf("%0d of input 3's %0d VL15 packets never left", vl15_waiting, vl15_made));
+    board.check(vl15_worst <= VL15_IDLE_VL15_BOUND,
+                $sformatf("input 3's VL15 packet %0d to output 7 took %0.1f ns START to START, over %0.1f (%0d of %0d VL15 packets left)",
+                          vl15_worst_id, vl15_worst, VL15_IDLE_VL15_BOUND, vl15_left, vl15_made));
+    board.check(vl15_made >= VL15_IDLE_PACKETS / 8, $sformatf("input 3 sent only %0d VL15 packets", vl15_made));
+
+    // The data packets keep their rate when they leave within the span in which they came
+    // plus the latency bound.
+    if (first == null || last == first) begin
+      board.fail("input 3 delivered too few data packets to measure their rate");
+      return;
+    end
+    offered = row_time(3, last.rx_end_row) - row_time(3, first.rx_start_row) -
+              (last.stall_rows - first.stall_rows) * generator_period[3];
+    sent    = last.tx_end_time - first.tx_start_time;
+    $display("RESULT input 3 data packets: offered over %0.1f ns, sent over %0.1f ns, %0d credit stall rows", offered,
+             sent, last.stall_rows - first.stall_rows);
+    $display("FIGURE vl15_idle_data_rate %0.2f", 100.0 * offered / sent);
+    board.check(sent <= offered + VL15_IDLE_LATENCY_BOUND,
+                $sformatf("input 3's data packets came over %0.1f ns and left over %0.1f ns, %0.2f %% of their rate",
+                          offered, sent, 100.0 * offered / sent));
+  endtask
+
   // MAIN
   initial begin
     automatic int name_hash = 0;
@@ -3192,6 +3426,8 @@ module tarn_ctr_tb;
       "reset_tx":   test_reset_tx();
       "reset_hclk": test_reset_hclk();
       "arbiter":    test_arbiter();
+      "oneword":    test_oneword();
+      "vl15_idle":  test_vl15_idle();
       default:      ;
     endcase
     if (test_name != "workload" && test_name != "ppm") final_checks();
