@@ -466,6 +466,11 @@ below the blocks already sent gives no credit.
   moves to the next packet's input in the cycle after the current packet's last word enters the
   crossbar register, so a change of input costs one empty cycle and a 2-word packet takes three
   cycles of the crossbar.
+- A VL15 request that wins while the output cannot grant it, because the window is closed or a
+  next packet is already granted, claims the output. Until the claimant is granted, only its
+  requests take part, so the input being read is not granted again while the VL15 head gives its
+  data classes a turn. The claim also ends after 63 cycles in which the claimant could have been
+  granted but did not request, as when its head has expired.
 - The output makes one decision, a grant or a downlink permit, every three cycles at most, and
   alternates between them when both are waiting. Each decision reads the registered credits
   left by the one before, which cuts the one-cycle credit loop named in the requirements,

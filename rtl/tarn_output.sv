@@ -246,7 +246,9 @@ module tarn_output #(
   logic [7:0] live;
   logic [7:0] ready;
 
-  assign live = want & fits & {8{enable_q}};
+  logic [7:0] allow;
+
+  assign live = want & fits & {8{enable_q}} & allow;
   assign ready = live & ~late_q;
 
   always_ff @(posedge clk) begin
@@ -277,6 +279,7 @@ module tarn_output #(
   logic       dn_waiting;
   logic       local_free;
   logic [7:0] early_ok;
+  logic       near_end;
 
   assign candidate = live | waiting_q;
   assign urgent = live & req_vl15;
@@ -285,6 +288,46 @@ module tarn_output #(
   assign winner = (masked != 8'd0) ? lowest8(masked) : lowest8(pool);
   assign dn_waiting = head_valid & head_sop & ~dn_active_q;
   assign local_free = ~dn_active_q & ~dn_waiting & ~nxt_valid_q;
+
+  // VL15 CLAIM
+  // A VL15 request that wins while the output cannot grant it, because the window is closed or a
+  // next packet is already granted, claims the output: until the claimant is granted, only its
+  // requests take part. Its request comes and goes, since a refused VL15 head gives its input's
+  // data classes a turn, and without the claim the input being read would be granted again in the
+  // meantime. The claim also ends once the claimant has been absent for CLAIM_CYCLES cycles in
+  // which it could have been granted, as when its head has expired.
+  localparam logic [5:0] CLAIM_CYCLES = 6'd63;
+
+  logic       claim_q;
+  logic [2:0] claim_src_q;
+  logic [5:0] claim_idle_q;
+  logic       claim_start;
+  logic       claim_taken;
+  logic       claimant_live;
+
+  assign allow = claim_q ? 8'd1 << claim_src_q : 8'hff;
+  assign claim_start = (winner & ready & req_vl15 & ~(early_ok & {8{local_free}})) != 8'd0;
+  assign claimant_live = live[claim_src_q];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      claim_q <= 1'b0;
+      claim_idle_q <= '0;
+    end else if (claim_q) begin
+      if (claim_taken || claim_idle_q == CLAIM_CYCLES || !enable_q) begin
+        claim_q <= 1'b0;
+      end
+      if (claimant_live) begin
+        claim_idle_q <= '0;
+      end else if (near_end && local_free) begin
+        claim_idle_q <= claim_idle_q + 6'd1;
+      end
+    end else if (claim_start) begin
+      claim_q <= 1'b1;
+      claim_src_q <= encode8(winner);
+      claim_idle_q <= '0;
+    end
+  end
 
   // PERMIT ARBITER
   // Round robin over the requesting classes, VL15 included.
@@ -444,6 +487,7 @@ module tarn_output #(
 
   assign xb_end = xb_valid & xb_eop & cur_valid_q;
   assign insert = picked & commit;
+  assign claim_taken = insert & (picked_src == claim_src_q);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -487,7 +531,6 @@ module tarn_output #(
   logic       wait_q;         // granted packet waiting for the select
   logic [2:0] wait_src_q;
   logic [4:0] wait_blocks_q;
-  logic       near_end;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
