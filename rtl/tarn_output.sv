@@ -246,9 +246,9 @@ module tarn_output #(
   logic [7:0] live;
   logic [7:0] ready;
 
-  logic [7:0] allow;
+  logic [7:0] allow_q;       // enabled and not kept out by a claim
 
-  assign live = want & fits & {8{enable_q}} & allow;
+  assign live = want & fits & allow_q;
   assign ready = live & ~late_q;
 
   always_ff @(posedge clk) begin
@@ -296,36 +296,47 @@ module tarn_output #(
   // data classes a turn, and without the claim the input being read would be granted again in the
   // meantime. The claim also ends once the claimant has been absent for CLAIM_CYCLES cycles in
   // which it could have been granted, as when its head has expired.
+  // The claim starts a cycle after the refusal and reads the claimant's presence from the last
+  // cycle, which keeps it off the decision path.
   localparam logic [5:0] CLAIM_CYCLES = 6'd63;
 
+  logic [7:0] refused_q;     // VL15 winner that could not be granted
   logic       claim_q;
   logic [2:0] claim_src_q;
   logic [5:0] claim_idle_q;
-  logic       claim_start;
   logic       claim_taken;
-  logic       claimant_live;
+  logic       claim_end;
+  logic       claim_next;
+  logic [2:0] claim_src_next;
 
-  assign allow = claim_q ? 8'd1 << claim_src_q : 8'hff;
-  assign claim_start = (winner & ready & req_vl15 & ~(early_ok & {8{local_free}})) != 8'd0;
-  assign claimant_live = live[claim_src_q];
+  assign claim_end = claim_taken | (claim_idle_q == CLAIM_CYCLES) | ~enable_q;
+
+  always_comb begin
+    claim_next = claim_q & ~claim_end;
+    claim_src_next = claim_src_q;
+    if (!claim_q && refused_q != 8'd0) begin
+      claim_next = 1'b1;
+      claim_src_next = encode8(refused_q);
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      refused_q <= '0;
       claim_q <= 1'b0;
+      claim_src_q <= '0;
       claim_idle_q <= '0;
-    end else if (claim_q) begin
-      if (claim_taken || claim_idle_q == CLAIM_CYCLES || !enable_q) begin
-        claim_q <= 1'b0;
-      end
-      if (claimant_live) begin
+      allow_q <= '0;
+    end else begin
+      refused_q <= winner & ready & req_vl15 & ~(early_ok & {8{local_free}});
+      claim_q <= claim_next;
+      claim_src_q <= claim_src_next;
+      allow_q <= {8{cfg_enable}} & (claim_next ? 8'd1 << claim_src_next : 8'hff);
+      if (!claim_q || waiting_q[claim_src_q]) begin
         claim_idle_q <= '0;
       end else if (near_end && local_free) begin
         claim_idle_q <= claim_idle_q + 6'd1;
       end
-    end else if (claim_start) begin
-      claim_q <= 1'b1;
-      claim_src_q <= encode8(winner);
-      claim_idle_q <= '0;
     end
   end
 
