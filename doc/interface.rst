@@ -733,6 +733,13 @@ Where requests meet
      - Round robin over inputs 0 to 7, VL15 requests first. The pointer moves to one past the
        winner when the winner takes its grant. A request in its third cycle, or in the low cycle
        after it, keeps its place but is not granted, and the output waits for it.
+   * - A request while the output reads another packet
+     - The input being read may be granted its next packet at any time. Another input is granted
+       only once the packet being read has at most 8 words left by its length in blocks, so a
+       granted input waits at most that long before it reads. One packet can be granted ahead.
+   * - A VL15 request that wins while the output cannot grant it
+     - The input claims the output. Only its requests take part until it is granted, or until it
+       has been absent for 63 cycles in which it could have been granted.
    * - A downlink packet at the FIFO head and local requests
      - The downlink's start at the FIFO head is not one of the output's decisions and is not
        spaced three cycles from them, since its credits were reserved with its permit. It starts
