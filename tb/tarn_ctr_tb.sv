@@ -162,6 +162,7 @@ module tarn_ctr_tb;
 
   // RUN SETTINGS
   string   test_name = "workload";
+  string   traffic_case = "workload";   // the traffic that inputs draw: the run's, or a phase's
   int      seed = 1;
   realtime core_period = 1.0;
   realtime watchdog_ns = 30000.0;
@@ -1410,7 +1411,7 @@ module tarn_ctr_tb;
       return choice(long_route[p], random_data_vl(p), longest, longest);
     end
     if (fixed_route[p] >= 0) return choice(fixed_route[p], random_data_vl(p), 4, 71);
-    case (test_name)
+    case (traffic_case)
       "workload":
         return workload_large[p] ? choice(workload_route[p], 0, 263, 263) : choice(workload_route[p], 0, 4, 7);
       "ppm":
@@ -1666,27 +1667,7 @@ module tarn_ctr_tb;
         vl_count_code[7]    = 1;
         partner_release_min = 10.0;
         partner_release_max = 20.0;
-      end
-      // Partners free their blocks within a few ns, so credits never run short, and 40 % of
-      // the packets are cut short on the wire, which makes most 2- and 3-word packets one word long.
-      "oneword": begin
-        hoq_limit = 0;
-        for (int p = 0; p < PORTS; p++)
-          for (int v = 0; v < 4; v++) partner_buffer[p][v] = 1500;
-        partner_release_min = 1.0;
-        partner_release_max = 3.0;
-        fault_percent = 40;
-        fault_allowed[FAULT_SHORT] = 1'b1;
-      end
-      "vl15_idle": begin
-        hoq_limit = 0;
-        for (int p = 0; p < PORTS; p++) begin
-          vl_count_code[p] = 0;
-          for (int v = 0; v < 4; v++) partner_buffer[p][v] = 1500;
-        end
-        partner_release_min = 5.0;
-        partner_release_max = 20.0;
-        contention_free     = 1'b1;
+        watchdog_ns         = 45000.0;   // the VL15 and one-word phases follow the arbiter's own
       end
       "reset_core", "reset_rx", "reset_tx", "reset_hclk": begin
         vl15_percent  = 5;
@@ -3254,6 +3235,25 @@ module tarn_ctr_tb;
     run_traffic(0);
     drain(3000);
     if (!flows_settled()) arbiter_fail("packets to output 3 were never sent, the output hung");
+
+    // 4: a VL15 packet refused at a busy output holds up neither its input's data packets nor,
+    // for long, itself
+    traffic_case        = "vl15_idle";
+    partner_release_min = 5.0;
+    partner_release_max = 20.0;
+    contention_free     = 1'b1;
+    test_vl15_idle();
+
+    // 5: one-word packets. Partners free their blocks within a few ns, so credits never run
+    // short, and 40 % of the packets are cut short on the wire, which makes most 2- and 3-word
+    // packets one word long.
+    contention_free            = 1'b0;
+    traffic_case               = "oneword";
+    partner_release_min        = 1.0;
+    partner_release_max        = 3.0;
+    fault_percent              = 40;
+    fault_allowed[FAULT_SHORT] = 1'b1;
+    test_oneword();
   endtask
 
   // PACED INPUTS
@@ -3301,13 +3301,7 @@ module tarn_ctr_tb;
     return waiting;
   endfunction
 
-  function automatic int partner_committed_total();
-    int total = 0;
-    for (int p = 0; p < PORTS; p++) total += partner[p].committed.size();
-    return total;
-  endfunction
-
-  // ONE-WORD RUN
+  // ONE-WORD PHASE OF THE ARBITER RUN
   // Every input sends to every output at 90 % of line rate. A group that stops leaves its
   // partners without credits, so the run waits a bounded time rather than for every packet.
   localparam int      ONEWORD_PACKETS = 300;
@@ -3317,7 +3311,9 @@ module tarn_ctr_tb;
     realtime deadline;
     int      waiting;
     int      forwarded = 0;
+    int      unsent = 0;
     bit      done;
+    for (int p = 0; p < PORTS; p++) forwarded -= delivered_count[p];
     for (int p = 0; p < PORTS; p++) pace_start(p, ONEWORD_PACKETS, 0.9, 0, 0);
     deadline = $realtime + ONEWORD_LIMIT_NS;
     do begin
@@ -3329,8 +3325,9 @@ module tarn_ctr_tb;
 
     waiting = flows_waiting();
     for (int p = 0; p < PORTS; p++) forwarded += delivered_count[p];
-    $display("RESULT %0d packets made, %0d forwarded, %0d must still leave, %0d input packets still queued at the partners",
-             flows.size(), forwarded, waiting, ONEWORD_PACKETS * PORTS - partner_committed_total());
+    for (int p = 0; p < PORTS; p++) unsent += pace_left[p];
+    $display("RESULT %0d packets forwarded, %0d must still leave, %0d input packets not yet offered", forwarded, waiting,
+             unsent);
     $display("FIGURE oneword_forwarded %0d", forwarded);
     board.check(waiting == 0, $sformatf("%0d packets still wait for their outputs, the group stopped", waiting));
     if (waiting > 0) begin
@@ -3342,7 +3339,7 @@ module tarn_ctr_tb;
     end
   endtask
 
-  // VL15 RUN
+  // VL15 PHASE OF THE ARBITER RUN
   // Input 1 streams 66-word packets to output 7. Input 3 sends data packets to output 3, which
   // nothing else uses, and one packet in four is a VL15 packet of 5 to 19 words for output 7.
   localparam int VL15_IDLE_PACKETS = 150;
@@ -3360,6 +3357,8 @@ module tarn_ctr_tb;
   // first, so a VL15 packet waits for the rest of the packet being read there and for the next
   // one, which input 1 may have been granted already, 2 x 67 slots of 1.28 ns. Input 3 may
   // still be reading one packet of up to 20 words, 21 slots. The base and margin are as above.
+  // VL15 packets of one input leave in order, so a packet that came while the one ahead of it
+  // still waited is timed from that packet's START at output 7, when it became the head.
   localparam realtime VL15_IDLE_VL15_BOUND = 39.8 + 171.5 + 26.9 + 11.8;
 
   task automatic test_vl15_idle();
@@ -3372,6 +3371,8 @@ module tarn_ctr_tb;
     realtime  sent;
     int       worst_id = 0;
     realtime  vl15_worst = 0.0;
+    realtime  vl15_from;
+    realtime  vl15_ahead = 0.0;   // START at output 7 of input 3's last VL15 packet that left
     int       vl15_worst_id = 0;
     int       data_made = 0;
     int       data_measured = 0;
@@ -3379,6 +3380,7 @@ module tarn_ctr_tb;
     int       vl15_left = 0;
     int       vl15_waiting = 0;
     int       limit;
+    int       first_flow = rx_flows[3].size();   // input 3's flows of earlier phases are not judged
 
     // input 1 keeps output 7 busy before input 3 starts
     traffic_budget[1] = 1000;
@@ -3389,26 +3391,29 @@ module tarn_ctr_tb;
                                           VL15_IDLE_PACKETS));
     for (limit = 0; limit < 3000; limit += 32) begin
       bit open = 1'b0;
-      for (int k = 0; k < rx_flows[3].size(); k++)
+      for (int k = first_flow; k < rx_flows[3].size(); k++)
         if (rx_flows[3].at(k).fate == FATE_MUST && !rx_flows[3].at(k).delivered) open = 1'b1;
       if (!open) break;
       wait_cycles(32);
     end
     traffic_budget[1] = 0;
 
-    for (int k = 0; k < rx_flows[3].size(); k++) begin
+    for (int k = first_flow; k < rx_flows[3].size(); k++) begin
       flow = rx_flows[3].at(k);
       if (flow.class_index == CLASS_VL15) begin
         vl15_made++;
         if (flow.delivered) vl15_left++;
         else if (flow.fate == FATE_MUST) vl15_waiting++;
         if (flow.delivered && row_time(3, flow.rx_start_row) >= 0.0) begin
-          latency = flow.tx_start_time - row_time(3, flow.rx_start_row);
+          vl15_from = row_time(3, flow.rx_start_row);
+          if (vl15_ahead > vl15_from) vl15_from = vl15_ahead;
+          latency = flow.tx_start_time - vl15_from;
           if (latency > vl15_worst) begin
             vl15_worst    = latency;
             vl15_worst_id = flow.id;
           end
         end
+        if (flow.delivered) vl15_ahead = flow.tx_start_time;
         continue;
       end
       data_made++;
@@ -3461,6 +3466,7 @@ module tarn_ctr_tb;
   initial begin
     automatic int name_hash = 0;
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    traffic_case = test_name;
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("period_ns=%f", core_period));
     for (int k = 0; k < test_name.len(); k++) name_hash = name_hash * 31 + test_name[k];
@@ -3487,8 +3493,6 @@ module tarn_ctr_tb;
       "reset_tx":   test_reset_tx();
       "reset_hclk": test_reset_hclk();
       "arbiter":    test_arbiter();
-      "oneword":    test_oneword();
-      "vl15_idle":  test_vl15_idle();
       default:      ;
     endcase
     if (test_name != "workload" && test_name != "ppm") final_checks();

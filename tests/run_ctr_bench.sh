@@ -4,7 +4,7 @@
 set -u
 cd "$(dirname "$0")/.."
 
-RUNS=(workload ppm reset_core reset_rx reset_tx reset_hclk errors contention permits lookup hoq arbiter oneword vl15_idle)
+RUNS=(workload ppm reset_core reset_rx reset_tx reset_hclk errors contention permits lookup hoq arbiter)
 if [ $# -gt 0 ]; then
   RUNS=("$@")
 fi
