@@ -384,6 +384,30 @@ extracted parasitics after routing. Area is the top's own cell area without fill
      - 0
      - 0
      - 4,731
+   * - arbiter-bus-repair (run 1, select, window and register file)
+     - final
+     - 27.9
+     - 0
+     - 6.3
+     - 0
+     - 0
+     - not kept
+   * - arbiter-bus-repair (run 2, VL15 claim)
+     - route gate
+     - -99.4 on global routes
+     - not kept
+     - not timed
+     - not kept
+     - not routed
+     - not kept
+   * - arbiter-bus-repair (run 3, claim off the decision path)
+     - final
+     - 11.3
+     - 0
+     - 5.3
+     - 0
+     - 0
+     - 28,164
 
 The records of testbench runs build no layout, so they are listed apart.
 
@@ -418,3 +442,8 @@ The records of testbench runs build no layout, so they are listed apart.
        ``reset_tx``, each on the frozen RTL and on the repair
      - each case fails on the frozen RTL and passes on the repair, except the arbiter's hang, not
        reproduced; 2-word packets fill 97.5 % (7 inputs) and 99.1 % (4 inputs) of an output
+   * - arbiter-bus-repair
+     - top bench ``arbiter`` run's VL15 and one-word phases and ``reset_core`` writes caught by a
+       core reset, on the RTL of commit 1951580 and on the mend, seeds 1 to 4
+     - each case fails on commit 1951580 and passes on the mend; 2-word packets fill 97.5 % (7
+       inputs) and 98.3 % (4 inputs) of an output
