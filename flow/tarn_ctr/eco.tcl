@@ -150,8 +150,10 @@ foreach plan $eco_plans {
     lappend eco_report [list [pin_name $iterm] $cells $fast_extra $fast_before $slow_extra $slow_before]
 }
 set_dont_use $hold_cells
+source $flow_dir/tarn_ctr/eco_rails.tcl
 
-# Only the new cells are legalized.
+# Only the new cells and the clock buffers moved off the rail stubs are legalized.
+set standing [lmap inst $standing {expr {$inst in $rail_moves ? [continue] : $inst}}]
 foreach inst $standing {
     $inst setPlacementStatus LOCKED
 }
@@ -172,6 +174,15 @@ global_route -end_incremental -congestion_report_file $results/reports/eco.conge
 
 # DETAILED ROUTE
 detailed_route -output_drc $results/reports/eco.drc.rpt -droute_end_iter $route_iterations -verbose 1
+
+# The clock buffers moved off the rail stubs shift some clock arrivals by a few ps, which took one
+# scan-in hold end at FF from +5.3 to +0.6 ps. Ends under the hold margin are repaired on extracted
+# wires as after routing, each round undone if it loses.
+unset_dont_use $hold_cells
+repair_routed_timing -setup_margin $routed_setup_margin -hold_margin $hold_margin -hold_args -hold_missed_only \
+    -extract_args [list -ext_model_file $platform_dir/rcx_patterns.rules] \
+    -route_args [list -output_drc $results/reports/eco.drc.rpt -droute_end_iter $route_iterations]
+set_dont_use $hold_cells
 
 # RESULTS
 write_db $results/eco.odb

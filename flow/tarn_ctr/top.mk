@@ -91,7 +91,7 @@ $(TOP_DIR)/route.odb: $(TOP_DIR)/route.sha
 
 # Delay cells on the partition pins whose shift-mode hold only flat timing sees, read from flat timing of
 # the routed top with the partition's netlist and SPEF.
-TOP_ECO_INPUTS := flow/tarn_ctr/eco.tcl flow/tarn_ctr/eco_hold.tcl flow/flat_design.tcl $(PORT_DIR)/final.v $(PORT_DIR)/final.spef
+TOP_ECO_INPUTS := flow/tarn_ctr/eco.tcl flow/tarn_ctr/eco_hold.tcl flow/tarn_ctr/eco_rails.tcl flow/flat_design.tcl $(PORT_DIR)/final.v $(PORT_DIR)/final.spef
 
 $(TOP_DIR)/eco.sha: $(TOP_DIR)/route.odb $(PORT_DIR)/final.v $(PORT_DIR)/final.spef FORCE
 	$(call stamp,$< $(TOP_ECO_INPUTS) $(TOP_TIMING) $(TOP_FLOW_COMMON))
