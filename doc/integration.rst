@@ -9,10 +9,10 @@ the top and for a look inside. The ports and registers are specified in the inte
 specification, and the reasons behind the floorplan, clocks and grid in the specification. These
 notes give what the chip needs at the macro's edge.
 
-The whole sign-off runs of the partition and of the top give SIGNOFF PASS on the layouts of the
-repaired RTL that the flow of commit afde5c3 built, and every one of the project's own checks
-passes on them (run records Top sign-off, section Layout of commit afde5c3, and Partition
-sign-off, section Repaired RTL).
+The whole sign-off runs of the partition and of the top give SIGNOFF PASS on the layouts that
+the flow of commit 833c636 built, and every one of the project's own checks passes on them (run
+records Top sign-off, section Layout of commit 833c636, and Partition sign-off, section Sign-off
+at commit 833c636).
 
 Unless a table names another run, its figures come from those layouts. The hand-off files were
 written from them by ``make views``.
@@ -24,7 +24,7 @@ Floorplan
    :width: 100%
    :alt: The top's placed cells coloured by unit, with the partitions along the south edge, the register files above them and the notch at the north-east corner
 
-   The top's own cells coloured by unit (``make unit-image`` on the layout of commit afde5c3). Registers are
+   The top's own cells coloured by unit (``make unit-image`` on the layout of commit 833c636). Registers are
    coloured by their place in the RTL hierarchy, and every other cell by the unit of its nearest
    named neighbours.
 
@@ -201,11 +201,11 @@ flip-flops of both levels.
      - Insertion, FF
      - Skew, FF
    * - ``core_clk``
-     - 75,643
-     - 505.4 to 553.6
-     - 48.1
-     - 317.1 to 353.0
-     - 35.9
+     - 75,960
+     - 480.1 to 552.2
+     - 72.1
+     - 300.6 to 349.7
+     - 49.1
    * - ``rx_clk`` (32)
      - 623 or 624 each
      - 178.6 to 226.1
@@ -214,21 +214,21 @@ flip-flops of both levels.
      - 11.0 at most
    * - ``tx_clk`` (8)
      - 290 each
-     - 145.8 to 151.1
+     - 145.9 to 151.1
      - 5.1
      - 89.5 to 92.0
      - 2.5
    * - ``hclk``
      - 101
-     - 236.1 to 241.1
+     - 236.7 to 242.0
+     - 5.3
+     - 147.7 to 152.6
      - 5.0
-     - 148.3 to 151.5
-     - 3.2
 
 The targets are 600 ps of insertion and 100 ps of skew for ``core_clk`` and 350 ps and 80 ps for
 the lane clocks. With the 5 % derates the spread between the latest late and the earliest early
-arrival of ``core_clk`` is 122.5 ps at SS and 82.5 ps at FF. The register files' clock pins lead
-the flip-flops' mean arrival by 5.5 ps at SS and 6.7 ps at FF. Inside a partition
+arrival of ``core_clk`` is 146.5 ps at SS and 95.3 ps at FF. The register files' clock pins lead
+the flip-flops' mean arrival by 15.3 ps at SS and 8.3 ps at FF. Inside a partition
 alone (``make clock-report-port``) ``core_clk`` takes 263.8 to 270.9 ps from the partition's pin
 at SS, the lane clocks at most 205.7 ps with at most 11.2 ps of skew, and ``tx_clk`` 125.1 to
 129.0 ps.
@@ -253,9 +253,9 @@ partitions' registers take ``scan_clk`` after the top's. On the layout of the fr
 4c401e1) the ungated ones were 78 ps later on average at SS and 33 ps at FF, and up to about 100
 ps (run record Shift-mode views of the partition and the top's scan tree). The top's ECO stage
 reads the routed top flat in shift mode and pads every partition pin through which a path keeps
-less than 4 ps of hold. On the layout of commit afde5c3 it padded 139 pins with 178 delay cells,
-and flat timing keeps 4.4 ps of shift-mode hold at FF and 27.5 ps at SS (run record Top layout of
-the repaired RTL). An integrator who changes the scan clock's arrival at the partitions must run
+less than 4 ps of hold. On the layout of commit 833c636 it padded 259 pins with 288 delay cells,
+and flat timing keeps 4.5 ps of shift-mode hold at FF and 32.9 ps at SS (run record Repair of the
+output select, early grants and the bus write under a core reset, section Layout). An integrator who changes the scan clock's arrival at the partitions must run
 that stage again. The scan tree's insertion and skew are not reported by a make target, since
 ``make clock-report-top`` covers the functional mode only.
 
@@ -330,7 +330,7 @@ Port budgets
 The budgets count from the clock at the pin for the PHY ports, because the PHY launches data with
 the clock that it sends, and from the mean arrival of the block's own register clock for the other
 ports (in the constraints, a ``-reference_pin`` on a register's clock pin that sign-off's SDC
-helper chooses). At SS the flip-flops take ``core_clk`` 501 to 552 ps after its pin, and the mean
+helper chooses). At SS the flip-flops take ``core_clk`` 480 to 552 ps after its pin, and the mean
 lies between.
 
 .. list-table:: Port budgets at the top
@@ -381,8 +381,8 @@ and its PHY ports carry the top's PHY budgets at its own pins.
 
 Against these budgets sign-off's slack check of the top, with the partitions by their views, reads
 setup +23.6 ps at SS and hold +4.9 ps at FF in both modes. Flat timing over both levels (``make
-flat-timing``) reads, in the functional mode, setup +19.4 ps at SS and hold +25.8 ps at SS and
-+6.8 ps at FF, and in shift mode setup +3,981.3 ps at SS and hold +27.5 ps at SS and +4.4 ps at
+flat-timing``) reads, in the functional mode, setup +24.2 ps at SS and hold +17.2 ps at SS and
++5.3 ps at FF, and in shift mode setup +4,143.0 ps at SS and hold +32.9 ps at SS and +4.5 ps at
 FF.
 
 Power grid and IR drop
@@ -406,9 +406,9 @@ supply pins and the top at the bump sources below.
    * - ``tarn_ctr``, bumps through M9 and M8 to the partitions' M5 straps, the register files'
        M4 pins and the top's M2 rails
      - 2.0 % (14 mV)
-     - VDD 1.76 % (12.3 mV), VSS 1.80 % (12.6 mV)
+     - VDD 1.57 % (11.0 mV), VSS 1.39 % (9.7 mV)
 
-Added up, the two levels drop 13.5 mV (1.9 %) on VDD and 13.8 mV (2.0 %) on VSS, within the 21 mV.
+Added up, the two levels drop 12.2 mV (1.7 %) on VDD and 10.9 mV (1.6 %) on VSS, within the 21 mV.
 
 The top was analysed with the bump plan below (``flow/tarn_ctr/bumps.tcl``, which writes the
 sources of sign-off's configuration of the top). The chip's bumps must feed the M9 straps at
@@ -438,7 +438,7 @@ Power on the workload
 
 Sign-off's power check, with the activity of the top bench's workload run (every receive lane
 saturated), reads 410.3 mW for the whole macro (its ``power_mw`` figure, with each partition at
-its own figure of 10.01 mW). Its instance table gives 57.4 mW to the top's own cells and 176.8 mW
+its own figure of 10.01 mW). Its instance table gives 55.9 mW to the top's own cells and 176.8 mW
 to the 32 register files, whose power rests on their typical view and is an estimate. The records
 do not break the rest of the total down.
 
@@ -529,16 +529,16 @@ Known restrictions and open items
   ``scan_out``, where the views may be tighter than the constraints.
 - In shift mode the partitions' registers are clocked after the top's, and sign-off's shift-mode
   timing does not see the partition pins. The top's ECO stage pads every partition pin that flat
-  timing of the routed top shows within 4 ps of shift-mode hold (139 pins and 178 delay cells on
-  the layout of commit afde5c3), so a change to the scan clock's arrival at the partitions needs
+  timing of the routed top shows within 4 ps of shift-mode hold (259 pins and 288 delay cells on
+  the layout of commit 833c636), so a change to the scan clock's arrival at the partitions needs
   that stage again. Views of both modes were tried and did not route, because the partition's own
   domains take ``scan_clk`` about 100 ps apart (run record Shift-mode views of the partition and
   the top's scan tree).
 - Flat timing relies on the OA222 form of the partitions' core root muxes (see Shift mode), and
   stops on a mux of another form.
-- The register files' clock pins lead the flip-flops by 5.5 ps at SS and 6.7 ps at FF. The plan
+- The register files' clock pins lead the flip-flops by 15.3 ps at SS and 8.3 ps at FF. The plan
   keeps that lead, since every path at the memories meets its limits with it (``make
-  memory-paths-top``: input hold 2.6 ps at FF, read setup 101.5 ps at SS).
+  memory-paths-top``: input hold 3.0 ps at FF, read setup 23.5 ps at SS).
 - ``tx_rst_n`` needs a pulse over two ``tx_clk`` edges (see Resets).
 - Sign-off's early run on the final layout notes 32 inputs, the lane resets among them, that are
   timed by a ``set_max_delay`` alone, with no port budget.

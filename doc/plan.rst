@@ -1038,7 +1038,7 @@ routing blockage of the die's bounding box, and its outline goes into the top's 
    :width: 100%
    :alt: The routed top's own cells coloured by unit over the partitions, register files and notch
 
-   The routed top's own cells by unit, on the layout that the flow of commit afde5c3 built
+   The routed top's own cells by unit, on the layout that the flow of commit 833c636 built
    (``make unit-image``). Registers are coloured by their place in the RTL
    hierarchy, and every other cell by the unit of its nearest named neighbours.
 
@@ -1153,14 +1153,14 @@ that best meets the mean of the flip-flops within 25 um less 30 ps, through a bu
 beside the memory. The tree nets within reach arrive about 40 ps ahead of the flip-flops and the
 memory's buffer takes 18 ps of that, so the tree step reaches a lead of 20.5 ps on average over
 the 32 memories on its estimate, and routing leaves 10.7 ps at SS and 5.9 ps at FF on the layout
-of commit 4c401e1 and 5.5 ps at SS and 6.7 ps at FF on the layout of commit afde5c3 (``make
-clock-report-top``). Trial runs of the tree step that aimed 10 ps further
-ahead reached 23.2 ps, and with nets from up to 80 um away 16.3 ps, because the longer wire costs
+of commit 4c401e1, 5.5 ps at SS and 6.7 ps at FF on the layout of commit afde5c3, and 15.3 ps at
+SS and 8.3 ps at FF on the layout of commit 833c636 (``make clock-report-top``). Trial runs of
+the tree step that aimed 10 ps further ahead reached 23.2 ps, and with nets from up to 80 um away 16.3 ps, because the longer wire costs
 more than the earlier net gains. The smaller lead is kept, because every path at the memories
-meets its limits with it. In flat timing of the layout of commit afde5c3 (``make
-memory-paths-top``) the memories' inputs keep 2.6 ps of hold at FF and 67.6 ps at SS and 132.9 ps
-of setup at SS, and their read paths 101.5 ps of setup at SS and 186.5 ps of hold at FF. A lead of 30 ps would give the read paths
-about 20 ps more and take as much from the inputs' setup. The lead counts within the 100 ps of
+meets its limits with it. In flat timing of the layout of commit 833c636 (``make
+memory-paths-top``) the memories' inputs keep 3.0 ps of hold at FF and 69.8 ps at SS and 118.3 ps
+of setup at SS, and their read paths 23.5 ps of setup at SS and 193.0 ps of hold at FF. A lead of
+30 ps would give the read paths about 15 ps more and take as much from the inputs' setup. The lead counts within the 100 ps of
 skew.
 
 Each ``rx_clk[n]`` and the ``tx_clk`` of a partition have a local tree from their south-edge pin,
@@ -1186,11 +1186,12 @@ routed top flat, with the partition's netlist and SPEF, in shift mode at FF and 
 partition pin through which a path keeps less than 4 ps of hold delay cells beside the pin until
 its arrival has grown by the shortfall at both corners. The margin is small because most of these
 pins carry functional paths too: the egress data and flow-control release at 1 ns, and the chain
-inputs within their 0.4 ns budget. On the layout of commit afde5c3 the routed top missed shift-mode
-hold by up to 70.7 ps at FF and 101.4 ps at SS before the stage, and 139 pins (the 16 lane resets,
-32 chain inputs, 73 ``eg_data`` bits, 12 flow-control release bits and 6 ``eg_vl`` bits) took 178
-delay cells. Flat timing of the result keeps 4.4 ps of shift-mode hold at FF and 27.5 ps at SS
-(run record Top layout of the repaired RTL).
+inputs within their 0.4 ns budget. On the layout of commit 833c636 the routed top missed shift-mode
+hold by up to 64.3 ps at FF and 100.0 ps at SS before the stage, and 259 pins (200 ``eg_data``
+bits, 32 chain inputs, the 8 receive and 8 transmit resets, 5 ``eg_vl`` bits, 2 ``eg_eop`` bits and 4
+flow-control release bits) took 288 delay cells. Flat timing of the result keeps 4.5 ps of
+shift-mode hold at FF and 32.9 ps at SS (run record Repair of the output select, early grants and
+the bus write under a core reset, section Layout).
 
 Scan
 ====

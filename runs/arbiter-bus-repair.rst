@@ -164,7 +164,8 @@ Layout
 ------
 
 The partition did not change, so its layout is that of the last sign-off. The top was laid out
-again from synthesis with the flow unchanged (about 20 minutes on 8 threads), in three runs:
+again from synthesis in runs 1 to 3 (about 20 minutes each on 8 threads); run 4 redid the ECO
+stage and the stages after it on run 3's routed database (about 10 minutes):
 
 .. list-table::
    :header-rows: 1
@@ -186,7 +187,11 @@ again from synthesis with the flow unchanged (about 20 minutes on 8 threads), in
    * - 3
      - commit 4a018ae (claim taken off the decision path)
      - final
-     - setup +11.3 ps, hold +5.3 ps, no router violation; the layout of the sign-off run
+     - setup +11.3 ps, hold +5.3 ps, no router violation; failed sign-off's static drop on VSS
+   * - 4
+     - commit 833c636 (run 3 with the ECO stage's move of clock buffers off the rail stubs)
+     - final
+     - setup +19.5 ps, hold +5.3 ps, no router violation; the layout of the sign-off run
 
 Run 3's claim starts a cycle after the refusal from a registered copy of the refused winner,
 counts the claimant's presence from the last cycle's requests, and keeps its mask in the register
@@ -196,12 +201,40 @@ setup slack was +0.5 ps and the mean register arrival 506.4 ps at SS (549.0 ps i
 
 The ECO stage read shift-mode hold flat at -64.3 ps at FF (``u_port_0/tx_rst_n``) and -100.0 ps
 at SS (``u_port_1/tx_rst_n``), and padded 259 partition pins with 288 delay cells: 200
-``eg_data``, 32 chain inputs, 16 lane and transmit resets and 11 others. The padded pins keep at
+``eg_data``, 32 chain inputs, 8 receive and 8 transmit resets and 11 others. The padded pins keep at
 least 84.5 ps of functional setup at SS (``u_port_2/scan_in[2]``).
 
 The machine's build folder was lost after run 3, so ``make -j3 THREADS=8 final-port views-port
 final-top`` rebuilt both levels from nothing at commit b9ffc9c (RTL and flow as in run 3, about 35
 minutes). It repeated run 3: 107,607 standard cells from synthesis, setup +11.4 ps and hold +5.3 ps
-after routing, and the same 288 delay cells at the same 259 pins. The later commits change only the
-testbench and documents, so the sign-off run below used this build. ``make cell-table`` on it gives
-28,164 um2 of the top's own cells and 62.0 % utilization at the end of the flow.
+after routing, and the same 288 delay cells at the same 259 pins. The sign-off run of that build at
+commit 7915ecf was stopped when its ir check had failed (next section).
+
+Static drop at the rail stubs between memories
+----------------------------------------------
+
+Sign-off's ir check of that layout read 2.66 % on VSS, against a limit of 2 %
+(``fail drop/VSS: 2.6629 % (at most 2), 18.6 mV at memory_clock_u_input_1.u_ram.u_ram_0``); the
+layout of commit afde5c3 had read 1.80 %. The worst points all lay on one rail, at y = 163.62 um,
+in the 8 um gap between u_input_1's memories 0 and 1, with 12.3 and 11.4 mV on the same rail in
+two other gaps. The rows in a gap are stubs between the memories' halos, and the grid reaches
+their M1 and M2 rails only through the one pair of core M5 straps that crosses the gap (here at x
+= 94.28 um); the memories' own straps end at their edges. That memory's clock buffer and a
+BUFx16f clock leaf, each about 29 uW on the workload, sat 4.5 um from the strap at the rail's end.
+The rail dropped 8.4 mV at the strap and 18.6 mV at the buffers, while the rails above and below
+it, fed by the same strap, stayed near 6 mV.
+
+The ECO stage (``flow/tarn_ctr/eco_rails.tcl``) now moves each clock-tree and memory-clock buffer
+in a gap that stands more than 1.5 um from the gap's straps along its row to them, legalizes it
+with the delay cells and routes its nets again: 298 buffers in the 31 gaps, 3.0 um on average
+and 5.0 um at most, with up to 2.9 um of legalization. That took one scan-in hold end at FF from
++5.3 to +0.6 ps (``u_output_7.eg_data[116]``), so the stage then repairs hold ends under the
+5 ps margin on extracted wires as the route stage does: 8 hold buffers in one round. After the
+stage, setup is +19.5 ps at SS (+11.3 ps before) and hold +5.3 ps at FF, with no router
+violation.
+
+Sign-off's own drop script, run again with openroad on the new layout with the per-instance
+power of the failed run (the 8 new buffers without power), gave 1.39 % on VSS and 1.57 % on VDD;
+on the old layout the same script gave the 2.66 % of the failed check. The sign-off figures of
+the new layout are in the run record Top sign-off. ``make cell-table`` on it gives 28,165 um2 of
+the top's own cells and 62.0 % utilization at the end of the flow.

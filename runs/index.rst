@@ -400,7 +400,7 @@ extracted parasitics after routing. Area is the top's own cell area without fill
      - not kept
      - not routed
      - not kept
-   * - arbiter-bus-repair (run 3, claim off the decision path)
+   * - arbiter-bus-repair (run 3, claim off the decision path, static drop 2.66 % on VSS)
      - final
      - 11.3
      - 0
@@ -408,6 +408,14 @@ extracted parasitics after routing. Area is the top's own cell area without fill
      - 0
      - 0
      - 28,164
+   * - arbiter-bus-repair (run 4, clock buffers off the rail stubs between memories)
+     - final
+     - 19.5
+     - 0
+     - 5.3
+     - 0
+     - 0
+     - 28,165
 
 The records of testbench runs build no layout, so they are listed apart.
 
