@@ -147,3 +147,13 @@ its layout was built again. Two sign-off runs on the way failed and decided the 
 0c71a37, built the same partition layout and gave SIGNOFF PASS with 27 checks passed again, with
 every figure of the run above unchanged (setup +35.7 ps, hold +7.8 ps, 10.009 mW, wire length
 159,779 um).
+
+Sign-off at commit 833c636
+--------------------------
+
+``make signoff SIGNOFF_ARGS=--record SIGNOFF_JOBS=6`` at commit 833c636, whose partition files are
+still those of 0c71a37, rebuilt the partition in a fresh build folder and gave SIGNOFF PASS with
+27 checks passed (not applicable: frozen, macros, antenna, rebuilt, levels, faults, record), with
+every figure of the runs above unchanged: setup +35.7 ps, hold +7.8 ps, 10.009 mW, cell area
+4,731.2 um2, wire length 159,779 um, 20,764 synthesized cells, 100.4 Gb/s on the bench. The
+mutants check kept survivors 19 and 22, those argued in the run record Partition mutants.
