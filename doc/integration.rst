@@ -380,7 +380,7 @@ in sign-off. The partition's north ports get 400 ps outside the partition and ke
 and its PHY ports carry the top's PHY budgets at its own pins.
 
 Against these budgets sign-off's slack check of the top, with the partitions by their views, reads
-setup +23.6 ps at SS and hold +4.9 ps at FF in both modes. Flat timing over both levels (``make
+setup +32.4 ps at SS and hold +4.9 ps at FF in both modes. Flat timing over both levels (``make
 flat-timing``) reads, in the functional mode, setup +24.2 ps at SS and hold +17.2 ps at SS and
 +5.3 ps at FF, and in shift mode setup +4,143.0 ps at SS and hold +32.9 ps at SS and +4.5 ps at
 FF.
@@ -437,7 +437,7 @@ Power on the workload
 =====================
 
 Sign-off's power check, with the activity of the top bench's workload run (every receive lane
-saturated), reads 410.3 mW for the whole macro (its ``power_mw`` figure, with each partition at
+saturated), reads 408.7 mW for the whole macro (its ``power_mw`` figure, with each partition at
 its own figure of 10.01 mW). Its instance table gives 55.9 mW to the top's own cells and 176.8 mW
 to the 32 register files, whose power rests on their typical view and is an estimate. The records
 do not break the rest of the total down.

@@ -238,3 +238,11 @@ power of the failed run (the 8 new buffers without power), gave 1.39 % on VSS an
 on the old layout the same script gave the 2.66 % of the failed check. The sign-off figures of
 the new layout are in the run record Top sign-off. ``make cell-table`` on it gives 28,165 um2 of
 the top's own cells and 62.0 % utilization at the end of the flow.
+
+Sign-off
+--------
+
+``make signoff SIGNOFF_ARGS=--record SIGNOFF_JOBS=6`` at commit 833c636 gave SIGNOFF PASS for
+``tarn_port`` (27 checks) and ``tarn_ctr`` (29 checks, 3 hours 25 minutes), with setup +32.4 ps
+and hold +4.9 ps at the top, a drop of 1.57 % on VDD and 1.39 % on VSS, and every own check passed
+(run record Top sign-off, section Layout of commit 833c636).

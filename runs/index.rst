@@ -416,6 +416,14 @@ extracted parasitics after routing. Area is the top's own cell area without fill
      - 0
      - 0
      - 28,165
+   * - signoff-tarn_ctr (layout of 833c636, whole sign-off run SIGNOFF PASS, own checks passed)
+     - final and GDS
+     - 32.4 at sign-off
+     - 0
+     - 4.9 at sign-off
+     - 0
+     - 0
+     - 27,600
 
 The records of testbench runs build no layout, so they are listed apart.
 
