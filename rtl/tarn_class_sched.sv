@@ -55,6 +55,10 @@ module tarn_class_sched
 
   // PACKET TO THE READER OR TO RELEASE
   input  logic        reader_room,
+  input  logic        reader_soon,  // a packet handed off now is read within 8 words
+  input  logic [6:0]  reader_left,  // words still to read of the packet being read
+  input  logic [7:0]  out_claim,    // bit q: output q holds a VL15 claim for this input
+  input  logic [7:0][7:0] out_left, // words each output still takes before it can read another
   output logic        handoff_valid,
   output logic [2:0]  pkt_class,
   output logic [5:0]  pkt_start,
@@ -147,10 +151,38 @@ module tarn_class_sched
       can_discard[c] = head_ready[c] & give_up[c] & head_done[c] & reader_room;
       can_uplink[c] = head_ready[c] & ~give_up[c] & port_uplink[c] & up_permit[c] & reader_room;
       can_request[c] = head_ready[c] & ~give_up[c] & ~port_uplink[c] & ~port_drop[c] & reader_room;
-      candidate[c] = can_discard[c] | can_uplink[c] | can_request[c];
       head_next[c] = next_block(head_last[c][7:2], 3'(c), cfg_vl_count);
       up_want[c] = head_ready[c] & port_uplink[c];
     end
+  end
+
+  // VL15 WAIT
+  // While a VL15 head can request, a data class sends no packet to the reader until the reader is
+  // within eight words of being free, so that no data packet waits in the reader ahead of the VL15
+  // packet. Once the VL15 head's output holds a claim for this input, a data class sends only a
+  // packet that the reader finishes before that output can read another (out_left), so that the
+  // input is free when the output grants its VL15 packet, and the output does not wait for it.
+  logic [2:0]      vl15_out;
+  logic            vl15_claimed;
+  logic [7:0]      vl15_room;
+  logic [3:0]      fits_wait;
+
+  assign vl15_out = head_port[4][2:0];
+  assign vl15_claimed = out_claim[vl15_out];
+  assign vl15_room = out_left[vl15_out];
+
+  always_comb begin
+    for (int c = 0; c < 4; c++) begin
+      fits_wait[c] = ({1'b0, reader_left} + {1'b0, head_blocks[c], 2'b00}) <= vl15_room;
+      if (can_request[4] && vl15_claimed) begin
+        candidate[c] = can_discard[c] | ((can_uplink[c] | can_request[c]) & fits_wait[c]);
+      end else if (can_request[4] && !reader_soon) begin
+        candidate[c] = can_discard[c];
+      end else begin
+        candidate[c] = can_discard[c] | can_uplink[c] | can_request[c];
+      end
+    end
+    candidate[4] = can_discard[4] | can_uplink[4] | can_request[4];
   end
 
   // HEAD SELECTION

@@ -194,6 +194,22 @@ module tarn_ctr (
   logic [7:0][7:0]   pick;       // output o picked input i at [o][i]
   logic [7:0]        grant;
   logic [7:0][2:0]   rd_port;
+  logic [7:0]        rd_soon;
+  logic [7:0][7:0]   claim_for;          // from each output, a bit for each input
+  logic [7:0][7:0]   take_left;          // from each output
+  logic [7:0][7:0]   out_claim;          // to each input, a bit for each output
+  logic [7:0][7:0]   out_left;
+
+  always_comb begin
+    for (int i = 0; i < 8; i++) begin
+      for (int q = 0; q < 8; q++) begin
+        out_claim[i][q] = claim_for[q][i];
+      end
+    end
+    for (int q = 0; q < 8; q++) begin
+      out_left[q] = take_left[q];
+    end
+  end
   logic [7:0]        rd_ready;
   logic [7:0]        rd_valid;
   logic [7:0][127:0] rd_data;
@@ -290,6 +306,9 @@ module tarn_ctr (
     .req_blocks        (req_blocks[0]),
     .grant             (grant[0]),
     .rd_port           (rd_port[0]),
+    .rd_soon           (rd_soon[0]),
+    .out_claim         (out_claim[0]),
+    .out_left          (out_left),
     .rd_ready          (rd_ready[0]),
     .rd_valid          (rd_valid[0]),
     .rd_data           (rd_data[0]),
@@ -322,6 +341,9 @@ module tarn_ctr (
     .req_vl15          (req_vl15),
     .req_blocks        (req_blocks),
     .req_held          (req_held),
+    .in_soon           (rd_soon),
+    .claim_for         (claim_for[0]),
+    .take_left         (take_left[0]),
     .pick              (pick[0]),
     .out_select        (out_select[0]),
     .out_ready         (out_ready[0]),
@@ -441,6 +463,9 @@ module tarn_ctr (
     .req_blocks        (req_blocks[1]),
     .grant             (grant[1]),
     .rd_port           (rd_port[1]),
+    .rd_soon           (rd_soon[1]),
+    .out_claim         (out_claim[1]),
+    .out_left          (out_left),
     .rd_ready          (rd_ready[1]),
     .rd_valid          (rd_valid[1]),
     .rd_data           (rd_data[1]),
@@ -473,6 +498,9 @@ module tarn_ctr (
     .req_vl15          (req_vl15),
     .req_blocks        (req_blocks),
     .req_held          (req_held),
+    .in_soon           (rd_soon),
+    .claim_for         (claim_for[1]),
+    .take_left         (take_left[1]),
     .pick              (pick[1]),
     .out_select        (out_select[1]),
     .out_ready         (out_ready[1]),
@@ -592,6 +620,9 @@ module tarn_ctr (
     .req_blocks        (req_blocks[2]),
     .grant             (grant[2]),
     .rd_port           (rd_port[2]),
+    .rd_soon           (rd_soon[2]),
+    .out_claim         (out_claim[2]),
+    .out_left          (out_left),
     .rd_ready          (rd_ready[2]),
     .rd_valid          (rd_valid[2]),
     .rd_data           (rd_data[2]),
@@ -624,6 +655,9 @@ module tarn_ctr (
     .req_vl15          (req_vl15),
     .req_blocks        (req_blocks),
     .req_held          (req_held),
+    .in_soon           (rd_soon),
+    .claim_for         (claim_for[2]),
+    .take_left         (take_left[2]),
     .pick              (pick[2]),
     .out_select        (out_select[2]),
     .out_ready         (out_ready[2]),
@@ -743,6 +777,9 @@ module tarn_ctr (
     .req_blocks        (req_blocks[3]),
     .grant             (grant[3]),
     .rd_port           (rd_port[3]),
+    .rd_soon           (rd_soon[3]),
+    .out_claim         (out_claim[3]),
+    .out_left          (out_left),
     .rd_ready          (rd_ready[3]),
     .rd_valid          (rd_valid[3]),
     .rd_data           (rd_data[3]),
@@ -775,6 +812,9 @@ module tarn_ctr (
     .req_vl15          (req_vl15),
     .req_blocks        (req_blocks),
     .req_held          (req_held),
+    .in_soon           (rd_soon),
+    .claim_for         (claim_for[3]),
+    .take_left         (take_left[3]),
     .pick              (pick[3]),
     .out_select        (out_select[3]),
     .out_ready         (out_ready[3]),
@@ -894,6 +934,9 @@ module tarn_ctr (
     .req_blocks        (req_blocks[4]),
     .grant             (grant[4]),
     .rd_port           (rd_port[4]),
+    .rd_soon           (rd_soon[4]),
+    .out_claim         (out_claim[4]),
+    .out_left          (out_left),
     .rd_ready          (rd_ready[4]),
     .rd_valid          (rd_valid[4]),
     .rd_data           (rd_data[4]),
@@ -926,6 +969,9 @@ module tarn_ctr (
     .req_vl15          (req_vl15),
     .req_blocks        (req_blocks),
     .req_held          (req_held),
+    .in_soon           (rd_soon),
+    .claim_for         (claim_for[4]),
+    .take_left         (take_left[4]),
     .pick              (pick[4]),
     .out_select        (out_select[4]),
     .out_ready         (out_ready[4]),
@@ -1045,6 +1091,9 @@ module tarn_ctr (
     .req_blocks        (req_blocks[5]),
     .grant             (grant[5]),
     .rd_port           (rd_port[5]),
+    .rd_soon           (rd_soon[5]),
+    .out_claim         (out_claim[5]),
+    .out_left          (out_left),
     .rd_ready          (rd_ready[5]),
     .rd_valid          (rd_valid[5]),
     .rd_data           (rd_data[5]),
@@ -1077,6 +1126,9 @@ module tarn_ctr (
     .req_vl15          (req_vl15),
     .req_blocks        (req_blocks),
     .req_held          (req_held),
+    .in_soon           (rd_soon),
+    .claim_for         (claim_for[5]),
+    .take_left         (take_left[5]),
     .pick              (pick[5]),
     .out_select        (out_select[5]),
     .out_ready         (out_ready[5]),
@@ -1196,6 +1248,9 @@ module tarn_ctr (
     .req_blocks        (req_blocks[6]),
     .grant             (grant[6]),
     .rd_port           (rd_port[6]),
+    .rd_soon           (rd_soon[6]),
+    .out_claim         (out_claim[6]),
+    .out_left          (out_left),
     .rd_ready          (rd_ready[6]),
     .rd_valid          (rd_valid[6]),
     .rd_data           (rd_data[6]),
@@ -1228,6 +1283,9 @@ module tarn_ctr (
     .req_vl15          (req_vl15),
     .req_blocks        (req_blocks),
     .req_held          (req_held),
+    .in_soon           (rd_soon),
+    .claim_for         (claim_for[6]),
+    .take_left         (take_left[6]),
     .pick              (pick[6]),
     .out_select        (out_select[6]),
     .out_ready         (out_ready[6]),
@@ -1347,6 +1405,9 @@ module tarn_ctr (
     .req_blocks        (req_blocks[7]),
     .grant             (grant[7]),
     .rd_port           (rd_port[7]),
+    .rd_soon           (rd_soon[7]),
+    .out_claim         (out_claim[7]),
+    .out_left          (out_left),
     .rd_ready          (rd_ready[7]),
     .rd_valid          (rd_valid[7]),
     .rd_data           (rd_data[7]),
@@ -1379,6 +1440,9 @@ module tarn_ctr (
     .req_vl15          (req_vl15),
     .req_blocks        (req_blocks),
     .req_held          (req_held),
+    .in_soon           (rd_soon),
+    .claim_for         (claim_for[7]),
+    .take_left         (take_left[7]),
     .pick              (pick[7]),
     .out_select        (out_select[7]),
     .out_ready         (out_ready[7]),

@@ -1,4 +1,4 @@
-// Egress word link with VL remap, VCRC regeneration and the eight-word credit buffer.
+// Egress word link with VL remap, VCRC regeneration and the twelve-word credit buffer.
 module tarn_egress (
   input  logic         clk,
   input  logic         rst_n,
@@ -32,6 +32,7 @@ module tarn_egress (
   import tarn_vcrc_pkg::*;
 
   localparam int ENTRY_WIDTH = 135;
+  localparam int DEPTH = 12;     // words, the top's egress credits
 
   // INPUT REGISTER
   logic         in_valid_q;
@@ -158,11 +159,16 @@ module tarn_egress (
   end
 
   // CREDIT BUFFER
-  // The top holds eight credits, so the buffer can never be written while full.
-  logic [ENTRY_WIDTH-1:0] entry [8];
+  // The top holds DEPTH credits, so the buffer can never be written while full. A pointer is an
+  // entry index and a lap bit that flips at each wrap, so equal pointers mean an empty buffer.
+  function automatic logic [4:0] advance(input logic [4:0] ptr);
+    advance = (ptr[3:0] == 4'(DEPTH - 1)) ? {~ptr[4], 4'd0} : ptr + 5'd1;
+  endfunction
+
+  logic [ENTRY_WIDTH-1:0] entry [DEPTH];
   logic [ENTRY_WIDTH-1:0] head;
-  logic [3:0]             write_ptr_q;
-  logic [3:0]             read_ptr_q;
+  logic [4:0]             write_ptr_q;
+  logic [4:0]             read_ptr_q;
   logic                   head_valid;
   logic                   head_drop;
   logic                   head_data_vl;
@@ -173,19 +179,19 @@ module tarn_egress (
     if (!rst_n) begin
       write_ptr_q <= '0;
     end else if (term_valid_q) begin
-      write_ptr_q <= write_ptr_q + 4'd1;
+      write_ptr_q <= advance(write_ptr_q);
     end
   end
 
-  for (genvar i = 0; i < 8; i++) begin : g_entry
+  for (genvar i = 0; i < DEPTH; i++) begin : g_entry
     always_ff @(posedge clk) begin
-      if (term_valid_q && write_ptr_q[2:0] == 3'(i)) begin
+      if (term_valid_q && write_ptr_q[3:0] == 4'(i)) begin
         entry[i] <= {term_drop_q, term_vl_q[3:2] == 2'b00, term_vl_q[1:0], term_sop_q, term_eop_q, term_bad_q, stamped};
       end
     end
   end
 
-  assign head = entry[read_ptr_q[2:0]];
+  assign head = entry[read_ptr_q[3:0]];
   assign head_valid = write_ptr_q != read_ptr_q;
   assign head_drop = head[134];
   assign head_data_vl = head[133];
@@ -217,7 +223,7 @@ module tarn_egress (
     end else begin
       eg_credit <= take;
       if (take) begin
-        read_ptr_q <= read_ptr_q + 4'd1;
+        read_ptr_q <= advance(read_ptr_q);
         read_open_q <= !word_eop;
         pass_q <= pass;
       end

@@ -36,6 +36,9 @@ module tarn_input (
   output logic [4:0]   req_blocks,
   input  logic         grant,
   output logic [2:0]   rd_port,
+  output logic         rd_soon,      // a packet granted now is read within 8 words
+  input  logic [7:0]   out_claim,    // bit q: output q holds a VL15 claim for this input
+  input  logic [7:0][7:0] out_left,   // words each output still takes before it can read another
   input  logic         rd_ready,
   output logic         rd_valid,
   output logic [127:0] rd_data,
@@ -214,6 +217,7 @@ module tarn_input (
   logic [4:0] up_permit;
   logic [4:0] up_take;
   logic       reader_room;
+  logic [6:0] rd_left;
   logic       handoff_valid;
   logic [2:0] pkt_class;
   logic [5:0] pkt_start;
@@ -265,6 +269,10 @@ module tarn_input (
     .up_permit         (up_permit),
     .up_take           (up_take),
     .reader_room       (reader_room),
+    .reader_soon       (rd_soon),
+    .reader_left       (rd_left),
+    .out_claim         (out_claim),
+    .out_left          (out_left),
     .handoff_valid     (handoff_valid),
     .pkt_class         (pkt_class),
     .pkt_start         (pkt_start),
@@ -310,7 +318,10 @@ module tarn_input (
     .pkt_uplink        (pkt_uplink),
     .pkt_skip          (pkt_skip),
     .pkt_stale         (pkt_stale),
+    .pkt_blocks        (req_blocks),
     .reader_room       (reader_room),
+    .reader_soon       (rd_soon),
+    .reader_left       (rd_left),
     .ram_rd_en         (ram_rd_en),
     .ram_rd_addr       (ram_rd_addr),
     .rd_port           (rd_port),

@@ -12,6 +12,9 @@ module tarn_output #(
   input  logic [7:0]          req_vl15,
   input  logic [7:0][4:0]     req_blocks,
   input  logic [7:0]          req_held,     // request unchanged since the previous cycle
+  input  logic [7:0]          in_soon,      // input reads a packet granted now within 8 words
+  output logic [7:0]          claim_for,    // bit i: a VL15 claim for input i holds
+  output logic [7:0]          take_left,    // words still to take before a packet granted now is read
   output logic [7:0]          pick,
 
   // CROSSBAR
@@ -246,9 +249,11 @@ module tarn_output #(
   logic [7:0] live;
   logic [7:0] ready;
 
-  logic [7:0] allow_q;       // enabled and not kept out by a claim
+  logic [7:0] allow_q;       // output enabled
+  logic [7:0] soon_ok;       // input would read a packet granted now within eight words
+  logic       vl15_only_q;   // a claim keeps data requests out
 
-  assign live = want & fits & allow_q;
+  assign live = want & fits & allow_q & soon_ok & (req_vl15 | {8{~vl15_only_q}});
   assign ready = live & ~late_q;
 
   always_ff @(posedge clk) begin
@@ -265,9 +270,11 @@ module tarn_output #(
 
   // SOURCE ARBITER
   // The input being read may be granted its next packet at any time, since it reads that packet
-  // right after the current one. Any other input that wins the round robin is granted only once
-  // the selected packet has at most EARLY_WORDS words left to take (see INPUT SELECT), because
-  // a granted input reads nothing else until the select reaches it. A downlink packet at the
+  // right after the current one. Any other input takes part only while it would read a packet
+  // granted now within eight words (in_soon), so that the output never waits for an input that
+  // reads a packet towards another output, and it is granted only once the selected packet has
+  // at most EARLY_WORDS words left to take (see INPUT SELECT), because a granted input reads
+  // nothing else until the select reaches it. A downlink packet at the
   // FIFO head needs no decision, since its credits were reserved with its permit, so local
   // grants stop while it waits for the local packets already granted.
   logic [7:0] candidate;
@@ -291,11 +298,15 @@ module tarn_output #(
 
   // VL15 CLAIM
   // A VL15 request that wins while the output cannot grant it, because the window is closed or a
-  // next packet is already granted, claims the output: until the claimant is granted, only its
-  // requests take part. Its request comes and goes, since a refused VL15 head gives its input's
-  // data classes a turn, and without the claim the input being read would be granted again in the
-  // meantime. The claim also ends once the claimant has been absent for CLAIM_CYCLES cycles in
-  // which it could have been granted, as when its head has expired.
+  // next packet is already granted, claims the output: until the claimant's VL15 packet is granted,
+  // only VL15 requests take part, of every input, so no data packet goes ahead of a waiting VL15
+  // packet, and the input being read is not granted again. The claimant's request comes and goes,
+  // since a refused VL15 head gives its input's data classes a turn. The claim and take_left, the
+  // words still to take before a packet granted now is read, go to the inputs: the claimant sends
+  // a data packet meanwhile only if it reads that packet within take_left words, so it is free
+  // again when the output can grant its VL15 packet, and the output does not wait for it. The
+  // claim also ends once the claimant has been absent for CLAIM_CYCLES cycles in which it could
+  // have been granted, as when its head has expired.
   // The claim starts a cycle after the refusal and reads the claimant's presence from the last
   // cycle, which keeps it off the decision path.
   localparam logic [5:0] CLAIM_CYCLES = 6'd63;
@@ -327,14 +338,16 @@ module tarn_output #(
       claim_src_q <= '0;
       claim_idle_q <= '0;
       allow_q <= '0;
+      vl15_only_q <= 1'b0;
     end else begin
       refused_q <= winner & ready & req_vl15 & ~(early_ok & {8{local_free}});
       claim_q <= claim_next;
       claim_src_q <= claim_src_next;
-      allow_q <= {8{cfg_enable}} & (claim_next ? 8'd1 << claim_src_next : 8'hff);
+      allow_q <= {8{cfg_enable}};
+      vl15_only_q <= claim_next;
       if (!claim_q || waiting_q[claim_src_q]) begin
         claim_idle_q <= '0;
-      end else if (near_end && local_free) begin
+      end else if (near_end && local_free && in_soon[claim_src_q]) begin
         claim_idle_q <= claim_idle_q + 6'd1;
       end
     end
@@ -498,7 +511,7 @@ module tarn_output #(
 
   assign xb_end = xb_valid & xb_eop & cur_valid_q;
   assign insert = picked & commit;
-  assign claim_taken = insert & (picked_src == claim_src_q);
+  assign claim_taken = insert & picked_vl15 & (picked_src == claim_src_q);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -581,11 +594,23 @@ module tarn_output #(
 
   always_comb begin
     for (int i = 0; i < 8; i++) begin
-      early_ok[i] = near_end | (cur_src_q == 3'(i));
+      early_ok[i] = near_end | (~claim_q & (cur_src_q == 3'(i)));
+      soon_ok[i] = in_soon[i] | (sel_open_q & (cur_src_q == 3'(i)));
     end
   end
 
   assign out_select = cur_src_q;
+
+  // CLAIM TO THE INPUTS
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      take_left <= '0;
+    end else begin
+      take_left <= (sel_open_q ? {1'b0, sel_left_q} : 8'd0) + (wait_q ? {1'b0, wait_blocks_q, 2'b00} : 8'd0);
+    end
+  end
+
+  assign claim_for = claim_q ? 8'd1 << claim_src_q : 8'd0;
 
   // DOWNLINK PACKET
   logic       dn_start;
@@ -739,9 +764,12 @@ module tarn_output #(
   end
 
   // EGRESS CREDITS
-  // Three credits beyond the words already counted cover the reads that an input may
-  // issue before it sees out_ready fall: the two in its read and crossbar stages and one more.
-  // The threshold is compared for each of the three next counts, so that load only selects.
+  // The egress buffer holds EG_CREDITS words. Three credits beyond the words already counted
+  // cover the reads that an input may issue before it sees out_ready fall: the two in its read
+  // and crossbar stages and one more. The threshold is compared for each of the three next
+  // counts, so that load only selects.
+  localparam logic [3:0] EG_CREDITS = 4'd12;
+
   logic [3:0] credit_next;
   logic [3:0] credit_up;
   logic [3:0] credit_down;
@@ -758,7 +786,7 @@ module tarn_output #(
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      credit_q <= 4'd8;
+      credit_q <= EG_CREDITS;
       out_ready <= 1'b0;
     end else begin
       credit_q <= credit_next;

@@ -30,7 +30,10 @@ module tarn_reader
   input  logic       pkt_uplink,
   input  logic       pkt_skip,
   input  logic       pkt_stale,
+  input  logic [4:0] pkt_blocks,
   output logic       reader_room,
+  output logic       reader_soon,
+  output logic [6:0] reader_left,
 
   // BUFFER READ PORT
   output logic       ram_rd_en,
@@ -218,6 +221,47 @@ module tarn_reader
   end
 
   assign reader_room = ~pending.valid;
+
+  // READ HORIZON
+  // reader_soon says that a packet handed off now is read within SOON_WORDS words: no packet waits,
+  // and the active one, if any, has at most that many words still to read. reader_left gives the
+  // words still to read of the active packet. Both count four words a block of the packet's
+  // length, so they never fall below the words left. An output grants a packet only while
+  // reader_soon holds, so a granted input does not keep the output waiting while it reads a packet
+  // towards another output; the class scheduler reads reader_left while a VL15 head waits.
+  localparam logic [6:0] SOON_WORDS = 7'd8;
+
+  logic [6:0] active_left_q;
+  logic [6:0] pending_left_q;
+  logic [6:0] incoming_left;
+
+  assign incoming_left = pkt_skip ? 7'd0 : {pkt_blocks, 2'b00};
+
+  always_ff @(posedge clk) begin
+    if (handoff_valid) begin
+      pending_left_q <= incoming_left;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      active_left_q <= '0;
+    end else if (load_active) begin
+      active_left_q <= pending.valid ? pending_left_q : incoming_left;
+    end else if (issue && active_left_q != 7'd0) begin
+      active_left_q <= active_left_q - 7'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reader_soon <= 1'b0;
+      reader_left <= '0;
+    end else begin
+      reader_soon <= ~(pending.valid | handoff_valid) & (~active.valid | finish | active_left_q <= SOON_WORDS);
+      reader_left <= (active.valid & ~finish) ? active_left_q : 7'd0;
+    end
+  end
   assign ram_rd_en = issue;
   assign ram_rd_addr = rd_addr;
   assign rd_port = rd_port_q;

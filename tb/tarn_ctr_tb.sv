@@ -697,6 +697,17 @@ module tarn_ctr_tb;
       return;
     end
 
+    // A downlink packet cut with its last word not yet sent ends on a word that was never sent,
+    // so it comes out at full length, ended bad.
+    if (flow.cut_allowed && flow.words_before_cut >= 0 && flow.words_before_cut < words.size() && ended_bad) begin
+      foreach (words[w])
+        if (words[w] !== expected[w] && w != words.size() - 1) begin
+          board.fail($sformatf("%s, cut at its last word (%0d sent before the cut), differs at word %0d: %032h, expected %032h",
+                               what, flow.words_before_cut, w, words[w], expected[w]));
+          return;
+        end
+      return;
+    end
     void'(board.same_words(expected, words, -1, what));
     expected_bad = flow.bad;
     if (flow.dest < PORTS) begin
@@ -1667,7 +1678,7 @@ module tarn_ctr_tb;
         vl_count_code[7]    = 1;
         partner_release_min = 10.0;
         partner_release_max = 20.0;
-        watchdog_ns         = 45000.0;   // the VL15 and one-word phases follow the arbiter's own
+        watchdog_ns         = 90000.0;   // the VL15, share and one-word phases follow the arbiter's own
       end
       "reset_core", "reset_rx", "reset_tx", "reset_hclk": begin
         vl15_percent  = 5;
@@ -2128,8 +2139,16 @@ module tarn_ctr_tb;
     wait_cycles(40);
     central[1].dn_peer_up = 1'b1;
 
-    // an uplink peer goes down in the middle of a packet
+    // an uplink peer goes down in the middle of a packet. An uplink packet that waits in the read
+    // engine behind the packet being read then loses its permit and is dropped (the plan, Central
+    // links): the engine holds one such packet at most, and any of the uplink's packets not yet
+    // delivered may be it.
     wait_for_uplink_open(2, 3000);
+    for (int k = 0; k < rx_flows[2].size(); k++) begin
+      tarn_flow flow = rx_flows[2].at(k);
+      if (flow.dest == PORTS + 2 && !flow.delivered && flow.fate == FATE_MUST) flow.fate = FATE_MAY;
+    end
+    drops_high[2]++;
     central[2].up_peer_up = 1'b0;
     wait_cycles(40);
     central[2].up_peer_up = 1'b1;
@@ -3244,6 +3263,31 @@ module tarn_ctr_tb;
     contention_free     = 1'b1;
     test_vl15_idle();
 
+    // 6 to 8: partners free their blocks within 3 ns, so credits never run short
+    traffic_case        = "arbiter";
+    contention_free     = 1'b0;
+    partner_release_min = 1.0;
+    partner_release_max = 3.0;
+    arbiter_vl15_percent = 0;
+
+    // 6: VL15 packets of two inputs that wait at a busy output leave ahead of the data packet
+    // that one of them sends behind its VL15 packet
+    test_vl15_order();
+
+    // 7: an input that sends VL15 packets to a busy output and reads long packets towards
+    // another output keeps neither output waiting
+    test_vl15_stream();
+
+    // 8: 10-word packets from two to eight inputs to one output, and 2-word packets for the
+    // figure
+    for (int n = 2; n <= 8; n++) begin
+      inputs = '{};
+      for (int k = 0; k < n; k++) inputs.push_back((k + 5) % PORTS);
+      arbiter_share(4, inputs, 10);
+    end
+    inputs = '{0, 1, 2, 3, 5};
+    arbiter_share(4, inputs, 2);
+
     // 5: one-word packets. Partners free their blocks within a few ns, so credits never run
     // short, and 40 % of the packets are cut short on the wire, which makes most 2- and 3-word
     // packets one word long.
@@ -3254,6 +3298,196 @@ module tarn_ctr_tb;
     fault_percent              = 40;
     fault_allowed[FAULT_SHORT] = 1'b1;
     test_oneword();
+  endtask
+
+  // BUSY OUTPUT
+  // An output that its inputs keep busy loses only an empty core cycle at each change of input,
+  // which its egress buffer absorbs, since a word takes 1.0 ns in the core and 1.28 ns on the
+  // wire. The bound on its share of slots that carry packets, FC blocks or ALIGN rows leaves as
+  // many empty slots as FC blocks (one slot per 40 core cycles at most, 3.2 %) and ALIGN rows
+  // (one row in 512, 0.2 %) take.
+  localparam real ARBITER_BUSY_SHARE = 100.0 - 100.0 * (LANE_PERIOD / 2.0) / 40.0 - 100.0 / 512.0;
+
+  // Inputs send back-to-back packets of one length to output q; the share of its slots is
+  // measured over 1,500 ns once every input has had packets out.
+  task automatic arbiter_share(int q, int inputs [$], int words);
+    arbiter_mark_t start;
+    arbiter_mark_t first;
+    arbiter_mark_t last;
+    int            per_ns = (words + 1) * 128 / 100;
+    int            budget = 12 + 1500 / (per_ns > 0 ? per_ns : 1) / inputs.size() + 1500 / (words + 1) / inputs.size();
+    real           share;
+    arbiter_pktlen_min = 4 * words - 1;
+    arbiter_pktlen_max = 4 * words - 1;
+    start = arbiter_mark(q);
+    foreach (inputs[k]) begin
+      arbiter_route[inputs[k]] = q;
+      traffic_budget[inputs[k]] += budget;
+    end
+    arbiter_wait_delivered(q, tx_packets[q] + 4 * inputs.size(), 4000);
+    first = arbiter_mark(q);
+    wait_cycles(1500);
+    last = arbiter_mark(q);
+    foreach (inputs[k])
+      if (last.from[inputs[k]] - start.from[inputs[k]] > budget - 3)
+        arbiter_fail($sformatf("input %0d ran out of %0d-word packets before output %0d was measured", inputs[k],
+                               words, q));
+    share = busy_share(first, last);
+    $display("arbiter share %0d-word %0d inputs %0.2f %% (%0d packets, %0d empty blocks)", words, inputs.size(), share,
+             last.packets - first.packets, last.gaps - first.gaps);
+    $display("FIGURE share_%0dword_%0dinputs %0.2f", words, inputs.size(), share);
+    if (share < ARBITER_BUSY_SHARE)
+      arbiter_fail($sformatf("%0d-word packets from %0d inputs fill %0.2f %% of the slots of output %0d, under %0.2f %%",
+                             words, inputs.size(), share, q, ARBITER_BUSY_SHARE));
+    foreach (inputs[k]) begin
+      traffic_budget[inputs[k]] = 0;
+      arbiter_route[inputs[k]]  = -1;
+    end
+    drain(2000);
+  endtask
+
+  function automatic traffic_choice_t vl15_choice(int q);
+    traffic_choice_t result = choice(q, 15, 72, 72);
+    result.pktlen = random.range(16, 75);   // 5 to 19 words
+    return result;
+  endfunction
+
+  function automatic void arbiter_stream_on(int p, int q, int words);
+    arbiter_pktlen_min = 4 * words - 1;
+    arbiter_pktlen_max = 4 * words - 1;
+    arbiter_route[p]   = q;
+    traffic_budget[p]  = 100000;
+  endfunction
+
+  function automatic void arbiter_stream_off(int p);
+    traffic_budget[p] = 0;
+    arbiter_route[p]  = -1;
+  endfunction
+
+  // VL15 ORDER
+  // Input 3 streams 66-word packets to output 4. In each of 30 rounds, input 5 sends a VL15
+  // packet and right behind it a data packet of 2 to 20 words, and input 0 a VL15 packet, all
+  // to output 4, with the two VL15 packets' STARTs together at our pins. Output 4 serves VL15
+  // first, so input 5's data packet, which comes after both VL15 packets, leaves after both.
+  localparam int VL15_ORDER_ROUNDS = 30;
+
+  task automatic test_vl15_order();
+    int first0 = rx_flows[0].size();
+    int first5 = rx_flows[5].size();
+    int ahead = 0;
+    int rounds = 0;
+    int limit;
+    arbiter_stream_on(3, 4, 66);
+    wait_cycles(300);
+    for (int r = 0; r < VL15_ORDER_ROUNDS; r++) begin
+      traffic_choice_t data = choice(4, 0, 4, 79);
+      queued_choice[5].push_back(vl15_choice(4));
+      queued_choice[5].push_back(data);
+      queued_choice[0].push_back(vl15_choice(4));
+      traffic_budget[5] += 2;
+      traffic_budget[0] += 1;
+      for (limit = 0; limit < 3000; limit += 8) begin
+        if (rx_flows[0].size() >= first0 + r + 1 && rx_flows[5].size() >= first5 + 2 * r + 2 &&
+            rx_flows[0].at(first0 + r).delivered && rx_flows[5].at(first5 + 2 * r).delivered &&
+            rx_flows[5].at(first5 + 2 * r + 1).delivered)
+          break;
+        wait_cycles(8);
+      end
+      wait_cycles(random.range(0, 60));
+    end
+    arbiter_stream_off(3);
+    for (int r = 0; r < VL15_ORDER_ROUNDS; r++) begin
+      tarn_flow v0;
+      tarn_flow v5;
+      tarn_flow d5;
+      if (rx_flows[0].size() < first0 + r + 1 || rx_flows[5].size() < first5 + 2 * r + 2) break;
+      v0 = rx_flows[0].at(first0 + r);
+      v5 = rx_flows[5].at(first5 + 2 * r);
+      d5 = rx_flows[5].at(first5 + 2 * r + 1);
+      if (!(v0.delivered && v5.delivered && d5.delivered)) break;
+      rounds++;
+      if (d5.tx_start_time < v0.tx_start_time || d5.tx_start_time < v5.tx_start_time) begin
+        ahead++;
+        if (ahead <= 3)
+          $display("vl15 order round %0d: input 5's data packet left output 4 at %0.1f ns, its VL15 packet at %0.1f, input 0's at %0.1f",
+                   r, d5.tx_start_time, v5.tx_start_time, v0.tx_start_time);
+      end
+    end
+    $display("RESULT vl15 order: %0d of %0d rounds with a data packet ahead of a waiting VL15 packet", ahead, rounds);
+    $display("FIGURE vl15_order_data_ahead %0d", ahead);
+    if (rounds < VL15_ORDER_ROUNDS)
+      arbiter_fail($sformatf("vl15 order: only %0d of %0d rounds left output 4", rounds, VL15_ORDER_ROUNDS));
+    if (ahead > 0)
+      arbiter_fail($sformatf("vl15 order: in %0d of %0d rounds input 5's data packet left output 4 ahead of a VL15 packet that came before it",
+                             ahead, rounds));
+    drain(2000);
+  endtask
+
+  // VL15 STREAM
+  // Input 3 streams 66-word packets to output 4. Input 0 sends, 40 times, a VL15 packet to
+  // output 4 and then two 66-word data packets to output 1, back to back. Each VL15 packet served
+  // at output 4 brings two changes of input, each of one empty core cycle, so output 4 may leave
+  // at most one slot (two blocks) empty for each: 4 empty blocks a VL15 packet. A VL15 packet
+  // that comes while two of input 0's VL15 packets wait may be discarded on arrival, and only
+  // those that must leave are waited for.
+  localparam int VL15_STREAM_ROUNDS = 40;
+
+  task automatic test_vl15_stream();
+    arbiter_mark_t first;
+    arbiter_mark_t last;
+    int            first0 = rx_flows[0].size();
+    int            vl15_must = 0;
+    int            vl15_left = 0;
+    int            vl15_waiting = 0;
+    int            limit;
+    longint        gaps;
+    real           share;
+    arbiter_stream_on(3, 4, 66);
+    wait_cycles(300);
+    for (int r = 0; r < VL15_STREAM_ROUNDS; r++) begin
+      queued_choice[0].push_back(vl15_choice(4));
+      queued_choice[0].push_back(choice(1, 0, 263, 263));
+      queued_choice[0].push_back(choice(1, 0, 263, 263));
+    end
+    first = arbiter_mark(4);
+    traffic_budget[0] = 3 * VL15_STREAM_ROUNDS;
+    for (limit = 0; limit < 20000; limit += 32) begin
+      bit open = 1'b0;
+      if (rx_flows[0].size() < first0 + 3 * VL15_STREAM_ROUNDS) open = 1'b1;
+      else
+        for (int k = first0; k < rx_flows[0].size(); k++)
+          if (rx_flows[0].at(k).fate == FATE_MUST && !rx_flows[0].at(k).delivered) open = 1'b1;
+      if (!open) break;
+      wait_cycles(32);
+    end
+    last = arbiter_mark(4);
+    arbiter_stream_off(3);
+    for (int k = first0; k < rx_flows[0].size(); k++) begin
+      tarn_flow flow = rx_flows[0].at(k);
+      if (flow.class_index != CLASS_VL15) continue;
+      if (flow.delivered) vl15_left++;
+      if (flow.fate == FATE_MUST) begin
+        vl15_must++;
+        if (!flow.delivered) vl15_waiting++;
+      end
+    end
+    gaps  = last.gaps - first.gaps;
+    share = busy_share(first, last);
+    $display("RESULT vl15 stream: output 4 %0.2f %% of its slots busy over %0.1f ns (%0d packets, %0d empty blocks), %0d of %0d VL15 packets left, %0d that must leave still wait",
+             share, last.time_seen - first.time_seen, last.packets - first.packets, gaps, vl15_left,
+             VL15_STREAM_ROUNDS, vl15_waiting);
+    $display("FIGURE vl15_stream_share %0.2f", share);
+    $display("FIGURE vl15_stream_empty_blocks %0d", gaps);
+    if (vl15_waiting > 0)
+      arbiter_fail($sformatf("vl15 stream: %0d of input 0's %0d VL15 packets that must leave never left output 4",
+                             vl15_waiting, vl15_must));
+    if (gaps > 4 * vl15_left)
+      arbiter_fail($sformatf("vl15 stream: output 4 left %0d blocks empty while it served %0d VL15 packets, over %0d",
+                             gaps, vl15_left, 4 * vl15_left));
+    if (share < ARBITER_BUSY_SHARE)
+      arbiter_fail($sformatf("vl15 stream: output 4 kept %0.2f %% of its slots busy, under %0.2f %%", share,
+                             ARBITER_BUSY_SHARE));
+    drain(2000);
   endtask
 
   // PACED INPUTS
