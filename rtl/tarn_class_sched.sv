@@ -137,6 +137,7 @@ module tarn_class_sched
   logic [4:0]      can_request;
   logic [4:0]      candidate;
   logic [4:0][5:0] head_next;
+  logic [4:0]      head_change;
 
   always_comb begin
     for (int c = 0; c < 5; c++) begin
@@ -157,30 +158,38 @@ module tarn_class_sched
   end
 
   // VL15 WAIT
-  // While a VL15 head can request, a data class sends no packet to the reader until the reader is
-  // within eight words of being free, so that no data packet waits in the reader ahead of the VL15
-  // packet. Once the VL15 head's output holds a claim for this input, a data class sends only a
-  // packet that the reader finishes before that output can read another (out_left), so that the
-  // input is free when the output grants its VL15 packet, and the output does not wait for it.
-  logic [2:0]      vl15_out;
-  logic            vl15_claimed;
-  logic [7:0]      vl15_room;
-  logic [3:0]      fits_wait;
+  // While a VL15 head can request, a data class hands a packet to the reader only if the reader
+  // ends it within the words that the VL15 head's output still takes before it can read another
+  // packet (out_left), so that the input is free when that output can grant the VL15 packet. An
+  // output that holds no claim for this input lets a data packet through also once the reader is
+  // within eight words of being free, so that a VL15 head that no output will grant soon holds up
+  // no data. The output's figures are registered here and the fit a cycle later, so the fit keeps
+  // two words in hand for the words taken meanwhile, and a head that has just changed does not fit.
+  logic [2:0] vl15_out;
+  logic       vl15_claimed_q;
+  logic [7:0] vl15_room_q;
+  logic [3:0] fits_q;
 
   assign vl15_out = head_port[4][2:0];
-  assign vl15_claimed = out_claim[vl15_out];
-  assign vl15_room = out_left[vl15_out];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      vl15_claimed_q <= 1'b0;
+      vl15_room_q <= '0;
+      fits_q <= '0;
+    end else begin
+      vl15_claimed_q <= out_claim[vl15_out];
+      vl15_room_q <= out_left[vl15_out];
+      for (int c = 0; c < 4; c++) begin
+        fits_q[c] <= ~head_change[c] & (({1'b0, reader_left} + {1'b0, head_blocks[c], 2'b00} + 8'd2) <= vl15_room_q);
+      end
+    end
+  end
 
   always_comb begin
     for (int c = 0; c < 4; c++) begin
-      fits_wait[c] = ({1'b0, reader_left} + {1'b0, head_blocks[c], 2'b00}) <= vl15_room;
-      if (can_request[4] && vl15_claimed) begin
-        candidate[c] = can_discard[c] | ((can_uplink[c] | can_request[c]) & fits_wait[c]);
-      end else if (can_request[4] && !reader_soon) begin
-        candidate[c] = can_discard[c];
-      end else begin
-        candidate[c] = can_discard[c] | can_uplink[c] | can_request[c];
-      end
+      candidate[c] = can_discard[c] | ((can_uplink[c] | can_request[c]) &
+                                       (~can_request[4] | fits_q[c] | (~vl15_claimed_q & reader_soon)));
     end
     candidate[4] = can_discard[4] | can_uplink[4] | can_request[4];
   end
@@ -370,7 +379,6 @@ module tarn_class_sched
   logic [4:0] arrive;
   logic [4:0] load_desc;
   logic [4:0] load_new;
-  logic [4:0] head_change;
 
   always_comb begin
     for (int c = 0; c < 5; c++) begin

@@ -1,4 +1,4 @@
-// Egress word link with VL remap, VCRC regeneration and the twelve-word credit buffer.
+// Egress word link with VL remap, VCRC regeneration and the ten-word credit buffer.
 module tarn_egress (
   input  logic         clk,
   input  logic         rst_n,
@@ -32,7 +32,7 @@ module tarn_egress (
   import tarn_vcrc_pkg::*;
 
   localparam int ENTRY_WIDTH = 135;
-  localparam int DEPTH = 12;     // words, the top's egress credits
+  localparam int DEPTH = 10;     // words, the top's egress credits
 
   // INPUT REGISTER
   logic         in_valid_q;

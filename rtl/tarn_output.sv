@@ -610,7 +610,8 @@ module tarn_output #(
     end
   end
 
-  assign claim_for = claim_q ? 8'd1 << claim_src_q : 8'd0;
+  // A refused VL15 request shows as a claim a cycle before claim_q holds it.
+  assign claim_for = claim_q ? 8'd1 << claim_src_q : refused_q;
 
   // DOWNLINK PACKET
   logic       dn_start;
@@ -768,7 +769,7 @@ module tarn_output #(
   // cover the reads that an input may issue before it sees out_ready fall: the two in its read
   // and crossbar stages and one more. The threshold is compared for each of the three next
   // counts, so that load only selects.
-  localparam logic [3:0] EG_CREDITS = 4'd12;
+  localparam logic [3:0] EG_CREDITS = 4'd10;
 
   logic [3:0] credit_next;
   logic [3:0] credit_up;

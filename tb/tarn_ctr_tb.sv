@@ -3581,11 +3581,14 @@ module tarn_ctr_tb;
   // Bound on START-to-START latency of input 3's data packets, in ns. Without contention a
   // packet takes the 24-cycle cut-through bound plus the receive crossing (lane register and
   // write-pointer synchronizer, 2.56 + 3 ns) and the transmit crossing (read-pointer
-  // synchronizer and row register, 4 x 2.56 ns), 39.8 ns. A VL15 packet granted at output 7
-  // ahead of it waits for at most 8 words of the packet being read there and an empty cycle,
-  // 11.2 ns, and is then read in its 20 slots of 1.28 ns, 25.6 ns. The rest is margin for a
-  // START row on each side and a decision or two of the arbiters.
-  localparam realtime VL15_IDLE_LATENCY_BOUND = 39.8 + 11.2 + 25.6 + 13.4;
+  // synchronizer and row register, 4 x 2.56 ns), 39.8 ns. While output 7 holds a claim for
+  // input 3, a data packet goes to input 3's reader only if the reader ends it within the words
+  // that output 7 still takes, with two in hand, so it may wait for fewer than its own 20 words
+  // and two more, and an empty cycle, 29.2 ns. Input 3 reads its VL15 packets first and holds
+  // two at most (a third is discarded on arrival), so two may be read ahead of it at output 7's
+  // line rate, each in its 20 slots of 1.28 ns, 51.2 ns. The rest is margin for a START row on
+  // each side and a decision or two of the arbiters.
+  localparam realtime VL15_IDLE_LATENCY_BOUND = 39.8 + 29.2 + 51.2 + 13.4;
 
   // Bound on START-to-START latency of input 3's VL15 packets, in ns. Output 7 serves VL15
   // first, so a VL15 packet waits for the rest of the packet being read there and for the next

@@ -5,7 +5,7 @@ module tarn_port_tb;
   import tarn_model_pkg::*;
 
   localparam realtime LANE_PERIOD = 2.56;
-  localparam int      EG_CREDITS  = 12;
+  localparam int      EG_CREDITS  = 10;
   localparam int      VCRC_PACKETS = 300;
   localparam int      COUNT_LIMIT  = 65535;
   localparam int      CORE_PULSES  = 12;
