@@ -456,9 +456,9 @@ Packets that fail a parser check do not appear on ``ig_*``.
 Egress link
 ===========
 
-The top sends words on ``eg_*`` only against a credit. It holds 8 credits after the core reset,
+The top sends words on ``eg_*`` only against a credit. It holds 10 credits after the core reset,
 spends one per word and gets one back for each ``eg_credit`` pulse. The egress input buffer holds
-8 words, so a word sent without a credit is a fault of the top, and the benches check that it never
+10 words, so a word sent without a credit is a fault of the top, and the benches check that it never
 happens.
 
 - ``eg_sop`` comes with ``eg_vl``, the VL that the egress writes into LRH.VL (15 for VL15).
@@ -734,12 +734,16 @@ Where requests meet
        winner when the winner takes its grant. A request in its third cycle, or in the low cycle
        after it, keeps its place but is not granted, and the output waits for it.
    * - A request while the output reads another packet
-     - The input being read may be granted its next packet at any time. Another input is granted
-       only once the packet being read has at most 8 words left by its length in blocks, so a
-       granted input waits at most that long before it reads. One packet can be granted ahead.
+     - The input being read may be granted its next packet at any time. Another input takes part
+       only while it would read a packet granted now within 8 words, and is granted only once the
+       packet being read has at most 8 words left by its length in blocks, so the output does not
+       wait for an input that reads towards another output. One packet can be granted ahead.
    * - A VL15 request that wins while the output cannot grant it
-     - The input claims the output. Only its requests take part until it is granted, or until it
-       has been absent for 63 cycles in which it could have been granted.
+     - The input claims the output. Until the claimant's VL15 packet is granted, only VL15
+       requests take part, of every input, and the input being read is not granted again. The
+       claimant meanwhile reads only data packets that end before the output can read another
+       packet. The claim also ends once the claimant has been absent for 63 cycles in which it
+       could have been granted.
    * - A downlink packet at the FIFO head and local requests
      - The downlink's start at the FIFO head is not one of the output's decisions and is not
        spaced three cycles from them, since its credits were reserved with its permit. It starts

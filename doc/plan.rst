@@ -466,11 +466,25 @@ below the blocks already sent gives no credit.
   moves to the next packet's input in the cycle after the current packet's last word enters the
   crossbar register, so a change of input costs one empty cycle and a 2-word packet takes three
   cycles of the crossbar.
+- An input other than the one being read takes part only while it would read a packet granted
+  now within 8 words (``rd_soon``: nothing waits in its read engine, and the packet being read has
+  at most 8 words left by its length). The output thus never grants an input that is reading a
+  long packet towards another output, and never waits for one.
 - A VL15 request that wins while the output cannot grant it, because the window is closed or a
-  next packet is already granted, claims the output. Until the claimant is granted, only its
-  requests take part, so the input being read is not granted again while the VL15 head gives its
-  data classes a turn. The claim also ends after 63 cycles in which the claimant could have been
-  granted but did not request, as when its head has expired.
+  next packet is already granted, claims the output. Until the claimant's VL15 packet is granted,
+  only VL15 requests take part, of every input, so no data packet is granted ahead of a waiting
+  VL15 packet, and the input being read is not granted again. The claim also ends after 63 cycles
+  in which the claimant could have been granted but did not request, as when its head has
+  expired.
+- A refused VL15 head gives its input's data classes a turn, so the claimant's request comes and
+  goes. Each output passes its claim and the words it still takes before it can read another
+  packet to the inputs. While a VL15 head can request, its input's scheduler hands a data packet
+  to the read engine only if the engine ends it within the words that the VL15 head's output
+  still takes, with two in hand for the cycles that these figures take to arrive. The claimant is
+  then free when the output can grant its VL15 packet, and the output keeps line rate less one
+  empty cycle at the change of input. Where that output holds no claim for the input, a data
+  packet also goes once the read engine is within 8 words of being free, so a VL15 head that no
+  output will grant soon holds up no data.
 - The output makes one decision, a grant or a downlink permit, every three cycles at most, and
   alternates between them when both are waiting. Each decision reads the registered credits
   left by the one before, which cuts the one-cycle credit loop named in the requirements,
@@ -737,11 +751,16 @@ counted in ``DISCARDS[31:16]`` like a head-of-queue drop.
 Egress link
 -----------
 
-The top starts with 8 credits for each partition's egress after the core reset, and the egress
-returns one ``eg_credit`` pulse for every word that leaves its input buffer. The loop is six cycles:
-top output register, egress input register, word taken, credit register, top counter, next word
-loaded. Eight credits cover 10.2 cycles at line rate, four cycles more than the loop. The egress
-drains its buffer into the transmit FIFO at line rate, so it keeps up with any source.
+The top starts with 10 credits for each partition's egress after the core reset, and the egress
+returns one ``eg_credit`` pulse for every word that leaves its 10-word input buffer. The loop is
+eight cycles, from a word leaving the buffer to the word that its credit lets in entering it: the
+egress's credit register, the top's counter and ``out_ready``, the crossbar's take, the input's
+read stage, the crossbar register, the top's output register, and the egress's input and VCRC term
+registers. ``out_ready`` falls once fewer than three credits are left, for the reads that an input
+issues before it sees it fall, so seven credits serve the loop. They cover 9.0 cycles at line
+rate (a word every 1.28 cycles), one more than the loop, which takes the empty cycle at a change
+of input, so the egress buffer does not run dry ahead of the framing. Ten words is what the
+partition's outline leaves room for at its utilization target.
 
 Cut-through latency
 ===================
