@@ -24,7 +24,11 @@ global_route -congestion_report_file $results/reports/route.congestion.rpt -verb
 estimate_parasitics -global_routing
 report_scenes route.global $results $timing_scenes
 global_route -start_incremental
+# The timer carries no slew on a net that case analysis holds constant, so the design repair would pass
+# over the fanout of scan_mode, whose slew sign-off still checks. scan_mode is free for that repair alone.
+unset_case_analysis [get_ports scan_mode]
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+set_case_analysis 0 [get_ports scan_mode]
 repair_timing -setup
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin
