@@ -191,7 +191,9 @@ module tarn_egress (
     end
   end
 
-  assign head = entry[read_ptr_q[3:0]];
+  // Indexes past the last entry are never reached. They read entry 0 rather than an undefined word, so
+  // that the netlist and the RTL agree in every state.
+  assign head = (read_ptr_q[3:0] < 4'(DEPTH)) ? entry[read_ptr_q[3:0]] : entry[0];
   assign head_valid = write_ptr_q != read_ptr_q;
   assign head_drop = head[134];
   assign head_data_vl = head[133];
