@@ -243,7 +243,7 @@ proc scan_cells {block} {
     return $found
 }
 
-proc scan_stitch {block chains results {first_port 0}} {
+proc scan_stitch {block chains results {first_port 0} {end_near_port 0}} {
     set scan_cells [scan_cells $block]
     set domains [scan_domains $block $scan_cells]
 
@@ -312,6 +312,21 @@ proc scan_stitch {block chains results {first_port 0}} {
             }
         }
         set port_index [expr {$first_port + $index}]
+
+        # A chain's last stretch may run either way. Where scan_out is far from the logic, the stretch ends
+        # at whichever of its two ends is nearer the pin, since that output keeps a port budget in the
+        # functional mode.
+        if {$end_near_port && [llength $order]} {
+            set box [[$block findBTerm "scan_out\[$port_index\]"] getBBox]
+            set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+            set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+            set last [lindex $order end]
+            lassign [instance_centre [lindex $last 0]] first_x first_y
+            lassign [instance_centre [lindex $last end]] end_x end_y
+            if {abs($first_x - $pin_x) + abs($first_y - $pin_y) < abs($end_x - $pin_x) + abs($end_y - $pin_y)} {
+                lset order end [lreverse $last]
+            }
+        }
         set source [[$block findBTerm "scan_in\[$port_index\]"] getNet]
         set previous ""
         set length 0

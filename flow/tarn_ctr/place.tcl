@@ -132,7 +132,7 @@ foreach cell $held {
 # SCAN CHAINS
 # The chains follow the first placement. The placer then takes in the chain wires, lockup latches and
 # scan_en buffers from where they stand.
-scan_stitch $block $scan_chains $results $scan_first_port
+scan_stitch $block $scan_chains $results $scan_first_port 1
 global_connect
 global_placement -timing_driven -incremental -density $place_density
 odb::dbBlockage_destroy $band_blockage
