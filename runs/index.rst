@@ -424,6 +424,38 @@ extracted parasitics after routing. Area is the top's own cell area without fill
      - 0
      - 0
      - 27,600
+   * - vl15-egress-repair (run 1, twelve credits, VL15 fit read unregistered)
+     - route gate
+     - -238.8 on global routes
+     - -21,508.1
+     - 22.5
+     - not kept
+     - not routed
+     - not kept
+   * - vl15-egress-repair (run 2, ten credits, fit registered; partition slew miss at sign-off)
+     - final
+     - 23.8
+     - 0
+     - 5.2
+     - 0
+     - 0
+     - not kept
+   * - vl15-egress-repair (run 3, partition repair with scan_mode free)
+     - route gate
+     - -80.7 on global routes
+     - -1,349.3
+     - 27.5
+     - not kept
+     - not routed
+     - not kept
+   * - vl15-egress-repair (run 4, egress read defined, chain ends nearer scan_out)
+     - final
+     - 20.0
+     - 0
+     - 5.4
+     - 0
+     - 0
+     - AREA4
 
 The records of testbench runs build no layout, so they are listed apart.
 
@@ -463,3 +495,8 @@ The records of testbench runs build no layout, so they are listed apart.
        core reset, on the RTL of commit 1951580 and on the mend, seeds 1 to 4
      - each case fails on commit 1951580 and passes on the mend; 2-word packets fill 97.5 % (7
        inputs) and 98.3 % (4 inputs) of an output
+   * - vl15-egress-repair
+     - top bench ``arbiter`` run's phases 4 and 6 to 8, on the RTL of commit 745ea52 and on the
+       mend, seeds 1 to 4
+     - phases 6 to 8 fail on commit 745ea52 and pass on the mend; 10-word packets from 2 to 8
+       inputs fill 99.91 to 99.96 % of an output's slots, 2-word packets from 5 inputs 99.91 %

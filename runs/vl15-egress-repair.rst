@@ -118,6 +118,31 @@ the partition's egress and the top's inputs and outputs changed and no routed da
    * - 2, commit 9a6878a
      - final, both levels
      - partition: setup +22.9 ps and hold +8.5 ps in the flow's final report, 60.2 % utilization
-       after placement; top: setup +28.1 ps and hold +6.4 ps after detailed routing, no router or
-       antenna violation, setup +23.8 ps and hold +5.2 ps (+5.2 ps in shift mode at FF) after the
-       ECO stage, in the flow's final report
+       after placement; top: route gate +0.5 ps, setup +23.8 ps and hold +5.2 ps after the ECO
+       stage. Own checks all passed. Sign-off of the partition failed its electrical check, 13 pins
+       over the 0.32 ns slew limit at SS (worst ``_21963_/A1``, 0.3539 ns), and the top's run was
+       stopped
+   * - 3, commit 5884323 (partition design repair with scan_mode's case analysis lifted)
+     - top route gate
+     - partition electrical check passed on a trial of this commit (13 of 13); top: setup -80.7 ps
+       at the gate, worst ``scan_out[64]`` at -272.6 ps before repair, core tree register arrival
+       mean 600.8 ps at SS. Two trials with ``set_opt_config -area_per_period 20`` (one also with
+       ``-close_reachable 1``) ended at -249.3 ps and were not kept
+   * - 4, commit dbcd3e8 (egress read defined past the tenth entry, chain ends nearer scan_out)
+     - final, both levels
+     - partition: setup +19.9 ps and hold +9.2 ps, 60.4 % utilization after placement; top:
+       -21.5 ps before and +16.6 ps after the repair at the gate, +21.5 ps and +5.5 ps after
+       detailed routing, tree register arrival mean 512.6 ps (592.0 at most) at SS, setup +20.0 ps
+       and hold +5.4 ps (+5.4 ps in shift mode at FF) in the flow's final report
+
+The partition's slew miss lay on the net of the lane 2 reset bypass's ``scan_mode`` inverter, which
+synthesis shares with six OA222 gates: an INVx1 that reaches from the middle of the partition to its
+south edge. Both modes hold ``scan_mode`` by case analysis, so the timer gives the net no slew and
+the design repair passed it over. A second design repair after the hold repair saw nothing either
+(0.3692 ns at sign-off on that trial). The route stage now lifts ``scan_mode``'s case analysis for
+its design repair, which buffered three nets where it had buffered two.
+
+The port equivalence step of CI, on commit 5884323, ended INCONCLUSIVE: the ten-entry buffer's read
+pointer indexed past the array at the unreached values 10 to 15, and synthesis was free to fill that
+read. Those indexes now read entry 0, and the check gave EQUIVALENT for the synthesized and placed
+netlists in a scratch tree.
