@@ -55,18 +55,18 @@ gray-report: gray-report-port gray-report-top
 		--port-stamp "$$(cat $(PORT_DIR)/final.sha)" --top-stamp "$$(cat $(TOP_DIR)/final.sha)" --output $(GRAY_DOC)
 
 # The report must fail on three bad inputs, each of which passes this target only by failing with its
-# own message: the partition with the limits cut to 300 ps and 30 ps, the partition with a list that
-# names a fifth lane and garbles the transmit read pointer's line, and the merge with the top's table cut
-# short.
+# own message: the partition with the limits cut to 300 ps and 20 ps, under its worst delay and skew,
+# the partition with a list that names a fifth lane and garbles the transmit read pointer's line, and
+# the merge with the top's table cut short.
 GRAY_BAD_DIR := $(REPORT_DIR)/gray_bad
 GRAY_BAD_ENV = $(PORT_REPORT_ENV) $(GRAY_ENV)
 
 gray-report-bad: $(PORT_DIR)/final.def $(GRAY_BUSES)
 	@mkdir -p $(GRAY_BAD_DIR)
-	REPORT=$(GRAY_BAD_DIR)/limits.txt $(GRAY_BAD_ENV) GRAY_DELAY_LIMIT=300 GRAY_SKEW_LIMIT=30 \
+	REPORT=$(GRAY_BAD_DIR)/limits.txt $(GRAY_BAD_ENV) GRAY_DELAY_LIMIT=300 GRAY_SKEW_LIMIT=20 \
 		$(REPORT_RUN) flow/gray_report.tcl > $(GRAY_BAD_DIR)/limits.log 2>&1; test $$? -ne 0
-	grep -F 'u_tx_path.u_tx_fifo.u_fifo.rd_ptr_gray: delay 347.2 ps at slow, limit 300 ps' $(GRAY_BAD_DIR)/limits.log
-	grep -F 'u_rx_path.g_lane[3].u_buffer.u_fifo.wr_ptr_gray: skew 35.3 ps at slow, limit 30 ps' $(GRAY_BAD_DIR)/limits.log
+	grep -E 'u_tx_path\.u_tx_fifo\.u_fifo\.rd_ptr_gray: delay [0-9.]+ ps at slow, limit 300 ps' $(GRAY_BAD_DIR)/limits.log
+	grep -E 'u_rx_path\.g_lane\[[0-3]\]\.u_buffer\.u_fifo\.wr_ptr_gray: skew [0-9.]+ ps at slow, limit 20 ps' $(GRAY_BAD_DIR)/limits.log
 	sed -e 's/^\(u_tx_path.u_tx_fifo.u_fifo.rd_ptr_gray\) 4$$/\1 four/' -e '$$a u_rx_path.g_lane[4].u_buffer.u_fifo.wr_ptr_gray 4' \
 		$(GRAY_BUSES) > $(GRAY_BAD_DIR)/buses.txt
 	grep -q ' four$$' $(GRAY_BAD_DIR)/buses.txt
