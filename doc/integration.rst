@@ -10,9 +10,9 @@ specification, and the reasons behind the floorplan, clocks and grid in the spec
 notes give what the chip needs at the macro's edge.
 
 The whole sign-off runs of the partition and of the top give SIGNOFF PASS on the layouts that
-the flow of commit 833c636 built, and every one of the project's own checks passes on them (run
-records Top sign-off, section Layout of commit 833c636, and Partition sign-off, section Sign-off
-at commit 833c636).
+the flow of commit dbcd3e8 built, and every one of the project's own checks passes on them (run
+records Top sign-off, section Layout of commit dbcd3e8, and Partition sign-off, section Sign-off
+at commit dbcd3e8).
 
 Unless a table names another run, its figures come from those layouts. The hand-off files were
 written from them by ``make views``.
@@ -24,7 +24,7 @@ Floorplan
    :width: 100%
    :alt: The top's placed cells coloured by unit, with the partitions along the south edge, the register files above them and the notch at the north-east corner
 
-   The top's own cells coloured by unit (``make unit-image`` on the layout of commit 833c636). Registers are
+   The top's own cells coloured by unit (``make unit-image`` on the layout of commit dbcd3e8). Registers are
    coloured by their place in the RTL hierarchy, and every other cell by the unit of its nearest
    named neighbours.
 
@@ -201,37 +201,37 @@ flip-flops of both levels.
      - Insertion, FF
      - Skew, FF
    * - ``core_clk``
-     - 75,960
-     - 480.1 to 552.2
-     - 72.1
-     - 300.6 to 349.7
-     - 49.1
+     - 78,488
+     - 471.5 to 559.5
+     - 88.0
+     - 291.1 to 342.4
+     - 51.2
    * - ``rx_clk`` (32)
      - 623 or 624 each
-     - 178.6 to 226.1
-     - 9.5 at most
-     - 104.2 to 141.9
-     - 11.0 at most
+     - 179.3 to 223.0
+     - 7.3 at most
+     - 103.9 to 142.1
+     - 10.4 at most
    * - ``tx_clk`` (8)
      - 290 each
-     - 145.9 to 151.1
-     - 5.1
-     - 89.5 to 92.0
-     - 2.5
+     - 145.0 to 154.4
+     - 9.3
+     - 89.3 to 94.0
+     - 4.7
    * - ``hclk``
      - 101
-     - 236.7 to 242.0
-     - 5.3
-     - 147.7 to 152.6
-     - 5.0
+     - 246.5 to 253.7
+     - 7.2
+     - 160.6 to 165.4
+     - 4.8
 
 The targets are 600 ps of insertion and 100 ps of skew for ``core_clk`` and 350 ps and 80 ps for
 the lane clocks. With the 5 % derates the spread between the latest late and the earliest early
-arrival of ``core_clk`` is 146.5 ps at SS and 95.3 ps at FF. The register files' clock pins lead
-the flip-flops' mean arrival by 15.3 ps at SS and 8.3 ps at FF. Inside a partition
-alone (``make clock-report-port``) ``core_clk`` takes 263.8 to 270.9 ps from the partition's pin
-at SS, the lane clocks at most 205.7 ps with at most 11.2 ps of skew, and ``tx_clk`` 125.1 to
-129.0 ps.
+arrival of ``core_clk`` is 158.2 ps at SS and 95.0 ps at FF. The register files' clock pins lead
+the flip-flops' mean arrival by 19.8 ps at SS and 14.6 ps at FF. Inside a partition
+alone (``make clock-report-port``) ``core_clk`` takes 256.0 to 264.4 ps from the partition's pin
+at SS, the lane clocks at most 203.6 ps with at most 10.9 ps of skew, and ``tx_clk`` 123.9 to
+132.3 ps.
 
 Shift mode
 ----------
@@ -253,9 +253,9 @@ partitions' registers take ``scan_clk`` after the top's. On the layout of the fr
 4c401e1) the ungated ones were 78 ps later on average at SS and 33 ps at FF, and up to about 100
 ps (run record Shift-mode views of the partition and the top's scan tree). The top's ECO stage
 reads the routed top flat in shift mode and pads every partition pin through which a path keeps
-less than 4 ps of hold. On the layout of commit 833c636 it padded 259 pins with 288 delay cells,
-and flat timing keeps 4.5 ps of shift-mode hold at FF and 32.9 ps at SS (run record Repair of the
-output select, early grants and the bus write under a core reset, section Layout). An integrator who changes the scan clock's arrival at the partitions must run
+less than 4 ps of hold. On the layout of commit dbcd3e8 it padded 132 pins with 150 delay cells,
+and flat timing keeps 4.6 ps of shift-mode hold at FF and 29.9 ps at SS (run record Repair of the
+VL15 claim and the egress credits, section Layout). An integrator who changes the scan clock's arrival at the partitions must run
 that stage again. The scan tree's insertion and skew are not reported by a make target, since
 ``make clock-report-top`` covers the functional mode only.
 
@@ -380,9 +380,9 @@ in sign-off. The partition's north ports get 400 ps outside the partition and ke
 and its PHY ports carry the top's PHY budgets at its own pins.
 
 Against these budgets sign-off's slack check of the top, with the partitions by their views, reads
-setup +32.4 ps at SS and hold +4.9 ps at FF in both modes. Flat timing over both levels (``make
-flat-timing``) reads, in the functional mode, setup +24.2 ps at SS and hold +17.2 ps at SS and
-+5.3 ps at FF, and in shift mode setup +4,143.0 ps at SS and hold +32.9 ps at SS and +4.5 ps at
+setup +38.2 ps at SS in the functional mode and hold +3.6 ps at FF in both modes. Flat timing over both levels (``make
+flat-timing``) reads, in the functional mode, setup +28.9 ps at SS and hold +28.4 ps at SS and
++5.3 ps at FF, and in shift mode setup +3,979.6 ps at SS and hold +29.9 ps at SS and +4.6 ps at
 FF.
 
 Power grid and IR drop
@@ -402,13 +402,13 @@ supply pins and the top at the bump sources below.
      - Drop
    * - ``tarn_port``, M5 straps to the cell rails
      - 1.0 % (7 mV)
-     - VDD 0.167 % (1.17 mV) and VSS 0.168 % (1.18 mV)
+     - VDD 0.139 % (0.97 mV) and VSS 0.137 % (0.96 mV)
    * - ``tarn_ctr``, bumps through M9 and M8 to the partitions' M5 straps, the register files'
        M4 pins and the top's M2 rails
      - 2.0 % (14 mV)
-     - VDD 1.57 % (11.0 mV), VSS 1.39 % (9.7 mV)
+     - VDD 1.57 % (11.0 mV), VSS 1.40 % (9.8 mV)
 
-Added up, the two levels drop 12.2 mV (1.7 %) on VDD and 10.9 mV (1.6 %) on VSS, within the 21 mV.
+Added up, the two levels drop 12.0 mV (1.7 %) on VDD and 10.7 mV (1.5 %) on VSS, within the 21 mV.
 
 The top was analysed with the bump plan below (``flow/tarn_ctr/bumps.tcl``, which writes the
 sources of sign-off's configuration of the top). The chip's bumps must feed the M9 straps at
@@ -437,8 +437,8 @@ Power on the workload
 =====================
 
 Sign-off's power check, with the activity of the top bench's workload run (every receive lane
-saturated), reads 408.7 mW for the whole macro (its ``power_mw`` figure, with each partition at
-its own figure of 10.01 mW). Its instance table gives 55.9 mW to the top's own cells and 176.8 mW
+saturated), reads 414.9 mW for the whole macro (its ``power_mw`` figure, with each partition at
+its own figure of 10.50 mW). Its instance table gives 58.2 mW to the top's own cells and 176.8 mW
 to the 32 register files, whose power rests on their typical view and is an estimate. The records
 do not break the rest of the total down.
 
@@ -459,41 +459,41 @@ about 25 ps better than flat timing does.
      - Size
      - Made by
    * - ``tarn_ctr.gds``
-     - 297,033,674
+     - 316,871,116
      - the merge of the top's final DEF with the kit's cells and the partition's GDS; the register
        files' cells are empty, since the kit has no layout for them
    * - ``tarn_ctr.lef``
      - 1,113,781
      - the top's hand-off step at SS (``flow/tarn_ctr/handoff.tcl``), with the notch cut out
    * - ``tarn_ctr.ss.lib``, ``.ff.lib``, ``.tt.lib``
-     - 18,324,306, 18,140,711 and 18,157,712
+     - 18,662,905, 18,451,711 and 18,277,298
      - the same step, one session a corner, with the partition's view and the register file's
        typical view
    * - ``tarn_ctr.v``
-     - 23,011,939
+     - 24,041,283
      - the top's finishing stage, without fill, decap and tap cells
    * - ``tarn_ctr.ss.spef``, ``.ff.spef``, ``.tt.spef``
-     - 283,496,308 each
+     - 317,945,652 each
      - the top's finishing stage's extraction; the kit's rules hold one corner, so the three files
        are the same extraction
    * - ``tarn_ctr.func.sdc``, ``tarn_ctr.shift.sdc``
      - 8,266 and 2,110
      - the top's constraints of each mode
    * - ``tarn_port.gds``
-     - 36,383,966
+     - 37,303,790
      - the merge of the partition's final DEF with the kit's cells
    * - ``tarn_port.lef``
      - 142,976
      - the partition's view stage at SS (``flow/tarn_port/views.tcl``), every layer up to M5
        closed over the block
    * - ``tarn_port.ss.lib``, ``.ff.lib``, ``.tt.lib``
-     - 2,590,296, 2,675,922 and 2,648,292
+     - 2,603,410, 2,682,760 and 2,669,141
      - the same stage, one session a corner
    * - ``tarn_port.v``
-     - 3,648,629
+     - 3,822,628
      - the partition's finishing stage
    * - ``tarn_port.ss.spef``, ``.ff.spef``, ``.tt.spef``
-     - 31,221,844 each
+     - 31,552,748 each
      - the partition's finishing stage's extraction, one corner as above
    * - ``tarn_port.func.sdc``, ``tarn_port.shift.sdc``
      - 5,745 and 1,606
@@ -529,16 +529,16 @@ Known restrictions and open items
   ``scan_out``, where the views may be tighter than the constraints.
 - In shift mode the partitions' registers are clocked after the top's, and sign-off's shift-mode
   timing does not see the partition pins. The top's ECO stage pads every partition pin that flat
-  timing of the routed top shows within 4 ps of shift-mode hold (259 pins and 288 delay cells on
-  the layout of commit 833c636), so a change to the scan clock's arrival at the partitions needs
+  timing of the routed top shows within 4 ps of shift-mode hold (132 pins and 150 delay cells on
+  the layout of commit dbcd3e8), so a change to the scan clock's arrival at the partitions needs
   that stage again. Views of both modes were tried and did not route, because the partition's own
   domains take ``scan_clk`` about 100 ps apart (run record Shift-mode views of the partition and
   the top's scan tree).
 - Flat timing relies on the OA222 form of the partitions' core root muxes (see Shift mode), and
   stops on a mux of another form.
-- The register files' clock pins lead the flip-flops by 15.3 ps at SS and 8.3 ps at FF. The plan
+- The register files' clock pins lead the flip-flops by 19.8 ps at SS and 14.6 ps at FF. The plan
   keeps that lead, since every path at the memories meets its limits with it (``make
-  memory-paths-top``: input hold 3.0 ps at FF, read setup 23.5 ps at SS).
+  memory-paths-top``: input hold 3.8 ps at FF, read setup 76.0 ps at SS).
 - ``tx_rst_n`` needs a pulse over two ``tx_clk`` edges (see Resets).
 - Sign-off's early run on the final layout notes 32 inputs, the lane resets among them, that are
   timed by a ``set_max_delay`` alone, with no port budget.

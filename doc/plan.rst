@@ -1018,15 +1018,17 @@ to the site grid (0.054 by 0.27 um), and the first synthesis will replace them.
    * - ``core_clk`` pin
      - south edge, x 295, in the channel between partitions 3 and 4
 
-The layouts replaced these numbers. The partition is 64.8 by 121.77 um, sized for 58 %
-utilization of its scan netlist at placement (63 % after the clock trees and hold repair). The die
+The layouts replaced these numbers. The partition is 64.8 by 121.77 um, sized at RTL freeze for
+58 % utilization of its scan netlist at placement. With the ten-entry egress buffer (Egress link)
+the same outline is 60.4 % used after placement and 64.6 % at the end of the flow, on the layout of
+commit dbcd3e8 (``make cell-table``). The die
 is 589.95 by 214.11 um (a whole number of sites and rows), its height set by the strip of at least
 57 um that the plan needs under the notch, which ends up 57.24 um tall under a notch of 80.03 by
 32.13 um. Partitions stand at y 2.97 on a column pitch of 73.008 um, a whole number of 0.432 um
 macro grid steps, so that every partition's pins fall on the top's M5 tracks with the same shift
 and every channel is 8.208 um. Memory pairs face channels of 10.216 um. The top's free area is
-56 % used after placement, below the 60 % target, because the strip rather than the cell area sets
-the height. The first sketch of 64.8 by 108 um had assumed 28,000 cells at
+58.9 % used after placement on that layout, below the 60 % target, because the strip rather than
+the cell area sets the height. The first sketch of 64.8 by 108 um had assumed 28,000 cells at
 0.145 um^2 before scan insertion. Inside a partition the receive lanes' pins, elastic buffers
 and rx trees lie along the south edge in the west half, and the transmit FIFO and tx lane in the
 east half. Ingress logic rises on the west side to the ``ig_*`` and ``lk_*`` pins, and egress logic
@@ -1057,7 +1059,7 @@ routing blockage of the die's bounding box, and its outline goes into the top's 
    :width: 100%
    :alt: The routed top's own cells coloured by unit over the partitions, register files and notch
 
-   The routed top's own cells by unit, on the layout that the flow of commit 833c636 built
+   The routed top's own cells by unit, on the layout that the flow of commit dbcd3e8 built
    (``make unit-image``). Registers are coloured by their place in the RTL
    hierarchy, and every other cell by the unit of its nearest named neighbours.
 
@@ -1172,13 +1174,14 @@ that best meets the mean of the flip-flops within 25 um less 30 ps, through a bu
 beside the memory. The tree nets within reach arrive about 40 ps ahead of the flip-flops and the
 memory's buffer takes 18 ps of that, so the tree step reaches a lead of 20.5 ps on average over
 the 32 memories on its estimate, and routing leaves 10.7 ps at SS and 5.9 ps at FF on the layout
-of commit 4c401e1, 5.5 ps at SS and 6.7 ps at FF on the layout of commit afde5c3, and 15.3 ps at
-SS and 8.3 ps at FF on the layout of commit 833c636 (``make clock-report-top``). Trial runs of
+of commit 4c401e1, 5.5 ps at SS and 6.7 ps at FF on the layout of commit afde5c3, 15.3 ps at
+SS and 8.3 ps at FF on the layout of commit 833c636, and 19.8 ps at SS and 14.6 ps at FF on the
+layout of commit dbcd3e8 (``make clock-report-top``). Trial runs of
 the tree step that aimed 10 ps further ahead reached 23.2 ps, and with nets from up to 80 um away 16.3 ps, because the longer wire costs
 more than the earlier net gains. The smaller lead is kept, because every path at the memories
-meets its limits with it. In flat timing of the layout of commit 833c636 (``make
-memory-paths-top``) the memories' inputs keep 3.0 ps of hold at FF and 69.8 ps at SS and 118.3 ps
-of setup at SS, and their read paths 23.5 ps of setup at SS and 193.0 ps of hold at FF. A lead of
+meets its limits with it. In flat timing of the layout of commit dbcd3e8 (``make
+memory-paths-top``) the memories' inputs keep 3.8 ps of hold at FF and 69.4 ps at SS and 118.4 ps
+of setup at SS, and their read paths 76.0 ps of setup at SS and 184.8 ps of hold at FF. A lead of
 30 ps would give the read paths about 15 ps more and take as much from the inputs' setup. The lead counts within the 100 ps of
 skew.
 
@@ -1205,12 +1208,12 @@ routed top flat, with the partition's netlist and SPEF, in shift mode at FF and 
 partition pin through which a path keeps less than 4 ps of hold delay cells beside the pin until
 its arrival has grown by the shortfall at both corners. The margin is small because most of these
 pins carry functional paths too: the egress data and flow-control release at 1 ns, and the chain
-inputs within their 0.4 ns budget. On the layout of commit 833c636 the routed top missed shift-mode
-hold by up to 64.3 ps at FF and 100.0 ps at SS before the stage, and 259 pins (200 ``eg_data``
-bits, 32 chain inputs, the 8 receive and 8 transmit resets, 5 ``eg_vl`` bits, 2 ``eg_eop`` bits and 4
-flow-control release bits) took 288 delay cells. Flat timing of the result keeps 4.5 ps of
-shift-mode hold at FF and 32.9 ps at SS (run record Repair of the output select, early grants and
-the bus write under a core reset, section Layout).
+inputs within their 0.4 ns budget. On the layout of commit dbcd3e8 the routed top missed shift-mode
+hold by up to 56.1 ps at FF and 62.5 ps at SS before the stage, and 132 pins (88 ``eg_data``
+bits, 16 chain inputs, the 8 receive and 8 transmit resets, 3 ``eg_vl`` bits and 9
+flow-control release bits) took 150 delay cells; each padded pin keeps at least 103.8 ps of
+functional setup at SS. Flat timing of the result keeps 4.6 ps of shift-mode hold at FF and 29.9 ps
+at SS (run record Repair of the VL15 claim and the egress credits, section Layout).
 
 Scan
 ====

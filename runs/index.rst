@@ -455,7 +455,23 @@ extracted parasitics after routing. Area is the top's own cell area without fill
      - 5.4
      - 0
      - 0
-     - AREA4
+     - 28,494
+   * - signoff-tarn_port (layout of dbcd3e8, whole sign-off run SIGNOFF PASS)
+     - final and views
+     - 36.2 at sign-off
+     - 0
+     - 9.1 at sign-off
+     - 0
+     - 0
+     - 4,928
+   * - signoff-tarn_ctr (layout of dbcd3e8, whole sign-off run SIGNOFF PASS, own checks passed)
+     - final and GDS
+     - 38.2 at sign-off
+     - 0
+     - 3.6 at sign-off
+     - 0
+     - 0
+     - 28,494
 
 The records of testbench runs build no layout, so they are listed apart.
 

@@ -157,3 +157,56 @@ still those of 0c71a37, rebuilt the partition in a fresh build folder and gave S
 every figure of the runs above unchanged: setup +35.7 ps, hold +7.8 ps, 10.009 mW, cell area
 4,731.2 um2, wire length 159,779 um, 20,764 synthesized cells, 100.4 Gb/s on the bench. The
 mutants check kept survivors 19 and 22, those argued in the run record Partition mutants.
+
+Sign-off at commit dbcd3e8
+--------------------------
+
+The repair of the VL15 claim and the egress credits (run record Repair of the VL15 claim and the
+egress credits) changed the partition's egress buffer (ten entries and ten credits, a defined read
+past the tenth entry) and its route stage (design repair with ``scan_mode``'s case analysis
+lifted), and the partition was laid out again from synthesis at commit dbcd3e8. ``make signoff
+SIGNOFF_ARGS=--record SIGNOFF_JOBS=6 THREADS=8`` on a checkout of commit 0cb75f5, whose later
+commits change records only, built it in a fresh build folder and gave SIGNOFF PASS with 27 checks
+passed in about 10 minutes (the sdc check, the last, ended 609 s after the start)::
+
+    PASS  bench        19 of 19 items passed, 95 s
+    PASS  electrical   13 of 13 items passed, 130 s
+    PASS  slack        39 of 39 items passed, 131 s
+    PASS  ir           2 of 2 items passed, 429 s
+    PASS  mutants      2 of 2 items passed, 450 s
+    PASS  sdc          27 of 27 items passed, 609 s
+    PASS  goals        1 of 1 items passed, 0 s
+    figures: bench_port_gbps=100.4 bench_eb_overflows=0 bench_corrupted_packets=140
+      bench_corrupted_end_bad=140 bench_lane_skew_blocks=2 synth_cells=21645 die_area_um2=7890.7
+      cell_area_um2=4927.9 power_mw=10.497 setup_slack_ns=0.036178 hold_slack_ns=0.009061
+    SIGNOFF PASS tarn_port: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels,
+      faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Commit 833c636
+     - Commit dbcd3e8
+   * - Setup, hold
+     - +35.7 ps, +7.8 ps
+     - +36.2 ps (SS), +9.1 ps (FF)
+   * - Synthesized cells
+     - 20,764
+     - 21,645
+   * - Cell area, wire length
+     - 4,731.2 um2, 159,779 um
+     - 4,927.9 um2, 160,848 um
+   * - Power
+     - 10.01 mW
+     - 10.50 mW
+   * - Static IR drop
+     - 0.17 %
+     - 0.14 % (0.97 mV)
+   * - Placed utilization
+     - 58.1 %
+     - 60.4 %
+
+The mutants check kept survivors 19 and 23 of 30, the two argued in the run record Partition
+mutants (there numbered 19 and 22): the FC generator's forced refresh cleared a cycle early, and
+the refresh age counter's reset dropped.

@@ -146,3 +146,16 @@ The port equivalence step of CI, on commit 5884323, ended INCONCLUSIVE: the ten-
 pointer indexed past the array at the unreached values 10 to 15, and synthesis was free to fill that
 read. Those indexes now read entry 0, and the check gave EQUIVALENT for the synthesized and placed
 netlists in a scratch tree.
+
+Sign-off
+--------
+
+``make signoff SIGNOFF_ARGS=--record SIGNOFF_JOBS=6 THREADS=8`` on a checkout of commit 0cb75f5,
+whose RTL, constraints and flow are those of commit dbcd3e8, rebuilt run 4's layouts in a fresh build
+folder with the same figures and gave SIGNOFF PASS at both levels: the partition with 27 checks
+passed (setup +36.2 ps, hold +9.1 ps, 0.14 % drop), the top with 29 (setup +38.2 ps, hold +3.6 ps,
+1.57 % drop on VDD, 4 hours 11 minutes), and every own check passed (run records Top sign-off and
+Partition sign-off, sections on commit dbcd3e8). The top's bench check gave the figures of the
+table above at seed 1: 0 data packets ahead in phase 6's order case, 99.93 % with 8 empty blocks in
+the stream case, 99.91 to 99.96 % for 10-word packets from 2 to 8 inputs and 99.91 % for 2-word
+packets from 5 inputs.
